@@ -105,7 +105,7 @@ Every partition port is registered inside the partition, and every top-side port
      - clock, registered synchronous reset from the top
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - in, in, in, out
-     - 1, 1, ``SCAN_CHAINS``
+     - 1, 1, ``PART_CHAINS``, ``PART_CHAINS``
      - scan
    * - ``cfg_progress``, ``cfg_flush_idle``
      - in
@@ -147,3 +147,740 @@ Every partition port is registered inside the partition, and every top-side port
      - out
      - 1, 1
      - one pulse for each completed test and each issued bundle
+
+Floorplan
+---------
+
+The outline figures below are estimates. They rest on the planned cell count and an average cell area taken from the kit's LEF. The first synthesis replaces the cell count, and the partition outline becomes final at RTL freeze, when it joins the sign-off limits.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition is sized for 52% utilization, counting cells and macros over the core. We estimate the cell area from a mix of the kit's RVT cells at four lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells
+     - typical cells
+     - area each (um2)
+     - area (um2)
+   * - scan flip-flops
+     - 7,000
+     - ``SDFHx1``
+     - 0.365
+     - 2,552
+   * - clock gates
+     - 200
+     - ``ICGx1``
+     - 0.262
+     - 52
+   * - adder and XOR cells
+     - 2,800
+     - ``FAx1``, ``HAxp5``, ``XOR2xp5``
+     - 0.150
+     - 420
+   * - other logic and buffers
+     - 17,250
+     - ``INVx1`` to ``AO22x1``
+     - 0.066
+     - 1,139
+   * - macro hold buffers
+     - 750
+     - ``HB1xp67``
+     - 0.058
+     - 44
+   * - total
+     - 28,000
+     -
+     - 0.150
+     - 4,206
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count
+     - area (um2)
+   * - ``fakeram_256x128``
+     - 16.72 x 84
+     - 1
+     - 1,404.5
+   * - ``fakeram_256x64``
+     - 16.72 x 42
+     - 2
+     - 1,404.5
+   * - ``fakeram7_256x32``
+     - 8.36 x 42
+     - 1
+     - 351.1
+   * - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - 2
+     - 722.3
+   * - ``fakeram7_64x28``
+     - 14.63 x 6
+     - 1
+     - 87.8
+   * - total
+     -
+     - 7
+     - 3,970.2
+
+The outline follows in four steps:
+
+- Cells and macros take 4,206 + 3,970 = 8,176 um2, so 52% needs a core of 8,176 / 0.52 = 15,724 um2.
+- The macro columns are 105.6 um tall (84 + 21.6 on the west, 42 + 42 + 21.6 on the east). We take 415 rows of 0.27 um, 112.05 um, which leaves 24 rows along the pin edge for the port registers.
+- The width is 15,724 / 112.05 = 140.3 um, rounded down to 2,592 sites of 0.054 um, 139.968 um.
+- The outline is 139.968 x 112.05 um, 15,683 um2, at 52.1%. Outside the macros 11,713 um2 remain, of which the cells fill 35.9%.
+
+Macros stand flush with the outline, so no row beside them is short of a tap. The kit's macros have their signal pins on the west edge (M4), so the west column is mirrored and every column faces the datapath in the middle. The staging memories stand at the pin end of their columns, next to the fill pins. Coordinates are in the partition's own frame, with the pin edge at the north:
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - x (um)
+     - y (um)
+     - orientation
+   * - ray origin
+     - ``fakeram_256x128``
+     - 0
+     - 0
+     - MY
+   * - staging 0
+     - ``fakeram7_128x64``
+     - 0
+     - 84.0
+     - MY
+   * - ray direction
+     - ``fakeram_256x64``
+     - 123.248
+     - 0
+     - R0
+   * - hit record
+     - ``fakeram_256x64``
+     - 123.248
+     - 42.0
+     - R0
+   * - staging 1
+     - ``fakeram7_128x64``
+     - 123.248
+     - 84.0
+     - R0
+   * - ray lists
+     - ``fakeram7_256x32``
+     - 61.56
+     - 0
+     - R0
+   * - bundle table
+     - ``fakeram7_64x28``
+     - 72.08
+     - 0
+     - MY
+
+Die outline
+~~~~~~~~~~~
+
+Four partitions stand across the die and two rows of them are stacked about the spine:
+
+- Width: 12 (west column) + 4 x 139.968 + 3 x 12 (channels) + 12 (east column) = 619.87 um.
+- Height: 1.89 (south strip, 7 rows) + 112.05 + 24.03 (spine, 89 rows) + 112.05 + 1.89 (north strip) = 251.91 um, 933 rows.
+- The die is 619.87 x 251.91 um, 156,152 um2, 2.46 to 1.
+
+The edge strips keep the partition outlines off the die boundary, and the north one is where the north pins land.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size (um)
+     - area (um2)
+     - share
+   * - partitions
+     - 8 x 139.968 x 112.05
+     - 125,467
+     - 80.3%
+   * - spine
+     - 595.87 x 24.03
+     - 14,319
+     - 9.2%
+   * - west and east columns
+     - 2 x 12 x 251.91
+     - 6,046
+     - 3.9%
+   * - channels
+     - 3 x 12 x 224.10
+     - 8,068
+     - 5.2%
+   * - edge strips
+     - 2 x 595.87 x 1.89
+     - 2,252
+     - 1.4%
+   * - die
+     - 619.87 x 251.91
+     - 156,152
+     - 100%
+
+The top's 14,000 cells take about 2,100 um2 at 0.15 um2 each, 7% of the 28,433 um2 of spine, columns and channels. The top is therefore limited by tracks, not by area. Its longest spine segment carries about 620 signals (command stream 242, fetch requests of six partitions 158, hit path 85, fill 73, configuration, flush and status 53, credits 8), against 875 tracks on M4 and M6 across the 24 um spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - x (um)
+     - y (um)
+     - orientation
+   * - ``u_part0`` to ``u_part3``
+     - 12, 163.968, 315.936, 467.904
+     - 1.89
+     - R0
+   * - ``u_part4`` to ``u_part7``
+     - 12, 163.968, 315.936, 467.904
+     - 137.97
+     - MX
+
+Column ``c`` holds ``u_part<c>`` and ``u_part<c+4>`` and the spine node between them. The channels are centred at x = 157.97, 309.94 and 461.90 um, the columns at x = 81.98, 233.95, 385.92 and 537.89 um.
+
+Pins
+----
+
+Top-level pins
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - interface
+     - pins
+   * - west
+     - L1 request (1 + 1 + 48)
+     - 50
+   * - west
+     - L1 return (1 + 1 + 256)
+     - 258
+   * - west
+     - node-fetch entry (1 + 256)
+     - 257
+   * - east
+     - ray load (1 + 1 + 240)
+     - 242
+   * - east
+     - leaf reference (1 + 1 + 40)
+     - 42
+   * - east
+     - hit (1 + 1 + 96)
+     - 98
+   * - east
+     - node-fetch exit (1 + 256)
+     - 257
+   * - north
+     - APB (2 + 1 + 1 + 1 + 12 + 32 + 32 + 1 + 1)
+     - 83
+   * - north
+     - scan (2 + 2 x 344)
+     - 690
+   * - north
+     - ``clk``, ``rst_n``
+     - 2
+
+That is 565 pins on the west edge, 639 on the east and 775 on the north, 1,979 in all. ``SCAN_CHAINS`` is 8 x 40 + 24 = 344.
+
+- The bus pins are on M6 every sixth track (0.384 um) across the north row, where the bus runs, and take 257 x 0.384 = 98.7 um of each edge.
+- The other west and east pins are on M4 every sixth track (0.288 um), 308 x 0.288 = 88.7 um on the west and 382 x 0.288 = 110.0 um on the east, across the spine and the south row.
+- The north pins are on M7 every eighth track (0.512 um), 775 x 0.512 = 396.8 um of the 619.9 um edge. APB, ``clk`` and ``rst_n`` stand over channel 2. Each column's 160 partition chain ends stand above that column (81.9 um), and the top's chains with ``scan_en`` and ``test_mode`` near the centre.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+The pins are counted from the partition interface above, with 40 scan chains a partition (``PART_CHAINS``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - in
+     - out
+   * - clock and reset
+     - 2
+     - 0
+   * - scan (2 x 40 + 2)
+     - 42
+     - 40
+   * - configuration
+     - 17
+     - 0
+   * - command and credit
+     - 234
+     - 1
+   * - flush
+     - 1
+     - 0
+   * - fetch
+     - 1
+     - 25
+   * - fill
+     - 65
+     - 0
+   * - hit and credit
+     - 1
+     - 74
+   * - idle, errors, test and bundle pulses
+     - 0
+     - 7
+   * - total
+     - 363
+     - 146
+
+All 509 pins stand on the spine edge, between the macro columns, which leaves 139.968 - 2 x 16.72 = 106.53 um. Split over M3 and M5, that is 255 pins a layer, so each layer needs a pin every 0.418 um at most. We place them on a 0.288 um grid on each layer (every eighth M3 track and every sixth M5 track), with the two layers offset by 0.144 um, which gives 369 sites a layer. The 49 power strap pairs on M5 cost two sites each, so 640 sites remain for 509 pins (80%), and the spare sites separate the groups. The groups follow the spine from west to east: fetch and fill, scan, configuration, ``clk`` and ``rst_n`` at the centre, status, command, hit.
+
+Node-fetch bus
+--------------
+
+The bus has four register stages, in the west column, channel 1, channel 3 and the east column, with a repeater bank in channel 2. It runs on M6 over the north row, and every bit has the same stages and the same repeaters.
+
+For a register-to-register stage at SS we have 1000 ps less 30 ps uncertainty, 91 ps clock-to-output (``SDFHx1``), 36 ps setup and 30 ps of skew between stage clocks, which leaves 813 ps. At the entry the pin is 450 ps late, so 1000 - 450 - 30 - 30 - 36 = 454 ps remain for the input buffer and wire to stage 1. At the exit, 1000 - 450 - 30 - 30 - 91 = 399 ps remain from stage 4 to the pin. The wire delay is an estimate of 50 to 60 ps per 100 um of buffered M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - place
+     - x (um)
+     - length (um)
+     - wire (ps)
+     - budget (ps)
+   * - entry
+     - west edge
+     - 0
+     -
+     -
+     -
+   * - 1
+     - west column
+     - 6.0
+     - 6
+     - under 10
+     - 454
+   * - 2
+     - channel 1
+     - 157.97
+     - 152.0
+     - 76 to 91
+     - 813
+   * - repeaters
+     - channel 2
+     - 309.94
+     -
+     -
+     -
+   * - 3
+     - channel 3
+     - 461.90
+     - 303.9
+     - 152 to 182
+     - 813
+   * - 4
+     - east column
+     - 613.87
+     - 152.0
+     - 76 to 91
+     - 813
+   * - exit
+     - east edge
+     - 619.87
+     - 6
+     - under 10
+     - 399
+
+The specification fixes the stage count at four, so every stage has several hundred picoseconds of slack. The stages stand in the columns and channels because the top can place no cell over a partition, which is also why the 304 um stage is split by a repeater bank rather than by even spacing. The slack is what lets every bit take the same stages and repeaters while the bus detours around the via-stack pads on M6.
+
+Port budgets
+------------
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+One set of budgets holds for every instance. Every partition input and output gets ``-max`` 650 ps and ``-min`` 20 ps, counted from the mean clock arrival at the registers. For setup at SS the period splits as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ps
+     - path
+   * - partition side
+     - 320
+     - 1000 - 650 - 30, pin to register with setup, or clock to pin
+   * - top side
+     - 620
+     - 650 less 30 of skew allowance, top register clock to pin, or pin to register with setup
+   * - skew
+     - 30
+     - between the top's register and the partition's
+   * - uncertainty
+     - 30
+     - setup uncertainty of the specification
+   * - sum
+     - 1000
+     - one period
+
+Each level passing its own side therefore passes the flat path. Both sides are registered, so the paths are short. A spine node register is at most about 65 um from its pin (a wire of about 40 ps after 91 ps clock-to-output), and a partition port register sits next to its pin.
+
+At FF the ``-min`` of 20 ps splits the hold check the same way. The top guarantees that a partition input changes no earlier than 20 ps after the mean arrival. The fastest flop of the kit (SLVT at FF, light load) has a clock-to-output of about 22 ps, 21 ps with the 5% early derate, so a top register at the mean arrival meets it without a hold cell. One that lands early in the skew window needs the difference as delay, which the top's hold repair adds. On the partition side 20 ps plus the pin-to-register delay stand against the register's hold time (between -9 and +2 ps at FF in the kit's Liberty) and the 8 ps uncertainty. For outputs the top keeps at least 20 ps plus its register's hold time between the pin and its register, so the partition's own check needs only that its output does not change within 12 ps before the mean arrival. The two checks again add up to the flat one.
+
+Top ports
+~~~~~~~~~
+
+The top's own ports take the specification's budgets, again from the mean arrival. A port register may sit up to 30 ps early in the port-skew window, so we count that against the path as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input delay (ns)
+     - output delay (ns)
+     - path left, in and out (ps)
+   * - ``l1_*``
+     - 0.55
+     - 0.50
+     - 390 and 440
+   * - ``ray_*``, ``leaf_*``, ``hit_*``
+     - 0.40
+     - 0.40
+     - 540 and 540
+   * - ``nf_*``
+     - 0.45
+     - 0.45
+     - 490 and 490
+   * - ``apb_*``
+     - 4.0
+     - 4.0
+     - 5,940 and 5,940 (10 ns period)
+
+The path left is the period less the budget, 30 ps uncertainty and 30 ps skew. It includes setup for an input and clock-to-output for an output. The minimum budget of every top port is 0.
+
+Clocking
+--------
+
+``clk`` enters at the north edge over channel 2 and runs down the channel to the spine centre, 126 um. From there an H-tree along the spine reaches a tap at each column centre, 152 um to a channel centre and 76 um on, 228 um for every tap. Each tap drives the ``clk`` pins of both partitions of its column, 12 um away, and the top registers of its spine node. Separate branches of 304 um reach the west and east columns.
+
+The partition's own tree is planned at 250 to 300 ps. Its insertion delay ``Lp`` is read from the partition's timing view, and every top register is balanced to the partition's internal registers, not to the partition pins. The targets at SS, from the ``clk`` port, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sink group
+     - insertion (ps)
+     - window
+   * - partition ``clk`` pins, all eight
+     - 240
+     - within 10 ps of each other
+   * - partition registers, through their own tree
+     - 240 + ``Lp``, 490 to 540
+     - the partition's own skew
+   * - top registers in the spine and channels
+     - 240 + ``Lp``
+     - within 30 ps of the partition registers' mean
+   * - port registers in the west and east columns
+     - 240 + ``Lp``
+     - within 30 ps of the mean
+   * - ``apb_clk`` registers in the APB block
+     - about 150
+     - within 30 ps of their own mean
+
+The kit's window for registers on port paths is 5% of the period (50 ps) or 30 ps, and we plan to the tighter 30 ps. The 240 ps at the partition pins comes from about 90 ps of root buffer and trunk, 125 ps along the spine at 55 ps per 100 um and 20 ps from the tap. The west and east branches are shorter in delay than they need to be, so the tree adds delay there.
+
+Below a column tap, the partition branch and the spine node branch each carry about 275 ps. With 5% OCV on each they can part by about 28 ps, which the 30 ps skew allowance of the port budgets covers. Without this balancing the spine registers would run 250 to 300 ps ahead of the partition registers, and about 2,800 spine-to-partition inputs would fail hold at FF.
+
+``apb_clk`` enters at the north edge beside ``clk`` and reaches only the APB block in the spine centre. It is asynchronous to ``clk``, so the two trees are not balanced to each other. In ``shift`` mode both clocks run at 100 MHz through the same trees, so the functional skew carries over to a 10 ns period.
+
+Power
+-----
+
+Grid
+~~~~
+
+- The partition has M1 rails under every row and M5 straps of 0.12 um, a VDD and VSS pair every 2.16 um. The M5 straps are its supply pins.
+- The top has M8 straps of 1.0 um (horizontal), one VDD and one VSS every 10.8 um, and M9 straps of 2.0 um (vertical), one of each every 21.6 um. Bumps on M9 feed each net on a 43.2 um grid, with VSS offset by 21.6 um.
+- A via stack from M8 down to M5 stands at every crossing of an M8 strap with a partition M5 strap of the same net, so along every partition strap there is a stack each 10.8 um (40 rows). The stacks leave only landing pads on M6 and M7 over the partitions, which take about 6% of the M7 tracks there.
+- The partition's own drop analysis is fed only at the stack sites, so the M5 straps between the stacks count in the partition's share.
+
+Static drop
+~~~~~~~~~~~
+
+The IR runs use the typical corner, 0.7 V. The specification's 3% (21 mV) is split into 1% (7 mV) in the partition and 2% (14 mV) at the top, since the drops of the two levels add. Power is estimated as follows, and every figure rests on the abstract SRAM models, so all of them are estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - mW
+     - basis
+   * - partition macros
+     - 12
+     - 3 (256x128) + 2 + 2 (256x64) + 2 (256x32) + 1 + 1 (128x64) + 1 (64x28)
+   * - partition logic
+     - 7
+     - 7,000 flops at about 1.25 fJ of clock energy a cycle, 70% clocked, and 21,000 cells at about 0.4 fJ a toggle, 15% activity
+   * - partition
+     - 19
+     - 1.73 uA/um2 average
+   * - top logic
+     - 7
+     - spine, bus and column registers and the long spine wires
+   * - unit
+     - 159
+     - 8 x 19 + 7, 227 mA at 0.7 V
+
+The hot spot of a partition is the 256x128 macro, 3 mW over 1,404 um2 (3.05 uA/um2). About seven VDD straps cross its 16.72 um width and run along its 84 um height, so each carries 4.29 mA / (7 x 84 um) = 7.3 uA/um. With the kit's M5 sheet resistance of 0.463 ohm per square, a strap of 0.12 um has 0.463 / 0.12 = 3.86 ohm/um, and a strap fed at both ends of a span ``P`` drops ``i r P^2 / 8`` at the middle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stack pitch (um)
+     - strap drop (mV)
+     - share of 0.7 V
+   * - 10.8
+     - 0.41
+     - 0.06%
+   * - 21.6
+     - 1.64
+     - 0.23%
+   * - 30
+     - 3.16
+     - 0.45%
+
+We fix the pitch at 10.8 um. The rails under the cells add under 0.01 mV between straps, so the partition's drop stays under 0.1% against its share of 1%. At the top the M8 and M9 mesh (about 4.3 ohm per square each way) drops about 3.5 mV between bumps, an M8 strap between M9 straps over the hot spot 0.8 mV, and the via stack about 2.0 mV at 71 uA a site, about 6.3 mV in all, or 0.9% against the top's 2%. The sum of the two levels is checked against 3% by our own script after both IR runs.
+
+Budgets
+-------
+
+Cells
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - basis
+   * - partition
+     - 28,000 at ``LANES`` = 4
+     - measured at the first synthesis, sign-off ceiling 56,000
+   * - top
+     - 14,000
+     - sign-off ceiling 28,000
+   * - unit
+     - 238,000
+     - 8 x 28,000 + 14,000, as placed
+
+The partition's count includes its macro hold buffers. The macros need 50 ps of hold, and with 8 ps of uncertainty a macro input must change no earlier than 58 ps after the clock. A flop at FF gives 33 to 42 ps of clock-to-output, so each of the 510 macro inputs (138 on the 256x128, 2 x 74 on the 256x64, 42 on the 256x32, 2 x 73 on the 128x64 and 36 on the 64x28) needs 16 to 25 ps more. That is one or two ``HB1xp67`` (12 to 16 ps at FF), 510 to 1,020 cells a partition.
+
+Lane count
+~~~~~~~~~~
+
+``LANES`` may be 3 to 6. The first synthesis runs at four lanes. If its cell count lies far from 28,000, we take the lane count whose count comes nearest to 28,000, using about 3,000 cells a lane (one FP32 multiplier and one adder) as the estimate, and redo the outline by the 52% rule above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - cycles a test
+     - unit peak (tests a cycle)
+     - ``FLUSH_IDLE`` reset
+     - mean bundle the fill path needs for 90%
+   * - 3
+     - 11
+     - 0.727
+     - 8,800
+     - 3.3 rays
+   * - 4
+     - 8
+     - 1.000
+     - 6,400
+     - 4.5 rays
+   * - 5
+     - 7
+     - 1.143
+     - 5,600
+     - 5.1 rays
+   * - 6
+     - 6
+     - 1.333
+     - 4,800
+     - 6.0 rays
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+SLVT cells are at most 25% of the cells at each level, 7,000 in a partition and 3,500 at the top.
+
+Scan
+~~~~
+
+Each chain holds at most 250 flops of one clock domain. The reset and crossing synchronizers are the only flops outside the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - room (flops)
+     - planned flops
+     - ``scan_in`` and ``scan_out`` bits
+   * - partition ``u_part<p>``
+     - 40 (``PART_CHAINS``)
+     - 10,000
+     - about 7,000
+     - 40p to 40p + 39
+   * - top
+     - 24 (``TOP_CHAINS``)
+     - 6,000
+     - about 4,500
+     - 320 to 343
+   * - unit
+     - 344 (``SCAN_CHAINS``)
+     - 86,000
+     -
+     -
+
+The top's ``apb_clk`` flops take chains of their own. The chain lengths after insertion are listed by our scan script.
+
+Throughput
+----------
+
+At four lanes a partition completes one test every 8 cycles, so the unit peaks at one test a cycle. The sustained workload is ordinary traffic:
+
+- Leaves hold about eight triangles, so a leaf is ceil(5 x 8 / 4) = 10 beats.
+- The L1 answers after about 100 cycles.
+- Each ray's references are interleaved with other rays', and partitions come in random order.
+- ``FLUSH_IDLE`` is at its reset value of 6,400, each partition has eight command credits, and software flushes at the end of dispatch.
+
+We write ``b`` for the mean number of rays in an issued bundle and ``R`` for the mean references of a ray. A bundle then brings 8b tests and keeps its partition busy for 64b cycles. A full bundle is 16 x 8 x 8 = 1,024 cycles. Each limit below gives the test rate that it allows, as a share of peak:
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - capacity
+     - bound
+     - at b = 16, R = 1
+     - 90% needs
+   * - fill path
+     - one leaf per 10 x 4 = 40 cycles for the whole unit
+     - 8b / 40
+     - 320%
+     - b of 4.5 or more
+   * - four L1 requests
+     - 4 per 100 + 40 = 140 cycles
+     - 8b x 4 / 140
+     - 366%
+     - b of 3.94 or more
+   * - leaf port with end markers
+     - one item a cycle, R + 2 items a ray (loads counted too)
+     - 8R / (R + 2)
+     - 267%
+     - always met
+   * - binning
+     - one item in 3 cycles a partition, R + 1 items a ray
+     - 64R / (3(R + 1))
+     - 1,067%
+     - always met
+   * - command credits
+     - 8 per round trip of up to 14 cycles, 0.57 commands a cycle a partition
+     - 0.57 x 64R / (R + 2)
+     - 1,219%
+     - always met
+   * - hit port
+     - one record a cycle, at most R + 1 records a ray
+     - 8R / (R + 1)
+     - 400%
+     - always met
+   * - double-buffered staging
+     - fetch of about 150 cycles, 270 behind three other fills
+     - 64b / 270, at most 100%
+     - 100%
+     - b of 3.8 or more
+
+Notes on the rows:
+
+- Fill path. The multicast moves 64 bits a cycle, so each 256-bit beat takes four cycles and ``l1_rsp_ready`` is high in at most one cycle of four. The eight partitions share this path. A fetch that merges several partitions' bundles raises the bound, so 8b / 40 is the worst case.
+- L1 requests. A request is outstanding for its latency and its ten beats, about 140 cycles. Four requests in 140 cycles allow a leaf every 35 cycles, a little more than the fill path's one every 40, so the fill path binds first.
+- Leaf port. A ray brings R references and one end marker on the leaf port and one load on the ray port. The east column merges them into one stream, which we count as one item a cycle. Even at one reference a ray the port supplies 2.67 times the peak.
+- Binning. A partition bins one reference or end marker every three cycles, so that each read follows the previous write. An issue adds four list reads, and even bundles of one ray leave 64R / (7R + 3) = 640% at R = 1. The ageing sweep takes 64 visits of 3 cycles in every 6,400 cycles, 3% of the binning slots.
+- Credits. Commands and credits are registered at every spine node they pass. The round trip is 8 cycles for the column beside the east column (east column register, spine node, partition port, queue, credit register, two registers in the node, credit counter) and 6 more for the far column, 14 in all. Eight credits then let a partition take 0.57 commands a cycle, 1.7 times its binning rate. The credits would limit below binning only with a round trip above 8 x 3 = 24 cycles.
+- Staging. A fetch is requested as soon as a staging memory is free, which is when the previous bundle starts on the other one. It takes up to 7 cycles to reach the L1, 100 cycles of latency, 36 cycles for the last of ten beats and up to 10 cycles to the staging memory, about 150 in all, and up to 3 x 40 more behind other partitions' fills. The datapath waits only when a bundle lasts less than the fetch.
+
+The fill path sets the binding figure, a mean bundle of at least 4.5 rays. The mean bundle can be read from the counters as ``TESTS / (8 x BUNDLES)``, so a run that misses 90% shows whether the bundles or another limit fell short.
+
+Partial bundles come from ageing, from table conflicts and from the final flush, and all of them count in ``b``. In steady traffic the idle flush does not start, because every partition keeps receiving references. The final flush is the worst case. If all 8 x 64 entries held one ray each, the tail would need 512 x 40 = 20,480 fill-path cycles for 4,096 tests, and lose about 16,400 cycles. We therefore size the workload at 320,000 tests or more (for example 10,000 rays with four references each), which keeps that loss under 5% of the run.
+
+The bench prints ``FIGURE test_rate_pct`` as 100 x ``TESTS`` over the cycles from the first accepted load to the last final record, divided by the peak rate ``8 / ceil(31/LANES)``. The limit is 90.
+
+Verification
+------------
+
+The Python reference model computes every ray's final record bit-exactly from the rays and leaves, following the interface note's operation order and update rule. It generates the cases in ``tests/cases/`` and the expected records for every bench run.
+
+The top-level testbench is self-checking and is written from the interface note. It drives ``rbu_top`` with every partition in place, checks each ray's records in any order against the model, and checks every partition's behaviour where it stands (``dut.u_part0`` and the other copies). Each run is selected by ``+test=NAME``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - covers
+   * - ``workload``
+     - the sustained workload above, ``FIGURE test_rate_pct``, and the activity for power
+   * - ``random``
+     - random traffic and back-pressure against the model, ``hit_ready`` held low while references wait, progress records
+   * - ``bundles``
+     - sixteen references to one leaf at full rate, full and partial bundles, a ray in bundles issued back to back
+   * - ``flush``
+     - ``COMMAND.flush`` with references on the spine, the idle flush, the ageing sweep with one lone reference, a saturated pending count
+   * - ``errors``
+     - every ``ERROR`` bit, dropped items leave no trace
+   * - ``ordering``
+     - loads, references and end markers back to back into a busy partition, a marker that arrives with the last test, loads against closest-hit updates
+   * - ``geometry``
+     - model-generated triangles behind the origin, at the maximum distance, ties, NaN, denormals and signed maximum distances
+   * - ``apb``
+     - every register, ``apb_slverr`` cases, the ``LEAF_BASE`` write rule, ``CONTROL.enable``, the counters
+   * - ``nfbus``
+     - exactly four cycles for every bit, isolated and back-to-back beats, a beat in the first cycle after each reset
+   * - ``reset_main``
+     - ``rst_n`` alone in mid-traffic at its minimum length, a transfer in the first cycle after it
+   * - ``reset_apb``
+     - ``apb_rst_n`` alone in mid-traffic, configuration copies kept
+   * - ``reset_both``
+     - both resets together and overlapping at their minimum lengths, from random start states and in every cycle of a crossing handshake
+
+The sign-off command runs the same testbench on the RTL and on the netlists of both levels, gate-level runs from random start states included, and measures coverage and mutants.
+
+Our own scripts cover what the sign-off command does not measure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - measures
+   * - scan
+     - chain lengths (250 at most) and the unscanned flops, which must be the synchronizers only, listed by name
+   * - shift simulation
+     - a pattern through every chain of the unit in ``shift`` mode
+   * - four-state reset simulation
+     - no control output of either level is unknown after reset (Icarus)
+   * - flat timing
+     - setup and hold of all nine netlists with their parasitics in every mode and corner, and the four-cycle bus latency
+   * - utilization
+     - the partition at 52% of its frozen outline
+   * - SLVT share
+     - 25% at most at each level
+   * - port skew
+     - top port registers and partition registers within 30 ps of the mean arrival
+   * - IR sum
+     - the partition's and the top's static drop together at 3% at most

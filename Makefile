@@ -1,0 +1,32 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+NUM_CORES = 4
+
+# Flops must map to DFFHQN, whose scan twin is SDFH, and never to DFFHQx4, which has none. The platform
+# overwrites DONT_USE_CELLS in its own config, so the list goes on the command line.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# ORFS in build/LEVEL, with results, logs and reports side by side
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/$(1)/config.mk \
+	WORK_HOME=build/$(1) \
+	RESULTS_DIR=build/$(1) \
+	LOG_DIR=build/$(1)/logs \
+	REPORTS_DIR=build/$(1)/reports \
+	OBJECTS_DIR=build/$(1)/objects \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+.PHONY: synth-part synth-top
+synth-part:
+	$(call orfs,rbu_part) synth
+	cp build/rbu_part/1_2_yosys.v build/rbu_part/1_synth.v
+	python3 flow/scripts/cell_count.py build/rbu_part/1_synth.v | tee build/rbu_part/reports/cell_count.txt
+
+synth-top:
+	$(call orfs,rbu_top) synth
+	cp build/rbu_top/1_2_yosys.v build/rbu_top/1_synth.v
+	python3 flow/scripts/cell_count.py build/rbu_top/1_synth.v | tee build/rbu_top/reports/cell_count.txt
+
+-include flow/stages.mk

@@ -1,0 +1,38 @@
+# LIBRARIES
+set vt_flavors {L R SL}                  ;# the first gives flops and clock buffers
+set memory_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeram7_64x28}
+set tap_master TAPCELL_ASAP7_75t_L
+set tie_cells {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+# FLOORPLAN
+set core_utilization 0.52
+set aspect_ratio 1.25                   ;# width over height
+set pin_margin 1.08                     ;# strip along the pin edge kept free of rows and straps
+set macro_halo 2.0
+set pin_edge north
+set pin_layers {M3 M5}
+
+# Interfaces along the pin edge from west to east, in the order of the spine
+set pin_order {
+  fill_* fetch_*
+  scan_in* scan_en test_mode rst_n
+  clk
+  cfg_* flush_req idle error_pulse* test_done bundle_issued scan_out*
+  cmd_* hit_*
+}
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M5
+set min_clock_layer M4
+
+# POWER GRID
+set strap_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+
+# PLACEMENT
+set place_density 0.62
+set max_scan_chain_length 250

@@ -1,0 +1,28 @@
+# LEF and Liberty views of the kit for one corner. The caller sets
+# vt_flavors (R, L, SL), memory_masters and library_corner (SS, TT, FF).
+set platform_dir $::env(PLATFORM_DIR)
+suppress_message STA 1212
+
+# TECHNOLOGY AND CELLS
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavor $vt_flavors {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+foreach master $memory_masters {
+  read_lef $platform_dir/lef/$master.lef
+}
+
+# TIMING
+foreach flavor $vt_flavors {
+  set vt ${flavor}VT
+  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_${library_corner}_nldm_211120.lib.gz
+  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${library_corner}_nldm_220122.lib.gz
+  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_${library_corner}_nldm_211120.lib.gz
+  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${library_corner}_nldm_220123.lib
+  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${library_corner}_nldm_211120.lib.gz
+}
+
+# The memories have a typical view only, so every corner reads that one.
+foreach master $memory_masters {
+  read_liberty $platform_dir/lib/NLDM/$master.lib
+}

@@ -1,0 +1,18 @@
+// Two-flop synchronizer of one level into the clk domain.
+module rbu_sync (
+  input  logic clk,
+  input  logic data_in,           // from a foreign clock domain
+  output logic data_out
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk) begin
+    stage1 <= data_in;
+    stage2 <= stage1;
+  end
+
+  assign data_out = stage2;
+
+endmodule
