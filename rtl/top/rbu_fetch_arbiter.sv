@@ -28,12 +28,15 @@ module rbu_fetch_arbiter (
 );
 
   // A partition's fetch_valid still shows the acknowledged fetch for a spine and partition round trip,
-  // so each partition is ignored for this many cycles after its acknowledge.
+  // so each partition is ignored for this many cycles after its acknowledge. The round trip to
+  // column 3 is ten cycles when the partition drops fetch_valid one cycle after its port register.
   localparam logic [3:0] HOLDOFF = 4'd15;
 
   // PENDING FETCHES
   logic [3:0] holdoff [8];
   logic [7:0] pending;
+  logic       grant;
+  logic [7:0] join_mask;
 
   for (genvar p = 0; p < 8; p++) begin : g_pending
     assign pending[p] = fetch_valid[p] && (holdoff[p] == 4'd0);
@@ -41,7 +44,7 @@ module rbu_fetch_arbiter (
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         holdoff[p] <= 4'd0;
-      end else if (fetch_ack[p]) begin
+      end else if (grant && join_mask[p]) begin
         holdoff[p] <= HOLDOFF;
       end else if (holdoff[p] != 4'd0) begin
         holdoff[p] <= holdoff[p] - 4'd1;
@@ -50,11 +53,14 @@ module rbu_fetch_arbiter (
   end
 
   // ROUND-ROBIN PICK
+  // The pick is registered and checked again at the grant, which keeps the leaf compare off the
+  // round-robin path.
   logic [2:0]  last_pick;
   logic [2:0]  pick;
   logic        pick_valid;
-  logic [23:0] pick_leaf;
-  logic [7:0]  join_mask;
+  logic [2:0]  pick_q;
+  logic        pick_valid_q;
+  logic [23:0] pick_leaf_q;
 
   always_comb begin
     pick = last_pick;
@@ -67,21 +73,31 @@ module rbu_fetch_arbiter (
     end
   end
 
-  assign pick_leaf = fetch_leaf[pick];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid_q <= 1'b0;
+    end else begin
+      pick_valid_q <= pick_valid && !grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick_q <= pick;
+    pick_leaf_q <= fetch_leaf[pick];
+  end
 
   for (genvar p = 0; p < 8; p++) begin : g_join
-    assign join_mask[p] = pending[p] && (fetch_leaf[p] == pick_leaf);
+    assign join_mask[p] = pending[p] && (fetch_leaf[p] == pick_leaf_q);
   end
 
   // GRANT
   logic [2:0]  outstanding;
-  logic        grant;
   logic        grant_valid;
   logic [23:0] grant_leaf;
   logic [7:0]  grant_mask;
   logic        advance;
 
-  assign grant = pick_valid && !grant_valid && (outstanding < 3'd4);
+  assign grant = pick_valid_q && pending[pick_q] && !grant_valid && (outstanding < 3'd4);
   assign advance = grant_valid && (!l1_req_valid || l1_req_ready);
 
   always_ff @(posedge clk) begin
@@ -92,7 +108,7 @@ module rbu_fetch_arbiter (
       outstanding <= 3'd0;
     end else begin
       if (grant) begin
-        last_pick <= pick;
+        last_pick <= pick_q;
       end
       if (grant) begin
         grant_valid <= 1'b1;
@@ -110,7 +126,7 @@ module rbu_fetch_arbiter (
 
   always_ff @(posedge clk) begin
     if (grant) begin
-      grant_leaf <= pick_leaf;
+      grant_leaf <= pick_leaf_q;
       grant_mask <= join_mask;
     end
   end

@@ -23,6 +23,7 @@ module rbu_fill_serializer (
 
   // REQUEST QUEUE
   logic        accept;
+  logic        accepted;
   logic        last_beat;
   logic        queue_present;
   logic        queue_full;
@@ -37,7 +38,7 @@ module rbu_fill_serializer (
     .scan_en   (scan_en),
     .push      (request_push),
     .push_data ({request_mask, request_beats}),
-    .pop       (accept && last_beat),
+    .pop       (accepted && last_beat),
     .head_data (head),
     .not_empty (queue_present),
     .full      (queue_full)
@@ -45,7 +46,8 @@ module rbu_fill_serializer (
 
   // BEAT CAPTURE
   // The ready rises only in phase 0 of a free-running four-cycle count, and the four words of a beat
-  // leave in phases 1, 2, 3 and 0, so the buffer is refilled as its last word leaves.
+  // leave in phases 1, 2, 3 and 0, so the buffer is refilled as its last word leaves. Beats are
+  // counted one cycle after the handshake to keep the L1 input path short.
   logic [1:0]   phase;
   logic [4:0]   beat_count;
   logic [255:0] beat;
@@ -53,7 +55,7 @@ module rbu_fill_serializer (
 
   assign accept = l1_rsp_valid && l1_rsp_ready;
   assign last_beat = (beat_count == head[4:0]);
-  assign request_done = accept && last_beat;
+  assign request_done = accepted && last_beat;
 
   rbu_clock_gate u_beat_gate (
     .clk         (clk),
@@ -71,12 +73,14 @@ module rbu_fill_serializer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= 2'd0;
+      accepted <= 1'b0;
       beat_count <= 5'd0;
       fill_valid <= 1'b0;
       l1_rsp_ready <= 1'b0;
     end else begin
       phase <= phase + 2'd1;
-      if (accept) begin
+      accepted <= accept;
+      if (accepted) begin
         beat_count <= last_beat ? 5'd0 : beat_count + 5'd1;
       end
       if (accept) begin

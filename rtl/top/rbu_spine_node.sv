@@ -191,7 +191,8 @@ module rbu_spine_node #(
   assign part_fetch_ack[1] = ack_out[NORTH];
 
   // HIT QUEUES
-  // Each partition queue holds one record for each of its hit credits.
+  // Each partition queue holds one record for each of its hit credits and takes the partition's
+  // hit port straight into flip-flops.
   logic [2:0]       source_valid;   // [0] south, [1] north, [2] west
   logic [2:0][75:0] source_data;
   logic [2:0]       grant;
@@ -201,8 +202,9 @@ module rbu_spine_node #(
     logic        queue_full;
 
     rbu_fifo #(
-      .WIDTH (73),
-      .DEPTH (rbu_pkg::HIT_CREDITS)
+      .WIDTH     (73),
+      .DEPTH     (rbu_pkg::HIT_CREDITS),
+      .LATE_PUSH (1'b1)
     ) u_queue (
       .clk       (clk),
       .rst_n     (rst_n),
@@ -252,28 +254,22 @@ module rbu_spine_node #(
   end
 
   // ROUND-ROBIN MERGE
+  // The source after the last one granted comes first, in the order south, north, west.
   logic [1:0] last_grant;
+  logic [1:0] start;
+
+  assign start = (last_grant == 2'd2) ? 2'd0 : last_grant + 2'd1;
 
   always_comb begin
     grant = 3'b000;
-    if (hit_out_ready) begin
-      case (last_grant)
-        2'd0: begin
-          if (source_valid[1]) grant = 3'b010;
-          else if (source_valid[2]) grant = 3'b100;
-          else if (source_valid[0]) grant = 3'b001;
-        end
-        2'd1: begin
-          if (source_valid[2]) grant = 3'b100;
-          else if (source_valid[0]) grant = 3'b001;
-          else if (source_valid[1]) grant = 3'b010;
-        end
-        default: begin
-          if (source_valid[0]) grant = 3'b001;
-          else if (source_valid[1]) grant = 3'b010;
-          else if (source_valid[2]) grant = 3'b100;
-        end
-      endcase
+    for (int step = 2; step >= 0; step--) begin
+      if (source_valid[(int'(start) + step) % 3]) begin
+        grant = 3'b000;
+        grant[(int'(start) + step) % 3] = 1'b1;
+      end
+    end
+    if (!hit_out_ready) begin
+      grant = 3'b000;
     end
   end
 

@@ -53,8 +53,11 @@ module rbu_top #(
   localparam int PART_CHAINS = rbu_pkg::PART_CHAINS;
 
   // RESET SYNCHRONIZERS
-  // Their outputs also force the ready and valid outputs low as soon as a reset input falls.
+  // The ready and valid outputs are forced low by a synchronizer of their own at each edge,
+  // which keeps the port paths off the domain's reset tree.
   logic main_rst_n;
+  logic west_rst_n;
+  logic east_rst_n;
   logic apb_sync_rst_n;
 
   rbu_reset_sync u_main_reset_sync (
@@ -62,6 +65,20 @@ module rbu_top #(
     .rst_n      (rst_n),
     .test_mode  (test_mode),
     .sync_rst_n (main_rst_n)
+  );
+
+  rbu_reset_sync u_west_reset_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .sync_rst_n (west_rst_n)
+  );
+
+  rbu_reset_sync u_east_reset_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .sync_rst_n (east_rst_n)
   );
 
   rbu_reset_sync u_apb_reset_sync (
@@ -116,7 +133,7 @@ module rbu_top #(
     .out_data  (nf_out_data)
   );
 
-  assign nf_out_valid = nf_east_valid && main_rst_n;
+  assign nf_out_valid = nf_east_valid && east_rst_n;
 
   // APB AND MAIN-DOMAIN REGISTERS
   logic        xfer_req;
@@ -179,7 +196,6 @@ module rbu_top #(
   logic [3:0]  status_tests;
   logic [3:0]  status_bundles;
   logic [2:0]  status_error;
-  logic [7:0]  status_credit;
 
   rbu_main_regs u_main_regs (
     .clk                (clk),
@@ -311,15 +327,14 @@ module rbu_top #(
     .commands_in_flight (commands_in_flight)
   );
 
-  assign ray_ready = east_ray_ready && main_rst_n;
-  assign leaf_ready = east_leaf_ready && main_rst_n;
-  assign hit_valid = east_hit_valid && main_rst_n;
+  assign ray_ready = east_ray_ready && east_rst_n;
+  assign leaf_ready = east_leaf_ready && east_rst_n;
+  assign hit_valid = east_hit_valid && east_rst_n;
 
   assign status_idle = link_idle[4];
   assign status_tests = link_tests[4];
   assign status_bundles = link_bundles[4];
   assign status_error = link_error[4];
-  assign status_credit = link_credit[4];
 
   // WEST COLUMN
   logic       arbiter_l1_valid;
@@ -365,8 +380,8 @@ module rbu_top #(
   );
 
   assign fill_active = fill_valid[0];
-  assign l1_req_valid = arbiter_l1_valid && main_rst_n;
-  assign l1_rsp_ready = serializer_ready && main_rst_n;
+  assign l1_req_valid = arbiter_l1_valid && west_rst_n;
+  assign l1_rsp_ready = serializer_ready && west_rst_n;
 
   // SPINE NODES
   rbu_spine_node #(
