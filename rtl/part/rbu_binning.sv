@@ -8,6 +8,7 @@ module rbu_binning (
   input  logic [23:0] ref_leaf,
   input  logic [7:0]  ref_slot,
   input  logic        ref_ok,
+  input  logic        ref_ready,      // the slot state of the head reference is readable
   output logic        ref_grant,
   output logic        decide_ref,     // decision cycle of the head reference
   output logic        ref_done,       // the reference is in a bundle
@@ -54,13 +55,49 @@ module rbu_binning (
   // The hash folds the whole leaf field, so the triangle count takes part in it.
   assign ref_entry = ref_leaf[5:0] ^ ref_leaf[11:6] ^ ref_leaf[17:12] ^ ref_leaf[23:18];
 
+  // Held entry to retry, found by a registered binary tree so the table address stays short.
+  logic [31:0]      pair_any;
+  logic [31:0][0:0] pair_index;
+  logic [15:0]      quad_any;
+  logic [15:0][1:0] quad_index;
+  logic [7:0]       octet_any;
+  logic [7:0][2:0]  octet_index;
+  logic [3:0]       hex_any;
+  logic [3:0][3:0]  hex_index;
+  logic [1:0]       half_any;
+  logic [1:0][4:0]  half_index;
+  logic             held_any;
+
   always_comb begin
-    held_entry = 6'd0;
-    for (int i = 63; i >= 0; i--) begin
-      if (entry_held[i]) begin
-        held_entry = 6'(i);
-      end
+    for (int i = 0; i < 32; i++) begin
+      pair_any[i] = entry_held[2 * i] | entry_held[2 * i + 1];
+      pair_index[i] = ~entry_held[2 * i];
     end
+    for (int i = 0; i < 16; i++) begin
+      quad_any[i] = pair_any[2 * i] | pair_any[2 * i + 1];
+      quad_index[i] = pair_any[2 * i] ? {1'b0, pair_index[2 * i]} : {1'b1, pair_index[2 * i + 1]};
+    end
+    for (int i = 0; i < 8; i++) begin
+      octet_any[i] = quad_any[2 * i] | quad_any[2 * i + 1];
+      octet_index[i] = quad_any[2 * i] ? {1'b0, quad_index[2 * i]} : {1'b1, quad_index[2 * i + 1]};
+    end
+    for (int i = 0; i < 4; i++) begin
+      hex_any[i] = octet_any[2 * i] | octet_any[2 * i + 1];
+      hex_index[i] = octet_any[2 * i] ? {1'b0, octet_index[2 * i]} : {1'b1, octet_index[2 * i + 1]};
+    end
+    for (int i = 0; i < 2; i++) begin
+      half_any[i] = hex_any[2 * i] | hex_any[2 * i + 1];
+      half_index[i] = hex_any[2 * i] ? {1'b0, hex_index[2 * i]} : {1'b1, hex_index[2 * i + 1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_any <= 1'b0;
+    end else begin
+      held_any <= half_any[0] | half_any[1];
+    end
+    held_entry <= half_any[0] ? {1'b0, half_index[0]} : {1'b1, half_index[1]};
   end
 
   // One operation at a time in the table stages, so each table read follows the last write.
@@ -72,7 +109,7 @@ module rbu_binning (
   logic [5:0] d_entry;
 
   assign t_free = ~t1_valid & ~d_valid & ~engine_req & ~engine_busy;
-  assign retry_go = t_free & (|entry_held) & queue_room;
+  assign retry_go = t_free & held_any & queue_room;
   assign walk_need = entry_valid[walk_ptr] & ~entry_held[walk_ptr] & (walk_flush | ~entry_touched[walk_ptr]);
   assign walk_go = t_free & ~retry_go & walk_active & walk_need;
   assign walk_step = t_free & ~retry_go & walk_active & ~walk_need;
@@ -86,22 +123,29 @@ module rbu_binning (
       d_valid <= 1'b0;
     end else begin
       t1_valid <= t_go;
-      d_valid <= t1_valid;
+      d_valid <= t1_valid | (d_valid & d_ref & ~ref_ready);
     end
   end
+
+  // A reference decision waits while the slot state is busy with an entry completion.
+  // The entry's valid bit cannot change between the table read and the decision, so it
+  // is looked up a cycle early.
+  logic d_hit_valid;
 
   always_ff @(posedge clk) begin
     t1_ref <= ref_grant;
     t1_entry <= t_entry;
-    d_ref <= t1_ref;
-    d_entry <= t1_entry;
+    if (t1_valid) begin
+      d_ref <= t1_ref;
+      d_entry <= t1_entry;
+      d_hit_valid <= entry_valid[t1_entry];
+    end
   end
 
   // DECISION STAGE
   logic [27:0] table_rdata;
   logic [23:0] table_tag;
   logic [3:0]  table_count;
-  logic        d_hit_valid;
   logic        d_match;
   logic [3:0]  position;
   logic        table_write;
@@ -115,10 +159,9 @@ module rbu_binning (
 
   assign table_tag = table_rdata[23:0];
   assign table_count = table_rdata[27:24];
-  assign d_hit_valid = entry_valid[d_entry];
   assign d_match = table_tag == ref_leaf;
   assign position = table_count + 4'd1;
-  assign decide_ref = d_valid & d_ref;
+  assign decide_ref = d_valid & d_ref & ref_ready;
 
   always_comb begin
     ref_done = 1'b0;
@@ -130,7 +173,7 @@ module rbu_binning (
     set_held = 1'b0;
     issue_req = 1'b0;
     issue_count_stored = table_count;
-    if (d_valid & d_ref & ref_ok) begin
+    if (decide_ref & ref_ok) begin
       if (!d_hit_valid) begin
         // new bundle
         ref_done = 1'b1;
@@ -287,7 +330,7 @@ module rbu_binning (
   logic [31:0] list_wdata;
 
   assign table_ce = t_go | table_write;
-  assign table_addr = table_write ? d_entry : t_entry;
+  assign table_addr = d_valid ? d_entry : t_entry;
 
   rbu_ram_64x28 u_table (
     .clk   (clk),
@@ -298,28 +341,20 @@ module rbu_binning (
     .rdata (table_rdata)
   );
 
+  // Decision, merge and engine cycles never overlap, so the port select uses registered stage flags.
   always_comb begin
-    list_ce = 1'b1;
-    list_we = 1'b0;
-    list_addr = {d_entry, position[3:2]};
-    list_wdata = {24'd0, ref_slot};
-    if (list_write_new) begin
-      list_we = 1'b1;
-      if (!d_hit_valid) begin
-        list_addr = {d_entry, 2'd0};
-      end
-    end else if (list_read_merge) begin
-      list_we = 1'b0;
+    list_addr = {engine_entry, engine_index[1:0]};
+    list_wdata = merged;
+    if (d_valid) begin
+      list_addr = {d_entry, d_hit_valid ? position[3:2] : 2'd0};
+      list_wdata = {24'd0, ref_slot};
     end else if (m_valid) begin
-      list_we = 1'b1;
       list_addr = merge_addr;
-      list_wdata = merged;
-    end else if (engine_read) begin
-      list_addr = {engine_entry, engine_index[1:0]};
-    end else begin
-      list_ce = 1'b0;
     end
   end
+
+  assign list_ce = list_write_new | list_read_merge | m_valid | engine_read;
+  assign list_we = list_write_new | m_valid;
 
   rbu_ram_256x32 u_list (
     .clk   (clk),
@@ -333,35 +368,41 @@ module rbu_binning (
   // FLUSH WALK AND AGEING SWEEP
   logic        flush_pending;
   logic        age_pending;
-  logic [15:0] age_count;
-  logic [15:0] idle_count;
   logic        idle_flush;
+  logic        idle_done;
+  logic        age_done;
 
-  assign idle_flush = ~ref_activity & (idle_count == flush_idle) & bundle_any;
+  // Both timers count down from FLUSH_IDLE in two halves with a registered borrow, which
+  // makes a period up to a few cycles longer and keeps the 16-bit decrement off one path.
+  rbu_binning_timer u_idle_timer (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .restart (ref_activity | idle_flush),
+    .period (flush_idle),
+    .done   (idle_done)
+  );
+
+  rbu_binning_timer u_age_timer (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .restart (age_done),
+    .period (flush_idle),
+    .done   (age_done)
+  );
+
+  assign idle_flush = ~ref_activity & idle_done & bundle_any;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_pending <= 1'b0;
       age_pending <= 1'b0;
-      age_count <= 16'd0;
-      idle_count <= 16'd0;
       walk_active <= 1'b0;
       walk_flush <= 1'b0;
       walk_ptr <= 6'd0;
     end else begin
-      // idle timer, where a reference that waits is not idleness
-      if (ref_activity | idle_flush) begin
-        idle_count <= 16'd0;
-      end else if (idle_count != flush_idle) begin
-        idle_count <= idle_count + 16'd1;
-      end
-
-      // ageing period
-      if (age_count >= flush_idle) begin
-        age_count <= 16'd0;
+      // a reference that waits restarts the idle timer, so back-pressure is not idleness
+      if (age_done) begin
         age_pending <= 1'b1;
-      end else begin
-        age_count <= age_count + 16'd1;
       end
 
       if (flush_start | idle_flush) begin
@@ -379,7 +420,7 @@ module rbu_binning (
           walk_active <= 1'b1;
           walk_flush <= 1'b0;
           walk_ptr <= 6'd0;
-          age_pending <= age_count >= flush_idle;
+          age_pending <= age_done;
         end
       end else if (walk_step) begin
         walk_ptr <= walk_ptr + 6'd1;
@@ -396,6 +437,6 @@ module rbu_binning (
     end
   end
 
-  assign busy = ~t_free | m1_valid | m_valid | walk_active | flush_pending;
+  assign busy = ~t_free | m1_valid | m_valid;
 
 endmodule

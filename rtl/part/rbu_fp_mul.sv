@@ -7,27 +7,72 @@ module rbu_fp_mul (
 );
 
   localparam int DIGITS = 13;
-  localparam int ROWS = 2 * DIGITS + 1;
-  localparam int LEVELS = 7;
+  localparam int COLUMNS = 48;
+  localparam int ROWS = 2 * DIGITS;
+  localparam int STAGES = 6;
+  localparam int DEPTH = 16;
+  localparam logic [47:0] BOOTH_CONSTANT = 48'h555556000000;   // minus the sum of 2^(25+2i)
 
-  // row count after each 3:2 reduction level
-  function automatic int rows_at(int level);
+  // bits of matrix row r: Booth rows, negation bits, then the constant
+  function automatic logic [47:0] row_cover(int r);
+    if (r < DIGITS) begin
+      return 48'h3FFFFFF << (2 * r);
+    end else if (r < ROWS - 1) begin
+      return 48'd1 << (2 * (r - DIGITS));
+    end
+    return BOOTH_CONSTANT;
+  endfunction
+
+  function automatic int row_position(int r, int column);
     int count;
-    count = ROWS;
-    for (int i = 0; i < level; i++) begin
-      count = 2 * (count / 3) + count % 3;
+    count = 0;
+    for (int i = 0; i < r; i++) begin
+      count += int'(row_cover(i)[column]);
     end
     return count;
   endfunction
 
-  // sign extension constant of the Booth rows
-  function automatic logic [47:0] booth_constant();
-    logic [47:0] sum;
-    sum = '0;
-    for (int i = 0; i < DIGITS; i++) begin
-      sum = sum - (48'd1 << (25 + 2 * i));
+  function automatic int dadda_target(int stage);
+    int target;
+    target = 2;
+    for (int i = stage; i < STAGES - 1; i++) begin
+      target = target * 3 / 2;
     end
-    return sum;
+    return target;
+  endfunction
+
+  // Dadda plan: 0 height, 1 full adders, 2 half adders of a column at a stage
+  function automatic int plan(int kind, int stage, int column);
+    int height [COLUMNS];
+    int full [COLUMNS];
+    int half [COLUMNS];
+    int excess;
+    for (int c = 0; c < COLUMNS; c++) begin
+      height[c] = 0;
+      for (int r = 0; r < ROWS; r++) begin
+        height[c] += int'(row_cover(r)[c]);
+      end
+    end
+    for (int s = 0; s <= stage; s++) begin
+      for (int c = 0; c < COLUMNS; c++) begin
+        excess = height[c] - dadda_target(s);
+        if (c > 0) begin
+          excess += full[c-1] + half[c-1];
+        end
+        full[c] = excess > 0 ? excess / 2 : 0;
+        half[c] = excess > 0 ? excess % 2 : 0;
+      end
+      if (s == stage) begin
+        return kind == 0 ? height[column] : kind == 1 ? full[column] : half[column];
+      end
+      for (int c = COLUMNS - 1; c >= 0; c--) begin
+        height[c] = height[c] - 2 * full[c] - half[c];
+        if (c > 0) begin
+          height[c] += full[c-1] + half[c-1];
+        end
+      end
+    end
+    return 0;
   endfunction
 
   // STAGE 1: CLASSIFY
@@ -54,7 +99,8 @@ module rbu_fp_mul (
   assign b_bits = {3'b001, b[22:0], 1'b0};
 
   // STAGE 1: BOOTH RADIX-4 PARTIAL PRODUCTS
-  logic [47:0] tree [LEVELS+1][ROWS];
+  logic [47:0]      matrix [ROWS];
+  logic [DEPTH-1:0] bits [STAGES+1][COLUMNS];
 
   for (genvar digit = 0; digit < DIGITS; digit++) begin : g_booth
     logic [2:0]  code;
@@ -70,29 +116,72 @@ module rbu_fp_mul (
     assign negative = code[2];
     assign magnitude = ({25{one}} & a_mant) | ({25{two}} & {a_mant[23:0], 1'b0});
     assign row = magnitude ^ {25{negative}};
-
-    assign tree[0][2*digit] = 48'({~negative, row}) << (2 * digit);
-    assign tree[0][2*digit+1] = 48'(negative) << (2 * digit);
+    assign matrix[digit] = 48'({~negative, row}) << (2 * digit);
+    if (digit < DIGITS - 1) begin : g_negative
+      assign matrix[DIGITS+digit] = 48'(negative) << (2 * digit);
+    end
   end
 
-  assign tree[0][ROWS-1] = booth_constant();
+  assign matrix[ROWS-1] = BOOTH_CONSTANT;
 
-  // STAGE 1: CARRY-SAVE REDUCTION
-  for (genvar level = 0; level < LEVELS; level++) begin : g_level
-    localparam int IN_ROWS = rows_at(level);
-    localparam int GROUPS = IN_ROWS / 3;
-    for (genvar group = 0; group < GROUPS; group++) begin : g_group
-      logic [47:0] x;
-      logic [47:0] y;
-      logic [47:0] z;
-      assign x = tree[level][3*group];
-      assign y = tree[level][3*group+1];
-      assign z = tree[level][3*group+2];
-      assign tree[level+1][2*group] = x ^ y ^ z;
-      assign tree[level+1][2*group+1] = ((x & y) | (x & z) | (y & z)) << 1;
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_column
+    for (genvar r = 0; r < ROWS; r++) begin : g_row
+      if (row_cover(r)[column]) begin : g_bit
+        assign bits[0][column][row_position(r, column)] = matrix[r][column];
+      end
     end
-    for (genvar row = 3 * GROUPS; row < IN_ROWS; row++) begin : g_pass
-      assign tree[level+1][row-GROUPS] = tree[level][row];
+  end
+
+  // STAGE 1: DADDA REDUCTION
+  for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
+    for (genvar column = 0; column < COLUMNS; column++) begin : g_column
+      localparam int HEIGHT = plan(0, stage, column);
+      localparam int FULL = plan(1, stage, column);
+      localparam int HALF = plan(2, stage, column);
+      localparam int FULL_IN = column > 0 ? plan(1, stage, column - 1) : 0;
+      localparam int HALF_IN = column > 0 ? plan(2, stage, column - 1) : 0;
+      localparam int CARRY_BASE = FULL + HALF;
+      localparam int PASS_BASE = CARRY_BASE + FULL_IN + HALF_IN;
+      localparam int USED = 3 * FULL + 2 * HALF;
+
+      logic [DEPTH-1:0] own;
+      logic [DEPTH-1:0] previous;
+
+      assign own = bits[stage][column];
+      if (column > 0) begin : g_previous
+        assign previous = bits[stage][column-1];
+      end else begin : g_first
+        assign previous = '0;
+      end
+
+      for (genvar k = 0; k < FULL; k++) begin : g_full_sum
+        assign bits[stage+1][column][k] = own[3*k] ^ own[3*k+1] ^ own[3*k+2];
+      end
+      for (genvar k = 0; k < HALF; k++) begin : g_half_sum
+        assign bits[stage+1][column][FULL+k] = own[3*FULL] ^ own[3*FULL+1];
+      end
+      for (genvar k = 0; k < FULL_IN; k++) begin : g_full_carry
+        assign bits[stage+1][column][CARRY_BASE+k] = (previous[3*k] & previous[3*k+1]) | (previous[3*k] & previous[3*k+2]) | (previous[3*k+1] & previous[3*k+2]);
+      end
+      for (genvar k = 0; k < HALF_IN; k++) begin : g_half_carry
+        assign bits[stage+1][column][CARRY_BASE+FULL_IN+k] = previous[3*FULL_IN] & previous[3*FULL_IN+1];
+      end
+      for (genvar k = USED; k < HEIGHT; k++) begin : g_pass
+        assign bits[stage+1][column][PASS_BASE+k-USED] = own[k];
+      end
+    end
+  end
+
+  logic [47:0] reduced_sum;
+  logic [47:0] reduced_carry;
+
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_final
+    localparam int HEIGHT = plan(0, STAGES, column);
+    assign reduced_sum[column] = bits[STAGES][column][0];
+    if (HEIGHT > 1) begin : g_two
+      assign reduced_carry[column] = bits[STAGES][column][1];
+    end else begin : g_one
+      assign reduced_carry[column] = 1'b0;
     end
   end
 
@@ -105,8 +194,8 @@ module rbu_fp_mul (
   logic        s1_zero;
 
   always_ff @(posedge clk) begin
-    s1_sum <= tree[LEVELS][0];
-    s1_carry <= tree[LEVELS][1];
+    s1_sum <= reduced_sum;
+    s1_carry <= reduced_carry;
     s1_exp_sum <= {1'b0, a[30:23]} + {1'b0, b[30:23]};
     s1_sign <= a[31] ^ b[31];
     s1_nan <= a_nan | b_nan | (a_inf & b_zero) | (a_zero & b_inf);

@@ -4,22 +4,23 @@ module rbu_ray_state (
   input  logic       rst_n,
   input  logic       test_enable,
 
-  // intake operation on the head command's slot
-  input  logic       op_load,
-  input  logic       op_inc,
-  input  logic       op_end,
-  input  logic [7:0] op_slot,
-  input  logic       count_ok,
-  output logic       op_ready,
-
-  // entry completion from the closest-hit update
+  // entry completion from the closest-hit update, announced one cycle ahead
+  input  logic       dec_next,
   input  logic       dec_valid,
   input  logic [7:0] dec_slot,
 
-  // slot state seen by the last intake operation
-  output logic       result_valid,
-  output logic       result_ended,
-  output logic       result_full,
+  // state of the head command's slot, read one cycle ahead
+  input  logic [7:0] head_slot,
+  input  logic       head_new,       // the head changed, so last cycle's read is not its slot
+  output logic       op_ready,
+  output logic       read_valid,
+  output logic       read_ended,
+  output logic       read_full,
+
+  // updates of the head command's slot, taken only while op_ready is set
+  input  logic       op_load,
+  input  logic       op_inc,
+  input  logic       op_end,
 
   output logic       finish,
   output logic       finish_marker,  // finish caused by an end marker
@@ -31,92 +32,111 @@ module rbu_ray_state (
   logic [255:0]      slot_ended;
   logic [255:0][5:0] slot_pending;
 
-  logic       access;
-  logic       op_access;
-  logic [7:0] access_slot;
-  logic       read_valid;
-  logic       read_ended;
-  logic [5:0] read_pending;
-  logic       write_valid;
-  logic       write_ended;
-  logic [5:0] write_pending;
-  logic [7:0] slot_next;
+  // READ STAGE
+  // The slot is read a cycle before it is updated and written a cycle after, so the
+  // 256-way read mux, the update and the 256-way write are on separate paths. Writes
+  // not yet in the slot registers are forwarded to the read.
+  logic [7:0] read_slot;
+  logic [7:0] state_read;
+  logic [7:0] state_q;
+  logic [7:0] slot_q;
+  logic       dec_q;
+  logic       write;
+  logic [7:0] state_write;
+  logic       store;              // registered write, landing in the slot this cycle
+  logic [7:0] store_slot;
+  logic [7:0] store_state;
 
-  // ACCESS PORT
-  // A decrement has fixed timing, so it takes the port and the intake operation waits a cycle.
-  assign op_ready = ~dec_valid;
-  assign op_access = ~dec_valid & (op_load | op_inc | op_end);
-  assign access = dec_valid | op_access;
-  assign access_slot = dec_valid ? dec_slot : op_slot;
+  assign read_slot = dec_next ? dec_slot : head_slot;
+  assign state_read = {slot_valid[read_slot], slot_ended[read_slot], slot_pending[read_slot]};
 
-  assign read_valid = slot_valid[access_slot];
-  assign read_ended = slot_ended[access_slot];
-  assign read_pending = slot_pending[access_slot];
+  always_ff @(posedge clk) begin
+    if (write & (slot_q == read_slot)) begin
+      state_q <= state_write;
+    end else if (store & (store_slot == read_slot)) begin
+      state_q <= store_state;
+    end else begin
+      state_q <= state_read;
+    end
+    slot_q <= read_slot;
+  end
 
-  // NEXT STATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dec_q <= 1'b0;
+    end else begin
+      dec_q <= dec_next;
+    end
+  end
+
+  assign op_ready = ~dec_q & ~head_new;
+  assign read_valid = state_q[7];
+  assign read_ended = state_q[6];
+  assign read_full = &state_q[5:0];
+
+  // UPDATE STAGE
+  logic       ended_now;
+  logic [5:0] pending_now;
+
+  assign ended_now = state_q[6];
+  assign pending_now = state_q[5:0];
+  assign write = dec_valid | op_load | op_inc | op_end;
+
   always_comb begin
-    write_valid = read_valid;
-    write_ended = read_ended;
-    write_pending = read_pending;
+    state_write = state_q;
     finish = 1'b0;
     if (dec_valid) begin
-      write_pending = read_pending - 6'd1;
-      if (read_ended & (read_pending == 6'd1)) begin
-        finish = 1'b1;
-      end
+      state_write[5:0] = pending_now - 6'd1;
+      finish = ended_now & (pending_now == 6'd1);
     end else if (op_load) begin
-      if (!read_valid) begin
-        write_valid = 1'b1;
-        write_ended = 1'b0;
-        write_pending = 6'd0;
-      end
+      state_write = {1'b1, 1'b0, 6'd0};
     end else if (op_inc) begin
-      if (read_valid & ~read_ended & count_ok & ~&read_pending) begin
-        write_pending = read_pending + 6'd1;
-      end
+      state_write[5:0] = pending_now + 6'd1;
     end else if (op_end) begin
-      if (read_valid & ~read_ended) begin
-        write_ended = 1'b1;
-        finish = read_pending == 6'd0;
-      end
+      state_write[6] = 1'b1;
+      finish = pending_now == 6'd0;
     end
     if (finish) begin
-      write_valid = 1'b0;
-      write_ended = 1'b0;
-      write_pending = 6'd0;
+      state_write = 8'd0;
     end
   end
 
   assign finish_marker = finish & ~dec_valid;
-  assign finish_slot = access_slot;
+  assign finish_slot = slot_q;
 
   // SLOT REGISTERS
   // Every slot takes the same next-state bus, and only the addressed slot's clock runs.
-  assign slot_next = rst_n ? {write_valid, write_ended, write_pending} : 8'd0;
+  logic [7:0] slot_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store <= 1'b0;
+    end else begin
+      store <= write;
+    end
+    store_slot <= slot_q;
+    store_state <= state_write;
+  end
+
+  assign slot_next = rst_n ? store_state : 8'd0;
 
   for (genvar i = 0; i < 256; i++) begin : g_slot
-    logic slot_clk;
+    logic       slot_clk;
+    logic [7:0] state;
 
     rbu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (access & (access_slot == 8'(i))),
+      .enable      (store & (store_slot == 8'(i))),
       .test_enable (test_enable),
       .rst_n       (rst_n),
       .gated_clk   (slot_clk)
     );
 
     always_ff @(posedge slot_clk) begin
-      {slot_valid[i], slot_ended[i], slot_pending[i]} <= slot_next;
+      state <= slot_next;
     end
-  end
 
-  // RESULT OF THE INTAKE OPERATION
-  always_ff @(posedge clk) begin
-    if (op_access) begin
-      result_valid <= read_valid;
-      result_ended <= read_ended;
-      result_full <= &read_pending;
-    end
+    assign {slot_valid[i], slot_ended[i], slot_pending[i]} = state;
   end
 
   always_ff @(posedge clk) begin
@@ -126,5 +146,9 @@ module rbu_ray_state (
       any_valid <= |slot_valid;
     end
   end
+
+  a_dec_announced : assert property (@(posedge clk) disable iff (!rst_n) !dec_valid || dec_q);
+  a_dec_counted : assert property (@(posedge clk) disable iff (!rst_n) !dec_valid || (pending_now != 6'd0));
+  a_one_update : assert property (@(posedge clk) disable iff (!rst_n) !dec_valid || !(op_load | op_inc | op_end));
 
 endmodule

@@ -1,0 +1,41 @@
+include = "signoff/rbu_part.limits.toml"
+design = "designs/rbu_part.json"
+
+[files]
+synth = "build/rbu_part/1_synth.v"
+odb = "build/rbu_part/6_final.odb"
+gds = "build/rbu_part/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/rbu_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/rbu_part.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/mem/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/mem/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/mem/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/mem/models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/mem/models/fakeram7_64x28.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
