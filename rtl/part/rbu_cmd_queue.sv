@@ -80,9 +80,14 @@ module rbu_cmd_queue (
   // HEAD KEY
   // Type, slot and leaf field of the head come from a register, because they select the
   // ray-state read and the bundle-table address. The load payload is read through the mux.
+  logic [232:0] next_entry;
+  logic [232:0] read_entry_value;
+
+  assign next_entry = entries[next_ptr];
+  assign read_entry_value = entries[read_ptr];
   assign next_ptr = read_ptr + 3'd1;
   assign key_enable = pop | (count == 4'd0);
-  assign key_next = (count <= 4'd1) ? {in_load, in_data[31:0]} : {entries[next_ptr][232], entries[next_ptr][31:0]};
+  assign key_next = (count <= 4'd1) ? {in_load, in_data[31:0]} : {next_entry[232], next_entry[31:0]};
 
   rbu_clock_gate u_key_gate (
     .clk         (clk),
@@ -106,7 +111,7 @@ module rbu_cmd_queue (
 
   assign head_valid = count != 4'd0;
   assign head_load = head_key[32];
-  assign head_data = {entries[read_ptr][231:32], head_key[31:0]};
+  assign head_data = {read_entry_value[231:32], head_key[31:0]};
   assign ref_waiting = ref_count != 4'd0;
 
 endmodule

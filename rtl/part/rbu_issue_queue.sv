@@ -105,12 +105,18 @@ module rbu_issue_queue (
 
   // READ PORTS
   logic [3:0][31:0] read_words;
+  logic [28:0]      fetch_header;
+  logic [28:0]      read_header;
+  logic [31:0]      read_word;
 
   assign fetch_waiting = fetch_ptr != write_ptr;
-  assign fetch_leaf = header[fetch_ptr[1:0]][23:0];
-  assign read_count = header[read_ptr[1:0]][28:24];
-  assign read_triangles = header[read_ptr[1:0]][23:19];
+  assign fetch_header = header[fetch_ptr[1:0]];
+  assign read_header = header[read_ptr[1:0]];
+  assign fetch_leaf = fetch_header[23:0];
+  assign read_count = read_header[28:24];
+  assign read_triangles = read_header[23:19];
   assign read_words = words[read_ptr[1:0]];
-  assign read_slot = read_words[read_entry[3:2]][8 * read_entry[1:0] +: 8];
+  assign read_word = read_words[read_entry[3:2]];
+  assign read_slot = read_word[8 * read_entry[1:0] +: 8];
 
 endmodule
