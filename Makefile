@@ -24,9 +24,22 @@ synth-part:
 	cp build/rbu_part/1_2_yosys.v build/rbu_part/1_synth.v
 	python3 flow/scripts/cell_count.py build/rbu_part/1_synth.v | tee build/rbu_part/reports/cell_count.txt
 
+# The top's netlist is all that synthesis gives until the partition has a LEF, which the database needs.
 synth-top:
-	$(call orfs,rbu_top) synth
+	$(call orfs,rbu_top) build/rbu_top/1_2_yosys.v
 	cp build/rbu_top/1_2_yosys.v build/rbu_top/1_synth.v
 	python3 flow/scripts/cell_count.py build/rbu_top/1_synth.v | tee build/rbu_top/reports/cell_count.txt
+
+# SCAN SHIFT SIMULATION
+# The broken run ties one SI low and passes only if the simulation catches it.
+.PHONY: scan-shift-part scan-shift-part-broken scan-shift-top
+scan-shift-part:
+	python3 tests/scan/scan_shift.py rbu_part
+
+scan-shift-part-broken:
+	python3 tests/scan/scan_shift.py rbu_part --break-chain 0
+
+scan-shift-top:
+	python3 tests/scan/scan_shift.py rbu_top
 
 -include flow/stages.mk

@@ -6,6 +6,22 @@ synth = "build/rbu_part/1_synth.v"
 odb = "build/rbu_part/6_final.odb"
 gds = "build/rbu_part/6_final.gds"
 
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.02, 0.65]
+output_ns = [-0.02, 0.65]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.02, 4.0]
+output_ns = [-0.02, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/rbu_part.sdc"]

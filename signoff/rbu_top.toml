@@ -19,7 +19,7 @@ sdc = ["flow/constraints/rbu_top.sdc"]
 name = "rbu_part"
 lef = "build/rbu_part/rbu_part.lef"
 gds = "build/rbu_part/6_final.gds"
-lib = { slow = "build/rbu_part/rbu_part_SS.lib", fast = "build/rbu_part/rbu_part_FF.lib" }
+lib = { slow = "build/rbu_part/rbu_part_slow.lib", typical = "build/rbu_part/rbu_part_typ.lib", fast = "build/rbu_part/rbu_part_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

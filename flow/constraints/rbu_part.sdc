@@ -4,8 +4,8 @@ source /opt/signoff/sdc.tcl
 # SIGNOFF_MODE (func or shift) comes from sign-off, RBU_SDC_MODE from the flow. The flow mode times the
 # functional clock with scan_en and test_mode left free, so that the scan paths get hold repair too.
 set mode func
-if {[info exists ::env(RBU_SDC_MODE)]} { set mode $::env(RBU_SDC_MODE) }
-if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
+if {[info exists ::env(RBU_SDC_MODE)] && $::env(RBU_SDC_MODE) ne ""} { set mode $::env(RBU_SDC_MODE) }
+if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} { set mode $::env(SIGNOFF_MODE) }
 if {$mode ni {func shift flow}} { error "rbu_part.sdc: unknown mode $mode" }
 
 # CLOCK
@@ -33,6 +33,10 @@ if {$mode eq "func"} {
   # Scan shift: every scan flop takes SI, clock gates are open and reset synchronizers are bypassed.
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
+} else {
+  # Flow mode: the test controls stay free, so that their ports get buffers and the shift paths hold
+  # repair. Both are constant in each sign-off mode, so their setup at 1 GHz is left out here.
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
 # PORT DRIVERS AND LOADS
@@ -50,4 +54,6 @@ set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max $budget $inputs
 set_input_delay {*}$outside -min 20 $inputs
 set_output_delay {*}$outside -max $budget [all_outputs]
-set_output_delay {*}$outside -min 20 [all_outputs]
+# An output must not change earlier than 20 ps after the mean arrival, the hold share that the
+# partition owes the top's spine registers, so its minimum output delay is negative.
+set_output_delay {*}$outside -min -20 [all_outputs]

@@ -25,7 +25,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # SYNTHESIS
-# The stock adder map and ABC's area recovery left the FP32 pipelines short of 1 GHz on this kit.
+# No adder map and no early ABC pass, so that ABC maps the arithmetic for delay at 1 GHz.
 export SYNTH_HDL_FRONTEND      = slang
 export ABC_CLOCK_PERIOD_IN_PS  = 1000
 export ADDER_MAP_FILE          =

@@ -1,7 +1,7 @@
 source flow/scripts/rbu_part_settings.tcl
 set level_dir $::env(LEVEL_DIR)
 set library_corner SS
-source flow/scripts/read_views.tcl
+source flow/scripts/read_liberty.tcl
 source flow/scripts/pdn_procs.tcl
 
 read_db $level_dir/2_1_floorplan.odb

@@ -1,7 +1,7 @@
 source flow/scripts/rbu_part_settings.tcl
 set level_dir $::env(LEVEL_DIR)
 set library_corner SS
-source flow/scripts/read_views.tcl
+source flow/scripts/read_liberty.tcl
 source flow/scripts/flow_checks.tcl
 source flow/scripts/place_procs.tcl
 
@@ -16,6 +16,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
 # SCAN SWAP
+set scan_level rbu_part
+set scan_output_dir $level_dir
 source flow/scripts/scan_swap.tcl
 foreach tie $tie_cells {
   repair_tie_fanout -separation 0.5 [get_lib_pins */$tie]
@@ -31,26 +33,3 @@ source flow/scripts/scan_stitch.tcl
 global_connect
 write_db $level_dir/3_1_global_place.odb
 
-# REPAIR
-estimate_parasitics -placement
-repair_design
-repair_timing -setup -skip_last_gasp
-report_placed_timing "repair"
-
-# DETAILED PLACEMENT
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-
-# CHECKS
-check_blocks
-check_supplies VDD VSS
-check_constrained
-
-# REPORTS
-estimate_parasitics -placement
-report_placed_timing "detailed placement"
-report_placed_design $level_dir/reports/3_place.rpt
-write_db $level_dir/3_place.odb
-save_image -resolution 0.1 $level_dir/3_place.png

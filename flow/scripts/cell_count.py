@@ -6,8 +6,8 @@ import collections
 import re
 import sys
 
-CELL = re.compile(r"^\s*\\?([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(", re.M)
-MODULE = re.compile(r"^\s*module\s+\\?([\w$]+)(.*?)^\s*endmodule", re.M | re.S)
+CELL = re.compile(r"^\s*(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(", re.M)
+MODULE = re.compile(r"^\s*module\s+(\\\S+|[\w$]+)(.*?)^\s*endmodule", re.M | re.S)
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "endmodule"}
 
 

@@ -4,11 +4,13 @@ proc snap_up {value grid} {
   return [format %.3f [expr {$steps * $grid}]]
 }
 
-# The one memory of a master whose wrapper path matches pattern
+# The one memory of a master whose wrapper path matches pattern, matched
+# without the escapes that the database keeps in front of brackets
 proc find_memory {master pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern $name]} {
       lappend found $inst
     }
   }
@@ -26,16 +28,20 @@ proc memory_height {inst} {
   return [ord::dbu_to_microns [[$inst getMaster] getHeight]]
 }
 
+proc memory_top {inst} {
+  return [ord::dbu_to_microns [[$inst getBBox] yMax]]
+}
+
 # Lower left corner of the placed outline at x y, fixed for the placer. The
-# height is rounded up to the M4 pitch, which puts the memory's M4 pins on
+# height is rounded up to y_grid: the M4 pitch puts a memory's pins on
 # tracks.
-proc place_memory {inst x y orientation} {
+proc place_block {inst x y orientation y_grid} {
   set name [$inst getName]
-  place_macro -macro_name $name -location [list [format %.3f $x] [snap_up $y 0.048]] \
+  place_macro -macro_name $name -location [list [format %.3f $x] [snap_up $y $y_grid]] \
     -orientation $orientation -exact
   $inst setPlacementStatus LOCKED
   set box [$inst getBBox]
-  puts [format "Memory %-40s %-16s %s at %.3f %.3f" $name [[$inst getMaster] getName] \
+  puts [format "Block %-40s %-16s %s at %.3f %.3f" $name [[$inst getMaster] getName] \
     $orientation [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
 }
 
@@ -52,21 +58,47 @@ proc bterm_names {pattern} {
   return $names
 }
 
-# Spread pins evenly between x_start and x_end on the edge at y, taking the
-# layers in turn
-proc place_pin_run {names x_start x_end y layers} {
+# Signal pins matching the patterns, in pattern order and each bus by bit
+proc ordered_bterms {patterns} {
+  set ordered {}
+  foreach pattern $patterns {
+    foreach name [lsort -dictionary [bterm_names $pattern]] {
+      if {[lsearch -exact $ordered $name] < 0} {
+        lappend ordered $name
+      }
+    }
+  }
+  return $ordered
+}
+
+# Spread pins evenly from start to end along one edge (north, south: x;
+# west, east: y) at the edge coordinate, taking the layers in turn
+proc place_pin_run {names start end edge_coordinate layers edge} {
   set count [llength $names]
   if {$count == 0} {
     return
   }
-  set step [expr {($x_end - $x_start) / $count}]
-  set widths {M3 0.018 M5 0.024 M4 0.024 M6 0.032 M7 0.032}
+  set step [expr {($end - $start) / $count}]
+  set widths {M3 0.018 M4 0.024 M5 0.024 M6 0.032 M7 0.032}
   set index 0
   foreach name $names {
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
-    set x [format %.3f [expr {$x_start + ($index + 0.5) * $step}]]
-    place_pin -pin_name $name -layer $layer -location [list $x $y] \
+    set along [format %.3f [expr {$start + ($index + 0.5) * $step}]]
+    if {$edge in {north south}} {
+      set location [list $along $edge_coordinate]
+    } else {
+      set location [list $edge_coordinate $along]
+    }
+    place_pin -pin_name $name -layer $layer -location $location \
       -pin_size [list [dict get $widths $layer] 0.5] -force_to_die_boundary
     incr index
+  }
+}
+
+proc check_all_pins_placed {} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+      error "pin [$bterm getName] is not placed"
+    }
   }
 }

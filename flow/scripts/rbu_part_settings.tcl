@@ -10,6 +10,20 @@ set core_utilization 0.52
 set aspect_ratio 1.25                   ;# width over height
 set pin_margin 1.08                     ;# strip along the pin edge kept free of rows and straps
 set macro_halo 2.0
+set centre_channel 20.0                 ;# between ray lists and bundle table
+
+# Memories by master and wrapper path, with the orientation and the outline
+# edges that each one is flush with. The west column is mirrored, so that
+# the pins on the memories' left edge face the datapath.
+set memory_plan {
+  origin     fakeram_256x128  *u_origin?u_macro      MY  {west south}
+  staging0   fakeram7_128x64  *g_stage?0?*u_macro    MY  {west}
+  direction  fakeram_256x64   *u_direction?u_macro   R0  {east south}
+  record     fakeram_256x64   *u_record?u_macro      R0  {east}
+  staging1   fakeram7_128x64  *g_stage?1?*u_macro    R0  {east}
+  list       fakeram7_256x32  *u_list?u_macro        MY  {south}
+  table      fakeram7_64x28   *u_table?u_macro       R0  {south}
+}
 set pin_edge north
 set pin_layers {M3 M5}
 

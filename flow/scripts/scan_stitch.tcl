@@ -71,11 +71,10 @@ if {[llength $port_pairs] != $chain_count} {
 
 # CLOCK DOMAINS
 # Each flop's clock is traced back through clock gates, buffers and inverters to its port.
-set clock_roots [dict create]
+set ::scan_clock_roots [dict create]
 proc clock_root {net} {
-  global clock_roots
   set start [$net getName]
-  if {[dict exists $clock_roots $start]} { return [dict get $clock_roots $start] }
+  if {[dict exists $::scan_clock_roots $start]} { return [dict get $::scan_clock_roots $start] }
   set inverted 0
   while {1} {
     set ports [$net getBTerms]
@@ -101,7 +100,7 @@ proc clock_root {net} {
     }
   }
   if {$inverted} { append root " inverted" }
-  dict set clock_roots $start $root
+  dict set ::scan_clock_roots $start $root
   return $root
 }
 
@@ -271,6 +270,11 @@ foreach net [lsort -unique $released] {
     odb::dbInst_destroy [$driver getInst]
   }
   odb::dbNet_destroy $net
+}
+
+# Supply pins of new port buffers, where the grid's connection rules already exist
+if {[llength [$block getGlobalConnects]]} {
+  global_connect
 }
 
 # CHAIN LIST

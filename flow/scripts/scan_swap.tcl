@@ -1,4 +1,4 @@
-# Source in openroad after the floorplan, with scan_level set: swaps DFFHQN flops for SDFH in place, SE on scan_en and SI open, and writes build/$scan_level/scan_swap.txt.
+# Source in openroad after the floorplan and before global placement, with scan_level set: swaps DFFHQN flops for SDFH in place (SE on scan_en, SI open) and writes build/$scan_level/scan_swap.txt.
 
 set scan_root [file normalize [file join [file dirname [info script]] .. ..]]
 if {![info exists scan_output_dir]} { set scan_output_dir [file join build $scan_level] }
@@ -7,7 +7,8 @@ set db [ord::get_db]
 
 # SYNCHRONIZERS
 # Reset and crossing synchronizers stay out of the chains. Their instance names are read from the RTL,
-# and their flops are the stage1 and stage2 registers of rbu_sync and rbu_reset_sync.
+# and every flop inside an instance of rbu_sync or rbu_reset_sync is a stage. Synthesis may name the
+# last stage after the output it drives, so the flop names below the instance are not relied on.
 set sync_names {}
 foreach file [glob -directory [file join $scan_root rtl] */*.sv] {
   set channel [open $file]
@@ -17,7 +18,10 @@ foreach file [glob -directory [file join $scan_root rtl] */*.sv] {
     lappend sync_names $name
   }
 }
-set sync_pattern "(^|\[./\])([join [lsort -unique $sync_names] |])\[./\]stage\[12\](\[^0-9\]|$)"
+set sync_pattern {^$}
+if {[llength $sync_names]} {
+  set sync_pattern "(^|\[./\])([join [lsort -unique $sync_names] |])\[./\]"
+}
 
 # SCAN ENABLE
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -66,6 +70,11 @@ foreach inst [$block getInsts] {
   } else {
     lappend refused [list $name $master]
   }
+}
+
+# Supply pins of the new flops, where the grid's connection rules already exist
+if {[llength [$block getGlobalConnects]]} {
+  global_connect
 }
 
 # REPORT

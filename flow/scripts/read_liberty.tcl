@@ -1,18 +1,8 @@
-# LEF and Liberty views of the kit for one corner. The caller sets
-# vt_flavors (R, L, SL), memory_masters and library_corner (SS, TT, FF).
+# The caller sets vt_flavors (R, L, SL), memory_masters and library_corner
+# (SS, TT, FF).
 set platform_dir $::env(PLATFORM_DIR)
 suppress_message STA 1212
 
-# TECHNOLOGY AND CELLS
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach flavor $vt_flavors {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
-}
-foreach master $memory_masters {
-  read_lef $platform_dir/lef/$master.lef
-}
-
-# TIMING
 foreach flavor $vt_flavors {
   set vt ${flavor}VT
   read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_${library_corner}_nldm_211120.lib.gz

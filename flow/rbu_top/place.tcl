@@ -1,0 +1,62 @@
+source flow/scripts/rbu_top_settings.tcl
+set level_dir $::env(LEVEL_DIR)
+set library_corner SS
+source flow/scripts/read_liberty.tcl
+source flow/scripts/flow_checks.tcl
+source flow/scripts/place_procs.tcl
+read_liberty $partition_views/rbu_part_slow.lib
+
+read_db $level_dir/2_2_pdn.odb
+read_sdc_strict $::env(SDC_FILE)
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# WIRE PARASITICS
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# SCAN SWAP
+set scan_level rbu_top
+set scan_output_dir $level_dir
+source flow/scripts/scan_swap.tcl
+foreach tie $tie_cells {
+  repair_tie_fanout -separation 0.5 [get_lib_pins */$tie]
+}
+
+# NODE-FETCH BUS STAGES
+# Each stage is held to the north half of its gap, under the M6 run of the
+# bus over the north row.
+set die [$block getDieArea]
+set north_bottom [[[$block findInst u_part4] getBBox] yMin]
+set gaps [partition_gaps]
+
+foreach {stage gap} $bus_stages {
+  lassign [dict get $gaps $gap] x_min x_max
+  set region [odb::dbRegion_create $block $stage]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x_min $north_bottom $x_max [$die yMax]
+  set group [odb::dbGroup_create $region $stage]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match $stage.* [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "Bus stage $stage: $members cells in $gap"
+  if {$members == 0} {
+    error "bus stage $stage has no cells"
+  }
+}
+
+# GLOBAL PLACEMENT
+# The placer's own timing repair is dropped at the end, because its
+# repeaters on nets that cross a partition land on the partition.
+global_placement -timing_driven -routability_driven -density $place_density \
+  -pad_left 1 -pad_right 1 -keep_resize_below_overflow 0
+report_placed_timing "global placement"
+
+# SCAN STITCH
+source flow/scripts/scan_stitch.tcl
+global_connect
+write_db $level_dir/3_1_global_place.odb

@@ -1,0 +1,54 @@
+# LIBRARIES
+set vt_flavors {L R SL}                  ;# the first gives flops and clock buffers
+set memory_masters {}
+set tap_master TAPCELL_ASAP7_75t_L
+set tie_cells {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set partition_views build/rbu_part
+
+# FLOORPLAN
+# Partitions 0 to 3 form the south row and 4 to 7 the north row, both from
+# west to east. The north row is mirrored about the x axis, so that every
+# partition has its pin edge on the spine.
+set column_width 11.952                 ;# 83 M3 and M5 common pitches of 0.144 um
+set channel_width 11.952
+set spine_height 24.0
+set edge_margin 1.08                    ;# rows and pins outside the partitions at south and north
+set partition_halo 1.0
+set partition_blocked_layers {M1 M2 M3 M4 M5}
+
+# Node-fetch bus stages by instance, with the gap that holds each
+set bus_stages {
+  u_nf_west      west_column
+  u_nf_channel1  channel1
+  u_nf_channel3  channel3
+  u_nf_east      east_column
+}
+
+# Pins by edge, each list in the order along its edge (west and east from
+# south to north, north from west to east); clk sits at the centre of the
+# north edge
+set west_pins {l1_req_* l1_rsp_* nf_in_*}
+set east_pins {hit_* leaf_* ray_* nf_out_*}
+set north_pins {scan_in* scan_en test_mode apb_* rst_n clk scan_out*}
+set side_pin_layers {M4 M6}
+set north_pin_layers {M7}
+
+# ROUTING
+# Over the partitions the top has M6 and M7 only.
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+# POWER GRID
+# An M8 and M9 mesh over the whole die. The M8 straps cross the partitions'
+# M5 straps, and each crossing of like nets takes a via stack, so the stacks
+# stand at the partition's strap pitch along x and the M8 pitch along y.
+set rail_strap_pitch 5.4                ;# M5 in the spine, columns and channels
+set mesh_width 1.6
+set mesh_spacing 0.4
+set m8_pitch 10.8
+set m9_pitch 21.6
+
+# PLACEMENT
+set place_density 0.55
