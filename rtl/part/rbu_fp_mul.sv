@@ -41,29 +41,33 @@ module rbu_fp_mul (
     return target;
   endfunction
 
-  // Dadda plan: 0 height, 1 full adders, 2 half adders of a column at a stage
-  function automatic int plan(int kind, int stage, int column);
-    int height [COLUMNS];
-    int full [COLUMNS];
-    int half [COLUMNS];
-    int excess;
+  // Dadda plan, eight bits for each of height, full adders and half adders of a column at a stage
+  localparam int PLAN_BITS = (STAGES + 1) * COLUMNS * 24;
+
+  function automatic logic [PLAN_BITS-1:0] dadda_plan();
+    logic [PLAN_BITS-1:0] result;
+    int                   height [COLUMNS];
+    int                   full [COLUMNS];
+    int                   half [COLUMNS];
+    int                   excess;
+    result = '0;
     for (int c = 0; c < COLUMNS; c++) begin
       height[c] = 0;
       for (int r = 0; r < ROWS; r++) begin
         height[c] += int'(row_cover(r)[c]);
       end
     end
-    for (int s = 0; s <= stage; s++) begin
+    for (int s = 0; s <= STAGES; s++) begin
       for (int c = 0; c < COLUMNS; c++) begin
-        excess = height[c] - dadda_target(s);
+        excess = height[c] - (s < STAGES ? dadda_target(s) : height[c]);
         if (c > 0) begin
           excess += full[c-1] + half[c-1];
         end
         full[c] = excess > 0 ? excess / 2 : 0;
         half[c] = excess > 0 ? excess % 2 : 0;
-      end
-      if (s == stage) begin
-        return kind == 0 ? height[column] : kind == 1 ? full[column] : half[column];
+        result[(s*COLUMNS+c)*24+:8] = 8'(height[c]);
+        result[(s*COLUMNS+c)*24+8+:8] = 8'(full[c]);
+        result[(s*COLUMNS+c)*24+16+:8] = 8'(half[c]);
       end
       for (int c = COLUMNS - 1; c >= 0; c--) begin
         height[c] = height[c] - 2 * full[c] - half[c];
@@ -72,7 +76,13 @@ module rbu_fp_mul (
         end
       end
     end
-    return 0;
+    return result;
+  endfunction
+
+  localparam logic [PLAN_BITS-1:0] PLAN = dadda_plan();
+
+  function automatic int plan(int kind, int stage, int column);
+    return int'(PLAN[(stage*COLUMNS+column)*24+8*kind+:8]);
   endfunction
 
   // STAGE 1: CLASSIFY
