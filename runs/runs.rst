@@ -1,0 +1,52 @@
+Runs
+====
+
+One row per run of the flow. Slacks are at the SS corner with 5% OCV and 30 ps setup uncertainty, from the stage's own report. A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - utilization
+   * - 01 first synthesis
+     - ``rbu_part``, four lanes
+     - b0c5d0f
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 52,708
+     - -
+   * - 01 first synthesis
+     - ``rbu_top``
+     - b0c5d0f
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 20,684
+     - -
+   * - 02 first placement
+     - ``rbu_part``, four lanes
+     - b0c5d0f
+     - global placement, repair
+     - -184.6
+     - -60,740
+     - -
+     - -
+     - -
+     - 58,377
+     - 58.3%
