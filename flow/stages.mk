@@ -106,15 +106,16 @@ check-floorplan:
 
 # Each bad case must fail with its own message
 check-floorplan-bad:
+	mkdir -p build/rbu_part/reports
 	! CHECK_LEVEL_DIR=build/rbu_part \
 	CHECK_SETTINGS=tests/cases/floorplan_bad_layer.tcl \
 	CHECK_TOP_SETTINGS=flow/scripts/rbu_top_settings.tcl \
 	CHECK_CHAINS=build/rbu_part/scan_chains.txt \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_FLOORPLAN) > build/rbu_part/reports/check_bad_layer.log 2>&1
-	grep -q 'FAIL routing: max_routing_layer is M6' build/rbu_part/reports/check_bad_layer.log
+	grep 'FAIL routing: max_routing_layer is M6' build/rbu_part/reports/check_bad_layer.log
 	! CHECK_LEVEL_DIR=build/rbu_part \
 	CHECK_SETTINGS=flow/scripts/rbu_part_settings.tcl \
 	CHECK_TOP_SETTINGS=flow/scripts/rbu_top_settings.tcl \
 	CHECK_CHAINS=tests/cases/scan_chains_long.txt \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_FLOORPLAN) > build/rbu_part/reports/check_long_chain.log 2>&1
-	grep -q 'FAIL scan: chain 3 has 251 flops' build/rbu_part/reports/check_long_chain.log
+	grep 'FAIL scan: chain 3 has 251 flops' build/rbu_part/reports/check_long_chain.log

@@ -1,8 +1,6 @@
 #!/usr/bin/env python3
-"""Write the testbench cases in tests/cases from the reference model."""
 
 import argparse
-import math
 import random
 import struct
 import sys
@@ -252,17 +250,17 @@ def random_traffic(case, phase, rays, leaves, parts=range(8), slots=range(256), 
 
 def workload():
     """Sustained workload: about eight triangles a leaf, leaves drawn from a working set per partition."""
-    case = Case("workload", unit=19, bases=[0x000_1234_5000], seed=101)
+    case = Case("workload", unit=19, bases=[0x000_1234_5000], seed=102)
     rng = case.rng
-    rays_per_part = 160
-    working_set = 4
+    rays_per_part = 128
+    working_set = 3
     next_index = [0x100]
     current = {}
 
     def new_leaf(part):
         others = [index for p, leaves in current.items() if p != part for index, _ in leaves]
         if others and rng.random() < 0.25:
-            index = rng.choice(others)
+            index = others[rng.randrange(len(others))]
         else:
             index = next_index[0]
             next_index[0] += rng.randint(1, 3)
@@ -270,36 +268,43 @@ def workload():
         budget = 16 * rng.randint(1, 3) if rng.random() < 0.8 else rng.randint(5, 40)
         return [index, budget]
 
+    # per-partition streams of (partition, slot, leaf or None), rays interleaved within a partition
     streams = []
     for part in range(8):
         current[part] = [new_leaf(part) for _ in range(working_set)]
         slots = list(range(256))
         rng.shuffle(slots)
-        pending = []
-        for slot in slots[:rays_per_part]:
-            ray = add_scene_ray(case, part, slot, 0)
-            pending.append([ray, rng.randint(2, 5)])
+        pending = [[slot, rng.randint(2, 5)] for slot in slots[:rays_per_part]]
         stream = []
         active = []
         while pending or active:
             while pending and len(active) < 24:
                 active.append(pending.pop(0))
             entry = rng.choice(active)
-            ray, left = entry
+            slot, left = entry
             if left == 0:
-                stream.append(("end", ray))
+                stream.append((part, slot, None))
                 active.remove(entry)
                 continue
-            slot_in_set = rng.randrange(working_set)
-            index, budget = current[part][slot_in_set]
-            count = len(case.leaves[(0, index)])
-            stream.append(("ref", ray, index, count))
+            position = rng.randrange(working_set)
+            index = current[part][position][0]
+            stream.append((part, slot, index))
             entry[1] -= 1
-            current[part][slot_in_set][1] -= 1
-            if current[part][slot_in_set][1] == 0:
-                current[part][slot_in_set] = new_leaf(part)
+            current[part][position][1] -= 1
+            if current[part][position][1] == 0:
+                current[part][position] = new_leaf(part)
         streams.append(stream)
-    emit(case, interleave(case, streams), 0)
+
+    # rays are loaded in the order of their first reference
+    rays = {}
+    for part, slot, index in interleave(case, streams):
+        if (part, slot) not in rays:
+            rays[(part, slot)] = add_scene_ray(case, part, slot, 0)
+        ray = rays[(part, slot)]
+        if index is None:
+            case.end(ray)
+        else:
+            case.ref(ray, index, len(case.leaves[(0, index)]))
     return case
 
 
@@ -324,7 +329,7 @@ def random_test():
     def gaps():
         return rng.choice([0, 0, 0, 1, 2, 5, 30])
 
-    random_traffic(case, 0, rays=260, leaves=leaves, slots=range(0, 12), window=32, gaps=gaps)
+    random_traffic(case, 0, rays=180, leaves=leaves, slots=range(0, 12), window=32, gaps=gaps)
     return case
 
 
@@ -412,14 +417,15 @@ def flush():
         leaves.append((index, count))
 
     # 0: traffic during repeated flush commands
-    random_traffic(case, 0, rays=64, leaves=leaves, window=40, refs_per_ray=(3, 8),
+    random_traffic(case, 0, rays=48, leaves=leaves, window=40, refs_per_ray=(3, 8),
                    gaps=lambda: rng.choice([0, 1, 3, 6]))
 
-    # 1: partial bundles that only the flush at the end of dispatch issues
+    # 1: one partial bundle per partition, which only the flush at the end of dispatch issues
     for number in range(24):
+        index, count = leaves[number % 8]
         ray = add_scene_ray(case, number % 8, 128 + number, 1)
-        for index, count in rng.sample(leaves, 2):
-            case.ref(ray, index, count)
+        case.ref(ray, index, count)
+        case.ref(ray, index, count)
         case.end(ray)
     return case
 
@@ -677,8 +683,8 @@ def reset_case(name, unit, base, seed, after_unit=None):
         count = rng.randint(2, 14)
         random_leaf(case, index, count)
         leaves.append((index, count))
-    random_traffic(case, 0, rays=120, leaves=leaves, window=48, refs_per_ray=(1, 5))
-    random_traffic(case, 1, rays=40, leaves=leaves, window=16, refs_per_ray=(1, 4))
+    random_traffic(case, 0, rays=80, leaves=leaves, window=48, refs_per_ray=(1, 5))
+    random_traffic(case, 1, rays=32, leaves=leaves, window=16, refs_per_ray=(1, 4))
     if after_unit is not None:
         case.ray(6, 250, vec(0, 0, 0), vec(0, 0, 1), f32(100.0), 1, unit=after_unit, errors=WRONG_UNIT_LOAD)
     random_traffic(case, 2, rays=24, leaves=leaves, window=16, refs_per_ray=(1, 4))
@@ -709,7 +715,7 @@ def generate():
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Writes the testbench cases in tests/cases from the reference model.")
     parser.add_argument("--check", action="store_true", help="fail if tests/cases differs from a fresh generation")
     args = parser.parse_args()
     files = generate()

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Bit-exact reference model of the ray bundle unit's intersection test and closest-hit update."""
 
 import argparse
 import sys
@@ -301,7 +300,7 @@ def selftest():
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Bit-exact reference model of the intersection test and closest-hit update.")
     parser.add_argument("--selftest", action="store_true", help="check the arithmetic against hand-worked cases")
     args = parser.parse_args()
     if args.selftest:

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run of the flow. Slacks are at the SS corner with 5% OCV and 30 ps setup uncertainty, from the stage's own report. A dash means the stage did not produce the figure.
+One row per run of the flow. "Datapath draft" marks the first runs, made with the datapath files as they stood before commit fbaac74. Slacks are at the SS corner with 5% OCV and 30 ps setup uncertainty, from the stage's own report. A dash means the stage did not produce the figure.
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +19,7 @@ One row per run of the flow. Slacks are at the SS corner with 5% OCV and 30 ps s
      - utilization
    * - 01 first synthesis
      - ``rbu_part``, four lanes
-     - b0c5d0f
+     - 7737398 + datapath draft
      - synthesis
      - -
      - -
@@ -30,7 +30,7 @@ One row per run of the flow. Slacks are at the SS corner with 5% OCV and 30 ps s
      - -
    * - 01 first synthesis
      - ``rbu_top``
-     - b0c5d0f
+     - 7737398 + datapath draft
      - synthesis
      - -
      - -
@@ -41,7 +41,7 @@ One row per run of the flow. Slacks are at the SS corner with 5% OCV and 30 ps s
      - -
    * - 02 first placement
      - ``rbu_part``, four lanes
-     - b0c5d0f
+     - 7737398 + datapath draft
      - global placement, repair
      - -184.6
      - -60,740
