@@ -92,6 +92,7 @@
  "spec": "doc/interface.rst",
  "model": "model/rbu_model.py",
  "macros": [
+  "rbu_part",
   "fakeram_256x128",
   "fakeram_256x64",
   "fakeram7_256x32",
