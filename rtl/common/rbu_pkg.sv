@@ -5,7 +5,7 @@ package rbu_pkg;
   localparam int LANES = 3;                                   // FP32 multipliers and adders per partition
   localparam int TEST_CYCLES = (31 + LANES - 1) / LANES;      // cycles per ray-triangle test
   localparam int FLUSH_IDLE_RESET = 2 * 16 * 25 * TEST_CYCLES;
-  localparam int ISECT_LATENCY = (LANES == 3) ? 49 : (LANES == 4) ? 48 : (LANES == 5) ? 42 : 40;  // start to result of rbu_isect
+  localparam int ISECT_LATENCY = (LANES == 3) ? 56 : (LANES == 4) ? 49 : (LANES == 5) ? 51 : 48;  // start to result of rbu_isect
 
   // PARTITIONS AND FLOW CONTROL
   localparam int PARTITIONS = 8;

@@ -92,7 +92,7 @@ module rbu_fp_add (
   logic        sticky;
   logic        increment;
   logic [23:0] rounded;
-  logic [9:0]  exp_rounded;
+  logic [7:0]  exp_rounded;
 
   assign position = total[27] ? 2'd2 : total[26] ? 2'd1 : 2'd0;
 
@@ -118,16 +118,17 @@ module rbu_fp_add (
 
   assign increment = guard & (sticky | near_frac[0]);
   assign rounded = {1'b0, near_frac} + {23'd0, increment};
-  assign exp_rounded = {2'b00, s1_exp} - 10'd1 + {8'd0, position} + {9'd0, rounded[23]};
+  assign exp_rounded = s1_exp - 8'd1 + {6'd0, position} + {7'd0, rounded[23]};
 
   // STAGE 2: NORMALIZE
   logic [4:0]  leading;
   logic [26:0] shifted_total;
-  logic [9:0]  exp_shifted;
+  logic [7:0]  exp_shifted;
   logic        exact_zero;
   logic        rounding_path;
+  logic [1:0]  carry;
   logic [22:0] frac_final;
-  logic [9:0]  exp_final;
+  logic [7:0]  exp_final;
   logic        underflow;
   logic        overflow;
 
@@ -141,13 +142,17 @@ module rbu_fp_add (
   end
 
   assign shifted_total = total[26:0] << (leading - 5'd1);
-  assign exp_shifted = {2'b00, s1_exp} + 10'd1 - {5'd0, leading};
+  assign exp_shifted = s1_exp + 8'd1 - {3'd0, leading};
   assign exact_zero = total == 28'd0;
   assign rounding_path = total[27] | total[26] | total[25];
   assign frac_final = rounding_path ? rounded[22:0] : shifted_total[25:3];
   assign exp_final = rounding_path ? exp_rounded : exp_shifted;
-  assign underflow = exp_final[9] | (exp_final == 10'd0);
-  assign overflow = ~exp_final[9] & (exp_final[8:0] >= 9'd255);
+
+  // Range checks compare s1_exp with small constants instead of waiting for the exponent sum, so they
+  // run beside the leading zero count. A shifted result has leading >= 3 and cannot overflow.
+  assign carry = position + {1'b0, rounded[23]};
+  assign underflow = rounding_path ? ({2'b00, s1_exp} + {8'd0, carry} <= 10'd1) : ({3'd0, leading} > s1_exp);
+  assign overflow = rounding_path & ({2'b00, s1_exp} + {8'd0, carry} >= 10'd256);
 
   always_ff @(posedge clk) begin
     if (s1_nan) begin
@@ -163,7 +168,7 @@ module rbu_fp_add (
     end else if (underflow) begin
       sum <= {s1_sign, 31'd0};
     end else begin
-      sum <= {s1_sign, exp_final[7:0], frac_final};
+      sum <= {s1_sign, exp_final, frac_final};
     end
   end
 

@@ -1,4 +1,4 @@
-// Three-stage FP32 multiplier with flush to zero and round to nearest even.
+// Two-stage FP32 multiplier with flush to zero and round to nearest even.
 module rbu_fp_mul (
   input  logic        clk,
   input  logic [31:0] a,
@@ -23,11 +23,17 @@ module rbu_fp_mul (
     return BOOTH_CONSTANT;
   endfunction
 
+  function automatic logic row_bit(int r, int column);
+    logic [47:0] bits;
+    bits = row_cover(r);
+    return bits[column];
+  endfunction
+
   function automatic int row_position(int r, int column);
     int count;
     count = 0;
     for (int i = 0; i < r; i++) begin
-      count += int'(row_cover(i)[column]);
+      count += int'(row_bit(i, column));
     end
     return count;
   endfunction
@@ -54,7 +60,7 @@ module rbu_fp_mul (
     for (int c = 0; c < COLUMNS; c++) begin
       height[c] = 0;
       for (int r = 0; r < ROWS; r++) begin
-        height[c] += int'(row_cover(r)[c]);
+        height[c] += int'(row_bit(r, c));
       end
     end
     for (int s = 0; s <= STAGES; s++) begin
@@ -136,7 +142,7 @@ module rbu_fp_mul (
 
   for (genvar column = 0; column < COLUMNS; column++) begin : g_column
     for (genvar r = 0; r < ROWS; r++) begin : g_row
-      if (row_cover(r)[column]) begin : g_bit
+      if (row_bit(r, column)) begin : g_bit
         assign bits[0][column][row_position(r, column)] = matrix[r][column];
       end
     end
@@ -227,48 +233,38 @@ module rbu_fp_mul (
   assign upper = s1_sum[47:22] + s1_carry[47:22] + {25'd0, low_carry[22]};
   assign high = upper[25];
 
-  logic [22:0] s2_frac;
-  logic        s2_round;
-  logic        s2_sticky;
-  logic [9:0]  s2_exp;
-  logic        s2_sign;
-  logic        s2_nan;
-  logic        s2_inf;
-  logic        s2_zero;
+  logic [22:0] frac;
+  logic        guard;
+  logic        sticky;
+  logic [9:0]  exp_biased;
 
-  always_ff @(posedge clk) begin
-    s2_frac <= high ? upper[24:2] : upper[23:1];
-    s2_round <= high ? upper[1] : upper[0];
-    s2_sticky <= low_nonzero | (high & upper[0]);
-    s2_exp <= {1'b0, s1_exp_sum} - 10'd127 + {9'd0, high};
-    s2_sign <= s1_sign;
-    s2_nan <= s1_nan;
-    s2_inf <= s1_inf;
-    s2_zero <= s1_zero;
-  end
+  assign frac = high ? upper[24:2] : upper[23:1];
+  assign guard = high ? upper[1] : upper[0];
+  assign sticky = low_nonzero | (high & upper[0]);
+  assign exp_biased = {1'b0, s1_exp_sum} - 10'd127 + {9'd0, high};
 
-  // STAGE 3: ROUND AND PACK
+  // STAGE 2: ROUND AND PACK
   logic        increment;
   logic [23:0] rounded;
   logic [9:0]  exp_final;
   logic        underflow;
   logic        overflow;
 
-  assign increment = s2_round & (s2_sticky | s2_frac[0]);
-  assign rounded = {1'b0, s2_frac} + {23'd0, increment};
-  assign exp_final = s2_exp + {9'd0, rounded[23]};
+  assign increment = guard & (sticky | frac[0]);
+  assign rounded = {1'b0, frac} + {23'd0, increment};
+  assign exp_final = exp_biased + {9'd0, rounded[23]};
   assign underflow = exp_final[9] | (exp_final == 10'd0);
   assign overflow = ~exp_final[9] & (exp_final[8:0] >= 9'd255);
 
   always_ff @(posedge clk) begin
-    if (s2_nan) begin
+    if (s1_nan) begin
       product <= 32'h7FC00000;
-    end else if (s2_inf | (~s2_zero & overflow)) begin
-      product <= {s2_sign, 8'hFF, 23'd0};
-    end else if (s2_zero | underflow) begin
-      product <= {s2_sign, 31'd0};
+    end else if (s1_inf | (~s1_zero & overflow)) begin
+      product <= {s1_sign, 8'hFF, 23'd0};
+    end else if (s1_zero | underflow) begin
+      product <= {s1_sign, 31'd0};
     end else begin
-      product <= {s2_sign, exp_final[7:0], rounded[22:0]};
+      product <= {s1_sign, exp_final[7:0], rounded[22:0]};
     end
   end
 
