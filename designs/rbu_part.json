@@ -12,6 +12,7 @@
   "rtl/mem/rbu_ram_64x28.sv",
   "rtl/part/rbu_fp_mul.sv",
   "rtl/part/rbu_fp_add.sv",
+  "rtl/part/rbu_isect_seed.sv",
   "rtl/part/rbu_isect.sv",
   "rtl/part/rbu_cmd_queue.sv",
   "rtl/part/rbu_ray_intake.sv",

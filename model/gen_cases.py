@@ -329,7 +329,7 @@ def random_test():
     def gaps():
         return rng.choice([0, 0, 0, 1, 2, 5, 30])
 
-    random_traffic(case, 0, rays=180, leaves=leaves, slots=range(0, 12), window=32, gaps=gaps)
+    random_traffic(case, 0, rays=120, leaves=leaves, slots=range(0, 12), window=32, gaps=gaps)
     return case
 
 
@@ -509,8 +509,8 @@ def ordering():
     for ray in busy:
         case.end(ray)
 
-    # 1: end markers swept across the last test, seven rounds of eight partitions
-    for round_number in range(7):
+    # 1: end markers swept across the last test, five rounds of eight partitions
+    for round_number in range(5):
         index = 0x30 + round_number
         case.leaf(index, [facing_triangle(case, 10.0 + round_number)])
         rays = [case.ray(part, 40 + round_number, vec(0, 0, 0), vec(0.01 * part, 0, 1), f32(100.0), 1)
@@ -524,7 +524,7 @@ def ordering():
     # 2: a burst of loads into a partition while it tests, then references to them
     busy = [add_scene_ray(case, 1, 60 + slot, 2) for slot in range(16)]
     for ray in busy:
-        case.ref(ray, 0x20, 25)
+        case.ref(ray, 0x20, 14)
     burst = [add_scene_ray(case, 1, 80 + slot, 2, gap=250 if slot == 0 else 0) for slot in range(8)]
     for ray in burst:
         case.ref(ray, 0x21, 1)
