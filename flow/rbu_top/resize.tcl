@@ -24,11 +24,11 @@ set box [[$block findInst u_part6] getBBox]
 repeat_bus_in_gap u_nf_channel1 u_nf_channel3 [expr {($x_min + $x_max) / 2}] [$box yMin] [$box yMax]
 
 # REPAIR
-# Nets from the north edge to the spine cross the north row on M6 and M7,
-# and the repeaters that repair puts on them are moved off the partitions,
-# so a longer wire between repeaters keeps their number down.
+# Nets from the north edge to the spine cross the north row on M6 and M7.
+# Repair would put repeaters on the partitions there, which then have to be
+# moved off, so wires are buffered for slew and load only.
 estimate_parasitics -placement
-repair_design -max_wire_length 200
+repair_design -max_wire_length 1000
 evict_cells_from_blocks $partition_halo
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
@@ -52,5 +52,5 @@ check_constrained
 report_placed_timing "detailed placement"
 report_placed_design $level_dir/reports/3_place.rpt
 write_db $level_dir/3_place.odb
-save_image -resolution 0.4 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+save_image -resolution 0.15 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
   $level_dir/3_place.png
