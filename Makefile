@@ -42,4 +42,18 @@ scan-shift-part-broken:
 scan-shift-top:
 	python3 tests/scan/scan_shift.py rbu_top
 
+# FOUR-STATE RESET SIMULATION
+# The broken run removes a FIFO count reset in a copy and passes only if the simulation catches it.
+.PHONY: fourstate fourstate-broken
+fourstate:
+	python3 tests/fourstate/run.py
+
+fourstate-broken:
+	python3 tests/fourstate/run.py --broken
+
+# LANDING CHECKS
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
 -include flow/stages.mk

@@ -27,6 +27,9 @@ step() {
 # FUNCTION
 step model-selftest python3 model/rbu_model.py --selftest
 step cases-current python3 model/gen_cases.py --check
+step schedule-current python3 scripts/isect_schedule.py --check
+step fourstate make fourstate
+step fourstate-bad-case make fourstate-broken
 step signoff-part-function signoff run signoff/rbu_part.toml --only lock,design,bench
 step signoff-top-function signoff run signoff/rbu_top.toml --only lock,design,bench
 
@@ -34,6 +37,8 @@ step signoff-top-function signoff run signoff/rbu_top.toml --only lock,design,be
 step flow-part make ci-flow
 step check-floorplan make check-floorplan
 step check-floorplan-bad-case make check-floorplan-bad
+step scan-shift-part make scan-shift-part
+step scan-shift-bad-case make scan-shift-part-broken
 step signoff-part-early signoff run signoff/rbu_part.toml --early build/rbu_part/3_place.odb
 step synth-top make synth-top
 step signoff-top-early signoff run signoff/rbu_top.toml --early build/rbu_top/1_synth.v

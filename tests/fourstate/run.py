@@ -22,9 +22,11 @@ RUN_SECONDS = 300
 # Internal control state that must be known after release, found by name so that no instance path
 # is fixed: FIFO counts, ray-slot state, credits, busy flags and every handshake valid and ready.
 # Registered reads of slot and entry state are left out, because their address is unknown while
-# no command waits and they are used only together with their command's valid.
+# no command waits and they are used only together with their command's valid. So are the hit
+# predicates of the intersection datapath (det_valid, u_valid and so on), which are functions of
+# operand data that holds no reset and are used only in a cycle with done.
 STATE_NAMES = re.compile(r"^(count|state|credit|xfer_req|\w*busy|\w*_full|\w*_valid|\w*_ready)$")
-READ_RESULTS = re.compile(r"^(read_\w+|d_hit_valid)$")
+READ_RESULTS = re.compile(r"^(read_\w+|d_hit_valid|det_valid|u_valid|v_valid|s_valid|distance_valid)$")
 STATE_SKIP = re.compile(r"(^|\.)(g_entry|u_ram\w*)(\.|$)")
 
 
@@ -131,7 +133,9 @@ def main():
     timescale = work / "timescale.v"
     timescale.write_text("`timescale 1ns/1ps\n")
     rtl = [need_file(name) for name in design["files"]]
-    macros = [need_file(f"rtl/mem/models/{name}.v") for name in design["macros"]]
+    # A hardened partition is a macro of the layout but simulates as its RTL.
+    hardened = {Path(name).stem for name in design["files"]}
+    macros = [need_file(f"rtl/mem/models/{name}.v") for name in design["macros"] if name not in hardened]
     bench = need_file(HERE / "fourstate_tb.sv")
     if args.broken:
         rtl = break_sources(rtl, work)
