@@ -133,7 +133,7 @@ Leaf reference (``leaf_data``, 40 bits)
    * - [39:35]
      - triangle count, 1 to 25
 
-The 24-bit leaf field is ``leaf_data[39:16]``. The value 24'hFFFFFF is the end-of-ray marker: the traversal unit will send no more references for that ray. Two references name the same leaf when their whole 24-bit leaf fields are equal.
+The 24-bit leaf field is ``leaf_data[39:16]``. The value 24'hFFFFFF is the end-of-ray marker: the traversal unit will send no more references for that ray. Any other field is a reference, so index 19'h7FFFF with a count of 1 to 25 is an ordinary leaf, and a count of 31 with another index is a bad count. Two references name the same leaf when their whole 24-bit leaf fields are equal.
 
 The traversal unit sends a ray's references and its end marker only after ``ray_ready`` has accepted its load, and sends exactly one end marker per loaded ray.
 
@@ -171,7 +171,7 @@ L1 request (``l1_req_data``, 48 bits)
    * - [47:43]
      - beat count minus one = ``ceil(5n/4) - 1``
 
-The L1 returns the beats of each request in order, the requests in the order they were made, one beat per ``l1_rsp_valid`` and ``l1_rsp_ready`` handshake. Beat ``b`` of a request carries the 32 bytes at line address + ``b``, byte ``k`` of the line on ``l1_rsp_data[8k+7:8k]``. The unit never has more than four requests outstanding (a request is outstanding from its handshake to the handshake of its last beat), so the L1 needs no more than four. ``l1_rsp_ready`` is high in at most one cycle of any four. The L1 never returns a beat that was not requested.
+The L1 returns the beats of each request in order, the requests in the order they were made, one beat per ``l1_rsp_valid`` and ``l1_rsp_ready`` handshake. Beat ``b`` of a request carries the 32 bytes at line address + ``b``, byte ``k`` of the line on ``l1_rsp_data[8k+7:8k]``. The unit never has more than four requests outstanding (a request is outstanding from its handshake to the handshake of its last beat), so the L1 needs no more than four. ``l1_rsp_ready`` is high in at most one cycle of any four consecutive cycles. Bytes of the last beat beyond the leaf's last triangle are ignored. The L1 never returns a beat that was not requested.
 
 Hit record (``hit_data``, 96 bits)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -211,7 +211,7 @@ The partition collects references to the same leaf into a bundle of up to 16 ent
 
 A ray finishes when its end marker has been accepted and every entry that its references created is complete. It then sends exactly one final record, and its slot becomes free for a new load. A ray whose end marker follows its load directly finishes with a no-hit record.
 
-When ``CONTROL.progress`` is 1 and the closest hit of a ray improved during the tests of one bundle entry, the ray also sends a progress record (done = 0) with the new closest hit, when that entry completes. Every progress record of a ray leaves the hit port before its final record. Records of different rays leave in any order.
+When ``CONTROL.progress`` is 1 and the closest hit of a ray improved during the tests of one bundle entry, the ray also sends a progress record (done = 0) with the new closest hit, when that entry completes. A progress record carries the ray's closest hit as it stands when its entry completes, so a ray that never hits sends none, and the last progress record of a ray that hits equals its final record. Every progress record of a ray leaves the hit port before its final record. Records of different rays leave in any order.
 
 Flush and ageing
 ~~~~~~~~~~~~~~~~
@@ -393,6 +393,8 @@ The counters are 32 bits, wrap, and are cleared only by the main reset.
 - idle: every partition holds no valid ray and no bundle, no fetch is outstanding and no command is on its way to a partition;
 - main_ready: the main domain is out of reset and its configuration copies are loaded;
 - main_reset: set when a main reset is seen and kept until software writes 1 to it. ``apb_rst_n`` sets it too, so software can tell a reset that it has not yet acknowledged.
+
+After both resets and with no traffic, ``STATUS`` reads 32'h00000103. Bits that no field names read 0.
 
 ``LEAF_BASE_LO`` and ``LEAF_BASE_HI`` may be written only while ``CONTROL.enable`` is 0 and ``STATUS.idle`` is 1. Any other write to them completes with ``apb_slverr`` = 1 and leaves the register and its copy unchanged. With ``enable`` at 0 no ray can be loaded, so ``idle`` stays set across the two writes. To change the scene, software clears ``enable``, lets the loaded rays finish (their references are still accepted), writes ``COMMAND.flush`` if needed, waits for ``idle``, writes both halves and sets ``enable`` again.
 
