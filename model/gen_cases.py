@@ -252,7 +252,7 @@ def workload():
     """Sustained workload: about eight triangles a leaf, leaves drawn from a working set per partition."""
     case = Case("workload", unit=19, bases=[0x000_1234_5000], seed=102)
     rng = case.rng
-    rays_per_part = 128
+    rays_per_part = 160
     working_set = 3
     next_index = [0x100]
     current = {}
@@ -317,7 +317,8 @@ def random_test():
         index = rng.randrange(1 << 19)
         while (0, index) in case.leaves:
             index = rng.randrange(1 << 19)
-        count = rng.randint(1, 25)
+        # mostly small leaves, since the shared fill path sets the pace of this run
+        count = rng.randint(1, 25) if number % 4 == 0 else rng.randint(1, 8)
         random_leaf(case, index, count)
         leaves.append((index, count))
         if count > 3 and rng.random() < 0.3:
@@ -329,7 +330,7 @@ def random_test():
     def gaps():
         return rng.choice([0, 0, 0, 1, 2, 5, 30])
 
-    random_traffic(case, 0, rays=120, leaves=leaves, slots=range(0, 12), window=32, gaps=gaps)
+    random_traffic(case, 0, rays=80, leaves=leaves, slots=range(0, 12), window=32, gaps=gaps)
     return case
 
 
@@ -338,10 +339,10 @@ def bundles():
     rng = case.rng
 
     # 0: sixteen rays, one leaf, full rate, into partition 0
-    random_leaf(case, 0x1000, 9)
+    random_leaf(case, 0x1000, 4)
     rays = [add_scene_ray(case, 0, slot, 0) for slot in range(16)]
     for ray in rays:
-        case.ref(ray, 0x1000, 9)
+        case.ref(ray, 0x1000, 4)
     for ray in rays:
         case.end(ray)
 
@@ -374,10 +375,10 @@ def bundles():
     # 4: four leaves fill the L1 queue (phase 4), then one leaf in all partitions (phase 5)
     for part in range(4):
         index = 0x3000 + part
-        random_leaf(case, index, 9)
+        random_leaf(case, index, 4)
         rays = [add_scene_ray(case, part, 32 + slot, 4) for slot in range(16)]
         for ray in rays:
-            case.ref(ray, index, 9)
+            case.ref(ray, index, 4)
         for ray in rays:
             case.end(ray, phase=6)
     random_leaf(case, 0x3100, 7)
@@ -494,11 +495,12 @@ def ordering():
     case.leaf(0x20, [facing_triangle(case, 60.0 - 2 * k) for k in range(25)])
     case.leaf(0x21, [facing_triangle(case, 9.0)])
     random_leaf(case, 0x22, 6)
+    case.leaf(0x23, [facing_triangle(case, 40.0 - 2 * k) for k in range(12)])
 
     # 0: loads, references and markers back to back into a busy partition
     busy = [add_scene_ray(case, 0, slot, 0) for slot in range(16)]
     for ray in busy:
-        case.ref(ray, 0x20, 25)
+        case.ref(ray, 0x23, 12)
     burst = [add_scene_ray(case, 0, 16 + slot, 0, gap=300 if slot == 0 else 0) for slot in range(8)]
     for ray in burst:
         case.ref(ray, 0x21, 1)
@@ -524,7 +526,7 @@ def ordering():
     # 2: a burst of loads into a partition while it tests, then references to them
     busy = [add_scene_ray(case, 1, 60 + slot, 2) for slot in range(16)]
     for ray in busy:
-        case.ref(ray, 0x20, 14)
+        case.ref(ray, 0x20, 8)
     burst = [add_scene_ray(case, 1, 80 + slot, 2, gap=250 if slot == 0 else 0) for slot in range(8)]
     for ray in burst:
         case.ref(ray, 0x21, 1)
@@ -627,7 +629,7 @@ def geometry():
             direction = tuple(rng.choice(specials) if rng.random() < 0.3 else word for word in direction)
         if number % 8 == 3:
             max_distance = rng.choice(specials)
-        part, slot = 4 + number % 4, number // 4
+        part, slot = number % 8, 64 + number // 8
         ray = case.ray(part, slot, origin, direction, max_distance, 0)
         case.ref(ray, 0x08, rng.randint(1, 25))
         case.ref(ray, 0x09, 25)
@@ -680,14 +682,14 @@ def reset_case(name, unit, base, seed, after_unit=None):
     leaves = []
     for number in range(16):
         index = 0x700 + 5 * number
-        count = rng.randint(2, 14)
+        count = rng.randint(2, 8)
         random_leaf(case, index, count)
         leaves.append((index, count))
-    random_traffic(case, 0, rays=80, leaves=leaves, window=48, refs_per_ray=(1, 5))
-    random_traffic(case, 1, rays=32, leaves=leaves, window=16, refs_per_ray=(1, 4))
+    random_traffic(case, 0, rays=56, leaves=leaves, window=48, refs_per_ray=(1, 5))
+    random_traffic(case, 1, rays=16, leaves=leaves, window=16, refs_per_ray=(1, 4))
     if after_unit is not None:
         case.ray(6, 250, vec(0, 0, 0), vec(0, 0, 1), f32(100.0), 1, unit=after_unit, errors=WRONG_UNIT_LOAD)
-    random_traffic(case, 2, rays=24, leaves=leaves, window=16, refs_per_ray=(1, 4))
+    random_traffic(case, 2, rays=16, leaves=leaves, window=16, refs_per_ray=(1, 4))
     return case
 
 

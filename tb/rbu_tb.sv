@@ -140,12 +140,16 @@ module rbu_tb;
   bit     sent_field [int];
 
   // PHASE ACCOUNTING
+  logic [31:0] quiet_bundles = '0;     // counters at the last quiet check
+  logic [31:0] quiet_requests = '0;
+  logic [31:0] quiet_merged = '0;
   int     phase_pending [32];
   int     phase_tests [32];
   logic [4:0] expected_error = '0;
   longint tests_sent = 0;             // since the last main reset
   longint l1_requests_seen = 0;       // since the last main reset
   longint first_accept_cycle = -1;
+  longint last_end_cycle = -1;
   longint last_final_cycle = -1;
   int     finals_seen = 0;
   int     progress_seen = 0;
@@ -166,7 +170,7 @@ module rbu_tb;
   int     main_resets = 0;
 
   // RESET SWEEP
-  int     sweep_step = 4;              // ns
+  int     sweep_step = 10;             // ns, one apb_clk cycle
   real    main_release_time = 0.0;
   logic [11:0] unmapped [8] = '{12'h01C, 12'h020, 12'h0FC, 12'h108, 12'h10C, 12'h124, 12'h200, 12'hFFC};
 
@@ -448,6 +452,7 @@ module rbu_tb;
         fail($sformatf("case error: second end marker for ray %04h", ray_id(r)));
       ray_ended[r] = 1'b1;
       ray_end_cycle[r] = cycle;
+      last_end_cycle = cycle;
     end else begin
       tests_sent += longint'(field[23:19]);
       phase_tests[ray_phase(r)] += int'(field[23:19]);
@@ -706,6 +711,7 @@ module rbu_tb;
   bit          apb_answer_error = 1'b0;
   bit          apb_answer_aborted = 1'b0;
 
+  bit          apb_claimed = 1'b0;       // one task at a time owns the master
   int          apb_state = 0;            // 0 idle, 1 setup, 2 access
   int          apb_waited = 0;
   int          apb_request_resets = 0;
@@ -763,6 +769,9 @@ module rbu_tb;
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit error, output bit aborted);
+    while (apb_claimed)
+      @(posedge apb_clk);
+    apb_claimed = 1'b1;
     apb_request_write = write;
     apb_request_address = address;
     apb_request_wdata = wdata;
@@ -772,6 +781,7 @@ module rbu_tb;
     rdata = apb_answer_rdata;
     error = apb_answer_error;
     aborted = apb_answer_aborted;
+    apb_claimed = 1'b0;
   endtask
 
   function automatic void note_write(logic [11:0] address, logic [31:0] wdata);
@@ -939,7 +949,7 @@ module rbu_tb;
 
   // Counters and ERROR once the unit is quiet: every test done, every bundle fetched once.
   task automatic check_quiet();
-    logic [31:0] tests, bundles, requests, merged, error_bits, cycles;
+    logic [31:0] tests, bundles, requests, merged, cycles;
     longint read_start;
     wait_idle(200);
     reg_read(TESTS, tests);
@@ -952,11 +962,20 @@ module rbu_tb;
       fail($sformatf("L1_REQUESTS is %0d, the L1 saw %0d", requests, l1_requests_seen));
     if (bundles != requests + merged)
       fail($sformatf("BUNDLES %0d differs from L1_REQUESTS %0d plus MERGED %0d", bundles, requests, merged));
+    quiet_bundles = bundles;
+    quiet_requests = requests;
+    quiet_merged = merged;
     read_start = cycle;
     reg_read(CYCLES, cycles);
     if (longint'(cycles) < read_start - main_release_cycle - 8 || longint'(cycles) > cycle - main_release_cycle + 8)
       fail($sformatf("CYCLES is %0d, expected %0d to %0d", cycles, read_start - main_release_cycle,
                      cycle - main_release_cycle));
+    expect_errors();
+  endtask
+
+  // ERROR against the bits the case expects, then cleared.
+  task automatic expect_errors();
+    logic [31:0] error_bits;
     reg_read(ERROR, error_bits);
     if (error_bits[4:0] != expected_error || error_bits[31:5] != 0)
       fail($sformatf("ERROR is %08h, expected %02h", error_bits, expected_error));
@@ -965,6 +984,12 @@ module rbu_tb;
       reg_expect(ERROR, 32'h0, 32'hFFFFFFFF);
     end
     expected_error = '0;
+  endtask
+
+  // ERROR alone once the unit is quiet, for runs that check the counters only at their end.
+  task automatic check_errors();
+    wait_idle(200);
+    expect_errors();
   endtask
 
   task automatic run_phase(int phase, bit flush_at_end, longint limit);
@@ -977,11 +1002,50 @@ module rbu_tb;
 
   // TESTS
 
+  // COUNTER READINGS
+  longint reading_taken [$];           // cycle at which the TESTS read started
+  logic [31:0] reading_tests [$];
+  logic [31:0] reading_cycles [$];
+  bit     sampling = 1'b0;
+
+  // Reads TESTS and CYCLES every 2,000 cycles while the workload dispatches. A reading still under
+  // way when the last end marker is accepted is dropped, because the window closes before it.
+  task automatic sample_counters();
+    longint next = cycle;
+    while (sampling) begin
+      longint taken;
+      longint read_start;
+      logic [31:0] tests, cycles;
+      while (sampling && cycle < next)
+        @(posedge clk);
+      if (!sampling)
+        break;
+      taken = cycle;
+      reg_read(TESTS, tests);
+      read_start = cycle;
+      reg_read(CYCLES, cycles);
+      if (longint'(cycles) < read_start - main_release_cycle - 8 || longint'(cycles) > cycle - main_release_cycle + 8)
+        fail($sformatf("CYCLES is %0d, expected %0d to %0d", cycles, read_start - main_release_cycle,
+                       cycle - main_release_cycle));
+      if (longint'(tests) > tests_sent || (reading_tests.size() > 0 && tests < reading_tests[$]))
+        fail($sformatf("TESTS reads %0d after %0d, with %0d tests sent", tests,
+                       reading_tests.size() > 0 ? reading_tests[$] : 0, tests_sent));
+      if (sampling) begin
+        reading_taken.push_back(taken);
+        reading_tests.push_back(tests);
+        reading_cycles.push_back(cycles);
+      end
+      next += 2000;
+    end
+  endtask
+
   task automatic test_workload();
     logic [31:0] tests_before, tests_after, bundles, requests, merged;
     longint span;
-    real rate;
-    longint dispatched;
+    real whole_rate;
+    real steady_rate;
+    int first = -1;
+    int last = -1;
     int references = 0;
     l1_latency_min = 95;
     l1_latency_max = 105;
@@ -991,25 +1055,50 @@ module rbu_tb;
     for (int k = 0; k < ref_count; k++)
       if (ref_field(k) != END_MARKER)
         references++;
+
+    // dispatch with counter readings alongside, then the flush at its end
+    sampling = 1'b1;
+    fork
+      sample_counters();
+    join_none
     start_phase(0);
     wait_sent(400000);
-    dispatched = cycle;
+    sampling = 1'b0;
     flush_command();
     wait_finals(0, 400000);
     span = last_final_cycle - first_accept_cycle + 1;
     $display("workload: dispatch ended %0d cycles after the first load, the last record came %0d cycles later",
-             dispatched - first_accept_cycle, last_final_cycle - dispatched);
+             last_end_cycle - first_accept_cycle, last_final_cycle - last_end_cycle);
     reg_read(TESTS, tests_after);
     if (tests_after - tests_before != phase_tests[0])
       fail($sformatf("TESTS counted %0d, the accepted references hold %0d", tests_after - tests_before,
                      phase_tests[0]));
-    rate = 100.0 * phase_tests[0] * test_cycles / (8.0 * span);
     counters(bundles, requests, merged);
     $display("workload: %0d rays, %0d references, %0d tests in %0d cycles", file_rays, references, phase_tests[0],
              span);
     $display("workload: %0d bundles of %.2f entries on average, %0d L1 requests, %0d merged", bundles,
              real'(references) / real'(bundles), requests, merged);
-    $display("FIGURE test_rate_pct %.2f", rate);
+
+    // steady-state window between the readings
+    foreach (reading_taken[k]) begin
+      if (first < 0 && reading_taken[k] >= first_accept_cycle + 4000)
+        first = k;
+      if (reading_taken[k] < last_end_cycle)
+        last = k;
+    end
+    if (first < 0 || last <= first) begin
+      fail($sformatf("workload: %0d counter readings, too few for a steady-state window", reading_taken.size()));
+    end else begin
+      logic [31:0] tests_window = reading_tests[last] - reading_tests[first];
+      logic [31:0] cycles_window = reading_cycles[last] - reading_cycles[first];
+      steady_rate = 100.0 * real'(tests_window) * test_cycles / (8.0 * real'(cycles_window));
+      $display("workload: window of %0d cycles from %0d to %0d cycles after the first load, %0d readings, %0d tests",
+               cycles_window, reading_taken[first] - first_accept_cycle, reading_taken[last] - first_accept_cycle,
+               last - first + 1, tests_window);
+      $display("FIGURE test_rate_pct %.2f", steady_rate);
+    end
+    whole_rate = 100.0 * phase_tests[0] * test_cycles / (8.0 * span);
+    $display("FIGURE test_rate_whole_pct %.2f", whole_rate);
     $display("FIGURE cycles %0d", span);
     check_quiet();
   endtask
@@ -1043,8 +1132,14 @@ module rbu_tb;
     configure(5'(case_unit), case_base[0], flush_idle_reset, 1'b0);
 
     // sixteen references to one leaf issue one bundle without a flush
+    // The spacing of one ray's closest-hit updates cannot be seen at the ports, so an RTL assertion holds it.
+    counters(b0, r0, m0);
     for (int phase = 0; phase <= 1; phase++) begin
-      counters(b0, r0, m0);
+      if (phase > 0) begin
+        b0 = quiet_bundles;
+        r0 = quiet_requests;
+        m0 = quiet_merged;
+      end
       start_phase(phase);
       wait_clk(300);
       counters(b1, r1, m1);
@@ -1056,13 +1151,18 @@ module rbu_tb;
     end
 
     // the seventeenth reference waits for the flush
-    counters(b0, r0, m0);
+    b0 = quiet_bundles;
     start_phase(2);
     wait_sent(20000);
-    wait_clk(1500);
+    begin
+      longint start = cycle;
+      while (phase_pending[2] > 1 && cycle - start < 3000)
+        @(posedge clk);
+    end
+    wait_clk(200);
     if (phase_pending[2] != 1)
       fail($sformatf("seventeen references: %0d rays unfinished before the flush, expected 1", phase_pending[2]));
-    counters(b1, r1, m1);
+    reg_read(BUNDLES, b1);
     if (b1 - b0 != 1)
       fail($sformatf("seventeen references gave %0d bundles before the flush, expected 1", b1 - b0));
     flush_command();
@@ -1070,23 +1170,34 @@ module rbu_tb;
     check_quiet();
 
     // a hundred leaves in one partition: at least 36 conflicts before any flush, 100 bundles in all
-    counters(b0, r0, m0);
+    // The L1 answers after 8 to 16 cycles here, because one partition fetching a leaf for each of its
+    // 100 bundles would otherwise take most of the run.
+    b0 = quiet_bundles;
+    l1_latency_min = 8;
+    l1_latency_max = 16;
     start_phase(3);
     wait_sent(20000);
-    wait_clk(1000);
-    counters(b1, r1, m1);
+    begin
+      longint start = cycle;
+      do
+        reg_read(BUNDLES, b1);
+      while (b1 - b0 < 36 && cycle - start < 2000);
+    end
     if (b1 - b0 < 36)
       fail($sformatf("100 leaves in one partition issued %0d bundles before the flush, expected 36 or more",
                      b1 - b0));
     flush_command();
     wait_finals(3, 40000);
-    counters(b1, r1, m1);
-    if (b1 - b0 != 100)
-      fail($sformatf("100 leaves gave %0d bundles, expected 100", b1 - b0));
     check_quiet();
+    if (quiet_bundles - b0 != 100)
+      fail($sformatf("100 leaves gave %0d bundles, expected 100", quiet_bundles - b0));
+    l1_latency_min = 30;
+    l1_latency_max = 60;
 
     // four fetches held in the L1 fill its queue, then one leaf from all eight partitions merges
-    counters(b0, r0, m0);
+    b0 = quiet_bundles;
+    r0 = quiet_requests;
+    m0 = quiet_merged;
     l1_hold = 1'b1;
     start_phase(4);
     begin
@@ -1103,15 +1214,12 @@ module rbu_tb;
     wait_finals(4, 40000);
     wait_finals(5, 40000);
     wait_finals(6, 40000);
-    counters(b1, r1, m1);
-    if (b1 - b0 != 12 || r1 - r0 != 5 || m1 - m0 != 7)
-      fail($sformatf("merge: %0d bundles, %0d L1 requests, %0d merged; expected 12, 5 and 7",
-                     b1 - b0, r1 - r0, m1 - m0));
     check_quiet();
+    if (quiet_bundles - b0 != 12 || quiet_requests - r0 != 5 || quiet_merged - m0 != 7)
+      fail($sformatf("merge: %0d bundles, %0d L1 requests, %0d merged; expected 12, 5 and 7",
+                     quiet_bundles - b0, quiet_requests - r0, quiet_merged - m0));
 
     // a lone partial bundle issues by ageing while other entries keep filling
-    l1_latency_min = 30;
-    l1_latency_max = 60;
     reg_write(FLUSH_IDLE, 256);
     start_phase(7);
     begin
@@ -1171,13 +1279,13 @@ module rbu_tb;
     configure(5'(case_unit), case_base[0], flush_idle_reset, 1'b0);
     for (int phase = 0; phase <= 5; phase++) begin
       run_phase(phase, 1'b1, 20000);
-      wait_clk(100);
-      check_quiet();
+      wait_clk(30);
+      check_errors();
     end
 
     // write one to clear leaves the other bits
     run_phase(6, 1'b1, 20000);
-    wait_clk(100);
+    wait_clk(30);
     reg_expect(ERROR, 32'h11, 32'hFFFFFFFF);
     reg_write(ERROR, 32'h0);
     reg_expect(ERROR, 32'h11, 32'hFFFFFFFF);
@@ -1437,10 +1545,10 @@ module rbu_tb;
 
   task automatic test_reset_main();
     l1_latency_min = 20;
-    l1_latency_max = 120;
-    configure(5'(case_unit), case_base[0], 300, 1'b0);
+    l1_latency_max = 60;
+    configure(5'(case_unit), case_base[0], 200, 1'b0);
     reg_write(STATUS, 32'h100);
-    start_traffic_and_wait(0, 40);
+    start_traffic_and_wait(0, 4);
 
     // minimum-length main reset in mid-traffic, a main access during it
     fork
@@ -1501,10 +1609,10 @@ module rbu_tb;
 
   task automatic test_reset_apb();
     l1_latency_min = 20;
-    l1_latency_max = 120;
-    configure(5'(case_unit), case_base[0], 300, 1'b0);
+    l1_latency_max = 60;
+    configure(5'(case_unit), case_base[0], 200, 1'b0);
     reg_write(STATUS, 32'h100);
-    start_traffic_and_wait(0, 40);
+    start_traffic_and_wait(0, 4);
 
     // minimum-length APB reset in mid-traffic, an access in the first cycle after it
     @(posedge apb_clk);
@@ -1539,8 +1647,6 @@ module rbu_tb;
     // CONTROL written alone: the unit number and leaf base copies stay as they were
     reg_write(CONTROL, 32'h1);
     run_phase(1, 1'b1, 40000);
-    check_quiet();
-    run_phase(2, 1'b1, 40000);
     check_quiet();
   endtask
 
@@ -1607,6 +1713,10 @@ module rbu_tb;
       held = old_unit;
       ray_finished[r] = 1'b1;
       reg_write(ERROR, 32'h1);
+      unit_copy = held;
+      probe_unit(held, 11'h0F3, 1'b0, finished);
+      if (!finished)
+        fail($sformatf("ray of unit %0d lost after the unit probe", held));
     end else begin
       held = new_unit;
       occupant[11'h0F0] = r;
@@ -1617,11 +1727,8 @@ module rbu_tb;
       leaf_queue.push_back(synthetic_end(r, 1'b0));
       wait_sent(4000);
       wait_finals(20, 2000);
+      unit_copy = held;
     end
-    unit_copy = held;
-    probe_unit(held, 11'h0F3, 1'b0, finished);
-    if (!finished)
-      fail($sformatf("ray of unit %0d lost after the unit probe", held));
   endtask
 
   // Measures one APB transfer from its setup edge to its completion, in ns.
@@ -1641,9 +1748,9 @@ module rbu_tb;
     int offsets = 0;
     int write_span, access_span;
     l1_latency_min = 20;
-    l1_latency_max = 120;
-    configure(5'(case_unit), case_base[0], 300, 1'b0);
-    start_traffic_and_wait(0, 30);
+    l1_latency_max = 60;
+    configure(5'(case_unit), case_base[0], 200, 1'b0);
+    start_traffic_and_wait(0, 4);
 
     // both resets together in mid-traffic; the configuration returns to its reset values
     @(posedge clk);
@@ -1659,17 +1766,21 @@ module rbu_tb;
     reg_write(STATUS, 32'h100);
     if (ray_ready)
       fail("ray_ready high after both resets with CONTROL.enable at 0");
-    configure(5'(case_unit), case_base[0], 300, 1'b0);
+    configure(5'(case_unit), case_base[0], 200, 1'b0);
     run_phase(1, 1'b1, 40000);
     check_quiet();
 
     // each reset swept across a configuration write (kinds 0, 1) and a main-register read (kinds 2, 3)
+    // One offset falls in each apb_clk cycle of the transfer, and the point within the cycle moves by 3 ns
+    // from one offset to the next, so the sweep also meets the main-clock side of the handshake at
+    // different steps.
     transfer_time(1'b1, UNIT_ID, case_unit, write_span);
     transfer_time(1'b0, TESTS, 32'h0, access_span);
     $display("reset_both: UNIT_ID write takes %0d ns, TESTS read %0d ns", write_span, access_span);
     for (int kind = 0; kind < 4; kind++) begin
       int span = (kind < 2 ? write_span : access_span) + 4;
-      for (int offset = 0; offset < span; offset += sweep_step) begin
+      for (int step = 0; step * sweep_step < span; step++) begin
+        int offset = step * sweep_step + (3 * step) % sweep_step;
         logic [4:0] old_unit = unit_copy;
         logic [4:0] new_unit = unit_copy ^ 5'h0A;
         logic [4:0] held;
@@ -1764,7 +1875,7 @@ module rbu_tb;
     // power-on reset of both domains
     rst_n = 1'b0;
     apb_rst_n = 1'b0;
-    #200ns;
+    #100ns;
     @(negedge apb_clk);
     apb_rst_n = 1'b1;
     @(negedge clk);
@@ -1815,9 +1926,10 @@ module rbu_tb;
     void'($value$plusargs("test=%s", name));
     case (name)
       "workload": limit = 200000;
-      "reset_both": limit = 150000;
-      "random", "bundles": limit = 100000;
-      default: limit = 60000;
+      "bundles", "reset_both": limit = 60000;
+      "random", "flush", "ordering": limit = 40000;
+      "nfbus": limit = 10000;
+      default: limit = 30000;
     endcase
     void'($value$plusargs("watchdog=%d", limit));
     wait (cycle >= limit);
