@@ -52,52 +52,39 @@ module rbu_binning (
   logic       engine_req;
   logic       engine_busy;
 
-  // The hash folds the whole leaf field, so the triangle count takes part in it.
-  assign ref_entry = ref_leaf[5:0] ^ ref_leaf[11:6] ^ ref_leaf[17:12] ^ ref_leaf[23:18];
+  // HASH
+  // The home entry folds the whole leaf field, so the triangle count takes part in it. A
+  // reference whose home entry is held goes to its alternate entry, the low bits of the leaf
+  // index, so a bundle waiting for the issue queue stops binning only when both are held.
+  logic [5:0] home_entry;
+  logic [5:0] alternate_entry;
+  logic       home_held;
+  logic       alternate_held;
 
-  // Held entry to retry, found by a registered binary tree so the table address stays short.
-  logic [31:0]      pair_any;
-  logic [31:0][0:0] pair_index;
-  logic [15:0]      quad_any;
-  logic [15:0][1:0] quad_index;
-  logic [7:0]       octet_any;
-  logic [7:0][2:0]  octet_index;
-  logic [3:0]       hex_any;
-  logic [3:0][3:0]  hex_index;
-  logic [1:0]       half_any;
-  logic [1:0][4:0]  half_index;
-  logic             held_any;
+  assign home_entry = ref_leaf[5:0] ^ ref_leaf[11:6] ^ ref_leaf[17:12] ^ ref_leaf[23:18];
+  assign alternate_entry = ref_leaf[5:0];
+  assign home_held = entry_held[home_entry];
+  assign alternate_held = entry_held[alternate_entry];
+  assign ref_entry = home_held ? alternate_entry : home_entry;
 
-  always_comb begin
-    for (int i = 0; i < 32; i++) begin
-      pair_any[i] = entry_held[2 * i] | entry_held[2 * i + 1];
-      pair_index[i] = ~entry_held[2 * i];
-    end
-    for (int i = 0; i < 16; i++) begin
-      quad_any[i] = pair_any[2 * i] | pair_any[2 * i + 1];
-      quad_index[i] = pair_any[2 * i] ? {1'b0, pair_index[2 * i]} : {1'b1, pair_index[2 * i + 1]};
-    end
-    for (int i = 0; i < 8; i++) begin
-      octet_any[i] = quad_any[2 * i] | quad_any[2 * i + 1];
-      octet_index[i] = quad_any[2 * i] ? {1'b0, quad_index[2 * i]} : {1'b1, quad_index[2 * i + 1]};
-    end
-    for (int i = 0; i < 4; i++) begin
-      hex_any[i] = octet_any[2 * i] | octet_any[2 * i + 1];
-      hex_index[i] = octet_any[2 * i] ? {1'b0, octet_index[2 * i]} : {1'b1, octet_index[2 * i + 1]};
-    end
-    for (int i = 0; i < 2; i++) begin
-      half_any[i] = hex_any[2 * i] | hex_any[2 * i + 1];
-      half_index[i] = hex_any[2 * i] ? {1'b0, hex_index[2 * i]} : {1'b1, hex_index[2 * i + 1]};
-    end
-  end
+  // Held entry to retry. The pointer steps over entries that are not held and moves on after
+  // each retry, so held entries issue in turn and none waits behind entries held later. Its
+  // held flag is looked up a cycle early to keep the table address short. A held bit clears
+  // only after its own retry, so the flag is never stale for a set bit, and a bit set as the
+  // pointer arrives is caught on the next round.
+  logic [5:0] held_next;
+  logic       held_here;
+
+  assign held_next = (held_here & ~retry_go) ? held_entry : held_entry + 6'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      held_any <= 1'b0;
+      held_entry <= 6'd0;
+      held_here <= 1'b0;
     end else begin
-      held_any <= half_any[0] | half_any[1];
+      held_entry <= held_next;
+      held_here <= entry_held[held_next];
     end
-    held_entry <= half_any[0] ? {1'b0, half_index[0]} : {1'b1, half_index[1]};
   end
 
   // One operation at a time in the table stages, so each table read follows the last write.
@@ -109,11 +96,11 @@ module rbu_binning (
   logic [5:0] d_entry;
 
   assign t_free = ~t1_valid & ~d_valid & ~engine_req & ~engine_busy;
-  assign retry_go = t_free & held_any & queue_room;
+  assign retry_go = t_free & held_here & queue_room;
   assign walk_need = entry_valid[walk_ptr] & ~entry_held[walk_ptr] & (walk_flush | ~entry_touched[walk_ptr]);
   assign walk_go = t_free & ~retry_go & walk_active & walk_need;
   assign walk_step = t_free & ~retry_go & walk_active & ~walk_need;
-  assign ref_grant = ref_req & t_free & ~retry_go & ~walk_active & ~entry_held[ref_entry];
+  assign ref_grant = ref_req & t_free & ~retry_go & ~walk_active & ~(home_held & alternate_held);
   assign t_go = retry_go | walk_go | ref_grant;
   assign t_entry = retry_go ? held_entry : (walk_go ? walk_ptr : ref_entry);
 
