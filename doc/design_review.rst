@@ -166,3 +166,8 @@ Covers marked "planned" are runs of the later flow that do not exist yet.
      - medium
      - A held distance with its sign bit set accepts no hit, in the interface note, the model and the RTL.
      - ``geometry``
+   * - A1. One held bundle-table entry starved the other partitions (change after review)
+     - Measured, not reviewed: in the sustained workload a partition with a full issue queue stalled binning on its held entry, its command queue filled, and the shared in-order command stream held back every other partition, which ran dry with work waiting in partial bundles (83% of peak in the steady state).
+     - high
+     - A reference whose home entry is held is binned into an alternate entry, binning stalls only when both are held, and held entries are retried in rotation (plan, section Bundle binning). This change has not had an independent review of its own.
+     - ``workload``, ``bundles``

@@ -148,6 +148,15 @@ Every partition port is registered inside the partition, and every top-side port
      - 1, 1
      - one pulse for each completed test and each issued bundle
 
+Bundle binning
+--------------
+
+Each reference has two candidate bundle-table entries. Its home entry is the XOR of the four 6-bit groups of its 24-bit leaf field, and its alternate entry is the low six bits of the leaf index. A reference goes to its home entry unless that entry is held, and then to its alternate entry. Binning stalls only when both are held. A held entry is a full or evicted bundle that waits for room in the four-entry issue queue, so held entries act as extra queue space inside the table at no storage cost. The held entries are retried in rotation, one after another, so that none waits behind a lower-numbered one.
+
+A leaf can therefore have a bundle in each of its two entries at once, and a reference joins whichever of them it is binned into. The interface is unchanged, since each entry is tested and the result does not depend on bundle order.
+
+The alternate entry came from the first measurements of the sustained workload. With one entry per leaf, a partition whose issue queue was full stalled its binning on the held entry, its command queue filled, and the one in-order command stream then held back all eight partitions while their work sat in partial bundles. The steady-state rate was 83% of peak with 11.7 entries a bundle, and 99% with 12.9 after the change, on the bench's fast build (runs, record 05).
+
 Floorplan
 ---------
 
