@@ -7,88 +7,13 @@ module rbu_fp_mul (
 );
 
   localparam int DIGITS = 13;
-  localparam int COLUMNS = 48;
-  localparam int ROWS = 2 * DIGITS;
-  localparam int STAGES = 6;
-  localparam int DEPTH = 16;
-  localparam logic [47:0] BOOTH_CONSTANT = 48'h555556000000;   // minus the sum of 2^(25+2i)
 
-  // bits of matrix row r: Booth rows, negation bits, then the constant
-  function automatic logic [47:0] row_cover(int r);
-    if (r < DIGITS) begin
-      return 48'h3FFFFFF << (2 * r);
-    end else if (r < ROWS - 1) begin
-      return 48'd1 << (2 * (r - DIGITS));
-    end
-    return BOOTH_CONSTANT;
+  function automatic logic [47:0] sum3(logic [47:0] x, logic [47:0] y, logic [47:0] z);
+    return x ^ y ^ z;
   endfunction
 
-  function automatic logic row_bit(int r, int column);
-    logic [47:0] bits;
-    bits = row_cover(r);
-    return bits[column];
-  endfunction
-
-  function automatic int row_position(int r, int column);
-    int count;
-    count = 0;
-    for (int i = 0; i < r; i++) begin
-      count += int'(row_bit(i, column));
-    end
-    return count;
-  endfunction
-
-  function automatic int dadda_target(int stage);
-    int target;
-    target = 2;
-    for (int i = stage; i < STAGES - 1; i++) begin
-      target = target * 3 / 2;
-    end
-    return target;
-  endfunction
-
-  // Dadda plan, eight bits for each of height, full adders and half adders of a column at a stage
-  localparam int PLAN_BITS = (STAGES + 1) * COLUMNS * 24;
-
-  function automatic logic [PLAN_BITS-1:0] dadda_plan();
-    logic [PLAN_BITS-1:0] result;
-    int                   height [COLUMNS];
-    int                   full [COLUMNS];
-    int                   half [COLUMNS];
-    int                   excess;
-    result = '0;
-    for (int c = 0; c < COLUMNS; c++) begin
-      height[c] = 0;
-      for (int r = 0; r < ROWS; r++) begin
-        height[c] += int'(row_bit(r, c));
-      end
-    end
-    for (int s = 0; s <= STAGES; s++) begin
-      for (int c = 0; c < COLUMNS; c++) begin
-        excess = height[c] - (s < STAGES ? dadda_target(s) : height[c]);
-        if (c > 0) begin
-          excess += full[c-1] + half[c-1];
-        end
-        full[c] = excess > 0 ? excess / 2 : 0;
-        half[c] = excess > 0 ? excess % 2 : 0;
-        result[(s*COLUMNS+c)*24+:8] = 8'(height[c]);
-        result[(s*COLUMNS+c)*24+8+:8] = 8'(full[c]);
-        result[(s*COLUMNS+c)*24+16+:8] = 8'(half[c]);
-      end
-      for (int c = COLUMNS - 1; c >= 0; c--) begin
-        height[c] = height[c] - 2 * full[c] - half[c];
-        if (c > 0) begin
-          height[c] += full[c-1] + half[c-1];
-        end
-      end
-    end
-    return result;
-  endfunction
-
-  localparam logic [PLAN_BITS-1:0] PLAN = dadda_plan();
-
-  function automatic int plan(int kind, int stage, int column);
-    return int'(PLAN[(stage*COLUMNS+column)*24+8*kind+:8]);
+  function automatic logic [47:0] carry3(logic [47:0] x, logic [47:0] y, logic [47:0] z);
+    return ((x & y) | (x & z) | (y & z)) << 1;
   endfunction
 
   // STAGE 1: CLASSIFY
@@ -115,90 +40,67 @@ module rbu_fp_mul (
   assign b_bits = {3'b001, b[22:0], 1'b0};
 
   // STAGE 1: BOOTH RADIX-4 PARTIAL PRODUCTS
-  logic [47:0]      matrix [ROWS];
-  logic [DEPTH-1:0] bits [STAGES+1][COLUMNS];
+  // The sign extension of every row is folded into the constant bits {~s, s, s} of row 0 and {1, ~s}
+  // of the others, and the negation bit of a row is placed in the two free low bits of the next row.
+  logic [47:0] partial [DIGITS];
 
-  for (genvar digit = 0; digit < DIGITS; digit++) begin : g_booth
+  always_comb begin
     logic [2:0]  code;
     logic        one;
     logic        two;
     logic        negative;
+    logic        previous_negative;
     logic [24:0] magnitude;
     logic [24:0] row;
 
-    assign code = b_bits[2*digit+2:2*digit];
-    assign one = code[1] ^ code[0];
-    assign two = (code == 3'b011) | (code == 3'b100);
-    assign negative = code[2];
-    assign magnitude = ({25{one}} & a_mant) | ({25{two}} & {a_mant[23:0], 1'b0});
-    assign row = magnitude ^ {25{negative}};
-    assign matrix[digit] = 48'({~negative, row}) << (2 * digit);
-    if (digit < DIGITS - 1) begin : g_negative
-      assign matrix[DIGITS+digit] = 48'(negative) << (2 * digit);
+    previous_negative = 1'b0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      code = b_bits[2*digit+:3];
+      one = code[1] ^ code[0];
+      two = (code == 3'b011) | (code == 3'b100);
+      negative = code[2];
+      magnitude = ({25{one}} & a_mant) | ({25{two}} & {a_mant[23:0], 1'b0});
+      row = magnitude ^ {25{negative}};
+      if (digit == 0) begin
+        partial[digit] = 48'({~negative, negative, negative, row});
+      end else begin
+        partial[digit] = (48'({1'b1, ~negative, row}) << (2 * digit)) | (48'(previous_negative) << (2 * digit - 2));
+      end
+      previous_negative = negative;
     end
   end
 
-  assign matrix[ROWS-1] = BOOTH_CONSTANT;
-
-  for (genvar column = 0; column < COLUMNS; column++) begin : g_column
-    for (genvar r = 0; r < ROWS; r++) begin : g_row
-      if (row_bit(r, column)) begin : g_bit
-        assign bits[0][column][row_position(r, column)] = matrix[r][column];
-      end
-    end
-  end
-
-  // STAGE 1: DADDA REDUCTION
-  for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
-    for (genvar column = 0; column < COLUMNS; column++) begin : g_column
-      localparam int HEIGHT = plan(0, stage, column);
-      localparam int FULL = plan(1, stage, column);
-      localparam int HALF = plan(2, stage, column);
-      localparam int FULL_IN = column > 0 ? plan(1, stage, column - 1) : 0;
-      localparam int HALF_IN = column > 0 ? plan(2, stage, column - 1) : 0;
-      localparam int CARRY_BASE = FULL + HALF;
-      localparam int PASS_BASE = CARRY_BASE + FULL_IN + HALF_IN;
-      localparam int USED = 3 * FULL + 2 * HALF;
-
-      logic [DEPTH-1:0] own;
-      logic [DEPTH-1:0] previous;
-
-      assign own = bits[stage][column];
-      if (column > 0) begin : g_previous
-        assign previous = bits[stage][column-1];
-      end else begin : g_first
-        assign previous = '0;
-      end
-
-      for (genvar k = 0; k < FULL; k++) begin : g_full_sum
-        assign bits[stage+1][column][k] = own[3*k] ^ own[3*k+1] ^ own[3*k+2];
-      end
-      for (genvar k = 0; k < HALF; k++) begin : g_half_sum
-        assign bits[stage+1][column][FULL+k] = own[3*FULL] ^ own[3*FULL+1];
-      end
-      for (genvar k = 0; k < FULL_IN; k++) begin : g_full_carry
-        assign bits[stage+1][column][CARRY_BASE+k] = (previous[3*k] & previous[3*k+1]) | (previous[3*k] & previous[3*k+2]) | (previous[3*k+1] & previous[3*k+2]);
-      end
-      for (genvar k = 0; k < HALF_IN; k++) begin : g_half_carry
-        assign bits[stage+1][column][CARRY_BASE+FULL_IN+k] = previous[3*FULL_IN] & previous[3*FULL_IN+1];
-      end
-      for (genvar k = USED; k < HEIGHT; k++) begin : g_pass
-        assign bits[stage+1][column][PASS_BASE+k-USED] = own[k];
-      end
-    end
-  end
-
+  // STAGE 1: CARRY-SAVE TREE
+  logic [47:0] level1 [9];
+  logic [47:0] level2 [6];
+  logic [47:0] level3 [4];
+  logic [47:0] level4 [3];
   logic [47:0] reduced_sum;
   logic [47:0] reduced_carry;
 
-  for (genvar column = 0; column < COLUMNS; column++) begin : g_final
-    localparam int HEIGHT = plan(0, STAGES, column);
-    assign reduced_sum[column] = bits[STAGES][column][0];
-    if (HEIGHT > 1) begin : g_two
-      assign reduced_carry[column] = bits[STAGES][column][1];
-    end else begin : g_one
-      assign reduced_carry[column] = 1'b0;
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      level1[2*i] = sum3(partial[3*i], partial[3*i+1], partial[3*i+2]);
+      level1[2*i+1] = carry3(partial[3*i], partial[3*i+1], partial[3*i+2]);
     end
+    level1[8] = partial[12];
+
+    for (int i = 0; i < 3; i++) begin
+      level2[2*i] = sum3(level1[3*i], level1[3*i+1], level1[3*i+2]);
+      level2[2*i+1] = carry3(level1[3*i], level1[3*i+1], level1[3*i+2]);
+    end
+
+    for (int i = 0; i < 2; i++) begin
+      level3[2*i] = sum3(level2[3*i], level2[3*i+1], level2[3*i+2]);
+      level3[2*i+1] = carry3(level2[3*i], level2[3*i+1], level2[3*i+2]);
+    end
+
+    level4[0] = sum3(level3[0], level3[1], level3[2]);
+    level4[1] = carry3(level3[0], level3[1], level3[2]);
+    level4[2] = level3[3];
+
+    reduced_sum = sum3(level4[0], level4[1], level4[2]);
+    reduced_carry = carry3(level4[0], level4[1], level4[2]);
   end
 
   logic [47:0] s1_sum;
