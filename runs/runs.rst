@@ -50,3 +50,36 @@ One row per run of the flow. "Datapath draft" marks the first runs, made with th
      - -
      - 58,377
      - 58.3%
+   * - 03 placement at three lanes
+     - ``rbu_part``, three lanes
+     - ff4bb7d + datapath timing fix
+     - global placement, repair, detailed placement
+     - -2.1
+     - -4.6
+     - -
+     - -
+     - -
+     - 46,913
+     - 55.5%
+   * - 04 first top placement
+     - ``rbu_top``
+     - ff4bb7d + datapath timing fix
+     - global placement, repair, detailed placement
+     - -3,330.5
+     - -23,841
+     - -
+     - -
+     - -
+     - 25,045
+     - 85.6%
+   * - 05 sustained workload
+     - unit, RTL simulation
+     - 7a35e6d and before
+     - bench ``workload``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
