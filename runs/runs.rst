@@ -83,3 +83,14 @@ One row per run of the flow. "Datapath draft" marks the first runs, made with th
      - -
      - -
      - -
+   * - 06 placement after binning and multiplier changes
+     - ``rbu_part``, three lanes
+     - cc46404
+     - global placement, repair, detailed placement
+     - +4.9
+     - 0.0
+     - -
+     - -
+     - -
+     - 46,156
+     - 55.7%
