@@ -21,13 +21,13 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: synth-part synth-top
 synth-part:
 	$(call orfs,rbu_part) synth
-	cp build/rbu_part/1_2_yosys.v build/rbu_part/1_synth.v
+	cmp -s build/rbu_part/1_2_yosys.v build/rbu_part/1_synth.v || cp build/rbu_part/1_2_yosys.v build/rbu_part/1_synth.v
 	python3 flow/scripts/cell_count.py build/rbu_part/1_synth.v | tee build/rbu_part/reports/cell_count.txt
 
 # The top's netlist is all that synthesis gives until the partition has a LEF, which the database needs.
 synth-top:
 	$(call orfs,rbu_top) build/rbu_top/1_2_yosys.v
-	cp build/rbu_top/1_2_yosys.v build/rbu_top/1_synth.v
+	cmp -s build/rbu_top/1_2_yosys.v build/rbu_top/1_synth.v || cp build/rbu_top/1_2_yosys.v build/rbu_top/1_synth.v
 	python3 flow/scripts/cell_count.py build/rbu_top/1_synth.v | tee build/rbu_top/reports/cell_count.txt
 
 # SCAN SHIFT SIMULATION

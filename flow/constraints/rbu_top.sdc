@@ -78,11 +78,23 @@ if {$mode eq "shift"} {
   port_budget clk [expr {0.4 * $period}] {scan_en test_mode scan_in[*]} {scan_out[*]}
 
   # ASYNCHRONOUS RESETS
-  # Both resets assert asynchronously, at the synchronizers and at the ready and valid outputs that they
-  # force low, and are released through the synchronizers. A bound of one clk period replaces the budget.
+  # Both resets assert asynchronously at the synchronizers, whose flops clear at once and force the ready
+  # and valid outputs low, and are released through the synchronizers. A bound of one clk period replaces
+  # the budget, and it times the release at every synchronizer's recovery check.
   set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
   # No hold check on an asynchronous assertion.
   set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
+
+  # The clear arcs of the reset synchronizer flops are cut. The assertion has no timing relation to the
+  # environment's clocks, and through the clear the bound above would also count a port's output delay.
+  # What the synchronizers drive, the outputs among it, is timed from their flops as clocked paths.
+  set_disable_timing -from RESETN -to QN [get_cells -of_objects [get_pins {*reset_sync.stage*/RESETN}]]
+
+  if {$mode eq "flow"} {
+    # With test_mode free, the reset ports also reach the outputs through the synchronizers' test-mode
+    # bypass. Only shift mode uses that path, and it is timed there.
+    set_false_path -setup -from [get_ports {rst_n apb_rst_n}] -to [all_outputs]
+  }
 }
 
 # CLOCK CROSSINGS

@@ -71,24 +71,102 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
 
 # PINS
 # L1 and the bus entry on the west edge, the traversal ports and the bus exit
-# on the east edge, APB and scan on the north edge with clk at its centre.
-set centre [expr {$die_width / 2.0}]
+# on the east edge, APB and scan on the north edge.
 set corner_keepout 2.0
 place_pin_run [ordered_bterms $west_pins] $corner_keepout [expr {$die_height - $corner_keepout}] \
   0 $side_pin_layers west
 place_pin_run [ordered_bterms $east_pins] $corner_keepout [expr {$die_height - $corner_keepout}] \
   $die_width $side_pin_layers east
 
-set split [lsearch -exact $north_pins clk]
-set north_west [ordered_bterms [lrange $north_pins 0 [expr {$split - 1}]]]
-set north_east [ordered_bterms [lrange $north_pins [expr {$split + 1}] end]]
-set north_span [expr {([llength $north_west] + [llength $north_east]) * 0.4}]
-place_pin -pin_name clk -layer [lindex $north_pin_layers 0] -location [list $centre $die_height] \
-  -pin_size {0.032 0.5} -force_to_die_boundary
-place_pin_run $north_west [expr {$centre - $north_span / 2.0}] [expr {$centre - 1.0}] \
-  $die_height $north_pin_layers north
-place_pin_run $north_east [expr {$centre + 1.0}] [expr {$centre + $north_span / 2.0}] \
-  $die_height $north_pin_layers north
+# NORTH PINS
+# Each partition's scan pins stand above its column, in the order of the
+# partition pins that they serve, so that their wires cross the north row
+# straight. The top's own chains have their pins over the gaps, where the
+# wires can be buffered on the way down to the spine.
+set runs {}
+for {set column 0} {$column < 4} {incr column} {
+  set keyed {}
+  foreach part [list $column [expr {$column + 4}]] {
+    foreach iterm [[$block findInst u_part$part] getITerms] {
+      if {![string match scan_in* [[$iterm getMTerm] getName]] \
+          && ![string match scan_out* [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      foreach bterm [[$iterm getNet] getBTerms] {
+        lappend keyed [list $x $part [$bterm getName]]
+      }
+    }
+  }
+  set names {}
+  set sum 0
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend names [lindex $entry 2]
+    incr sum [lindex $entry 0]
+  }
+  set start [expr {[ord::dbu_to_microns [expr {$sum / [llength $names]}]] \
+    - [llength $names] * $north_pin_pitch / 2.0}]
+  lappend runs [list $start $names]
+}
+
+set partition_scan_pins {}
+foreach run $runs {
+  lappend partition_scan_pins {*}[lindex $run 1]
+}
+set top_scan_pins {}
+foreach name [ordered_bterms {scan_in* scan_out*}] {
+  if {[lsearch -exact $partition_scan_pins $name] < 0} {
+    regexp {\[([0-9]+)\]} $name -> bit
+    dict lappend top_scan_pins $bit $name
+  }
+}
+set pair_count 0
+foreach {gap pairs} $top_scan_pairs {
+  incr pair_count $pairs
+}
+if {$pair_count != [dict size $top_scan_pins]} {
+  error "top_scan_pairs places $pair_count chains, the top has [dict size $top_scan_pins]"
+}
+
+# Each gap's pairs are centred on it. Channel 2 also takes APB, the clocks,
+# the resets and the test controls, with clk over the channel's centre and
+# the pairs on both sides.
+set bits [lsort -integer [dict keys $top_scan_pins]]
+foreach {gap pairs} $top_scan_pairs {
+  if {$gap eq "west_column"} {
+    set centre [expr {$column_width / 2.0}]
+  } elseif {$gap eq "east_column"} {
+    set centre [expr {$die_width - $column_width / 2.0}]
+  } else {
+    regexp {[0-9]+$} $gap channel
+    set centre [expr {$column_width + $channel * ($partition_width + $channel_width) - $channel_width / 2.0}]
+  }
+  set names {}
+  foreach bit [lrange $bits 0 [expr {$pairs - 1}]] {
+    lappend names {*}[lsort [dict get $top_scan_pins $bit]]
+  }
+  set bits [lrange $bits $pairs end]
+  if {$gap eq "channel2"} {
+    set split [expr {2 * (($pairs + 1) / 2)}]
+    set names [concat [lrange $names 0 [expr {$split - 1}]] [ordered_bterms $channel2_pins] \
+      [lrange $names $split end]]
+    set start [expr {$centre - ([lsearch -exact $names clk] + 0.5) * $north_pin_pitch}]
+  } else {
+    set start [expr {$centre - [llength $names] * $north_pin_pitch / 2.0}]
+  }
+  lappend runs [list $start $names]
+}
+
+set previous_end $corner_keepout
+foreach run [lsort -real -index 0 $runs] {
+  lassign $run start names
+  set end [expr {$start + [llength $names] * $north_pin_pitch}]
+  if {$start < $previous_end || $end > $die_width - $corner_keepout} {
+    error [format "north pins from %.3f to %.3f um overlap their neighbours" $start $end]
+  }
+  place_pin_run $names $start $end $die_height $north_pin_layers north
+  set previous_end $end
+}
 check_all_pins_placed
 
 write_db $level_dir/2_1_floorplan.odb

@@ -43,10 +43,29 @@ foreach {stage gap} $bus_stages {
       incr members
     }
   }
-  puts "Bus stage $stage: $members cells in $gap"
   if {$members == 0} {
     error "bus stage $stage has no cells"
   }
+
+  # Each hop leaves the stage through the inverter that a stage flop drives,
+  # which stays with the stage.
+  set drivers 0
+  foreach inst [$group getInsts] {
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        set cell [$load getInst]
+        if {[$load isInputSignal] && [$cell getGroup] eq "NULL" \
+            && [regexp {^(INV|BUF)x} [[$cell getMaster] getName]]} {
+          $group addInst $cell
+          incr drivers
+        }
+      }
+    }
+  }
+  puts "Bus stage $stage: $members cells and $drivers hop drivers in $gap"
 }
 
 # GLOBAL PLACEMENT

@@ -15,31 +15,39 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 
-# NODE-FETCH REPEATERS
-# From channel 1 to channel 3 the bus crosses two partitions. Each bit gets
-# one repeater in the north half of channel 2, and both halves of its net are
-# kept from repair_design, which would put its repeaters on the partitions.
+# NODE-FETCH HOPS
+# Every hop leaves its stage through a strong inverter and crosses a
+# partition on M6. From channel 1 to channel 3 it crosses two, with a
+# repeater in the north half of channel 2 between them. Repair would put its
+# repeaters on the partitions, so it is kept off every hop net.
 lassign [dict get [partition_gaps] channel2] x_min x_max
 set box [[$block findInst u_part6] getBBox]
+drive_bus_hops u_nf_west u_nf_channel1
 repeat_bus_in_gap u_nf_channel1 u_nf_channel3 [expr {($x_min + $x_max) / 2}] [$box yMin] [$box yMax]
+drive_bus_hops u_nf_channel3 u_nf_east
 
 # REPAIR
-# Nets from the north edge to the spine cross the north row on M6 and M7.
-# Repair would put repeaters on the partitions there, which then have to be
-# moved off, so wires are buffered for slew and load only.
+# Repair puts buffers on the straight line of a net, which may cross a
+# partition. They are moved to the nearest row outside it, so the legalizer
+# finds a site close by. The output ports have no slew limit, so a wire from
+# the spine centre to an edge pin is only buffered for its length.
 estimate_parasitics -placement
-repair_design -max_wire_length 1000
-evict_cells_from_blocks $partition_halo
+set start [clock seconds]
+repair_design -max_wire_length 250
+evict_cells_to_rows $partition_halo
+puts "Repair design: [expr {[clock seconds] - $start}] s"
 estimate_parasitics -placement
+set start [clock seconds]
 repair_timing -setup -skip_last_gasp
-evict_cells_from_blocks $partition_halo
+evict_cells_to_rows $partition_halo
+puts "Repair timing: [expr {[clock seconds] - $start}] s"
 report_placed_timing "repair"
 
 # DETAILED PLACEMENT
-# Cells moved off a partition wait at its edge, so the legalizer may take
-# them across a channel or the spine.
+set start [clock seconds]
 detailed_placement -max_displacement {1000 200}
 optimize_mirroring
+puts "Detailed placement: [expr {[clock seconds] - $start}] s"
 check_placement -verbose
 global_connect
 

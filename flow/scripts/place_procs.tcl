@@ -109,6 +109,75 @@ proc evict_cells_from_blocks {halo} {
   puts "Moved $moved cells off the blocks"
 }
 
+# Move every cell that lies on a block or its halo to the nearest point
+# outside that a row covers. The edge strips beside the partitions have no
+# rows, and a cell left there is carried far by the legalizer.
+proc evict_cells_to_rows {halo} {
+  set block [ord::get_db_block]
+  set margin [ord::microns_to_dbu $halo]
+  set keepouts {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+    set row_height [expr {[$box yMax] - [$box yMin]}]
+  }
+  set row_origin [lindex [lsort -integer [dict keys $rows]] 0]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] ni {PLACED SUGGESTED}} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width [$master getWidth]
+    set height [$master getHeight]
+    foreach keepout $keepouts {
+      lassign $keepout x_min y_min x_max y_max
+      if {$x + $width <= $x_min || $x >= $x_max || $y + $height <= $y_min || $y >= $y_max} {
+        continue
+      }
+      set choices [list \
+        [list [expr {$x + $width - $x_min}] [expr {$x_min - $width}] $y] \
+        [list [expr {$x_max - $x}] $x_max $y] \
+        [list [expr {$y + $height - $y_min}] $x [expr {$y_min - $height}]] \
+        [list [expr {$y_max - $y}] $x $y_max]]
+      foreach choice [lsort -integer -index 0 $choices] {
+        lassign $choice distance new_x new_y
+        set bottom [expr {$row_origin + ($new_y - $row_origin + $row_height / 2) / $row_height * $row_height}]
+        if {[row_covers $rows $bottom $new_x $width]} {
+          $inst setLocation $new_x $new_y
+          incr moved
+          break
+        }
+      }
+      break
+    }
+  }
+  puts "Moved $moved cells off the blocks"
+}
+
+# A row at bottom lies under the whole width of a cell at x
+proc row_covers {rows bottom x width} {
+  if {![dict exists $rows $bottom]} {
+    return 0
+  }
+  foreach span [dict get $rows $bottom] {
+    lassign $span x_min x_max
+    if {$x >= $x_min && $x + $width <= $x_max} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Gaps between the partitions, each as x_min x_max in database units
 proc partition_gaps {} {
   set block [ord::get_db_block]
@@ -124,67 +193,81 @@ proc partition_gaps {} {
     east_column [list [$box(3) xMax] [$die xMax]]]
 }
 
-# Put one repeater on every connection from a cell of the source stage to a
-# cell of the sink stage, spread along x at the heights y_min to y_max. A
-# connection that passes one inverter or buffer on the way uses that cell as
-# its repeater. Both nets of a repeater are then left alone by repair.
-proc repeat_bus_in_gap {source sink x y_min y_max} {
+# Nets from the cells of the source stage's group to the sink stage, each
+# with the cell that drives it, in the order of their names
+proc bus_hops {source sink} {
   set block [ord::get_db_block]
-  set connections {}
+  set hops [dict create]
   foreach inst [$block getInsts] {
     if {![string match $sink.* [$inst getName]]} {
       continue
     }
     foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" \
+          || [[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {SI SE}} {
         continue
       }
-      set net [$iterm getNet]
-      set driver [bus_driver $net]
+      set driver [bus_driver [$iterm getNet]]
       if {$driver eq "NULL"} {
         continue
       }
-      set driver_inst [$driver getInst]
-      if {[string match $source.* [$driver_inst getName]]} {
-        dict set connections [$net getName] [list net $net]
-        continue
-      }
-      set master [[$driver_inst getMaster] getName]
-      if {[regexp {^(INV|BUF)x} $master] && ![string match $sink.* [$driver_inst getName]]} {
-        foreach input [$driver_inst getITerms] {
-          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-            set upstream [bus_driver [$input getNet]]
-            if {$upstream ne "NULL" && [string match $source.* [[$upstream getInst] getName]]} {
-              dict set connections [$net getName] [list cell $driver_inst [$input getNet] $net]
-            }
-          }
-        }
+      set group [[$driver getInst] getGroup]
+      if {$group ne "NULL" && [$group getName] eq $source} {
+        dict set hops [[$iterm getNet] getName] [list [$iterm getNet] [$driver getInst]]
       }
     }
   }
-  if {[dict size $connections] == 0} {
-    error "no connection runs from $source to $sink"
+  if {[dict size $hops] == 0} {
+    error "no net runs from $source to $sink"
   }
+  set ordered {}
+  foreach name [lsort -dictionary [dict keys $hops]] {
+    lappend ordered [dict get $hops $name]
+  }
+  return $ordered
+}
 
-  set step [expr {($y_max - $y_min) / [dict size $connections]}]
-  set index 0
-  foreach name [lsort -dictionary [dict keys $connections]] {
-    set y [expr {$y_min + int(($index + 0.5) * $step)}]
-    set connection [dict get $connections $name]
-    if {[lindex $connection 0] eq "net"} {
-      insert_buffer -net [get_nets $name] -buffer_cell BUFx12f_ASAP7_75t_L \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name bus_repeater_$index -net_name bus_repeated_$index
-      set_dont_touch [get_nets [list $name bus_repeated_$index]]
-    } else {
-      lassign $connection kind cell input_net output_net
-      regsub {^(INV|BUF)x[0-9]+[a-z]*_} [[$cell getMaster] getName] {\1x8_} strong
-      if {[[ord::get_db] findMaster $strong] ne "NULL"} {
-        $cell swapMaster [[ord::get_db] findMaster $strong]
-      }
-      $cell setLocation $x $y
-      set_dont_touch [get_nets [list [$input_net getName] [$output_net getName]]]
+# An inverter or buffer that drives a hop takes the x8 size of its type.
+proc strengthen_hop_driver {cell} {
+  set master [[$cell getMaster] getName]
+  if {[regsub {^(INV|BUF)x[0-9]+[a-z]*_} $master {\1x8_} strong]} {
+    set strong_master [[ord::get_db] findMaster $strong]
+    if {$strong_master ne "NULL"} {
+      $cell swapMaster $strong_master
     }
+  }
+}
+
+# Every hop from the source stage to the sink stage crosses one partition
+# from a strong driver, and repair is kept off its net.
+proc drive_bus_hops {source sink} {
+  set hops [bus_hops $source $sink]
+  foreach hop $hops {
+    lassign $hop net cell
+    strengthen_hop_driver $cell
+    $net setDoNotTouch 1
+  }
+  puts "Bus hops from $source to $sink: [llength $hops]"
+}
+
+# Every hop from the source stage to the sink stage crosses two partitions,
+# with a repeater between them at x, spread over the heights y_min to y_max.
+# Repair is kept off both halves of each net.
+proc repeat_bus_in_gap {source sink x y_min y_max} {
+  set block [ord::get_db_block]
+  set hops [bus_hops $source $sink]
+  set step [expr {($y_max - $y_min) / [llength $hops]}]
+  set index 0
+  foreach hop $hops {
+    lassign $hop net cell
+    strengthen_hop_driver $cell
+    set y [expr {$y_min + int(($index + 0.5) * $step)}]
+    set repeater [insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx12f_ASAP7_75t_L \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name bus_repeater_$index -net_name bus_repeated_$index]
+    set repeater [$block findInst [get_full_name $repeater]]
+    [[$repeater findITerm A] getNet] setDoNotTouch 1
+    [[$repeater findITerm Y] getNet] setDoNotTouch 1
     incr index
   }
   puts "Bus repeaters from $source to $sink: $index"

@@ -26,13 +26,26 @@ set bus_stages {
 }
 
 # Pins by edge, each list in the order along its edge (west and east from
-# south to north, north from west to east); clk sits at the centre of the
-# north edge
-set west_pins {l1_req_* l1_rsp_* nf_in_*}
+# south to north). The L1 handshake pins stand at the spine, which carries
+# the fetch arbiter and the fill path that they serve.
+set west_pins {l1_req_data* l1_rsp_data* l1_req_ready l1_req_valid l1_rsp_valid l1_rsp_ready nf_in_*}
 set east_pins {hit_* leaf_* ray_* nf_out_*}
-set north_pins {scan_in* scan_en test_mode apb_* rst_n clk scan_out*}
 set side_pin_layers {M4 M6}
+
+# North edge. Partition scan pins stand above their column. The top's chains
+# take pin pairs over the gaps, about in proportion to the top flops nearest
+# to each gap, and channel 2 also takes the pins below in this order.
 set north_pin_layers {M7}
+set north_pin_pitch 0.512               ;# every eighth M7 track
+set top_scan_pairs {
+  west_column  3
+  channel1     5
+  channel2    11
+  channel3     6
+  east_column  7
+}
+set channel2_pins {apb_wdata* apb_addr* apb_sel apb_enable apb_write apb_clk apb_rst_n clk rst_n
+  scan_en test_mode apb_rdata* apb_ready apb_slverr}
 
 # ROUTING
 # Over the partitions the top has M6 and M7 only.

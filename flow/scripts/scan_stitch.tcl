@@ -239,11 +239,33 @@ proc drive_port {block bterm source_net location} {
   return $old_net
 }
 
+# At the top the pins stand over the gaps, away from most of a strip. Each half of the strip is then
+# taken in order of its distance from the pins, so that the chain starts and ends at the flops nearest
+# to them.
+proc toward_pins {members position} {
+  lassign $position pin_x pin_y
+  set keyed {}
+  foreach member $members {
+    lassign $member inst x y
+    lappend keyed [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $member]
+  }
+  set half [expr {[llength $keyed] / 2}]
+  set ordered {}
+  foreach entry [concat [lsort -integer -index 0 [lrange $keyed 0 [expr {$half - 1}]]] \
+                   [lsort -integer -decreasing -index 0 [lrange $keyed $half end]]] {
+    lappend ordered [lindex $entry 1]
+  }
+  return $ordered
+}
+
 set released {}
 set report {}
 foreach chain $chains pair $ordered_pairs {
   lassign $chain centre domain members
   lassign $pair index scan_in scan_out
+  if {$scan_level eq "rbu_top" && [llength [port_position $scan_in]]} {
+    set members [toward_pins $members [port_position $scan_in]]
+  }
   set previous_net [$scan_in getNet]
   if {$previous_net eq "NULL"} {
     set previous_net [odb::dbNet_create $block "[$scan_in getName]_net"]
