@@ -94,3 +94,14 @@ One row per run of the flow. "Datapath draft" marks the first runs, made with th
      - -
      - 46,156
      - 55.7%
+   * - 07 top placement closure
+     - ``rbu_top``
+     - 2f1c0e3 (the commit that adds these scripts)
+     - global placement, repair, detailed placement
+     - -33.4
+     - -81.0
+     - -
+     - -
+     - -
+     - 24,359
+     - 85.6%
