@@ -96,7 +96,7 @@ One row per run of the flow. "Datapath draft" marks the first runs, made with th
      - 55.7%
    * - 07 top placement closure
      - ``rbu_top``
-     - 2f1c0e3 (the commit that adds these scripts)
+     - 3a20808
      - global placement, repair, detailed placement
      - -33.4
      - -81.0

@@ -218,9 +218,15 @@ module rbu_binning (
     end
   end
 
+  // Constant lane selects only. Yosys writes a variable part-select write as a part-select with
+  // a negative base, which Verilator misreads, so the merged slot would land in lane 0.
   always_comb begin
     merged = list_rdata;
-    merged[8 * merge_lane +: 8] = merge_slot;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (merge_lane == lane) begin
+        merged[8 * lane +: 8] = merge_slot;
+      end
+    end
   end
 
   // ISSUE ENGINE
