@@ -219,7 +219,7 @@ module rbu_binning (
   end
 
   // Constant lane selects only. Yosys writes a variable part-select write as a part-select with
-  // a negative base, which Verilator misreads, so the merged slot would land in lane 0.
+  // a negative base, which Verilator misreads, so a merge into lanes 1 to 3 would write slot 0.
   always_comb begin
     merged = list_rdata;
     for (int lane = 0; lane < 4; lane++) begin
