@@ -693,7 +693,7 @@ The partition's count includes its macro hold buffers. The macros need 50 ps of 
 Lane count
 ~~~~~~~~~~
 
-``LANES`` may be 3 to 6. The first synthesis runs at four lanes. If its cell count lies far from 28,000, we take the lane count whose count comes nearest to 28,000, using about 3,000 cells a lane (one FP32 multiplier and one adder) as the estimate, and redo the outline by the 52% rule above.
+``LANES`` may be 3 to 6. The first synthesis runs at four lanes. If its cell count lies far from 28,000, we take the lane count whose count comes nearest to 28,000, using about 3,000 cells a lane (one FP32 multiplier and one adder) as the estimate, and redo the outline by the 52% rule above. The first synthesis gave 52,708 cells at four lanes, with about 5,800 cells a lane, so we set ``LANES`` to 3 (47,715 cells). A test then takes 11 cycles, the peak is 8/11 tests a cycle and ``FLUSH_IDLE`` resets to 8,800. The outline by the 52% rule is 159.84 x 129.33 um at that count, and the die 711.5 x 290.5 um (runs, records 01 and 03).
 
 .. list-table::
    :header-rows: 1
