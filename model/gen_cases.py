@@ -428,6 +428,46 @@ def flush():
         case.ref(ray, index, count)
         case.ref(ray, index, count)
         case.end(ray)
+
+    # 2: every slot of every partition, four entries pending in every eighth slot and the last slot
+    # past the saturation at 63
+    # The items go to the partitions in turn and every partition draws the same leaves, so that the
+    # eight intakes work side by side and the bundles of one leaf fill together and merge.
+    small = [case.leaf(0x600 + number, [facing_triangle(case, 2.0 + 0.125 * number)]) for number in range(24)]
+    for slot in range(256):
+        row = []
+        if slot == 255:
+            chosen = small * 3
+        elif slot % 8 == 3:
+            chosen = rng.sample(small, 4)
+        else:
+            chosen = []
+        for part in range(8):
+            ray = add_scene_ray(case, part, slot, 2)
+            row.append([("ref", ray, index, 1) for index in chosen] + [("end", ray)])
+        for items in zip(*row):
+            emit(case, items, 2)
+
+    # 3: open bundles in partition 3, then dense traffic there while the flush arrives
+    def home(index, count):
+        field = count << 19 | index
+        return {(field ^ field >> 6 ^ field >> 12 ^ field >> 18) & 63, index & 63}
+
+    early = [random_leaf(case, 0x700 + number, 2) for number in range(2)]
+    taken = set().union(*(home(index, 2) for index in early))
+    # The stream's leaves avoid the table entries of the open bundles, so no conflict issues them.
+    late = [index for index in range(0x740, 0x780) if not taken & home(index, 1)][:8]
+    for index in late:
+        random_leaf(case, index, 1)
+    for slot in range(8):
+        ray = add_scene_ray(case, 3, slot, 3)
+        case.ref(ray, early[slot % 2], 2)
+        case.end(ray)
+    streams = []
+    for slot in range(16, 24):
+        ray = add_scene_ray(case, 3, slot, 3)
+        streams.append([("ref", ray, rng.choice(late), 1) for _ in range(16)] + [("end", ray)])
+    emit(case, interleave(case, streams), 3)
     return case
 
 

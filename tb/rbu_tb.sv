@@ -1271,6 +1271,51 @@ module rbu_tb;
     flush_command();
     wait_finals(1, 4000);
     check_quiet();
+
+    // every slot of every partition, four entries pending in every eighth slot, saturation in the last
+    // The L1 answers after 40 to 50 cycles, so that the first entries of a ray are still pending
+    // when its fourth reference arrives.
+    l1_latency_min = 40;
+    l1_latency_max = 50;
+    run_phase(2, 1'b1, 30000);
+    check_quiet();
+
+    // A flush written while references stream into partition 3 must still issue the bundles that
+    // were open before it. The rays in slots 0 to 7 end before the stream, so they finish without
+    // a further flush, well inside the FLUSH_IDLE period.
+    l1_latency_min = 20;
+    l1_latency_max = 40;
+    start_phase(3);
+    begin
+      int early [$];
+      longint start = cycle;
+      bit open;
+      for (int r = 0; r < ray_count; r++)
+        if (ray_phase(r) == 3 && ray_id(r)[7:0] < 8)
+          early.push_back(r);
+      do begin
+        @(posedge clk);
+        open = 1'b0;
+        foreach (early[k])
+          open |= !ray_ended[early[k]];
+      end while (open && cycle - start < 4000);
+      flush_command();
+      if (leaf_queue.size() == 0)
+        fail("flush during traffic: the stream into partition 3 ended before the flush");
+      start = cycle;
+      do begin
+        @(posedge clk);
+        open = 1'b0;
+        foreach (early[k])
+          open |= !ray_finished[early[k]];
+      end while (open && cycle - start < 3000);
+      if (open)
+        fail("flush during traffic: bundles open before the flush were not issued within 3000 cycles");
+    end
+    wait_sent(20000);
+    flush_command();
+    wait_finals(3, 20000);
+    check_quiet();
   endtask
 
   task automatic test_errors();
