@@ -59,6 +59,6 @@ build/ may be a link to a folder outside the checkout; every result rebuilds fro
 - The top still misses placed timing by 33 ps on `l1_req_ready` and on the merged main-domain reset synchronizer (run 07).
 - No clock tree, routing, GDS, hand-off views beyond the placed partition's, flat timing, IR analysis or whole sign-off run yet.
 - Mutants, coverage and gate-level simulation are not yet judged (see `signoff/pending`).
-- A probe found a deadlock at pending-count saturation: with each ray's references sent back to back, one-triangle leaves and 72 references to slot 255 of every partition, `leaf_ready` stayed low and ended rays never finished. The cause is not found yet (`signoff/pending`, row saturation_deadlock).
+- A probe traffic pattern is slow though not deadlocked: with each ray's references sent back to back to distinct one-triangle leaves and 72 references to slot 255 of every partition, one partition's credits hold the shared leaf port for 1,500 to 3,000 cycles at a time, the saturation flush issues the whole table into a full issue queue, and the four-place hit queue caps one-triangle tests in flight at four against a 56-cycle latency. The run needed 48,586 cycles where the bench allowed 30,000 for that phase; the pattern is not in the bench.
 - The bench's lone-partial-bundle check in the `bundles` run passes through a table conflict rather than through ageing, so it does not show that ageing alone issues a bundle.
 - Outlines: the partition is 159.84 x 129.33 um and the die 711.5 x 290.5 um at the present cell count, larger than the plan's first estimate; both become final at RTL freeze.
