@@ -26,3 +26,5 @@ We also checked by hand that the bench sees the sign rule of the closest-hit upd
 .. code-block:: text
 
    BENCH FAIL [1034.5 ns, cycle 1034] final record for ray 0b01 is (40a00000, 00000028), the model gives (bf800000, ffffffff)
+
+After the flush run was extended (every slot of every partition, a ray through pending-count saturation, a flush during dense traffic), the top's draw rose to 25 of 30 (83.3%) over all modules and 16 of 20 in control logic, in 837 s; mutants 7, 18 and 97 are now caught in the ``flush`` run. The partition's draw stayed at 23 of 30. Of the top's remaining survivors, 15, 27 and 31 read as equivalent at the ports (the ageing timer's borrow is recomputed in every reset cycle, the table wrapper's extra loads fall in cycles when nothing reads it, the west reset synchronizer's registers are held by the main synchronizer a cycle longer); this rests on reading the RTL, not on a proof.
