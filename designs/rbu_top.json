@@ -30,6 +30,7 @@
   "rtl/top/rbu_east_column.sv",
   "rtl/top/rbu_spine_node.sv",
   "rtl/top/rbu_fetch_arbiter.sv",
+  "rtl/top/rbu_l1_request_port.sv",
   "rtl/top/rbu_fill_serializer.sv",
   "rtl/top/rbu_apb_regs.sv",
   "rtl/top/rbu_main_regs.sv",

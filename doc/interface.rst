@@ -171,7 +171,7 @@ L1 request (``l1_req_data``, 48 bits)
    * - [47:43]
      - beat count minus one = ``ceil(5n/4) - 1``
 
-The L1 returns the beats of each request in order, the requests in the order they were made, one beat per ``l1_rsp_valid`` and ``l1_rsp_ready`` handshake. Beat ``b`` of a request carries the 32 bytes at line address + ``b``, byte ``k`` of the line on ``l1_rsp_data[8k+7:8k]``. The unit never has more than four requests outstanding (a request is outstanding from its handshake to the handshake of its last beat), so the L1 needs no more than four. ``l1_rsp_ready`` is high in at most one cycle of any four consecutive cycles. Bytes of the last beat beyond the leaf's last triangle are ignored. The L1 never returns a beat that was not requested.
+The L1 returns the beats of each request in order, the requests in the order they were made, one beat per ``l1_rsp_valid`` and ``l1_rsp_ready`` handshake. Beat ``b`` of a request carries the 32 bytes at line address + ``b``, byte ``k`` of the line on ``l1_rsp_data[8k+7:8k]``. The unit never has more than four requests outstanding (a request is outstanding from its handshake to the handshake of its last beat), so the L1 needs no more than four. The unit issues a request, which fixes the partitions that share its return, before the request reaches the port, and an issued request can then wait there for ``l1_req_ready``. ``l1_rsp_ready`` is high in at most one cycle of any four consecutive cycles. Bytes of the last beat beyond the leaf's last triangle are ignored. The L1 never returns a beat that was not requested.
 
 Hit record (``hit_data``, 96 bits)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -472,8 +472,8 @@ Resources shared between requests
      - that reference waits, ``leaf_ready`` may fall; references to other entries go on
    * - bundles of several partitions for one leaf, pending at the same time
      - one L1 request, the return multicast to all of them
-   * - a partition's fetch that arrives after the request for its leaf was made
-     - its own later L1 request
+   * - a partition's fetch that arrives after the request for its leaf was issued
+     - its own later L1 request, even while the first still waits for ``l1_req_ready``
    * - equal distances on two triangles
      - the lower triangle ID wins
    * - a ray in two bundles issued back to back

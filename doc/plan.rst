@@ -73,7 +73,10 @@ Each module is in its own file under ``rtl/``. Kit SRAMs, clock gates and synchr
      - registers of the spine traffic of one column, hit merge
    * - ``rbu_fetch_arbiter``
      - top
-     - pending fetch per partition, merging, L1 requests
+     - pending fetch per partition, merging, L1 request issue
+   * - ``rbu_l1_request_port``
+     - top
+     - two-entry L1 request stage in the west column, handshake pulse for ``L1_REQUESTS``
    * - ``rbu_fill_serializer``
      - top
      - splits each L1 beat into four 64-bit words for the multicast
@@ -572,6 +575,11 @@ The top's own ports take the specification's budgets, again from the mean arriva
      - 5,940 and 5,940 (10 ns period)
 
 The path left is the period less the budget, 30 ps uncertainty and 30 ps skew. It includes setup for an input and clock-to-output for an output. The minimum budget of every top port is 0.
+
+The port paths of the west and east columns are kept short by the structure of the top:
+
+- The L1 request port has a two-entry stage of its own, ``u_l1_request_port``. ``l1_req_ready`` reaches only its pointers, its count and the handshake flop of ``L1_REQUESTS``. The fetch arbiter, which is placed further east, sees the stage only through the full flag decoded from that count, so its push into the stage and into the fill serializer depends on registers alone. The arbiter counts a request as outstanding from its grant, so the limit of four also covers requests that wait in the stage.
+- The ready and valid outputs of each edge are forced low by a reset synchronizer of their own (``u_west_reset_sync``, ``u_east_reset_sync``), apart from the domain's ``u_main_reset_sync``. Synthesis must keep the three apart, because merged into one they would drive both edges from the spine centre.
 
 Clocking
 --------

@@ -9,6 +9,9 @@ module rbu_reset_sync (
   logic stage1;
   logic stage2;
 
+  // Keep the flops of every instance. Synthesis would otherwise merge the identical synchronizers of a
+  // domain into one pair, which then drives ports at both edges of the die.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1 <= 1'b0;

@@ -10,20 +10,16 @@ module rbu_fetch_arbiter (
   input  logic [7:0][23:0] fetch_leaf,
   output logic [7:0]      fetch_ack,
 
-  // L1 REQUEST
-  output logic            l1_req_valid,
-  input  logic            l1_req_ready,
-  output logic [47:0]     l1_req_data,
-
-  // MULTICAST ORDER
+  // ISSUED REQUESTS
   output logic            request_push,
+  output logic [47:0]     request_data,
+  input  logic            request_full,   // L1 port stage
   output logic [7:0]      request_mask,
   output logic [4:0]      request_beats,  // beats minus one
   input  logic            request_done,
 
   // STATUS
   output logic            busy,
-  output logic            l1_request,
   output logic [2:0]      merged
 );
 
@@ -91,6 +87,8 @@ module rbu_fetch_arbiter (
   end
 
   // GRANT
+  // A request counts as outstanding from its grant, so the ones still waiting in the L1 port stage are
+  // held to the limit of four as well.
   logic [2:0]  outstanding;
   logic        grant_valid;
   logic [23:0] grant_leaf;
@@ -98,7 +96,7 @@ module rbu_fetch_arbiter (
   logic        advance;
 
   assign grant = pick_valid_q && pending[pick_q] && !grant_valid && (outstanding < 3'd4);
-  assign advance = grant_valid && (!l1_req_valid || l1_req_ready);
+  assign advance = grant_valid && !request_full;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -131,7 +129,7 @@ module rbu_fetch_arbiter (
     end
   end
 
-  // L1 REQUEST
+  // REQUEST WORD
   // A leaf of n triangles is ceil(5n/4) beats, sent as the beat count minus one.
   logic [6:0]  beat_sum;
   logic [4:0]  beats;
@@ -141,23 +139,8 @@ module rbu_fetch_arbiter (
   assign beats = beat_sum[6:2];
   assign line_address = leaf_base + {19'd0, grant_leaf[18:0], 5'd0};
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      l1_req_valid <= 1'b0;
-    end else if (advance) begin
-      l1_req_valid <= 1'b1;
-    end else if (l1_req_ready) begin
-      l1_req_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      l1_req_data <= {beats, line_address};
-    end
-  end
-
   assign request_push = advance;
+  assign request_data = {beats, line_address};
   assign request_mask = grant_mask;
   assign request_beats = beats;
 
@@ -174,11 +157,9 @@ module rbu_fetch_arbiter (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      l1_request <= 1'b0;
       merged <= 3'd0;
     end else begin
       busy <= (outstanding != 3'd0);
-      l1_request <= l1_req_valid && l1_req_ready;
       merged <= (ack_count == 4'd0) ? 3'd0 : 3'(ack_count - 4'd1);
     end
   end

@@ -337,12 +337,14 @@ module rbu_top #(
   assign status_error = link_error[4];
 
   // WEST COLUMN
-  logic       arbiter_l1_valid;
-  logic       request_push;
-  logic [7:0] request_mask;
-  logic [4:0] request_beats;
-  logic       request_done;
-  logic       serializer_ready;
+  logic        port_l1_valid;
+  logic        request_push;
+  logic [47:0] request_data;
+  logic        request_full;
+  logic [7:0]  request_mask;
+  logic [4:0]  request_beats;
+  logic        request_done;
+  logic        serializer_ready;
 
   rbu_fetch_arbiter u_fetch_arbiter (
     .clk           (clk),
@@ -351,16 +353,27 @@ module rbu_top #(
     .fetch_valid   (fetch_valid_west),
     .fetch_leaf    (fetch_leaf_west),
     .fetch_ack     (fetch_ack[0]),
-    .l1_req_valid  (arbiter_l1_valid),
-    .l1_req_ready  (l1_req_ready),
-    .l1_req_data   (l1_req_data),
     .request_push  (request_push),
+    .request_data  (request_data),
+    .request_full  (request_full),
     .request_mask  (request_mask),
     .request_beats (request_beats),
     .request_done  (request_done),
     .busy          (fetch_busy),
-    .l1_request    (l1_request),
     .merged        (merged)
+  );
+
+  rbu_l1_request_port u_l1_request_port (
+    .clk          (clk),
+    .rst_n        (main_rst_n),
+    .scan_en      (scan_en),
+    .request_push (request_push),
+    .request_data (request_data),
+    .request_full (request_full),
+    .l1_req_valid (port_l1_valid),
+    .l1_req_ready (l1_req_ready),
+    .l1_req_data  (l1_req_data),
+    .l1_request   (l1_request)
   );
 
   rbu_fill_serializer u_fill_serializer (
@@ -380,7 +393,7 @@ module rbu_top #(
   );
 
   assign fill_active = fill_valid[0];
-  assign l1_req_valid = arbiter_l1_valid && west_rst_n;
+  assign l1_req_valid = port_l1_valid && west_rst_n;
   assign l1_rsp_ready = serializer_ready && west_rst_n;
 
   // SPINE NODES
