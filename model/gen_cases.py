@@ -390,20 +390,34 @@ def bundles():
             case.end(ray, phase=6)
     emit(case, interleave(case, streams), 5)
 
-    # 7: a lone reference in partition 5 under steady traffic to two other leaves
-    random_leaf(case, 0x4000, 3)
-    case.leaf(0x4001, [facing_triangle(case, 30.0), scene_triangle(case)])
-    random_leaf(case, 0x4002, 2)
-    lone = add_scene_ray(case, 5, 100, 7)
-    case.ref(lone, 0x4000, 3)
-    case.end(lone)
-    rays = [add_scene_ray(case, 5, 101 + slot, 7) for slot in range(24)]
+    # 7: a lone reference in every partition under steady traffic to two other leaves there
+    # The traffic leaves keep off the lone bundle's table entry, so only ageing can issue it. The
+    # loads go in the order in which the references need them, so that no partition idles.
+    def home(index, count):
+        field = count << 19 | index
+        return (field ^ field >> 6 ^ field >> 12 ^ field >> 18) & 63
+
+    traffic = []
+    for part in range(8):
+        lone_leaf = 0x4000 + 16 * part
+        random_leaf(case, lone_leaf, 3)
+        lone_entry = home(lone_leaf, 3)
+        chosen = [index for index in range(lone_leaf + 1, lone_leaf + 16)
+                  if lone_entry not in (home(index, 2), index & 63)][:2]
+        case.leaf(chosen[0], [facing_triangle(case, 30.0), scene_triangle(case)])
+        random_leaf(case, chosen[1], 2)
+        lone = add_scene_ray(case, part, 100, 7)
+        case.ref(lone, lone_leaf, 3)
+        case.end(lone)
+        traffic.append(chosen)
+    rays = [[add_scene_ray(case, part, 101 + position, 7) for part in range(8)] for position in range(16)]
     for round_number in range(4):
-        for position, ray in enumerate(rays):
-            index = 0x4001 + (position + round_number) % 2
-            case.ref(ray, index, 2, gap=16)
-    for ray in rays:
-        case.end(ray, gap=16)
+        for position in range(16):
+            for part, chosen in enumerate(traffic):
+                case.ref(rays[position][part], chosen[(position + round_number) % 2], 2, gap=3)
+    for row in rays:
+        for ray in row:
+            case.end(ray, gap=3)
     return case
 
 
@@ -468,6 +482,13 @@ def flush():
         ray = add_scene_ray(case, 3, slot, 3)
         streams.append([("ref", ray, rng.choice(late), 1) for _ in range(16)] + [("end", ray)])
     emit(case, interleave(case, streams), 3)
+
+    # 4: a lone reference in each partition in turn, an eighth of the idle period apart
+    for part in range(8):
+        index = case.leaf(0x780 + part, [facing_triangle(case, 5.0 + part)])
+        ray = add_scene_ray(case, part, 200, 4)
+        case.ref(ray, index, 1, gap=125 if part > 0 else 0)
+        case.end(ray)
     return case
 
 
@@ -674,6 +695,70 @@ def geometry():
         case.ref(ray, 0x08, rng.randint(1, 25))
         case.ref(ray, 0x09, 25)
         case.end(ray)
+
+    # The next two groups go to every partition in turn, from slot 80 up.
+    spread = iter((part, slot) for slot in range(80, 256) for part in range(8))
+
+    # directions with full significands, so that every operand bit of the datapath takes part
+    wide = []
+    for _ in range(25):
+        v0 = vec(rng.uniform(-10, -4), rng.uniform(-10, -4), rng.uniform(5, 40))
+        e1 = vec(rng.uniform(10, 20), rng.uniform(-3, 3), rng.uniform(-3, 3))
+        e2 = vec(rng.uniform(-3, 3), rng.uniform(10, 20), rng.uniform(-3, 3))
+        wide.append((v0, e1, e2, case.triangle_id()))
+    case.leaf(0x0E, wide)
+    for number in range(32):
+        part, slot = next(spread)
+        origin = vec(rng.uniform(-1, 1), rng.uniform(-1, 1), rng.uniform(-1, 0))
+        direction = vec(rng.uniform(-0.1, 0.1), rng.uniform(-0.1, 0.1), rng.uniform(0.5, 2.0))
+        ray = case.ray(part, slot, origin, direction, f32(1000.0), 0)
+        case.ref(ray, 0x0E, 25)
+        case.end(ray)
+
+    # maximum distances one bit away from the hit distance, at every bit
+    for number in range(4):
+        index = 0x0A + number
+        triangle = facing_triangle(case, rng.uniform(2.0, 60.0))
+        case.leaf(index, [triangle])
+        exact, _ = model.closest_hit(zero, forward, inf, [triangle])
+        for bit in [None] + list(range(32)):
+            part, slot = next(spread)
+            max_distance = exact if bit is None else exact ^ (1 << bit)
+            ray = case.ray(part, slot, zero, forward, max_distance, 0)
+            case.ref(ray, index, 1)
+            case.end(ray)
+
+    # Equal distances on triangle IDs that differ in one bit, and on consecutive IDs whose carry
+    # runs through the bits below it, in both orders. Each leaf holds four pairs side by side,
+    # and each ray (from slot 160 up) hits one pair only.
+    pairs = []
+    for carry in (False, True):
+        for bit in range(32):
+            first = rng.getrandbits(31 - bit) << (bit + 1) if bit < 31 else 0
+            if carry:
+                first |= (1 << bit) - 1
+            else:
+                first |= rng.getrandbits(bit) if bit > 0 else 0
+            second = first + (1 if carry else 1 << bit)
+            if second == 0xFFFFFFFF:
+                first, second = first - 1, second - 1
+            pairs += [(first, second), (second, first)]
+    for number in range(0, len(pairs), 4):
+        index = 0x100 + number // 4
+        triangles = []
+        for position, ids in enumerate(pairs[number:number + 4]):
+            corner = vec(-8 + 4 * position, 0, 9 + position)
+            for triangle_id in ids:
+                triangles.append((corner, vec(1, 0, 0), vec(0, 1, 0), triangle_id))
+        case.leaf(index, triangles)
+        part = (number // 4) % 8
+        for position, ids in enumerate(pairs[number:number + 4]):
+            slot = 160 + number // 32 * 4 + position
+            origin = vec(-8 + 4 * position + 0.25, 0.375, 0)
+            ray = case.ray(part, slot, origin, forward, f32(100.0), 0)
+            case.ref(ray, index, len(triangles))
+            case.end(ray)
+            assert case.expected(case.rays[ray])[1] == min(ids), (ids, case.expected(case.rays[ray]))
     return case
 
 

@@ -1125,8 +1125,11 @@ module rbu_tb;
     reg_read(MERGED, merged);
   endtask
 
+  localparam int AGEING_PERIOD = 300;
+
   task automatic test_bundles();
     logic [31:0] b0, r0, m0, b1, r1, m1;
+    longint ageing_from;
     l1_latency_min = 30;
     l1_latency_max = 60;
     configure(5'(case_unit), case_base[0], flush_idle_reset, 1'b0);
@@ -1168,6 +1171,11 @@ module rbu_tb;
     flush_command();
     wait_finals(2, 20000);
     check_quiet();
+
+    // A short ageing period from here on, for the lone bundles at the end. Its upper byte is not
+    // zero, so the sweep timer borrows.
+    reg_write(FLUSH_IDLE, AGEING_PERIOD);
+    ageing_from = cycle + flush_idle_reset + 2 * AGEING_PERIOD;
 
     // a hundred leaves in one partition: at least 36 conflicts before any flush, 100 bundles in all
     // The L1 answers after 8 to 16 cycles here, because one partition fetching a leaf for each of its
@@ -1219,27 +1227,39 @@ module rbu_tb;
       fail($sformatf("merge: %0d bundles, %0d L1 requests, %0d merged; expected 12, 5 and 7",
                      quiet_bundles - b0, quiet_requests - r0, quiet_merged - m0));
 
-    // a lone partial bundle issues by ageing while other entries keep filling
-    reg_write(FLUSH_IDLE, 256);
+    // a lone partial bundle in every partition issues by ageing while other entries keep filling
+    // A sweep under way can finish at the old period, so the new one counts only after that.
+    if (cycle < ageing_from)
+      wait_clk(int'(ageing_from - cycle));
     start_phase(7);
     begin
-      int lone = -1;
+      int lone [$];
+      bit open;
       for (int r = 0; r < ray_count; r++)
-        if (ray_phase(r) == 7 && lone < 0)
-          lone = r;
-      while (!ray_finished[lone] && (leaf_queue.size() > 0 || leaf_busy))
+        if (ray_phase(r) == 7 && ray_id(r)[7:0] == 8'd100)
+          lone.push_back(r);
+      do begin
         @(posedge clk);
-      if (!ray_finished[lone])
-        fail($sformatf("lone reference of ray %04h not issued while other traffic ran", ray_id(lone)));
-      else if (ray_final_cycle[lone] - ray_end_cycle[lone] > 2 * 256 + 600)
-        fail($sformatf("lone reference of ray %04h took %0d cycles after its end marker", ray_id(lone),
-                       ray_final_cycle[lone] - ray_end_cycle[lone]));
+        open = 1'b0;
+        foreach (lone[k])
+          open |= !ray_finished[lone[k]];
+      end while (open && (leaf_queue.size() > 0 || leaf_busy));
+      foreach (lone[k]) begin
+        int r = lone[k];
+        if (!ray_finished[r])
+          fail($sformatf("lone reference of ray %04h not issued while other traffic ran", ray_id(r)));
+        else if (ray_final_cycle[r] - ray_end_cycle[r] > 2 * AGEING_PERIOD + 600)
+          fail($sformatf("lone reference of ray %04h took %0d cycles after its end marker", ray_id(r),
+                         ray_final_cycle[r] - ray_end_cycle[r]));
+      end
     end
     wait_sent(20000);
     flush_command();
     wait_finals(7, 20000);
     check_quiet();
   endtask
+
+  localparam int IDLE_PERIOD = 1000;
 
   task automatic test_flush();
     int flushes = 0;
@@ -1315,6 +1335,22 @@ module rbu_tb;
     wait_sent(20000);
     flush_command();
     wait_finals(3, 20000);
+    check_quiet();
+
+    // The idle flush issues each partition's lone bundle once the partition has been idle for
+    // FLUSH_IDLE cycles. The partitions start an eighth of the period apart, so the ageing sweep
+    // cannot issue all of them in time by itself.
+    reg_write(FLUSH_IDLE, IDLE_PERIOD);
+    start_phase(4);
+    wait_sent(20000);
+    wait_finals(4, 4 * IDLE_PERIOD);
+    for (int r = 0; r < ray_count; r++)
+      if (ray_phase(r) == 4 && ray_finished[r]) begin
+        longint waited = ray_final_cycle[r] - ray_end_cycle[r];
+        if (waited < IDLE_PERIOD - 20 || waited > IDLE_PERIOD + 400)
+          fail($sformatf("idle flush: ray %04h finished %0d cycles after its end marker, FLUSH_IDLE is %0d",
+                         ray_id(r), waited, IDLE_PERIOD));
+      end
     check_quiet();
   endtask
 
