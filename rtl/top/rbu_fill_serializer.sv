@@ -57,9 +57,12 @@ module rbu_fill_serializer (
   assign last_beat = (beat_count == head[4:0]);
   assign request_done = accepted && last_beat;
 
+  // The beat register loads whenever the port is ready, valid or not, so that its clock gate is enabled
+  // from a register. The 550 ps L1 input delay leaves too little time ahead of the gate's early clock. A
+  // beat loaded without valid is never marked valid.
   rbu_clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (l1_rsp_ready),
     .test_enable (scan_en),
     .rst_n       (1'b1),
     .gated_clk   (beat_clk)
