@@ -56,4 +56,25 @@ fourstate-broken:
 ci:
 	bash scripts/ci.sh
 
+# SIGN-OFF
+# Every level from the committed files to GDS, the sign-off command at both
+# levels and the project's own checks. It takes hours and runs outside CI.
+.PHONY: signoff signoff-part signoff-top
+# A failed sign-off run does not stop the rest; the last step fails unless
+# both levels have the verdict PASS.
+signoff:
+	$(MAKE) --no-print-directory gds-part part-views
+	-$(MAKE) --no-print-directory signoff-part
+	$(MAKE) --no-print-directory gds-top
+	-$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory own-checks
+	python3 scripts/signoff_verdict.py build/signoff/rbu_part/report.json build/signoff/rbu_top/report.json
+
+signoff-part:
+	signoff run signoff/rbu_part.toml
+
+signoff-top:
+	signoff run signoff/rbu_top.toml
+
 -include flow/stages.mk
+-include flow/signoff.mk

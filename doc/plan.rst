@@ -163,7 +163,30 @@ The alternate entry came from the first measurements of the sustained workload. 
 Floorplan
 ---------
 
-The outline figures below are estimates. They rest on the planned cell count and an average cell area taken from the kit's LEF. The first synthesis replaces the cell count, and the partition outline becomes final at RTL freeze, when it joins the sign-off limits.
+Outlines at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The outlines are fixed from the synthesized netlist of the frozen RTL at three lanes, with the partition at 52% utilization. The floorplan stage computes them from the netlist, so the figures below are what it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - partition cells and macros
+     - 10,592 um2 (48,448 cells, seven macros)
+   * - partition core at 52%
+     - 20,370 um2, 159.84 x 127.44 um
+   * - partition outline
+     - 159.84 x 128.79 um, 20,586 um2 (the core plus the pin strip and one row at the south edge)
+   * - die width
+     - 2 x 11.952 (columns) + 4 x 159.84 + 3 x 11.952 (channels), rounded up to the 0.432 um grid: 699.408 um
+   * - die height
+     - 1.08 + 128.79 + 24.0 (spine) + 128.79 + 1.08, on the 0.27 and 0.54 um grids: 284.04 um
+   * - die outline
+     - 699.408 x 284.04 um, 198,660 um2, 2.46 to 1
+
+The macro columns set the partition's height, so the outline is taller and narrower than the 1.25 aspect ratio that the floorplan aims at. The subsections below keep the plan's first estimates at four lanes and 28,000 cells, from which the floorplan was designed.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~

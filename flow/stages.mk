@@ -1,11 +1,16 @@
-# FLOORPLAN, POWER GRID AND PLACEMENT
-# Each stage is one OpenROAD session on four threads, run from the project's
-# root, that reads the previous stage's database and writes its own.
+# FLOORPLAN TO GDS
+# Each stage is one OpenROAD session, run from the project's root, that
+# reads the previous stage's database and writes its own. A stage depends
+# on a stamp of its inputs' content, which is rewritten only when that
+# content changes, so a fresh checkout with older dates redoes nothing
+# that a kept build/ already holds.
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-STAGE_THREADS = 4
+STAGE_THREADS ?= 4
 
 stage_env = LEVEL_DIR=build/$(1) \
+	LEVEL_SETTINGS=flow/scripts/$(1)_settings.tcl \
+	LEVEL_CLOSURE=flow/scripts/$(1)_closure.tcl \
 	SDC_FILE=flow/constraints/$(1).sdc \
 	RBU_SDC_MODE=flow \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -16,11 +21,27 @@ stage = mkdir -p build/$(1)/logs build/$(1)/reports && \
 	$(4) $(call stage_env,$(1)) openroad -no_init -no_splash -exit -threads $(STAGE_THREADS) \
 	-log build/$(1)/logs/$(2).log $(3)
 
+# $(call stamp,STAMP,INPUTS)
+stamp = mkdir -p $(dir $(1)) && sha1sum $(2) > $(1).new && \
+	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+.PHONY: content-changed
+content-changed:
+
 PART_SCRIPTS = flow/scripts/rbu_part_settings.tcl flow/scripts/read_lef.tcl flow/scripts/read_liberty.tcl
 TOP_SCRIPTS = flow/scripts/rbu_top_settings.tcl flow/scripts/read_lef.tcl flow/scripts/read_liberty.tcl
 
-.PHONY: floorplan-part place-part part-views floorplan-top place-top ci-flow \
-	check-floorplan check-floorplan-bad
+# $(call stage_rule,LEVEL,TARGET,LOG,SCRIPT,INPUTS[,MORE_ENV])
+define stage_rule
+build/$(1)/stamps/$(3).sha: $(5) content-changed
+	@$$(call stamp,$$@,$(5))
+
+build/$(1)/$(2): build/$(1)/stamps/$(3).sha
+	$$(call stage,$(1),$(3),$(4),$(6))
+endef
+
+.PHONY: floorplan-part place-part route-part final-part gds-part part-views \
+	floorplan-top place-top route-top gds-top ci-flow partition-sources check-floorplan check-floorplan-bad
 
 # PARTITION
 floorplan-part: synth-part
@@ -29,68 +50,114 @@ floorplan-part: synth-part
 place-part: synth-part
 	$(MAKE) --no-print-directory build/rbu_part/3_place.odb
 
-build/rbu_part/2_1_floorplan.odb: build/rbu_part/1_synth.v flow/rbu_part/floorplan.tcl \
-		flow/scripts/floorplan_procs.tcl $(PART_SCRIPTS)
-	$(call stage,rbu_part,2_1_floorplan,flow/rbu_part/floorplan.tcl)
+route-part: synth-part
+	$(MAKE) --no-print-directory build/rbu_part/5_2_route.odb
 
-build/rbu_part/2_2_pdn.odb: build/rbu_part/2_1_floorplan.odb flow/rbu_part/pdn.tcl \
-		flow/scripts/pdn_procs.tcl $(PART_SCRIPTS)
-	$(call stage,rbu_part,2_2_pdn,flow/rbu_part/pdn.tcl)
+final-part: synth-part
+	$(MAKE) --no-print-directory build/rbu_part/6_final.odb
 
-build/rbu_part/3_1_global_place.odb: build/rbu_part/2_2_pdn.odb flow/rbu_part/place.tcl \
-		flow/scripts/place_procs.tcl flow/scripts/flow_checks.tcl \
-		flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl \
-		flow/constraints/rbu_part.sdc $(PART_SCRIPTS)
-	$(call stage,rbu_part,3_1_global_place,flow/rbu_part/place.tcl)
+gds-part: synth-part
+	$(MAKE) --no-print-directory build/rbu_part/6_final.gds
 
-build/rbu_part/3_place.odb: build/rbu_part/3_1_global_place.odb flow/rbu_part/resize.tcl \
-		flow/scripts/place_procs.tcl flow/scripts/flow_checks.tcl \
-		flow/constraints/rbu_part.sdc $(PART_SCRIPTS)
-	$(call stage,rbu_part,3_2_resize,flow/rbu_part/resize.tcl)
+PART_SDC = flow/constraints/rbu_part.sdc
+PART_STEPS = flow/scripts/place_procs.tcl flow/scripts/flow_checks.tcl $(PART_SDC) $(PART_SCRIPTS)
+PART_CLOSURE = flow/scripts/rbu_part_closure.tcl
+
+$(eval $(call stage_rule,rbu_part,2_1_floorplan.odb,2_1_floorplan,flow/rbu_part/floorplan.tcl,\
+	build/rbu_part/1_synth.v flow/rbu_part/floorplan.tcl flow/scripts/floorplan_procs.tcl $(PART_SCRIPTS)))
+$(eval $(call stage_rule,rbu_part,2_2_pdn.odb,2_2_pdn,flow/rbu_part/pdn.tcl,\
+	build/rbu_part/2_1_floorplan.odb flow/rbu_part/pdn.tcl flow/scripts/pdn_procs.tcl $(PART_SCRIPTS)))
+$(eval $(call stage_rule,rbu_part,3_1_global_place.odb,3_1_global_place,flow/rbu_part/place.tcl,\
+	build/rbu_part/2_2_pdn.odb flow/rbu_part/place.tcl flow/scripts/scan_swap.tcl \
+	flow/scripts/scan_stitch.tcl $(PART_STEPS)))
+$(eval $(call stage_rule,rbu_part,3_place.odb,3_2_resize,flow/rbu_part/resize.tcl,\
+	build/rbu_part/3_1_global_place.odb flow/rbu_part/resize.tcl $(PART_STEPS)))
+$(eval $(call stage_rule,rbu_part,4_cts.odb,4_cts,flow/rbu_part/cts.tcl,\
+	build/rbu_part/3_place.odb flow/rbu_part/cts.tcl flow/scripts/cts_procs.tcl $(PART_STEPS) $(PART_CLOSURE)))
+$(eval $(call stage_rule,rbu_part,5_1_grt.odb,5_1_grt,flow/scripts/global_route.tcl,\
+	build/rbu_part/4_cts.odb flow/scripts/global_route.tcl $(PART_STEPS) $(PART_CLOSURE)))
+$(eval $(call stage_rule,rbu_part,5_2_route.odb,5_2_route,flow/scripts/detail_route.tcl,\
+	build/rbu_part/5_1_grt.odb flow/scripts/detail_route.tcl $(PART_SCRIPTS) $(PART_CLOSURE)))
+$(eval $(call stage_rule,rbu_part,6_final.odb,6_final,flow/scripts/final.tcl,\
+	build/rbu_part/5_2_route.odb flow/scripts/final.tcl flow/scripts/cts_procs.tcl $(PART_STEPS) $(PART_CLOSURE)))
+
+# The GDS is streamed by the flow's KLayout step from the final DEF.
+build/rbu_part/stamps/6_gds.sha: build/rbu_part/6_final.odb content-changed
+	@$(call stamp,$@,build/rbu_part/6_final.def)
+
+build/rbu_part/6_final.gds: build/rbu_part/stamps/6_gds.sha
+	$(call orfs,rbu_part) do-gds
 
 # The partition's abstract and its timing views, one corner a session
 PART_VIEWS = build/rbu_part/rbu_part.lef build/rbu_part/rbu_part_slow.lib \
 	build/rbu_part/rbu_part_typ.lib build/rbu_part/rbu_part_fast.lib
-PART_VIEW_INPUTS = build/rbu_part/3_place.odb flow/scripts/part_views.tcl \
-	flow/constraints/rbu_part_views.sdc flow/constraints/rbu_part.sdc
+PART_VIEW_INPUTS = build/rbu_part/6_final.odb flow/scripts/part_views.tcl \
+	flow/constraints/rbu_part_views.sdc $(PART_SDC)
 
-part-views: place-part
+part-views: synth-part
 	$(MAKE) --no-print-directory $(PART_VIEWS)
 
-build/rbu_part/rbu_part.lef build/rbu_part/rbu_part_slow.lib &: $(PART_VIEW_INPUTS)
-	$(call stage,rbu_part,3_views_slow,flow/scripts/part_views.tcl,VIEW_CORNER=SS)
+build/rbu_part/stamps/views.sha: $(PART_VIEW_INPUTS) content-changed
+	@$(call stamp,$@,$(PART_VIEW_INPUTS) build/rbu_part/6_final.spef)
 
-build/rbu_part/rbu_part_typ.lib: $(PART_VIEW_INPUTS)
-	$(call stage,rbu_part,3_views_typ,flow/scripts/part_views.tcl,VIEW_CORNER=TT)
+build/rbu_part/rbu_part.lef build/rbu_part/rbu_part_slow.lib &: build/rbu_part/stamps/views.sha
+	$(call stage,rbu_part,6_views_slow,flow/scripts/part_views.tcl,VIEW_CORNER=SS)
 
-build/rbu_part/rbu_part_fast.lib: $(PART_VIEW_INPUTS)
-	$(call stage,rbu_part,3_views_fast,flow/scripts/part_views.tcl,VIEW_CORNER=FF)
+build/rbu_part/rbu_part_typ.lib: build/rbu_part/stamps/views.sha
+	$(call stage,rbu_part,6_views_typ,flow/scripts/part_views.tcl,VIEW_CORNER=TT)
+
+build/rbu_part/rbu_part_fast.lib: build/rbu_part/stamps/views.sha
+	$(call stage,rbu_part,6_views_fast,flow/scripts/part_views.tcl,VIEW_CORNER=FF)
 
 # TOP
+TOP_SDC = flow/constraints/rbu_top.sdc
+TOP_STEPS = flow/scripts/place_procs.tcl flow/scripts/flow_checks.tcl $(TOP_SDC) $(TOP_SCRIPTS)
+TOP_CLOSURE = flow/scripts/rbu_top_closure.tcl
+
 floorplan-top: synth-top part-views
 	$(MAKE) --no-print-directory build/rbu_top/2_2_pdn.odb
 
 place-top: synth-top part-views
 	$(MAKE) --no-print-directory build/rbu_top/3_place.odb
 
-build/rbu_top/2_1_floorplan.odb: build/rbu_top/1_synth.v $(PART_VIEWS) \
-		flow/rbu_top/floorplan.tcl flow/scripts/floorplan_procs.tcl $(TOP_SCRIPTS)
-	$(call stage,rbu_top,2_1_floorplan,flow/rbu_top/floorplan.tcl)
+route-top: synth-top part-views
+	$(MAKE) --no-print-directory build/rbu_top/5_2_route.odb
 
-build/rbu_top/2_2_pdn.odb: build/rbu_top/2_1_floorplan.odb flow/rbu_top/pdn.tcl \
-		flow/scripts/pdn_procs.tcl $(TOP_SCRIPTS)
-	$(call stage,rbu_top,2_2_pdn,flow/rbu_top/pdn.tcl)
+gds-top: synth-top part-views gds-part
+	$(MAKE) --no-print-directory build/rbu_top/6_final.gds
 
-build/rbu_top/3_1_global_place.odb: build/rbu_top/2_2_pdn.odb flow/rbu_top/place.tcl \
-		flow/scripts/place_procs.tcl flow/scripts/flow_checks.tcl \
-		flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl \
-		flow/constraints/rbu_top.sdc $(TOP_SCRIPTS)
-	$(call stage,rbu_top,3_1_global_place,flow/rbu_top/place.tcl)
+$(eval $(call stage_rule,rbu_top,2_1_floorplan.odb,2_1_floorplan,flow/rbu_top/floorplan.tcl,\
+	build/rbu_top/1_synth.v $(PART_VIEWS) flow/rbu_top/floorplan.tcl flow/scripts/floorplan_procs.tcl \
+	$(TOP_SCRIPTS)))
+$(eval $(call stage_rule,rbu_top,2_2_pdn.odb,2_2_pdn,flow/rbu_top/pdn.tcl,\
+	build/rbu_top/2_1_floorplan.odb flow/rbu_top/pdn.tcl flow/scripts/pdn_procs.tcl $(TOP_SCRIPTS)))
+$(eval $(call stage_rule,rbu_top,3_1_global_place.odb,3_1_global_place,flow/rbu_top/place.tcl,\
+	build/rbu_top/2_2_pdn.odb flow/rbu_top/place.tcl flow/scripts/scan_swap.tcl \
+	flow/scripts/scan_stitch.tcl $(TOP_STEPS)))
+$(eval $(call stage_rule,rbu_top,3_place.odb,3_2_resize,flow/rbu_top/resize.tcl,\
+	build/rbu_top/3_1_global_place.odb flow/rbu_top/resize.tcl $(TOP_STEPS)))
+$(eval $(call stage_rule,rbu_top,4_cts.odb,4_cts,flow/rbu_top/cts.tcl,\
+	build/rbu_top/3_place.odb build/rbu_part/reports/6_final_clock.rpt flow/rbu_top/cts.tcl \
+	flow/scripts/cts_procs.tcl $(TOP_STEPS) $(TOP_CLOSURE)))
+$(eval $(call stage_rule,rbu_top,5_1_grt.odb,5_1_grt,flow/scripts/global_route.tcl,\
+	build/rbu_top/4_cts.odb flow/scripts/global_route.tcl $(TOP_STEPS) $(TOP_CLOSURE)))
+$(eval $(call stage_rule,rbu_top,5_2_route.odb,5_2_route,flow/scripts/detail_route.tcl,\
+	build/rbu_top/5_1_grt.odb flow/scripts/detail_route.tcl $(TOP_SCRIPTS) $(TOP_CLOSURE)))
+$(eval $(call stage_rule,rbu_top,6_final.odb,6_final,flow/scripts/final.tcl,\
+	build/rbu_top/5_2_route.odb flow/scripts/final.tcl flow/scripts/cts_procs.tcl $(TOP_STEPS) $(TOP_CLOSURE)))
 
-build/rbu_top/3_place.odb: build/rbu_top/3_1_global_place.odb flow/rbu_top/resize.tcl \
-		flow/scripts/place_procs.tcl flow/scripts/flow_checks.tcl \
-		flow/constraints/rbu_top.sdc $(TOP_SCRIPTS)
-	$(call stage,rbu_top,3_2_resize,flow/rbu_top/resize.tcl)
+# The top's GDS takes the partition's in place of its abstract.
+build/rbu_top/stamps/6_gds.sha: build/rbu_top/6_final.odb build/rbu_part/6_final.gds content-changed
+	@$(call stamp,$@,build/rbu_top/6_final.def build/rbu_part/6_final.gds)
+
+build/rbu_top/6_final.gds: build/rbu_top/stamps/6_gds.sha
+	$(call orfs,rbu_top) do-gds
+
+# The partition's drop analysis is fed at the via stack sites of the top's grid, and the top's at its bumps.
+.PHONY: partition-sources
+partition-sources: build/rbu_top/2_2_pdn.odb
+	$(call stage,rbu_top,2_3_partition_sources,flow/scripts/partition_sources.tcl,\
+	SOURCES_FILE=signoff/rbu_part_sources.toml TOP_SOURCES_FILE=signoff/rbu_top_sources.toml)
 
 # CI
 ci-flow: place-part

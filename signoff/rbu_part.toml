@@ -1,4 +1,4 @@
-include = "signoff/rbu_part.limits.toml"
+include = ["signoff/rbu_part.limits.toml", "signoff/rbu_part_sources.toml"]
 design = "designs/rbu_part.json"
 
 [files]

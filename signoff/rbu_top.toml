@@ -1,4 +1,4 @@
-include = "signoff/rbu_top.limits.toml"
+include = ["signoff/rbu_top.limits.toml", "signoff/rbu_top_sources.toml"]
 design = "designs/rbu_top.json"
 patience = 4
 

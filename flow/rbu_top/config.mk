@@ -23,6 +23,7 @@ export ADDITIONAL_LEFS = $(RBU_PART_VIEWS)/rbu_part.lef
 export ADDITIONAL_LIBS = $(RBU_PART_VIEWS)/rbu_part_typ.lib
 RBU_PART_SLOW = $(RBU_PART_VIEWS)/rbu_part_slow.lib
 RBU_PART_FAST = $(RBU_PART_VIEWS)/rbu_part_fast.lib
+export ADDITIONAL_GDS  = $(RBU_PART_VIEWS)/6_final.gds
 else
 export SYNTH_BLACKBOXES = rbu_part
 endif

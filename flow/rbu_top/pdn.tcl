@@ -3,7 +3,6 @@ set level_dir $::env(LEVEL_DIR)
 set library_corner SS
 source flow/scripts/read_liberty.tcl
 source flow/scripts/flow_checks.tcl
-read_liberty $partition_views/rbu_part_slow.lib
 
 read_db $level_dir/2_1_floorplan.odb
 

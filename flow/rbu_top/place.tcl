@@ -4,7 +4,6 @@ set library_corner SS
 source flow/scripts/read_liberty.tcl
 source flow/scripts/flow_checks.tcl
 source flow/scripts/place_procs.tcl
-read_liberty $partition_views/rbu_part_slow.lib
 
 read_db $level_dir/2_2_pdn.odb
 read_sdc_strict $::env(SDC_FILE)

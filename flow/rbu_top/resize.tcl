@@ -4,7 +4,6 @@ set library_corner SS
 source flow/scripts/read_liberty.tcl
 source flow/scripts/flow_checks.tcl
 source flow/scripts/place_procs.tcl
-read_liberty $partition_views/rbu_part_slow.lib
 
 # The stitched netlist is read afresh, because repair_design in the session
 # that stitched the chains stopped on a stale pin (ORD-2018).

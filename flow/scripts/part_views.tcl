@@ -3,15 +3,15 @@ set level_dir $::env(LEVEL_DIR)
 set library_corner $::env(VIEW_CORNER)
 source flow/scripts/read_liberty.tcl
 
-read_db $level_dir/3_place.odb
+read_db $level_dir/6_final.odb
 
 # TIMING VIEW
 # One corner a session, from the SDC without a driving cell on the inputs,
 # which write_timing_model would otherwise count into every arc.
+read_spef $level_dir/6_final.spef
+set ::clock_tree_built 1
 read_sdc flow/constraints/rbu_part_views.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 set view_name [dict get {SS slow TT typ FF fast} $library_corner]
 write_timing_model -library_name rbu_part_$view_name -cell_name rbu_part $level_dir/rbu_part_$view_name.lib
 

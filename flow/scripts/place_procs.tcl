@@ -11,6 +11,7 @@ proc report_placed_design {report_file} {
 
   set cells 0
   set taps 0
+  set fill 0
   set memories 0
   set clock_gates 0
   set cell_area 0.0
@@ -20,6 +21,8 @@ proc report_placed_design {report_file} {
       incr memories
     } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
       incr taps
+    } elseif {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} {
+      incr fill
     } else {
       incr cells
       set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] \
@@ -39,6 +42,7 @@ proc report_placed_design {report_file} {
   puts $output [format "flops %d" $flops]
   puts $output [format "clock_gates %d" $clock_gates]
   puts $output [format "taps %d" $taps]
+  puts $output [format "fill %d" $fill]
   puts $output [format "blocks %d" $memories]
   puts $output [format "design_area_um2 %.1f" [expr {[rsz::design_area] * 1e12}]]
   puts $output [format "utilization_pct %.1f" [expr {[rsz::utilization] * 100}]]
@@ -280,4 +284,27 @@ proc bus_driver {net} {
     }
   }
   return NULL
+}
+
+proc report_routed_timing {label} {
+  puts [format "After %s: setup worst %.1f ps, total %.1f ps; hold worst %.1f ps, total %.1f ps" $label \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] \
+    [sta::worst_slack -min] [sta::total_negative_slack -min]]
+}
+
+# Hold repair, with the kit's delay cells where the level allows them. The
+# placement's don't-use list bars them because of their weak drive. A repair
+# that reaches its buffer limit stops there and is reported, so that the
+# stage still saves its database and the misses show in its timing.
+proc repair_hold {margin buffer_percent delay_cells} {
+  if {$delay_cells} {
+    set cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+    unset_dont_use $cells
+  }
+  if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent} message]} {
+    puts "Hold repair stopped: $message"
+  }
+  if {$delay_cells} {
+    set_dont_use $cells
+  }
 }

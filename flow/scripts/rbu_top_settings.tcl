@@ -62,6 +62,8 @@ set mesh_width 1.6
 set mesh_spacing 0.4
 set m8_pitch 10.8
 set m9_pitch 21.6
+set bump_pitch 43.2                     ;# each net, along its M9 straps
+set bump_pad 16.0
 
 # PLACEMENT
 set place_density 0.55

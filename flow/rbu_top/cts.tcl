@@ -1,0 +1,58 @@
+source flow/scripts/rbu_top_settings.tcl
+source flow/scripts/rbu_top_closure.tcl
+set level_dir $::env(LEVEL_DIR)
+set library_corners {slow SS fast FF}
+source flow/scripts/read_liberty.tcl
+source flow/scripts/flow_checks.tcl
+source flow/scripts/place_procs.tcl
+source flow/scripts/cts_procs.tcl
+
+read_db $level_dir/3_place.odb
+read_sdc_strict $::env(SDC_FILE)
+set_dont_use $dont_use_cells
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# CLOCK TREE
+# The top's own registers get the tree first. The partitions' clk pins then
+# get a trunk of their own from the clock pin, and delay buffers bring the
+# partitions' registers and the top's to one mean arrival.
+set partition_clocks [detach_block_clocks]
+repair_clock_inverters
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+attach_partition_clocks $partition_clocks $clock_root_buffer $clock_tap_buffer
+
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+set partition_insertion [partition_insertion_ps $partition_views/reports/6_final_clock.rpt slow]
+balance_partition_clocks $partition_insertion $partition_clock_bias $clock_delay_buffer $clock_delay_limit slow
+delay_early_subtrees $clock_early_window $clock_delay_buffer $clock_delay_step slow
+
+# PORT BUDGETS ON THE BUILT TREE
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+report_clock_insertion [dict keys $library_corners] $level_dir/reports/4_cts_clock.rpt
+write_db $level_dir/4_1_tree.odb
+
+# REPAIR
+detailed_placement -max_displacement {1000 200}
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp
+repair_hold $hold_margin $hold_buffer_percent $hold_delay_cells
+evict_cells_to_rows $partition_halo
+detailed_placement -max_displacement {1000 200}
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies VDD VSS
+
+# REPORTS
+report_placed_timing "clock tree"
+puts [format "Hold after clock tree: worst %.1f ps, total %.1f ps" \
+  [sta::worst_slack -min] [sta::total_negative_slack -min]]
+report_placed_design $level_dir/reports/4_cts.rpt
+write_db $level_dir/4_cts.odb

@@ -1,0 +1,20 @@
+source $::env(LEVEL_SETTINGS)
+source $::env(LEVEL_CLOSURE)
+set level_dir $::env(LEVEL_DIR)
+set library_corner SS
+source flow/scripts/read_liberty.tcl
+
+read_db $level_dir/5_1_grt.odb
+if {![grt::have_routes]} {
+  error "5_1_grt.odb holds no global routes"
+}
+
+# DETAILED ROUTE
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+detailed_route -output_drc $level_dir/reports/5_2_route_drc.rpt -output_maze $level_dir/logs/5_2_maze.log \
+  -drc_report_iter_step 5 -verbose 1
+if {![design_is_routed]} {
+  error "nets are left unrouted"
+}
+check_antennas -report_file $level_dir/reports/5_2_antennas.rpt
+write_db $level_dir/5_2_route.odb

@@ -1,0 +1,21 @@
+# CLOCK TREE
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set hold_margin 4                       ;# ps, for flat timing, where hold inside a partition reads a few ps worse
+set hold_buffer_percent 20
+set hold_delay_cells 0
+
+# REPAIR
+set repair_design_args {}
+set evict_command {evict_cells_from_blocks 2.0}
+set detail_place_args {}
+
+# GLOBAL ROUTE
+set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
+
+# FINAL
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+set physical_only_cells {TAPCELL* FILLER* DECAP*}

@@ -1,0 +1,34 @@
+# CLOCK TREE
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set clock_tap_buffer BUFx12f_ASAP7_75t_L
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_limit 30
+# The partitions' registers are clocked 60 ps after the top's mean. Their
+# outputs into the spine then meet hold at the top's late leaves, and the
+# spine's inputs to them keep about 25 ps of their 50 to 175 ps of hold
+# slack. Setup has over 200 ps both ways.
+set partition_clock_bias 60
+set clock_early_window 30                ;# ps before the mean
+set clock_delay_step 20                 ;# ps, one delay buffer at SS
+set hold_margin 2                       ;# ps
+set hold_buffer_percent 12               ;# of the cells, which stay under the 28,000 ceiling
+set hold_delay_cells 1
+
+# REPAIR
+# The output ports have no slew limit, so a wire from the spine centre to an
+# edge pin is only buffered for its length. Repair buffers that land on a
+# partition move to the nearest row outside it.
+set repair_design_args {-max_wire_length 250}
+set evict_command [list evict_cells_to_rows $partition_halo]
+set detail_place_args {-max_displacement {1000 200}}
+
+# GLOBAL ROUTE
+set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# FINAL
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+set physical_only_cells {TAPCELL* FILLER* DECAP*}
