@@ -32,7 +32,7 @@ synth-top:
 
 # SCAN SHIFT SIMULATION
 # The broken run ties one SI low and passes only if the simulation catches it.
-.PHONY: scan-shift-part scan-shift-part-broken scan-shift-top
+.PHONY: scan-shift-part scan-shift-part-broken scan-shift-top scan-shift-top-broken
 scan-shift-part:
 	python3 tests/scan/scan_shift.py rbu_part
 
@@ -41,6 +41,9 @@ scan-shift-part-broken:
 
 scan-shift-top:
 	python3 tests/scan/scan_shift.py rbu_top
+
+scan-shift-top-broken:
+	python3 tests/scan/scan_shift.py rbu_top --break-chain 320
 
 # FOUR-STATE RESET SIMULATION
 # The broken run removes a FIFO count reset in a copy and passes only if the simulation catches it.
@@ -65,9 +68,11 @@ ci:
 signoff:
 	$(MAKE) --no-print-directory gds-part part-views
 	-$(MAKE) --no-print-directory signoff-part
+	$(MAKE) --no-print-directory handoff-part
 	$(MAKE) --no-print-directory gds-top
 	-$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory own-checks-bad
 	python3 scripts/signoff_verdict.py build/signoff/rbu_part/report.json build/signoff/rbu_top/report.json
 
 signoff-part:

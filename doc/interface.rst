@@ -220,6 +220,8 @@ A flush issues every non-empty bundle of every partition. It starts on a write o
 
 Independently, each partition visits each of its 64 bundle-table entries once every ``FLUSH_IDLE`` cycles and issues a non-empty entry that no reference has appended to since the previous visit. A partial bundle therefore issues at most about ``2 x FLUSH_IDLE`` cycles after its last append, whatever other traffic runs.
 
+A new ``FLUSH_IDLE`` value reaches the idle count and the sweep when each of them next restarts, so an idle period or a sweep period already under way ends at the old value.
+
 Software ends a dispatch by writing ``COMMAND.flush`` after the last end marker, so that the last partial bundles issue at once.
 
 Throughput

@@ -607,9 +607,14 @@ The port paths of the west and east columns are kept short by the structure of t
 Clocking
 --------
 
-``clk`` enters at the north edge over channel 2 and runs down the channel to the spine centre, 126 um. From there an H-tree along the spine reaches a tap at each column centre, 152 um to a channel centre and 76 um on, 228 um for every tap. Each tap drives the ``clk`` pins of both partitions of its column, 12 um away, and the top registers of its spine node. Separate branches of 304 um reach the west and east columns.
+``clk`` enters at the north edge over channel 2. Both levels build their register trees with the flow's tree builder, from clusters of at most 20 sinks within 40 um, buffered with the kit's LVT buffers and estimated on M5 wiring. The tree builder would give memories and partitions a tree of their own, which reached them well ahead of the registers, so their clock pins are taken off the clock before the tree is built and joined again after.
 
-The partition's own tree is planned at 250 to 300 ps. Its insertion delay ``Lp`` is read from the partition's timing view, and every top register is balanced to the partition's internal registers, not to the partition pins. The targets at SS, from the ``clk`` port, are:
+- In the partition each memory's clock pin joins the nearest leaf that drives flip-flops. The tree builder adds delay buffers ahead of the ungated registers to match the gated branches, so the mean insertion at SS is about 290 to 310 ps (286 ps on the global route of run 10c, 313 ps on placement estimates), with 90% of the flops within 30 ps of each other.
+- At the top the register tree is built first. The partitions' ``clk`` pins then get a trunk of their own from the clock pin: a buffer at the pin, one at the spine centre, one at the middle of each half of the spine and a tap at each column, which drives the ``clk`` pins of both partitions of the column.
+- Delay buffers then go ahead of the register tree or of the trunk until the partitions' registers, at the trunk's arrival plus the partition's own insertion, lie 60 ps after the mean of the top's registers. The bias lets the partitions' outputs meet hold at the spine's late leaves, while the spine's inputs to the partitions keep about 25 ps of their hold slack, and it costs setup nothing that matters, since both directions have over 200 ps.
+- Subtrees whose registers all reach the clock more than 30 ps ahead of the top's mean get delay buffers at their root, one for each 20 ps.
+
+The insertion figures at SS of run 11 are:
 
 .. list-table::
    :header-rows: 1
@@ -617,25 +622,17 @@ The partition's own tree is planned at 250 to 300 ps. Its insertion delay ``Lp``
    * - sink group
      - insertion (ps)
      - window
-   * - partition ``clk`` pins, all eight
-     - 240
-     - within 10 ps of each other
-   * - partition registers, through their own tree
-     - 240 + ``Lp``, 490 to 540
-     - the partition's own skew
-   * - top registers in the spine and channels
-     - 240 + ``Lp``
-     - within 30 ps of the partition registers' mean
-   * - port registers in the west and east columns
-     - 240 + ``Lp``
-     - within 30 ps of the mean
-   * - ``apb_clk`` registers in the APB block
-     - about 150
-     - within 30 ps of their own mean
+   * - top registers
+     - 610 mean
+     - the kit's port-skew window of 30 ps (5% of the period, 50 ps, at 1 GHz) at the port registers
+   * - partition ``clk`` pins
+     - about 375 through the trunk and three delay buffers
+     - within a few ps of each other
+   * - partition registers
+     - 663 mean, the pins' arrival plus 286
+     - 60 ps after the top's mean
 
-The kit's window for registers on port paths is 5% of the period (50 ps) or 30 ps, and we plan to the tighter 30 ps. The 240 ps at the partition pins comes from about 90 ps of root buffer and trunk, 125 ps along the spine at 55 ps per 100 um and 20 ps from the tap. The west and east branches are shorter in delay than they need to be, so the tree adds delay there.
-
-Below a column tap, the partition branch and the spine node branch each carry about 275 ps. With 5% OCV on each they can part by about 28 ps, which the 30 ps skew allowance of the port budgets covers. Without this balancing the spine registers would run 250 to 300 ps ahead of the partition registers, and about 2,800 spine-to-partition inputs would fail hold at FF.
+The long insertion has a cost that the plan did not foresee. Port budgets count from the mean arrival, and with 5% OCV on each side a hold check from an input port reads the reference register's early latency against the capture register's late one, about 60 ps apart at 610 ps. Every input and output port of the top therefore needs about that much hold delay, which is most of the top's hold buffers. A shorter trunk and partition tree are the remedy.
 
 ``apb_clk`` enters at the north edge beside ``clk`` and reaches only the APB block in the spine centre. It is asynchronous to ``clk``, so the two trees are not balanced to each other. In ``shift`` mode both clocks run at 100 MHz through the same trees, so the functional skew carries over to a 10 ns period.
 
@@ -924,3 +921,5 @@ Our own scripts cover what the sign-off command does not measure:
      - top port registers and partition registers within 30 ps of the mean arrival
    * - IR sum
      - the partition's and the top's static drop together at 3% at most
+
+``make own-checks`` runs these after the sign-off run of both levels and reads each level's final netlist, database, extracted parasitics at SS and FF and sign-off report, with the flow's chain lists. Flat timing links ``rbu_top`` with the partition's netlist and one parasitics file for each instance. It adds the partition's 10% derate on the memories, which the top's SDC cannot name, and reads a run-time copy of the kit's sequential Liberty without the condition on the clock gate's arc, because OpenSTA stops the clock at a gate whose enable is tied high in ``shift`` mode. The bus check traces every bit through exactly four stages, in their order, and times the five segments. The port-skew check takes the mean of all ``clk`` flops in flat timing. ``make own-checks-bad`` shows every check failing on its bad input in ``tests/cases/``.

@@ -109,6 +109,18 @@ build/rbu_part/rbu_part_typ.lib: build/rbu_part/stamps/views.sha
 build/rbu_part/rbu_part_fast.lib: build/rbu_part/stamps/views.sha
 	$(call stage,rbu_part,6_views_fast,flow/scripts/part_views.tcl,VIEW_CORNER=FF)
 
+# The hand-off set of the partition for chip integration
+.PHONY: handoff-part
+handoff-part: gds-part part-views
+	mkdir -p build/handoff/rbu_part
+	cp build/rbu_part/rbu_part.lef build/rbu_part/rbu_part_slow.lib build/rbu_part/rbu_part_typ.lib \
+	  build/rbu_part/rbu_part_fast.lib flow/constraints/rbu_part.sdc flow/constraints/rbu_part_views.sdc \
+	  build/handoff/rbu_part/
+	cp build/rbu_part/6_final.gds build/handoff/rbu_part/rbu_part.gds
+	cp build/rbu_part/6_final.v build/handoff/rbu_part/rbu_part.v
+	cp build/rbu_part/6_final.spef build/handoff/rbu_part/rbu_part.spef
+	$(call stage,rbu_part,6_pin_order,flow/scripts/pin_order.tcl,PIN_ORDER_FILE=build/handoff/rbu_part/pin_order.txt)
+
 # TOP
 TOP_SDC = flow/constraints/rbu_top.sdc
 TOP_STEPS = flow/scripts/place_procs.tcl flow/scripts/flow_checks.tcl $(TOP_SDC) $(TOP_SCRIPTS)

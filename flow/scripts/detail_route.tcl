@@ -12,7 +12,7 @@ if {![grt::have_routes]} {
 # DETAILED ROUTE
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 detailed_route -output_drc $level_dir/reports/5_2_route_drc.rpt -output_maze $level_dir/logs/5_2_maze.log \
-  -drc_report_iter_step 5 -verbose 1
+  -drc_report_iter_step 5 -verbose 1 {*}$detail_route_args
 if {![design_is_routed]} {
   error "nets are left unrouted"
 }

@@ -84,13 +84,15 @@ proc place_pin_run {names start end edge_coordinate layers edge} {
   foreach name $names {
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
     set along [format %.3f [expr {$start + ($index + 0.5) * $step}]]
+    # The pin shape runs 0.5 um into the die along its layer.
     if {$edge in {north south}} {
       set location [list $along $edge_coordinate]
+      set size [list [dict get $widths $layer] 0.5]
     } else {
       set location [list $edge_coordinate $along]
+      set size [list 0.5 [dict get $widths $layer]]
     }
-    place_pin -pin_name $name -layer $layer -location $location \
-      -pin_size [list [dict get $widths $layer] 0.5] -force_to_die_boundary
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     incr index
   }
 }

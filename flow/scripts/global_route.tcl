@@ -16,7 +16,8 @@ foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
-global_route -congestion_iterations 100 -congestion_report_file $level_dir/reports/5_1_congestion.rpt
+global_route -congestion_iterations $congestion_iterations {*}$congestion_args \
+  -congestion_report_file $level_dir/reports/5_1_congestion.rpt
 
 # REPAIR ON ROUTED PARASITICS
 # The port budgets take the register nearest the mean arrival as their

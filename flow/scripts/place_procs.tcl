@@ -293,7 +293,9 @@ proc report_routed_timing {label} {
 }
 
 # Hold repair, with the kit's delay cells where the level allows them. The
-# placement's don't-use list bars them because of their weak drive. A repair
+# placement's don't-use list bars them because of their weak drive, and at
+# the top they cost up to 300 ps of setup at SS for each 40 ps of hold
+# that they gave at FF, so neither level uses them now. A repair
 # that reaches its buffer limit stops there and is reported, so that the
 # stage still saves its database and the misses show in its timing.
 proc repair_hold {margin buffer_percent delay_cells} {

@@ -12,10 +12,18 @@ set repair_design_args {}
 set evict_command {evict_cells_from_blocks 2.0}
 set detail_place_args {}
 
-# GLOBAL ROUTE
+# GLOBAL AND DETAILED ROUTE
 set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
+set congestion_iterations 100
+set congestion_args {}
+set detail_route_args {}
 
 # FINAL
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Each threshold voltage has its own implant rows, so each needs its fill.
+set fill_cells {}
+foreach flavor $vt_flavors {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}
 set physical_only_cells {TAPCELL* FILLER* DECAP*}

@@ -15,7 +15,7 @@ set clock_early_window 30                ;# ps before the mean
 set clock_delay_step 20                 ;# ps, one delay buffer at SS
 set hold_margin 2                       ;# ps
 set hold_buffer_percent 12               ;# of the cells, which stay under the 28,000 ceiling
-set hold_delay_cells 1
+set hold_delay_cells 0
 
 # REPAIR
 # The output ports have no slew limit, so a wire from the spine centre to an
@@ -25,10 +25,23 @@ set repair_design_args {-max_wire_length 250}
 set evict_command [list evict_cells_to_rows $partition_halo]
 set detail_place_args {-max_displacement {1000 200}}
 
-# GLOBAL ROUTE
-set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# GLOBAL AND DETAILED ROUTE
+# Over the partitions only the bus and the grid's via pads use M6 and M7, so
+# they keep more of their tracks. The spine still overflows, so global route
+# stops after 30 rounds with the overflow left and detailed route after 8
+# iterations with its violations left, to give a routed database for the
+# whole sign-off run while the spine is reworked.
+set routing_adjustments {M2 0.25 M3 0.25 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
+set congestion_iterations 30
+set congestion_args {-allow_congestion}
+set detail_route_args {-droute_end_iter 8}
 
 # FINAL
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Each threshold voltage has its own implant rows, so each needs its fill.
+set fill_cells {}
+foreach flavor $vt_flavors {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}
 set physical_only_cells {TAPCELL* FILLER* DECAP*}
