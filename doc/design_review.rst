@@ -171,3 +171,13 @@ Covers marked "planned" are runs of the later flow that do not exist yet.
      - high
      - A reference whose home entry is held is binned into an alternate entry, binning stalls only when both are held, and held entries are retried in rotation (plan, section Bundle binning). This change has not had an independent review of its own.
      - ``workload``, ``bundles``
+   * - A2. The L1 handshake crossed half the die (change after review)
+     - Measured, not reviewed: ``l1_req_ready`` from the west edge reached the fetch arbiter's issue logic at the spine centre, about 300 um away, and the placed top missed by 33 ps there.
+     - medium
+     - A two-entry request stage at the west port takes the handshake, and the arbiter issues into it while it has room. A request counts as outstanding from its grant, and its multicast set is fixed then (interface note, L1 request). This change has not had an independent review of its own.
+     - ``random``, ``workload``, ``reset_main``
+   * - A3. The L1 beat register's clock gate was enabled from the port (change after review)
+     - Measured, not reviewed: after the top's clock tree the gate's clock arrives well ahead of the registers, and ``l1_rsp_valid`` with its 550 ps input delay missed the gate's enable by 234 ps.
+     - medium
+     - The gate is enabled by the registered ``l1_rsp_ready``, and a beat loaded without valid is never marked valid. This change has not had an independent review of its own.
+     - ``random``, ``workload``

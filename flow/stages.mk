@@ -81,6 +81,15 @@ $(eval $(call stage_rule,rbu_part,5_2_route.odb,5_2_route,flow/scripts/detail_ro
 $(eval $(call stage_rule,rbu_part,6_final.odb,6_final,flow/scripts/final.tcl,\
 	build/rbu_part/5_2_route.odb flow/scripts/final.tcl flow/scripts/cts_procs.tcl $(PART_STEPS) $(PART_CLOSURE)))
 
+# The ECO on the detailed route stands outside the chain until its routing
+# converges (run 12).
+.PHONY: eco-part
+eco-part:
+	$(MAKE) --no-print-directory build/rbu_part/5_3_eco.odb
+
+$(eval $(call stage_rule,rbu_part,5_3_eco.odb,5_3_eco,flow/scripts/eco.tcl,\
+	build/rbu_part/5_2_route.odb flow/scripts/eco.tcl $(PART_STEPS) $(PART_CLOSURE)))
+
 # The GDS is streamed by the flow's KLayout step from the final DEF.
 build/rbu_part/stamps/6_gds.sha: build/rbu_part/6_final.odb content-changed
 	@$(call stamp,$@,build/rbu_part/6_final.def)

@@ -55,3 +55,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "The partition has no reset synchronizer, and its clock gates take scan_en as their test enable, so test_mode has no load inside it. The port stays, so that every instance has the same scan controls as the top."

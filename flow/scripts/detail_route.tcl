@@ -18,3 +18,10 @@ if {![design_is_routed]} {
 }
 check_antennas -report_file $level_dir/reports/5_2_antennas.rpt
 write_db $level_dir/5_2_route.odb
+
+# EXTRACTION FOR THE ECO
+# After the database is written, because extraction drops the router's
+# patches from the session.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $level_dir/5_2_route.spef

@@ -6,7 +6,7 @@ source flow/scripts/read_liberty.tcl
 source flow/scripts/flow_checks.tcl
 source flow/scripts/place_procs.tcl
 
-read_db $level_dir/5_2_route.odb
+read_db $level_dir/$final_source.odb
 
 # FILL
 filler_placement $fill_cells

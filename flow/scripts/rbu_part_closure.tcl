@@ -16,6 +16,7 @@ set detail_place_args {}
 set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
 set congestion_iterations 100
 set congestion_args {}
+set route_repair 1
 set detail_route_args {}
 
 # FINAL
@@ -27,3 +28,12 @@ foreach flavor $vt_flavors {
   }
 }
 set physical_only_cells {TAPCELL* FILLER* DECAP*}
+
+# ECO
+# Clock leaves whose sinks see more than 70 ps at SS take the next larger
+# buffer, for the 60 ps limit on clock pins at the typical corner. The ECO
+# stage stands outside the chain to GDS until its result is judged, so the
+# final stage reads the detailed route.
+set final_source 5_2_route
+set eco_clock_slew 70
+set eco_clock_upsize {BUFx4 BUFx8 BUFx8 BUFx12f BUFx12f BUFx16f}

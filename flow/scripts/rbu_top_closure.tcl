@@ -27,14 +27,17 @@ set detail_place_args {-max_displacement {1000 200}}
 
 # GLOBAL AND DETAILED ROUTE
 # Over the partitions only the bus and the grid's via pads use M6 and M7, so
-# they keep more of their tracks. The spine still overflows, so global route
-# stops after 30 rounds with the overflow left and detailed route after 8
-# iterations with its violations left, to give a routed database for the
-# whole sign-off run while the spine is reworked.
+# they keep more of their tracks. The spine around spine node 1 still
+# overflows, and 30 rounds of global route did not end in 40 minutes. Global
+# route therefore stops after 3 rounds with the overflow left, repair waits
+# for the reworked spine, and detailed route stops after its first pass with
+# its violations left. This gives a routed database for the whole sign-off
+# run of the first pass.
 set routing_adjustments {M2 0.25 M3 0.25 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
-set congestion_iterations 30
+set congestion_iterations 3
 set congestion_args {-allow_congestion}
-set detail_route_args {-droute_end_iter 8}
+set route_repair 0
+set detail_route_args {-droute_end_iter 1}
 
 # FINAL
 # Each threshold voltage has its own implant rows, so each needs its fill.
@@ -45,3 +48,9 @@ foreach flavor $vt_flavors {
   }
 }
 set physical_only_cells {TAPCELL* FILLER* DECAP*}
+
+# ECO
+# The top's final stage reads the detailed route as it stands.
+set final_source 5_2_route
+set eco_clock_slew 70
+set eco_clock_upsize {BUFx4 BUFx8 BUFx8 BUFx12f BUFx12f BUFx16f}

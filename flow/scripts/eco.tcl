@@ -1,0 +1,99 @@
+source $::env(LEVEL_SETTINGS)
+source $::env(LEVEL_CLOSURE)
+set level_dir $::env(LEVEL_DIR)
+set library_corners {slow SS fast FF}
+source flow/scripts/read_liberty.tcl
+source flow/scripts/flow_checks.tcl
+source flow/scripts/place_procs.tcl
+
+read_db $level_dir/5_2_route.odb
+set block [ord::get_db_block]
+
+# EXTRACTED PARASITICS
+# Read from the detailed route's own extraction. Extracting here would drop
+# the router's patches from the session, which the first run of this stage
+# then routed again as 1.7 million violations.
+foreach scene [dict keys $library_corners] {
+  read_spef -corner $scene $level_dir/5_2_route.spef
+}
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+source $::env(PLATFORM_DIR)/setRC.tcl
+report_routed_timing "routing"
+
+# PLACEMENT BEFORE THE EDITS
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# CLOCK LEAVES
+# A leaf whose sinks see more than the slew bound at SS takes the next
+# larger buffer, because the typical-corner limit on clock pins is tighter
+# than the Liberty limit that repair works to.
+set worst_slew [dict create]
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set cell [get_full_name [get_cells -of_objects $driver]]
+  if {![dict exists $worst_slew $cell] || $slew > [dict get $worst_slew $cell]} {
+    dict set worst_slew $cell $slew
+  }
+}
+set strengthened 0
+dict for {cell slew} $worst_slew {
+  if {$slew <= $eco_clock_slew} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells $cell]]
+  set master [[$inst getMaster] getName]
+  regexp {^([^_]+)(_.*)$} $master -> size suffix
+  if {[dict exists $eco_clock_upsize $size]} {
+    $inst swapMaster [[ord::get_db] findMaster [dict get $eco_clock_upsize $size]$suffix]
+    incr strengthened
+  }
+}
+puts "Clock leaf drivers strengthened: $strengthened"
+
+# REPAIR
+remove_fillers
+global_route -start_incremental
+repair_design {*}$repair_design_args
+repair_timing -setup -skip_last_gasp
+repair_hold $hold_margin $hold_buffer_percent $hold_delay_cells
+{*}$evict_command
+detailed_placement {*}$detail_place_args
+check_placement -verbose
+
+# The router keeps every wire whose pins stayed where they were.
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+}
+puts "Nets to route again: $touched"
+global_route -end_incremental -congestion_report_file $level_dir/reports/5_3_congestion.rpt
+
+# DETAILED ROUTE
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+detailed_route -output_drc $level_dir/reports/5_3_eco_drc.rpt -verbose 1 {*}$detail_route_args
+if {![design_is_routed]} {
+  error "nets are left unrouted after the ECO"
+}
+global_connect
+write_db $level_dir/5_3_eco.odb
