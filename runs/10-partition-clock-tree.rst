@@ -63,3 +63,35 @@ The first global route read the SDC before the routed parasitics were estimated.
      - 866
 
 Not judged here: routed timing, the clock slew limit of 60 ps at the typical corner, which only the sign-off run measures.
+
+Route and sign-off
+------------------
+
+Detailed route of run 10c took 65 minutes on ten threads and 57 iterations, from 19,898 violations after the first pass to 3 spacing markers on M4 at three memories' ``rdata[0]`` pins, where it stopped improving. After fill and extraction the partition holds 55,368 cells and 67,832 fill cells at 60.3% utilization:
+
+.. code-block:: text
+
+   After extraction: setup worst -19.1 ps, total -81.2 ps; hold worst -10.2 ps, total -98.7 ps
+   -19.1  u_isect.issued[54]$_SDFF_PN0_/QN  u_ray_state.state_q[4]$_DFF_P_/D
+
+The whole sign-off run on this database (22 minutes on six cores) passes lock, design, bench, coverage, mutants, size, structure, equivalence, crossings, placement, macros, grid, power, parasitics, corners, DRC, LVS, gate-level simulation, SDC, constraints, exceptions and record. It leaves these open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - slack
+     - setup -19.1 ps at SS (5 endpoints), hold -10.2 ps at FF (26 endpoints)
+   * - clocks
+     - clock-pin slew 81.7 ps at the typical corner, 56 of 9,346 pins over 60 ps
+   * - electrical
+     - 113 pins over the 320 ps Liberty slew at SS
+   * - routing
+     - the 3 router markers
+   * - ir
+     - VDD 3.25%, VSS 1.87% against 1%, fed at the top's via stack sites (estimate on the abstract SRAM models)
+   * - rtl
+     - 771 RTL registers without a partner by name, and differences over random cycles where the proof is incomplete
+
+Power at the typical corner reads 51.8 mW in the sustained workload, an estimate that rests on the abstract SRAM models. Not run here: an ECO on the routed database (run 12).

@@ -46,3 +46,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["hit_data[81]", "hit_data[82]", "hit_data[83]", "hit_data[84]", "hit_data[85]", "hit_data[86]", "hit_data[87]", "hit_data[88]", "hit_data[89]", "hit_data[90]", "hit_data[91]", "hit_data[92]", "hit_data[93]", "hit_data[94]", "hit_data[95]"]
+reason = "The hit record's top 15 bits are reserved and read as zero, as the interface specification gives them."
+
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "The registers are 32-bit words on word addresses, so the byte offset within a word has no load."

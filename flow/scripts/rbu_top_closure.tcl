@@ -30,7 +30,7 @@ set detail_place_args {-max_displacement {1000 200}}
 # they keep more of their tracks. The spine around spine node 1 still
 # overflows, and 30 rounds of global route did not end in 40 minutes. Global
 # route therefore stops after 3 rounds with the overflow left, repair waits
-# for the reworked spine, and detailed route stops after its first pass with
+# for the reworked spine, and detailed route stops after two passes with
 # its violations left. This gives a routed database for the whole sign-off
 # run of the first pass.
 set routing_adjustments {M2 0.25 M3 0.25 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
