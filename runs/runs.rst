@@ -105,3 +105,47 @@ One row per run of the flow. "Datapath draft" marks the first runs, made with th
      - -
      - 24,359
      - 85.6%
+   * - 10a-c partition clock tree
+     - ``rbu_part``
+     - 089b2ab RTL, flow of c229ea9
+     - clock tree and repair
+     - +6.5
+     - 0.0
+     - -2.0
+     - -
+     - -
+     - 54,272
+     - 59.8%
+   * - 10 partition route and sign-off
+     - ``rbu_part``
+     - 089b2ab RTL, flow of c229ea9
+     - GDS, whole sign-off run
+     - -19.1
+     - -81.2
+     - -10.2
+     - 0
+     - 3
+     - 55,368
+     - 60.3%
+   * - 11 top first pass
+     - ``rbu_top``
+     - c52d167 RTL, flow of fa17ce2
+     - GDS, whole sign-off run
+     - -105.4
+     - -2,912
+     - -112.3
+     - 1,203 gcells
+     - 3,635
+     - 28,915
+     - -
+   * - 12 partition ECO
+     - ``rbu_part``
+     - flow of fa17ce2
+     - ECO repair, detailed route stopped
+     - -
+     - -
+     - -
+     - -
+     - 3,680
+     - -
+     - -
