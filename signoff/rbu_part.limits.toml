@@ -28,3 +28,7 @@ fakeram_256x64 = 2.0
 fakeram7_256x32 = 2.0
 fakeram7_128x64 = 1.0
 fakeram7_64x28 = 1.0
+
+[[goal]]
+figure = "die_area_um2"        # outline at RTL freeze, 159.84 x 128.79 um from 52% utilization
+max = 20586.0

@@ -73,3 +73,7 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_test_rate_pct"  # FIGURE test_rate_pct of the sustained workload
 min = 90.0
+
+[[goal]]
+figure = "die_area_um2"        # outline at RTL freeze, 699.408 x 284.04 um around eight partitions
+max = 198660.0
