@@ -56,3 +56,71 @@ reason = "The hit record's top 15 bits are reserved and read as zero, as the int
 what = "unread_input"
 names = ["apb_addr[0]", "apb_addr[1]"]
 reason = "The registers are 32-bit words on word addresses, so the byte offset within a word has no load."
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_main_reset_sync.stage*", "u_west_reset_sync.stage*", "u_east_reset_sync.stage*"]
+modes = ["func"]
+reason = "The main reset clears the clk-domain reset synchronizers (rbu_reset_sync) at once and is released through their two flops. u_main_reset_sync drives the domain's synchronous reset, u_west_reset_sync and u_east_reset_sync force the ready and valid outputs of their edge low."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_apb_regs.u_main_reset_sync.stage*"]
+modes = ["func"]
+reason = "The main reset is also seen in the APB domain through a reset synchronizer clocked by apb_clk (rbu_reset_sync), whose output main_up falls at once and rises two apb_clk edges after rst_n. It aborts a transfer in progress and sets STATUS.main_reset."
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb_reset_sync.stage*"]
+modes = ["func"]
+reason = "The APB reset clears u_apb_reset_sync (rbu_reset_sync) at once and is released through its two apb_clk flops. The synchronizer drives the APB domain's synchronous reset and forces apb_ready low."
+
+# The check does not search shift mode, so this entry takes no crossing at present. It gives the
+# synchronizer bypass an entry of its own, apart from the functional reset entries.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "With test_mode at 1 every rbu_reset_sync passes its raw reset straight to the domain, and with scan_en at 1 every flop takes its scan input. The shift constraints time both resets as inputs of their own clock."
+
+# APB TRANSFER HANDSHAKE
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.xfer_req"]
+to = ["u_main_regs.u_req_sync.stage1"]
+reason = "Request level of the four-phase transfer handshake, synchronized into clk by u_main_regs.u_req_sync (rbu_sync). It stays high until the acknowledge has come back or either domain is reset."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_main_regs.xfer_ack"]
+to = ["u_apb_regs.u_ack_sync.stage1"]
+reason = "Acknowledge level of the transfer handshake, synchronized into apb_clk by u_apb_regs.u_ack_sync (rbu_sync). It rises one clk edge after the synchronized request and falls once the request has fallen or at a main reset."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.xfer_main", "u_apb_regs.xfer_write", "u_apb_regs.xfer_addr", "u_apb_regs.xfer_wdata", "u_apb_regs.xfer_config"]
+reason = "Bundled data of the request, held stable by the RTL structure. It is clocked through u_apb_regs.u_xfer_gate, whose enable needs xfer_req and the synchronized acknowledge both low, so it loads at the edge that raises xfer_req and cannot change while xfer_req is high or the acknowledge is still seen. The main domain uses it only in the cycle in which u_main_regs.u_req_sync shows the request and xfer_ack is still low, within three clk cycles of the request, which is less than the apb_clk period that xfer_req stays high at least. The SDC bounds the data to one clk period, less than the synchronizer's two edges."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_main_regs.xfer_rdata", "u_main_regs.xfer_error"]
+reason = "Bundled data of the acknowledge, held stable by the RTL structure. It is clocked through u_main_regs.u_read_gate only at the edge that raises xfer_ack, and it cannot load again before xfer_ack has fallen and a new request has arrived, which needs xfer_req low, so after the APB side has taken it. The APB side reads it only when u_apb_regs.u_ack_sync shows the acknowledge, in the transfer's last cycle."
+
+# STATUS LEVELS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_main_regs.loaded", "u_main_regs.idle"]
+to = ["u_apb_regs.u_loaded_sync.stage1", "u_apb_regs.u_idle_sync.stage1"]
+reason = "Single-bit status levels of the main domain (STATUS.main_ready and STATUS.idle), each synchronized into apb_clk by its own rbu_sync. Each is used on its own, with no data bundled to it."
+
+# SCAN CHAIN END
+[[crossing]]
+scheme = "other"
+from = ["u_apb_regs.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "The APB-domain scan chain ends on an apb_clk flop that drives its scan_out pin directly, and the port budgets count every scan port from clk. scan_out carries no function with scan_en at 0, so nothing receives it in this mode."
