@@ -32,3 +32,4 @@ export ADDER_MAP_FILE          =
 export SYNTH_ARGS              = -noabc
 export SYNTH_HIERARCHICAL     ?= 0
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_CANONICALIZE_TCL  = flow/rbu_part/synth_names.tcl
