@@ -12,7 +12,7 @@ TOP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
 PART_ODB ?= $(PART_SIGNOFF)/layout/final.odb
 PART_REPORT ?= $(PART_SIGNOFF)/report.json
 TOP_REPORT ?= $(TOP_SIGNOFF)/report.json
-PART_CHAINS ?= build/rbu_part/scan_chains.txt
+PART_CHAINS ?= build/rbu_part/scan_chains_tree.txt
 TOP_CHAINS ?= build/rbu_top/scan_chains.txt
 # % stands for the corner (SS or FF)
 PART_SPEF ?= $(PART_SIGNOFF)/parasitics/%.spef

@@ -14,38 +14,21 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
 # CLOCK TREE
+# Clock gates are clustered as plain sinks, so that no delay chain goes ahead of the free flops, and
+# are then moved up the tree by the depth of their own branch.
 set memory_clocks [detach_block_clocks]
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -no_insertion_delay
+lift_gates [collapse_gate_trees $gate_tree_sinks $gate_sizes]
+split_gate_loads $gate_net_loads
 attach_block_clocks $memory_clocks
 
-# PORT BUDGETS ON THE BUILT TREE
-# The budgets count from the registers' mean arrival, so the SDC is read
-# again once the tree is there.
-estimate_parasitics -placement
-set ::clock_tree_built 1
-read_sdc_strict $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-report_clock_insertion [dict keys $library_corners] $level_dir/reports/4_cts_clock.rpt
+# SCAN ORDER BY CLOCK LEAF
+set scan_level rbu_part
+source flow/scripts/scan_reorder.tcl
+
+# The tree and chains are edited through the database, so timing starts
+# afresh from the written tree in the repair session.
 write_db $level_dir/4_1_tree.odb
-
-# REPAIR
-detailed_placement
-estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-check_supplies VDD VSS
-
-# REPORTS
-report_placed_timing "clock tree"
-estimate_parasitics -placement
-puts [format "Hold after clock tree: worst %.1f ps, total %.1f ps" \
-  [sta::worst_slack -min] [sta::total_negative_slack -min]]
-report_placed_design $level_dir/reports/4_cts.rpt
-write_db $level_dir/4_cts.odb

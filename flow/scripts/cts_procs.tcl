@@ -340,3 +340,153 @@ proc clock_buffer_ahead {net loads master_name x y name} {
   [$inst findITerm Y] connect $output
   return $inst
 }
+
+# GATED BRANCHES
+# The tree builder puts two or three buffer levels under every clock gate, even one of eight flops,
+# and the gated flops then reach the clock one gate and two buffers after the free ones. A gate of
+# few flops drives them itself, sized to their number, and every gate's clock pin moves up the tree
+# by one level for each level below it, so that gated and free flops are equally deep.
+proc gate_subtree {net} {
+  set buffers {}
+  set sinks {}
+  set depth 0
+  set level [list $net]
+  while {[llength $level]} {
+    set next {}
+    foreach current $level {
+      foreach iterm [$current getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {[string match clkbuf* $name] || [string match clkload* $name]} {
+          lappend buffers $inst
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+          }
+        } else {
+          lappend sinks $iterm
+        }
+      }
+    }
+    if {[llength $next]} { incr depth }
+    set level $next
+  }
+  return [list $buffers $sinks $depth]
+}
+
+proc collapse_gate_trees {max_sinks gate_sizes} {
+  set block [ord::get_db_block]
+  set gates {}
+  set collapsed 0
+  set removed 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} continue
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    lassign [gate_subtree $output] buffers sinks depth
+    if {[llength $sinks] > $max_sinks} {
+      lappend gates [list $inst $depth]
+      continue
+    }
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    foreach buffer $buffers {
+      foreach iterm [$buffer getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && $net ne $output} { odb::dbNet_destroy $net }
+      }
+      odb::dbInst_destroy $buffer
+      incr removed
+    }
+    foreach {limit size} $gate_sizes {
+      if {[llength $sinks] <= $limit} break
+    }
+    regsub {ICGx[0-9p]+(DC)?_} [$master getName] "${size}_" new_name
+    set new_master [[ord::get_db] findMaster $new_name]
+    if {$new_master eq "NULL"} { error "collapse_gate_trees: no master $new_name" }
+    $inst swapMaster $new_master
+    lappend gates [list $inst 0]
+    incr collapsed
+  }
+  puts "Collapsed the trees of $collapsed clock gates, $removed buffers removed"
+  return $gates
+}
+
+proc lift_gates {gates} {
+  set lifted 0
+  foreach entry $gates {
+    lassign $entry inst depth
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    for {set level 0} {$level <= $depth} {incr level} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+      }
+      if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} break
+      set net [[[$driver getInst] getFirstInput] getNet]
+    }
+    if {$net ne [$clock_pin getNet]} {
+      $clock_pin disconnect
+      $clock_pin connect $net
+      incr lifted
+    }
+  }
+  puts "Moved the clock pins of $lifted clock gates up the tree"
+}
+
+# Gates of neighbouring slots all move onto the same few nets. The gates on a net are split into
+# groups of at most max_gates, and each group gets a copy of the net's driver, fed from the same net.
+proc split_gate_loads {max_gates} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm CLK]
+    dict lappend nets [[$iterm getNet] getName] $iterm
+  }
+  set copies 0
+  dict for {name gates} $nets {
+    if {[llength $gates] <= $max_gates} continue
+    set net [$block findNet $name]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+    set source [[[$driver getInst] getFirstInput] getNet]
+    set master [[[$driver getInst] getMaster] getName]
+    set keyed {}
+    foreach iterm $gates {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend keyed [list $x $y $iterm]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set groups [expr {([llength $keyed] + $max_gates - 1) / $max_gates}]
+    set columns [expr {int(ceil(sqrt($groups)))}]
+    set per_column [expr {([llength $keyed] + $columns - 1) / $columns}]
+    for {set column 0} {$column < $columns} {incr column} {
+      set strip [lsort -integer -index 1 [lrange $keyed [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]]
+      for {set start 0} {$start < [llength $strip]} {incr start $max_gates} {
+        set group [lrange $strip $start [expr {$start + $max_gates - 1}]]
+        set sum_x 0
+        set sum_y 0
+        set loads {}
+        foreach entry $group {
+          lassign $entry x y iterm
+          incr sum_x $x
+          incr sum_y $y
+          lappend loads $iterm
+        }
+        set count [llength $group]
+        clock_buffer_ahead $source $loads $master [expr {$sum_x / $count}] [expr {$sum_y / $count}] \
+          "clkbuf_gates_${copies}"
+        incr copies
+      }
+    }
+  }
+  puts "Split the clock gates' nets with $copies driver copies"
+}

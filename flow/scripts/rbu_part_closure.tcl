@@ -3,12 +3,15 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
+set gate_tree_sinks 16                  ;# a clock gate of at most this many flops drives them itself
+set gate_sizes {4 ICGx1 8 ICGx2 12 ICGx3 16 ICGx4}
+set gate_net_loads 12                   ;# clock gates on one net once they are moved up
 set hold_margin 4                       ;# ps, for flat timing, where hold inside a partition reads a few ps worse
 set hold_buffer_percent 20
 set hold_delay_cells 0
 
 # REPAIR
-set repair_design_args {}
+set repair_design_args {-slew_margin 20 -cap_margin 10}   ;# margin for the slew that extraction adds after detailed route (run 10)
 set evict_command {evict_cells_from_blocks 2.0}
 set detail_place_args {}
 
