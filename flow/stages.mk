@@ -28,7 +28,8 @@ stamp = mkdir -p $(dir $(1)) && sha1sum $(2) > $(1).new && \
 .PHONY: content-changed
 content-changed:
 
-PART_SCRIPTS = flow/scripts/rbu_part_settings.tcl flow/scripts/read_lef.tcl flow/scripts/read_liberty.tcl
+PART_SCRIPTS = flow/scripts/rbu_part_settings.tcl flow/rbu_top/partition_interface.tcl flow/scripts/read_lef.tcl \
+	flow/scripts/read_liberty.tcl
 TOP_SCRIPTS = flow/scripts/rbu_top_settings.tcl flow/scripts/read_lef.tcl flow/scripts/read_liberty.tcl
 
 # $(call stage_rule,LEVEL,TARGET,LOG,SCRIPT,INPUTS[,MORE_ENV])
@@ -59,12 +60,12 @@ final-part: synth-part
 gds-part: synth-part
 	$(MAKE) --no-print-directory build/rbu_part/6_final.gds
 
-PART_SDC = flow/constraints/rbu_part.sdc
+PART_SDC = flow/constraints/rbu_part.sdc flow/constraints/rbu_part_budgets.sdc
 PART_STEPS = flow/scripts/place_procs.tcl flow/scripts/flow_checks.tcl $(PART_SDC) $(PART_SCRIPTS)
 PART_CLOSURE = flow/scripts/rbu_part_closure.tcl
 
 $(eval $(call stage_rule,rbu_part,2_1_floorplan.odb,2_1_floorplan,flow/rbu_part/floorplan.tcl,\
-	build/rbu_part/1_synth.v flow/rbu_part/floorplan.tcl flow/scripts/floorplan_procs.tcl $(PART_SCRIPTS)))
+	build/rbu_part/1_synth.v flow/rbu_part/floorplan.tcl flow/rbu_part/pins.tcl flow/scripts/floorplan_procs.tcl $(PART_SCRIPTS)))
 $(eval $(call stage_rule,rbu_part,2_2_pdn.odb,2_2_pdn,flow/rbu_part/pdn.tcl,\
 	build/rbu_part/2_1_floorplan.odb flow/rbu_part/pdn.tcl flow/scripts/pdn_procs.tcl $(PART_SCRIPTS)))
 $(eval $(call stage_rule,rbu_part,3_1_global_place.odb,3_1_global_place,flow/rbu_part/place.tcl,\
@@ -72,8 +73,11 @@ $(eval $(call stage_rule,rbu_part,3_1_global_place.odb,3_1_global_place,flow/rbu
 	flow/scripts/scan_stitch.tcl $(PART_STEPS)))
 $(eval $(call stage_rule,rbu_part,3_place.odb,3_2_resize,flow/rbu_part/resize.tcl,\
 	build/rbu_part/3_1_global_place.odb flow/rbu_part/resize.tcl $(PART_STEPS)))
-$(eval $(call stage_rule,rbu_part,4_cts.odb,4_cts,flow/rbu_part/cts.tcl,\
-	build/rbu_part/3_place.odb flow/rbu_part/cts.tcl flow/scripts/cts_procs.tcl $(PART_STEPS) $(PART_CLOSURE)))
+$(eval $(call stage_rule,rbu_part,4_1_tree.odb,4_1_tree,flow/rbu_part/cts.tcl,\
+	build/rbu_part/3_place.odb flow/rbu_part/cts.tcl flow/scripts/cts_procs.tcl flow/scripts/scan_reorder.tcl \
+	build/rbu_part/scan_chains.txt $(PART_STEPS) $(PART_CLOSURE)))
+$(eval $(call stage_rule,rbu_part,4_cts.odb,4_cts,flow/rbu_part/cts_repair.tcl,\
+	build/rbu_part/4_1_tree.odb flow/rbu_part/cts_repair.tcl flow/scripts/cts_procs.tcl $(PART_STEPS) $(PART_CLOSURE)))
 $(eval $(call stage_rule,rbu_part,5_1_grt.odb,5_1_grt,flow/scripts/global_route.tcl,\
 	build/rbu_part/4_cts.odb flow/scripts/global_route.tcl $(PART_STEPS) $(PART_CLOSURE)))
 $(eval $(call stage_rule,rbu_part,5_2_route.odb,5_2_route,flow/scripts/detail_route.tcl,\
@@ -179,6 +183,18 @@ build/rbu_top/6_final.gds: build/rbu_top/stamps/6_gds.sha
 partition-sources: build/rbu_top/2_2_pdn.odb
 	$(call stage,rbu_top,2_3_partition_sources,flow/scripts/partition_sources.tcl,\
 	SOURCES_FILE=signoff/rbu_part_sources.toml TOP_SOURCES_FILE=signoff/rbu_top_sources.toml)
+
+# The top writes the partition's pin placement and budgets. The check writes them afresh into the
+# build folder and fails if the committed files differ.
+.PHONY: partition-interface partition-interface-check
+partition-interface: synth-part
+	$(call stage,rbu_part,0_partition_interface,flow/scripts/partition_interface.tcl)
+
+partition-interface-check: synth-part
+	mkdir -p build/interface_check/flow/rbu_part build/interface_check/flow/constraints
+	$(call stage,rbu_part,0_partition_interface_check,flow/scripts/partition_interface.tcl,INTERFACE_ROOT=build/interface_check)
+	diff -u flow/rbu_part/pins.tcl build/interface_check/flow/rbu_part/pins.tcl
+	diff -u flow/constraints/rbu_part_budgets.sdc build/interface_check/flow/constraints/rbu_part_budgets.sdc
 
 # CI
 ci-flow: place-part

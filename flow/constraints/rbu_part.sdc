@@ -48,12 +48,14 @@ set_load 4 [all_outputs]
 
 # PORT BUDGETS
 # One budget set holds for every instance, against the mean clock arrival at the partition's registers.
-if {$mode eq "shift"} { set budget [expr {0.4 * $period}] } else { set budget 650 }
+# The top writes it (make partition-interface).
+source [file join [file dirname [file normalize [info script]]] rbu_part_budgets.sdc]
+if {$mode eq "shift"} { set budget [expr {$budget_shift_share * $period}] } else { set budget $budget_max }
 set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max $budget $inputs
-set_input_delay {*}$outside -min 20 $inputs
+set_input_delay {*}$outside -min $budget_input_min $inputs
 set_output_delay {*}$outside -max $budget [all_outputs]
 # An output must not change earlier than 20 ps after the mean arrival, the hold share that the
 # partition owes the top's spine registers, so its minimum output delay is negative.
-set_output_delay {*}$outside -min -20 [all_outputs]
+set_output_delay {*}$outside -min $budget_output_min [all_outputs]

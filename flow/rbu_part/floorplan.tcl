@@ -13,11 +13,12 @@ foreach {role master pattern orientation edges} $memory_plan {
 }
 
 # OUTLINE
-# The core is sized from the synthesized cells and memories at the target
-# utilization, and made taller and narrower where the memory columns would
-# not fit. The die adds a strip along the pin edge, so that the rows and the
-# M5 straps end short of the pins, and one row height along the south edge,
-# so that the lowest rail lies inside the die.
+# The outline was sized at RTL freeze from the synthesized cells and memories
+# at the target utilization and is kept since, so that the top's floorplan
+# and the partition's pins stay where they are. The die adds a strip along
+# the pin edge, so that the rows and the M5 straps end short of the pins,
+# and one row height along the south edge, so that the lowest rail lies
+# inside the die.
 set cell_area 0.0
 set memory_area 0.0
 foreach inst [$block getInsts] {
@@ -29,14 +30,13 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $memory_area) / $core_utilization}]
-set column_height [expr {0.048 + max([memory_height $memory(origin)] + [memory_height $memory(staging0)], \
+set column_height [expr {2 * $stack_gap + max([memory_height $memory(origin)] + [memory_height $memory(staging0)], \
   [memory_height $memory(direction)] + [memory_height $memory(record)] + [memory_height $memory(staging1)])}]
-set core_width [snap_up [expr {sqrt($core_area * $aspect_ratio)}] 0.432]
-if {$core_area / $core_width < $column_height} {
-  set core_width [snap_up [expr {$core_area / $column_height}] 0.432]
+set core_width $frozen_core_width
+set core_height $frozen_core_height
+if {$core_height < $column_height} {
+  error [format "memory columns of %.3f um do not fit a core of %.3f um" $column_height $core_height]
 }
-set core_height [snap_up [expr {max($core_area / $core_width, $column_height)}] 0.54]
 set core_bottom 0.27
 set core_top [expr {$core_bottom + $core_height}]
 set die_height [expr {$core_top + $pin_margin}]
@@ -63,11 +63,14 @@ $block setMaxRoutingLayer [[[ord::get_db_tech] findLayer $max_routing_layer] get
 set east_x [expr {$core_width - [memory_width $memory(direction)]}]
 set centre [expr {$core_width / 2.0}]
 
+# Stacked memories keep a gap, since a read data pin next to the lower edge
+# left its M4 wire too close to the memory below (three spacing markers in
+# run 10).
 place_block $memory(origin) 0 $core_bottom $facing(origin) 0.048
-place_block $memory(staging0) 0 [memory_top $memory(origin)] $facing(staging0) 0.048
+place_block $memory(staging0) 0 [expr {[memory_top $memory(origin)] + $stack_gap}] $facing(staging0) 0.048
 place_block $memory(direction) $east_x $core_bottom $facing(direction) 0.048
-place_block $memory(record) $east_x [memory_top $memory(direction)] $facing(record) 0.048
-place_block $memory(staging1) $east_x [memory_top $memory(record)] $facing(staging1) 0.048
+place_block $memory(record) $east_x [expr {[memory_top $memory(direction)] + $stack_gap}] $facing(record) 0.048
+place_block $memory(staging1) $east_x [expr {[memory_top $memory(record)] + $stack_gap}] $facing(staging1) 0.048
 place_block $memory(list) [expr {$centre - $centre_channel / 2.0 - [memory_width $memory(list)]}] \
   $core_bottom $facing(list) 0.048
 place_block $memory(table) [expr {$centre + $centre_channel / 2.0}] $core_bottom $facing(table) 0.048
@@ -77,19 +80,8 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-# Every pin is on the spine edge, bus bits in order, alternating between the
-# two vertical layers. Clock sits at the centre and splits the interfaces
-# into a west and an east run.
-set split [lsearch -exact $pin_order clk]
-set west [ordered_bterms [lrange $pin_order 0 [expr {$split - 1}]]]
-set east [ordered_bterms [lrange $pin_order [expr {$split + 1}] end]]
-
-set corner_keepout 2.0
-place_pin -pin_name clk -layer M5 -location [list $centre $die_height] -pin_size {0.024 0.5} \
-  -force_to_die_boundary
-place_pin_run $west $corner_keepout [expr {$centre - 1.0}] $die_height $pin_layers north
-place_pin_run $east [expr {$centre + 1.0}] [expr {$core_width - $corner_keepout}] $die_height \
-  $pin_layers north
+# The pin placement is the top's, written by make partition-interface.
+source flow/rbu_part/pins.tcl
 check_all_pins_placed
 
 write_db $level_dir/2_1_floorplan.odb

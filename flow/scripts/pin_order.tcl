@@ -21,7 +21,8 @@ set output [open $::env(PIN_ORDER_FILE) w]
 puts $output [format "%-24s %-7s %-5s %10s %s" pin dir layer x_um budget_ps]
 foreach pin [lsort -integer -index 0 $pins] {
   lassign $pin x name direction layer
-  set budget [expr {$name in {clk} ? "clock" : "650 max, [expr {$direction eq "input" ? 20 : -20}] min"}]
+  set minimum [expr {$direction eq "input" ? $budget_input_min : $budget_output_min}]
+  set budget [expr {$name in {clk} ? "clock" : "$budget_max max, $minimum min"}]
   puts $output [format "%-24s %-7s %-5s %10.3f %s" $name $direction $layer [ord::dbu_to_microns $x] $budget]
 }
 close $output

@@ -6,11 +6,13 @@ set tie_cells {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
 # FLOORPLAN
-set core_utilization 0.52
-set aspect_ratio 1.25                   ;# width over height
+set core_utilization 0.52               ;# target at RTL freeze
+set frozen_core_width 159.84            ;# outline at RTL freeze, 52% utilization of that netlist
+set frozen_core_height 127.44           ;# with the pin strip and south row, a die of 159.84 x 128.79 um
 set pin_margin 1.08                     ;# strip along the pin edge kept free of rows and straps
 set macro_halo 2.0
-set centre_channel 20.0                 ;# between ray lists and bundle table
+set stack_gap 0.576                     ;# between stacked memories, 12 M4 pitches
+set centre_channel 22.5                 ;# between ray lists and bundle table: two straps of each net cross the lists and three the table
 
 # Memories by master and wrapper path, with the orientation and the outline
 # edges that each one is flush with. The west column is mirrored, so that
@@ -24,17 +26,9 @@ set memory_plan {
   list       fakeram7_256x32  *u_list?u_macro        MY  {south}
   table      fakeram7_64x28   *u_table?u_macro       R0  {south}
 }
-set pin_edge north
-set pin_layers {M3 M5}
-
-# Interfaces along the pin edge from west to east, in the order of the spine
-set pin_order {
-  fill_* fetch_*
-  scan_in* scan_en test_mode rst_n
-  clk
-  cfg_* flush_req idle error_pulse* test_done bundle_issued scan_out*
-  cmd_* hit_*
-}
+# The pin edge, layers and order are the top's (flow/rbu_top/partition_interface.tcl), which writes
+# the pin placement and budgets that the partition reads (make partition-interface).
+source flow/rbu_top/partition_interface.tcl
 
 # ROUTING
 set min_routing_layer M2
