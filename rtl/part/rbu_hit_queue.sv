@@ -88,6 +88,20 @@ module rbu_hit_queue (
     hit_data <= entries[read_ptr];
   end
 
-  a_reserved : assert property (@(posedge clk) disable iff (!rst_n) used <= 4'(DEPTH));
+  // ASSERTIONS
+  // The check starts once rst_n has been low at eight edges in a row, more than the registers
+  // that carry the reset here. From a random start those registers can pass a short low ahead of
+  // the reset, which leaves the state behind it unfit to judge.
+  logic [7:0] reset_history = 8'hFF;   // rst_n at the last eight edges
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], rst_n};
+    if (reset_history == 8'h00) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_reserved : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) used <= 4'(DEPTH));
 
 endmodule

@@ -239,7 +239,21 @@ module rbu_hit_update (
     end
   end
 
-  a_update_spacing : assert property (@(posedge clk) disable iff (!rst_n) !done || (since_done >= 4'(TEST_CYCLES)));
-  a_request_room : assert property (@(posedge clk) disable iff (!rst_n) !request_push || (request_count != 2'd2) || request_pop);
+  // ASSERTIONS
+  // The checks start once rst_n has been low at eight edges in a row, more than the registers
+  // that carry the reset here. From a random start those registers can pass a short low ahead of
+  // the reset, which leaves the state behind it unfit to judge.
+  logic [7:0] reset_history = 8'hFF;   // rst_n at the last eight edges
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], rst_n};
+    if (reset_history == 8'h00) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_update_spacing : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !done || (since_done >= 4'(TEST_CYCLES)));
+  a_request_room : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !request_push || (request_count != 2'd2) || request_pop);
 
 endmodule

@@ -147,8 +147,22 @@ module rbu_ray_state (
     end
   end
 
-  a_dec_announced : assert property (@(posedge clk) disable iff (!rst_n) !dec_valid || dec_q);
-  a_dec_counted : assert property (@(posedge clk) disable iff (!rst_n) !dec_valid || (pending_now != 6'd0));
-  a_one_update : assert property (@(posedge clk) disable iff (!rst_n) !dec_valid || !(op_load | op_inc | op_end));
+  // ASSERTIONS
+  // The checks start once rst_n has been low at eight edges in a row, more than the registers
+  // that carry the reset here. From a random start those registers can pass a short low ahead of
+  // the reset, which leaves the state behind it unfit to judge.
+  logic [7:0] reset_history = 8'hFF;   // rst_n at the last eight edges
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], rst_n};
+    if (reset_history == 8'h00) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_dec_announced : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !dec_valid || dec_q);
+  a_dec_counted : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !dec_valid || (pending_now != 6'd0));
+  a_one_update : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !dec_valid || !(op_load | op_inc | op_end));
 
 endmodule

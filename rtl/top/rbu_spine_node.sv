@@ -80,6 +80,9 @@ module rbu_spine_node #(
   localparam logic [7:0] EAST_OF_NODE = ~((8'h11 << (COLUMN + 1)) - 8'h11);  // partitions in columns east of this one
 
   // RESET AND CONFIGURATION
+  // Each node keeps its own copies for its column, which synthesis would otherwise merge into one
+  // register that drives all eight partitions from one place.
+  (* keep *)
   always_ff @(posedge clk) begin
     part_rst_n <= rst_n;
     part_cfg_progress <= cfg_progress;
