@@ -121,8 +121,8 @@ expect utilization {$placed_utilization <= 70.0} \
 # MEMORIES
 # Each memory of the plan is found by master and wrapper path, has the
 # planned orientation, touches the outline on its planned edges, stands on
-# the south edge or on another memory, and keeps its halo free of rows and
-# cells.
+# the south edge, at its planned height or on another memory with the
+# stacking gap, and keeps its halo free of rows and cells.
 set grid [expr {int(round(0.05 * [$tech getDbUnitsPerMicron]))}]
 set halo [expr {int(round($macro_halo * [$tech getDbUnitsPerMicron]))}]
 set memory_boxes {}
@@ -155,14 +155,19 @@ foreach {role master pattern orientation edges} $memory_plan {
     }
     expect memory {$gap >= 0 && $gap < $grid} [format "%s is %.3f um from the %s edge of the core" $role [um $gap] $edge]
   }
-  if {"south" ni $edges} {
+  if {"south" ni $edges && [info exists ${role}_lift]} {
+    set gap [expr {[$box yMin] - [$core yMin] - int(round([set ${role}_lift] * [$tech getDbUnitsPerMicron]))}]
+    expect memory {$gap >= 0 && $gap < $grid} [format "%s is %.3f um off its planned height" $role [um $gap]]
+  } elseif {"south" ni $edges} {
     set supported 0
+    set stack [expr {int(round($stack_gap * [$tech getDbUnitsPerMicron]))}]
     foreach other $memory_boxes {
-      if {[$other yMax] == [$box yMin] && [$other xMin] < [$box xMax] && [$box xMin] < [$other xMax]} {
+      set gap [expr {[$box yMin] - [$other yMax] - $stack}]
+      if {$gap >= 0 && $gap < $grid && [$other xMin] < [$box xMax] && [$box xMin] < [$other xMax]} {
         set supported 1
       }
     }
-    expect memory {$supported} "$role stands on the memory below it"
+    expect memory {$supported} "$role stands on the memory below it, $stack_gap um above"
   }
 
   set keepout [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \

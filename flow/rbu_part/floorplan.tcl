@@ -73,7 +73,10 @@ place_block $memory(record) $east_x [expr {[memory_top $memory(direction)] + $st
 place_block $memory(staging1) $east_x [expr {[memory_top $memory(record)] + $stack_gap}] $facing(staging1) 0.048
 place_block $memory(list) [expr {$centre - $centre_channel / 2.0 - [memory_width $memory(list)]}] \
   $core_bottom $facing(list) 0.048
-place_block $memory(table) [expr {$centre + $centre_channel / 2.0}] $core_bottom $facing(table) 0.048
+# The bundle table is small and draws much current for its size. Lifted off
+# the south edge, it is fed along the straps from both sides.
+place_block $memory(table) [expr {$centre + $centre_channel / 2.0}] [expr {$core_bottom + $table_lift}] \
+  $facing(table) 0.048
 
 # ROWS AND TAPS
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \

@@ -12,6 +12,7 @@ set frozen_core_height 127.44           ;# with the pin strip and south row, a d
 set pin_margin 1.08                     ;# strip along the pin edge kept free of rows and straps
 set macro_halo 2.0
 set stack_gap 0.576                     ;# between stacked memories, 12 M4 pitches
+set table_lift 8.64                     ;# bundle table above the south edge, fed from the straps above and below
 set centre_channel 22.5                 ;# between ray lists and bundle table: two straps of each net cross the lists and three the table
 
 # Memories by master and wrapper path, with the orientation and the outline
@@ -24,7 +25,7 @@ set memory_plan {
   record     fakeram_256x64   *u_record?u_macro      R0  {east}
   staging1   fakeram7_128x64  *g_stage?1?*u_macro    R0  {east}
   list       fakeram7_256x32  *u_list?u_macro        MY  {south}
-  table      fakeram7_64x28   *u_table?u_macro       R0  {south}
+  table      fakeram7_64x28   *u_table?u_macro       R0  {}
 }
 # The pin edge, layers and order are the top's (flow/rbu_top/partition_interface.tcl), which writes
 # the pin placement and budgets that the partition reads (make partition-interface).
