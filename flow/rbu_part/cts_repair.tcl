@@ -7,22 +7,27 @@ source flow/scripts/flow_checks.tcl
 source flow/scripts/place_procs.tcl
 source flow/scripts/cts_procs.tcl
 
-# The clock must be defined before the estimate, or the tree's nets take the
-# signal wires' resistance.
+# The clock is propagated before the first estimate, since an estimate of an
+# ideal clock leaves the tree's nets without wires.
 read_db $level_dir/4_1_tree.odb
 read_sdc_strict $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 
 # PORT BUDGETS ON THE BUILT TREE
 # The budgets count from the registers' mean arrival, so the SDC is read
 # again once the tree and its parasitics are there.
-estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 report_clock_insertion [dict keys $library_corners] $level_dir/reports/4_cts_clock.rpt
+
+# CLOCK SLEW
+strengthen_clock_drivers $clock_slew_limit $clock_upsize
+estimate_parasitics -placement
 
 # REPAIR
 detailed_placement

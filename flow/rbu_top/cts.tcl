@@ -14,20 +14,29 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
 # CLOCK TREE
-# The top's own registers get the tree first. The partitions' clk pins then
-# get a trunk of their own from the clock pin, and delay buffers bring the
-# partitions' registers and the top's to one mean arrival.
+# The tree builder builds the top's register tree with clock gates as plain sinks, and each gate
+# moves up the tree by the depth of its own branch. Each partition's clk pin then joins the branch
+# near it whose arrival, with the partition's own insertion, meets the top registers' mean, so that
+# the clock is common to both down to that branch.
 set partition_clocks [detach_block_clocks]
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
-attach_partition_clocks $partition_clocks $clock_root_buffer $clock_tap_buffer
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -no_insertion_delay
+lift_gates [collapse_gate_trees $gate_tree_sinks $gate_sizes]
+split_gate_loads $gate_net_loads
+buffer_clock_port clk $clock_root_buffer
 
-estimate_parasitics -placement
+# The clock is propagated before the estimate, since an estimate of an ideal
+# clock leaves the tree's nets without wires.
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+strengthen_clock_drivers $clock_slew_limit $clock_upsize
+estimate_parasitics -placement
 set partition_insertion [partition_insertion_ps $partition_views/reports/6_final_clock.rpt slow]
-balance_partition_clocks $partition_insertion $partition_clock_bias $clock_delay_buffer $clock_delay_limit slow
+attach_partition_branches $partition_clocks $partition_insertion $partition_clock_bias $partition_branch_reach \
+  $clock_delay_buffer $clock_delay_step slow
+estimate_parasitics -placement
 delay_early_subtrees $clock_early_window $clock_delay_buffer $clock_delay_step slow
 
 # PORT BUDGETS ON THE BUILT TREE

@@ -490,3 +490,340 @@ proc split_gate_loads {max_gates} {
   }
   puts "Split the clock gates' nets with $copies driver copies"
 }
+
+# TOP CLOCK TAPS
+# A tap stands at each partition column and at each edge column, at the spine's height, and every
+# register of the clock is moved to the tap nearest to it along the spine, so that a spine register
+# beside a partition shares the partition's tap. Returns the taps as name, x, net and buffer.
+proc build_clock_taps {trunk_buffer tap_buffer} {
+  set block [ord::get_db_block]
+  set spine_y [expr {([[[$block findInst u_part0] getBBox] yMax] + [[[$block findInst u_part4] getBBox] yMin]) / 2}]
+  set die [$block getDieArea]
+  set column_x {}
+  foreach column {0 1 2 3} {
+    set box [[$block findInst u_part$column] getBBox]
+    lappend column_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+  set west_edge [expr {[[[$block findInst u_part0] getBBox] xMin] / 2}]
+  set east_edge [expr {([[[$block findInst u_part3] getBBox] xMax] + [$die xMax]) / 2}]
+  set tap_x [list $west_edge {*}$column_x $east_edge]
+  set names {edge_west column0 column1 column2 column3 edge_east}
+
+  set clock_port [$block findBTerm clk]
+  set root_net [$clock_port getNet]
+  lassign [$clock_port getFirstPinLocation] found pin_x pin_y
+  set sinks {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks $iterm }
+  }
+  set west_x [expr {([lindex $tap_x 0] + [lindex $tap_x 2]) / 2}]
+  set east_x [expr {([lindex $tap_x 3] + [lindex $tap_x 5]) / 2}]
+
+  # Taps, driven from the clock pin until the trunk is built
+  set taps {}
+  foreach name $names x $tap_x {
+    set tap [clock_buffer_ahead $root_net {} $tap_buffer $x $spine_y clock_tap_$name]
+    [$tap findITerm A] connect $root_net
+    $tap setPlacementStatus FIRM
+    lappend taps [list $name $x [[$tap findITerm Y] getNet] $tap]
+  }
+  set counts [dict create]
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    set best {}
+    foreach entry $taps {
+      set distance [expr {abs($x - [lindex $entry 1])}]
+      if {$best eq {} || $distance < $best_distance} {
+        set best $entry
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect [lindex $best 2]
+    dict incr counts [lindex $best 0]
+  }
+  foreach entry $taps {
+    set name [lindex $entry 0]
+    puts [format "Clock tap %-10s at x %.1f um: %d sinks" $name [ord::dbu_to_microns [lindex $entry 1]] \
+      [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}]]
+  }
+  return $taps
+}
+
+# The trunk runs from the clock pin down to the spine centre, splits into a west and an east half
+# and goes on to the taps where the tree builder left them. It is built after the trees, which
+# would otherwise buffer it again.
+proc build_clock_trunk {taps trunk_buffer} {
+  set block [ord::get_db_block]
+  set clock_port [$block findBTerm clk]
+  set root_net [$clock_port getNet]
+  lassign [$clock_port getFirstPinLocation] found pin_x pin_y
+  set spine_y [expr {([[[$block findInst u_part0] getBBox] yMax] + [[[$block findInst u_part4] getBBox] yMin]) / 2}]
+  set west_x [expr {([lindex $taps 0 1] + [lindex $taps 2 1]) / 2}]
+  set east_x [expr {([lindex $taps 3 1] + [lindex $taps 5 1]) / 2}]
+  foreach entry $taps { [[lindex $entry 3] findITerm A] disconnect }
+  set root [clock_buffer_ahead $root_net {} $trunk_buffer $pin_x [expr {$pin_y - 2000}] clock_trunk_root]
+  [$root findITerm A] connect $root_net
+  set net [[$root findITerm Y] getNet]
+  set centre_net [clock_repeaters $net $pin_x [expr {$pin_y - 2000}] $pin_x $spine_y $trunk_buffer clock_trunk_centre]
+  set half_net(west) [clock_repeaters $centre_net $pin_x $spine_y $west_x $spine_y $trunk_buffer clock_trunk_west]
+  set half_net(east) [clock_repeaters $centre_net $pin_x $spine_y $east_x $spine_y $trunk_buffer clock_trunk_east]
+  foreach entry $taps {
+    lassign $entry name x net tap
+    set half [expr {$x < $pin_x ? "west" : "east"}]
+    set half_x [expr {$half eq "west" ? $west_x : $east_x}]
+    lassign [$tap getLocation] tap_x tap_y
+    set end [clock_repeaters $half_net($half) $half_x $spine_y $tap_x $spine_y $trunk_buffer clock_tap_${name}_trunk]
+    [$tap findITerm A] connect $end
+  }
+}
+
+# Buffers from x0 y0 to x1 y1 (database units), one every trunk_step um of wire and one at the end,
+# driven from net; returns the net of the last one.
+proc clock_repeaters {net x0 y0 x1 y1 master name} {
+  global trunk_step
+  set length [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+  set count [expr {max(1, int(ceil($length / $trunk_step)))}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set x [expr {round($x0 + ($x1 - $x0) * double($index) / $count)}]
+    set y [expr {round($y0 + ($y1 - $y0) * double($index) / $count)}]
+    set buffer [clock_buffer_ahead $net {} $master $x $y ${name}_$index]
+    [$buffer findITerm A] connect $net
+    set net [[$buffer findITerm Y] getNet]
+  }
+  return $net
+}
+
+# Nets behind clock gates, which the tree builder builds only when they are listed. They are renamed
+# first, since the tree builder finds no listed net whose name holds escaped brackets.
+proc gated_clock_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm GCLK] getNet]
+      if {$net eq "NULL"} continue
+      set name "gated_clock_[llength $nets]"
+      $net rename $name
+      lappend nets $name
+    }
+  }
+  return $nets
+}
+
+# Each partition's clk pin joins the tap of its column.
+proc attach_partition_taps {detached taps} {
+  set block [ord::get_db_block]
+  foreach entry $detached {
+    lassign $entry iterm source_name
+    regexp {u_part([0-9]+)} [[$iterm getInst] getName] -> index
+    set tap [lindex $taps [expr {1 + $index % 4}]]
+    $iterm connect [lindex $tap 2]
+  }
+  puts "Partition clock pins: [llength $detached] on four column taps"
+}
+
+# At each column tap the partitions' registers, at their pins' arrival plus the partition's own
+# insertion, and the top's registers on the tap are brought within half a delay buffer of each
+# other, the partitions the bias later. The delay goes between the tap and the side that is early.
+proc balance_column_taps {taps partition_insertion bias delay_buffer max_buffers scene} {
+  set total 0
+  foreach entry [lrange $taps 1 4] {
+    lassign $entry name x tap_net
+    set partition_loads {}
+    set tree_loads {}
+    foreach iterm [$tap_net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[[$iterm getInst] getMaster] isBlock]} { lappend partition_loads $iterm } else { lappend tree_loads $iterm }
+    }
+    set last_offset {}
+    set step 15.0
+    for {set round 0} {$round <= $max_buffers} {incr round} {
+      sta::find_timing
+      set partition_mean [expr {[mean_plain_arrival [db_pins [tap_partition_pins $tap_net]]] + $partition_insertion}]
+      set top_mean [mean_pin_arrival [db_pins [tap_register_pins $tap_net]] $scene]
+      set offset [expr {$partition_mean - $top_mean - $bias}]
+      puts [format "Tap %s round %d: top %.1f ps, partitions %.1f ps" $name $round $top_mean $partition_mean]
+      if {$last_offset ne {}} {
+        set step [expr {abs($last_offset - $offset)}]
+        if {$offset * $last_offset < 0} break
+      }
+      if {abs($offset) <= $step / 2 || $round == $max_buffers} break
+      set early [expr {$offset > 0 ? "tree" : "partition"}]
+      set loads [expr {$early eq "tree" ? $tree_loads : $partition_loads}]
+      set net [[lindex $loads 0] getNet]
+      lassign [[lindex $loads 0] getAvgXY] found load_x load_y
+      set buffer [clock_buffer_ahead $net $loads $delay_buffer $load_x $load_y clock_tap_${name}_delay_$round]
+      if {$early eq "tree"} { set tree_loads [list [$buffer findITerm A]] } else { set partition_loads [list [$buffer findITerm A]] }
+      incr total
+      set last_offset $offset
+    }
+  }
+  puts "Column tap delay buffers: $total"
+}
+
+# The clock arrival at a partition's clk pin counts the view's own clock tree path in, so the pins
+# are read by their plain arrival and the partition's mean insertion is added to that.
+proc mean_plain_arrival {pins} {
+  set total 0.0
+  foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc db_pins {iterms} {
+  return [lmap iterm $iterms {get_pins [$iterm getName]}]
+}
+
+# Register clock pins below a net, through buffers, inverters and gates, not into partitions
+proc tap_register_pins {net} {
+  set pins {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} continue
+      if {[regexp {^(DFF|SDF)} [$master getName]]} {
+        lappend pins $iterm
+      } elseif {[regexp {^(BUF|INV|ICG|HB)} [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc tap_partition_pins {net} {
+  set pins {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} {
+        lappend pins $iterm
+      } elseif {[string match clock_tap_* [[$iterm getInst] getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# PARTITION CLOCK PINS ON THE TREE
+# Each partition's clk pin joins the net of the top's tree, near the pin, whose arrival plus the
+# partition's own insertion lands closest to the top registers' mean plus the bias. The clock is then
+# common to both down to that branch. Delay buffers ahead of the pin make up what the branch lacks.
+proc attach_partition_branches {detached partition_insertion bias reach delay_buffer step scene} {
+  set block [ord::get_db_block]
+  sta::find_timing
+  set top_pins [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock"]
+  set top_mean [mean_pin_arrival $top_pins $scene]
+  set target [expr {$top_mean + $bias - $partition_insertion}]
+  # Branches are the nets of the ungated tree of clk, reached through buffers alone
+  set branches {}
+  set pending [list [[$block findBTerm clk] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      lappend pending $output
+      if {![string match clkbuf* [$inst getName]]} continue
+      lassign [$inst getLocation] x y
+      lappend branches [list $output $x $y [get_property [get_pins [[$inst findITerm Y] getName]] arrival_max_rise]]
+    }
+  }
+  set reach_dbu [ord::microns_to_dbu $reach]
+  foreach entry $detached {
+    lassign $entry iterm source_name
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best {}
+    foreach branch $branches {
+      lassign $branch net x y arrival
+      if {abs($x - $pin_x) + abs($y - $pin_y) > $reach_dbu || $arrival > $target} continue
+      if {$best eq {} || $arrival > [lindex $best 3]} { set best $branch }
+    }
+    if {$best eq {}} {
+      foreach branch $branches {
+        lassign $branch net x y arrival
+        if {$arrival > $target} continue
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq {} || $distance < $best_distance} {
+          set best $branch
+          set best_distance $distance
+        }
+      }
+      puts [format "No branch within %.0f um of %s arrives by %.1f ps, the nearest one is %.1f um away" \
+        $reach [[$iterm getInst] getName] $target [ord::dbu_to_microns $best_distance]]
+    }
+    lassign $best net x y arrival
+    $iterm connect $net
+    set count [expr {int(round(($target - $arrival) / $step))}]
+    set loads [list $iterm]
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [clock_buffer_ahead $net $loads $delay_buffer $pin_x $pin_y \
+        "clock_[[$iterm getInst] getName]_delay_$index"]
+      set loads [list [$buffer findITerm A]]
+    }
+    puts [format "Partition %s clk on %s at %.1f ps with %d delay buffers, target %.1f ps" \
+      [[$iterm getInst] getName] [$net getName] $arrival $count $target]
+  }
+}
+
+# The tree builder puts its root buffer at the centre of the sinks, which at the top is 130 um from
+# the clock pin, and the pin's own net then had 137 ps of slew. A buffer next to the pin drives it.
+proc buffer_clock_port {port_name master} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $port_name]
+  set net [$port getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  lassign [$port getFirstPinLocation] found x y
+  set die [$block getDieArea]
+  set y [expr {min(max($y, [$die yMin] + 2000), [$die yMax] - 2000)}]
+  set x [expr {min(max($x, [$die xMin] + 2000), [$die xMax] - 2000)}]
+  clock_buffer_ahead $net $loads $master $x $y clock_${port_name}_pin
+}
+
+# A clock buffer or gate whose output slew exceeds limit ps at the slow scene takes the next size
+# up, for the typical corner's limit on clock pins, which is tighter than the Liberty limit that
+# repair works to.
+proc strengthen_clock_drivers {limit upsize} {
+  set strengthened 0
+  for {set round 0} {$round < 3} {incr round} {
+    set before $strengthened
+    strengthen_clock_round $limit $upsize strengthened
+    estimate_parasitics -placement
+    if {$strengthened == $before} break
+  }
+  puts "Clock drivers strengthened: $strengthened"
+}
+
+proc strengthen_clock_round {limit upsize count_name} {
+  upvar $count_name strengthened
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![string match ICG* $master_name] && ![regexp {^(clkbuf|clock_|clkload)} [$inst getName]]} continue
+    if {![regexp {^([^_]+)(_.*)$} $master_name -> size suffix] || ![dict exists $upsize $size]} continue
+    set output [get_pins -quiet [$inst getName]/[expr {[string match ICG* $master_name] ? "GCLK" : "Y"}]]
+    if {$output eq "" || [get_property $output slew_max] <= $limit} continue
+    set master [[ord::get_db] findMaster [dict get $upsize $size]$suffix]
+    if {$master eq "NULL"} continue
+    $inst swapMaster $master
+    incr strengthened
+  }
+}

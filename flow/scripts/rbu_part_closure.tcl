@@ -5,7 +5,9 @@ set clock_cluster_size 20
 set clock_cluster_diameter 40
 set gate_tree_sinks 16                  ;# a clock gate of at most this many flops drives them itself
 set gate_sizes {4 ICGx1 8 ICGx2 12 ICGx3 16 ICGx4}
-set gate_net_loads 12                   ;# clock gates on one net once they are moved up
+set gate_net_loads 6                    ;# clock gates on one net once they are moved up
+set clock_slew_limit 55                 ;# ps at SS on placement estimates, for 60 ps at TT routed
+set clock_upsize {BUFx4 BUFx8 BUFx8 BUFx12f BUFx12f BUFx16f ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4}
 set hold_margin 4                       ;# ps, for flat timing, where hold inside a partition reads a few ps worse
 set hold_buffer_percent 20
 set hold_delay_cells 0

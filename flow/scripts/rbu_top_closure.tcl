@@ -4,13 +4,18 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 set clock_tap_buffer BUFx12f_ASAP7_75t_L
+set partition_branch_reach 150.0        ;# um from a partition's clk pin to the branch it joins
 set clock_delay_buffer BUFx4_ASAP7_75t_L
-set clock_delay_limit 30
-# The partitions' registers are clocked 60 ps after the top's mean. Their
-# outputs into the spine then meet hold at the top's late leaves, and the
-# spine's inputs to them keep about 25 ps of their 50 to 175 ps of hold
-# slack. Setup has over 200 ps both ways.
-set partition_clock_bias 60
+set clock_delay_limit 6                  ;# at one tap
+# The partitions' registers are clocked 10 ps after the tap's own. Their
+# outputs into the spine then meet hold at the tap's late leaves, while the
+# spine's inputs to them keep most of their hold slack.
+set partition_clock_bias 10
+set gate_tree_sinks 16                  ;# a clock gate of at most this many flops drives them itself
+set gate_sizes {4 ICGx1 8 ICGx2 12 ICGx3 16 ICGx4}
+set gate_net_loads 6
+set clock_slew_limit 55                 ;# ps at SS on placement estimates, for 60 ps at TT routed
+set clock_upsize {BUFx4 BUFx8 BUFx8 BUFx12f BUFx12f BUFx16f ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5}
 set clock_early_window 30                ;# ps before the mean
 set clock_delay_step 20                 ;# ps, one delay buffer at SS
 set hold_margin 2                       ;# ps
