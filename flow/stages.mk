@@ -60,7 +60,7 @@ final-part: synth-part
 gds-part: synth-part
 	$(MAKE) --no-print-directory build/rbu_part/6_final.gds
 
-PART_SDC = flow/constraints/rbu_part.sdc flow/constraints/rbu_part_budgets.sdc
+PART_SDC = flow/constraints/rbu_part.sdc
 PART_STEPS = flow/scripts/place_procs.tcl flow/scripts/flow_checks.tcl $(PART_SDC) $(PART_SCRIPTS)
 PART_CLOSURE = flow/scripts/rbu_part_closure.tcl
 
@@ -184,8 +184,8 @@ partition-sources: build/rbu_top/2_2_pdn.odb
 	$(call stage,rbu_top,2_3_partition_sources,flow/scripts/partition_sources.tcl,\
 	SOURCES_FILE=signoff/rbu_part_sources.toml TOP_SOURCES_FILE=signoff/rbu_top_sources.toml)
 
-# The top writes the partition's pin placement and budgets. The check writes them afresh into the
-# build folder and fails if the committed files differ.
+# The top writes the partition's pin placement and the budget lines of its SDC. The check writes
+# them afresh into the build folder and fails if the committed files differ.
 .PHONY: partition-interface partition-interface-check
 partition-interface: synth-part
 	$(call stage,rbu_part,0_partition_interface,flow/scripts/partition_interface.tcl)
@@ -194,7 +194,7 @@ partition-interface-check: synth-part
 	mkdir -p build/interface_check/flow/rbu_part build/interface_check/flow/constraints
 	$(call stage,rbu_part,0_partition_interface_check,flow/scripts/partition_interface.tcl,INTERFACE_ROOT=build/interface_check)
 	diff -u flow/rbu_part/pins.tcl build/interface_check/flow/rbu_part/pins.tcl
-	diff -u flow/constraints/rbu_part_budgets.sdc build/interface_check/flow/constraints/rbu_part_budgets.sdc
+	diff -u flow/constraints/rbu_part.sdc build/interface_check/flow/constraints/rbu_part.sdc
 
 # CI
 ci-flow: place-part

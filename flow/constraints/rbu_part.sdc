@@ -48,8 +48,13 @@ set_load 4 [all_outputs]
 
 # PORT BUDGETS
 # One budget set holds for every instance, against the mean clock arrival at the partition's registers.
-# The top writes it (make partition-interface).
-source [file join [file dirname [file normalize [info script]]] rbu_part_budgets.sdc]
+# The top writes the lines between the markers (make partition-interface).
+# BEGIN PARTITION BUDGETS
+set budget_max 650
+set budget_input_min 20
+set budget_output_min -20
+set budget_shift_share 0.4
+# END PARTITION BUDGETS
 if {$mode eq "shift"} { set budget [expr {$budget_shift_share * $period}] } else { set budget $budget_max }
 set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]

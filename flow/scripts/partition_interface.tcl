@@ -47,11 +47,20 @@ if {$placed != $ports} {
 }
 
 # BUDGETS
-set output [open [file join $output_root flow/constraints/rbu_part_budgets.sdc] w]
-puts $output "# $generator"
-puts $output "set budget_max $budget_max"
-puts $output "set budget_input_min $budget_input_min"
-puts $output "set budget_output_min $budget_output_min"
-puts $output "set budget_shift_share $budget_shift_share"
+# The partition's SDC holds them between its markers, which are rewritten here.
+set channel [open flow/constraints/rbu_part.sdc]
+set sdc [read $channel]
+close $channel
+set begin_marker "# BEGIN PARTITION BUDGETS\n"
+set end_marker "# END PARTITION BUDGETS\n"
+set first [string first $begin_marker $sdc]
+set last [string first $end_marker $sdc]
+if {$first < 0 || $last < $first} {
+  error "partition_interface: flow/constraints/rbu_part.sdc has no budget markers"
+}
+set budgets "set budget_max $budget_max\nset budget_input_min $budget_input_min\nset budget_output_min $budget_output_min\nset budget_shift_share $budget_shift_share\n"
+set sdc "[string range $sdc 0 [expr {$first + [string length $begin_marker] - 1}]]$budgets[string range $sdc $last end]"
+set output [open [file join $output_root flow/constraints/rbu_part.sdc] w]
+puts -nonewline $output $sdc
 close $output
 puts "partition_interface: $placed pins on the $pin_edge edge of a $die_width x $die_height um partition"
