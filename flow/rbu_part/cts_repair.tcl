@@ -31,6 +31,7 @@ estimate_parasitics -placement
 
 # REPAIR
 detailed_placement
+hold_clock_cells
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20

@@ -29,6 +29,7 @@ buffer_clock_port clk $clock_root_buffer
 
 # The clock is propagated before the estimate, since an estimate of an ideal
 # clock leaves the tree's nets without wires.
+detailed_placement {*}$detail_place_args
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 strengthen_clock_drivers $clock_slew_limit $clock_upsize
@@ -38,6 +39,8 @@ attach_partition_branches $partition_clocks $partition_insertion $partition_cloc
   $clock_delay_buffer $clock_delay_step slow
 estimate_parasitics -placement
 delay_early_subtrees $clock_early_window $clock_delay_buffer $clock_delay_step slow
+detailed_placement {*}$detail_place_args
+hold_clock_cells
 
 # PORT BUDGETS ON THE BUILT TREE
 estimate_parasitics -placement

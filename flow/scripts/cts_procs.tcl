@@ -827,3 +827,17 @@ proc strengthen_clock_round {limit upsize count_name} {
     incr strengthened
   }
 }
+
+# Clock buffers and gates are legalized once and then held, so that the hold buffers that repair
+# packs into the narrow edge columns move nothing of the tree. One such move had put a gate's
+# first buffer 64 um from the gate.
+proc hold_clock_cells {} {
+  set held 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] || [regexp {^(clkbuf|clock_|clkload)} [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+      incr held
+    }
+  }
+  puts "Clock cells held in place: $held"
+}
