@@ -169,7 +169,7 @@ Covers marked "planned" are runs of the later flow that do not exist yet.
    * - A1. One held bundle-table entry starved the other partitions (change after review)
      - Measured, not reviewed: in the sustained workload a partition with a full issue queue stalled binning on its held entry, its command queue filled, and the shared in-order command stream held back every other partition, which ran dry with work waiting in partial bundles (83% of peak in the steady state).
      - high
-     - A reference whose home entry is held is binned into an alternate entry, binning stalls only when both are held, and held entries are retried in rotation (plan, section Bundle binning). This change has not had an independent review of its own.
+     - A reference whose home entry is held was binned into an alternate entry, binning stalled only when both were held, and held entries were retried in rotation. The alternate entry has been replaced by parked references (V2), and the rotation stays.
      - ``workload``, ``bundles``
    * - A2. The L1 handshake crossed half the die (change after review)
      - Measured, not reviewed: ``l1_req_ready`` from the west edge reached the fetch arbiter's issue logic at the spine centre, about 300 um away, and the placed top missed by 33 ps there.
@@ -181,3 +181,64 @@ Covers marked "planned" are runs of the later flow that do not exist yet.
      - medium
      - The gate is enabled by the registered ``l1_rsp_ready``, and a beat loaded without valid is never marked valid. This change has not had an independent review of its own.
      - ``random``, ``workload``
+   * - V1. ``l1_req_data`` came from a multiplexer (review of A2)
+     - The two-entry L1 request stage drove ``l1_req_data`` through 48 two-input multiplexers on its read pointer, with no register before the pin. The path has 440 ps (1,000 less the 500 ps output delay, 30 ps of uncertainty and 30 ps of port skew) and needed 540 to 580 ps, so the top missed by 138 ps after its clock tree and by 101 ps routed (run 11).
+     - medium
+     - The head of the stage is an output register that drives ``l1_req_valid`` and ``l1_req_data`` directly, and a spare register holds the second request. ``request_full`` is set while both hold a request, so the arbiter still sees two entries. ``l1_req_ready`` selects the head register's input and reaches no clock gate.
+     - ``random`` (L1 request stalls of 40%), ``workload``, setup at ``l1_req_data`` in the placed top (planned)
+   * - V2. The two-choice bundle table broke one entry per leaf (review of A1)
+     - With partition 0's issue queue full, rays 0 to 15 reference L = 0x400041 (8 triangles, home entry 16, alternate 1) and entry 16 is held. Ray 16's reference starts a bundle of L in entry 1, and after entry 16 issues, ray 17's starts another in entry 16, so a flush issues L as three bundles (16, 1 and 1 rays) where the interface note gives two bundles and two fetches. With entry 16 holding L's full bundle and entry 1 three rays of M = 0x400011 (home 1, alternate 17), a reference to L is granted entry 1, finds M's tag and holds entry 1, so M's bundle stops at 3 rays and M's later references open a second bundle in entry 17.
+     - medium
+     - One entry per leaf again. A reference to a held entry is parked in one of two groups of eight slots, each for one leaf, counts as pending for its ray from then on and bins after its entry has issued. Parked references hold off the idle flush, and a flush that begins with references parked walks the table once more after they have binned (plan, Bundle binning).
+     - ``bundles`` (L and M behind a full issue queue, against ``BUNDLES`` and ``L1_REQUESTS``), ``workload``
+
+Mutants that the bench does not catch
+-------------------------------------
+
+The mutant check of the sign-off command ran on the RTL with one bundle-table entry per leaf, parked references and the registered L1 request head (V1, V2). At the partition the bench caught 26 of 30 mutants over all modules and 18 of 20 in control logic, at the top 28 of 30 and 17 of 20. The numbers below are those of that run and move when the RTL changes. Each survivor is argued by reading the RTL, not by a proof.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - mutant
+     - change
+     - why no port shows it
+   * - partition 16
+     - the staging memory wrapper also loads its read register at a write (``~we`` stuck at 1)
+     - A staging memory is written only while it fills and read only once it is ready, so a word loaded during a fill is replaced by the next read before anything uses it.
+   * - partition 18
+     - the same change in the ray-list wrapper
+     - The binning stages run one table operation at a time, so each list word that is read is used before the next write, and the word loaded at a write is never used.
+   * - partition 19
+     - the bundle-table macro is clocked on the falling edge
+     - The macro's inputs come from registers and hold for the whole cycle, and table accesses are at least two cycles apart. The macro therefore takes the same access half a cycle early, and the wrapper's register loads the same word at the next rising edge.
+   * - partition 28
+     - ``ref_waiting`` of the command queue stuck at 0
+     - The flag restarts the idle period while a reference waits at the head of the command queue. A reference waits there for a whole ``FLUSH_IDLE`` period only behind a held entry, and then it or an earlier reference to the same entry is parked, and parked references restart the period as well. The idle trials of ``bundles`` (six and three references on a held entry for 400 cycles at a ``FLUSH_IDLE`` of 300, against an idle flush of leaf Z) therefore pass with the flag stuck. Other waits at the head, behind a table walk or an issue, are shorter than any ``FLUSH_IDLE`` that a run uses.
+   * - partition 96
+     - bit 2 of the walk pointer inverted where it is read
+     - The flush walk and the ageing sweep still visit all 64 entries once, in blocks of eight in another order, and the order in which bundles issue is free at the ports.
+   * - partition 103
+     - ``any_valid`` of the ray state without its reset
+     - The partition's ``idle`` output is held at 1 during reset, and the valid bits of the ray state clear in the first reset cycle, so ``any_valid`` is 0 again one cycle later, long before the shortest reset of 64 cycles ends.
+   * - top 3
+     - a partition's idle ignores a busy binning stage
+     - Binning is busy only with a reference, an end marker, an issue or a walk. The first three belong to a valid ray, so idle is low already, and a walk over a table with no bundle changes nothing.
+   * - top 28
+     - the bundle-table wrapper loads its read register in every cycle
+     - The macro's output does not change between an access and the next one, which is at least two cycles later, and the decision uses the word of the access before it.
+   * - top 95
+     - the issue engine's word index without its reset
+     - The index is set to 0 at every engine start and is used only while the engine is busy, and reset clears the busy flag.
+   * - top 96
+     - the datapath's pending flag stuck at 1
+     - The step sequence then runs in every period of ``ceil(31/LANES)`` cycles, also without a test. A result is taken only when the start register marks one, and a started test's steps fall in the same cycles as before, so only idle toggling changes.
+   * - top 98
+     - ``flush_rewalk`` held at 0 outside reset
+     - The flag stops the walk that follows parked references from arming another one. It matters only when references are parked again as that walk begins. The extra walk then issues bundles that were open, and the interface note leaves the bundle boundaries around a flush free for references on their way.
+   * - top 107
+     - the test sequencer's spacing count also runs down from 0
+     - The count wraps when no test starts, so a test that becomes ready after the sequencer has waited starts up to 15 cycles late. No counter or record changes. In the ``workload`` run with the mutant put in by hand the steady-state rate moved from 92.56% to 92.49% of peak, well above the specification's 90%.
+
+Two survivors of the previous bench are caught now. The top's mutant 1 (a park group that takes its own leaf only when full) makes a third reference to a held leaf wait at the head of the command queue, and case B of ``bundles`` then sees partition 1's rays wait behind it. The top's mutant 13 (one bit of the L1 request stage's second entry) is reached because the ``random`` run now holds ``l1_req_ready`` low in runs of up to 120 cycles, so that issued requests queue behind a waiting one.

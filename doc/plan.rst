@@ -154,11 +154,90 @@ Every partition port is registered inside the partition, and every top-side port
 Bundle binning
 --------------
 
-Each reference has two candidate bundle-table entries. Its home entry is the XOR of the four 6-bit groups of its 24-bit leaf field, and its alternate entry is the low six bits of the leaf index. A reference goes to its home entry unless that entry is held, and then to its alternate entry. Binning stalls only when both are held. A held entry is a full or evicted bundle that waits for room in the four-entry issue queue, so held entries act as extra queue space inside the table at no storage cost. The held entries are retried in rotation, one after another, so that none waits behind a lower-numbered one.
+The bundle table is direct mapped. A reference's entry is the XOR of the four 6-bit groups of its 24-bit leaf field, so every leaf has exactly one entry and at most one open bundle. Binning runs one table operation every three cycles: the word is read, the decision is made two cycles later and the word is written back in that cycle.
 
-A leaf can therefore have a bundle in each of its two entries at once, and a reference joins whichever of them it is binned into. The interface is unchanged, since each entry is tested and the result does not depend on bundle order.
+A bundle that must issue (its 16th reference, a conflict, a flush or ageing) is copied with its four list words into the four-entry issue queue, and its entry is free at once. While the queue is full the bundle stays in its entry, which is then marked held. Held entries are retried in rotation as the queue drains, so that none waits behind a lower-numbered one.
 
-The alternate entry came from the first measurements of the sustained workload. With one entry per leaf, a partition whose issue queue was full stalled its binning on the held entry, its command queue filled, and the one in-order command stream then held back all eight partitions while their work sat in partial bundles. The steady-state rate was 83% of peak with 11.7 entries a bundle, and 99% with 12.9 after the change, on the bench's fast build (runs, record 05).
+A reference whose entry is held is parked instead of waiting at the head of the command queue:
+
+- Two park groups each keep one leaf, its entry and up to eight ray slots. The reference joins the group of its leaf, or else takes an empty group.
+- Parking accepts the reference. The ray's pending count rises and the command queue moves on, so the ray's end marker cannot finish the ray while the reference is parked.
+- Once the held entry has gone to the issue queue, its group is ready. The parked references then bin one at a time through the normal table operations, ahead of the head reference, and start the leaf's next bundle.
+- A reference that finds no group for its leaf waits at the head as before, and ``leaf_ready`` may fall.
+- Parked references count as waiting references, so they hold off the idle flush.
+- A flush walk that begins while references are parked is followed by one more walk once all of them have binned, so that the bundles they joined issue too.
+
+Since every leaf keeps its one entry, the outcomes in the interface note hold. With leaf L = 0x400041 (entry 16) held at 16 rays behind a full issue queue, the next references to L park and bin into entry 16 after it issues, so a flush gives L two bundles and two fetches. A bundle of M = 0x400011 in entry 1 is never touched by references to L.
+
+Parking answers head-of-line blocking, which we measured on the sustained workload. Without it, a partition with a full issue queue stalled on its held entry, its command queue filled, and the one in-order command stream then held back the other seven partitions while their work sat in partial bundles. A probe in that variant's build counted a head waiting on a held entry in 63,416 of the 8 x 65,349 partition cycles. An earlier answer, a second candidate entry for each leaf (design review, A1), gave a leaf two open bundles and was withdrawn (V2).
+
+The variants below were built from copies of the RTL in which only the binning and, where stated, the issue queue differ, and each ran the bench's ``workload`` run (1,280 rays, 4,547 references, 37,174 tests at three lanes). Cells are those of the whole partition as Yosys counts them after ``synth -flatten``, in generic cells not mapped to the kit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - ``test_rate_pct``
+     - ``test_rate_whole_pct``
+     - bundles
+     - entries a bundle
+     - cells
+   * - two candidate entries (A1)
+     - 99.08
+     - 91.96
+     - 353
+     - 12.88
+     - 44,694
+   * - one entry, no parking
+     - 81.60
+     - 79.87
+     - 388
+     - 11.72
+     - 44,677
+   * - 4 parked references
+     - 87.09
+     - 84.39
+     - 369
+     - 12.32
+     - 45,108
+   * - 8 parked references
+     - 89.87
+     - 86.52
+     - 345
+     - 13.18
+     - 45,877
+   * - 16 parked references
+     - 94.74
+     - 91.02
+     - 327
+     - 13.91
+     - 46,736
+   * - issue queue of 8, no parking
+     - 86.37
+     - 83.29
+     - 388
+     - 11.72
+     - 47,030
+   * - issue queue of 8, 4 parked references
+     - 92.85
+     - 88.33
+     - 367
+     - 12.39
+     - 47,524
+   * - 4 groups of 4 slots
+     - 92.97
+     - 88.92
+     - 349
+     - 13.03
+     - 45,969
+   * - 2 groups of 8 slots (built)
+     - 93.64
+     - 90.41
+     - 332
+     - 13.70
+     - 45,459
+
+Most parked references follow a full bundle of their own leaf, so a group stores a ray slot in 8 bits where a single parked reference needs 38. That is why two groups of eight come within about one point of sixteen single references for under 40% of their added cells. A deeper issue queue costs 157 flip-flops a bundle and helped little on its own. We built two groups of eight. A probe in its variant run counted 618 parked references, and 15,322 decisions in which a head reference found no group. In the sign-off bench run ``workload`` on the built RTL it gives 92.56% of peak in the steady state and 88.34% over the whole run, with 339 bundles of 13.41 entries. The variant runs used an earlier bench whose random sequence differed, so the rate moves by about one point with the random sequence alone. The built version counts 45,459 cells and 9,607 flip-flops in the same synthesis, 765 cells and 257 flip-flops more than the two-choice table.
 
 Floorplan
 ---------
@@ -849,7 +928,7 @@ Notes on the rows:
 - Fill path. The multicast moves 64 bits a cycle, so each 256-bit beat takes four cycles and ``l1_rsp_ready`` is high in at most one cycle of four. The eight partitions share this path. A fetch that merges several partitions' bundles raises the bound, so 8b / 40 is the worst case.
 - L1 requests. A request is outstanding for its latency and its ten beats, about 140 cycles. Four requests in 140 cycles allow a leaf every 35 cycles, a little more than the fill path's one every 40, so the fill path binds first.
 - Leaf port. A ray brings R references and one end marker on the leaf port and one load on the ray port. The east column merges them into one stream, which we count as one item a cycle. Even at one reference a ray the port supplies 2.67 times the peak.
-- Binning. A partition bins one reference or end marker every three cycles, so that each read follows the previous write. An issue adds four list reads, and even bundles of one ray leave 64R / (7R + 3) = 640% at R = 1. The ageing sweep takes 64 visits of 3 cycles in every 6,400 cycles, 3% of the binning slots.
+- Binning. A partition bins one reference or end marker every three cycles, so that each read follows the previous write. An issue adds four list reads, and even bundles of one ray leave 64R / (7R + 3) = 640% at R = 1. The ageing sweep takes 64 visits of 3 cycles in every 6,400 cycles, 3% of the binning slots. A parked reference takes a second operation when it bins, which leaves the bound far above 100%.
 - Credits. Commands and credits are registered at every spine node they pass. The round trip is 8 cycles for the column beside the east column (east column register, spine node, partition port, queue, credit register, two registers in the node, credit counter) and 6 more for the far column, 14 in all. Eight credits then let a partition take 0.57 commands a cycle, 1.7 times its binning rate. The credits would limit below binning only with a round trip above 8 x 3 = 24 cycles.
 - Staging. A fetch is requested as soon as a staging memory is free, which is when the previous bundle starts on the other one. It takes up to 7 cycles to reach the L1, 100 cycles of latency, 36 cycles for the last of ten beats and up to 10 cycles to the staging memory, about 150 in all, and up to 3 x 40 more behind other partitions' fills. The datapath waits only when a bundle lasts less than the fetch.
 

@@ -11,7 +11,7 @@ module rbu_binning (
   input  logic        ref_ready,      // the slot state of the head reference is readable
   output logic        ref_grant,
   output logic        decide_ref,     // decision cycle of the head reference
-  output logic        ref_done,       // the reference is in a bundle
+  output logic        ref_done,       // the reference is in a bundle or parked
 
   // flush and ageing
   input  logic        flush_start,
@@ -53,19 +53,81 @@ module rbu_binning (
   logic       engine_busy;
 
   // HASH
-  // The home entry folds the whole leaf field, so the triangle count takes part in it. A
-  // reference whose home entry is held goes to its alternate entry, the low bits of the leaf
-  // index, so a bundle waiting for the issue queue stops binning only when both are held.
-  logic [5:0] home_entry;
-  logic [5:0] alternate_entry;
-  logic       home_held;
-  logic       alternate_held;
+  // The hash folds the whole leaf field, so the triangle count takes part in it.
+  logic ref_held;
 
-  assign home_entry = ref_leaf[5:0] ^ ref_leaf[11:6] ^ ref_leaf[17:12] ^ ref_leaf[23:18];
-  assign alternate_entry = ref_leaf[5:0];
-  assign home_held = entry_held[home_entry];
-  assign alternate_held = entry_held[alternate_entry];
-  assign ref_entry = home_held ? alternate_entry : home_entry;
+  assign ref_entry = ref_leaf[5:0] ^ ref_leaf[11:6] ^ ref_leaf[17:12] ^ ref_leaf[23:18];
+  assign ref_held = entry_held[ref_entry];
+
+  // PARKED REFERENCES
+  // A reference to a held entry is accepted into the group of its leaf, so that one full issue
+  // queue does not stall the shared command stream. Parked references count as pending for
+  // their rays. Once the entry has issued, the group bins one by one ahead of the head reference.
+  localparam int GROUPS = 2;
+  localparam int GROUP_SLOTS = 8;
+  localparam int GROUP_BITS = (GROUPS > 1) ? $clog2(GROUPS) : 1;
+  localparam int SLOT_BITS = $clog2(GROUP_SLOTS);
+
+  logic [GROUPS-1:0][GROUP_SLOTS-1:0]      park_valid;
+  logic [GROUPS-1:0][GROUP_SLOTS-1:0][7:0] park_slot;
+  logic [GROUPS-1:0][23:0]                 group_leaf;
+  logic [GROUPS-1:0][5:0]                  group_entry;
+  logic [GROUPS-1:0]                       group_used;
+  logic [GROUPS-1:0]                       group_ready;   // its entry has issued
+  logic [GROUPS-1:0]                       group_flush;   // parked before the last flush walk began
+  logic [GROUPS-1:0]                       group_take;    // can park the operation's leaf
+  logic                                    park_any;
+  logic                                    park_go;
+  logic [GROUP_BITS-1:0]                   park_group;    // next group to bin
+  logic [SLOT_BITS-1:0]                    park_pick;     // next slot of that group
+  logic [GROUP_BITS-1:0]                   take_group;
+  logic                                    take_any;
+  logic [GROUP_SLOTS-1:0]                  pick_valid;
+  logic [SLOT_BITS-1:0]                    park_free;     // free slot of the group that takes the reference
+  logic [GROUPS-1:0][GROUP_SLOTS-1:0]      park_clear;
+  logic [GROUPS-1:0][GROUP_SLOTS-1:0]      park_set;
+  logic [GROUP_SLOTS-1:0][7:0]             pick_slots;
+  logic [23:0]                             op_leaf;       // leaf and slot of the table operation
+  logic [7:0]                              op_slot;
+
+  assign park_any = |group_used;
+
+  always_comb begin
+    park_group = '0;
+    take_group = '0;
+    take_any = 1'b0;
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      group_used[g] = |park_valid[g];
+      if (group_ready[g]) begin
+        park_group = GROUP_BITS'(g);
+      end
+    end
+    // a group of the same leaf first, else an empty one
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      group_take[g] = group_used[g] ? (group_leaf[g] == op_leaf) & ~&park_valid[g] : 1'b1;
+      if (!group_used[g]) begin
+        take_group = GROUP_BITS'(g);
+        take_any = 1'b1;
+      end
+    end
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (group_used[g] & group_take[g]) begin
+        take_group = GROUP_BITS'(g);
+        take_any = 1'b1;
+      end
+    end
+  end
+
+  assign pick_valid = park_valid[park_group];
+
+  always_comb begin
+    park_pick = '0;
+    for (int i = GROUP_SLOTS - 1; i >= 0; i--) begin
+      if (pick_valid[i]) begin
+        park_pick = SLOT_BITS'(i);
+      end
+    end
+  end
 
   // Held entry to retry. The pointer steps over entries that are not held and moves on after
   // each retry, so held entries issue in turn and none waits behind entries held later. Its
@@ -92,17 +154,39 @@ module rbu_binning (
   logic d_valid;
   logic d_ref;
   logic t1_ref;
+  logic t1_park;                 // head reference to a held entry, to be parked
+  logic t1_retry;                // parked reference binning again
+  logic d_park;
+  logic d_retry;
+  logic [GROUP_BITS-1:0] t1_group;
+  logic [GROUP_BITS-1:0] d_group;
+  logic [SLOT_BITS-1:0]  t1_pick;
+  logic [SLOT_BITS-1:0]  d_pick;
+  logic                  d_take;       // a group can park the reference
+  logic                  d_last;       // the parked reference is its group's last
+  logic [GROUP_BITS-1:0] d_take_group;
   logic [5:0] t1_entry;
   logic [5:0] d_entry;
 
   assign t_free = ~t1_valid & ~d_valid & ~engine_req & ~engine_busy;
   assign retry_go = t_free & held_here & queue_room;
+  assign park_go = t_free & ~retry_go & |group_ready;
   assign walk_need = entry_valid[walk_ptr] & ~entry_held[walk_ptr] & (walk_flush | ~entry_touched[walk_ptr]);
-  assign walk_go = t_free & ~retry_go & walk_active & walk_need;
-  assign walk_step = t_free & ~retry_go & walk_active & ~walk_need;
-  assign ref_grant = ref_req & t_free & ~retry_go & ~walk_active & ~(home_held & alternate_held);
-  assign t_go = retry_go | walk_go | ref_grant;
-  assign t_entry = retry_go ? held_entry : (walk_go ? walk_ptr : ref_entry);
+  assign walk_go = t_free & ~retry_go & ~park_go & walk_active & walk_need;
+  assign walk_step = t_free & ~retry_go & ~park_go & walk_active & ~walk_need;
+  assign ref_grant = ref_req & t_free & ~retry_go & ~park_go & ~walk_active;
+  assign t_go = retry_go | park_go | walk_go | ref_grant;
+
+  always_comb begin
+    t_entry = ref_entry;
+    if (retry_go) begin
+      t_entry = held_entry;
+    end else if (park_go) begin
+      t_entry = group_entry[park_group];
+    end else if (walk_go) begin
+      t_entry = walk_ptr;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -121,11 +205,38 @@ module rbu_binning (
 
   always_ff @(posedge clk) begin
     t1_ref <= ref_grant;
+    t1_park <= ref_grant & ref_held;
+    t1_retry <= park_go;
+    t1_group <= park_group;
+    t1_pick <= park_pick;
     t1_entry <= t_entry;
     if (t1_valid) begin
       d_ref <= t1_ref;
+      d_park <= t1_park;
+      d_retry <= t1_retry;
+      d_group <= t1_group;
+      d_pick <= t1_pick;
+      d_take <= take_any;
+      d_last <= park_valid[t1_group] == (GROUP_SLOTS'(1) << t1_pick);
       d_entry <= t1_entry;
       d_hit_valid <= entry_valid[t1_entry];
+    end
+  end
+
+  // The group index selects the park slots' valid bits, so it leaves reset known.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d_take_group <= '0;
+    end else if (t1_valid) begin
+      d_take_group <= take_group;
+    end
+  end
+
+  // leaf and slot, held until the decision
+  always_ff @(posedge clk) begin
+    if (t_go) begin
+      op_leaf <= park_go ? group_leaf[park_group] : ref_leaf;
+      op_slot <= park_go ? pick_slots[park_pick] : ref_slot;
     end
   end
 
@@ -134,6 +245,7 @@ module rbu_binning (
   logic [23:0] table_tag;
   logic [3:0]  table_count;
   logic        d_match;
+  logic        d_bin;
   logic [3:0]  position;
   logic        table_write;
   logic [27:0] table_wdata;
@@ -143,33 +255,36 @@ module rbu_binning (
   logic        set_held;
   logic        issue_req;
   logic [3:0]  issue_count_stored;
+  logic        binned;
+  logic        park_write;
 
   assign table_tag = table_rdata[23:0];
   assign table_count = table_rdata[27:24];
-  assign d_match = table_tag == ref_leaf;
+  assign d_match = table_tag == op_leaf;
   assign position = table_count + 4'd1;
   assign decide_ref = d_valid & d_ref & ref_ready;
+  assign d_bin = (decide_ref & ref_ok & ~d_park) | (d_valid & d_retry);
 
   always_comb begin
-    ref_done = 1'b0;
+    binned = 1'b0;
     table_write = 1'b0;
-    table_wdata = {4'd0, ref_leaf};
+    table_wdata = {4'd0, op_leaf};
     list_write_new = 1'b0;
     list_read_merge = 1'b0;
     set_valid = 1'b0;
     set_held = 1'b0;
     issue_req = 1'b0;
     issue_count_stored = table_count;
-    if (decide_ref & ref_ok) begin
+    if (d_bin) begin
       if (!d_hit_valid) begin
         // new bundle
-        ref_done = 1'b1;
+        binned = 1'b1;
         table_write = 1'b1;
         list_write_new = 1'b1;
         set_valid = 1'b1;
       end else if (d_match) begin
         // append
-        ref_done = 1'b1;
+        binned = 1'b1;
         table_write = 1'b1;
         table_wdata = {position, table_tag};
         list_write_new = position[1:0] == 2'd0;
@@ -181,15 +296,22 @@ module rbu_binning (
           set_held = ~queue_room;
         end
       end else begin
-        // conflict, the reference retries after the old bundle has left
+        // conflict, the reference bins after the old bundle has left
         issue_req = queue_room;
         set_held = ~queue_room;
       end
-    end else if (d_valid & ~d_ref & d_hit_valid) begin
+    end else if (d_valid & ~d_ref & ~d_retry & d_hit_valid) begin
       issue_req = queue_room;
       set_held = ~queue_room;
     end
   end
+
+  // A head reference parks when its entry was held at its grant. Without a group for its leaf
+  // it tries again.
+  assign park_write = decide_ref & ref_ok & d_park & d_take;
+
+  // Written out apart from binned, which has a wide fanout, because ref_done feeds the ray state.
+  assign ref_done = decide_ref & ref_ok & (d_park ? d_take : (~d_hit_valid | d_match));
 
   // MERGE STAGE
   logic       m1_valid;
@@ -214,7 +336,7 @@ module rbu_binning (
     if (list_read_merge) begin
       merge_addr <= {d_entry, position[3:2]};
       merge_lane <= position[1:0];
-      merge_slot <= ref_slot;
+      merge_slot <= op_slot;
     end
   end
 
@@ -314,6 +436,87 @@ module rbu_binning (
     end
   end
 
+  // PARK GROUPS
+  logic flush_begin;
+  logic flush_rewalk;            // the pending flush walk repeats one for parked references
+  logic drain_wait;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_valid <= '0;
+      group_ready <= '0;
+      group_flush <= '0;
+    end else begin
+      park_valid <= (park_valid & ~park_clear) | park_set;
+      for (int g = 0; g < GROUPS; g++) begin
+        if (engine_start & (group_entry[g] == engine_entry)) begin
+          group_ready[g] <= group_used[g];
+        end
+        if (set_held & (group_entry[g] == d_entry)) begin
+          group_ready[g] <= 1'b0;
+        end
+        if (!group_used[g]) begin
+          group_flush[g] <= 1'b0;
+        end
+      end
+      if (d_valid & d_retry) begin
+        if (binned) begin
+          if (d_last) begin
+            group_ready[d_group] <= 1'b0;
+          end
+        end else begin
+          group_ready[d_group] <= 1'b0;
+        end
+      end
+      if (flush_begin & ~flush_rewalk) begin
+        group_flush <= group_used;
+      end
+    end
+  end
+
+  // free slot of the group that takes the reference
+  logic [GROUP_SLOTS-1:0] take_valid;
+
+  assign take_valid = park_valid[d_take_group];
+
+  always_comb begin
+    park_free = '0;
+    for (int i = GROUP_SLOTS - 1; i >= 0; i--) begin
+      if (!take_valid[i]) begin
+        park_free = SLOT_BITS'(i);
+      end
+    end
+  end
+
+  // Slot selects are decoded, so that no array takes two variable indices.
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_park
+    for (genvar i = 0; i < GROUP_SLOTS; i++) begin : g_slot
+      logic [7:0] slot;
+
+      assign park_clear[g][i] = d_valid & d_retry & binned & (d_group == GROUP_BITS'(g)) & (d_pick == SLOT_BITS'(i));
+      assign park_set[g][i] = park_write & (d_take_group == GROUP_BITS'(g)) & (park_free == SLOT_BITS'(i));
+      assign park_slot[g][i] = slot;
+
+      always_ff @(posedge clk) begin
+        if (park_set[g][i]) begin
+          slot <= op_slot;
+        end
+      end
+    end
+  end
+
+  assign pick_slots = park_slot[park_group];
+
+  always_ff @(posedge clk) begin
+    if (park_write) begin
+      if (!group_used[d_take_group]) begin
+        group_leaf[d_take_group] <= op_leaf;
+        group_entry[d_take_group] <= d_entry;
+      end
+    end
+  end
+
   // MEMORIES
   logic       table_ce;
   logic [5:0] table_addr;
@@ -340,7 +543,7 @@ module rbu_binning (
     list_wdata = merged;
     if (d_valid) begin
       list_addr = {d_entry, d_hit_valid ? position[3:2] : 2'd0};
-      list_wdata = {24'd0, ref_slot};
+      list_wdata = {24'd0, op_slot};
     end else if (m_valid) begin
       list_addr = merge_addr;
     end
@@ -365,12 +568,17 @@ module rbu_binning (
   logic        idle_done;
   logic        age_done;
 
+  // Parked references wait like the head reference, so they are not idleness either.
+  logic waiting;
+
+  assign waiting = ref_activity | park_any;
+
   // Both timers count down from FLUSH_IDLE in two halves with a registered borrow, which
   // makes a period up to a few cycles longer and keeps the 16-bit decrement off one path.
   rbu_binning_timer u_idle_timer (
     .clk    (clk),
     .rst_n  (rst_n),
-    .restart (ref_activity | idle_flush),
+    .restart (waiting | idle_flush),
     .period (flush_idle),
     .done   (idle_done)
   );
@@ -383,11 +591,14 @@ module rbu_binning (
     .done   (age_done)
   );
 
-  assign idle_flush = ~ref_activity & idle_done & bundle_any;
+  assign idle_flush = ~waiting & idle_done & bundle_any;
+  assign flush_begin = ~walk_active & flush_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_pending <= 1'b0;
+      flush_rewalk <= 1'b0;
+      drain_wait <= 1'b0;
       age_pending <= 1'b0;
       walk_active <= 1'b0;
       walk_flush <= 1'b0;
@@ -402,6 +613,14 @@ module rbu_binning (
         flush_pending <= 1'b1;
       end
 
+      // References parked when a flush walk begins bin only after their entries issue, maybe
+      // behind the walk. Once all of them have binned, one more walk issues their bundles.
+      if (drain_wait & ~walk_active & ~flush_pending & ~|group_flush) begin
+        drain_wait <= 1'b0;
+        flush_pending <= 1'b1;
+        flush_rewalk <= 1'b1;
+      end
+
       // walk over all entries
       if (!walk_active) begin
         if (flush_pending) begin
@@ -409,6 +628,10 @@ module rbu_binning (
           walk_flush <= 1'b1;
           walk_ptr <= 6'd0;
           flush_pending <= flush_start | idle_flush;
+          flush_rewalk <= 1'b0;
+          if (!flush_rewalk) begin
+            drain_wait <= park_any;
+          end
         end else if (age_pending) begin
           walk_active <= 1'b1;
           walk_flush <= 1'b0;
@@ -426,7 +649,7 @@ module rbu_binning (
     if (!rst_n) begin
       bundle_any <= 1'b0;
     end else begin
-      bundle_any <= |entry_valid;
+      bundle_any <= (|entry_valid) | park_any;
     end
   end
 
