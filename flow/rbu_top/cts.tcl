@@ -18,6 +18,7 @@ set_wire_rc -clock -layer M5
 # moves up the tree by the depth of its own branch. Each partition's clk pin then joins the branch
 # near it whose arrival, with the partition's own insertion, meets the top registers' mean, so that
 # the clock is common to both down to that branch.
+remove_clock_repeaters {clk apb_clk}
 set partition_clocks [detach_block_clocks]
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \

@@ -415,19 +415,32 @@ proc collapse_gate_trees {max_sinks gate_sizes} {
   return $gates
 }
 
+# Where gate_lift_reach is set, a gate moves only onto a net whose driver lies within that many um
+# of it, since a long wire to a far gate costs more than the level it saves.
 proc lift_gates {gates} {
+  global gate_lift_reach
+  set reach [expr {[info exists gate_lift_reach] ? [ord::microns_to_dbu $gate_lift_reach] : 1e12}]
   set lifted 0
   foreach entry $gates {
     lassign $entry inst depth
     set clock_pin [$inst findITerm CLK]
     set net [$clock_pin getNet]
+    lassign [$inst getLocation] gate_x gate_y
     for {set level 0} {$level <= $depth} {incr level} {
       set driver NULL
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { set driver $iterm }
       }
       if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} break
-      set net [[[$driver getInst] getFirstInput] getNet]
+      set upper [[[$driver getInst] getFirstInput] getNet]
+      set upper_driver NULL
+      foreach iterm [$upper getITerms] {
+        if {[$iterm isOutputSignal]} { set upper_driver $iterm }
+      }
+      if {$upper_driver eq "NULL"} break
+      lassign [[$upper_driver getInst] getLocation] x y
+      if {abs($x - $gate_x) + abs($y - $gate_y) > $reach} break
+      set net $upper
     }
     if {$net ne [$clock_pin getNet]} {
       $clock_pin disconnect
@@ -796,7 +809,22 @@ proc buffer_clock_port {port_name master} {
   set die [$block getDieArea]
   set y [expr {min(max($y, [$die yMin] + 2000), [$die yMax] - 2000)}]
   set x [expr {min(max($x, [$die xMin] + 2000), [$die xMax] - 2000)}]
-  clock_buffer_ahead $net $loads $master $x $y clock_${port_name}_pin
+  set buffer [clock_buffer_ahead $net $loads $master $x $y clock_${port_name}_pin]
+
+  # Repeaters from the pin buffer to its load
+  set output [[$buffer findITerm Y] getNet]
+  set load [lindex $loads 0]
+  lassign [[$load getInst] getLocation] load_x load_y
+  [$buffer findITerm Y] disconnect
+  set spare [odb::dbNet_create $block clock_${port_name}_pin_out]
+  $spare setSigType CLOCK
+  [$buffer findITerm Y] connect $spare
+  set end [clock_repeaters $spare $x $y $load_x $load_y $master clock_${port_name}_repeater]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect [$block findNet [$end getName]]
+  }
+  if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} { odb::dbNet_destroy $output }
 }
 
 # A clock buffer or gate whose output slew exceeds limit ps at the slow scene takes the next size
@@ -840,4 +868,32 @@ proc hold_clock_cells {} {
     }
   }
   puts "Clock cells held in place: $held"
+}
+
+# Placement's repair buffers long nets, the clock's among them, and the tree builder then takes a
+# repeater's input for a sink and leaves what lies behind it unbalanced. Those repeaters go before
+# the tree is built.
+proc remove_clock_repeaters {port_names} {
+  set block [ord::get_db_block]
+  set names {}
+  set pending {}
+  foreach port $port_names { lappend pending [[$block findBTerm $port] getNet] }
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|ICG)} $master]} continue
+      if {[string match BUF* $master]} { lappend names [$inst getName] }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+      }
+    }
+  }
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  puts "Repeaters removed from the clock nets: [llength $names]"
 }

@@ -13,6 +13,8 @@ set clock_delay_limit 6                  ;# at one tap
 set partition_clock_bias 10
 set gate_tree_sinks 16                  ;# a clock gate of at most this many flops drives them itself
 set gate_sizes {4 ICGx1 8 ICGx2 12 ICGx3 16 ICGx4}
+set gate_lift_reach 60.0                ;# um from a gate to the driver of the net it moves onto
+set trunk_step 60.0                     ;# um between clock repeaters
 set gate_net_loads 6
 set clock_slew_limit 55                 ;# ps at SS on placement estimates, for 60 ps at TT routed
 set clock_upsize {BUFx4 BUFx8 BUFx8 BUFx12f BUFx12f BUFx16f ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5}

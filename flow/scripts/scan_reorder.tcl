@@ -216,6 +216,22 @@ dict for {domain keyed_lines} $domain_lines {
 # SI takes the previous flop's QN net, which may also carry functional loads, and the scan-out buffer
 # moves to the new last flop. Buffers left with no load, from the placement's repair of the old SI
 # nets, are removed.
+# Each chain's head net is taken before any SI moves, since a re-formed chain may take the old
+# first flop of another.
+set heads [dict create]
+foreach line $chain_lines {
+  set index [lindex $line 1]
+  set head [scan_flop $block [lindex [dict get $members $index] 0]]
+  dict set heads $index [[$head findITerm SI] getNet]
+}
+set out_inputs [dict create]
+foreach line $chain_lines {
+  set scan_out [$block findBTerm [lindex $line 3]]
+  set out_driver [scan_net_driver [$scan_out getNet]]
+  if {$out_driver eq "NULL"} { error "scan_reorder: [lindex $line 3] has no driver" }
+  dict set out_inputs [lindex $line 1] [[$out_driver getInst] getFirstInput]
+}
+
 set released {}
 foreach line $chain_lines {
   lassign $line word index scan_in_name scan_out_name domain length
@@ -223,14 +239,10 @@ foreach line $chain_lines {
   set scan_in [$block findBTerm $scan_in_name]
   set scan_out [$block findBTerm $scan_out_name]
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} { error "scan_reorder: no port $scan_in_name or $scan_out_name" }
-  set out_driver [scan_net_driver [$scan_out getNet]]
-  if {$out_driver eq "NULL"} { error "scan_reorder: $scan_out_name has no driver" }
-  set out_buffer [$out_driver getInst]
-  set out_input [$out_buffer getFirstInput]
+  set out_input [dict get $out_inputs $index]
 
   # The chain starts on the net that fed the old first flop, behind any port buffer.
-  set head [scan_flop $block [lindex [dict get $members $index] 0]]
-  set previous_net [[$head findITerm SI] getNet]
+  set previous_net [dict get $heads $index]
   foreach inst $order {
     set si [$inst findITerm SI]
     set old_net [$si getNet]
