@@ -32,12 +32,22 @@ synth-top:
 
 # SCAN SHIFT SIMULATION
 # The broken run ties one SI low and passes only if the simulation catches it.
-.PHONY: scan-shift-part scan-shift-part-broken scan-shift-top scan-shift-top-broken
+.PHONY: scan-shift-part scan-shift-part-broken scan-shift-part-final scan-shift-part-final-broken \
+	scan-shift-top scan-shift-top-broken
 scan-shift-part:
 	python3 tests/scan/scan_shift.py rbu_part
 
 scan-shift-part-broken:
 	python3 tests/scan/scan_shift.py rbu_part --break-chain 0
+
+# The final netlist holds the chains as the clock tree stage re-formed them.
+scan-shift-part-final:
+	python3 tests/scan/scan_shift.py rbu_part --netlist build/rbu_part/6_final.v \
+	  --chains build/rbu_part/scan_chains_tree.txt --work build/rbu_part/scan_shift_final
+
+scan-shift-part-final-broken:
+	python3 tests/scan/scan_shift.py rbu_part --netlist build/rbu_part/6_final.v \
+	  --chains build/rbu_part/scan_chains_tree.txt --work build/rbu_part/scan_shift_final --break-chain 0
 
 scan-shift-top:
 	python3 tests/scan/scan_shift.py rbu_top
@@ -67,6 +77,8 @@ ci:
 # both levels have the verdict PASS.
 signoff:
 	$(MAKE) --no-print-directory gds-part part-views
+	$(MAKE) --no-print-directory scan-shift-part-final
+	$(MAKE) --no-print-directory scan-shift-part-final-broken
 	-$(MAKE) --no-print-directory signoff-part
 	$(MAKE) --no-print-directory handoff-part
 	$(MAKE) --no-print-directory gds-top
