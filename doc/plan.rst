@@ -686,32 +686,32 @@ The port paths of the west and east columns are kept short by the structure of t
 Clocking
 --------
 
-``clk`` enters at the north edge over channel 2. Both levels build their register trees with the flow's tree builder, from clusters of at most 20 sinks within 40 um, buffered with the kit's LVT buffers and estimated on M5 wiring. The tree builder would give memories and partitions a tree of their own, which reached them well ahead of the registers, so their clock pins are taken off the clock before the tree is built and joined again after.
+``clk`` enters at the north edge over channel 2. Both levels build their register trees with the flow's tree builder, from clusters of at most 20 sinks within 40 um, buffered with the kit's LVT buffers. The tree builder would give memories and partitions a tree of their own, which reached them well ahead of the registers, so their clock pins are taken off the clock before the tree is built and joined again after.
 
-- In the partition each memory's clock pin joins the nearest leaf that drives flip-flops. The tree builder adds delay buffers ahead of the ungated registers to match the gated branches, so the mean insertion at SS is about 290 to 310 ps (286 ps on the global route of run 10c, 313 ps on placement estimates), with 90% of the flops within 30 ps of each other.
-- At the top the register tree is built first. The partitions' ``clk`` pins then get a trunk of their own from the clock pin: a buffer at the pin, one at the spine centre, one at the middle of each half of the spine and a tap at each column, which drives the ``clk`` pins of both partitions of the column.
-- Delay buffers then go ahead of the register tree or of the trunk until the partitions' registers, at the trunk's arrival plus the partition's own insertion, lie 60 ps after the mean of the top's registers. The bias lets the partitions' outputs meet hold at the spine's late leaves, while the spine's inputs to the partitions keep about 25 ps of their hold slack, and it costs setup nothing that matters, since both directions have over 200 ps.
-- Subtrees whose registers all reach the clock more than 30 ps ahead of the top's mean get delay buffers at their root, one for each 20 ps.
+Clock gates
+~~~~~~~~~~~
 
-The insertion figures at SS of run 11 are:
+The tree builder treats a clock gate as a sink with a subtree of its own. It put two or three buffer levels under every gate, even one of eight flops, and then delayed the ungated registers by five buffers to match (run 10). Both levels now build the tree with the gates clustered as plain sinks and change it afterwards:
 
-.. list-table::
-   :header-rows: 1
+- A gate of at most 16 flops drives them itself, sized for their number (``ICGx1`` up to 4 flops, ``ICGx2`` up to 8, ``ICGx3`` up to 12, ``ICGx4`` up to 16).
+- Every gate moves up the tree by one level for each level left below it, so that gated and ungated flops are equally deep. At the top a gate moves only onto a net whose driver lies within 60 um of it.
+- Gates that land on one net six or more at a time get copies of the net's driver, each placed among its gates.
+- Clock buffers and gates whose output slew exceeds 55 ps at SS on placement estimates take the next size up, for the 60 ps limit at the typical corner.
+- Clock cells are legalized once and then held, so that hold repair moves nothing of the tree.
 
-   * - sink group
-     - insertion (ps)
-     - window
-   * - top registers
-     - 610 mean
-     - the kit's port-skew window of 30 ps (5% of the period, 50 ps, at 1 GHz) at the port registers
-   * - partition ``clk`` pins
-     - about 375 through the trunk and three delay buffers
-     - within a few ps of each other
-   * - partition registers
-     - 663 mean, the pins' arrival plus 286
-     - 60 ps after the top's mean
+Partition
+~~~~~~~~~
 
-The long insertion has a cost that the plan did not foresee. Port budgets count from the mean arrival, and with 5% OCV on each side a hold check from an input port reads the reference register's early latency against the capture register's late one, about 60 ps apart at 610 ps. Every input and output port of the top therefore needs about that much hold delay, which is most of the top's hold buffers. A shorter trunk and partition tree are the remedy.
+Each memory's clock pin joins the nearest leaf that drives flip-flops. The scan chains are re-formed from whole clock leaves once the tree is built (``flow/scripts/scan_reorder.tcl``). The leaves are taken in order along the pin edge and cut into the 40 chains at leaf boundaries, each at most 250 flops. A shift hop inside a leaf shares the leaf's driver, so its hold is met by the flop's own clock-to-output, and only the hops between leaves need hold buffers.
+
+The insertion target comes from the hold budget at the partition ports. With 5% OCV on both sides, a port's hold check carries about 5% of the tree that the launching and capturing registers do not share. The top joins each partition's ``clk`` pin to a branch of its own tree (below), so the unshared tree is the partition's insertion plus the top's registers below that branch. We allow the top one hold buffer of about 25 ps at SS on each port path, which bounds the unshared tree at 500 ps and the partition's mean insertion at 250 ps at SS.
+
+Top
+~~~
+
+The top's register tree is built as above. A buffer next to the clock pin, with repeaters every 60 um, drives the tree's root at the spine centre. Each partition's ``clk`` pin then joins the net of the ungated tree, within 150 um of the pin, whose arrival plus the partition's own insertion comes closest to the top registers' mean plus a bias of 10 ps, and delay buffers ahead of the pin make up the rest. The clock is therefore common to a partition and the top's registers down to that branch. Subtrees whose registers all reach the clock more than 30 ps ahead of the top's mean get delay buffers at their root, one for each 20 ps.
+
+Timing reads the tree with the clock propagated before the parasitics are estimated. With the clock still ideal, the estimate leaves the tree's nets without wires, and run 10's tree then read 222 ps against 297 ps in extraction (311 ps with the wires).
 
 ``apb_clk`` enters at the north edge beside ``clk`` and reaches only the APB block in the spine centre. It is asynchronous to ``clk``, so the two trees are not balanced to each other. In ``shift`` mode both clocks run at 100 MHz through the same trees, so the functional skew carries over to a 10 ns period.
 
