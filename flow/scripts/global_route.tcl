@@ -15,6 +15,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+if {[info exists region_adjustments]} {
+  foreach {box layer adjustment} $region_adjustments {
+    set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
+  }
+}
 pin_access
 global_route -congestion_iterations $congestion_iterations {*}$congestion_args \
   -congestion_report_file $level_dir/reports/5_1_congestion.rpt

@@ -41,6 +41,12 @@ set detail_place_args {-max_displacement {1000 200}}
 # its violations left. This gives a routed database for the whole sign-off
 # run of the first pass.
 set routing_adjustments {M2 0.25 M3 0.25 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
+# The spine between the rows overflowed by one horizontal track near spine
+# node 1 (run 11), so its horizontal layers keep more of their tracks.
+set region_adjustments {
+  {0 129.87 699.408 153.9} M2 0.1
+  {0 129.87 699.408 153.9} M4 0.1
+}
 set congestion_iterations 3
 set congestion_args {-allow_congestion}
 set route_repair 0
