@@ -195,7 +195,7 @@ Covers marked "planned" are runs of the later flow that do not exist yet.
 Mutants that the bench does not catch
 -------------------------------------
 
-The mutant check of the sign-off command ran on the RTL with one bundle-table entry per leaf, parked references and the registered L1 request head (V1, V2). At the partition the bench caught 26 of 30 mutants over all modules and 18 of 20 in control logic, at the top 28 of 30 and 17 of 20. The numbers below are those of that run and move when the RTL changes. Each survivor is argued by reading the RTL, not by a proof.
+The mutant check of the sign-off command ran on the RTL with one bundle-table entry per leaf, parked references and the registered L1 request head (V1, V2). At the partition the bench caught 26 of 30 mutants over all modules and 18 of 20 in control logic, at the top 28 of 30 and 15 of 20. The numbers below are those of that run and move when the RTL changes. Each survivor is argued by reading the RTL, not by a proof.
 
 .. list-table::
    :header-rows: 1
@@ -215,11 +215,11 @@ The mutant check of the sign-off command ran on the RTL with one bundle-table en
      - The macro's inputs come from registers and hold for the whole cycle, and table accesses are at least two cycles apart. The macro therefore takes the same access half a cycle early, and the wrapper's register loads the same word at the next rising edge.
    * - partition 28
      - ``ref_waiting`` of the command queue stuck at 0
-     - The flag restarts the idle period while a reference waits at the head of the command queue. A reference waits there for a whole ``FLUSH_IDLE`` period only behind a held entry, and then it or an earlier reference to the same entry is parked, and parked references restart the period as well. The idle trials of ``bundles`` (six and three references on a held entry for 400 cycles at a ``FLUSH_IDLE`` of 300, against an idle flush of leaf Z) therefore pass with the flag stuck. Other waits at the head, behind a table walk or an issue, are shorter than any ``FLUSH_IDLE`` that a run uses.
+     - The flag restarts the idle period while a reference waits at the head of the command queue. A reference waits there for a whole ``FLUSH_IDLE`` period only behind a held entry, and then it or an earlier reference to the same entry is parked, and parked references restart the period as well. The idle trials of ``bundles`` (six and three references on a held entry for 450 cycles at a ``FLUSH_IDLE`` of 300, against an idle flush of leaf Z) therefore pass with the flag stuck. Other waits at the head, behind a table walk or an issue, are shorter than any ``FLUSH_IDLE`` that a run uses.
    * - partition 96
      - bit 2 of the walk pointer inverted where it is read
      - The flush walk and the ageing sweep still visit all 64 entries once, in blocks of eight in another order, and the order in which bundles issue is free at the ports.
-   * - partition 103
+   * - partition 102
      - ``any_valid`` of the ray state without its reset
      - The partition's ``idle`` output is held at 1 during reset, and the valid bits of the ray state clear in the first reset cycle, so ``any_valid`` is 0 again one cycle later, long before the shortest reset of 64 cycles ends.
    * - top 3
@@ -228,6 +228,9 @@ The mutant check of the sign-off command ran on the RTL with one bundle-table en
    * - top 28
      - the bundle-table wrapper loads its read register in every cycle
      - The macro's output does not change between an access and the next one, which is at least two cycles later, and the decision uses the word of the access before it.
+   * - top 93
+     - the decision stage loads its last-slot flag for a parked reference in every cycle
+     - One table operation runs at a time, so the park slots and the group that the flag is taken from do not change between the table read and the decision, and the flag loads the same value again.
    * - top 95
      - the issue engine's word index without its reset
      - The index is set to 0 at every engine start and is used only while the engine is busy, and reset clears the busy flag.
@@ -241,4 +244,4 @@ The mutant check of the sign-off command ran on the RTL with one bundle-table en
      - the test sequencer's spacing count also runs down from 0
      - The count wraps when no test starts, so a test that becomes ready after the sequencer has waited starts up to 15 cycles late. No counter or record changes. In the ``workload`` run with the mutant put in by hand the steady-state rate moved from 92.56% to 92.49% of peak, well above the specification's 90%.
 
-Two survivors of the previous bench are caught now. The top's mutant 1 (a park group that takes its own leaf only when full) makes a third reference to a held leaf wait at the head of the command queue, and case B of ``bundles`` then sees partition 1's rays wait behind it. The top's mutant 13 (one bit of the L1 request stage's second entry) is reached because the ``random`` run now holds ``l1_req_ready`` low in runs of up to 120 cycles, so that issued requests queue behind a waiting one.
+Two survivors of the previous bench are caught now. The top's mutant 1 (a park group that takes its own leaf only when it is full) makes the third reference to a held leaf wait at the head of the command queue. Case B of ``bundles`` in partition 0 and the first idle trial in partition 3 then see a ray of another partition wait behind it. The top's mutant 13 (one bit of the L1 request stage's second entry) is reached because the ``random`` run now holds ``l1_req_ready`` low in runs of up to 120 cycles, so that issued requests queue behind a waiting one.

@@ -17,6 +17,11 @@ END_MARKER = 0xFFFFFF
 NONE = 0xFFFF
 LINE_MASK = (1 << 43) - 1
 
+# leaf fields of the one-entry-per-leaf cases, home entries 16 and 1
+LEAF_L = 0x400041
+LEAF_M = 0x400011
+LEAF_Z = 0x086100              # partial bundle of the idleness trials, home entry 0
+
 # ERROR register bits
 WRONG_UNIT_LOAD = 0x01
 WRONG_UNIT_REF = 0x02
@@ -418,6 +423,77 @@ def bundles():
     for row in rays:
         for ray in row:
             case.end(ray, gap=3)
+
+    # 8, 9: leaf L (field 0x400041, entry 16) and leaf M (0x400011, entry 1) behind a full issue queue
+    # Partition 0 gets up to twelve filler bundles of one triangle, in slots 16g to 16g + 15, and
+    # the bench sends them one at a time until one stays held. L's rays take slots from 192 and
+    # M's the slots after them. The fillers keep off entries 1, 16 and 17. In phase 9 eight rays
+    # of partition 1 carry only their end markers.
+    random_leaf(case, LEAF_L & 0x7FFFF, LEAF_L >> 19)
+    random_leaf(case, LEAF_M & 0x7FFFF, LEAF_M >> 19)
+    fillers = []
+    taken = {1, 16, 17}
+    for index in range(0x5000, 0x5100):
+        if len(fillers) < 12 and home(index, 1) not in taken and index & 63 not in (1, 16, 17):
+            fillers.append(index)
+            taken.add(home(index, 1))
+    for index in fillers:
+        random_leaf(case, index, 1)
+    for phase, l_rays, m_rays in ((8, 18, 0), (9, 19, 15)):
+        for group, index in enumerate(fillers):
+            rays = [add_scene_ray(case, 0, 16 * group + k, phase) for k in range(16)]
+            for ray in rays:
+                case.ref(ray, index, 1)
+            for ray in rays:
+                case.end(ray)
+        for slot, leaf in [(192 + k, LEAF_L) for k in range(l_rays)] + \
+                          [(192 + l_rays + k, LEAF_M) for k in range(m_rays)]:
+            ray = add_scene_ray(case, 0, slot, phase)
+            case.ref(ray, leaf & 0x7FFFF, leaf >> 19)
+            case.end(ray)
+    for slot in range(8):
+        case.end(add_scene_ray(case, 1, slot, 9))
+
+    # 10 to 17: two idleness trials in partition 3, phases 10 + 4k to 13 + 4k for trial k
+    # Pairs of one-triangle leaves on one entry (index and index ^ 0x41) fill the issue queue by
+    # conflicts, and the fifth pair leaves a held entry that six references (trial 0) or three
+    # (trial 1) wait on. Ray B's reference to leaf Z is the partial bundle, and its second one
+    # comes after a full idle period. In trial 0 ten references to leaf W, an open entry, and the
+    # end marker of a ray in partition 4 follow the waiting references.
+    pairs = []
+    taken = {home(LEAF_Z & 0x7FFFF, 1)}
+    for index in range(0x6000, 0x6040):
+        if len(pairs) < 5 and home(index, 1) not in taken:
+            pairs.append((index, index ^ 0x41))
+            taken.add(home(index, 1))
+    leaf_w = next(index for index in range(0x6200, 0x6240) if home(index, 1) not in taken)
+    for first, second in pairs:
+        random_leaf(case, first, 1)
+        random_leaf(case, second, 1)
+    random_leaf(case, LEAF_Z & 0x7FFFF, 1)
+    random_leaf(case, leaf_w, 1)
+    for trial, waiting in enumerate((6, 3)):
+        phase = 10 + 4 * trial
+        ray_a = add_scene_ray(case, 3, 240 + 3 * trial, phase)
+        ray_b = add_scene_ray(case, 3, 241 + 3 * trial, phase)
+        for first, second in pairs[:4]:
+            case.ref(ray_a, first, 1)
+            case.ref(ray_a, second, 1)
+        case.ref(ray_b, LEAF_Z & 0x7FFFF, 1, phase=phase + 1)
+        case.ref(ray_a, pairs[4][0], 1, phase=phase + 1)
+        for _ in range(waiting):
+            case.ref(ray_a, pairs[4][1], 1, phase=phase + 1)
+        rays = [ray_a, ray_b]
+        if trial == 0:
+            ray_c = add_scene_ray(case, 3, 242, phase)
+            probe = add_scene_ray(case, 4, 250, phase)
+            for _ in range(10):
+                case.ref(ray_c, leaf_w, 1, phase=phase + 1)
+            case.end(probe, phase=phase + 1)
+            rays.append(ray_c)
+        case.ref(ray_b, LEAF_Z & 0x7FFFF, 1, phase=phase + 2)
+        for ray in rays:
+            case.end(ray, phase=phase + 3)
     return case
 
 

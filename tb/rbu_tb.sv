@@ -182,6 +182,7 @@ module rbu_tb;
   int     l1_latency_min = 100;
   int     l1_latency_max = 100;
   int     l1_req_stall_pct = 0;
+  int     req_stall_left = 0;
   int     l1_rsp_gap_pct = 0;
   bit     l1_hold = 1'b0;              // no return while set
   int     nf_mode = 1;                 // 0 idle, 1 random, 2 driven by the sequence
@@ -204,6 +205,7 @@ module rbu_tb;
   } l1_request_t;
   l1_request_t l1_queue [$];
   int     l1_outstanding = 0;
+  int     l1_line_requests [longint];   // handshakes for each line address
   bit     rsp_busy = 1'b0;
   int     rsp_beat = 0;
   logic [2:0] rsp_ready_history = '0;
@@ -218,6 +220,9 @@ module rbu_tb;
   logic [95:0]  hit_held_data = '0;
   bit           req_held = 1'b0;
   logic [47:0]  req_held_data = '0;
+  longint       req_ready_low = 0;     // cycles with l1_req_ready low
+  longint       req_ready_seen = 0;
+  longint       req_waits = 0;         // cycles in which a request waited on l1_req_ready
   int           hit_epoch = 0;
   int           l1_epoch = 0;
 
@@ -614,6 +619,27 @@ module rbu_tb;
     return beat_line[beat_of_line[line & LINE_MASK]];
   endfunction
 
+  // Stalls of 2 to 10 cycles start in 4% of the cycles and stalls of 30 to 120 cycles about every
+  // 800, so that issued requests queue behind a waiting one. With single cycles at the rest of
+  // the rate, l1_req_ready is low about l1_req_stall_pct of the time.
+  function automatic bit l1_req_ready_next();
+    if (req_stall_left > 0) begin
+      req_stall_left--;
+      return 1'b0;
+    end
+    if (l1_req_stall_pct == 0)
+      return 1'b1;
+    if (random_below(800) == 0) begin
+      req_stall_left = random_range(29, 119);
+      return 1'b0;
+    end
+    if (percent(4)) begin
+      req_stall_left = random_range(1, 9);
+      return 1'b0;
+    end
+    return !percent(l1_req_stall_pct - 21);
+  endfunction
+
   always @(posedge clk) begin : l1_model
     if (!rst_n || l1_epoch != main_resets) begin
       l1_epoch = main_resets;
@@ -626,6 +652,9 @@ module rbu_tb;
       if (req_held && !(l1_req_valid && l1_req_data == req_held_data))
         fail("l1_req_valid or l1_req_data changed before the transfer");
       req_held = l1_req_valid && !l1_req_ready;
+      req_ready_seen++;
+      req_ready_low += longint'(!l1_req_ready);
+      req_waits += longint'(req_held);
       req_held_data = l1_req_data;
 
       if (l1_rsp_ready && rsp_ready_history != 0)
@@ -646,6 +675,10 @@ module rbu_tb;
         l1_request_t request;
         check_request(l1_req_data);
         l1_requests_seen++;
+        if (l1_line_requests.exists(longint'(l1_req_data[42:0])))
+          l1_line_requests[longint'(l1_req_data[42:0])]++;
+        else
+          l1_line_requests[longint'(l1_req_data[42:0])] = 1;
         request.line = longint'(l1_req_data[42:0]);
         request.beats = int'(l1_req_data[47:43]) + 1;
         request.due = cycle + random_range(l1_latency_min, l1_latency_max);
@@ -660,7 +693,7 @@ module rbu_tb;
         l1_rsp_data <= beat_data(l1_queue[0].line + rsp_beat);
       end
       l1_rsp_valid <= rsp_busy;
-      l1_req_ready <= !percent(l1_req_stall_pct);
+      l1_req_ready <= l1_req_ready_next();
     end
   end
 
@@ -1096,6 +1129,8 @@ module rbu_tb;
                cycles_window, reading_taken[first] - first_accept_cycle, reading_taken[last] - first_accept_cycle,
                last - first + 1, tests_window);
       $display("FIGURE test_rate_pct %.2f", steady_rate);
+      if (steady_rate < 90.0)
+        fail($sformatf("workload: steady-state rate %.2f%% of peak, below the specification's 90%%", steady_rate));
     end
     whole_rate = 100.0 * phase_tests[0] * test_cycles / (8.0 * span);
     $display("FIGURE test_rate_whole_pct %.2f", whole_rate);
@@ -1111,12 +1146,24 @@ module rbu_tb;
     l1_latency_max = 150;
     l1_req_stall_pct = 40;
     l1_rsp_gap_pct = 30;
+    void'($value$plusargs("req_stall_pct=%d", l1_req_stall_pct));
     configure(5'(case_unit), case_base[0], 200, 1'b1);
+    req_ready_low = 0;
+    req_ready_seen = 0;
+    req_waits = 0;
     run_phase(0, 1'b1, 300000);
     hit_mode = 0;
     check_quiet();
     if (progress_seen == 0)
       fail("no progress record in the random run");
+
+    // The hold check on l1_req_valid and l1_req_data counts only if requests really waited.
+    $display("random: l1_req_ready low in %.1f%% of %0d cycles, %0d cycles of a request waiting, %0d requests",
+             100.0 * real'(req_ready_low) / real'(req_ready_seen), req_ready_seen, req_waits, l1_requests_seen);
+    if (req_ready_low * 100 < req_ready_seen * 35 || req_ready_low * 100 > req_ready_seen * 45)
+      fail("l1_req_ready stall rate outside 35 to 45%");
+    if (req_waits < l1_requests_seen / 4)
+      fail($sformatf("only %0d cycles of an L1 request waiting on l1_req_ready", req_waits));
   endtask
 
   task automatic counters(output logic [31:0] bundles, output logic [31:0] requests, output logic [31:0] merged);
@@ -1126,6 +1173,73 @@ module rbu_tb;
   endtask
 
   localparam int AGEING_PERIOD = 300;
+  localparam int FILLER_GROUPS = 12;
+  localparam logic [23:0] LEAF_L = 24'h400041;   // home entry 16
+  localparam logic [23:0] LEAF_M = 24'h400011;   // home entry 1
+  localparam logic [23:0] LEAF_Z = 24'h086100;   // partial bundle of the idle trials
+
+  // SLOT RANGES
+
+  function automatic bit in_slots(logic [15:0] id, int part, int low, int high);
+    return int'(id[10:8]) == part && int'(id[7:0]) >= low && int'(id[7:0]) <= high;
+  endfunction
+
+  task automatic push_rays(int phase, int part, int low, int high);
+    for (int r = 0; r < ray_count; r++)
+      if (ray_phase(r) == phase && in_slots(ray_id(r), part, low, high)) begin
+        ray_queue.push_back(r);
+        phase_pending[phase]++;
+      end
+  endtask
+
+  task automatic push_refs(int phase, int part, int low, int high, bit markers);
+    for (int k = 0; k < ref_count; k++)
+      if (ref_phase(k) == phase && in_slots(ref_line[k][15:0], part, low, high) &&
+          (ref_field(k) == END_MARKER) == markers)
+        leaf_queue.push_back(k);
+  endtask
+
+  function automatic int line_requests(logic [23:0] field);
+    longint line = (base_copy + longint'(field[18:0]) * 32) & LINE_MASK;
+    return l1_line_requests.exists(line) ? l1_line_requests[line] : 0;
+  endfunction
+
+  // With the L1 held, sends filler bundles into partition 0 until one of them stays in its entry,
+  // then one more, so that the issue queue is full whatever its depth.
+  task automatic fill_issue_queue(int phase, output int groups, output logic [31:0] issued);
+    logic [31:0] bundles;
+    bit held = 1'b0;
+    groups = 0;
+    l1_hold = 1'b1;
+    while (groups < FILLER_GROUPS) begin
+      push_rays(phase, 0, 16 * groups, 16 * groups + 15);
+      push_refs(phase, 0, 16 * groups, 16 * groups + 15, 1'b0);
+      wait_sent(4000);
+      wait_clk(50);
+      reg_read(BUNDLES, bundles);
+      groups++;
+      issued = bundles - quiet_bundles;
+      if (held)
+        break;
+      held = issued < groups;
+    end
+    if (!held)
+      fail($sformatf("%0d full bundles in partition 0 with the L1 held, and none stayed in its entry", groups));
+  endtask
+
+  // Counters of one case against the interface note, from the last quiet check before it.
+  task automatic expect_case(string name, int bundles, int l_requests, int m_requests,
+                             logic [31:0] b0, logic [31:0] r0, logic [31:0] m0, int l0, int m_before);
+    if (quiet_bundles - b0 != bundles || quiet_requests - r0 != bundles || quiet_merged != m0)
+      fail($sformatf("%s: %0d bundles, %0d L1 requests, %0d merged; expected %0d, %0d and 0", name,
+                     quiet_bundles - b0, quiet_requests - r0, quiet_merged - m0, bundles, bundles));
+    if (line_requests(LEAF_L) - l0 != l_requests)
+      fail($sformatf("%s: leaf %06h was fetched %0d times, expected %0d", name, LEAF_L,
+                     line_requests(LEAF_L) - l0, l_requests));
+    if (line_requests(LEAF_M) - m_before != m_requests)
+      fail($sformatf("%s: leaf %06h was fetched %0d times, expected %0d", name, LEAF_M,
+                     line_requests(LEAF_M) - m_before, m_requests));
+  endtask
 
   task automatic test_bundles();
     logic [31:0] b0, r0, m0, b1, r1, m1;
@@ -1171,6 +1285,101 @@ module rbu_tb;
     flush_command();
     wait_finals(2, 20000);
     check_quiet();
+
+    // Case A: sixteen references to L fill entry 16 while the queue is full, so it stays held. The
+    // seventeenth waits, and after the release starts L's second bundle, which the eighteenth joins.
+    begin
+      int groups, l0, m_before;
+      logic [31:0] issued, bundles;
+      b0 = quiet_bundles;
+      r0 = quiet_requests;
+      m0 = quiet_merged;
+      l0 = line_requests(LEAF_L);
+      m_before = line_requests(LEAF_M);
+      fill_issue_queue(8, groups, issued);
+      push_rays(8, 0, 192, 209);
+      push_refs(8, 0, 192, 207, 1'b0);
+      wait_sent(4000);
+      wait_clk(100);
+      reg_read(BUNDLES, bundles);
+      if (bundles - b0 != issued)
+        fail($sformatf("case A: L's full bundle issued into a full queue (%0d bundles, %0d before)",
+                       bundles - b0, issued));
+      push_refs(8, 0, 208, 208, 1'b0);
+      wait_sent(4000);
+      wait_clk(100);
+      l1_hold = 1'b0;
+      push_refs(8, 0, 0, 16 * groups - 1, 1'b1);
+      push_refs(8, 0, 192, 207, 1'b1);
+      wait_sent(20000);
+      begin
+        longint start = cycle;
+        bit open;
+        do begin
+          @(posedge clk);
+          open = 1'b0;
+          for (int r = 0; r < ray_count; r++)
+            if (ray_phase(r) == 8 && in_slots(ray_id(r), 0, 192, 207))
+              open |= !ray_finished[r];
+        end while (open && cycle - start < 20000);
+      end
+      push_refs(8, 0, 209, 209, 1'b0);
+      push_refs(8, 0, 208, 209, 1'b1);
+      wait_sent(4000);
+      flush_command();
+      wait_finals(8, 20000);
+      check_quiet();
+      $display("bundles: case A with %0d filler bundles, %0d issued before the L1 was released", groups, issued);
+      expect_case("case A", groups + 2, 2, 0, b0, r0, m0, l0, m_before);
+    end
+
+    // Case B: with L held on entry 16 and three rays of M open on entry 1, three references to L
+    // wait and twelve to M behind them join M's open bundle. References to other entries go on,
+    // so the rays of partition 1 behind all of them finish before the L1 is released.
+    begin
+      int groups, l0, m_before;
+      logic [31:0] issued, bundles;
+      bit open;
+      longint start;
+      b0 = quiet_bundles;
+      r0 = quiet_requests;
+      m0 = quiet_merged;
+      l0 = line_requests(LEAF_L);
+      m_before = line_requests(LEAF_M);
+      fill_issue_queue(9, groups, issued);
+      push_rays(9, 0, 192, 225);
+      push_refs(9, 0, 211, 213, 1'b0);
+      push_refs(9, 0, 192, 207, 1'b0);
+      wait_sent(4000);
+      wait_clk(100);
+      reg_read(BUNDLES, bundles);
+      if (bundles - b0 != issued)
+        fail($sformatf("case B: a bundle issued into a full queue (%0d bundles, %0d before)", bundles - b0, issued));
+      push_refs(9, 0, 208, 210, 1'b0);
+      push_refs(9, 0, 214, 225, 1'b0);
+      push_rays(9, 1, 0, 7);
+      push_refs(9, 1, 0, 7, 1'b1);
+      start = cycle;
+      do begin
+        @(posedge clk);
+        open = 1'b0;
+        for (int r = 0; r < ray_count; r++)
+          if (ray_phase(r) == 9 && in_slots(ray_id(r), 1, 0, 7))
+            open |= !ray_finished[r];
+      end while (open && cycle - start < 3000);
+      if (open)
+        fail("case B: rays of partition 1 waited behind partition 0's references to a held entry");
+      l1_hold = 1'b0;
+      wait_sent(4000);
+      push_refs(9, 0, 0, 16 * groups - 1, 1'b1);
+      push_refs(9, 0, 192, 225, 1'b1);
+      wait_sent(20000);
+      flush_command();
+      wait_finals(9, 20000);
+      check_quiet();
+      $display("bundles: case B with %0d filler bundles, %0d issued before the L1 was released", groups, issued);
+      expect_case("case B", groups + 3, 2, 1, b0, r0, m0, l0, m_before);
+    end
 
     // A short ageing period from here on, for the lone bundles at the end. Its upper byte is not
     // zero, so the sweep timer borrows.
@@ -1257,6 +1466,71 @@ module rbu_tb;
     flush_command();
     wait_finals(7, 20000);
     check_quiet();
+    idle_trials();
+  endtask
+
+  // The sweep is first held on a period of 65,535 cycles, so that it visits each entry at most
+  // once while the trials run and cannot issue a bundle appended after that period began. In
+  // partition 3 a partial bundle of leaf Z then waits for a full idle period while references
+  // wait on a held entry. Waiting references are not idleness, so Z stays open and its second
+  // reference joins it. In trial 0 references to an open entry follow the waiting ones, and the
+  // ray of partition 4 behind them must finish before the release.
+  task automatic idle_trials();
+    logic [31:0] bundles;
+    reg_write(FLUSH_IDLE, 32'hFFFF);
+    wait_clk(AGEING_PERIOD + 100);
+    reg_write(FLUSH_IDLE, AGEING_PERIOD);
+    l1_latency_min = 8;
+    l1_latency_max = 16;
+    for (int trial = 0; trial < 2; trial++) begin
+      int phase = 10 + 4 * trial;
+      int waiting = (trial == 0) ? 6 : 3;
+      int z_before = line_requests(LEAF_Z);
+      logic [31:0] b0 = quiet_bundles;
+      longint opened;
+
+      // four conflicts fill the issue queue
+      l1_hold = 1'b1;
+      start_phase(phase);
+      wait_sent(4000);
+      wait_clk(30);
+
+      // Z opens, then a fifth conflict holds its entry and the references behind it wait
+      opened = cycle;
+      start_phase(phase + 1);
+      if (trial == 0) begin
+        int probe = -1;
+        for (int r = 0; r < ray_count; r++)
+          if (ray_phase(r) == phase && in_slots(ray_id(r), 4, 250, 250))
+            probe = r;
+        while (probe >= 0 && !ray_finished[probe] && cycle - opened < 1500)
+          @(posedge clk);
+        if (probe < 0 || !ray_finished[probe]) begin
+          fail("idle trial 0: the ray of partition 4 waited behind partition 3's references to a held entry");
+          l1_hold = 1'b0;
+        end
+      end
+      wait_sent(4000);
+      wait_clk(60);
+      reg_read(BUNDLES, bundles);
+      if (bundles - b0 != 4)
+        fail($sformatf("idle trial %0d: %0d bundles issued with the L1 held, expected 4", trial, bundles - b0));
+      while (cycle < opened + AGEING_PERIOD + 150)
+        @(posedge clk);
+
+      // the second reference to Z, the release, then the end markers
+      start_phase(phase + 2);
+      wait_sent(4000);
+      l1_hold = 1'b0;
+      start_phase(phase + 3);
+      wait_sent(4000);
+      flush_command();
+      wait_finals(phase, 4000);
+      check_quiet();
+      if (line_requests(LEAF_Z) - z_before != 1)
+        fail($sformatf("idle trial %0d: leaf %06h was fetched %0d times, so its bundle issued while %0d references waited",
+                       trial, LEAF_Z, line_requests(LEAF_Z) - z_before, waiting));
+    end
   endtask
 
   localparam int IDLE_PERIOD = 1000;

@@ -77,7 +77,7 @@ Every sign-off miss stands in `signoff/pending` with its figure. The main ones a
 - Partition timing closes to -19.1 ps of setup and -10.2 ps of hold, with 56 clock pins over the 60 ps slew limit and 113 data pins over the Liberty slew. The ECO stage that should close them is written but failed twice (run 12) and stands outside the chain to GDS.
 - The partition's `rtl` check cannot pair 771 RTL registers with the netlist by name (unpacked arrays and merged registers), and its random comparison then reports differences, while the bench passes on the final netlist and equivalence to the synthesized netlist is proved (run 10).
 - The partition's cell count includes over 6,000 hold buffers (5,782 cells after the tree, 866 more after global route), most of them on scan inputs between clock leaves; chains reordered by clock leaf after the tree would remove most of them.
-- Mutant survivors that the bench does not catch, each argued by reading only: at the partition 16, 18 and 19 (memory wrapper read registers whose changes no read sees), 27 (`ref_waiting` stuck at 0, visible only in the phase of the ageing sweep; a test with staggered trials is possible and not written), control 95 and 100; at the top 2, 28 and control 94, 95 and 105. Control 105 only slows test starts; a bench check on the workload's rate would catch it.
+- Mutant survivors that the bench does not catch, each argued by reading only in the design review (Mutants that the bench does not catch): at the partition 16, 18 and 19 (memory wrapper read registers and the table macro's clock edge, whose changes no read sees), 28 (`ref_waiting` stuck at 0, which parked references cover), control 96 (walk order) and 102 (a reset that the idle output masks); at the top 3 and 28, control 93, 95, 96, 98 and 107. Control 107 only delays a test start after a wait, and moves the workload's rate by under 0.1 point, so the bench's 90% rate check cannot see it.
 - A probe traffic pattern is slow though not deadlocked: with each ray's references sent back to back to distinct one-triangle leaves and 72 references to slot 255 of every partition, one partition's credits hold the shared leaf port for 1,500 to 3,000 cycles at a time, the saturation flush issues the whole table into a full issue queue, and the four-place hit queue caps one-triangle tests in flight at four against a 56-cycle latency. The run needed 48,586 cycles where the bench allowed 30,000 for that phase; the pattern is not in the bench.
 - The cell counts are well over the plan: the partition is 1.7 times its 28,000 at three lanes (48,448 synthesized), mostly the FP32 arithmetic and ray state, and the top 1.5 times its 14,000 (20,676 synthesized).
 - The architecture changes A1 to A3 in `doc/design_review.rst` have had no independent review.
