@@ -35,6 +35,7 @@ step signoff-top-function signoff run signoff/rbu_top.toml --only lock,design,be
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow-part make ci-flow
+step partition-interface-current make partition-interface-check
 step check-floorplan make check-floorplan
 step check-floorplan-bad-case make check-floorplan-bad
 step scan-shift-part make scan-shift-part
