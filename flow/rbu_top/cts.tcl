@@ -6,6 +6,7 @@ source flow/scripts/read_liberty.tcl
 source flow/scripts/flow_checks.tcl
 source flow/scripts/place_procs.tcl
 source flow/scripts/cts_procs.tcl
+source flow/scripts/top_clock_procs.tcl
 
 read_db $level_dir/3_place.odb
 read_sdc_strict $::env(SDC_FILE)
