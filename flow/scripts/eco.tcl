@@ -67,7 +67,21 @@ repair_design {*}$repair_design_args
 repair_timing -setup -skip_last_gasp
 repair_hold $hold_margin $hold_buffer_percent $hold_delay_cells
 {*}$evict_command
+
+# Cells that repair left alone are locked through legalization, so that only
+# new and resized cells move and their neighbours keep their wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+      [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement {*}$detail_place_args
+foreach inst $locked { $inst setPlacementStatus PLACED }
+puts "Cells locked through legalization: [llength $locked]"
 check_placement -verbose
 
 # The router keeps every wire whose pins stayed where they were.
