@@ -155,7 +155,8 @@ $(eval $(call stage_rule,rbu_top,2_1_floorplan.odb,2_1_floorplan,flow/rbu_top/fl
 	build/rbu_top/1_synth.v $(PART_VIEWS) flow/rbu_top/floorplan.tcl flow/scripts/floorplan_procs.tcl \
 	$(TOP_SCRIPTS)))
 $(eval $(call stage_rule,rbu_top,2_2_pdn.odb,2_2_pdn,flow/rbu_top/pdn.tcl,\
-	build/rbu_top/2_1_floorplan.odb flow/rbu_top/pdn.tcl flow/scripts/pdn_procs.tcl $(TOP_SCRIPTS)))
+	build/rbu_top/2_1_floorplan.odb flow/rbu_top/pdn.tcl flow/scripts/pdn_procs.tcl flow/scripts/top_pdn_procs.tcl \
+	$(TOP_SCRIPTS)))
 $(eval $(call stage_rule,rbu_top,3_1_global_place.odb,3_1_global_place,flow/rbu_top/place.tcl,\
 	build/rbu_top/2_2_pdn.odb flow/rbu_top/place.tcl flow/scripts/scan_swap.tcl \
 	flow/scripts/scan_stitch.tcl $(TOP_STEPS)))

@@ -23,17 +23,20 @@ foreach tie $tie_cells {
 }
 
 # NODE-FETCH BUS STAGES
-# Each stage is held to the north half of its gap, under the M6 run of the
-# bus over the north row.
+# Each stage is held to its gap, around the band of M6 that the grid keeps
+# free for the bus over the north row.
 set die [$block getDieArea]
 set north_bottom [[[$block findInst u_part4] getBBox] yMin]
+lassign $bus_corridor corridor_bottom corridor_top
+set stage_bottom [expr {$north_bottom + [ord::microns_to_dbu [expr {$corridor_bottom - $stage_margin}]]}]
+set stage_top [expr {$north_bottom + [ord::microns_to_dbu [expr {$corridor_top + $stage_margin}]]}]
 set gaps [partition_gaps]
 
 foreach {stage gap} $bus_stages {
   lassign [dict get $gaps $gap] x_min x_max
   set region [odb::dbRegion_create $block $stage]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $x_min $north_bottom $x_max [$die yMax]
+  odb::dbBox_create $region $x_min $stage_bottom $x_max $stage_top
   set group [odb::dbGroup_create $region $stage]
   set members 0
   foreach inst [$block getInsts] {

@@ -16,13 +16,17 @@ set block [ord::get_db_block]
 
 # NODE-FETCH HOPS
 # Every hop leaves its stage through a strong inverter and crosses a
-# partition on M6. From channel 1 to channel 3 it crosses two, with a
-# repeater in the north half of channel 2 between them. Repair would put its
-# repeaters on the partitions, so it is kept off every hop net.
+# partition on M6 in the grid's free band. From channel 1 to channel 3 it
+# crosses two, with a repeater in channel 2 beside the band between them.
+# Repair would put its repeaters on the partitions, so it is kept off every
+# hop net.
 lassign [dict get [partition_gaps] channel2] x_min x_max
-set box [[$block findInst u_part6] getBBox]
+set north_bottom [[[$block findInst u_part6] getBBox] yMin]
+lassign $bus_corridor corridor_bottom corridor_top
 drive_bus_hops u_nf_west u_nf_channel1
-repeat_bus_in_gap u_nf_channel1 u_nf_channel3 [expr {($x_min + $x_max) / 2}] [$box yMin] [$box yMax]
+repeat_bus_in_gap u_nf_channel1 u_nf_channel3 [expr {($x_min + $x_max) / 2}] \
+  [expr {$north_bottom + [ord::microns_to_dbu [expr {$corridor_bottom - $stage_margin}]]}] \
+  [expr {$north_bottom + [ord::microns_to_dbu [expr {$corridor_top + $stage_margin}]]}]
 drive_bus_hops u_nf_channel3 u_nf_east
 
 # REPAIR

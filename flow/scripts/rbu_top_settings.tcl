@@ -4,7 +4,8 @@ set memory_masters {}
 set tap_master TAPCELL_ASAP7_75t_L
 set tie_cells {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
-set partition_views build/rbu_part
+# PARTITION_VIEWS lets a trial top run read another partition build.
+set partition_views [expr {[info exists ::env(PARTITION_VIEWS)] ? $::env(PARTITION_VIEWS) : "build/rbu_part"}]
 
 # FLOORPLAN
 # Partitions 0 to 3 form the south row and 4 to 7 the north row, both from
@@ -54,15 +55,21 @@ set max_routing_layer M7
 set min_clock_layer M4
 
 # POWER GRID
-# An M8 and M9 mesh over the whole die. The M8 straps cross the partitions'
-# M5 straps, and each crossing of like nets takes a via stack, so the stacks
-# stand at the partition's strap pitch along x and the M8 pitch along y.
+# An M8 and M9 mesh over the whole die, fed at bumps on M9. Each crossing
+# of an M8 strap with a partition M5 strap of its net takes a via stack.
 set rail_strap_pitch 5.4                ;# M5 in the spine, columns and channels
-set mesh_width 1.6
-set mesh_spacing 0.4
-set m8_pitch 10.8
-set m9_pitch 21.6
-set bump_pitch 43.2                     ;# each net, along its M9 straps
+set m8_width 1.6
+set m8_pitch 5.4                        ;# each net, fitted to the partition straps
+set m9_width 2.0
+set m9_spacing 1.0                      ;# the kit's spacing between wide straps
+set m9_pairs_per_bump 4
+set bus_corridor {5.0 27.5}             ;# M6 band of the node-fetch bus, above the north row's edge
+set stage_margin 10.0                   ;# um beyond the band that a bus stage may take
+
+# BUMPS
+# VDD and VSS bumps alternate on a square grid, and each pad lies over the
+# M9 straps of its net.
+set bump_pitch 32.4                     ;# target, fitted to the partition straps
 set bump_pad 16.0
 
 # PLACEMENT
