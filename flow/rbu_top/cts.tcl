@@ -24,9 +24,11 @@ set partition_clocks [detach_block_clocks]
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -no_insertion_delay
-lift_gates [collapse_gate_trees $gate_tree_sinks $gate_sizes]
-split_gate_loads $gate_net_loads
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets {*}$top_tree_args
+if {$lift_top_gates} {
+  lift_gates [collapse_gate_trees $gate_tree_sinks $gate_sizes]
+  split_gate_loads $gate_net_loads
+}
 buffer_clock_port clk $clock_root_buffer
 
 # The clock is propagated before the estimate, since an estimate of an ideal
@@ -41,6 +43,8 @@ attach_partition_branches $partition_clocks $partition_insertion $partition_cloc
   $clock_delay_buffer $clock_delay_step slow
 estimate_parasitics -placement
 delay_early_subtrees $clock_early_window $clock_delay_buffer $clock_delay_step slow
+estimate_parasitics -placement
+delay_early_port_leaves $clock_port_patterns $clock_port_window $clock_delay_buffer $clock_delay_step slow
 detailed_placement {*}$detail_place_args
 hold_clock_cells
 

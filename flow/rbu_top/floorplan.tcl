@@ -73,7 +73,7 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
 # L1 and the bus entry on the west edge, the traversal ports and the bus exit
 # on the east edge, APB and scan on the north edge.
 # The node-fetch bus pins stand in the band of M6 that the grid leaves free
-# over the north row, and the other side pins below and above it.
+# over the north row, and the other side pins below it, around the spine.
 set corner_keepout 2.0
 set north_bottom [ord::dbu_to_microns [[[$block findInst u_part4] getBBox] yMin]]
 lassign $bus_corridor corridor_bottom corridor_top
@@ -86,12 +86,7 @@ foreach {side pins x} [list west $west_pins 0 east $east_pins $die_width] {
     if {[string match nf_* $name]} { lappend bus $name } else { lappend others $name }
   }
   place_pin_run $bus $band_bottom $band_top $x $side_pin_layers $side
-  set below [expr {int(round([llength $others] * ($band_bottom - 1.0 - $corner_keepout) / \
-    ($die_height - 2 * $corner_keepout - ($band_top - $band_bottom) - 2.0)))}]
-  place_pin_run [lrange $others 0 [expr {$below - 1}]] $corner_keepout [expr {$band_bottom - 1.0}] \
-    $x $side_pin_layers $side
-  place_pin_run [lrange $others $below end] [expr {$band_top + 1.0}] [expr {$die_height - $corner_keepout}] \
-    $x $side_pin_layers $side
+  place_pin_run $others $corner_keepout [expr {$band_bottom - 1.0}] $x $side_pin_layers $side
 }
 
 # NORTH PINS

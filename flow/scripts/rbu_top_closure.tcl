@@ -11,6 +11,8 @@ set clock_delay_limit 6                  ;# at one tap
 # outputs into the spine then meet hold at the tap's late leaves, while the
 # spine's inputs to them keep most of their hold slack.
 set partition_clock_bias 10
+set top_tree_args {}
+set lift_top_gates 0
 set gate_tree_sinks 16                  ;# a clock gate of at most this many flops drives them itself
 set gate_sizes {4 ICGx1 8 ICGx2 12 ICGx3 16 ICGx4}
 set gate_lift_reach 60.0                ;# um from a gate to the driver of the net it moves onto
@@ -19,6 +21,8 @@ set gate_net_loads 6
 set clock_slew_limit 55                 ;# ps at SS on placement estimates, for 60 ps at TT routed
 set clock_upsize {BUFx4 BUFx8 BUFx8 BUFx12f BUFx12f BUFx16f ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5}
 set clock_early_window 30                ;# ps before the mean
+set clock_port_window 15                 ;# ps, for port registers, inside the 30 ps port-skew window
+set clock_port_patterns {l1_* ray_* leaf_* hit_* nf_*}
 set clock_delay_step 20                 ;# ps, one delay buffer at SS
 set hold_margin 2                       ;# ps
 set hold_buffer_percent 12               ;# of the cells, which stay under the 28,000 ceiling

@@ -259,3 +259,47 @@ proc delay_early_subtrees {window delay_buffer step scene} {
   }
   puts "Clock delay buffers for early subtrees: $delayed"
 }
+
+# Registers on the top's functional port paths must lie within the port-skew window of the mean. A leaf whose
+# port registers reach the clock more than window ps early gets delay buffers ahead of all its
+# sinks, one for each step of delay it lacks.
+proc delay_early_port_leaves {port_patterns window delay_buffer step scene} {
+  set block [ord::get_db_block]
+  sta::find_timing
+  set mean [mean_clock_arrival clk $scene]
+  set pins {}
+  set inputs [get_ports -quiet $port_patterns -filter "direction == input"]
+  set outputs [get_ports -quiet $port_patterns -filter "direction == output"]
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] { lappend pins $pin }
+  foreach pin [get_fanin -to $outputs -startpoints_only -flat] { lappend pins $pin }
+  set leaves [dict create]
+  foreach pin $pins {
+    set cells [get_cells -quiet -of_objects $pin]
+    if {[llength $cells] != 1} continue
+    set inst [sta::sta_to_db_inst $cells]
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    set times [::clock_arrival::at_vertex [lindex [[get_pins [$clock_pin getName]] vertices] 0] rise 1]
+    if {![dict exists $times clk $scene]} continue
+    dict set leaves [[$clock_pin getNet] getName] [$inst getName] [sta::time_sta_ui [dict get $times clk $scene]]
+  }
+  set delayed 0
+  dict for {name registers} $leaves {
+    set times [dict values $registers]
+    set leaf_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$leaf_mean >= $mean - $window} continue
+    set count [expr {int(round(($mean - $leaf_mean) / $step))}]
+    set net [$block findNet $name]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    lassign [[lindex $loads 0] getAvgXY] found x y
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+      set inserted [clock_buffer_ahead $net $loads $delay_buffer $x $y clock_port_early_$delayed]
+      set loads [list [$inserted findITerm A]]
+      incr delayed
+    }
+  }
+  puts [format "Clock delay buffers for early port leaves: %d, mean %.1f ps" $delayed $mean]
+}
