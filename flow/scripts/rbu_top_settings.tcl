@@ -64,7 +64,7 @@ set m9_width 2.0
 set m9_spacing 1.0                      ;# the kit's spacing between wide straps
 set m9_pairs_per_bump 4
 set bus_corridor {5.0 27.5}             ;# M6 band of the node-fetch bus, above the north row's edge
-set stage_margin 10.0                   ;# um beyond the band that a bus stage may take
+set stage_margin 0.0                    ;# um beyond the band that a bus stage may take; 10 left bus wires below the band (run 14)
 
 # BUMPS
 # VDD and VSS bumps alternate on a square grid, and each pad lies over the
