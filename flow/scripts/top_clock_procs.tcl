@@ -261,8 +261,8 @@ proc delay_early_subtrees {window delay_buffer step scene} {
 }
 
 # Registers on the top's functional port paths must lie within the port-skew window of the mean. A leaf whose
-# port registers reach the clock more than window ps early gets delay buffers ahead of all its
-# sinks, one for each step of delay it lacks.
+# port registers reach the clock more than window ps early gets delay buffers ahead of its driver,
+# one for each step of delay it lacks.
 proc delay_early_port_leaves {port_patterns window delay_buffer step scene} {
   set block [ord::get_db_block]
   sta::find_timing
@@ -289,12 +289,21 @@ proc delay_early_port_leaves {port_patterns window delay_buffer step scene} {
     set leaf_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     if {$leaf_mean >= $mean - $window} continue
     set count [expr {int(round(($mean - $leaf_mean) / $step))}]
+    # The delay goes ahead of the leaf's driver, which keeps driving the sinks.
     set net [$block findNet $name]
-    set loads {}
+    set driver NULL
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} { lappend loads $iterm }
+      if {[$iterm isOutputSignal]} { set driver $iterm }
     }
-    lassign [[lindex $loads 0] getAvgXY] found x y
+    if {$driver eq "NULL"} continue
+    if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set input [[$driver getInst] findITerm CLK]
+    } else {
+      set input [[$driver getInst] getFirstInput]
+    }
+    set net [$input getNet]
+    set loads [list $input]
+    lassign [$input getAvgXY] found x y
     for {set buffer 0} {$buffer < $count} {incr buffer} {
       set inserted [clock_buffer_ahead $net $loads $delay_buffer $x $y clock_port_early_$delayed]
       set loads [list [$inserted findITerm A]]
