@@ -47,9 +47,12 @@ set detail_place_args {-max_displacement {1000 200}}
 set routing_adjustments {M2 0.25 M3 0.25 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
 # The spine between the rows overflowed by one horizontal track near spine
 # node 1 (run 11), so its horizontal layers keep more of their tracks.
+# The bus takes 257 of the band's 281 M6 tracks over the north row, so M6
+# keeps all of its tracks there (run 14's trial overflowed by one track).
 set region_adjustments {
   {0 129.87 699.408 153.9} M2 0.1
   {0 129.87 699.408 153.9} M4 0.1
+  {0 158.9 699.408 181.4} M6 0.0
 }
 set congestion_iterations 3
 set congestion_args {-allow_congestion}
