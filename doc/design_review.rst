@@ -174,12 +174,12 @@ Covers marked "planned" are runs of the later flow that do not exist yet.
    * - A2. The L1 handshake crossed half the die (change after review)
      - Measured, not reviewed: ``l1_req_ready`` from the west edge reached the fetch arbiter's issue logic at the spine centre, about 300 um away, and the placed top missed by 33 ps there.
      - medium
-     - A two-entry request stage at the west port takes the handshake, and the arbiter issues into it while it has room. A request counts as outstanding from its grant, and its multicast set is fixed then (interface note, L1 request). This change has not had an independent review of its own.
+     - A two-entry request stage at the west port takes the handshake, and the arbiter issues into it while it has room. A request counts as outstanding from its grant, and its multicast set is fixed then (interface note, L1 request). The review of the changes after the first review found it sound in the cases it worked.
      - ``random``, ``workload``, ``reset_main``
    * - A3. The L1 beat register's clock gate was enabled from the port (change after review)
      - Measured, not reviewed: after the top's clock tree the gate's clock arrives well ahead of the registers, and ``l1_rsp_valid`` with its 550 ps input delay missed the gate's enable by 234 ps.
      - medium
-     - The gate is enabled by the registered ``l1_rsp_ready``, and a beat loaded without valid is never marked valid. This change has not had an independent review of its own.
+     - The gate is enabled by the registered ``l1_rsp_ready``, and a beat loaded without valid is never marked valid. The review of the changes after the first review found it sound in the cases it worked.
      - ``random``, ``workload``
    * - V1. ``l1_req_data`` came from a multiplexer (review of A2)
      - The two-entry L1 request stage drove ``l1_req_data`` through 48 two-input multiplexers on its read pointer, with no register before the pin. The path has 440 ps (1,000 less the 500 ps output delay, 30 ps of uncertainty and 30 ps of port skew) and needed 540 to 580 ps, so the top missed by 138 ps after its clock tree and by 101 ps routed (run 11).

@@ -6,7 +6,7 @@ Mandalgovi-RBU (`rbu_top`) is the deferred-intersection ray bundle unit of one s
 
 The routed top is in `doc/images/rbu_top_route.png`, the placed views of both levels in `doc/images/`.
 
-The design is **not signed off**. Both levels have been taken through every stage to GDS once and through the whole `signoff run`; the figures below come from the runs made with the files of commit 180ba03 (RTL of c52d167). The partition is routed with 3 router markers left, and its timing misses by 19 ps of setup and 10 ps of hold. The top's global route still overflows, so its detailed route was stopped after two passes with its violations left, and its hold repair stopped at its cell cap. Every open item is listed in `signoff/pending` with its figure, and the RTL is frozen (see below).
+The design is **not signed off**. Both levels were taken through every stage to GDS and through the whole `signoff run` once, in runs 10 and 11 (files of commit 180ba03, RTL of c52d167). Since then the RTL has changed for three reasons that reports gave (below), the partition's clock tree, scan order, floorplan and pin ownership have been redesigned, and the top has a new grid with a free band for the node-fetch bus (runs 13 and 14). The partition has been rebuilt through global route on all of that, and its detailed route was still running when this was written. The top has been tried on the new grid only through global route, on run 10's partition views. Sign-off figures that were not measured again still come from runs 10 and 11, and `signoff/pending` says for each item which run its figure comes from.
 
 ## Targets and results
 
@@ -14,20 +14,20 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| main clock, partition | 1.0 GHz at SS, hold at FF | setup -19.1 ps (5 endpoints), hold -10.2 ps at FF (26 endpoints) | 10, sign-off |
+| main clock, partition | 1.0 GHz at SS, hold at FF | setup -19.1 ps (5 endpoints), hold -10.2 ps at FF (26 endpoints) in sign-off; the rebuild reads -5.9 ps / -1.7 ps after repair at global route | 10, sign-off; 14, flow |
 | main clock, top | 1.0 GHz at SS, hold at FF | setup -72.0 ps inside the top (44 endpoints) and -101.2 ps at `l1_req_data`; hold -116.3 ps at SS and -82.2 ps at FF (1,593 and 2,443 endpoints, the port paths) | 11, sign-off |
 | flat timing | setup and hold in every mode | func: setup -107.8 ps at SS and +29.2 ps at FF, hold -118.1 ps at SS and -80.5 ps at FF; shift: setup met, hold as in func; the hold misses are the top's port paths | 11, own check |
 | node-fetch latency | 4 cycles, every bit | 4 cycles in RTL simulation (bench `nfbus`); in flat timing every bit passes exactly four registers in stage order and meets setup (+127.8 ps at SS), and the input segment misses hold by up to 118 ps | 11 |
 | lane count | 3 to 6, nearest 28,000 cells a partition | 3 (52,708 cells at four lanes, 47,715 at three) | 01 |
-| partition cells | about 28,000, ceiling 56,000 | 55,368 routed, taps and fill aside (48,448 synthesized) | 10 |
-| top cells | about 14,000, ceiling 28,000 | 28,915 routed, taps and fill aside (20,676 synthesized); over the ceiling by the port paths' hold buffers | 11 |
-| sustained test rate | at least 90% of peak | 99.08% in the steady state, 91.96% over the whole run | sign-off bench `workload` |
+| partition cells | about 28,000, ceiling 56,000 | 55,368 routed, taps and fill aside (48,448 synthesized); the rebuild has 48,992 synthesized and 2,718 hold buffers through global route, against 4,245 | 10; 14 |
+| top cells | about 14,000, ceiling 28,000 | 28,915 routed, taps and fill aside (20,676 synthesized); over the ceiling by the port paths' hold buffers, which the trial tops of run 14 still cap at 12% of the cells | 11, 14 |
+| sustained test rate | at least 90% of peak | 92.56% in the steady state, 88.34% over the whole run, with one bundle-table entry per leaf and parked references (99.08% with the alternate entry that broke the specification) | sign-off bench `workload` |
 | SLVT share | at most 25% at each level | 5.55% of the partition's and 4.35% of the top's routed cells | own check |
-| partition utilization | 52% at RTL freeze | 52% of the synthesized netlist sets the outline; 60.3% routed | 10 |
-| scan chains | at most 250 flops, one domain | 40 partition chains (longest 244), 32 top chains (longest 230); shift simulation passes through all 352 chains of the unit | 10, 11 |
-| static IR drop | 3% in all (1% partition, 2% top) | partition VDD 3.25%, VSS 1.87% (an estimate on the abstract SRAM models); top VDD 5.71%, VSS 5.42% at the bumps, also estimates; 8.96% summed on VDD | 10, 11 |
-| coverage | 90% of lines and branches | partition 99.8% / 99.2%, top 99.8% / 99.5% | sign-off |
-| mutants | 26 of 30, 14 of 20 in control | partition 26 / 18, top 28 / 17 | sign-off |
+| partition utilization | 52% at RTL freeze | the outline is frozen at 159.84 x 128.79 um; 52.46% of it at the rebuild's floorplan, 56.4% placed; 60.3% routed in run 10 | 10, 14 |
+| scan chains | at most 250 flops, one domain | 40 partition chains re-formed by clock leaf after the tree (234 to 250 flops), 32 top chains (longest 230); shift simulation passes through all 352 chains of the unit on run 10's and 11's netlists | 10, 11, 14 |
+| static IR drop | 3% in all (1% partition, 2% top) | sign-off: partition VDD 3.25%, top VDD 5.71%, 8.96% summed; the new top grid reads 1.75% in our own analysis of its PDN database and the partition about 1.27% in a strap estimate; all rest on the abstract SRAM models and are estimates | 10, 11; 14 |
+| coverage | 90% of lines and branches | partition 99.8% / 99.3%, top 99.9% / 99.5% | sign-off, RTL of 07e9c6e |
+| mutants | 26 of 30, 14 of 20 in control | partition 26 / 18, top 28 / 15 | sign-off, RTL of 07e9c6e |
 | sign-off | SIGNOFF PASS at both levels | partition: 22 checks pass in the repeat of run 10, open: rtl, routing, ir, slack, clocks, electrical; top: 10 checks pass (bench, coverage and mutants among them) and 10 more, equivalence, rtl, placement, grid, power and corners among them, failed only on pending rows that had nothing under them, since removed; open: slack, clocks, electrical, routing, DRC, LVS, IR, gatesim, crossings, macros, structure and levels | 10, 11 |
 
 ## Layout of the repository
@@ -54,30 +54,34 @@ The test command is
 
     make ci
 
-which runs the model's self-test, the generated-case check, the four-state reset simulation and the scan shift simulation of the partition (each also on a deliberately broken input), `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition flow through placement with the floorplan and scan check, and `signoff run --early` at both levels.
+which runs the model's self-test, the generated-case check, the four-state reset simulation and the scan shift simulation of the partition (each also on a deliberately broken input), `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition flow through placement with the floorplan and scan check, the check that the committed partition pins and budgets are the ones the top's interface writes, and `signoff run --early` at both levels.
 
     make signoff
 
-rebuilds both levels from the committed files to GDS, runs `signoff run` at both levels, writes the partition's hand-off set (`build/handoff/rbu_part/`: LEF, Liberty for each corner, GDS, netlist, SPEF, SDC and the pin order with its budgets), runs the own checks (`make own-checks`: flat timing, node-fetch bus latency, port skew, SLVT share, utilization, chain lengths and the summed static drop) and shows each of them failing on its bad input (`make own-checks-bad`). It takes hours. Other targets: `synth-part`, `place-part`, `route-part`, `gds-part`, `part-views`, `synth-top`, `place-top`, `route-top`, `gds-top`, `partition-sources`, `scan-shift-top` (15 minutes) and its broken variant.
+rebuilds both levels from the committed files to GDS, simulates scan shift through the partition's final netlist, runs `signoff run` at both levels, writes the partition's hand-off set (`build/handoff/rbu_part/`: LEF, Liberty for each corner, GDS, netlist, SPEF, SDC and the pin order with its budgets), runs the own checks (`make own-checks`: flat timing, node-fetch bus latency, port skew, SLVT share, utilization, chain lengths and the summed static drop) and shows each of them failing on its bad input (`make own-checks-bad`). It takes hours. Other targets: `synth-part`, `place-part`, `route-part`, `gds-part`, `part-views`, `synth-top`, `place-top`, `route-top`, `gds-top`, `partition-sources`, `partition-interface` (writes the partition's pin placement and budget lines from the top's `flow/rbu_top/partition_interface.tcl`), `scan-shift-top` (15 minutes) and its broken variant. `PARTITION_VIEWS=folder` lets a trial top read another partition build.
 
 A stage is rebuilt when the content of its inputs changes, not their dates, so build/ may be a link to a folder outside the checkout that a later checkout finds again. Every result rebuilds from the committed files. The runs recorded here were made with `STAGE_THREADS=8` (10 for the partition's detailed route) and the default is 4, so a rebuild at the default can differ in detail.
 
 ## RTL freeze
 
-The RTL is frozen at commit c52d167. The outlines that follow from it, 159.84 x 128.79 um for the partition at 52% utilization and 699.408 x 284.04 um for the die, are derived in the plan (Floorplan, Outlines at RTL freeze). A later RTL change needs a reason from a report, a review or a failing test. The first such reason is already known: the top's `l1_req_data` leaves the L1 request stage through a multiplexer that its read pointer drives, 138 ps short of the 500 ps output budget after the top's clock tree (run 11), so the stage's output must come from a register.
+The RTL was frozen at commit c52d167, and the outlines that follow from it, 159.84 x 128.79 um for the partition at 52% utilization and 699.408 x 284.04 um for the die, are derived in the plan (Floorplan, Outlines at RTL freeze). Both outlines stay as frozen, and the partition's floorplan now sets its core instead of sizing it. The RTL has changed since for these reasons, each with its report:
+
+- The alternate bundle-table entry (review row A1) broke the specification's one entry per leaf, as two worked cases showed. The table is direct mapped again, and references that wait on a held entry are parked (rows V2 and A1, plan section Bundle binning).
+- `l1_req_data` left the L1 request stage through a multiplexer, 138 ps short of its output budget (run 11). The stage now drives the port from a register (row V1).
+- The top's gate-level runs stopped on partition assertions that judged state before the reset had arrived (run 13). Five assertions now start after a reset seen at eight edges, and each spine node keeps its own copy of the partition reset, which synthesis had merged into one register.
+- Icarus could not compile the parked references' slot selects, and one group index left reset unknown, which the four-state reset simulation caught. The selects are decoded and the index is reset.
 
 ## Open items
 
-Every sign-off miss stands in `signoff/pending` with its figure. The main ones and their causes:
+Every sign-off miss stands in `signoff/pending` with its figure and the run that made it. The main ones, their causes and what this pass changed:
 
-- Top routing. Global route overflows where the node-fetch bus crosses the north row on M6, because the top grid's via stacks onto every partition strap leave 0 to 3 M6 tracks in a gcell, and in the spine at spine node 1. Fewer via stacks under the bus and a wider spine there are the next changes. The detailed route was stopped with its violations left (run 11).
-- Top hold and cell count. The top's registers are clocked at about 610 ps, of which the tree builder's delay buffers are about 360 ps. With 5% OCV a port path reads about 60 ps of hold pessimism, so every port needs hold delay, and repair stopped at its cap with the top at 28,915 cells against the ceiling of 28,000 (run 11). A shorter trunk and partition tree are the remedy.
-- `l1_req_data` misses setup by 138 ps through the L1 request stage's output multiplexer (run 11); the stage's output must come from a register, a change to the frozen RTL that this report gives the reason for.
-- Partition drop. VDD reads 3.25% and VSS 1.87% against the partition's 1%, with the grid fed only at the top's via stack sites; the figure rests on the abstract SRAM models and is an estimate (run 10).
-- Partition timing closes to -19.1 ps of setup and -10.2 ps of hold, with 56 clock pins over the 60 ps slew limit and 113 data pins over the Liberty slew. The ECO stage that should close them is written but failed twice (run 12) and stands outside the chain to GDS.
-- The partition's `rtl` check cannot pair 771 RTL registers with the netlist by name (unpacked arrays and merged registers), and its random comparison then reports differences, while the bench passes on the final netlist and equivalence to the synthesized netlist is proved (run 10).
-- The partition's cell count includes over 6,000 hold buffers (5,782 cells after the tree, 866 more after global route), most of them on scan inputs between clock leaves; chains reordered by clock leaf after the tree would remove most of them.
+- The partition's detailed route of run 14 was still running at the end of this pass, so none of its routed, extracted or sign-off figures exist yet. Its first try stalled at 34 violations on the slot gates' nets, which kept a root net's double spacing, and that rule is now taken off before detailed route (run 14).
+- The top has not been rebuilt on the new partition. Trial tops on run 10's views show the new grid and bus band cutting the global-route overflow from 1,203 gcells to 325 to 421, most of the rest around channel 2, where the bus repeaters meet the channel's other wires (run 14). The top's own tree is still long (about 600 ps at SS), its hold repair stops at its cap on the port paths, and `l1_req_ready` misses setup by about 120 ps into the L1 request stage's head register.
+- The partition's drop on the top's new feed sites rests on a strap estimate of 1.27% on VDD against 1%. The bus band removes the feed rows over the north row's upper straps, under the west staging memory.
+- The partition's `rtl` check leaves 70 next states differing on a synthesized netlist, in one loop around `u_fetch_ctrl.stage_ready` and the constant bits of `u_fetch_ctrl.last_row`; which of the two causes it is not settled (run 13).
+- The ECO stage locks the cells that repair leaves alone, but it has not been run since, and it stands outside the chain to GDS.
+- Two findings from the crossing entries stay open: the APB-domain scan chain's ports are timed against `clk`, and `main_up` in the APB domain is a reset-domain crossing that the check does not judge (run 13).
+- The top grid's extra M8 straps at the partition straps' middles follow the sign-off's model, which puts each partition's current at those middles; the same stretch of strap also counts in the partition's own drop, so the sum of the two counts it twice.
 - Mutant survivors that the bench does not catch, each argued by reading only in the design review (Mutants that the bench does not catch): at the partition 16, 18 and 19 (memory wrapper read registers and the table macro's clock edge, whose changes no read sees), 28 (`ref_waiting` stuck at 0, which parked references cover), control 96 (walk order) and 102 (a reset that the idle output masks); at the top 3 and 28, control 93, 95, 96, 98 and 107. Control 107 only delays a test start after a wait, and moves the workload's rate by under 0.1 point, so the bench's 90% rate check cannot see it.
 - A probe traffic pattern is slow though not deadlocked: with each ray's references sent back to back to distinct one-triangle leaves and 72 references to slot 255 of every partition, one partition's credits hold the shared leaf port for 1,500 to 3,000 cycles at a time, the saturation flush issues the whole table into a full issue queue, and the four-place hit queue caps one-triangle tests in flight at four against a 56-cycle latency. The run needed 48,586 cycles where the bench allowed 30,000 for that phase; the pattern is not in the bench.
 - The cell counts are well over the plan: the partition is 1.7 times its 28,000 at three lanes (48,448 synthesized), mostly the FP32 arithmetic and ray state, and the top 1.5 times its 14,000 (20,676 synthesized).
-- The architecture changes A1 to A3 in `doc/design_review.rst` have had no independent review.
