@@ -172,12 +172,12 @@ Covers marked "planned" are runs of the later flow that do not exist yet.
      - A reference whose home entry is held was binned into an alternate entry, binning stalled only when both were held, and held entries were retried in rotation. The alternate entry has been replaced by parked references (V2), and the rotation stays.
      - ``workload``, ``bundles``
    * - A2. The L1 handshake crossed half the die (change after review)
-     - Measured, not reviewed: ``l1_req_ready`` from the west edge reached the fetch arbiter's issue logic at the spine centre, about 300 um away, and the placed top missed by 33 ps there.
+     - Measured: ``l1_req_ready`` from the west edge reached the fetch arbiter's issue logic at the spine centre, about 300 um away, and the placed top missed by 33 ps there.
      - medium
      - A two-entry request stage at the west port takes the handshake, and the arbiter issues into it while it has room. A request counts as outstanding from its grant, and its multicast set is fixed then (interface note, L1 request). The review of the changes after the first review found it sound in the cases it worked.
      - ``random``, ``workload``, ``reset_main``
    * - A3. The L1 beat register's clock gate was enabled from the port (change after review)
-     - Measured, not reviewed: after the top's clock tree the gate's clock arrives well ahead of the registers, and ``l1_rsp_valid`` with its 550 ps input delay missed the gate's enable by 234 ps.
+     - Measured: after the top's clock tree the gate's clock arrives well ahead of the registers, and ``l1_rsp_valid`` with its 550 ps input delay missed the gate's enable by 234 ps.
      - medium
      - The gate is enabled by the registered ``l1_rsp_ready``, and a beat loaded without valid is never marked valid. The review of the changes after the first review found it sound in the cases it worked.
      - ``random``, ``workload``
