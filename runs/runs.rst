@@ -149,3 +149,36 @@ One row per run of the flow. "Datapath draft" marks the first runs, made with th
      - 3,680
      - -
      - -
+   * - 13 clock gates and scan order
+     - ``rbu_part``, run 10's placement
+     - flow of 6b323b1 to 63982fe
+     - clock tree and its repair
+     - +0.9
+     - 0.0
+     - -1.1
+     - -
+     - -
+     - -
+     - -
+   * - 14 partition rebuild
+     - ``rbu_part``
+     - 07e9c6e RTL, flow of 035409a
+     - global route; detailed route running
+     - -5.9
+     - -34.2
+     - -1.7
+     - 0
+     - -
+     - -
+     - 56.4% placed
+   * - 14 top trials
+     - ``rbu_top``, run 10's partition views
+     - flow of 035409a to 386f174
+     - clock tree and global route
+     - -118.4 to -176.3
+     - -
+     - -53.4 to -266.4
+     - 325 to 500 gcells
+     - -
+     - -
+     - -
