@@ -721,10 +721,11 @@ Power
 Grid
 ~~~~
 
-- The partition has M1 rails under every row and M5 straps of 0.12 um, a VDD and VSS pair every 2.16 um. The M5 straps are its supply pins.
-- The top has M8 straps of 1.0 um (horizontal), one VDD and one VSS every 10.8 um, and M9 straps of 2.0 um (vertical), one of each every 21.6 um. Bumps on M9 feed each net on a 43.2 um grid, with VSS offset by 21.6 um.
-- A via stack from M8 down to M5 stands at every crossing of an M8 strap with a partition M5 strap of the same net, so along every partition strap there is a stack each 10.8 um (40 rows). The stacks leave only landing pads on M6 and M7 over the partitions, which take about 6% of the M7 tracks there.
-- The partition's own drop analysis is fed only at the stack sites, so the M5 straps between the stacks count in the partition's share.
+- The partition has M1 rails under every row and M5 straps of 0.12 um, a VDD and VSS pair every 5.4 um. The M5 straps are its supply pins. Three straps of each net cross the bundle table, which stands 8.64 um above the south edge so that the straps feed it from both sides.
+- The top has M8 straps of 1.6 um (horizontal), one of each net every 5.39 um, mirrored about the spine's centre so that both rows of partitions see the same sites in their own frame. Narrower straps of 0.64 um stand near the partition straps' middles. M9 straps of 2.0 um (vertical) come in VDD and VSS pairs every 7.68 um, and 184 bumps of 16 um feed them on a 30.7 um checkerboard.
+- A via stack from M8 down to M5, a fixed array within the deck's cut spacings, stands at every crossing of an M8 strap with a partition strap of the same net, so each partition strap has 20 to 24 feed sites.
+- Over the north row a band of M6, 5 to 27.5 um above the row's lower edge, is kept free of stacks for the node-fetch bus (257 bits on 281 M6 tracks). The bus pins, stages and repeaters stand in or beside it.
+- The partition's own drop analysis is fed only at the stack sites that every copy has (600 a net), so the M5 straps between them count in the partition's share.
 
 Static drop
 ~~~~~~~~~~~
@@ -772,6 +773,8 @@ The hot spot of a partition is the 256x128 macro, 3 mW over 1,404 um2 (3.05 uA/u
      - 0.45%
 
 We fix the pitch at 10.8 um. The rails under the cells add under 0.01 mV between straps, so the partition's drop stays under 0.1% against its share of 1%. At the top the M8 and M9 mesh (about 4.3 ohm per square each way) drops about 3.5 mV between bumps, an M8 strap between M9 straps over the hot spot 0.8 mV, and the via stack about 2.0 mV at 71 uA a site, about 6.3 mV in all, or 0.9% against the top's 2%. The sum of the two levels is checked against 3% by our own script after both IR runs.
+
+The partitions' measured power was 51.8 mW each (run 10), 2.7 times the 19 mW above, and the first grid read 5.71% at the top (run 11). Most of it was the stretch of partition strap between the sign-off's current node at each strap's middle and the nearest stack. The grid above reads 1.75% on both nets in our own analysis of its PDN database with the sign-off's resistances and the measured power (run 14), and a one-dimensional estimate of the partition's straps on the new sites gives about 1.27% on VDD under the bus band. Both are estimates that have not yet been measured by the sign-off's checks.
 
 Budgets
 -------
