@@ -52,7 +52,31 @@ The first detailed route stalled: 24,008 violations after the first pass, then 3
        srcs: net:u_ray_state.g_slot\[2\].slot_clk net:u_ray_state.g_slot\[3\].slot_clk
        bbox = (67.4100, 113.0350) - (67.4280, 113.0630) on Layer M3
 
-Each slot gate drives its eight flops itself, and its output net kept the double-spacing rule that the tree builder had given it as the root of the gate's own tree (256 such nets). The detailed-route stage now takes the rule off every net that reaches flip-flop clock pins, and the route was started again from the same global route. Its result was not in when this record was written.
+Each slot gate drives its eight flops itself, and its output net kept the double-spacing rule that the tree builder had given it as the root of the gate's own tree (256 such nets). The detailed-route stage now takes the rule off every net that reaches flip-flop clock pins, and the route was started again from the same global route. It went from 18,888 violations after the first pass through 2,498 to none, in 38 minutes on eight threads, and the final stage and GDS followed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed partition
+     - run 10
+     - run 14
+   * - router violations at the end
+     - 3
+     - 0
+   * - cells, taps and fill aside / hold buffers
+     - 55,368 / 6,736
+     - 51,504 / 2,718
+   * - utilization
+     - 60.3%
+     - 58.5%
+   * - mean insertion at SS / FF, extracted
+     - 297 / 178 ps
+     - 228.2 / 138.5 ps
+   * - setup / hold in the flow's final report
+     - -19.1 / -10.2 ps (sign-off)
+     - -10.6 / -7.7 ps
+
+The final report's worst setup paths run from ``u_hit_update.flight_read_q`` to ``u_ray_state.state_q`` (-10.6 ps) and from ``cfg_progress_q`` to ``u_isect.captured`` (-9.0 ps). The views were written from the final database, one corner a session, with the hand-off set and the pin order. The scan shift simulation passes through all 40 re-formed chains of the final netlist in 314 cycles. The partition's sign-off run was not made in this pass.
 
 An earlier build of the same partition stopped twice for reasons of our own making. The first chain re-forming left ``scan_in[12]`` without a load (run 13), and an edit of the global-route script while that stage ran broke the stage at its end, since OpenROAD reads its script as it goes.
 
@@ -113,4 +137,4 @@ Most of the remaining overflow lies at x = 250 to 350 um, around channel 2, wher
 Not run
 -------
 
-The partition's detailed route, final stage, views and sign-off; the top on the new partition's views; flat timing and the own checks. The partition's static drop on the new feed sites rests on the one-dimensional estimate in ``signoff/pending``.
+The partition's sign-off run; the top on the new partition's views; flat timing and the own checks. The partition's static drop on the new feed sites rests on the one-dimensional estimate in ``signoff/pending``.
