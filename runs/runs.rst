@@ -162,15 +162,15 @@ One row per run of the flow. "Datapath draft" marks the first runs, made with th
      - -
    * - 14 partition rebuild
      - ``rbu_part``
-     - 07e9c6e RTL, flow of 035409a
-     - global route; detailed route running
-     - -5.9
-     - -34.2
-     - -1.7
+     - 07e9c6e RTL, flow of 035409a and d3f9fcc
+     - GDS and views; no sign-off run
+     - -10.6
+     - -28.2
+     - -7.7
      - 0
-     - -
-     - -
-     - 56.4% placed
+     - 0
+     - 51,504
+     - 58.5%
    * - 14 top trials
      - ``rbu_top``, run 10's partition views
      - flow of 035409a to 386f174
