@@ -76,7 +76,31 @@ Each slot gate drives its eight flops itself, and its output net kept the double
      - -19.1 / -10.2 ps (sign-off)
      - -10.6 / -7.7 ps
 
-The final report's worst setup paths run from ``u_hit_update.flight_read_q`` to ``u_ray_state.state_q`` (-10.6 ps) and from ``cfg_progress_q`` to ``u_isect.captured`` (-9.0 ps). The views were written from the final database, one corner a session, with the hand-off set and the pin order. The scan shift simulation passes through all 40 re-formed chains of the final netlist in 314 cycles. The partition's sign-off run was not made in this pass.
+The final report's worst setup paths run from ``u_hit_update.flight_read_q`` to ``u_ray_state.state_q`` (-10.6 ps) and from ``cfg_progress_q`` to ``u_isect.captured`` (-9.0 ps). The views were written from the final database, one corner a session, with the hand-off set and the pin order. The scan shift simulation passes through all 40 re-formed chains of the final netlist in 314 cycles. A run of the sign-off's routing, electrical, slack, clocks and IR checks on the rebuilt partition gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 10
+     - run 14
+   * - routing
+     - open, 3 markers
+     - pass
+   * - electrical
+     - open, 113 pins over the Liberty slew
+     - pass
+   * - slack
+     - setup -19.1 ps, hold -10.2 ps
+     - setup -10.6 ps (4 endpoints), hold -7.7 ps at FF (25 endpoints, ``u_binning.op_leaf`` into the table's write data)
+   * - clocks
+     - 56 pins over 60 ps at TT
+     - 9 pins over 60 ps at TT (81.6 ps), port registers up to 62 ps from the mean at SS against 50
+   * - IR, an estimate
+     - VDD 3.25%, VSS 1.87%
+     - VDD 1.16%, VSS 1.18%, at the bundle table
+
+The other checks were not run on the rebuilt partition.
 
 An earlier build of the same partition stopped twice for reasons of our own making. The first chain re-forming left ``scan_in[12]`` without a load (run 13), and an edit of the global-route script while that stage ran broke the stage at its end, since OpenROAD reads its script as it goes.
 
@@ -137,4 +161,4 @@ Most of the remaining overflow lies at x = 250 to 350 um, around channel 2, wher
 Not run
 -------
 
-The partition's sign-off run; the top on the new partition's views; flat timing and the own checks. The partition's static drop on the new feed sites rests on the one-dimensional estimate in ``signoff/pending``.
+The partition's whole sign-off run; the top on the new partition's views; flat timing and the own checks. The partition's static drop on the new feed sites rests on the one-dimensional estimate in ``signoff/pending``.

@@ -6,7 +6,7 @@ Mandalgovi-RBU (`rbu_top`) is the deferred-intersection ray bundle unit of one s
 
 The routed top is in `doc/images/rbu_top_route.png`, the placed views of both levels in `doc/images/`.
 
-The design is **not signed off**. Both levels were taken through every stage to GDS and through the whole `signoff run` once, in runs 10 and 11 (files of commit 180ba03, RTL of c52d167). Since then the RTL has changed for three reasons that reports gave (below), the partition's clock tree, scan order, floorplan and pin ownership have been redesigned, and the top has a new grid with a free band for the node-fetch bus (runs 13 and 14). The partition has been rebuilt on all of that to GDS with no router violation, 2,718 hold buffers where run 10 had 6,736, a mean insertion of 228 ps at SS and -10.6 ps of setup and -7.7 ps of hold in the flow's own extracted report (run 14), but its sign-off run has not been made. The top has been tried on the new grid only through global route, on run 10's partition views. Sign-off figures that were not measured again still come from runs 10 and 11, and `signoff/pending` says for each item which run its figure comes from.
+The design is **not signed off**. Both levels were taken through every stage to GDS and through the whole `signoff run` once, in runs 10 and 11 (files of commit 180ba03, RTL of c52d167). Since then the RTL has changed for three reasons that reports gave (below), the partition's clock tree, scan order, floorplan and pin ownership have been redesigned, and the top has a new grid with a free band for the node-fetch bus (runs 13 and 14). The partition has been rebuilt on all of that to GDS with no router violation, 2,718 hold buffers where run 10 had 6,736, a mean insertion of 228 ps at SS and, in a run of five sign-off checks, routing and electrical passing, setup -10.6 ps, hold -7.7 ps, port registers up to 62 ps from the mean and a static drop of 1.16% against 1% (run 14). Its whole sign-off run has not been made. The top has been tried on the new grid only through global route, on run 10's partition views. Sign-off figures that were not measured again still come from runs 10 and 11, and `signoff/pending` says for each item which run its figure comes from.
 
 ## Targets and results
 
@@ -14,7 +14,7 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| main clock, partition | 1.0 GHz at SS, hold at FF | setup -19.1 ps (5 endpoints), hold -10.2 ps at FF (26 endpoints) in sign-off; the rebuild reads -10.6 ps / -7.7 ps in the flow's extracted final report | 10, sign-off; 14, flow |
+| main clock, partition | 1.0 GHz at SS, hold at FF | setup -10.6 ps (4 endpoints), hold -7.7 ps at FF (25 endpoints); -19.1 and -10.2 ps in run 10 | 14, sign-off |
 | main clock, top | 1.0 GHz at SS, hold at FF | setup -72.0 ps inside the top (44 endpoints) and -101.2 ps at `l1_req_data`; hold -116.3 ps at SS and -82.2 ps at FF (1,593 and 2,443 endpoints, the port paths) | 11, sign-off |
 | flat timing | setup and hold in every mode | func: setup -107.8 ps at SS and +29.2 ps at FF, hold -118.1 ps at SS and -80.5 ps at FF; shift: setup met, hold as in func; the hold misses are the top's port paths | 11, own check |
 | node-fetch latency | 4 cycles, every bit | 4 cycles in RTL simulation (bench `nfbus`); in flat timing every bit passes exactly four registers in stage order and meets setup (+127.8 ps at SS), and the input segment misses hold by up to 118 ps | 11 |
@@ -25,7 +25,7 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 | SLVT share | at most 25% at each level | 5.55% of the partition's and 4.35% of the top's routed cells | own check |
 | partition utilization | 52% at RTL freeze | the outline is frozen at 159.84 x 128.79 um; 52.46% of it at the rebuild's floorplan and 58.5% routed (60.3% in run 10) | 10, 14 |
 | scan chains | at most 250 flops, one domain | 40 partition chains re-formed by clock leaf after the tree (234 to 250 flops), 32 top chains (longest 230); shift simulation passes through all 352 chains of the unit on run 10's and 11's netlists, and through the 40 re-formed chains of the rebuilt partition's final netlist | 10, 11, 14 |
-| static IR drop | 3% in all (1% partition, 2% top) | sign-off: partition VDD 3.25%, top VDD 5.71%, 8.96% summed; the new top grid reads 1.75% in our own analysis of its PDN database and the partition about 1.27% in a strap estimate; all rest on the abstract SRAM models and are estimates | 10, 11; 14 |
+| static IR drop | 3% in all (1% partition, 2% top) | sign-off: the rebuilt partition VDD 1.16% and VSS 1.18% (3.25% and 1.87% in run 10); top VDD 5.71% in run 11, and the new top grid 1.75% in our own analysis of its PDN database; all rest on the abstract SRAM models and are estimates | 10, 11, 14 |
 | coverage | 90% of lines and branches | partition 99.8% / 99.3%, top 99.9% / 99.5% | sign-off, RTL of 07e9c6e |
 | mutants | 26 of 30, 14 of 20 in control | partition 26 / 18, top 28 / 15 | sign-off, RTL of 07e9c6e |
 | sign-off | SIGNOFF PASS at both levels | partition: 22 checks pass in the repeat of run 10, open: rtl, routing, ir, slack, clocks, electrical; top: 10 checks pass (bench, coverage and mutants among them) and 10 more, equivalence, rtl, placement, grid, power and corners among them, failed only on pending rows that had nothing under them, since removed; open: slack, clocks, electrical, routing, DRC, LVS, IR, gatesim, crossings, macros, structure and levels | 10, 11 |
@@ -75,9 +75,8 @@ The RTL was frozen at commit c52d167, and the outlines that follow from it, 159.
 
 Every sign-off miss stands in `signoff/pending` with its figure and the run that made it. The main ones, their causes and what this pass changed:
 
-- The rebuilt partition of run 14 has not been through `signoff run`. Its flow report reads -10.6 ps of setup (`u_hit_update.flight_read_q` to `u_ray_state.state_q`) and -7.7 ps of hold after extraction, which the ECO stage or the next placement must close.
+- The rebuilt partition of run 14 passes routing and electrical but misses by 10.6 ps of setup (`u_hit_update.flight_read_q` to `u_ray_state.state_q`) and 7.7 ps of hold at FF, its port registers spread to 62 ps from the mean against 50, 9 clock pins exceed 60 ps at the typical corner, and its drop reads 1.16% against 1% at the bundle table; the rest of its sign-off has not been run.
 - The top has not been rebuilt on the new partition. Trial tops on run 10's views show the new grid and bus band cutting the global-route overflow from 1,203 gcells to 325 to 421, most of the rest around channel 2, where the bus repeaters meet the channel's other wires (run 14). The top's own tree is still long (about 600 ps at SS), its hold repair stops at its cap on the port paths, and `l1_req_ready` misses setup by about 120 ps into the L1 request stage's head register.
-- The partition's drop on the top's new feed sites rests on a strap estimate of 1.27% on VDD against 1%. The bus band removes the feed rows over the north row's upper straps, under the west staging memory.
 - The partition's `rtl` check leaves 70 next states differing on a synthesized netlist, in one loop around `u_fetch_ctrl.stage_ready` and the constant bits of `u_fetch_ctrl.last_row`; which of the two causes it is not settled (run 13).
 - The ECO stage locks the cells that repair leaves alone, but it has not been run since, and it stands outside the chain to GDS.
 - Two findings from the crossing entries stay open: the APB-domain scan chain's ports are timed against `clk`, and `main_up` in the APB domain is a reset-domain crossing that the check does not judge (run 13).
