@@ -82,17 +82,17 @@ $(eval $(call stage_rule,rbu_part,5_1_grt.odb,5_1_grt,flow/scripts/global_route.
 	build/rbu_part/4_cts.odb flow/scripts/global_route.tcl $(PART_STEPS) $(PART_CLOSURE)))
 $(eval $(call stage_rule,rbu_part,5_2_route.odb,5_2_route,flow/scripts/detail_route.tcl,\
 	build/rbu_part/5_1_grt.odb flow/scripts/detail_route.tcl $(PART_SCRIPTS) $(PART_CLOSURE)))
-$(eval $(call stage_rule,rbu_part,6_final.odb,6_final,flow/scripts/final.tcl,\
-	build/rbu_part/5_2_route.odb flow/scripts/final.tcl flow/scripts/cts_procs.tcl $(PART_STEPS) $(PART_CLOSURE)))
-
-# The ECO on the detailed route stands outside the chain until its routing
-# converges (run 12).
+# The ECO on the detailed route repairs what extraction shows, with the
+# cells that it leaves alone held in place and only the changed nets routed
+# again; the final stage reads its database.
 .PHONY: eco-part
 eco-part:
 	$(MAKE) --no-print-directory build/rbu_part/5_3_eco.odb
 
 $(eval $(call stage_rule,rbu_part,5_3_eco.odb,5_3_eco,flow/scripts/eco.tcl,\
 	build/rbu_part/5_2_route.odb flow/scripts/eco.tcl $(PART_STEPS) $(PART_CLOSURE)))
+$(eval $(call stage_rule,rbu_part,6_final.odb,6_final,flow/scripts/final.tcl,\
+	build/rbu_part/5_3_eco.odb flow/scripts/final.tcl flow/scripts/cts_procs.tcl $(PART_STEPS) $(PART_CLOSURE)))
 
 # The GDS is streamed by the flow's KLayout step from the final DEF.
 build/rbu_part/stamps/6_gds.sha: build/rbu_part/6_final.odb content-changed
@@ -161,7 +161,7 @@ $(eval $(call stage_rule,rbu_top,3_1_global_place.odb,3_1_global_place,flow/rbu_
 	build/rbu_top/2_2_pdn.odb flow/rbu_top/place.tcl flow/scripts/scan_swap.tcl \
 	flow/scripts/scan_stitch.tcl $(TOP_STEPS)))
 $(eval $(call stage_rule,rbu_top,3_place.odb,3_2_resize,flow/rbu_top/resize.tcl,\
-	build/rbu_top/3_1_global_place.odb flow/rbu_top/resize.tcl $(TOP_STEPS)))
+	build/rbu_top/3_1_global_place.odb flow/rbu_top/resize.tcl $(TOP_STEPS) $(TOP_CLOSURE)))
 $(eval $(call stage_rule,rbu_top,4_cts.odb,4_cts,flow/rbu_top/cts.tcl,\
 	build/rbu_top/3_place.odb build/rbu_part/reports/6_final_clock.rpt flow/rbu_top/cts.tcl \
 	flow/scripts/cts_procs.tcl flow/scripts/top_clock_procs.tcl $(TOP_STEPS) $(TOP_CLOSURE)))

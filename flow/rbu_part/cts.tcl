@@ -23,6 +23,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -no_insertion_delay
 lift_gates [collapse_gate_trees $gate_tree_sinks $gate_sizes]
 split_gate_loads $gate_net_loads
+split_crowded_tree_nets $tree_net_loads
 attach_block_clocks $memory_clocks
 
 # SCAN ORDER BY CLOCK LEAF

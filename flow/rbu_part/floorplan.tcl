@@ -74,8 +74,16 @@ place_block $memory(staging1) $east_x [expr {[memory_top $memory(record)] + $sta
 place_block $memory(list) [expr {$centre - $centre_channel / 2.0 - [memory_width $memory(list)]}] \
   $core_bottom $facing(list) 0.048
 # The bundle table is small and draws much current for its size. Lifted off
-# the south edge, it is fed along the straps from both sides.
-place_block $memory(table) [expr {$centre + $centre_channel / 2.0}] [expr {$core_bottom + $table_lift}] \
+# the south edge, it is fed along the straps from both sides. Its supply
+# current enters at the middle of its M4 bars, so its middle lies between
+# the VSS and VDD straps of one pair, the first pair east of the channel:
+# with the middle 1.5 um of bar away from the nearest strap, the bars
+# carried most of the table's drop (run 14).
+set pair_middle [expr {$strap_pitch / 2.0 + ($strap_width + $strap_spacing) / 2.0}]
+set table_width [memory_width $memory(table)]
+set table_middle [expr {$centre + $centre_channel / 2.0 + $table_width / 2.0}]
+set table_middle [expr {$pair_middle + $strap_pitch * ceil(($table_middle - $pair_middle) / $strap_pitch)}]
+place_block $memory(table) [expr {$table_middle - $table_width / 2.0}] [expr {$core_bottom + $table_lift}] \
   $facing(table) 0.048
 
 # ROWS AND TAPS

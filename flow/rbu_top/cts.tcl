@@ -44,7 +44,10 @@ attach_partition_branches $partition_clocks $partition_insertion $partition_cloc
 estimate_parasitics -placement
 delay_early_subtrees $clock_early_window $clock_delay_buffer $clock_delay_step slow
 estimate_parasitics -placement
-delay_early_port_leaves $clock_port_patterns $clock_port_window $clock_delay_buffer $clock_delay_step slow
+delay_early_port_leaves $clock_port_patterns $clock_port_window $clock_delay_buffer $clock_delay_step slow \
+  $input_port_lead
+estimate_parasitics -placement
+advance_input_port_leaves $clock_port_patterns $input_port_lead $input_port_tolerance $input_port_reach slow
 detailed_placement {*}$detail_place_args
 hold_clock_cells
 

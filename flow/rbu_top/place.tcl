@@ -70,6 +70,27 @@ foreach {stage gap} $bus_stages {
   puts "Bus stage $stage: $members cells and $drivers hop drivers in $gap"
 }
 
+# L1 REQUEST STAGE
+# The stage's flops drive l1_req_data and take l1_req_ready, whose input
+# delay leaves a few gates of time, so the stage is held at the spine's west
+# end, where its pins are.
+set spine_bottom [[[$block findInst u_part0] getBBox] yMax]
+set region [odb::dbRegion_create $block u_l1_request_port]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [$die xMin] $spine_bottom [expr {[$die xMin] + [ord::microns_to_dbu $l1_port_width]}] $north_bottom
+set group [odb::dbGroup_create $region u_l1_request_port]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match u_l1_request_port.* [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+if {$members == 0} {
+  error "the L1 request stage has no cells"
+}
+puts "L1 request stage: $members cells at the spine's west end"
+
 # GLOBAL PLACEMENT
 # The placer's own timing repair is dropped at the end, because its
 # repeaters on nets that cross a partition land on the partition.

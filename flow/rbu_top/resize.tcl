@@ -1,4 +1,5 @@
 source flow/scripts/rbu_top_settings.tcl
+source flow/scripts/rbu_top_closure.tcl
 set level_dir $::env(LEVEL_DIR)
 set library_corner SS
 source flow/scripts/read_liberty.tcl
@@ -36,7 +37,7 @@ drive_bus_hops u_nf_channel3 u_nf_east
 # the spine centre to an edge pin is only buffered for its length.
 estimate_parasitics -placement
 set start [clock seconds]
-repair_design -max_wire_length 250
+repair_design {*}$repair_design_args
 evict_cells_to_rows $partition_halo
 puts "Repair design: [expr {[clock seconds] - $start}] s"
 estimate_parasitics -placement

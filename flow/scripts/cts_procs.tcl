@@ -315,3 +315,79 @@ proc hold_clock_cells {} {
   }
   puts "Clock cells held in place: $held"
 }
+
+# CROWDED TREE NETS
+# The driver copies of split_gate_loads all hang on the net above the gates' old driver, which in
+# run 14 gave one level-3 net 32 loads (84 fF, 83 ps of slew and 34 ps of wire delay), so that the
+# free flops under that net, the north-west port registers among them, came 30 ps after the rest.
+# A tree net whose loads are all clock buffers or gates and that has more than max_loads of them
+# is split by location into groups of at most max_loads; the first group keeps the driver and each
+# other group gets a copy of it, fed from the driver's own input, so that no sink changes depth.
+# The net above may then be crowded in turn, so the split repeats upwards.
+proc split_crowded_tree_nets {max_loads} {
+  set block [ord::get_db_block]
+  set copies 0
+  for {set pass 0} {$pass < 6} {incr pass} {
+    set split_nets 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver NULL
+      set loads {}
+      set tree_only 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+          continue
+        }
+        set inst [$iterm getInst]
+        if {![string match clkbuf* [$inst getName]] && ![string match ICG* [[$inst getMaster] getName]]} {
+          set tree_only 0
+          break
+        }
+        lappend loads $iterm
+      }
+      if {!$tree_only || [llength $loads] <= $max_loads || $driver eq "NULL"} continue
+      set driver_inst [$driver getInst]
+      if {![string match clkbuf* [$driver_inst getName]]} continue
+      set source [[$driver_inst getFirstInput] getNet]
+      if {$source eq "NULL"} continue
+      set master [[$driver_inst getMaster] getName]
+      set keyed {}
+      foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend keyed [list $x $y $iterm]
+      }
+      set keyed [lsort -integer -index 0 $keyed]
+      set groups [expr {([llength $keyed] + $max_loads - 1) / $max_loads}]
+      set columns [expr {int(ceil(sqrt($groups)))}]
+      set per_column [expr {([llength $keyed] + $columns - 1) / $columns}]
+      set first 1
+      for {set column 0} {$column < $columns} {incr column} {
+        set strip [lsort -integer -index 1 [lrange $keyed [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]]
+        for {set start 0} {$start < [llength $strip]} {incr start $max_loads} {
+          set group [lrange $strip $start [expr {$start + $max_loads - 1}]]
+          if {$first} {
+            set first 0
+            continue
+          }
+          set sum_x 0
+          set sum_y 0
+          set group_loads {}
+          foreach entry $group {
+            lassign $entry x y iterm
+            incr sum_x $x
+            incr sum_y $y
+            lappend group_loads $iterm
+          }
+          set count [llength $group]
+          clock_buffer_ahead $source $group_loads $master [expr {$sum_x / $count}] [expr {$sum_y / $count}] \
+            "clkbuf_split_${copies}"
+          incr copies
+        }
+      }
+      incr split_nets
+    }
+    if {$split_nets == 0} break
+  }
+  puts "Split crowded clock tree nets with $copies driver copies"
+}

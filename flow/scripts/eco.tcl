@@ -64,7 +64,7 @@ puts "Clock leaf drivers strengthened: $strengthened"
 remove_fillers
 global_route -start_incremental
 repair_design {*}$repair_design_args
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 repair_hold $hold_margin $hold_buffer_percent $hold_delay_cells
 {*}$evict_command
 

@@ -32,15 +32,18 @@ set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 report_routed_timing "global route"
+# The repaired design is routed again in full. Incremental routing of the
+# repaired nets stopped on an underflow of the edge usage (GRT-0229) in
+# run 15.
 if {$route_repair} {
-  global_route -start_incremental
   repair_design {*}$repair_design_args
   {*}$evict_command
   repair_timing -setup -skip_last_gasp
   repair_hold $hold_margin $hold_buffer_percent $hold_delay_cells
   {*}$evict_command
   detailed_placement {*}$detail_place_args
-  global_route -end_incremental -congestion_report_file $level_dir/reports/5_1_congestion_repair.rpt
+  global_route -congestion_iterations $congestion_iterations {*}$congestion_args \
+    -congestion_report_file $level_dir/reports/5_1_congestion_repair.rpt
 }
 check_placement -verbose
 

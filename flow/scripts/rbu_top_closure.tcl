@@ -24,40 +24,35 @@ set clock_early_window 30                ;# ps before the mean
 set clock_port_window 15                 ;# ps, for port registers, inside the 30 ps port-skew window
 set clock_port_patterns {l1_* ray_* leaf_* hit_* nf_*}
 set clock_delay_step 20                 ;# ps, one delay buffer at SS
+set input_port_lead 22                  ;# ps ahead of the mean for registers that capture input ports
+set input_port_tolerance 5              ;# ps
+set input_port_reach 60.0               ;# um from a leaf's driver to the tree net it moves onto
 set hold_margin 2                       ;# ps
-set hold_buffer_percent 12               ;# of the cells, which stay under the 28,000 ceiling
+set hold_buffer_percent 30              ;# of the cells; the size ceiling counts cells with buffers aside
 set hold_delay_cells 0
 
 # REPAIR
 # The output ports have no slew limit, so a wire from the spine centre to an
-# edge pin is only buffered for its length. Repair buffers that land on a
-# partition move to the nearest row outside it.
-set repair_design_args {-max_wire_length 250}
+# edge pin is only buffered for its length. At 250 um a configuration wire
+# to spine node 3 took 280 ps (run 15's trial top). Repair buffers that land
+# on a partition move to the nearest row outside it.
+set repair_design_args {-max_wire_length 150 -slew_margin 20 -cap_margin 10}
 set evict_command [list evict_cells_to_rows $partition_halo]
 set detail_place_args {-max_displacement {1000 200}}
 
 # GLOBAL AND DETAILED ROUTE
-# Over the partitions only the bus and the grid's via pads use M6 and M7, so
-# they keep more of their tracks. The spine around spine node 1 still
-# overflows, and 30 rounds of global route did not end in 40 minutes. Global
-# route therefore stops after 3 rounds with the overflow left, repair waits
-# for the reworked spine, and detailed route stops after two passes with
-# its violations left. This gives a routed database for the whole sign-off
-# run of the first pass.
-set routing_adjustments {M2 0.25 M3 0.25 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
-# The spine between the rows overflowed by one horizontal track near spine
-# node 1 (run 11), so its horizontal layers keep more of their tracks.
-# The bus takes 257 of the band's 281 M6 tracks over the north row, so M6
-# keeps all of its tracks there (run 14's trial overflowed by one track).
-set region_adjustments {
-  {0 129.87 699.408 153.9} M2 0.1
-  {0 129.87 699.408 153.9} M4 0.1
-  {0 158.9 699.408 181.4} M6 0.0
-}
-set congestion_iterations 3
-set congestion_args {-allow_congestion}
-set route_repair 0
-set detail_route_args {-droute_end_iter 1}
+# Over the partitions only the bus and the grid's via pads use M6 and M7.
+# M6 keeps all of its tracks, since the bus takes 257 of the band's 351 M6
+# tracks over the north row. Region adjustments wrapped the global router's
+# capacities around below zero (GRT-0113, and 74 million derated M4 tracks
+# against 1.2 million in run 15's first trial), so every global route since
+# run 11 had planned on false capacities. Without them the trial top routes
+# with no overflow.
+set routing_adjustments {M2 0.25 M3 0.25 M4 0.2 M5 0.2 M6 0.0 M7 0.1}
+set congestion_iterations 50
+set congestion_args {}
+set route_repair 1
+set detail_route_args {}
 
 # FINAL
 # Each threshold voltage has its own implant rows, so each needs its fill.

@@ -27,9 +27,13 @@ set bus_stages {
 }
 
 # Pins by edge, each list in the order along its edge (west and east from
-# south to north). The L1 handshake pins stand at the spine, which carries
-# the fetch arbiter and the fill path that they serve.
-set west_pins {l1_req_data* l1_rsp_data* l1_req_ready l1_req_valid l1_rsp_valid l1_rsp_ready nf_in_*}
+# south to north). The L1 request pins, data and handshake together, stand
+# at the spine's west end beside the request stage that drives them: with
+# the data pins at the south corner and l1_req_ready 130 um north of them,
+# the stage's flops spread over the west half of the die and the ready
+# input missed setup by 176 ps (run 14's trial top).
+set west_pins {l1_rsp_data* l1_rsp_valid l1_rsp_ready l1_req_data* l1_req_valid l1_req_ready nf_in_*}
+set l1_port_width 48.0                  ;# um of the spine's west end that holds the L1 request stage
 set east_pins {hit_* leaf_* ray_* nf_out_*}
 set side_pin_layers {M4 M6}
 

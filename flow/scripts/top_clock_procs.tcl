@@ -263,14 +263,23 @@ proc delay_early_subtrees {window delay_buffer step scene} {
 # Registers on the top's functional port paths must lie within the port-skew window of the mean. A leaf whose
 # port registers reach the clock more than window ps early gets delay buffers ahead of its driver,
 # one for each step of delay it lacks.
-proc delay_early_port_leaves {port_patterns window delay_buffer step scene} {
+# Leaves of input-port registers are held to input_lead ps ahead of the mean.
+proc delay_early_port_leaves {port_patterns window delay_buffer step scene {input_lead 0}} {
   set block [ord::get_db_block]
   sta::find_timing
   set mean [mean_clock_arrival clk $scene]
   set pins {}
   set inputs [get_ports -quiet $port_patterns -filter "direction == input"]
   set outputs [get_ports -quiet $port_patterns -filter "direction == output"]
-  foreach pin [get_fanout -from $inputs -endpoints_only -flat] { lappend pins $pin }
+  set input_leaves [dict create]
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    lappend pins $pin
+    set cells [get_cells -quiet -of_objects $pin]
+    if {[llength $cells] == 1} {
+      set clock_pin [[sta::sta_to_db_inst $cells] findITerm CLK]
+      if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} { dict set input_leaves [[$clock_pin getNet] getName] 1 }
+    }
+  }
   foreach pin [get_fanin -to $outputs -startpoints_only -flat] { lappend pins $pin }
   set leaves [dict create]
   foreach pin $pins {
@@ -287,8 +296,9 @@ proc delay_early_port_leaves {port_patterns window delay_buffer step scene} {
   dict for {name registers} $leaves {
     set times [dict values $registers]
     set leaf_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    if {$leaf_mean >= $mean - $window} continue
-    set count [expr {int(round(($mean - $leaf_mean) / $step))}]
+    set reference [expr {[dict exists $input_leaves $name] ? $mean - $input_lead : $mean}]
+    if {$leaf_mean >= $reference - $window} continue
+    set count [expr {int(round(($reference - $leaf_mean) / $step))}]
     # The delay goes ahead of the leaf's driver, which keeps driving the sinks.
     set net [$block findNet $name]
     set driver NULL
@@ -311,4 +321,74 @@ proc delay_early_port_leaves {port_patterns window delay_buffer step scene} {
     }
   }
   puts [format "Clock delay buffers for early port leaves: %d, mean %.1f ps" $delayed $mean]
+}
+
+# Registers that capture the input ports take the clock up to lead ps ahead of the mean, inside
+# the port-skew window, since the inputs' minimum delay of 0 and the derates on both clock paths
+# leave their hold short. A leaf whose input-port registers are later than that takes its driver's
+# input from a net further up the tree, as far as the arrivals and reach allow. Gated leaves keep
+# their gate's timing and are not moved.
+proc advance_input_port_leaves {port_patterns lead tolerance reach scene} {
+  set block [ord::get_db_block]
+  sta::find_timing
+  set mean [mean_clock_arrival clk $scene]
+  set target [expr {$mean - $lead}]
+  set reach_dbu [ord::microns_to_dbu $reach]
+  set inputs [get_ports -quiet $port_patterns -filter "direction == input"]
+  set leaves [dict create]
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    set cells [get_cells -quiet -of_objects $pin]
+    if {[llength $cells] != 1} continue
+    set inst [sta::sta_to_db_inst $cells]
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    set times [::clock_arrival::at_vertex [lindex [[get_pins [$clock_pin getName]] vertices] 0] rise 1]
+    if {![dict exists $times clk $scene]} continue
+    dict set leaves [[$clock_pin getNet] getName] [$inst getName] [sta::time_sta_ui [dict get $times clk $scene]]
+  }
+  set moved 0
+  set gained 0.0
+  dict for {name registers} $leaves {
+    set times [dict values $registers]
+    set leaf_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set wanted [expr {$leaf_mean - $target}]
+    if {$wanted <= $tolerance} continue
+    set net [$block findNet $name]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    set input [[$driver getInst] getFirstInput]
+    lassign [[$driver getInst] getLocation] leaf_x leaf_y
+    set here [get_property [get_pins [$input getName]] arrival_max_rise]
+    # Walk up through buffers and keep the highest net that does not overshoot
+    set best NULL
+    set best_gain 0.0
+    set upper [$input getNet]
+    for {set level 0} {$level < 12} {incr level} {
+      set upper_driver NULL
+      foreach iterm [$upper getITerms] {
+        if {[$iterm isOutputSignal]} { set upper_driver $iterm }
+      }
+      if {$upper_driver eq "NULL" || ![regexp {^BUF} [[[$upper_driver getInst] getMaster] getName]]} break
+      set upper_input [[$upper_driver getInst] getFirstInput]
+      set candidate [$upper_input getNet]
+      if {$candidate eq "NULL"} break
+      lassign [[$upper_driver getInst] getLocation] x y
+      if {abs($x - $leaf_x) + abs($y - $leaf_y) > $reach_dbu} break
+      set gain [expr {$here - [get_property [get_pins [$upper_input getName]] arrival_max_rise]}]
+      if {$gain > $wanted + $tolerance} break
+      set best $candidate
+      set best_gain $gain
+      set upper $candidate
+    }
+    if {$best eq "NULL"} continue
+    $input disconnect
+    $input connect $best
+    incr moved
+    set gained [expr {$gained + $best_gain}]
+  }
+  puts [format "Input-port leaves moved up the tree: %d, %.1f ps earlier on average, target %.1f ps" \
+    $moved [expr {$moved ? $gained / $moved : 0.0}] $target]
 }
