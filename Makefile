@@ -85,7 +85,9 @@ signoff:
 	-$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory own-checks-bad
+	-$(MAKE) --no-print-directory handoff
 	python3 scripts/signoff_verdict.py build/signoff/rbu_part/report.json build/signoff/rbu_top/report.json
+	$(MAKE) --no-print-directory handoff-verify
 
 signoff-part:
 	signoff run signoff/rbu_part.toml
@@ -95,3 +97,4 @@ signoff-top:
 
 -include flow/stages.mk
 -include flow/signoff.mk
+-include flow/handoff.mk
