@@ -182,3 +182,25 @@ One row per run of the flow. "Datapath draft" marks the first runs, made with th
      - -
      - -
      - -
+   * - 15 partition ECO rounds
+     - ``rbu_part``
+     - 07e9c6e RTL, flow of d5804e5 and the two ECO rounds
+     - GDS, views and sign-off
+     - +8.2
+     - 0.0
+     - +4.1
+     - 0
+     - 0
+     - 52,601
+     - 58.9%
+   * - 15 top trials
+     - ``rbu_top``, run 14's and run 15's first partition views
+     - flow of d5804e5 and the top's route changes
+     - clock tree, global route, half a detailed-route pass
+     - -54.8 to -127.4
+     - -
+     - -0.1 to -40.8
+     - 485 gcells, then 0
+     - -
+     - -
+     - -

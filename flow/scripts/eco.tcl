@@ -1,12 +1,72 @@
 source $::env(LEVEL_SETTINGS)
 source $::env(LEVEL_CLOSURE)
+source [string map {_closure.tcl _eco.tcl} $::env(LEVEL_CLOSURE)]
 set level_dir $::env(LEVEL_DIR)
 set library_corners {slow SS fast FF}
 source flow/scripts/read_liberty.tcl
 source flow/scripts/flow_checks.tcl
 source flow/scripts/place_procs.tcl
 
-read_db $level_dir/5_2_route.odb
+# PORT BUFFERS
+# Every signal port meets a buffer first. Timing repair can take out the
+# buffer at an input that hold repair later leaves bare (cmd_data[51] and two
+# scan inputs in run 15), so the ECO puts one back next to the pin.
+proc buffer_bare_ports {master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set die [$block getDieArea]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set loads {}
+    set driver NULL
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      lappend loads $iterm
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    } elseif {!$bare} {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    set x [expr {min(max($x, [$die xMin] + 1000), [$die xMax] - 1000)}]
+    set y [expr {min(max($y, [$die yMin] + 1000), [$die yMax] - 1000)}]
+    set name "port_buffer_[incr added]"
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set inner [odb::dbNet_create $block ${name}_net]
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      # The driver and its other loads move to the new net, and the buffer drives the port.
+      foreach iterm [concat [list $driver] $loads] {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$inst findITerm A] connect $inner
+      [$inst findITerm Y] connect $net
+    } else {
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $inner
+    }
+  }
+  puts "Buffers put at bare ports: $added"
+}
+
+# A round reads the database and the extraction of the stage before it.
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_route"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_3_eco"}]
+read_db $level_dir/$eco_input.odb
 set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
@@ -14,7 +74,7 @@ set block [ord::get_db_block]
 # the router's patches from the session, which the first run of this stage
 # then routed again as 1.7 million violations.
 foreach scene [dict keys $library_corners] {
-  read_spef -corner $scene $level_dir/5_2_route.spef
+  read_spef -corner $scene $level_dir/$eco_input.spef
 }
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)
@@ -63,20 +123,26 @@ puts "Clock leaf drivers strengthened: $strengthened"
 # REPAIR
 remove_fillers
 global_route -start_incremental
+buffer_bare_ports $port_buffer
 repair_design {*}$repair_design_args
-repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffer_removal
 repair_hold $hold_margin $hold_buffer_percent $hold_delay_cells
 {*}$evict_command
 
 # Cells that repair left alone are locked through legalization, so that only
-# new and resized cells move and their neighbours keep their wires.
+# new and resized cells move and their neighbours keep their wires. A held
+# clock cell that took a larger size is freed for it, or it overlaps its
+# neighbours.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
-      [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+  set unchanged [expr {[dict exists $before $name] &&
+    [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]}]
+  if {[$inst getPlacementStatus] eq "PLACED" && $unchanged} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {[$inst getPlacementStatus] eq "FIRM" && !$unchanged} {
+    $inst setPlacementStatus PLACED
   }
 }
 detailed_placement {*}$detail_place_args
@@ -101,13 +167,18 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Nets to route again: $touched"
-global_route -end_incremental -congestion_report_file $level_dir/reports/5_3_congestion.rpt
+global_route -end_incremental -congestion_report_file $level_dir/reports/${eco_output}_congestion.rpt
 
 # DETAILED ROUTE
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-detailed_route -output_drc $level_dir/reports/5_3_eco_drc.rpt -verbose 1 {*}$detail_route_args
+detailed_route -output_drc $level_dir/reports/${eco_output}_drc.rpt -verbose 1 {*}$detail_route_args
 if {![design_is_routed]} {
   error "nets are left unrouted after the ECO"
 }
 global_connect
-write_db $level_dir/5_3_eco.odb
+write_db $level_dir/$eco_output.odb
+
+# EXTRACTION FOR THE NEXT ROUND
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $level_dir/$eco_output.spef

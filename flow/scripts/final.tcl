@@ -1,5 +1,6 @@
 source $::env(LEVEL_SETTINGS)
 source $::env(LEVEL_CLOSURE)
+source [string map {_closure.tcl _eco.tcl} $::env(LEVEL_CLOSURE)]
 set level_dir $::env(LEVEL_DIR)
 set library_corners {slow SS fast FF}
 source flow/scripts/read_liberty.tcl

@@ -28,7 +28,7 @@ set input_port_lead 22                  ;# ps ahead of the mean for registers th
 set input_port_tolerance 5              ;# ps
 set input_port_reach 60.0               ;# um from a leaf's driver to the tree net it moves onto
 set hold_margin 2                       ;# ps
-set hold_buffer_percent 30              ;# of the cells; the size ceiling counts cells with buffers aside
+set hold_buffer_percent 45              ;# of the cells; the size ceiling counts cells with buffers aside
 set hold_delay_cells 0
 
 # REPAIR
