@@ -78,7 +78,7 @@ Top pins
      - 791
      - M7, one pin every 0.512 um
 
-The node-fetch pins on both side edges stand in the band of M6 that the grid keeps free of via stacks, 5.0 to 27.5 um above the north row's lower edge. The other side pins stand below that band, around the spine. On the north edge APB, ``clk`` and ``rst_n`` stand over channel 2, each column's partition scan pins above that column, and the top's own scan pins over the gaps. The exact pin positions are those of the top's GDS, and the pin order of the side edges is still being changed (``flow/scripts/rbu_top_settings.tcl``).
+The node-fetch pins on both side edges stand in the band of M6 that the grid keeps free of via stacks, 5.0 to 27.5 um above the north row's lower edge. The other side pins stand below that band. On the west edge the L1 return pins come first from the south, and the L1 request pins, data and handshake together, stand at the spine's west end beside the request stage. On the north edge APB, ``clk`` and ``rst_n`` stand over channel 2, each column's partition scan pins above that column, and the top's own scan pins over the gaps. The exact pin positions are those of the top's GDS, and the pin order of the side edges is still being changed (``flow/scripts/rbu_top_settings.tcl``).
 
 Partition pins
 ~~~~~~~~~~~~~~
@@ -121,14 +121,10 @@ The partition's tree is its own, and its mean insertion from the ``clk`` pin to 
      - SS
      - FF
      - run
-   * - partition mean insertion, extracted
-     - 228.2 ps
-     - 138.5 ps
-     - 14
-   * - partition mean insertion in its last sign-off run
-     - 296.7 ps
-     - 178.5 ps
-     - 10
+   * - partition mean insertion in its sign-off run
+     - 221.4 ps
+     - 132.9 ps
+     - 15
    * - mean clock arrival at the top's registers, from the ``clk`` port
      - 607.7 ps
      - 384.3 ps
@@ -187,14 +183,9 @@ The drops of the two levels add, so the specification's 3% is shared out in the 
      - run
    * - ``rbu_part``
      - 1% (7 mV)
-     - 1.16%
-     - 1.18%
-     - 14, sign-off ``ir`` check alone
-   * - ``rbu_part``
-     - 1% (7 mV)
-     - 3.25%
-     - 1.87%
-     - 10, whole sign-off run
+     - 0.77%
+     - 0.82%
+     - 15, whole sign-off run
    * - ``rbu_top``
      - 2% (14 mV)
      - 1.75%
@@ -211,7 +202,7 @@ The drops of the two levels add, so the specification's 3% is shared out in the 
      -
      - ``make ir-sum``
 
-The power that these rest on is 51.85 mW a partition (run 10) and 426.7 mW for the unit (run 11), 414.8 mW of it in the partitions, both from the sign-off's workload run at TT. The analysis figures of the macros are 3 mW for the 256x128, 2 mW for each other 256-word macro and 1 mW for each smaller one. The hand-off's ``power/power_ir.txt`` lists the figures of the sign-off reports that it was made from.
+The power that these rest on is 52.47 mW a partition (run 15) and 426.7 mW for the unit (run 11), 414.8 mW of it in the partitions, both from the sign-off's workload run at TT. The analysis figures of the macros are 3 mW for the 256x128, 2 mW for each other 256-word macro and 1 mW for each smaller one. The hand-off's ``power/power_ir.txt`` lists the figures of the sign-off reports that it was made from.
 
 Port budgets
 ------------

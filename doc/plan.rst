@@ -721,7 +721,7 @@ Power
 Grid
 ~~~~
 
-- The partition has M1 rails under every row and M5 straps of 0.12 um, a VDD and VSS pair every 5.4 um. The M5 straps are its supply pins. Three straps of each net cross the bundle table, which stands 8.64 um above the south edge so that the straps feed it from both sides.
+- The partition has M1 rails under every row and M5 straps of 0.12 um, a VDD and VSS pair every 5.4 um. The M5 straps are its supply pins. Three straps of each net cross the bundle table, which stands 8.64 um above the south edge so that the straps feed it from both sides. The table's current enters at the middle of its M4 supply bars, so that middle lies between the VSS and VDD straps of one pair. With it 1.5 um of bar away, the bars carried most of the table's drop (1.16% in run 14, 0.82% once centred in run 15).
 - The top has M8 straps of 1.6 um (horizontal), one of each net every 5.39 um, mirrored about the spine's centre so that both rows of partitions see the same sites in their own frame. Narrower straps of 0.64 um stand near the partition straps' middles. M9 straps of 2.0 um (vertical) come in VDD and VSS pairs every 7.68 um, and 184 bumps of 16 um feed them on a 30.7 um checkerboard.
 - A via stack from M8 down to M5, a fixed array within the deck's cut spacings, stands at every crossing of an M8 strap with a partition strap of the same net, so each partition strap has 20 to 24 feed sites.
 - Over the north row a band of M6, 5 to 27.5 um above the row's lower edge, is kept free of stacks for the node-fetch bus (257 bits on 281 M6 tracks). The bus pins, stages and repeaters stand in or beside it.

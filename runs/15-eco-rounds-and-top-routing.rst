@@ -57,7 +57,7 @@ Its global route still overflowed in 485 gcells, all horizontal. With ``-verbose
    Layer     Direction    Resources     Resources    Reduction (%)
    M4         Horizontal    1207944      74384692          -6057.96%
 
-The region adjustments on M2 and M4 over the spine wrapped capacities around below zero (1,001 GRT-0113 warnings, ``reducedCap: 0, 65534``), so the router had planned on false M4 capacity since run 11. With the M6 band's adjustment alone, 41 gcells still wrapped and 464 overflowed (421 on M6). With no region adjustment and M6 at its full capacity, the same trial routed with no overflow in 1 minute 52 seconds:
+The region adjustments on M2 and M4 over the spine wrapped capacities around below zero (1,001 GRT-0113 warnings, ``reducedCap: 0, 65534``), so run 14's trials had planned on false M4 capacity (run 11 had no region adjustment, and its overflow of 1,203 gcells came before the bus band). With the M6 band's adjustment alone, 41 gcells still wrapped and 464 overflowed (421 on M6). With no region adjustment and M6 at its full capacity, the same trial routed with no overflow in 1 minute 52 seconds:
 
 .. code-block:: text
 

@@ -45,9 +45,9 @@ set detail_place_args {-max_displacement {1000 200}}
 # M6 keeps all of its tracks, since the bus takes 257 of the band's 351 M6
 # tracks over the north row. Region adjustments wrapped the global router's
 # capacities around below zero (GRT-0113, and 74 million derated M4 tracks
-# against 1.2 million in run 15's first trial), so every global route since
-# run 11 had planned on false capacities. Without them the trial top routes
-# with no overflow.
+# against 1.2 million in run 15's first trial), so run 14's trial routes had
+# planned on false capacities. Without them the trial top routes with no
+# overflow.
 set routing_adjustments {M2 0.25 M3 0.25 M4 0.2 M5 0.2 M6 0.0 M7 0.1}
 set congestion_iterations 50
 set congestion_args {}

@@ -2,11 +2,11 @@
 
 Mandalgovi-RBU (`rbu_top`) is the deferred-intersection ray bundle unit of one shader cluster of a ray-tracing GPU, in ASAP7 at a 1.0 GHz main clock (SS, 0.63 V, 100 C). Eight copies of one hardened bundle partition (`rbu_part`) each own 256 rays, collect leaf references into per-leaf bundles, fetch each leaf once and test every ray of a bundle against every triangle with an FP32 Moller-Trumbore datapath. The top level distributes rays and references, merges and multicasts leaf fetches over the L1 port, collects hit records, carries the traversal unit's 256-bit node-fetch bus across the die in four cycles and holds the APB registers.
 
-![Routed partition of run 14: the memory columns at the west and east edges, the ray lists and the lifted bundle table at the centre, the pin edge at the top](doc/images/rbu_part_route.png)
+![Routed partition of run 15: the memory columns at the west and east edges, the ray lists and the bundle table at the centre, the pin edge at the top](doc/images/rbu_part_route.png)
 
-The routed top is in `doc/images/rbu_top_route.png`, the placed views of both levels in `doc/images/`.
+The routed top of run 11 is in `doc/images/rbu_top_route.png`, the placed views of both levels in `doc/images/`.
 
-The design is **not signed off**. Both levels were taken through every stage to GDS and through the whole `signoff run` once, in runs 10 and 11 (files of commit 180ba03, RTL of c52d167). Since then the RTL has changed for three reasons that reports gave (below), the partition's clock tree, scan order, floorplan and pin ownership have been redesigned, and the top has a new grid with a free band for the node-fetch bus (runs 13 and 14). The partition has been rebuilt on all of that to GDS with no router violation, 2,718 hold buffers where run 10 had 6,736, a mean insertion of 228 ps at SS and, in a run of five sign-off checks, routing and electrical passing, setup -10.6 ps, hold -7.7 ps, port registers up to 62 ps from the mean and a static drop of 1.16% against 1% (run 14). Its whole sign-off run has not been made. The top has been tried on the new grid only through global route, on run 10's partition views. Sign-off figures that were not measured again still come from runs 10 and 11, and `signoff/pending` says for each item which run its figure comes from.
+The design is **not signed off**. The partition's whole `signoff run` on run 15 (files of commit 6a43c53, RTL of 07e9c6e) ends SIGNOFF OPEN: 26 checks pass, among them slack (setup +8.2 ps, hold +4.1 ps), electrical, routing, DRC, LVS, IR (0.82% against 1%) and port skew, and two stay open, `rtl` (71 next states that the check cannot pair) and `clocks` (3 clock pins at 61.3 ps at the typical corner against 60). The top has not yet been routed on the new partition. Its trials on run 14's and run 15's views route globally with no overflow since region adjustments that wrapped the router's capacities were removed, and meet hold at the tree with 11,247 hold buffers, but miss setup by 85 to 127 ps (run 15). Sign-off figures of the top still come from run 11, and `signoff/pending` says for each item which run its figure comes from.
 
 ## Targets and results
 
@@ -14,21 +14,21 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| main clock, partition | 1.0 GHz at SS, hold at FF | setup -10.6 ps (4 endpoints), hold -7.7 ps at FF (25 endpoints); -19.1 and -10.2 ps in run 10 | 14, sign-off |
+| main clock, partition | 1.0 GHz at SS, hold at FF | setup +8.2 ps at SS, hold +4.1 ps (sign-off, every mode and corner) | 15, sign-off |
 | main clock, top | 1.0 GHz at SS, hold at FF | setup -72.0 ps inside the top (44 endpoints) and -101.2 ps at `l1_req_data`; hold -116.3 ps at SS and -82.2 ps at FF (1,593 and 2,443 endpoints, the port paths) | 11, sign-off |
 | flat timing | setup and hold in every mode | func: setup -107.8 ps at SS and +29.2 ps at FF, hold -118.1 ps at SS and -80.5 ps at FF; shift: setup met, hold as in func; the hold misses are the top's port paths | 11, own check |
 | node-fetch latency | 4 cycles, every bit | 4 cycles in RTL simulation (bench `nfbus`); in flat timing every bit passes exactly four registers in stage order and meets setup (+127.8 ps at SS), and the input segment misses hold by up to 118 ps | 11 |
 | lane count | 3 to 6, nearest 28,000 cells a partition | 3 (52,708 cells at four lanes, 47,715 at three) | 01 |
-| partition cells | about 28,000, ceiling 56,000 | 55,368 routed, taps and fill aside (48,448 synthesized); the rebuild has 51,504 routed (48,992 synthesized) with 2,718 hold buffers, where run 10's final netlist had 6,736 | 10; 14 |
+| partition cells | about 28,000, ceiling 56,000 | 52,601 placed, 45,256 logic cells with buffers and ties aside (48,992 synthesized) | 15, sign-off |
 | top cells | about 14,000, ceiling 28,000 | 28,915 routed, taps and fill aside (20,676 synthesized); over the ceiling by the port paths' hold buffers, which the trial tops of run 14 still cap at 12% of the cells | 11, 14 |
 | sustained test rate | at least 90% of peak | 92.56% in the steady state, 88.34% over the whole run, with one bundle-table entry per leaf and parked references (99.08% with the alternate entry that broke the specification) | sign-off bench `workload` |
 | SLVT share | at most 25% at each level | 5.55% of the partition's and 4.35% of the top's routed cells | own check |
-| partition utilization | 52% at RTL freeze | the outline is frozen at 159.84 x 128.79 um; 52.46% of it at the rebuild's floorplan and 58.5% routed (60.3% in run 10) | 10, 14 |
-| scan chains | at most 250 flops, one domain | 40 partition chains re-formed by clock leaf after the tree (234 to 250 flops), 32 top chains (longest 230); shift simulation passes through all 352 chains of the unit on run 10's and 11's netlists, and through the 40 re-formed chains of the rebuilt partition's final netlist | 10, 11, 14 |
-| static IR drop | 3% in all (1% partition, 2% top) | sign-off: the rebuilt partition VDD 1.16% and VSS 1.18% (3.25% and 1.87% in run 10); top VDD 5.71% in run 11, and the new top grid 1.75% in our own analysis of its PDN database; all rest on the abstract SRAM models and are estimates | 10, 11, 14 |
+| partition utilization | 52% at RTL freeze | the outline is frozen at 159.84 x 128.79 um; 52.46% of it at the floorplan and 58.9% routed | 15 |
+| scan chains | at most 250 flops, one domain | 40 partition chains re-formed by clock leaf after the tree (234 to 250 flops), 32 top chains (longest 230); shift simulation passes through all 352 chains of the unit on run 10's and 11's netlists, and through the 40 chains of run 15's final partition netlist | 10, 11, 15 |
+| static IR drop | 3% in all (1% partition, 2% top) | sign-off: partition VDD 0.77% and VSS 0.82% (3.25% and 1.87% in run 10); top VDD 5.71% in run 11, and the new top grid 1.75% in our own analysis of its PDN database; all rest on the abstract SRAM models and are estimates | 15, 11, 14 |
 | coverage | 90% of lines and branches | partition 99.8% / 99.3%, top 99.9% / 99.5% | sign-off, RTL of 07e9c6e |
 | mutants | 26 of 30, 14 of 20 in control | partition 26 / 18, top 28 / 15 | sign-off, RTL of 07e9c6e |
-| sign-off | SIGNOFF PASS at both levels | partition: 22 checks pass in the repeat of run 10, open: rtl, routing, ir, slack, clocks, electrical; top: 10 checks pass (bench, coverage and mutants among them) and 10 more, equivalence, rtl, placement, grid, power and corners among them, failed only on pending rows that had nothing under them, since removed; open: slack, clocks, electrical, routing, DRC, LVS, IR, gatesim, crossings, macros, structure and levels | 10, 11 |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN, 26 checks pass, open: rtl and clocks; top: 10 checks pass (bench, coverage and mutants among them) and 10 more, equivalence, rtl, placement, grid, power and corners among them, failed only on pending rows that had nothing under them, since removed; open: slack, clocks, electrical, routing, DRC, LVS, IR, gatesim, crossings, macros, structure and levels | 15, 11 |
 
 ## Layout of the repository
 
@@ -75,10 +75,9 @@ The RTL was frozen at commit c52d167, and the outlines that follow from it, 159.
 
 Every sign-off miss stands in `signoff/pending` with its figure and the run that made it. The main ones, their causes and what this pass changed:
 
-- The rebuilt partition of run 14 passes routing and electrical but misses by 10.6 ps of setup (`u_hit_update.flight_read_q` to `u_ray_state.state_q`) and 7.7 ps of hold at FF, its port registers spread to 62 ps from the mean against 50, 9 clock pins exceed 60 ps at the typical corner, and its drop reads 1.16% against 1% at the bundle table; the rest of its sign-off has not been run.
-- The top has not been rebuilt on the new partition. Trial tops on run 10's views show the new grid and bus band cutting the global-route overflow from 1,203 gcells to 325 to 421, most of the rest around channel 2, where the bus repeaters meet the channel's other wires (run 14). The top's own tree is still long (about 600 ps at SS), its hold repair stops at its cap on the port paths, and `l1_req_ready` misses setup by about 120 ps into the L1 request stage's head register.
-- The partition's `rtl` check leaves 70 next states differing on a synthesized netlist, in one loop around `u_fetch_ctrl.stage_ready` and the constant bits of `u_fetch_ctrl.last_row`; which of the two causes it is not settled (run 13).
-- The ECO stage locks the cells that repair leaves alone, but it has not been run since, and it stands outside the chain to GDS.
+- The partition's `clocks` check finds 3 clock pins at 61.3 ps at the typical corner against 60 (run 15). They are flops of one leaf whose driver is already the largest buffer and whose net also carries the origin memory's clock pin (44 fF). The memory's clock pin needs a leaf of its own.
+- The partition's `rtl` check leaves 71 next states differing, in one loop around `u_fetch_ctrl.stage_ready` and the constant bits of `u_fetch_ctrl.last_row` that synthesis removes (run 15, as in run 13 on a synthesized netlist).
+- The top has not been routed on the new partition. Trial tops route globally with no overflow (run 15): the region adjustments of run 14's trials had wrapped the global router's M4 capacity to 74 million tracks against 1.2 million, and those trials had planned on it. The trials meet hold at the tree with 11,247 hold buffers (the size check counts cells with buffers aside) and with the input-port registers 22 ps ahead of the mean. Setup misses by 85 to 127 ps: `u_main_regs.cfg_unit` runs 300 um to the east column and back to spine node 3's command gate, whose clock comes 317 ps before the launching register's, because the tree builder delays the register tree 220 ps behind the gates. `l1_req_ready` misses by 40 to 55 ps into the L1 request stage, down from 176 ps once its pins and stage moved to the spine's west end.
 - Two findings from the crossing entries stay open: the APB-domain scan chain's ports are timed against `clk`, and `main_up` in the APB domain is a reset-domain crossing that the check does not judge (run 13).
 - The top grid's extra M8 straps at the partition straps' middles follow the sign-off's model, which puts each partition's current at those middles; the same stretch of strap also counts in the partition's own drop, so the sum of the two counts it twice.
 - Mutant survivors that the bench does not catch, each argued by reading only in the design review (Mutants that the bench does not catch): at the partition 16, 18 and 19 (memory wrapper read registers and the table macro's clock edge, whose changes no read sees), 28 (`ref_waiting` stuck at 0, which parked references cover), control 96 (walk order) and 102 (a reset that the idle output masks); at the top 3 and 28, control 93, 95, 96, 98 and 107. Control 107 only delays a test start after a wait, and moves the workload's rate by under 0.1 point, so the bench's 90% rate check cannot see it.
