@@ -91,7 +91,36 @@ A trial on run 15's first views with these changes added 11,247 hold buffers at 
 
 The tree's worst setup path is unchanged by the wire length: ``u_main_regs.cfg_unit`` runs 300 um to the east column's unit compare and 150 um back to spine node 3's command gate (-127.4 ps), whose clock arrives 317 ps before the launching register's, because the tree builder balances the register tree 220 ps behind the gates.
 
+The rtl check
+-------------
+
+The partition's whole sign-off run on run 15 ends SIGNOFF OPEN, with 26 checks passing and two open: ``clocks`` (3 clock pins at 61.3 ps at TT, on one leaf that also carries the origin memory's clock pin) and ``rtl`` (71 of 9,746 next states differ). All 71 follow from bits 0, 1, 7 and 8 of ``u_fetch_ctrl.last_row``. The RTL only ever writes them with 1 and gives them no reset, and after technology mapping ``opt_dff`` replaces such a flop by the constant, ``keep`` or not:
+
+.. code-block:: text
+
+   Setting constant 1-bit at position 0 on ... ($_DFFE_PP_)
+
+The check starts registers without a reset at 0 and leaves those four RTL bits free, so ``fill_last`` differs, and with it ``fill_row``, ``filling``, ``stage_ready``, the request logic, ``fetch_leaf``, ``u_issue_queue.fetch_ptr``, ``u_test_seq`` and ``idle``. ``stage_ready`` pairs by name. It is printed as having no partner only after its pair's next state failed. A power-up value of 0 on the four bits, seen by synthesis alone, keeps the flops. On a synthesized netlist the check then passes with every point proved, where the current script leaves 70 differing. The change is in synthesis (commit 1e01368), and the partition has not been built with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - rtl check
+     - next states differing
+   * - run 15, final layout
+     - open
+     - 71 of 9,746
+   * - synthesized, previous script
+     - fail
+     - 70 of 9,747
+   * - synthesized, four bits kept
+     - pass
+     - 0
+
+With the change synthesis gives 9,738 flops and 49,455 cells (9,734 and 48,992 before), since the mapping moves with any change.
+
 Not run
 -------
 
-The top was not built again to GDS in this run, and no sign-off run was made at the top.
+The top was not built again to GDS in this run, and no sign-off run was made at the top. The partition has not been built with the synthesis change above.
