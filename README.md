@@ -58,7 +58,18 @@ which runs the model's self-test, the generated-case check, the four-state reset
 
     make signoff
 
-rebuilds both levels from the committed files to GDS, simulates scan shift through the partition's final netlist, runs `signoff run` at both levels, writes the partition's hand-off set (`build/handoff/rbu_part/`: LEF, Liberty for each corner, GDS, netlist, SPEF, SDC and the pin order with its budgets), runs the own checks (`make own-checks`: flat timing, node-fetch bus latency, port skew, SLVT share, utilization, chain lengths and the summed static drop) and shows each of them failing on its bad input (`make own-checks-bad`). It takes hours. Other targets: `synth-part`, `place-part`, `route-part`, `gds-part`, `part-views`, `synth-top`, `place-top`, `route-top`, `gds-top`, `partition-sources`, `partition-interface` (writes the partition's pin placement and budget lines from the top's `flow/rbu_top/partition_interface.tcl`), `scan-shift-top` (15 minutes) and its broken variant. `PARTITION_VIEWS=folder` lets a trial top read another partition build.
+rebuilds both levels from the committed files to GDS (the partition with two ECO rounds on its routed database), simulates scan shift through the partition's final netlist, runs `signoff run` at both levels, runs the own checks (`make own-checks`: flat timing, node-fetch bus latency, port skew, SLVT share, utilization, chain lengths and the summed static drop), shows each of them failing on its bad input (`make own-checks-bad`), and writes the hand-off set (`make handoff`, below) with its manifest, which `make handoff-verify` checks again. It takes hours. Other targets: `synth-part`, `place-part`, `route-part`, `gds-part`, `part-views`, `synth-top`, `place-top`, `route-top`, `gds-top`, `partition-sources`, `partition-interface` (writes the partition's pin placement and budget lines from the top's `flow/rbu_top/partition_interface.tcl`), `scan-shift-top` (15 minutes) and its broken variant. `PARTITION_VIEWS=folder` lets a trial top read another partition build.
+
+`make handoff` writes `build/handoff/` with:
+
+- the partition's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and constraints
+- the top's merged GDS, netlist, SPEF and constraints
+- each level's constraints for every mode and corner, as sign-off read them
+- `port_budgets.txt`, the partition's pin order and port budgets for every placed instance
+- the flat timing reports, and the power and drop figures of both levels, each marked as an estimate
+- `sources.txt`, which ties every view to the sign-off run that judged it, and `MANIFEST.sha256`
+
+It stops when a view differs from what sign-off judged, unless `HANDOFF_MIXED=1`, and `make handoff-bad` shows its checks failing on bad inputs. The notes that chip integration works from are in `doc/integration.rst`.
 
 A stage is rebuilt when the content of its inputs changes, not their dates, so build/ may be a link to a folder outside the checkout that a later checkout finds again. Every result rebuilds from the committed files. The runs recorded here were made with `STAGE_THREADS=8` (10 for the partition's detailed route) and the default is 4, so a rebuild at the default can differ in detail.
 
