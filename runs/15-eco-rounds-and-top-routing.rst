@@ -123,4 +123,4 @@ With the change synthesis gives 9,738 flops and 49,455 cells (9,734 and 48,992 b
 Not run
 -------
 
-The top was not built again to GDS in this run, and no sign-off run was made at the top. The partition has not been built with the synthesis change above.
+The top was not built again to GDS in this run, and no sign-off run was made at the top. The partition has not been built with the synthesis change above, nor with the memories' own clock buffers, which were tried through the tree stage on run 15's placement (seven memory clock pins, each on a copy of its nearest leaf driver, 3.3 to 26.7 um away).
