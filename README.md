@@ -86,7 +86,7 @@ The RTL was frozen at commit c52d167, and the outlines that follow from it, 159.
 
 Every sign-off miss stands in `signoff/pending` with its figure and the run that made it. The main ones, their causes and what this pass changed:
 
-- The partition's `clocks` check finds 3 clock pins at 61.3 ps at the typical corner against 60 (run 15). They are flops of one leaf whose driver is already the largest buffer and whose net also carries the origin memory's clock pin (44 fF). Each memory's clock pin now takes a copy of its leaf's driver (commit after 1e01368), which was tried through the tree stage only.
+- The partition's `clocks` check finds 3 clock pins at 61.3 ps at the typical corner against 60 (run 15). They are flops of one leaf whose driver is already the largest buffer and whose net also carries the origin memory's clock pin (44 fF). Each memory's clock pin now takes a copy of its leaf's driver (commit c75bc58), which was tried through the tree stage only.
 - The partition's `rtl` check leaves 71 next states differing (run 15). All follow from four bits of `u_fetch_ctrl.last_row` that are only ever written with 1 and that synthesis folds into constants in spite of `keep`. Synthesis now keeps them with a power-up value (commit 1e01368), and the check proves every next state on a synthesized netlist, but the partition has not been built with that change.
 - The top has not been routed on the new partition. Trial tops route globally with no overflow (run 15): the region adjustments of run 14's trials had wrapped the global router's M4 capacity to 74 million tracks against 1.2 million, and those trials had planned on it. The trials meet hold at the tree with 11,247 hold buffers (the size check counts cells with buffers aside) and with the input-port registers 22 ps ahead of the mean. Setup misses by 85 to 127 ps: `u_main_regs.cfg_unit` runs 300 um to the east column and back to spine node 3's command gate, whose clock comes 317 ps before the launching register's, because the tree builder delays the register tree 220 ps behind the gates. `l1_req_ready` misses by 40 to 55 ps into the L1 request stage, down from 176 ps once its pins and stage moved to the spine's west end.
 - Two findings from the crossing entries stay open: the APB-domain scan chain's ports are timed against `clk`, and `main_up` in the APB domain is a reset-domain crossing that the check does not judge (run 13).
