@@ -388,11 +388,11 @@ The mode constraints differ by corner because the port budgets are set against t
 Open items and estimates
 ------------------------
 
-- No view has been signed off. The last whole sign-off runs are run 10 for the partition and run 11 for the top, and the open checks of each are listed in ``signoff/pending``.
-- The partition of run 14 has not been through a whole sign-off run, and no top has been built on its views. A trial hand-off from run 14's partition and run 11's top needed ``HANDOFF_MIXED=1`` and listed eight differences. The top's GDS holds run 10's partition (1,368,793 elements in its ``rbu_part`` cell against 1,356,827 in run 14's), the top's sign-off judged run 10's abstract and Liberty, and the partition's SDC has changed since its sign-off run of run 10.
+- No view has been signed off. The partition's last whole sign-off run is run 15's (SIGNOFF OPEN on ``rtl`` and ``clocks``), the top's is run 11's, and the open checks of each are listed in ``signoff/pending``.
+- No top has been routed on run 15's partition. A trial hand-off from run 14's partition and run 11's top needed ``HANDOFF_MIXED=1`` and listed eight differences. The top's GDS holds run 10's partition (1,368,793 elements in its ``rbu_part`` cell against 1,356,827 in run 14's), and the top's sign-off judged run 10's abstract and Liberty.
 - The routed top of run 11 was stopped with global-route overflow and 3,097 router violations, so its GDS is not clean.
 - Flat timing (run 11, on run 10's partition) misses setup by 107.8 ps at SS and hold by 118.1 ps at SS and 80.5 ps at FF. The hold misses are the top's port paths.
-- The rebuilt partition misses setup by 10.6 ps and hold by 7.7 ps at FF, and its port registers spread to 62 ps from the mean against 50 ps (run 14).
+- The partition of run 15 meets setup (+8.2 ps) and hold (+4.1 ps), and its port registers lie within 47 ps of the mean, but 3 of its clock pins read 61.3 ps at the typical corner against 60.
 - Every power and drop figure above is an estimate on the abstract SRAM models, and the new top grid's 1.75% is our own analysis, not the sign-off's.
 - The top's extra M8 straps at the partition straps' middles also count in the partition's own drop, so the sum of the two levels counts that stretch twice.
 - The pin order of the top's side edges is still being changed, so pin positions must be taken from the top's GDS of the final run.
