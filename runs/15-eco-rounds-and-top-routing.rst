@@ -123,4 +123,12 @@ With the change synthesis gives 9,738 flops and 49,455 cells (9,734 and 48,992 b
 Not run
 -------
 
-The top was not built again to GDS in this run, and no sign-off run was made at the top. The partition has not been built with the synthesis change above, nor with the memories' own clock buffers, which were tried through the tree stage on run 15's placement (seven memory clock pins, each on a copy of its nearest leaf driver, 3.3 to 26.7 um away).
+The top was built again on run 15's final partition views through global route (no overflow, 11,185 hold buffers at the tree, setup -95.1 ps and hold -72.1 ps after repair and the second global route, on its estimate), and its detailed route was under way when this record was written. Its first pass, 18 minutes on twelve threads, left 18,299 violations, mostly on M2 to M4 in the spine and channels:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   Short                0   2071     86    506      8    801     19    102
+   eolKeepOut           0   3150      0    959      0   1166      0    117
+
+No sign-off run was made at the top. The partition has not been built with the synthesis change above, nor with the memories' own clock buffers, which were tried through the tree stage on run 15's placement (seven memory clock pins, each on a copy of its nearest leaf driver, 3.3 to 26.7 um away).
