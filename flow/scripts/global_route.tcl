@@ -32,13 +32,15 @@ set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 report_routed_timing "global route"
-# The repaired design is routed again in full. Incremental routing of the
-# repaired nets stopped on an underflow of the edge usage (GRT-0229) in
-# run 15.
+# Setup repair keeps every buffer. Taking out 332 hold buffers of the tree
+# stage left 882 hold misses in run 15's trial top, and taking out input
+# buffers left three partition ports bare. The repaired design is routed
+# again in full, since incremental routing of the repaired nets stopped on
+# an underflow of the edge usage (GRT-0229) in run 15.
 if {$route_repair} {
   repair_design {*}$repair_design_args
   {*}$evict_command
-  repair_timing -setup -skip_last_gasp
+  repair_timing -setup -skip_last_gasp -skip_buffer_removal
   repair_hold $hold_margin $hold_buffer_percent $hold_delay_cells
   {*}$evict_command
   detailed_placement {*}$detail_place_args
