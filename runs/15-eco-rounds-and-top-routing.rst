@@ -131,4 +131,4 @@ The top was built again on run 15's final partition views through global route (
    Short                0   2071     86    506      8    801     19    102
    eolKeepOut           0   3150      0    959      0   1166      0    117
 
-No sign-off run was made at the top. The partition has not been built with the synthesis change above, nor with the memories' own clock buffers, which were tried through the tree stage on run 15's placement (seven memory clock pins, each on a copy of its nearest leaf driver, 3.3 to 26.7 um away).
+No sign-off run was made at the top. After this run the partition's global route also keeps every buffer in its repair (commit f911dd8), which no build has used yet. The partition has not been built with the synthesis change above, nor with the memories' own clock buffers, which were tried through the tree stage on run 15's placement (seven memory clock pins, each on a copy of its nearest leaf driver, 3.3 to 26.7 um away).
