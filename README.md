@@ -4,7 +4,7 @@ Mandalgovi-RBU (`rbu_top`) is the deferred-intersection ray bundle unit of one s
 
 ![Routed partition of run 15: the memory columns at the west and east edges, the ray lists and the bundle table at the centre, the pin edge at the top](doc/images/rbu_part_route.png)
 
-The routed top of run 11 is in `doc/images/rbu_top_route.png`, the placed views of both levels in `doc/images/`.
+The routed top of run 16, with the eight partitions, the spine between the rows and the node-fetch bus band over the north row, is in `doc/images/rbu_top_route.png`, and the placed views of both levels are in `doc/images/`.
 
 The design is **not signed off**. The partition's whole `signoff run` on run 15 (files of commit 6a43c53, RTL of 07e9c6e) ends SIGNOFF OPEN: 26 checks pass, among them slack (setup +8.2 ps, hold +4.1 ps), electrical, routing, DRC, LVS, IR (0.82% against 1%) and port skew, and two stay open, `rtl` (71 next states that differ, all through four constant bits that synthesis folded) and `clocks` (3 clock pins at 61.3 ps at the typical corner against 60). The synthesis and clock-tree changes made for those two since (commits 1e01368 and c75bc58), and the partition's global route keeping every buffer in its repair (f911dd8), have not been built. The top has not yet been routed on the new partition: its build on run 15's views had passed global route and stood at 3,233 violations after two detailed-route passes. Its trials on run 14's and run 15's views route globally with no overflow since region adjustments that wrapped the router's capacities were removed, and meet hold at the tree with 11,247 hold buffers, but miss setup by 85 to 127 ps (run 15). Sign-off figures of the top still come from run 11, and `signoff/pending` says for each item which run its figure comes from.
 
