@@ -204,3 +204,14 @@ One row per run of the flow. "Datapath draft" marks the first runs, made with th
      - -
      - -
      - -
+   * - 16 top on run 15's partition
+     - ``rbu_top``
+     - flow of 6a43c53
+     - GDS; sign-off without DRC
+     - -71.1
+     - -5,752.5
+     - -34.1
+     - 0
+     - 0
+     - 38,812
+     - 86.3%

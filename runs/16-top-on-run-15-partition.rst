@@ -1,0 +1,74 @@
+16 Top on the partition of run 15
+=================================
+
+The top was built again from its synthesis to GDS on the final views of run 15's partition, with the flow of commit 6a43c53 on twelve threads: the L1 request pins and stage at the spine's west end, no region adjustments in global route, repair after global route that keeps the tree's hold buffers, input-port leaves ahead of the mean, a hold cap of 45% and a full detailed route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+     - run 16
+   * - clock tree
+     - hold buffers, hold after repair (estimate)
+     - 11,185, -1.1 ps
+   * - global route
+     - overflow
+     - none
+   * - global route
+     - setup / hold after repair and the second route (estimate)
+     - -95.1 / -72.1 ps
+   * - detailed route
+     - violations after each pass
+     - 18,299, 3,233, 2,206, 159, 73, 3, 0
+   * - final, extracted
+     - setup / hold in the flow's report
+     - -71.1 / -34.1 ps
+   * - final
+     - cells with taps, mean insertion at SS / FF
+     - 38,812, 642.4 / 409.7 ps
+
+The detailed route took 70 minutes, and its first pass 18.
+
+Sign-off
+--------
+
+A run of every layout check but DRC (``--only``, so the verdict is partial), and one of DRC alone, on the routed top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 11
+     - run 16
+   * - routing
+     - open, 3,635 router violations
+     - pass
+   * - lvs
+     - open, 168 shorts
+     - pass
+   * - gatesim
+     - open, stopped on partition assertions
+     - pass
+   * - macros, structure, rtl, equiv, crossings, grid, corners, power
+     - open or failed
+     - pass
+   * - slack
+     - setup -72.0 ps, hold -116.3 ps at SS
+     - setup -71.1 ps (338 endpoints), hold -26.7 ps at SS, -34.6 ps at FF (888 endpoints), removal -179 ps in shift at the east reset synchronizer
+   * - clocks
+     - port registers up to 171 ps from the mean
+     - up to 191 ps at SS (364 of 1,361 over 50 ps), clock slew up to 167.8 ps at TT (88 pins)
+   * - electrical
+     - 1,050 pins over the slew limit
+     - 330 pins, worst 0.638 ns at the node-fetch bus repeaters
+   * - IR, an estimate
+     - VDD 5.71%, VSS 5.42%
+     - VDD 2.82%, VSS 2.99%, worst in channel 3 beside the bus band
+
+The setup misses are spine node 2's west queue (count into the entries' data, -71.1 ps) and the ready and valid outputs that the reset synchronizers drive. Most hold misses at FF are partition scan inputs. The bus repeaters' slew and the port skew are the next causes to work at, together with the tree's 642 ps of insertion.
+
+Not run
+-------
+
+The DRC run had not finished when this record was written. Flat timing, the bus, port-skew, IR-sum and other own checks were not run on the rebuilt levels, and no hand-off was written from them.
