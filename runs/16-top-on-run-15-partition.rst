@@ -66,7 +66,7 @@ A run of every layout check but DRC (``--only``, so the verdict is partial), and
      - VDD 5.71%, VSS 5.42%
      - VDD 2.82%, VSS 2.99%, worst in channel 3 beside the bus band
 
-The setup misses are spine node 2's west queue (count into the entries' data, -71.1 ps) and the ready and valid outputs that the reset synchronizers drive. Most hold misses at FF are partition scan inputs. The bus repeaters' slew and the port skew are the next causes to work at, together with the tree's 642 ps of insertion.
+The setup misses are spine node 2's west queue (count into the entries' data, -71.1 ps) and the ready and valid outputs that the reset synchronizers drive. The ten worst hold paths at FF that the check reports are listed in its report; the worst is a partition scan input (scan_in[34] into u_part0). The bus repeaters' slew and the port skew are the next causes to work at, together with the tree's 642 ps of insertion.
 
 Not run
 -------

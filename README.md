@@ -6,7 +6,7 @@ Mandalgovi-RBU (`rbu_top`) is the deferred-intersection ray bundle unit of one s
 
 The routed top of run 16, with the eight partitions, the spine between the rows and the node-fetch bus band over the north row, is in `doc/images/rbu_top_route.png`, and the placed views of both levels are in `doc/images/`.
 
-The design is **not signed off**. The partition's whole `signoff run` on run 15 (files of commit 6a43c53, RTL of 07e9c6e) ends SIGNOFF OPEN: 26 checks pass, among them slack (setup +8.2 ps, hold +4.1 ps), electrical, routing, DRC, LVS, IR (0.82% against 1%) and port skew, and two stay open, `rtl` (71 next states that differ, all through four constant bits that synthesis folded) and `clocks` (3 clock pins at 61.3 ps at the typical corner against 60). The synthesis and clock-tree changes made for those two since (commits 1e01368 and c75bc58), and the partition's global route keeping every buffer in its repair (f911dd8), have not been built. The top has not yet been routed on the new partition: its build on run 15's views had passed global route and stood at 3,233 violations after two detailed-route passes. Its trials on run 14's and run 15's views route globally with no overflow since region adjustments that wrapped the router's capacities were removed, and meet hold at the tree with 11,247 hold buffers, but miss setup by 85 to 127 ps (run 15). Sign-off figures of the top still come from run 11, and `signoff/pending` says for each item which run its figure comes from.
+The design is **not signed off**. The partition's whole `signoff run` on run 15 (files of commit 6a43c53, RTL of 07e9c6e) ends SIGNOFF OPEN: 26 checks pass, among them slack (setup +8.2 ps, hold +4.1 ps), electrical, routing, DRC, LVS, IR (0.82% against 1%) and port skew, and two stay open, `rtl` (71 next states that differ, all through four constant bits that synthesis folded) and `clocks` (3 clock pins at 61.3 ps at the typical corner against 60). The synthesis and clock-tree changes made for those two since (commits 1e01368 and c75bc58), and the partition's global route keeping every buffer in its repair (f911dd8), have not been built. The top was rebuilt on run 15's partition (run 16) to a GDS with no router violation, since region adjustments that wrapped the global router's capacities were removed. In a run of every layout check but DRC, routing, LVS, gatesim, macros, structure and rtl pass at the top, and slack (setup -71.1 ps, hold -34.6 ps at FF), clocks (port registers up to 191 ps from the mean), electrical (330 pins over the slew limit at the bus repeaters) and IR (2.99% against 2%) stay open. `signoff/pending` says for each item which run its figure comes from.
 
 ## Targets and results
 
@@ -15,20 +15,20 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | main clock, partition | 1.0 GHz at SS, hold at FF | setup +8.2 ps at SS, hold +4.1 ps (sign-off, every mode and corner) | 15, sign-off |
-| main clock, top | 1.0 GHz at SS, hold at FF | setup -72.0 ps inside the top (44 endpoints) and -101.2 ps at `l1_req_data`; hold -116.3 ps at SS and -82.2 ps at FF (1,593 and 2,443 endpoints, the port paths) | 11, sign-off |
+| main clock, top | 1.0 GHz at SS, hold at FF | setup -71.1 ps (338 endpoints, spine node 2's west queue) and -24.9 ps at `l1_req_valid`; hold -26.7 ps at SS and -34.6 ps at FF (888 endpoints); removal -179 ps in shift at the east reset synchronizer | 16, sign-off without DRC |
 | flat timing | setup and hold in every mode | func: setup -107.8 ps at SS and +29.2 ps at FF, hold -118.1 ps at SS and -80.5 ps at FF; shift: setup met, hold as in func; the hold misses are the top's port paths | 11, own check |
 | node-fetch latency | 4 cycles, every bit | 4 cycles in RTL simulation (bench `nfbus`); in flat timing every bit passes exactly four registers in stage order and meets setup (+127.8 ps at SS), and the input segment misses hold by up to 118 ps | 11 |
 | lane count | 3 to 6, nearest 28,000 cells a partition | 3 (52,708 cells at four lanes, 47,715 at three) | 01 |
 | partition cells | about 28,000, ceiling 56,000 | 52,601 placed, 45,256 logic cells with buffers and ties aside (48,992 synthesized) | 15, sign-off |
-| top cells | about 14,000, ceiling 28,000 | 28,915 routed, taps and fill aside (20,676 synthesized); over the ceiling by the port paths' hold buffers, which the trial tops of run 14 still cap at 12% of the cells | 11, 14 |
+| top cells | about 14,000, ceiling 28,000 | the size check passes (buffers and ties aside); 38,812 placed with taps, 11,185 of them hold buffers | 16, sign-off |
 | sustained test rate | at least 90% of peak | 92.56% in the steady state, 88.34% over the whole run, with one bundle-table entry per leaf and parked references (99.08% with the alternate entry that broke the specification) | sign-off bench `workload` |
 | SLVT share | at most 25% at each level | 5.55% of the partition's and 4.35% of the top's routed cells | own check |
 | partition utilization | 52% at RTL freeze | the outline is frozen at 159.84 x 128.79 um; 52.46% of it at the floorplan and 58.9% routed | 15 |
 | scan chains | at most 250 flops, one domain | 40 partition chains re-formed by clock leaf after the tree (234 to 250 flops), 32 top chains (longest 230); shift simulation passes through all 352 chains of the unit on run 10's and 11's netlists, and through the 40 chains of run 15's final partition netlist | 10, 11, 15 |
-| static IR drop | 3% in all (1% partition, 2% top) | sign-off: partition VDD 0.77% and VSS 0.82% (3.25% and 1.87% in run 10); top VDD 5.71% in run 11, and the new top grid 1.75% in our own analysis of its PDN database; all rest on the abstract SRAM models and are estimates | 15, 11, 14 |
+| static IR drop | 3% in all (1% partition, 2% top) | sign-off: partition VDD 0.77% and VSS 0.82% (3.25% and 1.87% in run 10); top VDD 2.82% and VSS 2.99% (5.71% and 5.42% in run 11), in channel 3 beside the bus band; all rest on the abstract SRAM models and are estimates | 15, 16 |
 | coverage | 90% of lines and branches | partition 99.8% / 99.3%, top 99.9% / 99.5% | sign-off, RTL of 07e9c6e |
 | mutants | 26 of 30, 14 of 20 in control | partition 26 / 18, top 28 / 15 | sign-off, RTL of 07e9c6e |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN, 26 checks pass, open: rtl and clocks; top: 10 checks pass (bench, coverage and mutants among them) and 10 more, equivalence, rtl, placement, grid, power and corners among them, failed only on pending rows that had nothing under them, since removed; open: slack, clocks, electrical, routing, DRC, LVS, IR, gatesim, crossings, macros, structure and levels | 15, 11 |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN, 26 checks pass, open: rtl and clocks; top, in a run of every layout check but DRC: routing, LVS, gatesim, macros, structure, rtl, equivalence, crossings, grid, corners and power pass, open: slack, clocks, electrical, IR and levels; DRC was still running at landing | 15, 16 |
 
 ## Layout of the repository
 
@@ -88,7 +88,7 @@ Every sign-off miss stands in `signoff/pending` with its figure and the run that
 
 - The partition's `clocks` check finds 3 clock pins at 61.3 ps at the typical corner against 60 (run 15). They are flops of one leaf whose driver is already the largest buffer and whose net also carries the origin memory's clock pin (44 fF). Each memory's clock pin now takes a copy of its leaf's driver (commit c75bc58), which was tried through the tree stage only.
 - The partition's `rtl` check leaves 71 next states differing (run 15). All follow from four bits of `u_fetch_ctrl.last_row` that are only ever written with 1 and that synthesis folds into constants in spite of `keep`. Synthesis now keeps them with a power-up value (commit 1e01368), and the check proves every next state on a synthesized netlist, but the partition has not been built with that change.
-- The top has not been routed on the new partition. Trial tops route globally with no overflow (run 15): the region adjustments of run 14's trials had wrapped the global router's M4 capacity to 74 million tracks against 1.2 million, and those trials had planned on it. The trials meet hold at the tree with 11,247 hold buffers (the size check counts cells with buffers aside) and with the input-port registers 22 ps ahead of the mean. Setup misses by 85 to 127 ps: `u_main_regs.cfg_unit` runs 300 um to the east column and back to spine node 3's command gate, whose clock comes 317 ps before the launching register's, because the tree builder delays the register tree 220 ps behind the gates. `l1_req_ready` misses by 40 to 55 ps into the L1 request stage, down from 176 ps once its pins and stage moved to the spine's west end.
+- The top of run 16 misses setup by 71.1 ps in spine node 2's west queue and hold by up to 34.6 ps at FF, its port registers lie up to 191 ps from the mean (642 ps of insertion, since the tree builder delays the register tree about 220 ps behind the clock gates), 88 clock pins exceed 60 ps at the typical corner, the node-fetch bus repeaters see up to 0.638 ns of slew, and the drop reads 2.99% against 2% beside the bus band in channel 3. The top's tree needs the trunk-and-tap design of the plan. Global route has had no overflow since the region adjustments of run 14's trials, which had wrapped the router's M4 capacity to 74 million tracks against 1.2 million, were removed (run 15). Flat timing, the bus check, port skew and the summed drop were not run on runs 15 and 16.
 - Two findings from the crossing entries stay open: the APB-domain scan chain's ports are timed against `clk`, and `main_up` in the APB domain is a reset-domain crossing that the check does not judge (run 13).
 - The top grid's extra M8 straps at the partition straps' middles follow the sign-off's model, which puts each partition's current at those middles; the same stretch of strap also counts in the partition's own drop, so the sum of the two counts it twice.
 - Mutant survivors that the bench does not catch, each argued by reading only in the design review (Mutants that the bench does not catch): at the partition 16, 18 and 19 (memory wrapper read registers and the table macro's clock edge, whose changes no read sees), 28 (`ref_waiting` stuck at 0, which parked references cover), control 96 (walk order) and 102 (a reset that the idle output masks); at the top 3 and 28, control 93, 95, 96, 98 and 107. Control 107 only delays a test start after a wait, and moves the workload's rate by under 0.1 point, so the bench's 90% rate check cannot see it.
