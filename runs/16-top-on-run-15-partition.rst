@@ -44,6 +44,9 @@ A run of every layout check but DRC (``--only``, so the verdict is partial), and
    * - routing
      - open, 3,635 router violations
      - pass
+   * - drc
+     - open, 16 rules
+     - pass (406 of 2,030 windows, the deck's sample)
    * - lvs
      - open, 168 shorts
      - pass
@@ -71,4 +74,4 @@ The setup misses are spine node 2's west queue (count into the entries' data, -7
 Not run
 -------
 
-The DRC run had not finished when this record was written. Flat timing, the bus, port-skew, IR-sum and other own checks were not run on the rebuilt levels, and no hand-off was written from them.
+Flat timing, the bus, port-skew, IR-sum and other own checks were not run on the rebuilt levels, and no hand-off was written from them.

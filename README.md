@@ -6,7 +6,7 @@ Mandalgovi-RBU (`rbu_top`) is the deferred-intersection ray bundle unit of one s
 
 The routed top of run 16, with the eight partitions, the spine between the rows and the node-fetch bus band over the north row, is in `doc/images/rbu_top_route.png`, and the placed views of both levels are in `doc/images/`.
 
-The design is **not signed off**. The partition's whole `signoff run` on run 15 (files of commit 6a43c53, RTL of 07e9c6e) ends SIGNOFF OPEN: 26 checks pass, among them slack (setup +8.2 ps, hold +4.1 ps), electrical, routing, DRC, LVS, IR (0.82% against 1%) and port skew, and two stay open, `rtl` (71 next states that differ, all through four constant bits that synthesis folded) and `clocks` (3 clock pins at 61.3 ps at the typical corner against 60). The synthesis and clock-tree changes made for those two since (commits 1e01368 and c75bc58), and the partition's global route keeping every buffer in its repair (f911dd8), have not been built. The top was rebuilt on run 15's partition (run 16) to a GDS with no router violation, since region adjustments that wrapped the global router's capacities were removed. In a run of every layout check but DRC, routing, LVS, gatesim, macros, structure and rtl pass at the top, and slack (setup -71.1 ps, hold -34.6 ps at FF), clocks (port registers up to 191 ps from the mean), electrical (330 pins over the slew limit at the bus repeaters) and IR (2.99% against 2%) stay open. `signoff/pending` says for each item which run its figure comes from.
+The design is **not signed off**. The partition's whole `signoff run` on run 15 (files of commit 6a43c53, RTL of 07e9c6e) ends SIGNOFF OPEN: 26 checks pass, among them slack (setup +8.2 ps, hold +4.1 ps), electrical, routing, DRC, LVS, IR (0.82% against 1%) and port skew, and two stay open, `rtl` (71 next states that differ, all through four constant bits that synthesis folded) and `clocks` (3 clock pins at 61.3 ps at the typical corner against 60). The synthesis and clock-tree changes made for those two since (commits 1e01368 and c75bc58), and the partition's global route keeping every buffer in its repair (f911dd8), have not been built. The top was rebuilt on run 15's partition (run 16) to a GDS with no router violation, since region adjustments that wrapped the global router's capacities were removed. In sign-off runs of every layout check, routing, DRC, LVS, gatesim, macros, structure and rtl pass at the top, and slack (setup -71.1 ps, hold -34.6 ps at FF), clocks (port registers up to 191 ps from the mean), electrical (330 pins over the slew limit at the bus repeaters) and IR (2.99% against 2%) stay open. `signoff/pending` says for each item which run its figure comes from.
 
 ## Targets and results
 
@@ -15,7 +15,7 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | main clock, partition | 1.0 GHz at SS, hold at FF | setup +8.2 ps at SS, hold +4.1 ps (sign-off, every mode and corner) | 15, sign-off |
-| main clock, top | 1.0 GHz at SS, hold at FF | setup -71.1 ps (338 endpoints, spine node 2's west queue) and -24.9 ps at `l1_req_valid`; hold -26.7 ps at SS and -34.6 ps at FF (888 endpoints); removal -179 ps in shift at the east reset synchronizer | 16, sign-off without DRC |
+| main clock, top | 1.0 GHz at SS, hold at FF | setup -71.1 ps (338 endpoints, spine node 2's west queue) and -24.9 ps at `l1_req_valid`; hold -26.7 ps at SS and -34.6 ps at FF (888 endpoints); removal -179 ps in shift at the east reset synchronizer | 16, sign-off |
 | flat timing | setup and hold in every mode | func: setup -107.8 ps at SS and +29.2 ps at FF, hold -118.1 ps at SS and -80.5 ps at FF; shift: setup met, hold as in func; the hold misses are the top's port paths | 11, own check |
 | node-fetch latency | 4 cycles, every bit | 4 cycles in RTL simulation (bench `nfbus`); in flat timing every bit passes exactly four registers in stage order and meets setup (+127.8 ps at SS), and the input segment misses hold by up to 118 ps | 11 |
 | lane count | 3 to 6, nearest 28,000 cells a partition | 3 (52,708 cells at four lanes, 47,715 at three) | 01 |
@@ -28,7 +28,7 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 | static IR drop | 3% in all (1% partition, 2% top) | sign-off: partition VDD 0.77% and VSS 0.82% (3.25% and 1.87% in run 10); top VDD 2.82% and VSS 2.99% (5.71% and 5.42% in run 11), in channel 3 beside the bus band; all rest on the abstract SRAM models and are estimates | 15, 16 |
 | coverage | 90% of lines and branches | partition 99.8% / 99.3%, top 99.9% / 99.5% | sign-off, RTL of 07e9c6e |
 | mutants | 26 of 30, 14 of 20 in control | partition 26 / 18, top 28 / 15 | sign-off, RTL of 07e9c6e |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN, 26 checks pass, open: rtl and clocks; top, in a run of every layout check but DRC: routing, LVS, gatesim, macros, structure, rtl, equivalence, crossings, grid, corners and power pass, open: slack, clocks, electrical, IR and levels; DRC was still running at landing | 15, 16 |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN, 26 checks pass, open: rtl and clocks; top, in a run of every layout check but DRC and one of DRC alone: routing, DRC, LVS, gatesim, macros, structure, rtl, equivalence, crossings, grid, corners and power pass, open: slack, clocks, electrical, IR and levels | 15, 16 |
 
 ## Layout of the repository
 
