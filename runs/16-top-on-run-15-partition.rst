@@ -33,7 +33,7 @@ The detailed route took 70 minutes, and its first pass 18.
 Sign-off
 --------
 
-A run of every layout check but DRC (``--only``, so the verdict is partial), and one of DRC alone, on the routed top:
+A run of every layout check but DRC and one of DRC alone (``--only``, so each verdict is partial), on the routed top:
 
 .. list-table::
    :header-rows: 1

@@ -207,7 +207,7 @@ One row per run of the flow. "Datapath draft" marks the first runs, made with th
    * - 16 top on run 15's partition
      - ``rbu_top``
      - flow of 6a43c53
-     - GDS; sign-off without DRC
+     - GDS; sign-off in two runs (DRC alone)
      - -71.1
      - -5,752.5
      - -34.1
