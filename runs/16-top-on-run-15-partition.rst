@@ -71,7 +71,21 @@ A run of every layout check but DRC and one of DRC alone (``--only``, so each ve
 
 The setup misses are spine node 2's west queue (count into the entries' data, -71.1 ps) and the ready and valid outputs that the reset synchronizers drive. The ten worst hold paths at FF that the check reports are listed in its report; the worst is a partition scan input (scan_in[34] into u_part0). The bus repeaters' slew and the port skew are the next causes to work at, together with the tree's 642 ps of insertion.
 
+Own checks
+----------
+
+Flat timing, the bus and port skew ran on the two sign-off runs' netlists and parasitics (``TOP_SIGNOFF`` pointed at the top's run):
+
+.. code-block:: text
+
+   FAIL flat-timing func_SS: setup WNS -95.0 ps, TNS -13408.3 ps, 370 violating endpoints
+   FAIL flat-timing func_FF: hold WNS -37.3 ps, TNS -10984.5 ps, 1556 violating endpoints
+   FAIL flat-timing shift_SS: hold WNS -164.1 ps, TNS -1224.3 ps, 52 violating endpoints
+   PASS bus-latency func_SS: all 257 bits pass exactly 4 registers in u_nf_west u_nf_channel1 u_nf_channel3 u_nf_east
+   FAIL bus-latency func_FF: nf_in_data[0] segment 1 misses hold by 8.1 ps
+   port-skew: FAIL, 6781 failures
+
 Not run
 -------
 
-Flat timing, the bus, port-skew, IR-sum and other own checks were not run on the rebuilt levels, and no hand-off was written from them.
+The SLVT share, utilization, chain-length and IR-sum checks were not run on the rebuilt levels, and no hand-off was written from them.

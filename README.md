@@ -16,8 +16,8 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 | --- | --- | --- | --- |
 | main clock, partition | 1.0 GHz at SS, hold at FF | setup +8.2 ps at SS, hold +4.1 ps (sign-off, every mode and corner) | 15, sign-off |
 | main clock, top | 1.0 GHz at SS, hold at FF | setup -71.1 ps (338 endpoints, spine node 2's west queue) and -24.9 ps at `l1_req_valid`; hold -26.7 ps at SS and -34.6 ps at FF (888 endpoints); removal -179 ps in shift at the east reset synchronizer | 16, sign-off |
-| flat timing | setup and hold in every mode | func: setup -107.8 ps at SS and +29.2 ps at FF, hold -118.1 ps at SS and -80.5 ps at FF; shift: setup met, hold as in func; the hold misses are the top's port paths | 11, own check |
-| node-fetch latency | 4 cycles, every bit | 4 cycles in RTL simulation (bench `nfbus`); in flat timing every bit passes exactly four registers in stage order and meets setup (+127.8 ps at SS), and the input segment misses hold by up to 118 ps | 11 |
+| flat timing | setup and hold in every mode | func: setup -95.0 ps at SS and +154.2 ps at FF, hold -26.7 ps at SS and -37.3 ps at FF (1,556 endpoints); shift: setup met, hold -164.1 ps at SS and -113.6 ps at FF | 15 and 16, own check |
+| node-fetch latency | 4 cycles, every bit | 4 cycles in RTL simulation (bench `nfbus`); in flat timing every bit passes exactly four registers in stage order and meets setup (+17.2 ps at SS), and 36 segment checks of the input segment miss hold at FF by up to 8.1 ps | 15 and 16, own check |
 | lane count | 3 to 6, nearest 28,000 cells a partition | 3 (52,708 cells at four lanes, 47,715 at three) | 01 |
 | partition cells | about 28,000, ceiling 56,000 | 52,601 placed, 45,256 logic cells with buffers and ties aside (48,992 synthesized) | 15, sign-off |
 | top cells | about 14,000, ceiling 28,000 | the size check passes (buffers and ties aside); 38,812 placed with taps, 11,185 of them hold buffers | 16, sign-off |
@@ -88,7 +88,7 @@ Every sign-off miss stands in `signoff/pending` with its figure and the run that
 
 - The partition's `clocks` check finds 3 clock pins at 61.3 ps at the typical corner against 60 (run 15). They are flops of one leaf whose driver is already the largest buffer and whose net also carries the origin memory's clock pin (44 fF). Each memory's clock pin now takes a copy of its leaf's driver (commit c75bc58), which was tried through the tree stage only.
 - The partition's `rtl` check leaves 71 next states differing (run 15). All follow from four bits of `u_fetch_ctrl.last_row` that are only ever written with 1 and that synthesis folds into constants in spite of `keep`. Synthesis now keeps them with a power-up value (commit 1e01368), and the check proves every next state on a synthesized netlist, but the partition has not been built with that change.
-- The top of run 16 misses setup by 71.1 ps in spine node 2's west queue and hold by up to 34.6 ps at FF, its port registers lie up to 191 ps from the mean (642 ps of insertion, since the tree builder delays the register tree about 220 ps behind the clock gates), 88 clock pins exceed 60 ps at the typical corner, the node-fetch bus repeaters see up to 0.638 ns of slew, and the drop reads 2.99% against 2% beside the bus band in channel 3. The top's tree needs the trunk-and-tap design of the plan. Global route has had no overflow since the region adjustments of run 14's trials, which had wrapped the router's M4 capacity to 74 million tracks against 1.2 million, were removed (run 15). Flat timing, the bus check, port skew and the summed drop were not run on runs 15 and 16.
+- The top of run 16 misses setup by 71.1 ps in spine node 2's west queue and hold by up to 34.6 ps at FF, its port registers lie up to 191 ps from the mean (642 ps of insertion, since the tree builder delays the register tree about 220 ps behind the clock gates), 88 clock pins exceed 60 ps at the typical corner, the node-fetch bus repeaters see up to 0.638 ns of slew, and the drop reads 2.99% against 2% beside the bus band in channel 3. The top's tree needs the trunk-and-tap design of the plan. Global route has had no overflow since the region adjustments of run 14's trials, which had wrapped the router's M4 capacity to 74 million tracks against 1.2 million, were removed (run 15). Flat timing on runs 15 and 16 misses setup by 95.0 ps at SS and hold by up to 164.1 ps in shift, the port-skew check finds 4,220 registers outside its 30 ps window at SS, and the two levels' drops add to 3.81% against 3%.
 - Two findings from the crossing entries stay open: the APB-domain scan chain's ports are timed against `clk`, and `main_up` in the APB domain is a reset-domain crossing that the check does not judge (run 13).
 - The top grid's extra M8 straps at the partition straps' middles follow the sign-off's model, which puts each partition's current at those middles; the same stretch of strap also counts in the partition's own drop, so the sum of the two counts it twice.
 - Mutant survivors that the bench does not catch, each argued by reading only in the design review (Mutants that the bench does not catch): at the partition 16, 18 and 19 (memory wrapper read registers and the table macro's clock edge, whose changes no read sees), 28 (`ref_waiting` stuck at 0, which parked references cover), control 96 (walk order) and 102 (a reset that the idle output masks); at the top 3 and 28, control 93, 95, 96, 98 and 107. Control 107 only delays a test start after a wait, and moves the workload's rate by under 0.1 point, so the bench's 90% rate check cannot see it.
