@@ -18,15 +18,31 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
+# ORFS rebuilds synthesis by file date only, and a fresh checkout has new dates
+# on old content. A stamp of the content of the sources, the level's config and
+# its synthesis scripts removes the netlist when that content changes, so that
+# ORFS synthesizes again; an unchanged netlist leaves the later stages as they are.
+# $(call synth_stamp,LEVEL)
+synth_stamp = mkdir -p build/$(1)/stamps && \
+	cat $$(find rtl -name '*.sv' -o -name '*.v' | LC_ALL=C sort) flow/$(1)/config.mk \
+	  $$(ls flow/$(1)/synth*.tcl 2>/dev/null) | sha1sum > build/$(1)/stamps/synth.sha.new && \
+	if ! cmp -s build/$(1)/stamps/synth.sha.new build/$(1)/stamps/synth.sha; then \
+	  echo "synthesis inputs of $(1) changed"; rm -f build/$(1)/1_*.v build/$(1)/1_*.odb build/$(1)/1_*.rtlil; fi
+synth_stamp_done = mv build/$(1)/stamps/synth.sha.new build/$(1)/stamps/synth.sha
+
 .PHONY: synth-part synth-top
 synth-part:
+	@$(call synth_stamp,rbu_part)
 	$(call orfs,rbu_part) synth
+	@$(call synth_stamp_done,rbu_part)
 	cmp -s build/rbu_part/1_2_yosys.v build/rbu_part/1_synth.v || cp build/rbu_part/1_2_yosys.v build/rbu_part/1_synth.v
 	python3 flow/scripts/cell_count.py build/rbu_part/1_synth.v | tee build/rbu_part/reports/cell_count.txt
 
 # The top's netlist is all that synthesis gives until the partition has a LEF, which the database needs.
 synth-top:
+	@$(call synth_stamp,rbu_top)
 	$(call orfs,rbu_top) build/rbu_top/1_2_yosys.v
+	@$(call synth_stamp_done,rbu_top)
 	cmp -s build/rbu_top/1_2_yosys.v build/rbu_top/1_synth.v || cp build/rbu_top/1_2_yosys.v build/rbu_top/1_synth.v
 	python3 flow/scripts/cell_count.py build/rbu_top/1_synth.v | tee build/rbu_top/reports/cell_count.txt
 

@@ -15,21 +15,17 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
 # CLOCK TREE
-# The tree builder builds the top's register tree with clock gates as plain sinks, and each gate
-# moves up the tree by the depth of its own branch. Each partition's clk pin then joins the branch
-# near it whose arrival, with the partition's own insertion, meets the top registers' mean, so that
-# the clock is common to both down to that branch.
+# The trunk and its taps are built here, and the tree builder builds only the trees below each tap's
+# register root and below the clock gates. The taps' registers are then leveled with each other,
+# gated and free branches within a tap, and each tap's partitions with its registers.
 remove_clock_repeaters {clk apb_clk}
 set partition_clocks [detach_block_clocks]
 repair_clock_inverters
+set taps [build_clock_trunk clk $partition_clocks $clock_trunk_buffer $trunk_step]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets {*}$top_tree_args
-if {$lift_top_gates} {
-  lift_gates [collapse_gate_trees $gate_tree_sinks $gate_sizes]
-  split_gate_loads $gate_net_loads
-}
-buffer_clock_port clk $clock_root_buffer
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets \
+  -clk_nets [join [tree_nets $taps apb_clk] " "] {*}$top_tree_args
 
 # The clock is propagated before the estimate, since an estimate of an ideal
 # clock leaves the tree's nets without wires.
@@ -37,17 +33,24 @@ detailed_placement {*}$detail_place_args
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 strengthen_clock_drivers $clock_slew_limit $clock_upsize
+balance_taps $taps $clock_delay_buffer $clock_delay_step slow
 estimate_parasitics -placement
-set partition_insertion [partition_insertion_ps $partition_views/reports/6_final_clock.rpt slow]
-attach_partition_branches $partition_clocks $partition_insertion $partition_clock_bias $partition_branch_reach \
-  $clock_delay_buffer $clock_delay_step slow
+advance_late_subtrees $taps $clock_early_window $input_port_tolerance $input_port_reach slow
 estimate_parasitics -placement
-delay_early_subtrees $clock_early_window $clock_delay_buffer $clock_delay_step slow
+strengthen_clock_drivers $clock_slew_limit $clock_upsize
+equalize_tap_registers $taps $clock_delay_buffer $clock_delay_step slow
+delay_early_subtrees $clock_early_window $clock_delay_buffer $clock_delay_step slow \
+  [lmap tap $taps {[dict get $tap root] getName}]
 estimate_parasitics -placement
 delay_early_port_leaves $clock_port_patterns $clock_port_window $clock_delay_buffer $clock_delay_step slow \
   $input_port_lead
 estimate_parasitics -placement
 advance_input_port_leaves $clock_port_patterns $input_port_lead $input_port_tolerance $input_port_reach slow
+estimate_parasitics -placement
+strengthen_clock_drivers $clock_slew_limit $clock_upsize
+set partition_insertion [partition_insertion_ps $partition_views/reports/6_final_clock.rpt slow]
+balance_tap_registers $taps $partition_insertion $partition_clock_bias $clock_delay_buffer $clock_delay_step slow \
+  3 1
 detailed_placement {*}$detail_place_args
 hold_clock_cells
 
@@ -57,12 +60,22 @@ set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 report_clock_insertion [dict keys $library_corners] $level_dir/reports/4_cts_clock.rpt
+set output [open $level_dir/reports/4_cts_taps.rpt w]
+puts $output "Partition insertion at SS: $partition_insertion ps"
+foreach line [balance_tap_registers $taps $partition_insertion $partition_clock_bias $clock_delay_buffer \
+  $clock_delay_step slow 0] {
+  puts $output $line
+}
+foreach scene [dict keys $library_corners] {
+  puts $output [port_register_spread $clock_port_patterns 30 $scene]
+}
+close $output
 write_db $level_dir/4_1_tree.odb
 
 # REPAIR
 detailed_placement -max_displacement {1000 200}
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -skip_buffer_removal
 repair_hold $hold_margin $hold_buffer_percent $hold_delay_cells
 evict_cells_to_rows $partition_halo
 detailed_placement -max_displacement {1000 200}

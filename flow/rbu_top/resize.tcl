@@ -30,11 +30,33 @@ repeat_bus_in_gap u_nf_channel1 u_nf_channel3 [expr {($x_min + $x_max) / 2}] \
   [expr {$north_bottom + [ord::microns_to_dbu [expr {$corridor_top + $stage_margin}]]}]
 drive_bus_hops u_nf_channel3 u_nf_east
 
+# The drivers of the hops and the repeaters take the largest size of their
+# type. At x8 and x12 the hops reached the repeaters and the next stages with
+# up to 638 ps of slew at SS (run 16).
+set hop_masters {INVx8_ASAP7_75t_R INVx13_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx24_ASAP7_75t_R \
+  BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set upsized 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $hop_masters $master]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || ![$output isDoNotTouch]} continue
+  $inst swapMaster [[ord::get_db] findMaster [dict get $hop_masters $master]]
+  incr upsized
+}
+puts "Hop drivers and repeaters upsized: $upsized"
+
 # REPAIR
 # Repair puts buffers on the straight line of a net, which may cross a
 # partition. They are moved to the nearest row outside it, so the legalizer
 # finds a site close by. The output ports have no slew limit, so a wire from
 # the spine centre to an edge pin is only buffered for its length.
+# PORT BUFFERS
+# Every port meets a buffer of its own before any logic or partition pin, and
+# repair keeps them.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+evict_cells_to_rows $partition_halo
+
 estimate_parasitics -placement
 set start [clock seconds]
 repair_design {*}$repair_design_args
@@ -42,7 +64,7 @@ evict_cells_to_rows $partition_halo
 puts "Repair design: [expr {[clock seconds] - $start}] s"
 estimate_parasitics -placement
 set start [clock seconds]
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -skip_buffer_removal
 evict_cells_to_rows $partition_halo
 puts "Repair timing: [expr {[clock seconds] - $start}] s"
 report_placed_timing "repair"

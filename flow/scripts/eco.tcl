@@ -150,23 +150,52 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 puts "Cells locked through legalization: [llength $locked]"
 check_placement -verbose
 
-# The router keeps every wire whose pins stayed where they were.
+# The router keeps every wire whose pins stayed where they were, except on
+# the cells that abut a changed one. In run 17 the router found no access
+# point on an unchanged flop beside a new cell (DRT-1231) and stopped, and it
+# routes such pins once their wires are gone.
+proc destroy_instance_wires {inst} {
+  set destroyed 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  return $destroyed
+}
+
 set touched 0
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr touched
+  lappend changed $inst
+  incr touched [destroy_instance_wires $inst]
+}
+set reach [ord::microns_to_dbu 0.3]
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} continue
+  dict lappend rows [[$inst getBBox] yMin] $inst
+}
+set neighbours 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  foreach y [list [$box yMin] [expr {[$box yMin] - [$box dy]}] [expr {[$box yMin] + [$box dy]}]] {
+    if {![dict exists $rows $y]} continue
+    foreach other [dict get $rows $y] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] + $reach < [$box xMin] || [$other_box xMin] - $reach > [$box xMax]} continue
+      incr neighbours [destroy_instance_wires $other]
     }
   }
 }
-puts "Nets to route again: $touched"
+puts "Nets to route again: $touched of changed cells, $neighbours beside them"
 global_route -end_incremental -congestion_report_file $level_dir/reports/${eco_output}_congestion.rpt
 
 # DETAILED ROUTE

@@ -3,26 +3,19 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
-set clock_tap_buffer BUFx12f_ASAP7_75t_L
-set partition_branch_reach 150.0        ;# um from a partition's clk pin to the branch it joins
 set clock_delay_buffer BUFx4_ASAP7_75t_L
-set clock_delay_limit 6                  ;# at one tap
 # The partitions' registers are clocked 10 ps after the tap's own. Their
 # outputs into the spine then meet hold at the tap's late leaves, while the
 # spine's inputs to them keep most of their hold slack.
 set partition_clock_bias 10
 set top_tree_args {}
-set lift_top_gates 0
-set gate_tree_sinks 16                  ;# a clock gate of at most this many flops drives them itself
-set gate_sizes {4 ICGx1 8 ICGx2 12 ICGx3 16 ICGx4}
-set gate_lift_reach 60.0                ;# um from a gate to the driver of the net it moves onto
-set trunk_step 60.0                     ;# um between clock repeaters
-set gate_net_loads 6
+set clock_trunk_buffer BUFx24_ASAP7_75t_L
+set trunk_step 100.0                    ;# um between clock repeaters
 set clock_slew_limit 55                 ;# ps at SS on placement estimates, for 60 ps at TT routed
 set clock_upsize {BUFx4 BUFx8 BUFx8 BUFx12f BUFx12f BUFx16f ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5}
 set clock_early_window 30                ;# ps before the mean
-set clock_port_window 15                 ;# ps, for port registers, inside the 30 ps port-skew window
-set clock_port_patterns {l1_* ray_* leaf_* hit_* nf_*}
+set clock_port_window 15                 ;# ps, for port registers, inside the 50 ps port-skew window
+set clock_port_patterns {l1_* ray_* leaf_* hit_* nf_* rst_n}
 set clock_delay_step 20                 ;# ps, one delay buffer at SS
 set input_port_lead 22                  ;# ps ahead of the mean for registers that capture input ports
 set input_port_tolerance 5              ;# ps
@@ -37,6 +30,7 @@ set hold_delay_cells 0
 # to spine node 3 took 280 ps (run 15's trial top). Repair buffers that land
 # on a partition move to the nearest row outside it.
 set repair_design_args {-max_wire_length 150 -slew_margin 20 -cap_margin 10}
+set port_buffer_cell BUFx4_ASAP7_75t_R
 set evict_command [list evict_cells_to_rows $partition_halo]
 set detail_place_args {-max_displacement {1000 200}}
 
