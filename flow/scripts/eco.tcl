@@ -186,7 +186,7 @@ foreach inst [$block getInsts] {
 set neighbours 0
 foreach inst $changed {
   set box [$inst getBBox]
-  foreach y [list [$box yMin] [expr {[$box yMin] - [$box dy]}] [expr {[$box yMin] + [$box dy]}]] {
+  foreach y [list [$box yMin] [expr {[$box yMin] - [$box getDY]}] [expr {[$box yMin] + [$box getDY]}]] {
     if {![dict exists $rows $y]} continue
     foreach other [dict get $rows $y] {
       set other_box [$other getBBox]
