@@ -686,15 +686,15 @@ The port paths of the west and east columns are kept short by the structure of t
 Clocking
 --------
 
-``clk`` enters at the north edge over channel 2. Both levels build their register trees with the flow's tree builder, from clusters of at most 20 sinks within 40 um, buffered with the kit's LVT buffers. The tree builder would give memories and partitions a tree of their own, which reached them well ahead of the registers, so their clock pins are taken off the clock before the tree is built and joined again after.
+``clk`` enters at the north edge over channel 2. Both levels build their register trees with the flow's tree builder, the top below a trunk of its own, from clusters of at most 20 sinks within 40 um, buffered with the kit's LVT buffers. The tree builder would give memories and partitions a tree of their own, which reached them well ahead of the registers, so their clock pins are taken off the clock before the tree is built and joined again after.
 
 Clock gates
 ~~~~~~~~~~~
 
-The tree builder treats a clock gate as a sink with a subtree of its own. It put two or three buffer levels under every gate, even one of eight flops, and then delayed the ungated registers by five buffers to match (run 10). Both levels now build the tree with the gates clustered as plain sinks and change it afterwards:
+The tree builder treats a clock gate as a sink with a subtree of its own. It put two or three buffer levels under every gate, even one of eight flops, and then delayed the ungated registers by five buffers to match (run 10). The partition builds its tree with the gates clustered as plain sinks and changes it afterwards (the top's gates are described with its trunk below):
 
 - A gate of at most 16 flops drives them itself, sized for their number (``ICGx1`` up to 4 flops, ``ICGx2`` up to 8, ``ICGx3`` up to 12, ``ICGx4`` up to 16).
-- Every gate moves up the tree by one level for each level left below it, so that gated and ungated flops are equally deep. At the top a gate moves only onto a net whose driver lies within 60 um of it.
+- Every gate moves up the tree by one level for each level left below it, so that gated and ungated flops are equally deep.
 - Gates that land on one net six or more at a time get copies of the net's driver, each placed among its gates.
 - Clock buffers and gates whose output slew exceeds 55 ps at SS on placement estimates take the next size up, for the 60 ps limit at the typical corner.
 - Clock cells are legalized once and then held, so that hold repair moves nothing of the tree.
@@ -704,12 +704,26 @@ Partition
 
 Each memory's clock pin joins the nearest leaf that drives flip-flops. The scan chains are re-formed from whole clock leaves once the tree is built (``flow/scripts/scan_reorder.tcl``). The leaves are taken in order along the pin edge and cut into the 40 chains at leaf boundaries, each at most 250 flops. A shift hop inside a leaf shares the leaf's driver, so its hold is met by the flop's own clock-to-output, and only the hops between leaves need hold buffers.
 
-The insertion target comes from the hold budget at the partition ports. With 5% OCV on both sides, a port's hold check carries about 5% of the tree that the launching and capturing registers do not share. The top joins each partition's ``clk`` pin to a branch of its own tree (below), so the unshared tree is the partition's insertion plus the top's registers below that branch. We allow the top one hold buffer of about 25 ps at SS on each port path, which bounds the unshared tree at 500 ps and the partition's mean insertion at 250 ps at SS.
+The insertion target comes from the hold budget at the partition ports. With 5% OCV on both sides, a port's hold check carries about 5% of the tree that the launching and capturing registers do not share. The top drives each partition's ``clk`` pin from its column's tap (below), and the top's registers at that tap are balanced to the partition's registers, so the unshared tree is twice the partition's insertion. We allow the top one hold buffer of about 25 ps at SS on each port path, which bounds the unshared tree at 500 ps and the partition's mean insertion at 250 ps at SS.
 
 Top
 ~~~
 
-The top's register tree is built as above. A buffer next to the clock pin, with repeaters every 60 um, drives the tree's root at the spine centre. Each partition's ``clk`` pin then joins the net of the ungated tree, within 150 um of the pin, whose arrival plus the partition's own insertion comes closest to the top registers' mean plus a bias of 10 ps, and delay buffers ahead of the pin make up the rest. The clock is therefore common to a partition and the top's registers down to that branch. Subtrees whose registers all reach the clock more than 30 ps ahead of the top's mean get delay buffers at their root, one for each 20 ps.
+The top's clock is a trunk with six taps, and the tree builder builds only what lies below each tap.
+
+- A buffer next to the clock pin and repeaters every 100 um (``BUFx24``) bring the clock down channel 2 to the spine centre.
+- From there one line of repeaters runs along the spine to each tap: one at each partition column's centre, under the two ``clk`` pins, and one in each edge column. Delay buffers ahead of the nearer taps make up the shorter lines.
+- A tap drives two buffers: one for its column's two partition ``clk`` pins and one for the root of the top's sinks nearest to the tap in x. A clock gate counts at the centre of its registers and is moved there first, since placement leaves some gates far from their registers.
+- The tree builder builds the tree below each tap's root and below every clock gate (``clock_tree_synthesis -clk_nets``), and the trunk is left as built.
+
+The sink groups are then leveled in this order, each step on placement estimates at SS.
+
+1. A gate or leaf whose registers come more than 30 ps after the mean takes its clock from a net further up its tap's tree.
+2. Each tap's root gets delay buffers until its registers' mean meets the latest tap's.
+3. Subtrees more than 30 ps ahead of the mean get delay buffers at their root, one for each 20 ps, and the port registers are held within 15 ps of the mean, the registers that capture input ports 22 ps ahead of it. Gates and leaves still more than 15 ps late move up once more.
+4. Each tap's partition driver gets delay buffers ahead of it until the partition's registers, its view's insertion after the pin, meet the tap's registers plus a bias of 10 ps. A buffer is added only for each whole 20 ps that is missing, so the partitions never come late.
+
+The targets of the sink groups are therefore one figure, the mean of the top's registers, which every tap's registers and every partition's registers meet. The stage writes each tap's figures to ``reports/4_cts_taps.rpt`` with the port registers' spread at each corner.
 
 Timing reads the tree with the clock propagated before the parasitics are estimated. With the clock still ideal, the estimate leaves the tree's nets without wires, and run 10's tree then read 222 ps against 297 ps in extraction (311 ps with the wires).
 

@@ -47,10 +47,15 @@ delay_early_port_leaves $clock_port_patterns $clock_port_window $clock_delay_buf
 estimate_parasitics -placement
 advance_input_port_leaves $clock_port_patterns $input_port_lead $input_port_tolerance $input_port_reach slow
 estimate_parasitics -placement
+advance_late_subtrees $taps $clock_port_window $input_port_tolerance $input_port_reach slow
+estimate_parasitics -placement
+delay_early_port_leaves $clock_port_patterns $clock_port_window $clock_delay_buffer $clock_delay_step slow \
+  $input_port_lead
+estimate_parasitics -placement
 strengthen_clock_drivers $clock_slew_limit $clock_upsize
 set partition_insertion [partition_insertion_ps $partition_views/reports/6_final_clock.rpt slow]
 balance_tap_registers $taps $partition_insertion $partition_clock_bias $clock_delay_buffer $clock_delay_step slow \
-  3 1
+  8 1
 detailed_placement {*}$detail_place_args
 hold_clock_cells
 

@@ -186,7 +186,7 @@ proc delay_early_port_leaves {port_patterns window delay_buffer step scene {inpu
     set loads [list $input]
     lassign [$input getAvgXY] found x y
     for {set buffer 0} {$buffer < $count} {incr buffer} {
-      set inserted [clock_buffer_ahead $net $loads $delay_buffer $x $y clock_port_early_$delayed]
+      set inserted [clock_buffer_ahead $net $loads $delay_buffer $x $y clock_port_early_[incr ::clock_delay_serial]]
       set loads [list [$inserted findITerm A]]
       incr delayed
     }
@@ -285,7 +285,8 @@ proc spine_centre_y {} {
   return [expr {([tcl::mathfunc::max {*}$south] + [tcl::mathfunc::min {*}$north]) / 2}]
 }
 
-# Tap positions: the x of each column's partition clk pins, and the middle of each edge column
+# Tap positions: the x of each column's partition clk pins, and the spine's ends next to the edge
+# columns, which are too full for the tap's buffers
 proc clock_tap_xs {detached} {
   set block [ord::get_db_block]
   set xs {}
@@ -298,9 +299,9 @@ proc clock_tap_xs {detached} {
     lappend west [[$inst getBBox] xMin]
     lappend east [[$inst getBBox] xMax]
   }
-  set die [$block getDieArea]
-  lappend xs [expr {([$die xMin] + [tcl::mathfunc::min {*}$west]) / 2}]
-  lappend xs [expr {([$die xMax] + [tcl::mathfunc::max {*}$east]) / 2}]
+  set inset [ord::microns_to_dbu 8.0]
+  lappend xs [expr {[tcl::mathfunc::min {*}$west] + $inset}]
+  lappend xs [expr {[tcl::mathfunc::max {*}$east] - $inset}]
   return [lsort -integer $xs]
 }
 
@@ -354,12 +355,18 @@ proc build_clock_trunk {port_name detached master step} {
     foreach entry $detached {
       lassign [[lindex $entry 0] getAvgXY] found pin_x_part pin_y_part
       if {$pin_x_part == $x} {
-        [lindex $entry 0] connect $tap_net
         lappend pins [lindex $entry 0]
       }
     }
+    # The partitions have a driver of their own, so that delay buffers ahead of it leave their pins'
+    # slew as it is.
+    set partition_driver {}
+    if {[llength $pins]} {
+      set partition_driver [clock_buffer_ahead $tap_net $pins $master $x $centre_y clock_tap${index}_partitions]
+    }
     set root [clock_buffer_ahead $tap_net {} $master $x $centre_y clock_tap${index}_registers]
-    lappend taps [dict create x $x buffer $tap net $tap_net root [[$root findITerm Y] getNet] partitions $pins]
+    lappend taps [dict create x $x buffer $tap net $tap_net root [[$root findITerm Y] getNet] partitions $pins \
+      partition_driver $partition_driver]
     incr index
   }
 
@@ -449,7 +456,7 @@ proc pin_arrival_ps {iterm scene} {
 # Delay buffers at the input of each tap that is reached early, so that all taps are reached together
 proc balance_taps {taps delay_buffer step scene} {
   set inserted 0
-  for {set round 0} {$round < 2} {incr round} {
+  for {set round 0} {$round < 8} {incr round} {
     estimate_parasitics -placement
     sta::find_timing
     set arrivals {}
@@ -459,7 +466,7 @@ proc balance_taps {taps delay_buffer step scene} {
     set latest [tcl::mathfunc::max {*}$arrivals]
     set changed 0
     foreach tap $taps arrival $arrivals {
-      set count [expr {int(($latest - $arrival) / $step + 0.25)}]
+      set count [expr {min(1, int(($latest - $arrival) / $step + 0.25))}]
       if {$count <= 0} continue
       set input [[dict get $tap buffer] findITerm A]
       lassign [[dict get $tap buffer] getLocation] x y
@@ -481,7 +488,7 @@ proc balance_taps {taps delay_buffer step scene} {
 # same mean.
 proc equalize_tap_registers {taps delay_buffer step scene} {
   set inserted 0
-  for {set round 0} {$round < 2} {incr round} {
+  for {set round 0} {$round < 8} {incr round} {
     estimate_parasitics -placement
     sta::find_timing
     set means {}
@@ -494,7 +501,7 @@ proc equalize_tap_registers {taps delay_buffer step scene} {
     set latest [tcl::mathfunc::max {*}$means]
     set changed 0
     foreach tap $taps mean $means {
-      set count [expr {int(($latest - $mean) / $step + 0.25)}]
+      set count [expr {min(1, int(($latest - $mean) / $step + 0.25))}]
       if {$count <= 0} continue
       set net [dict get $tap root]
       set loads {}
@@ -521,7 +528,7 @@ proc equalize_tap_registers {taps delay_buffer step scene} {
 # partitions get them ahead of their clk pins. The edge columns have no partition, and their
 # registers are brought to the mean of all. With rounds 0 it only reports, and with partitions_only
 # only the partitions move.
-proc balance_tap_registers {taps insertion bias delay_buffer step scene {rounds 3} {partitions_only 0}} {
+proc balance_tap_registers {taps insertion bias delay_buffer step scene {rounds 8} {partitions_only 0}} {
   set inserted 0
   for {set round 0} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
@@ -546,7 +553,7 @@ proc balance_tap_registers {taps insertion bias delay_buffer step scene {rounds 
         set arrivals [lmap pin $partitions {pin_arrival_ps $pin $scene}]
         set pin_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
         set partition_registers [expr {$pin_arrival + $insertion}]
-        set count [expr {int(round(($mean + $bias - $partition_registers) / $step))}]
+        set count [expr {min(1, int(floor(($mean + $bias - $partition_registers) / $step)))}]
         lappend lines [format "tap at x %.1f um: %d top registers at %.1f ps, partition clk pins at %.1f ps, partition registers at %.1f ps" \
           [ord::dbu_to_microns [dict get $tap x]] $registers $mean $pin_arrival $partition_registers]
       } else {
@@ -558,7 +565,7 @@ proc balance_tap_registers {taps insertion bias delay_buffer step scene {rounds 
       if {$round == $rounds || ($partitions_only && $count < 0)} { set count 0 }
       lassign [[dict get $tap buffer] getLocation] x y
       if {$count > 0} {
-        set loads $partitions
+        set loads [list [[dict get $tap partition_driver] findITerm A]]
         for {set index 0} {$index < $count} {incr index} {
           set buffer [clock_buffer_ahead [[lindex $loads 0] getNet] $loads $delay_buffer $x $y \
             clock_partition_delay_[incr ::clock_delay_serial]]
@@ -619,8 +626,8 @@ proc port_register_spread {port_patterns window scene} {
 }
 
 # A clock gate or a leaf whose registers come more than window ps after the mean takes its clock
-# from a net further up its tap's tree, as far as the arrivals allow, and a leaf as far as reach
-# allows too. Gates go first, since
+# from a net further up its tap's tree, as far as the arrivals allow without bringing any of its
+# registers more than window ps ahead of the mean, and a leaf as far as reach allows too. Gates go first, since
 # a gate moved up takes its leaves with it. Nothing moves above a tap's register root.
 proc advance_late_subtrees {taps window tolerance reach scene} {
   set block [ord::get_db_block]
@@ -658,14 +665,19 @@ proc advance_late_subtrees {taps window tolerance reach scene} {
       if {![llength $pins]} continue
       set sum 0.0
       set count 0
+      set earliest {}
       foreach pin $pins {
         if {[catch {pin_arrival_ps $pin $scene} time]} continue
         set sum [expr {$sum + $time}]
         incr count
+        if {$earliest eq {} || $time < $earliest} { set earliest $time }
       }
       if {$count == 0} continue
       set wanted [expr {$sum / $count - $mean}]
       if {$wanted <= $window} continue
+      # No register below it may come more than window ps ahead of the mean
+      set allowed [expr {min($wanted + $tolerance, $earliest - $mean + $window)}]
+      if {$allowed <= 0} continue
       set here [pin_arrival_ps $input $scene]
       lassign [$inst getLocation] gate_x gate_y
       set best NULL
@@ -683,7 +695,7 @@ proc advance_late_subtrees {taps window tolerance reach scene} {
         lassign [[$driver getInst] getLocation] x y
         if {$kind eq "leaf" && abs($x - $gate_x) + abs($y - $gate_y) > $reach_dbu} break
         set gain [expr {$here - [pin_arrival_ps $driver_input $scene]}]
-        if {$gain > $wanted + $tolerance} break
+        if {$gain > $allowed} break
         set best $candidate_net
         set upper $candidate_net
       }
