@@ -130,7 +130,7 @@ The partition's tree is its own, and its mean insertion from the ``clk`` pin to 
      - 384.3 ps
      - 11
 
-The top's tree is built by the flow's tree builder. A buffer next to the ``clk`` pin, with repeaters every 60 um, drives its root at the spine centre. Each partition's ``clk`` pin then joins the net of the ungated tree, within 150 um of the pin, whose arrival plus the partition's mean insertion at SS lands closest to the top registers' mean plus 10 ps. Delay buffers (``BUFx4``, about 20 ps each at SS) ahead of the pin make up the rest. The top reads the insertion from the partition's clock report, so a partition with a new tree needs the top's tree built again. The clock is common to a partition and the top's registers down to the branch that the partition joins.
+The top's clock is a trunk with six taps. A buffer next to the ``clk`` pin and repeaters every 100 um bring it down channel 2 to the spine centre, and one line of repeaters runs from there to each tap: one at each partition column's centre and one at each end of the spine. A tap drives its column's two partition ``clk`` pins through a buffer of their own and the root of the top's registers nearest to it, whose tree the flow's tree builder builds. The taps' registers are leveled with each other, and each column's partitions get delay buffers (``BUFx4``, about 20 ps each at SS) ahead of their driver until their registers, the partition's mean insertion after the pin, meet the tap's registers plus 10 ps. The top reads the insertion from the partition's clock report, so a partition with a new tree needs the top's tree built again. The clock is common to a partition and the top's registers down to the column's tap. The stage reports each tap's figures in ``build/rbu_top/reports/4_cts_taps.rpt``.
 
 Resets
 ------

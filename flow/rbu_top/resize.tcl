@@ -30,9 +30,11 @@ repeat_bus_in_gap u_nf_channel1 u_nf_channel3 [expr {($x_min + $x_max) / 2}] \
   [expr {$north_bottom + [ord::microns_to_dbu [expr {$corridor_top + $stage_margin}]]}]
 drive_bus_hops u_nf_channel3 u_nf_east
 
-# The drivers of the hops and the repeaters take the largest size of their
-# type. At x8 and x12 the hops reached the repeaters and the next stages with
-# up to 638 ps of slew at SS (run 16).
+# The hops that cross two partitions, from channel 1 to channel 3, take the
+# largest driver and repeater of their type. At x8 and x12 they reached the
+# repeaters with up to 638 ps of slew at SS (run 16). The west stage keeps its
+# x8 drivers, since larger ones beside its port pins overflowed the column's
+# global route at the bus band (run 18).
 set hop_masters {INVx8_ASAP7_75t_R INVx13_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx24_ASAP7_75t_R \
   BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set upsized 0
@@ -41,6 +43,8 @@ foreach inst [$block getInsts] {
   if {![dict exists $hop_masters $master]} continue
   set output [[$inst findITerm Y] getNet]
   if {$output eq "NULL" || ![$output isDoNotTouch]} continue
+  set group [$inst getGroup]
+  if {![string match bus_repeater* [$inst getName]] && ($group eq "NULL" || [$group getName] ne "u_nf_channel1")} continue
   $inst swapMaster [[ord::get_db] findMaster [dict get $hop_masters $master]]
   incr upsized
 }
@@ -51,12 +55,6 @@ puts "Hop drivers and repeaters upsized: $upsized"
 # partition. They are moved to the nearest row outside it, so the legalizer
 # finds a site close by. The output ports have no slew limit, so a wire from
 # the spine centre to an edge pin is only buffered for its length.
-# PORT BUFFERS
-# Every port meets a buffer of its own before any logic or partition pin, and
-# repair keeps them.
-buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
-evict_cells_to_rows $partition_halo
-
 estimate_parasitics -placement
 set start [clock seconds]
 repair_design {*}$repair_design_args

@@ -83,20 +83,10 @@ set_dont_use $dont_use_cells
 source $::env(PLATFORM_DIR)/setRC.tcl
 report_routed_timing "routing"
 
-# PLACEMENT AND CONNECTIONS BEFORE THE EDITS
-proc net_pins {net} {
-  return [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
-}
-
+# PLACEMENT BEFORE THE EDITS
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
 }
 
 # CLOCK LEAVES
@@ -160,90 +150,23 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 puts "Cells locked through legalization: [llength $locked]"
 check_placement -verbose
 
-# The router keeps every wire whose pins stayed where they were and whose net
-# kept its pins. Repair moves pins between nets without moving their cells,
-# and in run 17 the router stopped on such a pin of an unchanged flop, whose
-# old net's wire still ran to it (DRT-1231).
-proc destroy_instance_wires {inst} {
-  set destroyed 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  return $destroyed
-}
-
-set touched 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  incr touched [destroy_instance_wires $inst]
-}
-set reconnected 0
+# Every signal wire is taken out, and the detailed route starts again from the
+# guides. Routing only the changed nets stopped in run 17 on pins of unchanged
+# flops that it found no access point for (DRT-1231), and retries around them
+# left 1,649 violations that the router did not clear.
+set destroyed 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-  set name [$net getName]
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
-  odb::dbWire_destroy [$net getWire]
-  incr reconnected
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
 }
-puts "Nets to route again: $touched on changed cells, $reconnected with pins changed"
+puts "Nets to route again: $destroyed"
 global_route -end_incremental -congestion_report_file $level_dir/reports/${eco_output}_congestion.rpt
 
 # DETAILED ROUTE
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-# The router can still stop on a pin of an unchanged cell that it finds no
-# access point for (DRT-1231, in run 17 the scan enable of a flop whose
-# neighbours were all unchanged). The wires of every net on the cells within
-# 5 um of it are then taken out and the route runs again, and after two such
-# tries every wire is taken out and the route starts from the guides.
-proc destroy_wires_near {inst reach} {
-  set box [$inst getBBox]
-  set destroyed 0
-  foreach other [[ord::get_db_block] getInsts] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach ||
-        [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} continue
-    if {[[$other getMaster] isBlock]} continue
-    incr destroyed [destroy_instance_wires $other]
-  }
-  return $destroyed
-}
-
-for {set attempt 0} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $level_dir/reports/${eco_output}_drc.rpt -verbose 1 {*}$detail_route_args} message]
-  set route_output [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_output]
-  if {![llength $pins] || $attempt >= 3} {
-    error "detailed route failed: $message"
-  }
-  if {$attempt < 2} {
-    set destroyed 0
-    foreach {match pin} $pins {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL"} { error "detailed route failed on $pin, which is not in the database" }
-      incr destroyed [destroy_wires_near $inst [ord::microns_to_dbu 5.0]]
-    }
-    puts "Detailed route stopped on [expr {[llength $pins] / 2}] pins without access; $destroyed nets around them to route again"
-  } else {
-    set destroyed 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-      }
-    }
-    puts "Detailed route stopped again; all $destroyed wires taken out, the route starts from the guides"
-  }
-}
+detailed_route -output_drc $level_dir/reports/${eco_output}_drc.rpt -verbose 1 {*}$detail_route_args
 if {![design_is_routed]} {
   error "nets are left unrouted after the ECO"
 }

@@ -30,7 +30,6 @@ set hold_delay_cells 0
 # to spine node 3 took 280 ps (run 15's trial top). Repair buffers that land
 # on a partition move to the nearest row outside it.
 set repair_design_args {-max_wire_length 150 -slew_margin 20 -cap_margin 10}
-set port_buffer_cell BUFx4_ASAP7_75t_R
 set evict_command [list evict_cells_to_rows $partition_halo]
 set detail_place_args {-max_displacement {1000 200}}
 
