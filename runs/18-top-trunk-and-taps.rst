@@ -30,23 +30,25 @@ The trials ran the tree stage alone on run 16's placement (build folder ``ttop17
      - late gates and leaves move up the tree; taps' registers leveled with each other
      - mean 579 ps, port registers 546 to 617 ps (mean 579), 5,812 hold buffers, hold met after repair
 
-On the placement of this run (port buffers and the largest hop drivers, which moved cells), trial 5's settings put the partitions 65 to 90 ps after their tap's registers: each delay buffer was counted at 20 ps but cost 25 to 57 ps where legalization spread the chain, and several were added at once. The delay buffers now go in one a round with the arrivals measured again, the partitions get a driver of their own so that the buffers ahead of it leave their pins' slew alone, and the edge taps stand at the spine's ends, since the edge columns were too full for their buffers. A second move of late gates then put the east column's ray gate at its tap's root, 116 ps early, because its 240 registers span the column's height; a gate or leaf now moves up only as far as its earliest register allows.
+On this run's first placement, which had buffers at every port and the largest hop drivers, trial 5's settings put the partitions 65 to 90 ps after their tap's registers: each delay buffer was counted at 20 ps but cost 25 to 57 ps where legalization spread the chain, and several were added at once. The delay buffers now go in one a round with the arrivals measured again, the partitions get a driver of their own so that the buffers ahead of it leave their pins' slew alone, and the edge taps stand at the spine's ends, since the edge columns were too full for their buffers. A second move of late gates then put the east column's ray gate at its tap's root, 116 ps early, because its 240 registers span the column's height; a gate or leaf now moves up only as far as its earliest register allows.
 
 Tree stage of run 18
 --------------------
+
+The buffers at every port overflowed the west column's global route at the bus band (1,023 overflow after five iterations of a trial global route), so the placement was made again without them, and with the largest drivers only on the hops from channel 1, which left 15. The figures are from that placement.
 
 From ``reports/4_cts_taps.rpt`` (estimates at SS on placement, partition insertion 221.4 ps from run 15's view):
 
 .. code-block:: text
 
-   tap at x 20.0 um: 677 top registers at 623.6 ps, mean of all 628.3 ps
-   tap at x 91.9 um: 858 top registers at 606.6 ps, partition clk pins at 391.9 ps, partition registers at 613.3 ps
+   tap at x 20.0 um: 677 top registers at 623.7 ps, mean of all 628.4 ps
+   tap at x 91.9 um: 858 top registers at 606.1 ps, partition clk pins at 391.9 ps, partition registers at 613.3 ps
    tap at x 263.7 um: 1541 top registers at 630.6 ps, partition clk pins at 419.1 ps, partition registers at 640.5 ps
-   tap at x 435.5 um: 2059 top registers at 632.0 ps, partition clk pins at 418.3 ps, partition registers at 639.7 ps
-   tap at x 607.3 um: 459 top registers at 632.4 ps, partition clk pins at 415.5 ps, partition registers at 636.9 ps
-   tap at x 679.2 um: 1582 top registers at 633.9 ps, mean of all 628.3 ps
-   slow: 1931 port registers from 595.9 to 654.4 ps, mean of all registers 628.1 ps, 63 outside 30 ps
-   fast: 1931 port registers from 370.0 to 428.1 ps, mean of all registers 396.7 ps, 14 outside 30 ps
+   tap at x 435.5 um: 2059 top registers at 633.1 ps, partition clk pins at 418.3 ps, partition registers at 639.7 ps
+   tap at x 607.3 um: 459 top registers at 631.7 ps, partition clk pins at 415.5 ps, partition registers at 636.9 ps
+   tap at x 679.2 um: 1582 top registers at 633.2 ps, mean of all 628.4 ps
+   slow: 1931 port registers from 596.6 to 654.4 ps, mean of all registers 628.2 ps, 56 outside 30 ps
+   fast: 1931 port registers from 371.7 to 435.4 ps, mean of all registers 396.7 ps, 39 outside 30 ps
 
 .. list-table::
    :header-rows: 1
@@ -56,12 +58,12 @@ From ``reports/4_cts_taps.rpt`` (estimates at SS on placement, partition inserti
      - run 18, tree stage
    * - mean insertion at SS / FF
      - 642.1 / 407.6 ps
-     - 628.1 / 396.7 ps
-   * - port registers from the mean at SS
-     - -39 to +115 ps (run 15's trial)
-     - -32 to +26 ps
+     - 628.2 / 396.7 ps
+   * - port registers from the mean at SS / FF
+     - -39 to +115 ps at SS (run 15's trial)
+     - -32 to +26 ps / -25 to +39 ps
    * - hold buffers after the tree
      - 11,185
-     - 4,055
+     - 773
 
 The insertion fell little: the trunk reaches the taps at about 350 ps, of which the lines along the spine take 220 ps, and the partitions need their 221 ps below the tap, so the top's registers cannot come much before 570 ps at SS with this pin position. What the trunk gained is the structure: the partitions and the top's registers share the clock down to their column's tap and meet within 10 ps there, and the port registers lie inside the window at both corners.
