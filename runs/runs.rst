@@ -215,3 +215,26 @@ One row per run of the flow. "Datapath draft" marks the first runs, made with th
      - 0
      - 38,812
      - 86.3%
+   * - 17 partition rebuilt
+     - ``rbu_part``
+     - flow of 316647c
+     - GDS, views and sign-off
+     - +6.5
+     - 0.0
+     - +2.8
+     - 0
+     - 0
+     - 52,000
+     - 58.8%
+   * - 18 top, trunk and taps
+     - ``rbu_top``, run 15's partition views
+     - flow of 985dfb7
+     - clock tree and global route; detailed route still running at this record
+     - -132.8
+     - -1,631.1
+     - -19.8
+     - 15 after five trial iterations, then none
+     - -
+     - -
+     - -
+
