@@ -121,14 +121,14 @@ The partition's tree is its own, and its mean insertion from the ``clk`` pin to 
      - SS
      - FF
      - run
-   * - partition mean insertion in its sign-off run
-     - 221.4 ps
-     - 132.9 ps
-     - 15
-   * - mean clock arrival at the top's registers, from the ``clk`` port
-     - 607.7 ps
-     - 384.3 ps
-     - 11
+   * - partition mean insertion in its final stage
+     - 219.5 ps
+     - 131.6 ps
+     - 17
+   * - mean clock arrival at the top's registers, from the ``clk`` port, at the tree stage (estimate)
+     - 628.2 ps
+     - 396.7 ps
+     - 18
 
 The top's clock is a trunk with six taps. A buffer next to the ``clk`` pin and repeaters every 100 um bring it down channel 2 to the spine centre, and one line of repeaters runs from there to each tap: one at each partition column's centre and one at each end of the spine. A tap drives its column's two partition ``clk`` pins through a buffer of their own and the root of the top's registers nearest to it, whose tree the flow's tree builder builds. The taps' registers are leveled with each other, and each column's partitions get delay buffers (``BUFx4``, about 20 ps each at SS) ahead of their driver until their registers, the partition's mean insertion after the pin, meet the tap's registers plus 10 ps. The top reads the insertion from the partition's clock report, so a partition with a new tree needs the top's tree built again. The clock is common to a partition and the top's registers down to the column's tap. The stage reports each tap's figures in ``build/rbu_top/reports/4_cts_taps.rpt``.
 
@@ -388,12 +388,10 @@ The mode constraints differ by corner because the port budgets are set against t
 Open items and estimates
 ------------------------
 
-- No view has been signed off. The partition's last whole sign-off run is run 15's (SIGNOFF OPEN on ``rtl`` and ``clocks``), the top's is run 11's, and the open checks of each are listed in ``signoff/pending``.
-- No top has been routed on run 15's partition. A trial hand-off from run 14's partition and run 11's top needed ``HANDOFF_MIXED=1`` and listed eight differences. The top's GDS holds run 10's partition (1,368,793 elements in its ``rbu_part`` cell against 1,356,827 in run 14's), and the top's sign-off judged run 10's abstract and Liberty.
-- The routed top of run 11 was stopped with global-route overflow and 3,097 router violations, so its GDS is not clean.
-- Flat timing (run 11, on run 10's partition) misses setup by 107.8 ps at SS and hold by 118.1 ps at SS and 80.5 ps at FF. The hold misses are the top's port paths.
-- The partition of run 15 meets setup (+8.2 ps) and hold (+4.1 ps), and its port registers lie within 47 ps of the mean, but 3 of its clock pins read 61.3 ps at the typical corner against 60.
-- Every power and drop figure above is an estimate on the abstract SRAM models, and the new top grid's 1.75% is our own analysis, not the sign-off's.
+- No view has been signed off. The partition's last whole sign-off run is run 17's, whose only failing check that is not a stale pending row is ``electrical`` (6 pins over the slew limit at SS and 19 at FF). The top's last sign-off runs are run 16's, and the open checks of each level are listed in ``signoff/pending``.
+- The top of run 18, with the trunk and taps described above, was placed on run 15's partition views. Run 17's abstract is the same, line for line, and its insertion (219.5 ps at SS) is within 2 ps of the 221.4 ps that the top's tree was balanced to. Run 18 has not been routed to the end.
+- The top's GDS of run 16 holds run 15's partition; a hand-off made now would pair it with run 17's partition views.
+- Flat timing (runs 15 and 16) misses setup by 95.0 ps at SS and hold by up to 164.1 ps in shift.
+- Every power and drop figure above is an estimate on the abstract SRAM models.
 - The top's extra M8 straps at the partition straps' middles also count in the partition's own drop, so the sum of the two levels counts that stretch twice.
-- The pin order of the top's side edges is still being changed, so pin positions must be taken from the top's GDS of the final run.
 - The hand-off has no abstract and no timing view of the top itself, only its GDS, netlist, parasitics and constraints.
