@@ -67,3 +67,20 @@ From ``reports/4_cts_taps.rpt`` (estimates at SS on placement, partition inserti
      - 773
 
 The insertion fell little: the trunk reaches the taps at about 350 ps, of which the lines along the spine take 220 ps, and the partitions need their 221 ps below the tap, so the top's registers cannot come much before 570 ps at SS with this pin position. What the trunk gained is the structure: the partitions and the top's registers share the clock down to their column's tap and meet within 10 ps there, and the port registers lie inside the window at both corners.
+
+Route
+-----
+
+Global route had no overflow. Its repair left setup at -132.8 ps and hold at -19.8 ps (estimates). Detailed route on ten threads went 17,973, 3,396, 2,644, 41, 39, 10, 10 and 0 violations in 86 minutes. The final stage's own extraction reads:
+
+.. code-block:: text
+
+   After extraction: setup worst -166.8 ps, total -4979.7 ps; hold worst -41.1 ps, total -1609.9 ps
+   slow mean_insertion_ps 677.5
+   fast mean_insertion_ps 440.1
+       -166.8  nf_in_data[175]  u_nf_west.out_data[175]$_DFF_P_/D
+        -66.0  l1_req_ready  u_l1_request_port.l1_req_data[35]$_DFFE_PP_/D
+        -51.9  scan_in[332]  u_apb_regs.leaf_base[6]$_SDFFE_PN0P_/SI
+
+The routed tree reads 49 ps more than the tree stage's estimate at SS. The worst paths are the node-fetch entry's inputs, where hold repair at the tree stage strung up to nine ``BUFx2`` on each input, and the first of them drives 41 fF. After global route the port budgets' reference register read 697.6 ps at SS against 644.3 ps at the capturing register, so the window that those buffers were sized for had moved. No GDS was written and no sign-off run was made on this run; the top's sign-off figures stay run 16's.
+

@@ -229,12 +229,12 @@ One row per run of the flow. "Datapath draft" marks the first runs, made with th
    * - 18 top, trunk and taps
      - ``rbu_top``, run 15's partition views
      - flow of 985dfb7
-     - clock tree and global route; detailed route still running at this record
-     - -132.8
-     - -1,631.1
-     - -19.8
-     - 15 after five trial iterations, then none
-     - -
-     - -
+     - final stage (flow's extraction); no GDS and no sign-off run
+     - -166.8
+     - -4,979.7
+     - -41.1
+     - 0
+     - 0
+     - 36,046
      - -
 

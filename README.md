@@ -6,7 +6,7 @@ Mandalgovi-RBU (`rbu_top`) is the deferred-intersection ray bundle unit of one s
 
 The routed top of run 16, with the eight partitions, the spine between the rows and the node-fetch bus band over the north row, is in `doc/images/rbu_top_route.png`, and the placed views of both levels are in `doc/images/`.
 
-The design is **not signed off**. The partition's whole `signoff run` on run 17 (files of commit 316647c) passes 25 checks, among them slack (setup +6.5 ps, hold +2.8 ps), rtl (all 9,792 registers proved against the RTL), clocks (port registers within 44 ps of the mean, clock pins at most 51.8 ps at the typical corner), IR (0.82% against 1%), routing, DRC and LVS. It ends SIGNOFF FAIL only because the pending rows of rtl and clocks, which now pass, were still listed (they are removed since) and because `electrical` finds 6 pins over the Liberty slew at SS and 19 at FF after the ECO rounds routed every net again. The top's clock is now the plan's trunk with a tap at each partition column and at each end of the spine (run 18): at the tree stage its registers meet their partitions' registers within 10 ps at every tap and its port registers lie within 32 ps of the mean at SS. Run 18's top was still in detailed route when these figures were written, so the top's last sign-off figures are run 16's: setup -71.1 ps, hold -34.6 ps at FF, port registers up to 191 ps from the mean, 330 pins over the slew limit at the bus repeaters and 2.99% of drop against 2%. `signoff/pending` says for each item which run its figure comes from.
+The design is **not signed off**. The partition's whole `signoff run` on run 17 (files of commit 316647c) passes 25 checks, among them slack (setup +6.5 ps, hold +2.8 ps), rtl (all 9,792 registers proved against the RTL), clocks (port registers within 44 ps of the mean, clock pins at most 51.8 ps at the typical corner), IR (0.82% against 1%), routing, DRC and LVS. It ends SIGNOFF FAIL only because the pending rows of rtl and clocks, which now pass, were still listed (they are removed since) and because `electrical` finds 6 pins over the Liberty slew at SS and 19 at FF after the ECO rounds routed every net again. The top's clock is now the plan's trunk with a tap at each partition column and at each end of the spine (run 18): at the tree stage its registers meet their partitions' registers within 10 ps at every tap and its port registers lie within 32 ps of the mean at SS. Run 18's top routed to no router violation, but its final stage reads setup -166.8 ps and hold -41.1 ps in the flow's own extraction, worst at the node-fetch entry, and it has no GDS or sign-off run yet, so the top's last sign-off figures are run 16's: setup -71.1 ps, hold -34.6 ps at FF, port registers up to 191 ps from the mean, 330 pins over the slew limit at the bus repeaters and 2.99% of drop against 2%. `signoff/pending` says for each item which run its figure comes from.
 
 ## Targets and results
 
@@ -15,7 +15,7 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | main clock, partition | 1.0 GHz at SS, hold at FF | setup +6.5 ps at SS, hold +2.8 ps (sign-off, every mode and corner) | 17, sign-off |
-| main clock, top | 1.0 GHz at SS, hold at FF | sign-off of run 16: setup -71.1 ps (338 endpoints, spine node 2's west queue) and -24.9 ps at `l1_req_valid`; hold -26.7 ps at SS and -34.6 ps at FF (888 endpoints); removal -179 ps in shift at the east reset synchronizer. Run 18 after global route (estimate): setup -132.8 ps at the node-fetch entry, where a chain of hold buffers starts with one driving 41 fF, hold -19.8 ps | 16, sign-off; 18, flow |
+| main clock, top | 1.0 GHz at SS, hold at FF | sign-off of run 16: setup -71.1 ps (338 endpoints, spine node 2's west queue) and -24.9 ps at `l1_req_valid`; hold -26.7 ps at SS and -34.6 ps at FF (888 endpoints); removal -179 ps in shift at the east reset synchronizer. Run 18, routed, in the flow's own extraction: setup -166.8 ps at the node-fetch entry, where a chain of hold buffers starts with one driving 41 fF, hold -41.1 ps | 16, sign-off; 18, flow |
 | top clock tree | port registers within 50 ps of the mean, clock pins at most 60 ps at TT | sign-off of run 16: port registers up to 191 ps from the mean, 88 clock pins over 60 ps. Run 18, trunk and taps, at the tree stage (estimate): port registers from -32 to +26 ps of the mean at SS and -25 to +39 ps at FF, every tap's registers within 14 ps of the mean and within 10 ps of their partitions' registers, mean insertion 628 ps, 773 hold buffers after the tree | 16, sign-off; 18, flow |
 | flat timing | setup and hold in every mode | func: setup -95.0 ps at SS and +154.2 ps at FF, hold -26.7 ps at SS and -37.3 ps at FF (1,556 endpoints); shift: setup met, hold -164.1 ps at SS and -113.6 ps at FF | 15 and 16, own check |
 | node-fetch latency | 4 cycles, every bit | 4 cycles in RTL simulation (bench `nfbus`); in flat timing every bit passes exactly four registers in stage order and meets setup (+17.2 ps at SS), and 36 segment checks of the input segment miss hold at FF by up to 8.1 ps | 15 and 16, own check |
@@ -88,7 +88,7 @@ The RTL was frozen at commit c52d167, and the outlines that follow from it, 159.
 Every sign-off miss stands in `signoff/pending` with its figure and the run that made it. The main ones, their causes and what this pass changed:
 
 - The partition's `electrical` check finds 6 pins over the Liberty slew at SS (worst 0.349 ns against 0.32) and 19 at FF (run 17). The ECO rounds now route every net again from the guides, because routing only the changed nets stopped on scan-enable pins of unchanged flops that the router found no access point for (DRT-1231), and the repair in each round works on the extraction of the wires that the round then takes out. Run 15, with incremental ECO routing, passed this check.
-- The top of run 18 was placed on run 15's partition views while run 17 routed; run 17's LEF is the same, line for line, and its insertion (219.5 ps at SS) is within 2 ps of the 221.4 ps that the top's tree was balanced to. Its trunk and taps meet the port-skew window at the tree stage, but after global route setup misses by 132.8 ps at the node-fetch entry, where hold repair has strung nine `BUFx2` on each input and the first one drives 41 fF, and hold by 19.8 ps. The port budgets take the register nearest the mean as their reference, and after global route that register read 697.6 ps at SS against 644.3 ps at the capturing stage register, so the input budget's window moved against the buffers that hold repair had placed at the tree stage. Run 18 had not finished detailed route when these figures were written.
+- The top of run 18 was placed on run 15's partition views while run 17 routed; run 17's LEF is the same, line for line, and its insertion (219.5 ps at SS) is within 2 ps of the 221.4 ps that the top's tree was balanced to. Its trunk and taps meet the port-skew window at the tree stage, but after global route setup misses by 132.8 ps at the node-fetch entry, where hold repair has strung nine `BUFx2` on each input and the first one drives 41 fF, and hold by 19.8 ps. The port budgets take the register nearest the mean as their reference, and after global route that register read 697.6 ps at SS against 644.3 ps at the capturing stage register, so the input budget's window moved against the buffers that hold repair had placed at the tree stage. Run 18 routed to no router violation in 86 minutes, and its final stage reads setup -166.8 ps and hold -41.1 ps in the flow's own extraction (no GDS or sign-off run yet), with a mean insertion of 677.5 ps at SS, 49 ps more than the tree stage's estimate.
 - The top of run 16 misses setup by 71.1 ps in spine node 2's west queue and hold by up to 34.6 ps at FF, 88 clock pins exceed 60 ps at the typical corner, the node-fetch bus repeaters see up to 0.638 ns of slew, and the drop reads 2.99% against 2% beside the bus band in channel 3. Run 18 gives the hops from channel 1 and their repeaters the largest drivers for that slew. Buffers at every top port, for the `port_buffers` item of `electrical`, overflowed the west column's global route at the bus band and were taken out again (run 18). Flat timing on runs 15 and 16 misses setup by 95.0 ps at SS and hold by up to 164.1 ps in shift, the port-skew check finds 4,220 registers outside its 30 ps window at SS, and the two levels' drops add to 3.81% against 3%.
 - Two findings from the crossing entries stay open: the APB-domain scan chain's ports are timed against `clk`, and `main_up` in the APB domain is a reset-domain crossing that the check does not judge (run 13).
 - The top grid's extra M8 straps at the partition straps' middles follow the sign-off's model, which puts each partition's current at those middles; the same stretch of strap also counts in the partition's own drop, so the sum of the two counts it twice.
