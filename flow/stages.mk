@@ -172,8 +172,10 @@ $(eval $(call stage_rule,rbu_top,5_1_grt.odb,5_1_grt,flow/scripts/global_route.t
 	build/rbu_top/4_cts.odb flow/scripts/global_route.tcl $(TOP_STEPS) $(TOP_CLOSURE)))
 $(eval $(call stage_rule,rbu_top,5_2_route.odb,5_2_route,flow/scripts/detail_route.tcl,\
 	build/rbu_top/5_1_grt.odb flow/scripts/detail_route.tcl $(TOP_SCRIPTS) $(TOP_CLOSURE)))
+$(eval $(call stage_rule,rbu_top,5_3_eco.odb,5_3_eco,flow/scripts/eco.tcl,\
+	build/rbu_top/5_2_route.odb flow/scripts/eco.tcl $(TOP_STEPS) $(TOP_CLOSURE) flow/scripts/rbu_top_eco.tcl))
 $(eval $(call stage_rule,rbu_top,6_final.odb,6_final,flow/scripts/final.tcl,\
-	build/rbu_top/5_2_route.odb flow/scripts/final.tcl flow/scripts/cts_procs.tcl $(TOP_STEPS) $(TOP_CLOSURE) \
+	build/rbu_top/5_3_eco.odb flow/scripts/final.tcl flow/scripts/cts_procs.tcl $(TOP_STEPS) $(TOP_CLOSURE) \
 	flow/scripts/rbu_top_eco.tcl))
 
 # The top's GDS takes the partition's in place of its abstract.

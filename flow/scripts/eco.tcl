@@ -63,6 +63,77 @@ proc buffer_bare_ports {master_name} {
   puts "Buffers put at bare ports: $added"
 }
 
+# SLOW NETS
+# repair_design works from its own wire estimate, and in run 17 it left four
+# nets over the slew bound that extraction showed (a scan flop's QN with four
+# loads at 349 ps, buffers over 56 to 64 um). Every net whose slowest input
+# pin reads more than the threshold on the extraction gets buffers: one beside
+# the driver when a few loads lie close, or else one at the centre of each
+# group of loads, cut along the longer side of their bounding box.
+proc buffer_slow_nets {threshold master span group_size} {
+  set worst [dict create]
+  foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $threshold} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set name [get_full_name $net]
+    if {![dict exists $worst $name] || $slew > [dict get $worst $name]} { dict set worst $name $slew }
+  }
+  set added 0
+  dict for {name slew} $worst {
+    set net [get_nets $name]
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      puts "Slow net $name ([format %.1f $slew] ps) has no single driver and is left to repair_design"
+      continue
+    }
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+      lappend loads [list [get_full_name $pin] $x $y]
+    }
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok dx dy
+    set xs [lmap l $loads {lindex $l 1}]
+    set ys [lmap l $loads {lindex $l 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set count [llength $loads]
+    if {$count < $group_size && ($wide + $tall) / 1000.0 <= $span} {
+      # Few loads close together: the driver is weak, and a buffer beside it drives them.
+      set groups [list $loads]
+      set at_driver 1
+    } else {
+      # Many loads, or a long span: the loads are cut along the longer side into
+      # groups of at most group_size, each with a buffer at its centre.
+      set axis [expr {$wide >= $tall ? 1 : 2}]
+      set sorted [lsort -real -index $axis $loads]
+      set parts [expr {max(2, ($count + $group_size - 1) / $group_size)}]
+      set groups {}
+      for {set i 0} {$i < $parts} {incr i} {
+        lappend groups [lrange $sorted [expr {$i * $count / $parts}] [expr {($i + 1) * $count / $parts - 1}]]
+      }
+      set at_driver 0
+    }
+    foreach group $groups {
+      if {$at_driver} {
+        set x $dx
+        set y $dy
+      } else {
+        set x [expr {round([tcl::mathop::+ {*}[lmap l $group {lindex $l 1}]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap l $group {lindex $l 2}]] / double([llength $group]))}]
+      }
+      incr added
+      insert_buffer -buffer_cell $master -net $name -load_pins [lmap l $group {lindex $l 0}] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name slow_net_buffer_$added -net_name slow_net_$added
+    }
+    puts "Slow net $name: [format %.1f $slew] ps, driver [get_property [get_cells -of_objects $driver] ref_name], [llength $loads] loads, [llength $groups] buffers"
+  }
+  puts "Buffers on slow nets: $added"
+}
+
 # A round reads the database and the extraction of the stage before it.
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_route"}]
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_3_eco"}]
@@ -120,11 +191,19 @@ dict for {cell slew} $worst_slew {
 }
 puts "Clock leaf drivers strengthened: $strengthened"
 
+# LEVEL EDITS
+# A level's ECO settings may define edits of its own, made on the routed
+# database ahead of the repair.
+if {[info procs eco_level_edits] ne ""} {
+  eco_level_edits
+}
+
 # REPAIR
 remove_fillers
 global_route -start_incremental
 buffer_bare_ports $port_buffer
 repair_design {*}$repair_design_args
+buffer_slow_nets $eco_slow_net_slew $eco_slow_net_buffer $eco_slow_net_span $eco_slow_net_group
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffer_removal
 repair_hold $hold_margin $hold_buffer_percent $hold_delay_cells
 {*}$evict_command
