@@ -83,12 +83,18 @@ proc buffer_slow_nets {threshold master span group_size} {
   set added 0
   dict for {name slew} $worst {
     set net [get_nets $name]
-    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+    set db_net [sta::sta_to_db_net $net]
+    # Clock nets have their own repair, and the top's bus hops keep the same
+    # stages and repeaters for every bit.
+    if {[$db_net getSigType] eq "CLOCK" || [$db_net isDoNotTouch]} continue
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $driver] != 1} {
       puts "Slow net $name ([format %.1f $slew] ps) has no single driver and is left to repair_design"
       continue
     }
+    # A driver that this round's repair has just added has no extracted wire
+    # yet, so its slew is no measure.
+    if {![dict exists $::before [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName]]} continue
     set loads {}
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
@@ -125,9 +131,11 @@ proc buffer_slow_nets {threshold master span group_size} {
         set y [expr {round([tcl::mathop::+ {*}[lmap l $group {lindex $l 2}]] / double([llength $group]))}]
       }
       incr added
-      insert_buffer -buffer_cell $master -net $name -load_pins [lmap l $group {lindex $l 0}] \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-        -buffer_name slow_net_buffer_$added -net_name slow_net_$added
+      if {[catch {insert_buffer -buffer_cell $master -net $name -load_pins [lmap l $group {lindex $l 0}] \
+                    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                    -buffer_name slow_net_buffer_$added -net_name slow_net_$added} message]} {
+        error "slow net $name: no buffer inserted: $message"
+      }
     }
     puts "Slow net $name: [format %.1f $slew] ps, driver [get_property [get_cells -of_objects $driver] ref_name], [llength $loads] loads, [llength $groups] buffers"
   }
