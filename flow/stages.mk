@@ -89,13 +89,16 @@ $(eval $(call stage_rule,rbu_part,5_2_route.odb,5_2_route,flow/scripts/detail_ro
 eco-part:
 	$(MAKE) --no-print-directory build/rbu_part/5_3_eco.odb
 
-PART_ECO = flow/scripts/rbu_part_eco.tcl
+PART_ECO = flow/scripts/rbu_part_eco.tcl flow/scripts/eco_procs.tcl
 $(eval $(call stage_rule,rbu_part,5_3_eco.odb,5_3_eco,flow/scripts/eco.tcl,\
 	build/rbu_part/5_2_route.odb flow/scripts/eco.tcl $(PART_STEPS) $(PART_CLOSURE) $(PART_ECO)))
 $(eval $(call stage_rule,rbu_part,5_4_eco.odb,5_4_eco,flow/scripts/eco.tcl,\
 	build/rbu_part/5_3_eco.odb flow/scripts/eco.tcl $(PART_STEPS) $(PART_CLOSURE) $(PART_ECO),ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco))
+$(eval $(call stage_rule,rbu_part,5_5_eco.odb,5_5_eco,flow/scripts/eco.tcl,\
+	build/rbu_part/5_4_eco.odb flow/scripts/eco.tcl $(PART_STEPS) $(PART_CLOSURE) $(PART_ECO) flow/scripts/eco_procs.tcl,\
+	ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco ECO_CLOCK_SINKS=1))
 $(eval $(call stage_rule,rbu_part,6_final.odb,6_final,flow/scripts/final.tcl,\
-	build/rbu_part/5_4_eco.odb flow/scripts/final.tcl flow/scripts/cts_procs.tcl $(PART_STEPS) $(PART_CLOSURE) $(PART_ECO)))
+	build/rbu_part/5_5_eco.odb flow/scripts/final.tcl flow/scripts/cts_procs.tcl $(PART_STEPS) $(PART_CLOSURE) $(PART_ECO)))
 
 # The GDS is streamed by the flow's KLayout step from the final DEF.
 build/rbu_part/stamps/6_gds.sha: build/rbu_part/6_final.odb content-changed
@@ -173,7 +176,8 @@ $(eval $(call stage_rule,rbu_top,5_1_grt.odb,5_1_grt,flow/scripts/global_route.t
 $(eval $(call stage_rule,rbu_top,5_2_route.odb,5_2_route,flow/scripts/detail_route.tcl,\
 	build/rbu_top/5_1_grt.odb flow/scripts/detail_route.tcl $(TOP_SCRIPTS) $(TOP_CLOSURE)))
 $(eval $(call stage_rule,rbu_top,5_3_eco.odb,5_3_eco,flow/scripts/eco.tcl,\
-	build/rbu_top/5_2_route.odb flow/scripts/eco.tcl $(TOP_STEPS) $(TOP_CLOSURE) flow/scripts/rbu_top_eco.tcl))
+	build/rbu_top/5_2_route.odb flow/scripts/eco.tcl $(TOP_STEPS) $(TOP_CLOSURE) flow/scripts/rbu_top_eco.tcl \
+	flow/scripts/eco_procs.tcl))
 $(eval $(call stage_rule,rbu_top,6_final.odb,6_final,flow/scripts/final.tcl,\
 	build/rbu_top/5_3_eco.odb flow/scripts/final.tcl flow/scripts/cts_procs.tcl $(TOP_STEPS) $(TOP_CLOSURE) \
 	flow/scripts/rbu_top_eco.tcl))
