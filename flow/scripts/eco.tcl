@@ -254,10 +254,13 @@ global_route -end_incremental -congestion_report_file $level_dir/reports/${eco_o
 # DETAILED ROUTE
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 detailed_route -output_drc $level_dir/reports/${eco_output}_drc.rpt -verbose 1 {*}$detail_route_args
+global_connect
 if {![design_is_routed]} {
+  # The database is kept under another name for the look at the open nets.
+  write_db $level_dir/${eco_output}_unrouted.odb
+  design_is_routed -verbose
   error "nets are left unrouted after the ECO"
 }
-global_connect
 write_db $level_dir/$eco_output.odb
 
 # EXTRACTION FOR THE NEXT ROUND
