@@ -199,16 +199,18 @@ dict for {cell slew} $worst_slew {
 }
 puts "Clock leaf drivers strengthened: $strengthened"
 
-# LEVEL EDITS
-# A level's ECO settings may define edits of its own, made on the routed
-# database ahead of the repair.
-if {[info procs eco_level_edits] ne ""} {
-  eco_level_edits
-}
-
 # REPAIR
 remove_fillers
 global_route -start_incremental
+
+# LEVEL EDITS
+# A level's ECO settings may define edits of its own, made on the routed
+# database ahead of the repair. They follow the start of the incremental
+# global route, which otherwise gives their new nets no guide: run 19's third
+# round left its new clock net unrouted.
+if {[info procs eco_level_edits] ne ""} {
+  eco_level_edits
+}
 buffer_bare_ports $port_buffer
 repair_design {*}$repair_design_args
 buffer_slow_nets $eco_slow_net_slew $eco_slow_net_buffer $eco_slow_net_span $eco_slow_net_group
