@@ -122,13 +122,17 @@ The partition's tree is its own, and its mean insertion from the ``clk`` pin to 
      - FF
      - run
    * - partition mean insertion in its final stage
-     - 219.5 ps
-     - 131.6 ps
-     - 17
+     - 219.1 ps
+     - 131.2 ps
+     - 19
    * - mean clock arrival at the top's registers, from the ``clk`` port, at the tree stage (estimate)
      - 628.2 ps
      - 396.7 ps
      - 18
+   * - mean clock arrival at the top's registers, routed, in the flow's final stage
+     - 675.1 ps
+     - 438.0 ps
+     - 20
 
 The top's clock is a trunk with six taps. A buffer next to the ``clk`` pin and repeaters every 100 um bring it down channel 2 to the spine centre, and one line of repeaters runs from there to each tap: one at each partition column's centre and one at each end of the spine. A tap drives its column's two partition ``clk`` pins through a buffer of their own and the root of the top's registers nearest to it, whose tree the flow's tree builder builds. The taps' registers are leveled with each other, and each column's partitions get delay buffers (``BUFx4``, about 20 ps each at SS) ahead of their driver until their registers, the partition's mean insertion after the pin, meet the tap's registers plus 10 ps. The top reads the insertion from the partition's clock report, so a partition with a new tree needs the top's tree built again. The clock is common to a partition and the top's registers down to the column's tap. The stage reports each tap's figures in ``build/rbu_top/reports/4_cts_taps.rpt``.
 
@@ -388,10 +392,10 @@ The mode constraints differ by corner because the port budgets are set against t
 Open items and estimates
 ------------------------
 
-- No view has been signed off. The partition's last whole sign-off run is run 17's, whose only failing check that is not a stale pending row is ``electrical`` (6 pins over the slew limit at SS and 19 at FF). The top's last sign-off runs are run 16's, and the open checks of each level are listed in ``signoff/pending``.
-- The top of run 18, with the trunk and taps described above, was placed on run 15's partition views. Run 17's abstract is the same, line for line, and its insertion (219.5 ps at SS) is within 2 ps of the 221.4 ps that the top's tree was balanced to. Run 18 has not been routed to the end.
-- The top's GDS of run 16 holds run 15's partition; a hand-off made now would pair it with run 17's partition views.
-- Flat timing (runs 15 and 16) misses setup by 95.0 ps at SS and hold by up to 164.1 ps in shift.
+- No view has been signed off. The partition's last whole sign-off run (run 19, third ECO round) passes 27 checks and misses hold by 6.6 ps at FF at one endpoint, the scan input of ``u_isect.captured[5][17]``. The open items of each level are listed in ``signoff/pending``.
+- The top of run 20 (run 18's route after one ECO round, on run 17's partition views, whose abstract is the same line for line) passes 24 sign-off checks and is open on slack, clocks, electrical, drop and levels (``signoff/pending``). Its GDS holds the partition of run 19's second ECO round; the partition's final database adds a third round with one clock buffer.
+- Flat timing (runs 15 and 16) misses setup by 95.0 ps at SS and hold by up to 164.1 ps in shift; it was not run on runs 19 and 20.
+- The top's sign-off power (13.0 mW at TT, run 20) counts no power for the partitions, whose Liberty views carry none, so the top's drop figure leaves out the current that the partitions draw through its grid.
 - Every power and drop figure above is an estimate on the abstract SRAM models.
 - The top's extra M8 straps at the partition straps' middles also count in the partition's own drop, so the sum of the two levels counts that stretch twice.
 - The hand-off has no abstract and no timing view of the top itself, only its GDS, netlist, parasitics and constraints.

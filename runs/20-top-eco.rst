@@ -58,4 +58,49 @@ Detailed route: 18,209, 3,464, 2,790, 277, 94, 84, 84, 1, 1, 0 violations, in 11
 
 The node-fetch entry no longer leads the list. ``l1_req_ready`` now does: its path to ``l1_req_data[23]`` passes a new port buffer and five hold buffers, three of them added by this round's hold repair (165 ps at SS), which worked on nets that the round had just made and that had no extracted wire yet. Its budget of 550 ps starts at the reference register (724.7 ps at SS), and the capturing register is clocked at 651.7 ps.
 
-SIGNOFF_TOP_RESULT
+Sign-off
+--------
+
+One whole ``signoff run`` of run 20 (``-j 7``, 59 minutes, 45 of them in ``mutants`` and DRC; the top's GDS merged with run 19's second-round partition GDS, and run 19's second-round partition views), not recorded:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rbu_top (not signed off): 24 passed; failed: record; open: ir, slack, clocks, electrical, levels
+   fail setup/func/SS: -0.14826 ns (at least 0), l1_req_ready to u_l1_request_port.l1_req_data[23]$_DFFE_PP_/D; 55 of 17682 endpoints miss
+   fail output_setup/func/SS: -0.05725 ns (at least 0), u_east_reset_sync.stage2$_DFF_PN0_/QN to leaf_ready; 3 of 777 endpoints miss
+   fail hold/func/FF: -0.034013 ns (at least 0), u_spine_node2.fetch_out_leaf[94]$_DFF_P_/QN to u_spine_node2.cmd_out_data[216]$_DFF_P_/SI; 20 of 17676 endpoints miss
+   fail removal/shift/SS: -0.063636 ns (at least 0), rst_n to u_main_reset_sync.stage1$_DFF_PN0_/RESETN; 6 of 10 endpoints miss
+   fail port_skew/func/FF/clk: 0.076366 ns (at most 0.05), u_nf_west.out_valid$_DFF_P_/CLK at 0.5144, mean 0.438; 3 of 1361 port registers over
+   fail slew/func/SS: 318 pins over; worst bus_repeater_11118010/A 0.8884 ns (at most 0.32)
+   fail drop/VDD: 2.8456 % (at most 2), 19.9 mV at u_nf_channel3.out_data[80]$_DFF_P_ (517.347, 166.32)
+   fail drop/VSS: 3.025 % (at most 2), 21.2 mV at _22851_ (517.428, 166.59)
+   fail rbu_part: no run of its own has judged this GDS
+   PASS  drc          3 of 3 items passed, 3526 s
+   PASS  lvs          7 of 7 items passed, 725 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 18 (``--only``)
+     - run 20
+   * - setup at SS
+     - -168.5 ps, 221 endpoints
+     - -148.3 ps, 55 endpoints
+   * - hold at FF
+     - -41.1 ps, 199 endpoints
+     - -34.0 ps, 20 endpoints
+   * - removal in shift at SS
+     - -104.5 ps
+     - -63.6 ps
+   * - port registers outside 50 ps
+     - 1 at SS, 2 at TT, 1 at FF
+     - 1 at SS and TT, 3 at FF (``u_nf_west.out_valid``)
+   * - clock pins over 60 ps at TT
+     - 3 (84.2 ps)
+     - 0
+   * - pins over the slew limit at SS; ports with no buffer
+     - 376; 320
+     - 318 (317 at the bus stages and repeaters); 0
+
+The clock buffer at ``u_nf_west.out_valid`` moved a register that was already late at FF (57.2 ps) to 69.7 to 76.4 ps after the mean: the edit buffers by slew and does not look at the register's arrival, which it should. The drop is the grid of run 16 and moves little. ``levels`` waits for a partition run that judges the GDS in the top, and ``record`` compares with rows of an older top run. The top's power in this run is 13.0 mW at TT with no power for the partitions (macro power 0), so the drop analysis leaves their current out.

@@ -238,3 +238,25 @@ One row per run of the flow. "Datapath draft" marks the first runs, made with th
      - 36,046
      - -
 
+   * - 19 partition ECO rounds with slow-net buffers
+     - ``rbu_part``, run 17's detailed route
+     - flow of 586de1d (third round by hand)
+     - GDS, views and sign-off
+     - +6.6
+     - 0.0
+     - -6.6
+     - 0
+     - 0
+     - 52,028
+     - 58.8%
+   * - 20 top ECO round
+     - ``rbu_top``, run 18's detailed route, run 17's partition views
+     - flow of 5405a39
+     - final stage, GDS and sign-off
+     - -148.3
+     - -3,316
+     - -34.0
+     - 0
+     - 0
+     - 37,379
+     - -

@@ -2,11 +2,11 @@
 
 Mandalgovi-RBU (`rbu_top`) is the deferred-intersection ray bundle unit of one shader cluster of a ray-tracing GPU, in ASAP7 at a 1.0 GHz main clock (SS, 0.63 V, 100 C). Eight copies of one hardened bundle partition (`rbu_part`) each own 256 rays, collect leaf references into per-leaf bundles, fetch each leaf once and test every ray of a bundle against every triangle with an FP32 Moller-Trumbore datapath. The top level distributes rays and references, merges and multicasts leaf fetches over the L1 port, collects hit records, carries the traversal unit's 256-bit node-fetch bus across the die in four cycles and holds the APB registers.
 
-![Routed partition of run 17: the memory columns at the west and east edges, the ray lists and the bundle table at the centre, the pin edge at the top](doc/images/rbu_part_route.png)
+![Routed top of run 20: the eight partitions in two rows, the spine between them and the node-fetch bus over the north row](doc/images/rbu_top_route.png)
 
-The routed top of run 16, with the eight partitions, the spine between the rows and the node-fetch bus band over the north row, is in `doc/images/rbu_top_route.png`, and the placed views of both levels are in `doc/images/`.
+The routed partition, with the memory columns at the west and east edges and the ray lists and the bundle table at the centre, is in `doc/images/rbu_part_route.png`, and the placed views of both levels are in `doc/images/`.
 
-The design is **not signed off**. The partition's whole `signoff run` on run 17 (files of commit 316647c) passes 25 checks, among them slack (setup +6.5 ps, hold +2.8 ps), rtl (all 9,792 registers proved against the RTL), clocks (port registers within 44 ps of the mean, clock pins at most 51.8 ps at the typical corner), IR (0.82% against 1%), routing, DRC and LVS. It ends SIGNOFF FAIL only because the pending rows of rtl and clocks, which now pass, were still listed (they are removed since) and because `electrical` finds 6 pins over the Liberty slew at SS and 19 at FF after the ECO rounds routed every net again. The top's clock is now the plan's trunk with a tap at each partition column and at each end of the spine (run 18): at the tree stage its registers meet their partitions' registers within 10 ps at every tap and its port registers lie within 32 ps of the mean at SS. Run 18's top routed to no router violation, but its final stage reads setup -166.8 ps and hold -41.1 ps in the flow's own extraction, worst at the node-fetch entry, and it has no GDS or sign-off run yet, so the top's last sign-off figures are run 16's: setup -71.1 ps, hold -34.6 ps at FF, port registers up to 191 ps from the mean, 330 pins over the slew limit at the bus repeaters and 2.99% of drop against 2%. `signoff/pending` says for each item which run its figure comes from.
+The design is **not signed off**. The partition of run 19 (run 17's detailed route after three ECO rounds, flow of commit 1414a82) passes every check of its whole `signoff run` but one endpoint's hold: `u_isect.captured[5][17]`'s scan input misses by 6.6 ps at FF, behind the clock buffer that the third round put at the far group of its clock leaf. `electrical` passes now (run 17 had 6 pins over the slew limit), and so do clocks (port registers within 43.9 ps of the mean, clock pins at most 41.1 ps at TT), rtl, IR (0.82%), DRC, LVS, gatesim and mutants: 27 checks pass, and the run is recorded in `runs/signoff.csv`. The top of run 20 is run 18's route (the plan's clock trunk with a tap at each partition column and at each end of the spine) after one ECO round, and its whole `signoff run` passes 24 checks, among them routing, DRC, LVS, gatesim, rtl, equivalence, crossings and macros. Open at the top: setup -148.3 ps at SS at `l1_req_ready` (55 endpoints), hold -34.0 ps at FF (20 endpoints), removal -63.6 ps in shift, one port register 70 to 76 ps from the mean (`u_nf_west.out_valid`), 318 pins over the slew limit, 317 of them at the node-fetch bus, and 3.03% of drop against 2%; `levels` is open because the top's GDS holds the partition of run 19's second round, and `record` fails because the top's rows in `runs/signoff.csv` are an older run's. `signoff/pending` says for each item which run its figure comes from.
 
 ## Targets and results
 
@@ -14,22 +14,22 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| main clock, partition | 1.0 GHz at SS, hold at FF | setup +6.5 ps at SS, hold +2.8 ps (sign-off, every mode and corner) | 17, sign-off |
-| main clock, top | 1.0 GHz at SS, hold at FF | sign-off of run 16: setup -71.1 ps (338 endpoints, spine node 2's west queue) and -24.9 ps at `l1_req_valid`; hold -26.7 ps at SS and -34.6 ps at FF (888 endpoints); removal -179 ps in shift at the east reset synchronizer. Run 18, routed, in the flow's own extraction: setup -166.8 ps at the node-fetch entry, where a chain of hold buffers starts with one driving 41 fF, hold -41.1 ps | 16, sign-off; 18, flow |
-| top clock tree | port registers within 50 ps of the mean, clock pins at most 60 ps at TT | sign-off of run 16: port registers up to 191 ps from the mean, 88 clock pins over 60 ps. Run 18, trunk and taps, at the tree stage (estimate): port registers from -32 to +26 ps of the mean at SS and -25 to +39 ps at FF, every tap's registers within 14 ps of the mean and within 10 ps of their partitions' registers, mean insertion 628 ps, 773 hold buffers after the tree | 16, sign-off; 18, flow |
+| main clock, partition | 1.0 GHz at SS, hold at FF | setup +6.6 ps at SS; hold met in every mode and corner but at one endpoint, -6.6 ps at FF (sign-off) | 19, sign-off |
+| main clock, top | 1.0 GHz at SS, hold at FF | sign-off of run 20: setup -148.3 ps at SS (55 endpoints), `l1_req_ready` into the L1 request stage behind hold buffers, and -57.3 ps at the output `leaf_ready`; hold -13.1 ps at SS and -34.0 ps at FF (20 endpoints, scan inputs of spine registers); removal -63.6 ps in shift at the main reset synchronizer. Run 18 had -168.5 ps at the node-fetch entry, which the ECO round cleared by taking out surplus hold buffers | 20, sign-off |
+| top clock tree | port registers within 50 ps of the mean, clock pins at most 60 ps at TT | sign-off of run 20: all port registers but `u_nf_west.out_valid` within the window (it lies 69.7, 75.4 and 76.4 ps after the mean at SS, TT and FF, behind the clock buffer that the ECO gave its far pin); clock pins within 60 ps at TT; mean insertion 675.1 ps at SS and 438.0 ps at FF (flow's final stage). Run 16: port registers up to 191 ps from the mean | 20, sign-off |
 | flat timing | setup and hold in every mode | func: setup -95.0 ps at SS and +154.2 ps at FF, hold -26.7 ps at SS and -37.3 ps at FF (1,556 endpoints); shift: setup met, hold -164.1 ps at SS and -113.6 ps at FF | 15 and 16, own check |
 | node-fetch latency | 4 cycles, every bit | 4 cycles in RTL simulation (bench `nfbus`); in flat timing every bit passes exactly four registers in stage order and meets setup (+17.2 ps at SS), and 36 segment checks of the input segment miss hold at FF by up to 8.1 ps | 15 and 16, own check |
 | lane count | 3 to 6, nearest 28,000 cells a partition | 3 (52,708 cells at four lanes, 47,715 at three) | 01 |
-| partition cells | about 28,000, ceiling 56,000 | 52,000 placed with taps (49,455 synthesized, 45,689 logic cells with buffers and ties aside) | 17 |
-| top cells | about 14,000, ceiling 28,000 | the size check passes (buffers and ties aside); 38,812 placed with taps, 11,185 of them hold buffers | 16, sign-off |
+| partition cells | about 28,000, ceiling 56,000 | 52,028 placed with taps (49,455 synthesized, 45,689 logic cells with buffers and ties aside) | 19 |
+| top cells | about 14,000, ceiling 28,000 | the size check passes (buffers and ties aside); 37,379 placed with taps | 20, sign-off |
 | sustained test rate | at least 90% of peak | 92.56% in the steady state, 88.34% over the whole run, with one bundle-table entry per leaf and parked references (99.08% with the alternate entry that broke the specification) | sign-off bench `workload` |
 | SLVT share | at most 25% at each level | 5.55% of the partition's and 4.35% of the top's routed cells | own check |
-| partition utilization | 52% at RTL freeze | the outline is frozen at 159.84 x 128.79 um; 52.46% of it at the floorplan and 58.8% routed | 17 |
-| scan chains | at most 250 flops, one domain | 40 partition chains re-formed by clock leaf after the tree (234 to 250 flops), 32 top chains (longest 230); shift simulation passes through all 352 chains of the unit on run 10's and 11's netlists, and through the 40 chains of run 17's final partition netlist (9,738 flops, at most 250 a chain) | 10, 11, 17 |
-| static IR drop | 3% in all (1% partition, 2% top) | sign-off: partition VDD 0.77% and VSS 0.82% (3.25% and 1.87% in run 10); top VDD 2.82% and VSS 2.99% (5.71% and 5.42% in run 11), in channel 3 beside the bus band; all rest on the abstract SRAM models and are estimates | 17, 16 |
+| partition utilization | 52% at RTL freeze | the outline is frozen at 159.84 x 128.79 um; 52.46% of it at the floorplan and 58.8% routed | 19 |
+| scan chains | at most 250 flops, one domain | 40 partition chains re-formed by clock leaf after the tree (234 to 250 flops), 32 top chains (longest 230); shift simulation passes through all 352 chains of the unit on run 10's and 11's netlists, and through the 40 chains of run 19's final partition netlist (at most 250 a chain, 314 cycles) | 10, 11, 19 |
+| static IR drop | 3% in all (1% partition, 2% top) | sign-off: partition VDD 0.77% and VSS 0.82% (3.25% and 1.87% in run 10); top VDD 2.85% and VSS 3.03% (5.71% and 5.42% in run 11), in channel 3 beside the bus band, with no partition power in the top's run; all rest on the abstract SRAM models and are estimates | 19, 20 |
 | coverage | 90% of lines and branches | partition 99.8% / 99.3%, top 99.9% / 99.5% | sign-off, RTL of 07e9c6e |
 | mutants | 26 of 30, 14 of 20 in control | partition 26 / 18, top 28 / 15 | sign-off, RTL of 07e9c6e |
-| sign-off | SIGNOFF PASS at both levels | partition: 25 checks pass, electrical open (the stale rtl and clocks rows made the run SIGNOFF FAIL); top, in a run of every layout check but DRC and one of DRC alone: routing, DRC, LVS, gatesim, macros, structure, rtl, equivalence, crossings, grid, corners and power pass, open: slack, clocks, electrical, IR and levels | 17, 16 |
+| sign-off | SIGNOFF PASS at both levels | partition: 27 checks pass, slack fails at one endpoint (hold -6.6 ps at FF); top: 24 checks pass, among them routing, DRC, LVS, gatesim, rtl, equivalence, crossings and macros; open: slack, clocks, electrical, IR and levels; record fails on an older run's rows | 19, 20 |
 
 ## Layout of the repository
 
@@ -59,7 +59,7 @@ which runs the model's self-test, the generated-case check, the four-state reset
 
     make signoff
 
-rebuilds both levels from the committed files to GDS (the partition with two ECO rounds on its routed database), simulates scan shift through the partition's final netlist, runs `signoff run` at both levels, runs the own checks (`make own-checks`: flat timing, node-fetch bus latency, port skew, SLVT share, utilization, chain lengths and the summed static drop), shows each of them failing on its bad input (`make own-checks-bad`), and writes the hand-off set (`make handoff`, below) with its manifest, which `make handoff-verify` checks again. It takes hours. Other targets: `synth-part`, `place-part`, `route-part`, `gds-part`, `part-views`, `synth-top`, `place-top`, `route-top`, `gds-top`, `partition-sources`, `partition-interface` (writes the partition's pin placement and budget lines from the top's `flow/rbu_top/partition_interface.tcl`), `scan-shift-top` (15 minutes) and its broken variant. `PARTITION_VIEWS=folder` lets a trial top read another partition build.
+rebuilds both levels from the committed files to GDS (the partition with three ECO rounds on its routed database and the top with one), simulates scan shift through the partition's final netlist, runs `signoff run` at both levels, runs the own checks (`make own-checks`: flat timing, node-fetch bus latency, port skew, SLVT share, utilization, chain lengths and the summed static drop), shows each of them failing on its bad input (`make own-checks-bad`), and writes the hand-off set (`make handoff`, below) with its manifest, which `make handoff-verify` checks again. It takes hours. Other targets: `synth-part`, `place-part`, `route-part`, `gds-part`, `part-views`, `synth-top`, `place-top`, `route-top`, `gds-top`, `partition-sources`, `partition-interface` (writes the partition's pin placement and budget lines from the top's `flow/rbu_top/partition_interface.tcl`), `scan-shift-top` (15 minutes) and its broken variant. `PARTITION_VIEWS=folder` lets a trial top read another partition build.
 
 `make handoff` writes `build/handoff/` with:
 
@@ -87,9 +87,14 @@ The RTL was frozen at commit c52d167, and the outlines that follow from it, 159.
 
 Every sign-off miss stands in `signoff/pending` with its figure and the run that made it. The main ones, their causes and what this pass changed:
 
-- The partition's `electrical` check finds 6 pins over the Liberty slew at SS (worst 0.349 ns against 0.32) and 19 at FF (run 17). The ECO rounds now route every net again from the guides, because routing only the changed nets stopped on scan-enable pins of unchanged flops that the router found no access point for (DRT-1231), and the repair in each round works on the extraction of the wires that the round then takes out. Run 15, with incremental ECO routing, passed this check.
-- The top of run 18 was placed on run 15's partition views while run 17 routed; run 17's LEF is the same, line for line, and its insertion (219.5 ps at SS) is within 2 ps of the 221.4 ps that the top's tree was balanced to. Its trunk and taps meet the port-skew window at the tree stage, but after global route setup misses by 132.8 ps at the node-fetch entry, where hold repair has strung nine `BUFx2` on each input and the first one drives 41 fF, and hold by 19.8 ps. The port budgets take the register nearest the mean as their reference, and after global route that register read 697.6 ps at SS against 644.3 ps at the capturing stage register, so the input budget's window moved against the buffers that hold repair had placed at the tree stage. Run 18 routed to no router violation in 86 minutes, and its final stage reads setup -166.8 ps and hold -41.1 ps in the flow's own extraction (no GDS or sign-off run yet), with a mean insertion of 677.5 ps at SS, 49 ps more than the tree stage's estimate.
-- The top of run 16 misses setup by 71.1 ps in spine node 2's west queue and hold by up to 34.6 ps at FF, 88 clock pins exceed 60 ps at the typical corner, the node-fetch bus repeaters see up to 0.638 ns of slew, and the drop reads 2.99% against 2% beside the bus band in channel 3. Run 18 gives the hops from channel 1 and their repeaters the largest drivers for that slew. Buffers at every top port, for the `port_buffers` item of `electrical`, overflowed the west column's global route at the bus band and were taken out again (run 18). Flat timing on runs 15 and 16 misses setup by 95.0 ps at SS and hold by up to 164.1 ps in shift, the port-skew check finds 4,220 registers outside its 30 ps window at SS, and the two levels' drops add to 3.81% against 3%.
+- The partition misses hold by 6.6 ps at FF at one endpoint (run 19), the scan input of `u_isect.captured[5][17]`. Its clock leaf drives 20 registers in two groups 16 um apart; the second ECO round upsized the leaf's driver and its route then reached the far group at 87.8 ps at TT, and the third round's clock buffer at that group fixed the slew and moved the group's clock later, which the round's hold repair, working before the buffer's net had a wire, did not make up. The fix is a fourth round's hold repair or a leaf split at the tree stage; neither was run.
+- The partition's third ECO round ran by hand on the second round's database after rounds one and two had come from `make`; a `make` runs all three again.
+- The top of run 20 is run 18's route after one ECO round (the stage `5_3_eco` of `flow/stages.mk`), run stage by stage outside `make` with the stage's own script and environment, on run 17's partition views, whose LEF is the same as run 15's and 19's. Run 18 was placed on run 15's views, so `make` would rebuild the top from its floorplan.
+- Top setup: the port budgets start at the register nearest the mean at every corner, which on the routed top is clocked 47 ps after the SS mean (`u_spine_node3.cmd_out_data[83]`, 724.3 ps), because no register lies near the mean at SS and FF at once. Inputs captured at the west tap (about 635 ps) lose that difference. `l1_req_ready` misses by 148.3 ps behind hold buffers, three of which the ECO's hold repair added on nets that had no extracted wire yet. The node-fetch entry (-168.5 ps in run 18 behind nine hold buffers on each input) is cleared: the ECO took out 86 surplus hold buffers on 32 paths.
+- Top bus slew: 317 of the 318 pins over the Liberty slew are at the node-fetch bus stages and repeaters. The hops from channel 1 to the repeaters in channel 2 carry 2.1 to 9.3 kOhm: about half of the bits run 166 um on M6 with 10 vias, the others leave M6 for M2 to M7 (up to 356 um and 108 vias). The bus keeps the same stages and repeaters for every bit, so the ECO leaves it alone; the cause is in the corridor's routing and waits for a rebuild of the top.
+- Top drop: 2.85% on VDD and 3.03% on VSS against 2%, beside the bus band in channel 3 (run 20, the grid of run 16). The top's power in that run is 13.0 mW at TT with no power for the partitions (their Liberty views carry none, and the configuration gives no macro power), so the top's drop leaves out the 8 x 52.8 mW that the partitions draw through its grid; the figure is an estimate on the abstract SRAM models and is optimistic for that reason too.
+- The top's `record` check fails because its rows in `runs/signoff.csv` come from an older run and run 20's sign-off run was made without `--record`.
+- Flat timing, the port-skew check, the summed drop and the bus check were not run again on runs 19 and 20; their figures in `signoff/pending` are runs 15 and 16's.
 - Two findings from the crossing entries stay open: the APB-domain scan chain's ports are timed against `clk`, and `main_up` in the APB domain is a reset-domain crossing that the check does not judge (run 13).
 - The top grid's extra M8 straps at the partition straps' middles follow the sign-off's model, which puts each partition's current at those middles; the same stretch of strap also counts in the partition's own drop, so the sum of the two counts it twice.
 - Mutant survivors that the bench does not catch, each argued by reading only in the design review (Mutants that the bench does not catch): at the partition 16, 18 and 19 (memory wrapper read registers and the table macro's clock edge, whose changes no read sees), 28 (`ref_waiting` stuck at 0, which parked references cover), control 96 (walk order) and 102 (a reset that the idle output masks); at the top 3 and 28, control 93, 95, 96, 98 and 107. Control 107 only delays a test start after a wait, and moves the workload's rate by under 0.1 point, so the bench's 90% rate check cannot see it.
