@@ -93,6 +93,7 @@ Every sign-off miss stands in `signoff/pending` with its figure and the run that
 - Top setup: the port budgets start at the register nearest the mean at every corner, which on the routed top is clocked 47 ps after the SS mean (`u_spine_node3.cmd_out_data[83]`, 724.3 ps), because no register lies near the mean at SS and FF at once. Inputs captured at the west tap (about 635 ps) lose that difference. `l1_req_ready` misses by 148.3 ps behind hold buffers, three of which the ECO's hold repair added on nets that had no extracted wire yet. The node-fetch entry (-168.5 ps in run 18 behind nine hold buffers on each input) is cleared: the ECO took out 86 surplus hold buffers on 32 paths.
 - Top bus slew: 317 of the 318 pins over the Liberty slew are at the node-fetch bus stages and repeaters. The hops from channel 1 to the repeaters in channel 2 carry 2.1 to 9.3 kOhm: about half of the bits run 166 um on M6 with 10 vias, the others leave M6 for M2 to M7 (up to 356 um and 108 vias). The bus keeps the same stages and repeaters for every bit, so the ECO leaves it alone; the cause is in the corridor's routing and waits for a rebuild of the top.
 - Top drop: 2.85% on VDD and 3.03% on VSS against 2%, beside the bus band in channel 3 (run 20, the grid of run 16). The top's power in that run is 13.0 mW at TT with no power for the partitions (their Liberty views carry none, and the configuration gives no macro power), so the top's drop leaves out the 8 x 52.8 mW that the partitions draw through its grid; the figure is an estimate on the abstract SRAM models and is optimistic for that reason too.
+- Top clocks: the ECO's clock buffer at a far clock pin goes by slew alone. At `u_nf_west.out_valid`, already 57 ps late at FF, it moved the register to 69.7 to 76.4 ps after the mean, the top's one port-skew miss; the edit should also weigh the register's arrival.
 - The top's `record` check fails because its rows in `runs/signoff.csv` come from an older run and run 20's sign-off run was made without `--record`.
 - Flat timing, the port-skew check, the summed drop and the bus check were not run again on runs 19 and 20; their figures in `signoff/pending` are runs 15 and 16's.
 - Two findings from the crossing entries stay open: the APB-domain scan chain's ports are timed against `clk`, and `main_up` in the APB domain is a reset-domain crossing that the check does not judge (run 13).
