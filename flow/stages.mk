@@ -97,8 +97,13 @@ $(eval $(call stage_rule,rbu_part,5_4_eco.odb,5_4_eco,flow/scripts/eco.tcl,\
 $(eval $(call stage_rule,rbu_part,5_5_eco.odb,5_5_eco,flow/scripts/eco.tcl,\
 	build/rbu_part/5_4_eco.odb flow/scripts/eco.tcl $(PART_STEPS) $(PART_CLOSURE) $(PART_ECO) flow/scripts/eco_procs.tcl,\
 	ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco ECO_CLOCK_SINKS=1))
+# A fourth round repairs hold on the third round's extraction, where the
+# third round's new clock nets have their wires.
+$(eval $(call stage_rule,rbu_part,5_6_eco.odb,5_6_eco,flow/scripts/eco.tcl,\
+	build/rbu_part/5_5_eco.odb flow/scripts/eco.tcl $(PART_STEPS) $(PART_CLOSURE) $(PART_ECO),\
+	ECO_INPUT=5_5_eco ECO_OUTPUT=5_6_eco))
 $(eval $(call stage_rule,rbu_part,6_final.odb,6_final,flow/scripts/final.tcl,\
-	build/rbu_part/5_5_eco.odb flow/scripts/final.tcl flow/scripts/cts_procs.tcl $(PART_STEPS) $(PART_CLOSURE) $(PART_ECO)))
+	build/rbu_part/5_6_eco.odb flow/scripts/final.tcl flow/scripts/cts_procs.tcl $(PART_STEPS) $(PART_CLOSURE) $(PART_ECO)))
 
 # The GDS is streamed by the flow's KLayout step from the final DEF.
 build/rbu_part/stamps/6_gds.sha: build/rbu_part/6_final.odb content-changed
@@ -178,8 +183,13 @@ $(eval $(call stage_rule,rbu_top,5_2_route.odb,5_2_route,flow/scripts/detail_rou
 $(eval $(call stage_rule,rbu_top,5_3_eco.odb,5_3_eco,flow/scripts/eco.tcl,\
 	build/rbu_top/5_2_route.odb flow/scripts/eco.tcl $(TOP_STEPS) $(TOP_CLOSURE) flow/scripts/rbu_top_eco.tcl \
 	flow/scripts/eco_procs.tcl))
+# A second round repairs on the first round's extraction, where the first
+# round's new nets have their wires.
+$(eval $(call stage_rule,rbu_top,5_4_eco.odb,5_4_eco,flow/scripts/eco.tcl,\
+	build/rbu_top/5_3_eco.odb flow/scripts/eco.tcl $(TOP_STEPS) $(TOP_CLOSURE) flow/scripts/rbu_top_eco.tcl \
+	flow/scripts/eco_procs.tcl,ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco))
 $(eval $(call stage_rule,rbu_top,6_final.odb,6_final,flow/scripts/final.tcl,\
-	build/rbu_top/5_3_eco.odb flow/scripts/final.tcl flow/scripts/cts_procs.tcl $(TOP_STEPS) $(TOP_CLOSURE) \
+	build/rbu_top/5_4_eco.odb flow/scripts/final.tcl flow/scripts/cts_procs.tcl $(TOP_STEPS) $(TOP_CLOSURE) \
 	flow/scripts/rbu_top_eco.tcl))
 
 # The top's GDS takes the partition's in place of its abstract.

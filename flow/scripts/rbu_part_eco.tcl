@@ -8,7 +8,11 @@ source flow/scripts/eco_procs.tcl
 # one with ECO_CLOCK_SINKS=1, also buffers far clock sinks behind leaf drivers
 # of the largest size: the second round of run 19 upsized one and left nine
 # clock pins at 87.8 ps at the typical corner and a hold miss of 1.2 ps at FF.
-set final_source 5_5_eco
+# Its hold repair ran before the new clock buffers' nets had wires, and one
+# scan input behind such a buffer missed hold by 6.6 ps at FF in sign-off
+# (run 19); a fourth round, with no edits of its own, repairs hold on the
+# third round's extraction.
+set final_source 5_6_eco
 set eco_clock_slew 55                   ;# ps at SS, for the 60 ps limit on clock pins at TT
 set port_buffer BUFx2_ASAP7_75t_R
 set eco_slow_net_slew 280              ;# ps at SS, under the Liberty limit of 320 ps for the change that routing brings

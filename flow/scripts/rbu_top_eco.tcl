@@ -1,10 +1,14 @@
 source flow/scripts/eco_procs.tcl
 
-# ECO ROUND
-# One round on the routed top, on the extraction of the detailed route, and
-# the final stage reads it.
-set final_source 5_3_eco
-set eco_setup_margin 0                  ;# ps
+# ECO ROUNDS
+# Two rounds on the routed top, each on the extraction of the stage before
+# it, and the final stage reads the second. The first round's hold repair
+# worked on nets that its own edits had made and that had no extracted wire
+# yet; in run 20 three of its hold buffers sat on the worst setup path
+# (l1_req_ready, -148.3 ps at SS). The second round sees them extracted and
+# takes out what setup cannot carry.
+set final_source 5_4_eco
+set eco_setup_margin 5                  ;# ps, for what the reroute of a round moves
 set port_buffer BUFx2_ASAP7_75t_R
 set eco_slow_net_slew 280              ;# ps at SS, under the Liberty limit of 320 ps for the change that routing brings
 set eco_slow_net_buffer BUFx6f_ASAP7_75t_R
@@ -12,13 +16,21 @@ set eco_slow_net_span 40               ;# um of half perimeter beyond which the 
 set eco_slow_net_group 12              ;# loads at most for each buffer
 set eco_hold_surplus_margin 30         ;# ps of hold slack kept at FF, for the wire that joins the chain's ends again
 set eco_clock_sink_buffer BUFx4_ASAP7_75t_L
+set eco_port_window 45                  ;# ps from the mean at a loaded corner, inside the 50 ps port-skew window
+set eco_port_reach 40                   ;# um from a port register to the leaf driver it may move to
+set eco_port_leaf_sinks 22              ;# registers at most on a leaf that takes one more
+set eco_reset_release_count 6           ;# buffers, about 60 ps at FF for the 42 ps that removal missed in shift
+set eco_reset_release_buffer BUFx2_ASAP7_75t_R
 
 # LEVEL EDITS
 # Ahead of the ECO's repair, on the routed database and its extraction.
 proc eco_level_edits {} {
   global eco_hold_surplus_margin eco_clock_slew eco_clock_upsize eco_clock_sink_buffer
+  global eco_port_window eco_port_reach eco_port_leaf_sinks eco_reset_release_count eco_reset_release_buffer
   remove_surplus_hold_buffers $eco_hold_surplus_margin
   buffer_far_clock_sinks $eco_clock_slew $eco_clock_upsize $eco_clock_sink_buffer
+  rehome_late_port_registers $eco_port_window $eco_port_reach $eco_port_leaf_sinks
+  delay_reset_release {rst_n apb_rst_n} $eco_reset_release_count $eco_reset_release_buffer
 }
 
 # SURPLUS HOLD BUFFERS
@@ -84,4 +96,196 @@ proc remove_surplus_hold_buffers {margin} {
     }
   }
   puts "Surplus hold buffers taken out: [dict size $removed] on $changed of [llength $paths] paths that miss setup"
+}
+
+# GATING ROOT OF A CLOCK NET
+# The first cell above the net that is not a buffer or an inverter (a clock
+# gate, or the clock port's net), so that two leaves with the same root carry
+# the same clock with the same enable.
+proc clock_gating_root {net} {
+  for {set level 0} {$level < 64} {incr level} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} { return "net:[$net getName]" }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { return "inst:[$inst getName]" }
+    set net [[$inst getFirstInput] getNet]
+    if {$net eq "NULL"} { return "open:[$inst getName]" }
+  }
+  error "clock_gating_root: no root within 64 levels above [$net getName]"
+}
+
+# LATE PORT REGISTERS
+# A port register whose clock arrives more than window ps from the mean at a
+# loaded corner takes its clock from another leaf of the same gating root
+# within reach, the one whose arrival lies nearest the mean at every corner
+# on the same side of it where the register lay furthest out, if that brings
+# it at least 10 ps inside the window. Its old leaf, if it was a far-sink
+# buffer of an earlier round that now drives nothing, is taken out. On run
+# 20's top, u_nf_west.out_valid lay 26 um from any leaf of its root but one
+# 80 um away; the previous round's buffer at its pin fixed its slew and left
+# it 70 to 76 ps after the mean, while a leaf of the same root 27 um away
+# arrives 7 ps after the mean at SS and 28 ps at FF.
+proc rehome_late_port_registers {window reach max_sinks} {
+  set block [ord::get_db_block]
+  sta::find_timing
+  set scenes [dict keys $::library_corners]
+  set means [dict create]
+  foreach scene $scenes { dict set means $scene [mean_clock_arrival clk $scene] }
+  # The registers that a functional port path starts or ends at: the data
+  # inputs that the inputs reach, and the registers that the outputs start
+  # from. The test controls, which reach every scan flop, are left out.
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![regexp {^(scan_en|test_mode|scan_in)} [get_full_name $port]]} { lappend inputs $port }
+  }
+  set cells {}
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    if {[regexp {/D$} [get_full_name $pin]]} { lappend cells [get_cells -of_objects $pin] }
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    set found [get_cells -quiet -of_objects $pin]
+    if {[llength $found] == 1} { lappend cells $found }
+  }
+  set late [dict create]
+  foreach cell [lsort -unique $cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set times [::clock_arrival::at_vertex [lindex [[get_pins [$clock_pin getName]] vertices] 0] rise 1]
+    set off 0.0
+    set side 0
+    foreach scene $scenes {
+      if {![dict exists $times clk $scene]} { set off -1; break }
+      set dev [expr {[sta::time_sta_ui [dict get $times clk $scene]] - [dict get $means $scene]}]
+      if {abs($dev) > $off} {
+        set off [expr {abs($dev)}]
+        set side [list $scene [expr {$dev > 0 ? 1 : -1}]]
+      }
+    }
+    if {$off > $window} { dict set late [$inst getName] [list $off $side] }
+  }
+  set reach_dbu [ord::microns_to_dbu $reach]
+  set taken [dict create]
+  set moved 0
+  # The latest go first, so that they have the first pick of the leaves.
+  foreach entry [lsort -real -decreasing -index 1 [lmap {name found} $late {list $name {*}$found}]] {
+    lassign $entry name off side
+    lassign $side side_scene sign
+    set inst [$block findInst $name]
+    set clock_pin [$inst findITerm CLK]
+    set old_net [$clock_pin getNet]
+    set root [clock_gating_root $old_net]
+    lassign [$inst getLocation] x0 y0
+    set best NULL
+    set best_off $off
+    foreach candidate [$block getInsts] {
+      if {![string match BUF* [[$candidate getMaster] getName]]} continue
+      set output [$candidate findITerm Y]
+      if {$output eq "NULL"} continue
+      set net [$output getNet]
+      if {$net eq "NULL" || $net eq $old_net || [$net getSigType] ne "CLOCK"} continue
+      lassign [$candidate getLocation] x y
+      if {abs($x - $x0) + abs($y - $y0) > $reach_dbu} continue
+      # A leaf drives registers; a net above the leaves drives only buffers.
+      set registers 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} { incr registers }
+      }
+      if {!$registers || $registers + ([dict exists $taken [$net getName]] ? [dict get $taken [$net getName]] : 0) >= $max_sinks} continue
+      if {[clock_gating_root $net] ne $root} continue
+      set times [::clock_arrival::at_vertex [lindex [[get_pins [$output getName]] vertices] 0] rise 1]
+      set candidate_off 0.0
+      set same_side 1
+      foreach scene $scenes {
+        set dev [expr {[sta::time_sta_ui [dict get $times clk $scene]] + 2.0 - [dict get $means $scene]}]
+        set candidate_off [expr {max($candidate_off, abs($dev))}]
+        # A register stays on the side of the mean where it was furthest
+        # out: the tree stage put input registers early on purpose, for hold.
+        if {$scene eq $side_scene && $dev * $sign < 0} { set same_side 0 }
+      }
+      if {$same_side && $candidate_off < $best_off} {
+        set best $net
+        set best_off $candidate_off
+      }
+    }
+    if {$best eq "NULL" || $best_off > $window - 10.0} {
+      puts [format "Late port register %s (%.1f ps from the mean) has no leaf of its root within %.0f um that is nearer" $name $off $reach]
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    dict incr taken [$best getName]
+    incr moved
+    puts [format "Late port register %s: %.1f ps from the mean, moved from %s to %s (%.1f ps estimated)" \
+      $name $off [$old_net getName] [$best getName] $best_off]
+    # A far-sink buffer of an earlier round that now drives nothing goes.
+    set loads 0
+    set driver NULL
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+    }
+    if {!$loads && $driver ne "NULL" && [string match clock_sink_buffer* [$driver getName]]} {
+      puts "Far-sink buffer [$driver getName] drives nothing now and is taken out"
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old_net
+    }
+  }
+  puts "Late port registers moved to another leaf: $moved of [dict size $late]"
+}
+
+# RESET RELEASE IN SHIFT
+# In shift mode the reset ports are timed as scan-clocked inputs with a
+# minimum delay of 0 from the mean, and their release at the synchronizer
+# flops' clear pins missed removal by 63.6 ps at SS, 52.1 at TT and 42.1 at
+# FF (run 20). A chain of count buffers ahead of those pins delays the
+# release; in functional mode the release has 900 ps of recovery slack. The
+# chain is built once: a later round finds its buffers and leaves it.
+proc delay_reset_release {ports count master} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} { error "delay_reset_release: no port $port" }
+    # The port's net, or the net behind its port buffer.
+    set nets [list [$bterm getNet]]
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    foreach net $nets {
+      # The clear pins of each synchronizer get a chain of their own next to it.
+      set groups [dict create]
+      foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "RESETN" &&
+            [regexp {^(.*reset_sync)\.stage} $name -> sync]} {
+          dict lappend groups $sync $iterm
+        }
+      }
+      dict for {sync clears} $groups {
+        set xs [lmap iterm $clears { lindex [$iterm getAvgXY] 1 }]
+        set ys [lmap iterm $clears { lindex [$iterm getAvgXY] 2 }]
+        set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / 1000.0}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / 1000.0}]
+        set names [lmap iterm $clears { get_full_name [get_pins [$iterm getName]] }]
+        set current [$net getName]
+        regsub -all {[^A-Za-z0-9]} $sync _ tag
+        for {set i 1} {$i <= $count} {incr i} {
+          set buffer reset_release_${tag}_$i
+          insert_buffer -buffer_cell $master -net $current -load_pins $names -location [list $x $y] \
+            -buffer_name $buffer -net_name ${buffer}_net
+          # The clear pins now hang on the new buffer's net, whatever number its name was given.
+          set current [[[lindex $clears 0] getNet] getName]
+          incr added
+        }
+        puts "Reset release of $port at $sync: $count buffers ahead of [llength $clears] clear pins"
+      }
+    }
+  }
+  puts "Reset release buffers: $added"
 }
