@@ -184,10 +184,11 @@ $(eval $(call stage_rule,rbu_top,5_3_eco.odb,5_3_eco,flow/scripts/eco.tcl,\
 	build/rbu_top/5_2_route.odb flow/scripts/eco.tcl $(TOP_STEPS) $(TOP_CLOSURE) flow/scripts/rbu_top_eco.tcl \
 	flow/scripts/eco_procs.tcl))
 # A second round repairs on the first round's extraction, where the first
-# round's new nets have their wires.
+# round's new nets have their wires. It routes every net globally again,
+# since the first round's guides miss some moved pins (GRT-0703).
 $(eval $(call stage_rule,rbu_top,5_4_eco.odb,5_4_eco,flow/scripts/eco.tcl,\
 	build/rbu_top/5_3_eco.odb flow/scripts/eco.tcl $(TOP_STEPS) $(TOP_CLOSURE) flow/scripts/rbu_top_eco.tcl \
-	flow/scripts/eco_procs.tcl,ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco))
+	flow/scripts/eco_procs.tcl,ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco ECO_FULL_ROUTE=1))
 $(eval $(call stage_rule,rbu_top,6_final.odb,6_final,flow/scripts/final.tcl,\
 	build/rbu_top/5_4_eco.odb flow/scripts/final.tcl flow/scripts/cts_procs.tcl $(TOP_STEPS) $(TOP_CLOSURE) \
 	flow/scripts/rbu_top_eco.tcl))

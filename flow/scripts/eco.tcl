@@ -200,14 +200,23 @@ dict for {cell slew} $worst_slew {
 puts "Clock leaf drivers strengthened: $strengthened"
 
 # REPAIR
+# A round on the database of an earlier round can find that round's guides
+# off some moved pins: the top's second round stopped at the start of the
+# incremental global route (GRT-0703, no segment at a pin position, run 21).
+# With ECO_FULL_ROUTE=1 a round keeps no guides and routes every net
+# globally again after its edits, with the global-route stage's settings.
+set full_route [expr {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE)}]
 remove_fillers
-global_route -start_incremental
+if {!$full_route} {
+  global_route -start_incremental
+}
 
 # LEVEL EDITS
 # A level's ECO settings may define edits of its own, made on the routed
 # database ahead of the repair. They follow the start of the incremental
 # global route, which otherwise gives their new nets no guide: run 19's third
-# round left its new clock net unrouted.
+# round left its new clock net unrouted. A full global route gives every net
+# a guide.
 if {[info procs eco_level_edits] ne ""} {
   eco_level_edits
 }
@@ -251,7 +260,22 @@ foreach net [$block getNets] {
   }
 }
 puts "Nets to route again: $destroyed"
-global_route -end_incremental -congestion_report_file $level_dir/reports/${eco_output}_congestion.rpt
+if {$full_route} {
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  if {[info exists region_adjustments]} {
+    foreach {box layer adjustment} $region_adjustments {
+      set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
+    }
+  }
+  pin_access
+  global_route -congestion_iterations $congestion_iterations {*}$congestion_args \
+    -congestion_report_file $level_dir/reports/${eco_output}_congestion.rpt
+} else {
+  global_route -end_incremental -congestion_report_file $level_dir/reports/${eco_output}_congestion.rpt
+}
 
 # DETAILED ROUTE
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
