@@ -122,9 +122,9 @@ The partition's tree is its own, and its mean insertion from the ``clk`` pin to 
      - FF
      - run
    * - partition mean insertion in its final stage
-     - 219.1 ps
-     - 131.2 ps
-     - 19
+     - 219.4 ps
+     - 131.4 ps
+     - 21
    * - mean clock arrival at the top's registers, from the ``clk`` port, at the tree stage (estimate)
      - 628.2 ps
      - 396.7 ps
@@ -392,7 +392,7 @@ The mode constraints differ by corner because the port budgets are set against t
 Open items and estimates
 ------------------------
 
-- No view has been signed off. The partition's last whole sign-off run (run 19, third ECO round) passes 27 checks and misses hold by 6.6 ps at FF at one endpoint, the scan input of ``u_isect.captured[5][17]``. The open items of each level are listed in ``signoff/pending``.
+- The partition of run 21 (run 17's detailed route after four ECO rounds) is signed off: its whole sign-off run gives ``SIGNOFF PASS`` with 28 checks, setup +8.8 ps at SS and hold +1.7 ps at FF. The top is not signed off, and its open items are listed in ``signoff/pending``.
 - The top of run 20 (run 18's route after one ECO round, on run 17's partition views, whose abstract is the same line for line) passes 24 sign-off checks and is open on slack, clocks, electrical, drop and levels (``signoff/pending``). Its GDS holds the partition of run 19's second ECO round; the partition's final database adds a third round with one clock buffer.
 - Flat timing (runs 15 and 16) misses setup by 95.0 ps at SS and hold by up to 164.1 ps in shift; it was not run on runs 19 and 20.
 - The top's sign-off power (13.0 mW at TT, run 20) counts no power for the partitions, whose Liberty views carry none, so the top's drop figure leaves out the current that the partitions draw through its grid.

@@ -6,7 +6,7 @@ Mandalgovi-RBU (`rbu_top`) is the deferred-intersection ray bundle unit of one s
 
 The routed partition, with the memory columns at the west and east edges and the ray lists and the bundle table at the centre, is in `doc/images/rbu_part_route.png`, and the placed views of both levels are in `doc/images/`.
 
-The design is **not signed off**. The partition of run 19 (run 17's detailed route after three ECO rounds, flow of commit 1414a82) passes every check of its whole `signoff run` but one endpoint's hold: `u_isect.captured[5][17]`'s scan input misses by 6.6 ps at FF, behind the clock buffer that the third round put at the far group of its clock leaf. `electrical` passes now (run 17 had 6 pins over the slew limit), and so do clocks (port registers within 43.9 ps of the mean, clock pins at most 41.1 ps at TT), rtl, IR (0.82%), DRC, LVS, gatesim and mutants: 27 checks pass, and the run is recorded in `runs/signoff.csv`. The top of run 20 is run 18's route (the plan's clock trunk with a tap at each partition column and at each end of the spine) after one ECO round, and its whole `signoff run` passes 24 checks, among them routing, DRC, LVS, gatesim, rtl, equivalence, crossings and macros. Open at the top: setup -148.3 ps at SS at `l1_req_ready` (55 endpoints), hold -34.0 ps at FF (20 endpoints), removal -63.6 ps in shift, one port register 70 to 76 ps from the mean (`u_nf_west.out_valid`), 318 pins over the slew limit, 317 of them at the node-fetch bus, and 3.03% of drop against 2%; `levels` is open because the top's GDS holds the partition of run 19's second round, and `record` fails because the top's rows in `runs/signoff.csv` are an older run's. `signoff/pending` says for each item which run its figure comes from.
+The partition is **signed off**; the top is **not**. The partition of run 21 (run 17's detailed route after four ECO rounds, flow of commit 5eadb4c) gives `SIGNOFF PASS rbu_part` in its whole `signoff run` with 28 checks passing: setup +8.8 ps at SS, hold +1.7 ps at FF, port registers within 46.1 ps of the mean, clock pins at most 42.3 ps at TT, static drop 0.82% (an estimate on the abstract SRAM models), DRC, LVS, rtl, gatesim and mutants; the run is recorded in `runs/signoff.csv`. The top of run 20 is run 18's route (the plan's clock trunk with a tap at each partition column and at each end of the spine) after one ECO round, and its whole `signoff run` passes 24 checks, among them routing, DRC, LVS, gatesim, rtl, equivalence, crossings and macros. Open at the top: setup -148.3 ps at SS at `l1_req_ready` (55 endpoints), hold -34.0 ps at FF (20 endpoints), removal -63.6 ps in shift, one port register 70 to 76 ps from the mean (`u_nf_west.out_valid`), 318 pins over the slew limit, 317 of them at the node-fetch bus, and 3.03% of drop against 2%; `levels` is open because the top's GDS holds an earlier partition, and `record` fails because the top's rows in `runs/signoff.csv` are an older run's. A second top ECO round on the partition of run 21 is in `runs/21-partition-hold-round-and-top-second-round.rst`. `signoff/pending` says for each item which run its figure comes from.
 
 ## Targets and results
 
@@ -14,22 +14,22 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| main clock, partition | 1.0 GHz at SS, hold at FF | setup +6.6 ps at SS; hold met in every mode and corner but at one endpoint, -6.6 ps at FF (sign-off) | 19, sign-off |
+| main clock, partition | 1.0 GHz at SS, hold at FF | setup +8.8 ps at SS, hold +1.7 ps at FF, met in every mode and corner (sign-off, `SIGNOFF PASS`) | 21, sign-off |
 | main clock, top | 1.0 GHz at SS, hold at FF | sign-off of run 20: setup -148.3 ps at SS (55 endpoints), `l1_req_ready` into the L1 request stage behind hold buffers, and -57.3 ps at the output `leaf_ready`; hold -13.1 ps at SS and -34.0 ps at FF (20 endpoints, scan inputs of spine registers); removal -63.6 ps in shift at the main reset synchronizer. Run 18 had -168.5 ps at the node-fetch entry, which the ECO round cleared by taking out surplus hold buffers | 20, sign-off |
 | top clock tree | port registers within 50 ps of the mean, clock pins at most 60 ps at TT | sign-off of run 20: all port registers but `u_nf_west.out_valid` within the window (it lies 69.7, 75.4 and 76.4 ps after the mean at SS, TT and FF, behind the clock buffer that the ECO gave its far pin); clock pins within 60 ps at TT; mean insertion 675.1 ps at SS and 438.0 ps at FF (flow's final stage). Run 16: port registers up to 191 ps from the mean | 20, sign-off |
 | flat timing | setup and hold in every mode | func: setup -95.0 ps at SS and +154.2 ps at FF, hold -26.7 ps at SS and -37.3 ps at FF (1,556 endpoints); shift: setup met, hold -164.1 ps at SS and -113.6 ps at FF | 15 and 16, own check |
 | node-fetch latency | 4 cycles, every bit | 4 cycles in RTL simulation (bench `nfbus`); in flat timing every bit passes exactly four registers in stage order and meets setup (+17.2 ps at SS), and 36 segment checks of the input segment miss hold at FF by up to 8.1 ps | 15 and 16, own check |
 | lane count | 3 to 6, nearest 28,000 cells a partition | 3 (52,708 cells at four lanes, 47,715 at three) | 01 |
-| partition cells | about 28,000, ceiling 56,000 | 52,028 placed with taps (49,455 synthesized, 45,689 logic cells with buffers and ties aside) | 19 |
+| partition cells | about 28,000, ceiling 56,000 | 52,029 placed with taps (49,455 synthesized, 45,689 logic cells with buffers and ties aside) | 21 |
 | top cells | about 14,000, ceiling 28,000 | the size check passes (buffers and ties aside); 37,379 placed with taps | 20, sign-off |
 | sustained test rate | at least 90% of peak | 92.56% in the steady state, 88.34% over the whole run, with one bundle-table entry per leaf and parked references (99.08% with the alternate entry that broke the specification) | sign-off bench `workload` |
 | SLVT share | at most 25% at each level | 5.55% of the partition's and 4.35% of the top's routed cells | own check |
-| partition utilization | 52% at RTL freeze | the outline is frozen at 159.84 x 128.79 um; 52.46% of it at the floorplan and 58.8% routed | 19 |
-| scan chains | at most 250 flops, one domain | 40 partition chains re-formed by clock leaf after the tree (234 to 250 flops), 32 top chains (longest 230); shift simulation passes through all 352 chains of the unit on run 10's and 11's netlists, and through the 40 chains of run 19's final partition netlist (at most 250 a chain, 314 cycles) | 10, 11, 19 |
-| static IR drop | 3% in all (1% partition, 2% top) | sign-off: partition VDD 0.77% and VSS 0.82% (3.25% and 1.87% in run 10); top VDD 2.85% and VSS 3.03% (5.71% and 5.42% in run 11), in channel 3 beside the bus band, with no partition power in the top's run; all rest on the abstract SRAM models and are estimates | 19, 20 |
+| partition utilization | 52% at RTL freeze | the outline is frozen at 159.84 x 128.79 um; 52.46% of it at the floorplan and 58.8% routed | 21 |
+| scan chains | at most 250 flops, one domain | 40 partition chains re-formed by clock leaf after the tree (234 to 250 flops), 32 top chains (longest 230); shift simulation passes through all 352 chains of the unit on run 10's and 11's netlists, and through the 40 chains of run 21's final partition netlist (at most 250 a chain, 314 cycles) | 10, 11, 21 |
+| static IR drop | 3% in all (1% partition, 2% top) | sign-off: partition VDD 0.77% and VSS 0.82% in run 21 (3.25% and 1.87% in run 10); top VDD 2.85% and VSS 3.03% (5.71% and 5.42% in run 11), in channel 3 beside the bus band, with no partition power in the top's run; all rest on the abstract SRAM models and are estimates | 19, 20 |
 | coverage | 90% of lines and branches | partition 99.8% / 99.3%, top 99.9% / 99.5% | sign-off, RTL of 07e9c6e |
 | mutants | 26 of 30, 14 of 20 in control | partition 26 / 18, top 28 / 15 | sign-off, RTL of 07e9c6e |
-| sign-off | SIGNOFF PASS at both levels | partition: 27 checks pass, slack fails at one endpoint (hold -6.6 ps at FF); top: 24 checks pass, among them routing, DRC, LVS, gatesim, rtl, equivalence, crossings and macros; open: slack, clocks, electrical, IR and levels; record fails on an older run's rows | 19, 20 |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 28 checks (run 21); top: 24 checks pass, among them routing, DRC, LVS, gatesim, rtl, equivalence, crossings and macros; open: slack, clocks, electrical, IR and levels; record fails on an older run's rows | 19, 20 |
 
 ## Layout of the repository
 
@@ -87,8 +87,8 @@ The RTL was frozen at commit c52d167, and the outlines that follow from it, 159.
 
 Every sign-off miss stands in `signoff/pending` with its figure and the run that made it. The main ones, their causes and what this pass changed:
 
-- The partition misses hold by 6.6 ps at FF at one endpoint (run 19), the scan input of `u_isect.captured[5][17]`. Its clock leaf drives 20 registers in two groups 16 um apart; the second ECO round upsized the leaf's driver and its route then reached the far group at 87.8 ps at TT, and the third round's clock buffer at that group fixed the slew and moved the group's clock later, which the round's hold repair, working before the buffer's net had a wire, did not make up. The fix is a fourth round's hold repair or a leaf split at the tree stage; neither was run.
-- The partition's third ECO round ran by hand on the second round's database after rounds one and two had come from `make`; a `make` runs all three again.
+- The partition's one hold endpoint of run 19 (-6.6 ps at FF at the scan input of `u_isect.captured[5][17]`, behind the clock buffer that the third ECO round put at the far group of its leaf, whose net had no wire when that round repaired hold) is repaired by a fourth round on the third round's extraction (run 21: one hold buffer, +1.7 ps). That margin is under the 4 to 6 ps by which hold inside a block can read worse in flat timing.
+- The partition's third and fourth ECO rounds, final stage, GDS and views ran by hand, stage by stage with each stage's script and environment from `flow/stages.mk`, on the second round's database, after rounds one and two had come from `make`; a `make` runs all four again.
 - The top of run 20 is run 18's route after one ECO round (the stage `5_3_eco` of `flow/stages.mk`), run stage by stage outside `make` with the stage's own script and environment, on run 17's partition views, whose LEF is the same as run 15's and 19's. Run 18 was placed on run 15's views, so `make` would rebuild the top from its floorplan.
 - Top setup: the port budgets start at the register nearest the mean at every corner, which on the routed top is clocked 47 ps after the SS mean (`u_spine_node3.cmd_out_data[83]`, 724.3 ps), because no register lies near the mean at SS and FF at once. Inputs captured at the west tap (about 635 ps) lose that difference. `l1_req_ready` misses by 148.3 ps behind hold buffers, three of which the ECO's hold repair added on nets that had no extracted wire yet. The node-fetch entry (-168.5 ps in run 18 behind nine hold buffers on each input) is cleared: the ECO took out 86 surplus hold buffers on 32 paths.
 - Top bus slew: 317 of the 318 pins over the Liberty slew are at the node-fetch bus stages and repeaters. The hops from channel 1 to the repeaters in channel 2 carry 2.1 to 9.3 kOhm: about half of the bits run 166 um on M6 with 10 vias, the others leave M6 for M2 to M7 (up to 356 um and 108 vias). The bus keeps the same stages and repeaters for every bit, so the ECO leaves it alone; the cause is in the corridor's routing and waits for a rebuild of the top.
