@@ -55,18 +55,52 @@ proc port_budget {clock budget inputs outputs} {
 
 set apb_inputs {apb_sel apb_enable apb_write apb_addr[*] apb_wdata[*]}
 set apb_outputs {apb_rdata[*] apb_ready apb_slverr}
+
+# SCAN PORTS OF THE APB DOMAIN
+# Each scan chain holds flops of one clock, and its ports are timed against that clock: the chain of
+# the APB registers starts at a scan_in and ends at a scan_out that only apb_clk flops reach. Timed
+# against clk, the APB chain's input read -71.4 ps at SS (run 20), a path from a clk edge to the next
+# apb_clk edge 1 ns later that no functional or test operation has. Before the chains are stitched no
+# scan port reaches a flop, and every one stays with clk.
+proc scan_ports_of_clock {clock} {
+  set found {}
+  foreach port [get_ports -quiet {scan_in[*]}] {
+    set clocks {}
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      foreach clock_pin [get_pins -quiet -of_objects [get_cells -quiet -of_objects $pin] -filter "name == CLK"] {
+        foreach found_clock [get_property $clock_pin clocks] { lappend clocks [get_full_name $found_clock] }
+      }
+    }
+    if {[lsort -unique $clocks] eq [list $clock]} { lappend found [get_full_name $port] }
+  }
+  foreach port [get_ports -quiet {scan_out[*]}] {
+    set clocks {}
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+      foreach clock_pin [get_pins -quiet -of_objects [get_cells -quiet -of_objects $pin] -filter "name == CLK"] {
+        foreach found_clock [get_property $clock_pin clocks] { lappend clocks [get_full_name $found_clock] }
+      }
+    }
+    if {[lsort -unique $clocks] eq [list $clock]} { lappend found [get_full_name $port] }
+  }
+  return $found
+}
+set apb_scan_ports [scan_ports_of_clock apb_clk]
+set apb_scan_inputs [lsearch -all -inline $apb_scan_ports scan_in*]
+set apb_scan_outputs [lsearch -all -inline $apb_scan_ports scan_out*]
 if {$mode eq "shift"} {
   # In shift mode the resets act on the flops directly through the synchronizer bypass, so they are
   # timed as synchronous inputs like every other port.
   set budget [expr {0.4 * $period}]
-  port_budget apb_clk $budget [concat $apb_inputs apb_rst_n] $apb_outputs
+  port_budget apb_clk $budget [concat $apb_inputs apb_rst_n $apb_scan_inputs] [concat $apb_outputs $apb_scan_outputs]
   set main_inputs {}
   foreach port [all_inputs -no_clocks] {
-    if {![string match apb_* [get_full_name $port]]} { lappend main_inputs [get_full_name $port] }
+    set name [get_full_name $port]
+    if {![string match apb_* $name] && $name ni $apb_scan_inputs} { lappend main_inputs $name }
   }
   set main_outputs {}
   foreach port [all_outputs] {
-    if {![string match apb_* [get_full_name $port]]} { lappend main_outputs [get_full_name $port] }
+    set name [get_full_name $port]
+    if {![string match apb_* $name] && $name ni $apb_scan_outputs} { lappend main_outputs $name }
   }
   port_budget clk $budget $main_inputs $main_outputs
 } else {
@@ -75,7 +109,18 @@ if {$mode eq "shift"} {
   port_budget clk 450 {nf_in_valid nf_in_data[*]} {nf_out_valid nf_out_data[*]}
   port_budget clk 400 {ray_valid ray_data[*] leaf_valid leaf_data[*] hit_ready} {ray_ready leaf_ready hit_valid hit_data[*]}
   port_budget apb_clk 4000 $apb_inputs $apb_outputs
-  port_budget clk [expr {0.4 * $period}] {scan_en test_mode scan_in[*]} {scan_out[*]}
+  set main_scan_inputs {}
+  foreach port [get_ports {scan_in[*]}] {
+    if {[get_full_name $port] ni $apb_scan_inputs} { lappend main_scan_inputs [get_full_name $port] }
+  }
+  set main_scan_outputs {}
+  foreach port [get_ports {scan_out[*]}] {
+    if {[get_full_name $port] ni $apb_scan_outputs} { lappend main_scan_outputs [get_full_name $port] }
+  }
+  port_budget clk [expr {0.4 * $period}] [concat scan_en test_mode $main_scan_inputs] $main_scan_outputs
+  if {[llength $apb_scan_ports]} {
+    port_budget apb_clk [expr {0.4 * 10000}] $apb_scan_inputs $apb_scan_outputs
+  }
 
   # ASYNCHRONOUS RESETS
   # Both resets assert asynchronously at the synchronizers, whose flops clear at once and force the ready
