@@ -130,9 +130,9 @@ The partition's tree is its own, and its mean insertion from the ``clk`` pin to 
      - 396.7 ps
      - 18
    * - mean clock arrival at the top's registers, routed, in the flow's final stage
-     - 675.1 ps
-     - 438.0 ps
-     - 20
+     - 658.6 ps
+     - 423.7 ps
+     - 21
 
 The top's clock is a trunk with six taps. A buffer next to the ``clk`` pin and repeaters every 100 um bring it down channel 2 to the spine centre, and one line of repeaters runs from there to each tap: one at each partition column's centre and one at each end of the spine. A tap drives its column's two partition ``clk`` pins through a buffer of their own and the root of the top's registers nearest to it, whose tree the flow's tree builder builds. The taps' registers are leveled with each other, and each column's partitions get delay buffers (``BUFx4``, about 20 ps each at SS) ahead of their driver until their registers, the partition's mean insertion after the pin, meet the tap's registers plus 10 ps. The top reads the insertion from the partition's clock report, so a partition with a new tree needs the top's tree built again. The clock is common to a partition and the top's registers down to the column's tap. The stage reports each tap's figures in ``build/rbu_top/reports/4_cts_taps.rpt``.
 
@@ -393,9 +393,9 @@ Open items and estimates
 ------------------------
 
 - The partition of run 21 (run 17's detailed route after four ECO rounds) is signed off: its whole sign-off run gives ``SIGNOFF PASS`` with 28 checks, setup +8.8 ps at SS and hold +1.7 ps at FF. The top is not signed off, and its open items are listed in ``signoff/pending``.
-- The top of run 20 (run 18's route after one ECO round, on run 17's partition views, whose abstract is the same line for line) passes 24 sign-off checks and is open on slack, clocks, electrical, drop and levels (``signoff/pending``). Its GDS holds the partition of run 19's second ECO round; the partition's final database adds a third round with one clock buffer.
-- Flat timing (runs 15 and 16) misses setup by 95.0 ps at SS and hold by up to 164.1 ps in shift; it was not run on runs 19 and 20.
-- The top's sign-off power (13.0 mW at TT, run 20) counts no power for the partitions, whose Liberty views carry none, so the top's drop figure leaves out the current that the partitions draw through its grid.
+- The top of run 21 (run 18's route after two ECO rounds, on run 21's partition views and with run 21's partition GDS) passes every sign-off check but four, each on the pending list: slack (setup -83.1 ps at SS at the node-fetch entry, hold -22.8 ps at FF at the bus hops from ``u_nf_west`` to ``u_nf_channel1``), clocks (two clock pins at 60.096 ps against 60 at TT), electrical (325 pins over the Liberty slew at the bus stages and repeaters) and drop (VDD 2.86%, VSS 3.05% against 2%). ``levels`` passes.
+- Flat timing of run 21 misses setup by 67.3 ps at SS (``l1_req_valid`` from the west reset synchronizer) and hold by up to 31.1 ps, worst at the partition hit outputs into the spine queues (``u_part3/u_hit_queue.hit_data`` to ``u_spine_node3``), which the top's sign-off through the partition's views does not show. The port-skew check on both sides of the partition ports finds the top's registers at ``u_part7``'s command port up to 123.9 ps after the mean at SS.
+- The top's sign-off power (435.4 mW at TT, run 21) counts each partition at the 52.8 mW of the partition's own sign-off run; the top's drop figure carries that current at the partition straps' middles.
 - Every power and drop figure above is an estimate on the abstract SRAM models.
 - The top's extra M8 straps at the partition straps' middles also count in the partition's own drop, so the sum of the two levels counts that stretch twice.
 - The hand-off has no abstract and no timing view of the top itself, only its GDS, netlist, parasitics and constraints.

@@ -260,3 +260,25 @@ One row per run of the flow. "Datapath draft" marks the first runs, made with th
      - 0
      - 37,379
      - -
+   * - 21 partition fourth ECO round
+     - ``rbu_part``, run 19's third round
+     - flow of 5eadb4c (fourth round by hand)
+     - GDS, views and sign-off (``SIGNOFF PASS``)
+     - +8.8
+     - 0.0
+     - +1.7
+     - 0
+     - 0
+     - 52,029
+     - 58.8%
+   * - 21 top second ECO round
+     - ``rbu_top``, run 20's first round, run 21's partition
+     - flow of 5eadb4c, SDC of 92d18f7
+     - final stage, GDS and sign-off
+     - -83.1
+     - -2,188
+     - -22.8
+     - 0
+     - 0
+     - 37,488
+     - -

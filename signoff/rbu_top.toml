@@ -117,10 +117,3 @@ from = ["u_main_regs.loaded", "u_main_regs.idle"]
 to = ["u_apb_regs.u_loaded_sync.stage1", "u_apb_regs.u_idle_sync.stage1"]
 reason = "Single-bit status levels of the main domain (STATUS.main_ready and STATUS.idle), each synchronized into apb_clk by its own rbu_sync. Each is used on its own, with no data bundled to it."
 
-# SCAN CHAIN END
-[[crossing]]
-scheme = "other"
-from = ["u_apb_regs.*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "The APB-domain scan chain ends on an apb_clk flop that drives its scan_out pin directly, and the port budgets count every scan port from clk. scan_out carries no function with scan_en at 0, so nothing receives it in this mode."

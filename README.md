@@ -2,11 +2,11 @@
 
 Mandalgovi-RBU (`rbu_top`) is the deferred-intersection ray bundle unit of one shader cluster of a ray-tracing GPU, in ASAP7 at a 1.0 GHz main clock (SS, 0.63 V, 100 C). Eight copies of one hardened bundle partition (`rbu_part`) each own 256 rays, collect leaf references into per-leaf bundles, fetch each leaf once and test every ray of a bundle against every triangle with an FP32 Moller-Trumbore datapath. The top level distributes rays and references, merges and multicasts leaf fetches over the L1 port, collects hit records, carries the traversal unit's 256-bit node-fetch bus across the die in four cycles and holds the APB registers.
 
-![Routed top of run 20: the eight partitions in two rows, the spine between them and the node-fetch bus over the north row](doc/images/rbu_top_route.png)
+![Routed top of run 21: the eight partitions in two rows, the spine between them and the node-fetch bus over the north row](doc/images/rbu_top_route.png)
 
 The routed partition, with the memory columns at the west and east edges and the ray lists and the bundle table at the centre, is in `doc/images/rbu_part_route.png`, and the placed views of both levels are in `doc/images/`.
 
-The partition is **signed off**; the top is **not**. The partition of run 21 (run 17's detailed route after four ECO rounds, flow of commit 5eadb4c) gives `SIGNOFF PASS rbu_part` in its whole `signoff run` with 28 checks passing: setup +8.8 ps at SS, hold +1.7 ps at FF, port registers within 46.1 ps of the mean, clock pins at most 42.3 ps at TT, static drop 0.82% (an estimate on the abstract SRAM models), DRC, LVS, rtl, gatesim and mutants; the run is recorded in `runs/signoff.csv`. The top of run 20 is run 18's route (the plan's clock trunk with a tap at each partition column and at each end of the spine) after one ECO round, and its whole `signoff run` passes 24 checks, among them routing, DRC, LVS, gatesim, rtl, equivalence, crossings and macros. Open at the top: setup -148.3 ps at SS at `l1_req_ready` (55 endpoints), hold -34.0 ps at FF (20 endpoints), removal -63.6 ps in shift, one port register 70 to 76 ps from the mean (`u_nf_west.out_valid`), 318 pins over the slew limit, 317 of them at the node-fetch bus, and 3.03% of drop against 2%; `levels` is open because the top's GDS holds an earlier partition, and `record` fails because the top's rows in `runs/signoff.csv` are an older run's. A second top ECO round on the partition of run 21 is in `runs/21-partition-hold-round-and-top-second-round.rst`. `signoff/pending` says for each item which run its figure comes from.
+The partition is **signed off**; the top is **not**, so the design is not signed off. The partition of run 21 (run 17's detailed route after four ECO rounds, flow of commit 5eadb4c) gives `SIGNOFF PASS rbu_part` in its whole `signoff run` with 28 checks passing: setup +8.8 ps at SS, hold +1.7 ps at FF, port registers within 46.1 ps of the mean, clock pins at most 42.3 ps at TT, static drop 0.82% (an estimate on the abstract SRAM models), DRC, LVS, rtl, gatesim and mutants. The top of run 21 is run 18's route (the plan's clock trunk with a tap at each partition column and at each end of the spine) after two ECO rounds, with run 21's partition in its GDS, and its whole `signoff run` passes 25 checks, among them routing, DRC, LVS, gatesim, rtl, equivalence, crossings, macros and `levels`. Open at the top: setup -83.1 ps at SS at the node-fetch entry (221 endpoints) and -36.5 ps at the output `l1_req_valid`, hold -22.8 ps at FF (757 endpoints, the bus hops from `u_nf_west` to `u_nf_channel1`), two clock pins at 60.1 ps against 60 at TT, 325 pins over the slew limit at the node-fetch bus, and 3.05% of drop against 2% with the partitions' power counted. Both levels' runs of run 21 are recorded in `runs/signoff.csv`, and `signoff/pending` says for each open item which run its figure comes from.
 
 ## Targets and results
 
@@ -15,21 +15,21 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | main clock, partition | 1.0 GHz at SS, hold at FF | setup +8.8 ps at SS, hold +1.7 ps at FF, met in every mode and corner (sign-off, `SIGNOFF PASS`) | 21, sign-off |
-| main clock, top | 1.0 GHz at SS, hold at FF | sign-off of run 20: setup -148.3 ps at SS (55 endpoints), `l1_req_ready` into the L1 request stage behind hold buffers, and -57.3 ps at the output `leaf_ready`; hold -13.1 ps at SS and -34.0 ps at FF (20 endpoints, scan inputs of spine registers); removal -63.6 ps in shift at the main reset synchronizer. Run 18 had -168.5 ps at the node-fetch entry, which the ECO round cleared by taking out surplus hold buffers | 20, sign-off |
-| top clock tree | port registers within 50 ps of the mean, clock pins at most 60 ps at TT | sign-off of run 20: all port registers but `u_nf_west.out_valid` within the window (it lies 69.7, 75.4 and 76.4 ps after the mean at SS, TT and FF, behind the clock buffer that the ECO gave its far pin); clock pins within 60 ps at TT; mean insertion 675.1 ps at SS and 438.0 ps at FF (flow's final stage). Run 16: port registers up to 191 ps from the mean | 20, sign-off |
-| flat timing | setup and hold in every mode | func: setup -95.0 ps at SS and +154.2 ps at FF, hold -26.7 ps at SS and -37.3 ps at FF (1,556 endpoints); shift: setup met, hold -164.1 ps at SS and -113.6 ps at FF | 15 and 16, own check |
-| node-fetch latency | 4 cycles, every bit | 4 cycles in RTL simulation (bench `nfbus`); in flat timing every bit passes exactly four registers in stage order and meets setup (+17.2 ps at SS), and 36 segment checks of the input segment miss hold at FF by up to 8.1 ps | 15 and 16, own check |
+| main clock, top | 1.0 GHz at SS, hold at FF | sign-off of run 21: setup -83.1 ps at SS (221 endpoints), `nf_in_data[143]` into `u_nf_west` behind nine hold buffers of the tree stage, and -36.5 ps at the output `l1_req_valid`; hold -18.5 ps at SS and -22.8 ps at FF (757 endpoints, the bus hops from `u_nf_west` to `u_nf_channel1`, rerouted by the second ECO round's full global route); removal in shift passes. Run 20 had setup -148.3 ps at `l1_req_ready`, hold -34.0 ps and removal -63.6 ps | 21, sign-off |
+| top clock tree | port registers within 50 ps of the mean, clock pins at most 60 ps at TT | sign-off of run 21: every port register within the window at every corner (at most 42.5 ps from the mean, `u_nf_east.out_valid` at SS); clock pins at most 60.096 ps at TT, 2 pins at `u_main_reset_sync.stage1` over 60; mean insertion 658.6 ps at SS and 423.7 ps at FF. Run 20: `u_nf_west.out_valid` 76.4 ps from the mean | 21, sign-off |
+| flat timing | setup and hold in every mode | func: setup -67.3 ps at SS (7 endpoints) and +147.7 ps at FF, hold -31.1 ps at SS (484 endpoints) and -28.7 ps at FF (1,508), worst at the partition hit outputs into the spine queues; shift: setup met, hold -31.1 ps at SS and -28.7 ps at FF | 21, own check |
+| node-fetch latency | 4 cycles, every bit | 4 cycles in RTL simulation (bench `nfbus`); in flat timing every bit passes exactly four registers in stage order; the entry segment misses setup at SS by up to 52.3 ps (2 bits) and the second segment (`u_nf_west` to `u_nf_channel1`) misses hold by up to 22.8 ps at FF | 21, own check |
 | lane count | 3 to 6, nearest 28,000 cells a partition | 3 (52,708 cells at four lanes, 47,715 at three) | 01 |
 | partition cells | about 28,000, ceiling 56,000 | 52,029 placed with taps (49,455 synthesized, 45,689 logic cells with buffers and ties aside) | 21 |
-| top cells | about 14,000, ceiling 28,000 | the size check passes (buffers and ties aside); 37,379 placed with taps | 20, sign-off |
+| top cells | about 14,000, ceiling 28,000 | the size check passes (buffers and ties aside); 37,488 placed with taps | 21, sign-off |
 | sustained test rate | at least 90% of peak | 92.56% in the steady state, 88.34% over the whole run, with one bundle-table entry per leaf and parked references (99.08% with the alternate entry that broke the specification) | sign-off bench `workload` |
-| SLVT share | at most 25% at each level | 5.55% of the partition's and 4.35% of the top's routed cells | own check |
+| SLVT share | at most 25% at each level | 6.41% of the partition's and 3.91% of the top's routed cells | 21, own check |
 | partition utilization | 52% at RTL freeze | the outline is frozen at 159.84 x 128.79 um; 52.46% of it at the floorplan and 58.8% routed | 21 |
-| scan chains | at most 250 flops, one domain | 40 partition chains re-formed by clock leaf after the tree (234 to 250 flops), 32 top chains (longest 230); shift simulation passes through all 352 chains of the unit on run 10's and 11's netlists, and through the 40 chains of run 21's final partition netlist (at most 250 a chain, 314 cycles) | 10, 11, 21 |
-| static IR drop | 3% in all (1% partition, 2% top) | sign-off: partition VDD 0.77% and VSS 0.82% in run 21 (3.25% and 1.87% in run 10); top VDD 2.85% and VSS 3.03% (5.71% and 5.42% in run 11), in channel 3 beside the bus band, with no partition power in the top's run; all rest on the abstract SRAM models and are estimates | 19, 20 |
+| scan chains | at most 250 flops, one domain | 40 partition chains re-formed by clock leaf after the tree (234 to 250 flops), 32 top chains (longest 232); shift simulation passes through all 352 chains of the unit on run 10's and 11's netlists, and through the 40 chains of run 21's final partition netlist (at most 250 a chain, 314 cycles) | 10, 11, 21 |
+| static IR drop | 3% in all (1% partition, 2% top) | sign-off: partition VDD 0.77% and VSS 0.82% in run 21 (3.25% and 1.87% in run 10); top VDD 2.86% and VSS 3.05% in run 21 (5.71% and 5.42% in run 11), in channel 3 beside the bus band, with each partition counted at the 52.8 mW of its own run (435.4 mW in all at TT); all rest on the abstract SRAM models and are estimates | 21 |
 | coverage | 90% of lines and branches | partition 99.8% / 99.3%, top 99.9% / 99.5% | sign-off, RTL of 07e9c6e |
 | mutants | 26 of 30, 14 of 20 in control | partition 26 / 18, top 28 / 15 | sign-off, RTL of 07e9c6e |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 28 checks (run 21); top: 24 checks pass, among them routing, DRC, LVS, gatesim, rtl, equivalence, crossings and macros; open: slack, clocks, electrical, IR and levels; record fails on an older run's rows | 19, 20 |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 28 checks (run 21); top: 25 checks pass, among them routing, DRC, LVS, gatesim, rtl, equivalence, crossings, macros and levels; open: slack, clocks, electrical and IR, each on the pending list | 21 |
 
 ## Layout of the repository
 
@@ -59,7 +59,7 @@ which runs the model's self-test, the generated-case check, the four-state reset
 
     make signoff
 
-rebuilds both levels from the committed files to GDS (the partition with three ECO rounds on its routed database and the top with one), simulates scan shift through the partition's final netlist, runs `signoff run` at both levels, runs the own checks (`make own-checks`: flat timing, node-fetch bus latency, port skew, SLVT share, utilization, chain lengths and the summed static drop), shows each of them failing on its bad input (`make own-checks-bad`), and writes the hand-off set (`make handoff`, below) with its manifest, which `make handoff-verify` checks again. It takes hours. Other targets: `synth-part`, `place-part`, `route-part`, `gds-part`, `part-views`, `synth-top`, `place-top`, `route-top`, `gds-top`, `partition-sources`, `partition-interface` (writes the partition's pin placement and budget lines from the top's `flow/rbu_top/partition_interface.tcl`), `scan-shift-top` (15 minutes) and its broken variant. `PARTITION_VIEWS=folder` lets a trial top read another partition build.
+rebuilds both levels from the committed files to GDS (the partition with four ECO rounds on its routed database and the top with two), simulates scan shift through the partition's final netlist, runs `signoff run` at both levels, runs the own checks (`make own-checks`: flat timing, node-fetch bus latency, port skew, SLVT share, utilization, chain lengths and the summed static drop), shows each of them failing on its bad input (`make own-checks-bad`), and writes the hand-off set (`make handoff`, below) with its manifest, which `make handoff-verify` checks again. It takes hours. Other targets: `synth-part`, `place-part`, `route-part`, `gds-part`, `part-views`, `synth-top`, `place-top`, `route-top`, `gds-top`, `partition-sources`, `partition-interface` (writes the partition's pin placement and budget lines from the top's `flow/rbu_top/partition_interface.tcl`), `scan-shift-top` (15 minutes) and its broken variant. `PARTITION_VIEWS=folder` lets a trial top read another partition build.
 
 `make handoff` writes `build/handoff/` with:
 
@@ -89,13 +89,13 @@ Every sign-off miss stands in `signoff/pending` with its figure and the run that
 
 - The partition's one hold endpoint of run 19 (-6.6 ps at FF at the scan input of `u_isect.captured[5][17]`, behind the clock buffer that the third ECO round put at the far group of its leaf, whose net had no wire when that round repaired hold) is repaired by a fourth round on the third round's extraction (run 21: one hold buffer, +1.7 ps). That margin is under the 4 to 6 ps by which hold inside a block can read worse in flat timing.
 - The partition's third and fourth ECO rounds, final stage, GDS and views ran by hand, stage by stage with each stage's script and environment from `flow/stages.mk`, on the second round's database, after rounds one and two had come from `make`; a `make` runs all four again.
-- The top of run 20 is run 18's route after one ECO round (the stage `5_3_eco` of `flow/stages.mk`), run stage by stage outside `make` with the stage's own script and environment, on run 17's partition views, whose LEF is the same as run 15's and 19's. Run 18 was placed on run 15's views, so `make` would rebuild the top from its floorplan.
-- Top setup: the port budgets start at the register nearest the mean at every corner, which on the routed top is clocked 47 ps after the SS mean (`u_spine_node3.cmd_out_data[83]`, 724.3 ps), because no register lies near the mean at SS and FF at once. Inputs captured at the west tap (about 635 ps) lose that difference. `l1_req_ready` misses by 148.3 ps behind hold buffers, three of which the ECO's hold repair added on nets that had no extracted wire yet. The node-fetch entry (-168.5 ps in run 18 behind nine hold buffers on each input) is cleared: the ECO took out 86 surplus hold buffers on 32 paths.
-- Top bus slew: 317 of the 318 pins over the Liberty slew are at the node-fetch bus stages and repeaters. The hops from channel 1 to the repeaters in channel 2 carry 2.1 to 9.3 kOhm: about half of the bits run 166 um on M6 with 10 vias, the others leave M6 for M2 to M7 (up to 356 um and 108 vias). The bus keeps the same stages and repeaters for every bit, so the ECO leaves it alone; the cause is in the corridor's routing and waits for a rebuild of the top.
-- Top drop: 2.85% on VDD and 3.03% on VSS against 2%, beside the bus band in channel 3 (run 20, the grid of run 16). The top's power in that run is 13.0 mW at TT with no power for the partitions (their Liberty views carry none, and the configuration gives no macro power), so the top's drop leaves out the 8 x 52.8 mW that the partitions draw through its grid; the figure is an estimate on the abstract SRAM models and is optimistic for that reason too.
-- Top clocks: the ECO's clock buffer at a far clock pin goes by slew alone. At `u_nf_west.out_valid`, already 57 ps late at FF, it moved the register to 69.7 to 76.4 ps after the mean, the top's one port-skew miss; the edit should also weigh the register's arrival.
-- The top's `record` check fails because its rows in `runs/signoff.csv` come from an older run and run 20's sign-off run was made without `--record`.
-- Flat timing, the port-skew check, the summed drop and the bus check were not run again on runs 19 and 20; their figures in `signoff/pending` are runs 15 and 16's.
+- The top of run 21 is run 18's route after two ECO rounds (the stages `5_3_eco` and `5_4_eco` of `flow/stages.mk`), the second run stage by stage outside `make` with the stage's own script and environment, on run 21's partition views, whose LEF is the same as run 15's, 17's and 19's. Run 18 was placed on run 15's views, so `make` would rebuild the top from its floorplan.
+- Top setup and hold: the second ECO round's start of the incremental global route stopped on the first round's database (GRT-0703, guides that miss moved pins), so that round routes every net globally again (`ECO_FULL_ROUTE=1`). That rerouted the node-fetch bus hops too, whose nets the ECO does not touch, so that every bit keeps the same stages and repeaters: the hops from `u_nf_west` to `u_nf_channel1` came out faster and miss hold at FF by up to 22.8 ps (757 endpoints), and the wires behind the tree stage's nine hold buffers at the bus entry came out longer (setup -83.1 ps). The round itself cleared `l1_req_ready` (-148.3 ps in run 20), the removal of the reset release in shift (a chain of six buffers at each synchronizer) and `leaf_ready`. Input paths also lose the 5% OCV on the whole clock path, since the budget reference register's clock and the capturing register's share no path that the timer credits (about 70 ps at SS).
+- Top bus slew: the 325 pins over the Liberty slew (run 21) are at the node-fetch bus stages and repeaters. In run 20 the hops from channel 1 to the repeaters in channel 2 carried 2.1 to 9.3 kOhm: about half of the bits ran 166 um on M6 with 10 vias, the others left M6 for M2 to M7 (up to 356 um and 108 vias). The bus keeps the same stages and repeaters for every bit, so the ECO leaves it alone; the cause is in the corridor's routing and waits for a rebuild of the top.
+- Top drop: 2.86% on VDD and 3.05% on VSS against 2%, beside the bus band in channel 3 (run 21, the grid of run 16), now with each partition counted at the 52.8 mW of its own sign-off run (435.4 mW at TT in all; run 20's 13.0 mW counted no partition power, because the partition's own run had not judged the GDS that the top held). The figure is an estimate on the abstract SRAM models. The grid needs a redesign in a rebuild of the top.
+- Top clocks: the far-clock-pin buffer of the first round went by slew alone and made `u_nf_west.out_valid` the one port-skew miss of run 20. The second round moves port registers over 45 ps from the mean onto a nearer leaf of the same gating root and takes out a far-sink buffer that then drives nothing; every port register is inside the window in run 21. Two clock pins of `u_main_reset_sync.stage1` read 60.096 ps at TT against 60 after the full reroute.
+- The first whole top sign-off of run 21 failed `crossings` on a `[[crossing]]` entry that the SDC change for the APB chain had left matching nothing, and `levels` on its pending row; both were corrected before the recorded run.
+- Own checks on run 21 (`runs/21-partition-hold-round-and-top-second-round.rst`): flat timing misses hold by up to 31.1 ps, worst at the partition hit outputs into the spine queues (`u_part3/u_hit_queue.hit_data` to `u_spine_node3`), which the top's sign-off through the partition's views does not show, and setup by 67.3 ps at `l1_req_valid`; the port-skew check on both sides of the partition ports finds 3,084 register checks at SS outside its 30 ps window, the top side of `u_part7`'s command port up to 123.9 ps after the mean; the summed drop is 3.87% against 3%; the bus check passes its four-register count and misses hold at the second segment. SLVT share and chain lengths pass.
 - Of the two findings from the crossing entries (run 13), the APB-domain scan chain's ports are now timed against `apb_clk` in both modes: the SDC finds them from the clock of the flops that they reach (against `clk` the chain's input read -71.4 ps at SS in run 20). `main_up` in the APB domain is a reset-domain crossing that the check does not judge, and stays open.
 - The top grid's extra M8 straps at the partition straps' middles follow the sign-off's model, which puts each partition's current at those middles; the same stretch of strap also counts in the partition's own drop, so the sum of the two counts it twice.
 - Mutant survivors that the bench does not catch, each argued by reading only in the design review (Mutants that the bench does not catch): at the partition 16, 18 and 19 (memory wrapper read registers and the table macro's clock edge, whose changes no read sees), 28 (`ref_waiting` stuck at 0, which parked references cover), control 96 (walk order) and 102 (a reset that the idle output masks); at the top 3 and 28, control 93, 95, 96, 98 and 107. Control 107 only delays a test start after a wait, and moves the workload's rate by under 0.1 point, so the bench's 90% rate check cannot see it.
