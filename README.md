@@ -6,7 +6,7 @@ Mandalgovi-RBU (`rbu_top`) is the deferred-intersection ray bundle unit of one s
 
 The routed partition, with the memory columns at the west and east edges and the ray lists and the bundle table at the centre, is in `doc/images/rbu_part_route.png`, and the placed views of both levels are in `doc/images/`.
 
-The partition is **signed off**; the top is **not**, so the design is not signed off. The partition of run 21 (run 17's detailed route after four ECO rounds, flow of commit 5eadb4c) gives `SIGNOFF PASS rbu_part` in its whole `signoff run` with 28 checks passing: setup +8.8 ps at SS, hold +1.7 ps at FF, port registers within 46.1 ps of the mean, clock pins at most 42.3 ps at TT, static drop 0.82% (an estimate on the abstract SRAM models), DRC, LVS, rtl, gatesim and mutants. The top of run 21 is run 18's route (the plan's clock trunk with a tap at each partition column and at each end of the spine) after two ECO rounds, with run 21's partition in its GDS, and its whole `signoff run` passes 25 checks, among them routing, DRC, LVS, gatesim, rtl, equivalence, crossings, macros and `levels`. Open at the top: setup -83.1 ps at SS at the node-fetch entry (221 endpoints) and -36.5 ps at the output `l1_req_valid`, hold -22.8 ps at FF (757 endpoints, the bus hops from `u_nf_west` to `u_nf_channel1`), two clock pins at 60.1 ps against 60 at TT, 325 pins over the slew limit at the node-fetch bus, and 3.05% of drop against 2% with the partitions' power counted. Both levels' runs of run 21 are recorded in `runs/signoff.csv`, and `signoff/pending` says for each open item which run its figure comes from.
+The partition is **signed off**; the top is **not**, so the design is not signed off. The partition of run 21 (run 17's detailed route after four ECO rounds, flow of commit 5eadb4c) gives `SIGNOFF PASS rbu_part` in its whole `signoff run` with 28 checks passing: setup +8.8 ps at SS, hold +1.7 ps at FF, port registers within 46.1 ps of the mean, clock pins at most 42.3 ps at TT, static drop 0.82% (an estimate on the abstract SRAM models), DRC, LVS, rtl, gatesim and mutants. The top of run 21 is run 18's route (the plan's clock trunk with a tap at each partition column and at each end of the spine) after two ECO rounds (flow of commit 5eadb4c, SDC of 92d18f7, sign-off configuration of 7bf020c), with run 21's partition in its GDS, and its whole `signoff run` passes 25 checks, among them routing, DRC, LVS, gatesim, rtl, equivalence, crossings, macros and `levels`. Open at the top: setup -83.1 ps at SS at the node-fetch entry (221 endpoints) and -36.5 ps at the output `l1_req_valid`, hold -22.8 ps at FF (757 endpoints, the bus hops from `u_nf_west` to `u_nf_channel1`), two clock pins at 60.1 ps against 60 at TT, 325 pins over the slew limit at the node-fetch bus, and 3.05% of drop against 2% with the partitions' power counted. Both levels' runs of run 21 are recorded in `runs/signoff.csv`, and `signoff/pending` says for each open item which run its figure comes from.
 
 ## Targets and results
 
@@ -89,7 +89,7 @@ Every sign-off miss stands in `signoff/pending` with its figure and the run that
 
 - The partition's one hold endpoint of run 19 (-6.6 ps at FF at the scan input of `u_isect.captured[5][17]`, behind the clock buffer that the third ECO round put at the far group of its leaf, whose net had no wire when that round repaired hold) is repaired by a fourth round on the third round's extraction (run 21: one hold buffer, +1.7 ps). That margin is under the 4 to 6 ps by which hold inside a block can read worse in flat timing.
 - The partition's third and fourth ECO rounds, final stage, GDS and views ran by hand, stage by stage with each stage's script and environment from `flow/stages.mk`, on the second round's database, after rounds one and two had come from `make`; a `make` runs all four again.
-- The top of run 21 is run 18's route after two ECO rounds (the stages `5_3_eco` and `5_4_eco` of `flow/stages.mk`), the second run stage by stage outside `make` with the stage's own script and environment, on run 21's partition views, whose LEF is the same as run 15's, 17's and 19's. Run 18 was placed on run 15's views, so `make` would rebuild the top from its floorplan.
+- The top of run 21 is run 18's route after two ECO rounds (the stages `5_3_eco` and `5_4_eco` of `flow/stages.mk`), the second run stage by stage outside `make` with the stage's own script and environment. Its ECO and final stage read run 19's partition views and its sign-off run 21's; the two LEFs are the same line for line (as run 15's and 17's), and the Liberty views differ by the fourth round's one hold buffer inside the partition. Run 18 was placed on run 15's views, so `make` would rebuild the top from its floorplan.
 - Top setup and hold: the second ECO round's start of the incremental global route stopped on the first round's database (GRT-0703, guides that miss moved pins), so that round routes every net globally again (`ECO_FULL_ROUTE=1`). That rerouted the node-fetch bus hops too, whose nets the ECO does not touch, so that every bit keeps the same stages and repeaters: the hops from `u_nf_west` to `u_nf_channel1` came out faster and miss hold at FF by up to 22.8 ps (757 endpoints), and the wires behind the tree stage's nine hold buffers at the bus entry came out longer (setup -83.1 ps). The round itself cleared `l1_req_ready` (-148.3 ps in run 20), the removal of the reset release in shift (a chain of six buffers at each synchronizer) and `leaf_ready`. Input paths also lose the 5% OCV on the whole clock path, since the budget reference register's clock and the capturing register's share no path that the timer credits (about 70 ps at SS).
 - Top bus slew: the 325 pins over the Liberty slew (run 21) are at the node-fetch bus stages and repeaters. In run 20 the hops from channel 1 to the repeaters in channel 2 carried 2.1 to 9.3 kOhm: about half of the bits ran 166 um on M6 with 10 vias, the others left M6 for M2 to M7 (up to 356 um and 108 vias). The bus keeps the same stages and repeaters for every bit, so the ECO leaves it alone; the cause is in the corridor's routing and waits for a rebuild of the top.
 - Top drop: 2.86% on VDD and 3.05% on VSS against 2%, beside the bus band in channel 3 (run 21, the grid of run 16), now with each partition counted at the 52.8 mW of its own sign-off run (435.4 mW at TT in all; run 20's 13.0 mW counted no partition power, because the partition's own run had not judged the GDS that the top held). The figure is an estimate on the abstract SRAM models. The grid needs a redesign in a rebuild of the top.
