@@ -1,5 +1,5 @@
 21 A fourth partition ECO round for hold, and a second top ECO round
-=================================================================
+====================================================================
 
 Run 19's partition passed every sign-off check but one hold endpoint, and run 20's top (one ECO round on run 18's route) left setup, hold, removal and one port register open. This run adds a fourth ECO round to the partition and a second to the top, each on the extraction of the round before it. Both were run stage by stage outside ``make``, with each stage's own script and environment as ``flow/stages.mk`` gives them (the partition's fourth round, final stage, GDS and views with eight threads, the top's second round and final stage with seven), on the databases of runs 19 and 20. The top's round and final stage read run 19's partition views (``PARTITION_VIEWS``), whose LEF is the same line for line as run 21's; its GDS merge and sign-off read run 21's.
 
