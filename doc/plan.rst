@@ -713,7 +713,7 @@ The top's clock is a trunk with six taps, and the tree builder builds only what 
 
 - A buffer next to the clock pin and repeaters every 100 um (``BUFx24``) bring the clock down channel 2 to the spine centre.
 - From there one line of repeaters runs along the spine to each tap: one at each partition column's centre, under the two ``clk`` pins, and one in each edge column. Delay buffers ahead of the nearer taps make up the shorter lines.
-- A tap drives two buffers: one for its column's two partition ``clk`` pins and one for the root of the top's sinks nearest to the tap in x. A clock gate counts at the centre of its registers and is moved there first, since placement leaves some gates far from their registers.
+- A tap drives two buffers: one for its column's two partition ``clk`` pins and one for the root of the top's sinks. A sink over a partition column joins that column's tap, so the spine registers at a partition's ports share its clock down to the tap. Sinks in the channels and edge columns join the tap nearest to them in x. A clock gate counts at the centre of its registers and is moved there first, since placement leaves some gates far from their registers. The east edge tap stands over column 3, and by distance alone it took the spine registers east of x 643 um, which came up to 124 ps after the mean at SS in flat timing (run 21).
 - The tree builder builds the tree below each tap's root and below every clock gate (``clock_tree_synthesis -clk_nets``), and the trunk is left as built.
 
 The sink groups are then leveled in this order, each step on placement estimates at SS.
@@ -739,6 +739,7 @@ Grid
 - The top has M8 straps of 1.6 um (horizontal), one of each net every 5.39 um, mirrored about the spine's centre so that both rows of partitions see the same sites in their own frame. Narrower straps of 0.64 um stand near the partition straps' middles. M9 straps of 2.0 um (vertical) come in VDD and VSS pairs every 7.68 um, and 184 bumps of 16 um feed them on a 30.7 um checkerboard.
 - A via stack from M8 down to M5, a fixed array within the deck's cut spacings, stands at every crossing of an M8 strap with a partition strap of the same net, so each partition strap has 20 to 24 feed sites.
 - Over the north row a band of M6, 5 to 27.5 um above the row's lower edge, is kept free of stacks for the node-fetch bus (257 bits on 281 M6 tracks). The bus pins, stages and repeaters stand in or beside it.
+- The top's own M5 straps come in pairs every 5.4 um. The channels and edge columns take a second set halfway between, since under the bus band their straps are fed only from the stacks 27 um apart above and below it. Channel 3, whose halos left it one pair, read 20 to 21 mV there (run 21), of which about 14 mV lay on that pair's 27 um span. Over the spine between two partitions the second set is taken out again, where it would stand in front of the partitions' M5 pins.
 - The partition's own drop analysis is fed only at the stack sites that every copy has (600 a net), so the M5 straps between them count in the partition's share.
 
 Static drop

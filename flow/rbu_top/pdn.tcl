@@ -103,6 +103,15 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $rail_strap_pitch \
   -offset [expr {$rail_strap_pitch / 2.0}]
 
+# CHANNEL STRAPS
+# The channels and edge columns take a second set of M5 pairs halfway
+# between the first. Under the bus corridor their M5 is fed only from the
+# stacks above and below it, 27 um apart, and channel 3, with a single
+# pair, read 20 to 21 mV there (run 21). Over the spine the second set is
+# taken out again after pdngen, since it would stand in front of the
+# partitions' M5 pins.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $rail_strap_pitch -offset 0
+
 # M8 STRAPS
 # South of the spine a pair starts with its even half step, north of it
 # with its odd one.
@@ -178,6 +187,7 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells rbu_part \
 add_pdn_connect -grid partitions -layers {M5 M8} -max_rows 1 -max_columns 1 -fixed_vias $stack_vias
 
 pdngen
+puts "Second-set straps taken out over the spine: [prune_spine_straps $rail_strap_pitch $partition_halo]"
 puts "Supply vias copied into the block: [vias_to_block $stack_vias _array]"
 
 # SUPPLY CHECKS

@@ -370,9 +370,20 @@ proc build_clock_trunk {port_name detached master step} {
     incr index
   }
 
-  # Every top sink joins the register root of the tap nearest to it in x. A clock gate counts at
-  # the centre of its registers and moves there, since placement left some gates far from them
-  # (the fill serializer's beat gate lay 200 um from its registers in the west column).
+  # A top sink over a partition column joins that column's tap, so that the spine registers at
+  # the partitions' ports share the clock with the partitions down to the tap. The east edge tap
+  # stands over column 3, and by distance alone it took the spine registers east of x 643 um,
+  # which came up to 124 ps after the mean at SS in flat timing (run 21). Other sinks join the
+  # tap nearest to them in x. A clock gate counts at the centre of its registers and moves there,
+  # since placement left some gates far from them (the fill serializer's beat gate lay 200 um from
+  # its registers in the west column).
+  set column_taps {}
+  foreach tap $taps {
+    foreach pin [dict get $tap partitions] {
+      set box [[$pin getInst] getBBox]
+      lappend column_taps [list [$box xMin] [$box xMax] $tap]
+    }
+  }
   foreach iterm $sinks {
     lassign [$iterm getAvgXY] found x y
     set inst [$iterm getInst]
@@ -396,11 +407,19 @@ proc build_clock_trunk {port_name detached master step} {
       }
     }
     set best {}
-    foreach tap $taps {
-      set distance [expr {abs([dict get $tap x] - $x)}]
-      if {$best eq {} || $distance < $best_distance} {
-        set best $tap
-        set best_distance $distance
+    foreach column $column_taps {
+      if {$x >= [lindex $column 0] && $x <= [lindex $column 1]} {
+        set best [lindex $column 2]
+        break
+      }
+    }
+    if {$best eq {}} {
+      foreach tap $taps {
+        set distance [expr {abs([dict get $tap x] - $x)}]
+        if {$best eq {} || $distance < $best_distance} {
+          set best $tap
+          set best_distance $distance
+        }
       }
     }
     $iterm connect [dict get $best root]

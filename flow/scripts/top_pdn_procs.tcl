@@ -85,6 +85,62 @@ proc vias_to_block {names suffix} {
   return $count
 }
 
+# Removes the M5 straps of the set at offset 0 that stand over a partition
+# column, with every supply via and pad on them, and returns their count
+proc prune_spine_straps {pitch halo} {
+  set block [ord::get_db_block]
+  set core_left [[$block getCoreArea] xMin]
+  set pitch [ord::microns_to_dbu $pitch]
+  set halo [ord::microns_to_dbu $halo]
+  set columns {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend columns [list [expr {[[$inst getBBox] xMin] - $halo}] [expr {[[$inst getBBox] xMax] + $halo}]]
+    }
+  }
+  set count 0
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    foreach swire [$net getSWires] {
+      set straps {}
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M5"} continue
+        set centre [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        set phase [expr {($pitch + $centre - $core_left) % $pitch}]
+        if {$phase > $pitch / 4 && $phase < 3 * $pitch / 4} continue
+        foreach column $columns {
+          if {$centre > [lindex $column 0] && $centre < [lindex $column 1]} {
+            lappend straps $shape
+            break
+          }
+        }
+      }
+      foreach strap $straps {
+        set x_min [$strap xMin]
+        set x_max [$strap xMax]
+        set y_min [$strap yMin]
+        set y_max [$strap yMax]
+        odb::dbSBox_destroy $strap
+        # pdngen draws the M3 and M4 pads of each stack as wires of their own
+        foreach shape [$swire getWires] {
+          if {[$shape isVia]} {
+            lassign [$shape getViaXY] x y
+            set inside [expr {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max}]
+          } else {
+            set inside [expr {[$shape xMin] >= $x_min && [$shape xMax] <= $x_max \
+              && [$shape yMin] >= $y_min && [$shape yMax] <= $y_max}]
+          }
+          if {$inside} {
+            odb::dbSBox_destroy $shape
+          }
+        }
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
 # Bump grid of the top as a dict (um): pitch, first_column, columns,
 # first_row, rows. The pitch is fitted near bump_pitch so that a row of
 # bumps lies over the middle of the partition straps in both rows, where
