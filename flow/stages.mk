@@ -180,17 +180,15 @@ $(eval $(call stage_rule,rbu_top,5_1_grt.odb,5_1_grt,flow/scripts/global_route.t
 	build/rbu_top/4_cts.odb flow/scripts/global_route.tcl $(TOP_STEPS) $(TOP_CLOSURE)))
 $(eval $(call stage_rule,rbu_top,5_2_route.odb,5_2_route,flow/scripts/detail_route.tcl,\
 	build/rbu_top/5_1_grt.odb flow/scripts/detail_route.tcl $(TOP_SCRIPTS) $(TOP_CLOSURE)))
+# The top's round routes every net globally again after its edits. On a
+# fresh detailed route the incremental global route stopped at the first
+# query after the surplus hold buffers were taken out (GRT-0703, run 22),
+# as it had on an earlier round's database (run 21).
 $(eval $(call stage_rule,rbu_top,5_3_eco.odb,5_3_eco,flow/scripts/eco.tcl,\
 	build/rbu_top/5_2_route.odb flow/scripts/eco.tcl $(TOP_STEPS) $(TOP_CLOSURE) flow/scripts/rbu_top_eco.tcl \
-	flow/scripts/eco_procs.tcl))
-# A second round repairs on the first round's extraction, where the first
-# round's new nets have their wires. It routes every net globally again,
-# since the first round's guides miss some moved pins (GRT-0703).
-$(eval $(call stage_rule,rbu_top,5_4_eco.odb,5_4_eco,flow/scripts/eco.tcl,\
-	build/rbu_top/5_3_eco.odb flow/scripts/eco.tcl $(TOP_STEPS) $(TOP_CLOSURE) flow/scripts/rbu_top_eco.tcl \
-	flow/scripts/eco_procs.tcl,ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco ECO_FULL_ROUTE=1))
+	flow/scripts/eco_procs.tcl,ECO_FULL_ROUTE=1))
 $(eval $(call stage_rule,rbu_top,6_final.odb,6_final,flow/scripts/final.tcl,\
-	build/rbu_top/5_4_eco.odb flow/scripts/final.tcl flow/scripts/cts_procs.tcl $(TOP_STEPS) $(TOP_CLOSURE) \
+	build/rbu_top/5_3_eco.odb flow/scripts/final.tcl flow/scripts/cts_procs.tcl $(TOP_STEPS) $(TOP_CLOSURE) \
 	flow/scripts/rbu_top_eco.tcl))
 
 # The top's GDS takes the partition's in place of its abstract.

@@ -1,13 +1,12 @@
 source flow/scripts/eco_procs.tcl
 
-# ECO ROUNDS
-# Two rounds on the routed top, each on the extraction of the stage before
-# it, and the final stage reads the second. The first round's hold repair
-# worked on nets that its own edits had made and that had no extracted wire
-# yet; in run 20 three of its hold buffers sat on the worst setup path
-# (l1_req_ready, -148.3 ps at SS). The second round sees them extracted and
-# takes out what setup cannot carry.
-set final_source 5_4_eco
+# ECO ROUND
+# One round on the detailed route's extraction, and the final stage reads
+# it. Its hold repair works on nets that its own edits made and that have
+# no extracted wire yet; in run 20 three of its hold buffers sat on the
+# worst setup path (l1_req_ready, -148.3 ps at SS). A second round on the
+# first round's extraction can take out what setup cannot carry.
+set final_source 5_3_eco
 set eco_setup_margin 5                  ;# ps, for what the reroute of a round moves
 set port_buffer BUFx2_ASAP7_75t_R
 set eco_slow_net_slew 280              ;# ps at SS, under the Liberty limit of 320 ps for the change that routing brings
