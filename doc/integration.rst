@@ -134,7 +134,7 @@ The partition's tree is its own, and its mean insertion from the ``clk`` pin to 
      - 423.7 ps
      - 21
 
-The top's clock is a trunk with six taps. A buffer next to the ``clk`` pin and repeaters every 100 um bring it down channel 2 to the spine centre, and one line of repeaters runs from there to each tap: one at each partition column's centre and one at each end of the spine. A tap drives its column's two partition ``clk`` pins through a buffer of their own and the root of the top's registers nearest to it, whose tree the flow's tree builder builds. The taps' registers are leveled with each other, and each column's partitions get delay buffers (``BUFx4``, about 20 ps each at SS) ahead of their driver until their registers, the partition's mean insertion after the pin, meet the tap's registers plus 10 ps. The top reads the insertion from the partition's clock report, so a partition with a new tree needs the top's tree built again. The clock is common to a partition and the top's registers down to the column's tap. The stage reports each tap's figures in ``build/rbu_top/reports/4_cts_taps.rpt``.
+The top's clock is a trunk with six taps. A buffer next to the ``clk`` pin and repeaters every 100 um bring it down channel 2 to the spine centre, and one line of repeaters runs from there to each tap: one at each partition column's centre and one at each end of the spine. A tap drives its column's two partition ``clk`` pins through a buffer of their own and the root of the top's registers over its column, whose tree the flow's tree builder builds. Registers in the channels and edge columns join the tap nearest to them. The taps' registers are leveled with each other, and each column's partitions get delay buffers (``BUFx4``, about 20 ps each at SS) ahead of their driver until their registers, the partition's mean insertion after the pin, meet the tap's registers plus 10 ps. The top reads the insertion from the partition's clock report, so a partition with a new tree needs the top's tree built again. The clock is common to a partition and the top's registers down to the column's tap. The stage reports each tap's figures in ``build/rbu_top/reports/4_cts_taps.rpt``.
 
 Resets
 ------
@@ -167,10 +167,11 @@ The supply nets are ``VDD`` and ``VSS``. The partition has M1 rails under every 
 - M8 straps of 1.6 um, one of each net every 5.39 um, mirrored about the spine's centre, so that both rows of partitions see the same feed sites in their own frame. Narrower straps of 0.64 um stand at the middles of the partition straps.
 - A via stack from M8 down to M5 at every crossing of an M8 strap with a partition strap of the same net. The partition's own drop analysis is fed at the 600 sites a net that every copy has (``signoff/rbu_part_sources.toml``).
 - No stack in the M6 band of the node-fetch bus over the north row. The partition straps beneath it are fed from the stacks on either side.
+- The top's own M5 straps of 0.12 um in VDD and VSS pairs every 5.4 um, and in the channels and edge columns a second set halfway between, so that the top's cells under the bus band draw on three or four pairs a channel.
 - M9 straps of 2.0 um in VDD and VSS pairs, four pairs to a bump pitch.
 - 184 bumps of 16 um on a checkerboard of about 30.7 um, VDD and VSS alternating, each over M9 straps of its own net. The pitch is fitted so that a row of bumps lies over the middle of the partition straps in both rows. The top's drop analysis is fed at 16 points under each bump, 1,472 a net (``signoff/rbu_top_sources.toml``).
 
-This grid was built on the trial tops of run 14. The routed top of run 11, which is the top in the hand-off, still has the earlier grid.
+The routed top of run 22 has this grid. The tops of runs 16 to 21 had it without the channels' second set of M5 straps.
 
 Static drop
 ~~~~~~~~~~~
@@ -189,24 +190,24 @@ The drops of the two levels add, so the specification's 3% is shared out in the 
      - 1% (7 mV)
      - 0.77%
      - 0.82%
-     - 15, whole sign-off run
+     - 21, whole sign-off run
    * - ``rbu_top``
      - 2% (14 mV)
-     - 1.75%
-     - 1.75%
-     - 14, own analysis of the new grid's PDN database
+     - 1.78%
+     - 1.78%
+     - 22, whole sign-off run
    * - ``rbu_top``
      - 2% (14 mV)
-     - 5.71%
-     - 5.42%
-     - 11, whole sign-off run on the earlier grid
+     - 2.86%
+     - 3.05%
+     - 21, whole sign-off run, without the channels' second set of M5 straps
    * - unit
      - 3% (21 mV)
-     - not measured on one build
-     -
-     - ``make ir-sum``
+     - 2.55%
+     - 2.60%
+     - ``make ir-sum`` on runs 21 and 22
 
-The power that these rest on is 52.47 mW a partition (run 15) and 426.7 mW for the unit (run 11), 414.8 mW of it in the partitions, both from the sign-off's workload run at TT. The analysis figures of the macros are 3 mW for the 256x128, 2 mW for each other 256-word macro and 1 mW for each smaller one. The hand-off's ``power/power_ir.txt`` lists the figures of the sign-off reports that it was made from.
+The power that these rest on is 52.8 mW a partition (run 21) and 435.7 mW for the unit (run 22), 422.4 mW of it in the partitions, both from the sign-off's workload run at TT. The analysis figures of the macros are 3 mW for the 256x128, 2 mW for each other 256-word macro and 1 mW for each smaller one. The hand-off's ``power/power_ir.txt`` lists the figures of the sign-off reports that it was made from.
 
 Port budgets
 ------------
@@ -393,9 +394,9 @@ Open items and estimates
 ------------------------
 
 - The partition of run 21 (run 17's detailed route after four ECO rounds) is signed off: its whole sign-off run gives ``SIGNOFF PASS`` with 28 checks, setup +8.8 ps at SS and hold +1.7 ps at FF. The top is not signed off, and its open items are listed in ``signoff/pending``.
-- The top of run 21 (run 18's route after two ECO rounds, on run 21's partition views and with run 21's partition GDS) passes every sign-off check but four, each on the pending list: slack (setup -83.1 ps at SS at the node-fetch entry, hold -22.8 ps at FF at the bus hops from ``u_nf_west`` to ``u_nf_channel1``), clocks (two clock pins at 60.096 ps against 60 at TT), electrical (325 pins over the Liberty slew at the bus stages and repeaters) and drop (VDD 2.86%, VSS 3.05% against 2%). ``levels`` passes.
-- Flat timing of run 21 misses setup by 67.3 ps at SS (``l1_req_valid`` from the west reset synchronizer) and hold by up to 31.1 ps, worst at the partition hit outputs into the spine queues (``u_part3/u_hit_queue.hit_data`` to ``u_spine_node3``), which the top's sign-off through the partition's views does not show. The port-skew check on both sides of the partition ports finds the top's registers at ``u_part7``'s command port up to 123.9 ps after the mean at SS.
-- The top's sign-off power (435.4 mW at TT, run 21) counts each partition at the 52.8 mW of the partition's own sign-off run; the top's drop figure carries that current at the partition straps' middles.
+- The top of run 22 (rebuilt from its floorplan with the channels' second set of M5 straps and the column taps, one ECO round, on run 21's partition views and with run 21's partition GDS) passes every sign-off check but three, each on the pending list: slack (setup -59.3 ps at SS at ``l1_req_ready``, -130.6 ps at the output ``l1_req_valid``, hold -16.3 ps at FF), clocks (31 clock pins up to 77.1 ps against 60 at TT) and electrical (336 pins over the Liberty slew at the bus stages and repeaters). The drop passes at 1.78%, and ``levels`` passes.
+- Flat timing of run 22 misses setup by 150.2 ps at SS (``l1_req_valid`` from the west reset synchronizer, which placement put 350 um from the L1 pins) and hold by up to 22.5 ps at SS and 18.5 ps at FF, worst at scan inputs and the bus entry. The port-skew check on both sides of the partition ports finds the top's registers at ``u_part4``'s fill port up to 93.5 ps after the mean at SS. The partition's fast view gives each output the late path's clock-to-output, so the top's own sign-off reads hold at the partition outputs about 12 ps better than flat timing.
+- The top's sign-off power (435.7 mW at TT, run 22) counts each partition at the 52.8 mW of the partition's own sign-off run; the top's drop figure carries that current at the partition straps' middles.
 - Every power and drop figure above is an estimate on the abstract SRAM models.
 - The top's extra M8 straps at the partition straps' middles also count in the partition's own drop, so the sum of the two levels counts that stretch twice.
 - The hand-off has no abstract and no timing view of the top itself, only its GDS, netlist, parasitics and constraints.

@@ -789,7 +789,7 @@ The hot spot of a partition is the 256x128 macro, 3 mW over 1,404 um2 (3.05 uA/u
 
 We fix the pitch at 10.8 um. The rails under the cells add under 0.01 mV between straps, so the partition's drop stays under 0.1% against its share of 1%. At the top the M8 and M9 mesh (about 4.3 ohm per square each way) drops about 3.5 mV between bumps, an M8 strap between M9 straps over the hot spot 0.8 mV, and the via stack about 2.0 mV at 71 uA a site, about 6.3 mV in all, or 0.9% against the top's 2%. The sum of the two levels is checked against 3% by our own script after both IR runs.
 
-The partitions' measured power was 51.8 mW each (run 10), 2.7 times the 19 mW above, and the first grid read 5.71% at the top (run 11). Most of it was the stretch of partition strap between the sign-off's current node at each strap's middle and the nearest stack. The grid above reads 1.75% on both nets in our own analysis of its PDN database with the sign-off's resistances and the measured power (run 14), and a one-dimensional estimate of the partition's straps on the new sites gives about 1.27% on VDD under the bus band. Both are estimates that have not yet been measured by the sign-off's checks.
+The partitions' measured power was 51.8 mW each (run 10), 2.7 times the 19 mW above, and the first grid read 5.71% at the top (run 11). Most of it was the stretch of partition strap between the sign-off's current node at each strap's middle and the nearest stack. The grid above reads 1.75% on both nets in our own analysis of its PDN database with the sign-off's resistances and the measured power (run 14), and a one-dimensional estimate of the partition's straps on the new sites gives about 1.27% on VDD under the bus band. Both are estimates that have not yet been measured by the sign-off's checks. The sign-off's own analysis of the routed top of run 22, with the channels' second set of M5 straps and that power, reads 1.78% on both nets, worst at the partitions' current nodes, and the two levels add to 2.55% and 2.60%; these too rest on the abstract SRAM models and are estimates.
 
 Budgets
 -------

@@ -282,3 +282,25 @@ One row per run of the flow. "Datapath draft" marks the first runs, made with th
      - 0
      - 37,488
      - -
+   * - 22 top rebuild
+     - ``rbu_top`` from its floorplan, run 21's partition views
+     - flow of 66d4a63
+     - detailed route, partial sign-off
+     - -256.1
+     - -5,873
+     - -28.5
+     - 0
+     - 0
+     - 36,466
+     - -
+   * - 22 top ECO round
+     - ``rbu_top``, run 22's detailed route, run 21's partition
+     - flow of 17c45a5
+     - final stage, GDS and sign-off
+     - -130.6
+     - -3,621
+     - -16.3
+     - 0
+     - 0
+     - 38,205
+     - -

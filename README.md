@@ -2,11 +2,11 @@
 
 Mandalgovi-RBU (`rbu_top`) is the deferred-intersection ray bundle unit of one shader cluster of a ray-tracing GPU, in ASAP7 at a 1.0 GHz main clock (SS, 0.63 V, 100 C). Eight copies of one hardened bundle partition (`rbu_part`) each own 256 rays, collect leaf references into per-leaf bundles, fetch each leaf once and test every ray of a bundle against every triangle with an FP32 Moller-Trumbore datapath. The top level distributes rays and references, merges and multicasts leaf fetches over the L1 port, collects hit records, carries the traversal unit's 256-bit node-fetch bus across the die in four cycles and holds the APB registers.
 
-![Routed top of run 21: the eight partitions in two rows, the spine between them and the node-fetch bus over the north row](doc/images/rbu_top_route.png)
+![Routed top of run 22: the eight partitions in two rows, the spine between them and the node-fetch bus over the north row](doc/images/rbu_top_route.png)
 
 The routed partition, with the memory columns at the west and east edges and the ray lists and the bundle table at the centre, is in `doc/images/rbu_part_route.png`, and the placed views of both levels are in `doc/images/`.
 
-The partition is **signed off**; the top is **not**, so the design is not signed off. The partition of run 21 (run 17's detailed route after four ECO rounds, flow of commit 5eadb4c) gives `SIGNOFF PASS rbu_part` in its whole `signoff run` with 28 checks passing: setup +8.8 ps at SS, hold +1.7 ps at FF, port registers within 46.1 ps of the mean, clock pins at most 42.3 ps at TT, static drop 0.82% (an estimate on the abstract SRAM models), DRC, LVS, rtl, gatesim and mutants. The top of run 21 is run 18's route (the plan's clock trunk with a tap at each partition column and at each end of the spine) after two ECO rounds (flow of commit 5eadb4c, SDC of 92d18f7, sign-off configuration of 7bf020c), with run 21's partition in its GDS, and its whole `signoff run` passes 25 checks, among them routing, DRC, LVS, gatesim, rtl, equivalence, crossings, macros and `levels`. Open at the top: setup -83.1 ps at SS at the node-fetch entry (221 endpoints) and -36.5 ps at the output `l1_req_valid`, hold -22.8 ps at FF (757 endpoints, the bus hops from `u_nf_west` to `u_nf_channel1`), two clock pins at 60.1 ps against 60 at TT, 325 pins over the slew limit at the node-fetch bus, and 3.05% of drop against 2% with the partitions' power counted. Both levels' runs of run 21 are recorded in `runs/signoff.csv`, and `signoff/pending` says for each open item which run its figure comes from.
+The partition is **signed off**; the top is **not**, so the design is not signed off. The partition of run 21 (run 17's detailed route after four ECO rounds, flow of commit 5eadb4c) gives `SIGNOFF PASS rbu_part` in its whole `signoff run` with 28 checks passing: setup +8.8 ps at SS, hold +1.7 ps at FF, port registers within 46.1 ps of the mean, clock pins at most 42.3 ps at TT, static drop 0.82% (an estimate on the abstract SRAM models), DRC, LVS, rtl, gatesim and mutants. The top of run 22 was rebuilt from its floorplan on run 21's partition views, with a second set of M5 straps in the channels and the top's registers over each partition column on that column's clock tap, and then went through one ECO round (flow of commit 17c45a5). Its whole `signoff run`, with run 21's partition in its GDS, ends `SIGNOFF OPEN rbu_top (not signed off): 26 passed; open: slack, clocks, electrical`; among the checks that pass are IR, routing, DRC, LVS, gatesim, rtl, equivalence, crossings, macros and `levels`. The static drop now passes at 1.78% on both nets (run 21: 3.05%). Open at the top: setup -59.3 ps at SS (`l1_req_ready`) and -130.6 ps at the output `l1_req_valid`, which the west edge's reset synchronizer holds low during reset from 350 um away; hold -16.3 ps at FF (164 endpoints); 31 clock pins up to 77.1 ps against 60 at TT; and 336 pins over the slew limit at the node-fetch bus. Run 21's partition and run 22's top are recorded in `runs/signoff.csv`, and `signoff/pending` says for each open item which run its figure comes from.
 
 ## Targets and results
 
@@ -15,21 +15,21 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | main clock, partition | 1.0 GHz at SS, hold at FF | setup +8.8 ps at SS, hold +1.7 ps at FF, met in every mode and corner (sign-off, `SIGNOFF PASS`) | 21, sign-off |
-| main clock, top | 1.0 GHz at SS, hold at FF | sign-off of run 21: setup -83.1 ps at SS (221 endpoints), `nf_in_data[143]` into `u_nf_west` behind nine hold buffers of the tree stage, and -36.5 ps at the output `l1_req_valid`; hold -18.5 ps at SS and -22.8 ps at FF (757 endpoints, the bus hops from `u_nf_west` to `u_nf_channel1`, rerouted by the second ECO round's full global route); removal in shift passes. Run 20 had setup -148.3 ps at `l1_req_ready`, hold -34.0 ps and removal -63.6 ps | 21, sign-off |
-| top clock tree | port registers within 50 ps of the mean, clock pins at most 60 ps at TT | sign-off of run 21: every port register within the window at every corner (at most 42.5 ps from the mean, `u_nf_east.out_valid` at SS); clock pins at most 60.096 ps at TT, 2 pins at `u_main_reset_sync.stage1` over 60; mean insertion 658.6 ps at SS and 423.7 ps at FF. Run 20: `u_nf_west.out_valid` 76.4 ps from the mean | 21, sign-off |
-| flat timing | setup and hold in every mode | func: setup -67.3 ps at SS (7 endpoints) and +147.7 ps at FF, hold -31.1 ps at SS (484 endpoints) and -28.7 ps at FF (1,508), worst at the partition hit outputs into the spine queues; shift: setup met, hold -31.1 ps at SS and -28.7 ps at FF | 21, own check |
-| node-fetch latency | 4 cycles, every bit | 4 cycles in RTL simulation (bench `nfbus`); in flat timing every bit passes exactly four registers in stage order; the entry segment misses setup at SS by up to 52.3 ps (2 bits) and the second segment (`u_nf_west` to `u_nf_channel1`) misses hold by up to 22.8 ps at FF | 21, own check |
+| main clock, top | 1.0 GHz at SS, hold at FF | sign-off of run 22: setup -59.3 ps at SS (239 endpoints, `l1_req_ready` into the L1 request stage) and -130.6 ps at the output `l1_req_valid` (4 endpoints, from `u_west_reset_sync` at x 352 um); hold -9.7 ps at SS, -13.6 ps at TT and -16.3 ps at FF (164 endpoints, `u_fill_serializer` into `u_spine_node0` and the bus stages' scan inputs); removal passes. Run 21 had setup -83.1 ps, output -36.5 ps and hold -22.8 ps (757 endpoints) | 22, sign-off |
+| top clock tree | port registers within 50 ps of the mean, clock pins at most 60 ps at TT | sign-off of run 22: every port register within the window at every corner; clock pins up to 77.1 ps at TT, 31 pins over 60 (`u_spine_node2` queue pointers); mean insertion 677.7 ps at SS and 432.1 ps at FF (final stage's report). Run 21: 2 pins at 60.096 ps | 22, sign-off |
+| flat timing | setup and hold in every mode | func: setup -150.2 ps at SS (56 endpoints, `l1_req_valid`) and +114.1 ps at FF, hold -22.5 ps at SS (54 endpoints) and -18.5 ps at FF (304), worst at the scan inputs and the bus entry; no partition-to-spine path among the worst; shift: setup met, hold -22.5 ps at SS and -18.5 ps at FF | 22, own check |
+| node-fetch latency | 4 cycles, every bit | 4 cycles in RTL simulation (bench `nfbus`); in flat timing every bit passes exactly four registers in stage order; the entry segment misses setup at SS by up to 31.1 ps (4 bits) and hold at FF by up to 17.8 ps, and the fourth segment misses hold at FF by up to 12.5 ps | 22, own check |
 | lane count | 3 to 6, nearest 28,000 cells a partition | 3 (52,708 cells at four lanes, 47,715 at three) | 01 |
 | partition cells | about 28,000, ceiling 56,000 | 52,029 placed with taps (49,455 synthesized, 45,689 logic cells with buffers and ties aside) | 21 |
-| top cells | about 14,000, ceiling 28,000 | the size check passes (buffers and ties aside); 37,488 placed with taps | 21, sign-off |
+| top cells | about 14,000, ceiling 28,000 | the size check passes (buffers and ties aside); 38,205 placed with taps | 22, sign-off |
 | sustained test rate | at least 90% of peak | 92.56% in the steady state, 88.34% over the whole run, with one bundle-table entry per leaf and parked references (99.08% with the alternate entry that broke the specification) | sign-off bench `workload` |
-| SLVT share | at most 25% at each level | 6.41% of the partition's and 3.91% of the top's routed cells | 21, own check |
+| SLVT share | at most 25% at each level | 6.41% of the partition's routed cells (run 21) and 3.37% of the top's (run 22) | 21, 22, own check |
 | partition utilization | 52% at RTL freeze | the outline is frozen at 159.84 x 128.79 um; 52.46% of it at the floorplan and 58.8% routed | 21 |
 | scan chains | at most 250 flops, one domain | 40 partition chains re-formed by clock leaf after the tree (234 to 250 flops), 32 top chains (longest 232); shift simulation passes through all 352 chains of the unit on run 10's and 11's netlists, and through the 40 chains of run 21's final partition netlist (at most 250 a chain, 314 cycles) | 10, 11, 21 |
-| static IR drop | 3% in all (1% partition, 2% top) | sign-off: partition VDD 0.77% and VSS 0.82% in run 21 (3.25% and 1.87% in run 10); top VDD 2.86% and VSS 3.05% in run 21 (5.71% and 5.42% in run 11), in channel 3 beside the bus band, with each partition counted at the 52.8 mW of its own run (435.4 mW in all at TT); all rest on the abstract SRAM models and are estimates | 21 |
+| static IR drop | 3% in all (1% partition, 2% top) | sign-off: partition VDD 0.77% and VSS 0.82% in run 21 (3.25% and 1.87% in run 10); top VDD and VSS 1.78% in run 22 (3.05% in run 21, 5.71% in run 11), worst at the partitions' current nodes, with each partition counted at the 52.8 mW of its own run; the two levels add to 2.55% and 2.60% (`make ir-sum`); all rest on the abstract SRAM models and are estimates (drop map of runs 21 and 22 in `doc/images/rbu_top_drop.png`) | 21, 22 |
 | coverage | 90% of lines and branches | partition 99.8% / 99.3%, top 99.9% / 99.5% | sign-off, RTL of 07e9c6e |
 | mutants | 26 of 30, 14 of 20 in control | partition 26 / 18, top 28 / 15 | sign-off, RTL of 07e9c6e |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 28 checks (run 21); top: 25 checks pass, among them routing, DRC, LVS, gatesim, rtl, equivalence, crossings, macros and levels; open: slack, clocks, electrical and IR, each on the pending list | 21 |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 28 checks (run 21); top: 26 checks pass, among them IR, routing, DRC, LVS, gatesim, rtl, equivalence, crossings, macros and levels; open: slack, clocks and electrical, each on the pending list (run 22) | 21, 22 |
 
 ## Layout of the repository
 
@@ -59,7 +59,7 @@ which runs the model's self-test, the generated-case check, the four-state reset
 
     make signoff
 
-rebuilds both levels from the committed files to GDS (the partition with four ECO rounds on its routed database and the top with two), simulates scan shift through the partition's final netlist, runs `signoff run` at both levels, runs the own checks (`make own-checks`: flat timing, node-fetch bus latency, port skew, SLVT share, utilization, chain lengths and the summed static drop), shows each of them failing on its bad input (`make own-checks-bad`), and writes the hand-off set (`make handoff`, below) with its manifest, which `make handoff-verify` checks again. It takes hours. Other targets: `synth-part`, `place-part`, `route-part`, `gds-part`, `part-views`, `synth-top`, `place-top`, `route-top`, `gds-top`, `partition-sources`, `partition-interface` (writes the partition's pin placement and budget lines from the top's `flow/rbu_top/partition_interface.tcl`), `scan-shift-top` (15 minutes) and its broken variant. `PARTITION_VIEWS=folder` lets a trial top read another partition build.
+rebuilds both levels from the committed files to GDS (the partition with four ECO rounds on its routed database and the top with one, which routes every net globally again), simulates scan shift through the partition's final netlist, runs `signoff run` at both levels, runs the own checks (`make own-checks`: flat timing, node-fetch bus latency, port skew, SLVT share, utilization, chain lengths and the summed static drop), shows each of them failing on its bad input (`make own-checks-bad`), and writes the hand-off set (`make handoff`, below) with its manifest, which `make handoff-verify` checks again. It takes hours. Other targets: `synth-part`, `place-part`, `route-part`, `gds-part`, `part-views`, `synth-top`, `place-top`, `route-top`, `gds-top`, `partition-sources`, `partition-interface` (writes the partition's pin placement and budget lines from the top's `flow/rbu_top/partition_interface.tcl`), `scan-shift-top` (15 minutes) and its broken variant. `PARTITION_VIEWS=folder` lets a trial top read another partition build.
 
 `make handoff` writes `build/handoff/` with:
 
@@ -89,15 +89,16 @@ Every sign-off miss stands in `signoff/pending` with its figure and the run that
 
 - The partition's one hold endpoint of run 19 (-6.6 ps at FF at the scan input of `u_isect.captured[5][17]`, behind the clock buffer that the third ECO round put at the far group of its leaf, whose net had no wire when that round repaired hold) is repaired by a fourth round on the third round's extraction (run 21: one hold buffer, +1.7 ps). That margin is under the 4 to 6 ps by which hold inside a block can read worse in flat timing.
 - The partition's third and fourth ECO rounds, final stage, GDS and views ran by hand, stage by stage with each stage's script and environment from `flow/stages.mk`, on the second round's database, after rounds one and two had come from `make`; a `make` runs all four again.
-- The top of run 21 is run 18's route after two ECO rounds (the stages `5_3_eco` and `5_4_eco` of `flow/stages.mk`), the second run stage by stage outside `make` with the stage's own script and environment. Its ECO and final stage read run 19's partition views and its sign-off run 21's; the two LEFs are the same line for line (as run 15's and 17's), and the Liberty views differ by the fourth round's one hold buffer inside the partition. Run 18 was placed on run 15's views, so `make` would rebuild the top from its floorplan.
-- Top setup and hold: the second ECO round's start of the incremental global route stopped on the first round's database (GRT-0703, guides that miss moved pins), so that round routes every net globally again (`ECO_FULL_ROUTE=1`). That rerouted the node-fetch bus hops too, whose nets the ECO does not touch, so that every bit keeps the same stages and repeaters: the hops from `u_nf_west` to `u_nf_channel1` came out faster and miss hold at FF by up to 22.8 ps (757 endpoints), and the wires behind the tree stage's nine hold buffers at the bus entry came out longer (setup -83.1 ps). The round itself cleared `l1_req_ready` (-148.3 ps in run 20), the removal of the reset release in shift (a chain of six buffers at each synchronizer) and `leaf_ready`. Input paths also lose the 5% OCV on the whole clock path, since the budget reference register's clock and the capturing register's share no path that the timer credits (about 70 ps at SS).
-- Top bus slew: the 325 pins over the Liberty slew (run 21) are at the node-fetch bus stages and repeaters. In run 20 the hops from channel 1 to the repeaters in channel 2 carried 2.1 to 9.3 kOhm: about half of the bits ran 166 um on M6 with 10 vias, the others left M6 for M2 to M7 (up to 356 um and 108 vias). The bus keeps the same stages and repeaters for every bit, so the ECO leaves it alone; the cause is in the corridor's routing and waits for a rebuild of the top.
-- Top drop: 2.86% on VDD and 3.05% on VSS against 2%, beside the bus band in channel 3 (run 21, the grid of run 16), now with each partition counted at the 52.8 mW of its own sign-off run (435.4 mW at TT in all; run 20's 13.0 mW counted no partition power, because the partition's own run had not judged the GDS that the top held). The figure is an estimate on the abstract SRAM models. The grid needs a redesign in a rebuild of the top.
-- Top clocks: the far-clock-pin buffer of the first round went by slew alone and made `u_nf_west.out_valid` the one port-skew miss of run 20. The second round moves port registers over 45 ps from the mean onto a nearer leaf of the same gating root and takes out a far-sink buffer that then drives nothing; every port register is inside the window in run 21. Two clock pins of `u_main_reset_sync.stage1` read 60.096 ps at TT against 60 after the full reroute.
-- The first whole top sign-off of run 21 failed `crossings` on a `[[crossing]]` entry that the SDC change for the APB chain had left matching nothing, and `levels` on its pending row; both were corrected before the recorded run.
-- Own checks on run 21 (`runs/21-partition-hold-round-and-top-second-round.rst`): flat timing misses hold by up to 31.1 ps, worst at the partition hit outputs into the spine queues (`u_part3/u_hit_queue.hit_data` to `u_spine_node3`), which the top's sign-off through the partition's views does not show, and setup by 67.3 ps at `l1_req_valid`; the port-skew check on both sides of the partition ports finds 3,084 register checks at SS outside its 30 ps window, the top side of `u_part7`'s command port up to 123.9 ps after the mean; the summed drop is 3.87% against 3%; the bus check passes its four-register count and misses hold at the second segment. SLVT share and chain lengths pass.
+- The top of run 22 was built stage by stage outside `make`, each stage with its own script and the environment of `flow/stages.mk`, in a build folder of its own that then took the place of `build/rbu_top`, on run 21's partition views. `make` runs the same stages; the record in `runs/22-top-channel-straps-and-column-taps.rst` names the threads of each.
+- Top setup and hold (run 22): the outputs that an edge reset synchronizer holds low during reset miss most, `l1_req_valid` by 130.6 ps and `leaf_ready` by about 108 ps, because global placement put `u_west_reset_sync` at x 352 um, beside the bus repeaters in channel 2 and 350 um from the L1 pins, where its other loads, the bus stages across the die, pull it; the fix is to place each edge synchronizer at its edge. `l1_req_ready` misses by 59.3 ps into the L1 request stage. Hold misses by up to 16.3 ps at FF on 164 endpoints, the fill serializer into `u_spine_node0` and the bus stages' scan inputs. Taking out the tree stage's surplus hold buffers cleared the node-fetch entry (-83.1 ps in run 21). The round's incremental global route stopped after `remove_buffers` (GRT-0703), so the top's one ECO round routes every net globally again (`ECO_FULL_ROUTE=1`).
+- Top bus slew: 336 pins over the Liberty slew at SS (run 22; 325 in run 21) are at the node-fetch bus stages and repeaters. The hops from channel 1 to the repeaters in channel 2 cross a partition, where the top has only M6 and M7, and part of the bits leave M6 for M2 to M5 and run through the spine (`bus_repeated_8717922`: 56 um of M6 and 78 um of M2 on a 170 um hop). The bus keeps the same stages and repeaters for every bit, so the ECO leaves it alone; the cause is in the corridor's routing.
+- Top drop: met at 1.78% on both nets in run 22 (run 21: VDD 2.86%, VSS 3.05%). Channel 3 had a single pair of the top's M5 straps under the bus band, fed from stacks 27 um apart, and read 21.3 mV; the channels and edge columns now take a second set of pairs. The worst nodes are the partitions' current nodes (12.5 mV). The figures are estimates on the abstract SRAM models.
+- Top clocks: every port register is inside the window at every corner in run 22. 31 clock pins read up to 77.1 ps at TT against 60 after the round's full reroute (`u_spine_node2` queue pointers; run 21: 2 pins at 60.096 ps).
+- The first whole top sign-off of run 22 was stopped by the kernel's out-of-memory killer while four flat-timing sessions ran beside it; the recorded run ran alone.
+- Own checks on run 22 (`runs/22-top-channel-straps-and-column-taps.rst`): flat timing misses setup by 150.2 ps at SS (`l1_req_valid`) and hold by up to 22.5 ps at SS and 18.5 ps at FF (304 endpoints), worst at the scan inputs and the bus entry, and no partition-to-spine path is among the worst (run 21: -31.1 ps, 1,508 endpoints at FF); the port-skew check on both sides of the partition ports finds 2,116 register checks at SS and 888 at FF outside its 30 ps window, the top side of `u_part4`'s fill port up to 93.5 ps after the mean (run 21: 123.9 ps); the bus check passes its four-register count and misses setup at the entry by 31.1 ps and hold at FF by 17.8 ps; the summed drop passes (2.55% and 2.60% against 3%); SLVT share and chain lengths pass.
 - Of the two findings from the crossing entries (run 13), the APB-domain scan chain's ports are now timed against `apb_clk` in both modes: the SDC finds them from the clock of the flops that they reach (against `clk` the chain's input read -71.4 ps at SS in run 20). `main_up` in the APB domain is a reset-domain crossing that the check does not judge, and stays open.
 - The top grid's extra M8 straps at the partition straps' middles follow the sign-off's model, which puts each partition's current at those middles; the same stretch of strap also counts in the partition's own drop, so the sum of the two counts it twice.
+- The partition's fast Liberty view gives each output the late path's clock-to-output (`write_timing_model` writes one delay an arc; 192 ps where the early path is 176 ps at FF for `hit_data[18]`), so the top's sign-off reads hold at the partition outputs about 12 ps better than flat timing does. Flat timing judges those paths.
 - Mutant survivors that the bench does not catch, each argued by reading only in the design review (Mutants that the bench does not catch): at the partition 16, 18 and 19 (memory wrapper read registers and the table macro's clock edge, whose changes no read sees), 28 (`ref_waiting` stuck at 0, which parked references cover), control 96 (walk order) and 102 (a reset that the idle output masks); at the top 3 and 28, control 93, 95, 96, 98 and 107. Control 107 only delays a test start after a wait, and moves the workload's rate by under 0.1 point, so the bench's 90% rate check cannot see it.
 - A probe traffic pattern is slow though not deadlocked: with each ray's references sent back to back to distinct one-triangle leaves and 72 references to slot 255 of every partition, one partition's credits hold the shared leaf port for 1,500 to 3,000 cycles at a time, the saturation flush issues the whole table into a full issue queue, and the four-place hit queue caps one-triangle tests in flight at four against a 56-cycle latency. The run needed 48,586 cycles where the bench allowed 30,000 for that phase; the pattern is not in the bench.
 - The cell counts are well over the plan: the partition is 1.7 times its 28,000 at three lanes (48,448 synthesized), mostly the FP32 arithmetic and ray state, and the top 1.5 times its 14,000 (20,676 synthesized).
