@@ -158,7 +158,7 @@ Flat timing of the nine netlists on the recorded layout's parasitics (copied fro
     note port-skew func_SS: partition_ports top side, 3893 registers, -36.5 to +93.5 ps from the mean
     FAIL port-skew func_SS: u_spine_node0.fill_out_data[39]$_DFF_P_/CLK (top side of u_part4/fill_data[39]) is +93.5 ps from the mean, window 30 ps
 
-Flat hold improved from -31.1 ps (484 endpoints) at SS and -28.7 ps (1,508) at FF in run 21, and the partition-to-spine paths are gone from the worst. The port-skew check finds 2,116 register checks at SS and 888 at FF outside its 30 ps window (run 21: 3,084 and 2,036). The latest spine registers are now the fill data registers of ``u_spine_node0`` at ``u_part4``, which take their clock through that node's fill gate; why that branch comes late was not read. The rest of ``make own-checks`` on the same data: the summed drop passes (``PASS ir VDD: partition 0.769% + top 1.783% = 2.552% of the supply, at most 3%``, VSS 2.601%), SLVT share (3.37% at the top) and chain lengths (top longest 232) pass. The flat sessions' inputs were the copy of the first sign-off run's parasitics, which match the recorded run's line for line below their date header.
+Flat hold improved from -31.1 ps (484 endpoints) at SS and -28.7 ps (1,508) at FF in run 21, and the partition-to-spine paths are gone from the worst. The port-skew check finds 2,116 register checks at SS and 888 at FF outside its 30 ps window (run 21: 3,084 and 2,036). The latest spine registers are now the fill data registers of ``u_spine_node0`` at ``u_part4``, which take their clock through that node's fill gate; why that branch comes late was not read. The rest of ``make own-checks`` on the same data: the summed drop passes (``PASS ir VDD: partition 0.769% + top 1.783% = 2.552% of the supply, at most 3%``, VSS 2.601%), SLVT share (3.37% at the top) and chain lengths (top longest 232) pass. The flat sessions' inputs were the copy of the first sign-off run's parasitics, which match the recorded run's line for line below their date header. ``make own-checks-bad`` on the same data then saw every own check fail on its bad input (flat timing, bus latency, port skew, SLVT share, utilization, chain lengths and the summed drop): ``every bad case caught``.
 
 What stays open, and what was not run
 -------------------------------------

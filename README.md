@@ -90,12 +90,12 @@ Every sign-off miss stands in `signoff/pending` with its figure and the run that
 - The partition's one hold endpoint of run 19 (-6.6 ps at FF at the scan input of `u_isect.captured[5][17]`, behind the clock buffer that the third ECO round put at the far group of its leaf, whose net had no wire when that round repaired hold) is repaired by a fourth round on the third round's extraction (run 21: one hold buffer, +1.7 ps). That margin is under the 4 to 6 ps by which hold inside a block can read worse in flat timing.
 - The partition's third and fourth ECO rounds, final stage, GDS and views ran by hand, stage by stage with each stage's script and environment from `flow/stages.mk`, on the second round's database, after rounds one and two had come from `make`; a `make` runs all four again.
 - The top of run 22 was built stage by stage outside `make`, each stage with its own script and the environment of `flow/stages.mk`, in a build folder of its own that then took the place of `build/rbu_top`, on run 21's partition views. `make` runs the same stages; the record in `runs/22-top-channel-straps-and-column-taps.rst` names the threads of each.
-- Top setup and hold (run 22): the outputs that an edge reset synchronizer holds low during reset miss most, `l1_req_valid` by 130.6 ps and `leaf_ready` by about 108 ps, because global placement put `u_west_reset_sync` at x 352 um, beside the bus repeaters in channel 2 and 350 um from the L1 pins, where its other loads, the bus stages across the die, pull it; the fix is to place each edge synchronizer at its edge. `l1_req_ready` misses by 59.3 ps into the L1 request stage. Hold misses by up to 16.3 ps at FF on 164 endpoints, the fill serializer into `u_spine_node0` and the bus stages' scan inputs. Taking out the tree stage's surplus hold buffers cleared the node-fetch entry (-83.1 ps in run 21). The round's incremental global route stopped after `remove_buffers` (GRT-0703), so the top's one ECO round routes every net globally again (`ECO_FULL_ROUTE=1`).
+- Top setup and hold (run 22): the outputs that an edge reset synchronizer holds low during reset miss most, `l1_req_valid` by 130.6 ps and `leaf_ready` by 107.5 ps in the final stage's own extraction, because global placement put `u_west_reset_sync` at x 352 um, beside the bus repeaters in channel 2 and 350 um from the L1 pins, where its other loads, the bus stages across the die, pull it; the fix is to place each edge synchronizer at its edge. `l1_req_ready` misses by 59.3 ps into the L1 request stage. Hold misses by up to 16.3 ps at FF on 164 endpoints, the fill serializer into `u_spine_node0` and the bus stages' scan inputs. Taking out the tree stage's surplus hold buffers cleared the node-fetch entry (-83.1 ps in run 21). The round's incremental global route stopped after `remove_buffers` (GRT-0703), so the top's one ECO round routes every net globally again (`ECO_FULL_ROUTE=1`).
 - Top bus slew: 336 pins over the Liberty slew at SS (run 22; 325 in run 21) are at the node-fetch bus stages and repeaters. The hops from channel 1 to the repeaters in channel 2 cross a partition, where the top has only M6 and M7, and part of the bits leave M6 for M2 to M5 and run through the spine (`bus_repeated_8717922`: 56 um of M6 and 78 um of M2 on a 170 um hop). The bus keeps the same stages and repeaters for every bit, so the ECO leaves it alone; the cause is in the corridor's routing.
 - Top drop: met at 1.78% on both nets in run 22 (run 21: VDD 2.86%, VSS 3.05%). Channel 3 had a single pair of the top's M5 straps under the bus band, fed from stacks 27 um apart, and read 21.3 mV; the channels and edge columns now take a second set of pairs. The worst nodes are the partitions' current nodes (12.5 mV). The figures are estimates on the abstract SRAM models.
 - Top clocks: every port register is inside the window at every corner in run 22. 31 clock pins read up to 77.1 ps at TT against 60 after the round's full reroute (`u_spine_node2` queue pointers; run 21: 2 pins at 60.096 ps).
 - The first whole top sign-off of run 22 was stopped by the kernel's out-of-memory killer while four flat-timing sessions ran beside it; the recorded run ran alone.
-- Own checks on run 22 (`runs/22-top-channel-straps-and-column-taps.rst`): flat timing misses setup by 150.2 ps at SS (`l1_req_valid`) and hold by up to 22.5 ps at SS and 18.5 ps at FF (304 endpoints), worst at the scan inputs and the bus entry, and no partition-to-spine path is among the worst (run 21: -31.1 ps, 1,508 endpoints at FF); the port-skew check on both sides of the partition ports finds 2,116 register checks at SS and 888 at FF outside its 30 ps window, the top side of `u_part4`'s fill port up to 93.5 ps after the mean (run 21: 123.9 ps); the bus check passes its four-register count and misses setup at the entry by 31.1 ps and hold at FF by 17.8 ps; the summed drop passes (2.55% and 2.60% against 3%); SLVT share and chain lengths pass.
+- Own checks on run 22 (`runs/22-top-channel-straps-and-column-taps.rst`): flat timing misses setup by 150.2 ps at SS (`l1_req_valid`) and hold by up to 22.5 ps at SS and 18.5 ps at FF (304 endpoints), worst at the scan inputs and the bus entry, and no partition-to-spine path is among the worst (run 21: -31.1 ps, 1,508 endpoints at FF); the port-skew check on both sides of the partition ports finds 2,116 register checks at SS and 888 at FF outside its 30 ps window, the top side of `u_part4`'s fill port up to 93.5 ps after the mean (run 21: 123.9 ps); the bus check passes its four-register count and misses setup at the entry by 31.1 ps and hold at FF by 17.8 ps; the summed drop passes (2.55% and 2.60% against 3%); SLVT share and chain lengths pass. `make own-checks-bad` on the same data then saw every own check fail on its bad input (`every bad case caught`).
 - Of the two findings from the crossing entries (run 13), the APB-domain scan chain's ports are now timed against `apb_clk` in both modes: the SDC finds them from the clock of the flops that they reach (against `clk` the chain's input read -71.4 ps at SS in run 20). `main_up` in the APB domain is a reset-domain crossing that the check does not judge, and stays open.
 - The top grid's extra M8 straps at the partition straps' middles follow the sign-off's model, which puts each partition's current at those middles; the same stretch of strap also counts in the partition's own drop, so the sum of the two counts it twice.
 - The partition's fast Liberty view gives each output the late path's clock-to-output (`write_timing_model` writes one delay an arc; 192 ps where the early path is 176 ps at FF for `hit_data[18]`), so the top's sign-off reads hold at the partition outputs about 12 ps better than flat timing does. Flat timing judges those paths.
