@@ -187,8 +187,16 @@ $(eval $(call stage_rule,rbu_top,5_2_route.odb,5_2_route,flow/scripts/detail_rou
 $(eval $(call stage_rule,rbu_top,5_3_eco.odb,5_3_eco,flow/scripts/eco.tcl,\
 	build/rbu_top/5_2_route.odb flow/scripts/eco.tcl $(TOP_STEPS) $(TOP_CLOSURE) flow/scripts/rbu_top_eco.tcl \
 	flow/scripts/eco_procs.tcl,ECO_FULL_ROUTE=1))
+# A second round on the first's extraction takes out the hold buffers that
+# it shows to be surplus on setup paths, moves the edge reset synchronizers
+# where placement left them away from their edges, and strengthens the clock
+# leaves that the first round's reroute left slow (run 23, on run 22's
+# first round).
+$(eval $(call stage_rule,rbu_top,5_4_eco.odb,5_4_eco,flow/scripts/eco.tcl,\
+	build/rbu_top/5_3_eco.odb flow/scripts/eco.tcl $(TOP_STEPS) $(TOP_CLOSURE) flow/scripts/rbu_top_eco.tcl \
+	flow/scripts/eco_procs.tcl,ECO_FULL_ROUTE=1 ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco))
 $(eval $(call stage_rule,rbu_top,6_final.odb,6_final,flow/scripts/final.tcl,\
-	build/rbu_top/5_3_eco.odb flow/scripts/final.tcl flow/scripts/cts_procs.tcl $(TOP_STEPS) $(TOP_CLOSURE) \
+	build/rbu_top/5_4_eco.odb flow/scripts/final.tcl flow/scripts/cts_procs.tcl $(TOP_STEPS) $(TOP_CLOSURE) \
 	flow/scripts/rbu_top_eco.tcl))
 
 # The top's GDS takes the partition's in place of its abstract.

@@ -91,6 +91,29 @@ if {$members == 0} {
 }
 puts "L1 request stage: $members cells at the spine's west end"
 
+# EDGE RESET SYNCHRONIZERS
+# Each edge synchronizer forces the ready and valid outputs of its edge low,
+# so its flops and the test-mode bypass gate behind them stand at that edge.
+# Left free, all three synchronizers went next to rst_n at the north edge's
+# middle, beside the bypass gates that synthesis shares among them, and the
+# west one's output took 350 um of wire to l1_req_valid: -130.6 ps against
+# the output budget at SS (run 22). The west one joins the L1 request stage's
+# group; the east one has the east edge column below the north row, since
+# the column inside the bus band is the east bus stage's region. A first
+# version whose east region also took the band stopped the legalizer at a
+# hop driver of u_nf_east (DPL-0017).
+set members [edge_synchronizer_cells $block u_west_reset_sync]
+foreach inst $members { $group addInst $inst }
+puts "Edge reset synchronizer u_west_reset_sync: [llength $members] cells with the L1 request stage"
+set east_edge [[[$block findInst u_part3] getBBox] xMax]
+set region [odb::dbRegion_create $block u_east_reset_sync]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $east_edge [$die yMin] [$die xMax] $north_bottom
+set group [odb::dbGroup_create $region u_east_reset_sync]
+set members [edge_synchronizer_cells $block u_east_reset_sync]
+foreach inst $members { $group addInst $inst }
+puts "Edge reset synchronizer u_east_reset_sync: [llength $members] cells in the east edge column"
+
 # GLOBAL PLACEMENT
 # The placer's own timing repair is dropped at the end, because its
 # repeaters on nets that cross a partition land on the partition.

@@ -151,7 +151,12 @@ set block [ord::get_db_block]
 # EXTRACTED PARASITICS
 # Read from the detailed route's own extraction. Extracting here would drop
 # the router's patches from the session, which the first run of this stage
-# then routed again as 1.7 million violations.
+# then routed again as 1.7 million violations. The nets that a round's edits
+# make have no extracted wire and no estimate: placement estimates made
+# underneath the extraction read the same timing on run 22's route, but the
+# estimator then stopped at the round's first database edit (EST-0104,
+# inconsistent parasitics state), so the round holds hold repair to a wider
+# margin instead.
 foreach scene [dict keys $library_corners] {
   read_spef -corner $scene $level_dir/$eco_input.spef
 }
@@ -224,7 +229,9 @@ buffer_bare_ports $port_buffer
 repair_design {*}$repair_design_args
 buffer_slow_nets $eco_slow_net_slew $eco_slow_net_buffer $eco_slow_net_span $eco_slow_net_group
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffer_removal
-repair_hold $hold_margin $hold_buffer_percent $hold_delay_cells
+# A level may hold its ECO to a wider hold margin than its tree stage, for
+# what the detailed route after the edits then moves.
+repair_hold [expr {[info exists eco_hold_margin] ? $eco_hold_margin : $hold_margin}] $hold_buffer_percent $hold_delay_cells
 {*}$evict_command
 
 # Cells that repair left alone are locked through legalization, so that only

@@ -310,3 +310,34 @@ proc repair_hold {margin buffer_percent delay_cells} {
     set_dont_use $cells
   }
 }
+
+# EDGE SYNCHRONIZER CELLS
+# The cells of a reset synchronizer instance, and the cells that its flops
+# drive directly and that no group holds: the inverter between its stages
+# and the test-mode bypass gate, which synthesis does not keep inside the
+# instance.
+proc edge_synchronizer_cells {block sync} {
+  set cells {}
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match $sync.* [$inst getName]]} {
+      lappend cells $inst
+      if {[regexp {^DFF} [[$inst getMaster] getName]]} { lappend flops $inst }
+    }
+  }
+  if {[llength $flops] != 2} {
+    error "edge synchronizer $sync: [llength $flops] flops where 2 were expected"
+  }
+  foreach flop $flops {
+    foreach output [$flop getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach load [[$output getNet] getITerms] {
+        set cell [$load getInst]
+        if {[$load isInputSignal] && [$cell getGroup] eq "NULL" && $cell ni $cells} {
+          lappend cells $cell
+        }
+      }
+    }
+  }
+  return $cells
+}

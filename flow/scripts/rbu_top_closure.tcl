@@ -60,5 +60,9 @@ set physical_only_cells {TAPCELL* FILLER* DECAP*}
 # ECO
 # The top's final stage reads the detailed route as it stands.
 set final_source 5_2_route
-set eco_clock_slew 70
+# Clock leaves over this slew at SS take a larger driver. On the routed top
+# the clock pins read nearly the same slew at TT as at SS (77.1 ps at TT
+# against 80.7 at SS at u_spine_node2's read pointer, run 22), so the bound
+# at SS sits under the 60 ps limit at TT.
+set eco_clock_slew 55
 set eco_clock_upsize {BUFx4 BUFx8 BUFx8 BUFx12f BUFx12f BUFx16f}

@@ -1,13 +1,19 @@
 source flow/scripts/eco_procs.tcl
 
-# ECO ROUND
-# One round on the detailed route's extraction, and the final stage reads
-# it. Its hold repair works on nets that its own edits made and that have
-# no extracted wire yet; in run 20 three of its hold buffers sat on the
-# worst setup path (l1_req_ready, -148.3 ps at SS). A second round on the
-# first round's extraction can take out what setup cannot carry.
-set final_source 5_3_eco
+# ECO ROUNDS
+# Two rounds, each on the extraction of the stage before it, and the final
+# stage reads the second. After run 22's one round, two hold buffers of the
+# global-route stage still sat on l1_req_ready's path into the L1 request
+# stage (-59.3 ps at SS), where the routed top shows 83 ps of hold slack at
+# FF on that path and 80 ps on the register's own hold loop; the edge reset
+# synchronizers stood 300 um from their outputs; and the round's reroute left
+# 31 clock pins over 60 ps at TT. The second round takes out surplus hold
+# buffers again on the first round's extraction, moves the synchronizers and
+# strengthens the slow leaves. Every net is routed again in each round, so
+# hold repair keeps a wider margin than the tree stage's.
+set final_source 5_4_eco
 set eco_setup_margin 5                  ;# ps, for what the reroute of a round moves
+set eco_hold_margin 8                   ;# ps; run 22's round met hold by 2 ps before its reroute and missed it by 16.3 ps at FF after
 set port_buffer BUFx2_ASAP7_75t_R
 set eco_slow_net_slew 280              ;# ps at SS, under the Liberty limit of 320 ps for the change that routing brings
 set eco_slow_net_buffer BUFx6f_ASAP7_75t_R
@@ -20,15 +26,19 @@ set eco_port_reach 40                   ;# um from a port register to the leaf d
 set eco_port_leaf_sinks 22              ;# registers at most on a leaf that takes one more
 set eco_reset_release_count 6           ;# buffers, about 60 ps at FF for the 42 ps that removal missed in shift
 set eco_reset_release_buffer BUFx2_ASAP7_75t_R
+set eco_sync_reach 40.0                 ;# um from an edge synchronizer's outputs beyond which it moves to them
+set eco_sync_leaf_reach 40.0            ;# um from a moved synchronizer to the clock leaf it takes
 
 # LEVEL EDITS
 # Ahead of the ECO's repair, on the routed database and its extraction.
 proc eco_level_edits {} {
   global eco_hold_surplus_margin eco_clock_slew eco_clock_upsize eco_clock_sink_buffer
   global eco_port_window eco_port_reach eco_port_leaf_sinks eco_reset_release_count eco_reset_release_buffer
+  global eco_sync_reach eco_sync_leaf_reach
   remove_surplus_hold_buffers $eco_hold_surplus_margin
   buffer_far_clock_sinks $eco_clock_slew $eco_clock_upsize $eco_clock_sink_buffer
   rehome_late_port_registers $eco_port_window $eco_port_reach $eco_port_leaf_sinks
+  move_edge_synchronizers {u_west_reset_sync u_east_reset_sync} $eco_sync_reach $eco_sync_leaf_reach $eco_port_leaf_sinks
   delay_reset_release {rst_n apb_rst_n} $eco_reset_release_count $eco_reset_release_buffer
 }
 
@@ -234,6 +244,121 @@ proc rehome_late_port_registers {window reach max_sinks} {
     }
   }
   puts "Late port registers moved to another leaf: $moved of [dict size $late]"
+}
+
+# EDGE RESET SYNCHRONIZERS
+# Each edge synchronizer forces the ready and valid outputs of its edge low.
+# A database placed before the placement stage held them at their edges has
+# all of them next to rst_n at the north edge's middle: in run 22 the west
+# one's bypass gate drove l1_req_valid through five wire buffers over 300 um
+# (-130.6 ps at SS) and the east one's leaf_ready (-107.5 ps). A
+# synchronizer further than reach from the gates that its bypass gate feeds
+# moves there with that gate; the buffers between them go, and each flop
+# takes its clock from the leaf of the same gating root within leaf_reach
+# whose arrival lies nearest the mean at SS. Repair then buffers the longer
+# reset and test-mode wires, whose paths are not timed at 1 GHz in either
+# functional or shift mode.
+proc move_edge_synchronizers {syncs reach leaf_reach max_sinks} {
+  set block [ord::get_db_block]
+  sta::find_timing
+  set mean [mean_clock_arrival clk slow]
+  set moved 0
+  foreach sync $syncs {
+    set cells [edge_synchronizer_cells $block $sync]
+    set stage2 [$block findInst $sync.stage2\$_DFF_PN0_]
+    if {$stage2 eq "NULL"} { error "move_edge_synchronizers: no $sync.stage2" }
+    # The bypass gate is the cell that the second stage drives.
+    set gate NULL
+    foreach output [$stage2 getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal]} { set gate [$load getInst] }
+      }
+    }
+    if {$gate eq "NULL"} { error "move_edge_synchronizers: $sync drives no gate" }
+    # The buffers behind the gate and the gates that they lead to.
+    set buffers {}
+    set sinks {}
+    set nets [list [[$gate findITerm Y] getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set cell [$load getInst]
+        set output [$cell findITerm Y]
+        if {[regexp {^BUF} [[$cell getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"
+            && [llength [[$output getNet] getBTerms]] == 0} {
+          lappend buffers $cell
+          lappend nets [[$cell findITerm Y] getNet]
+        } else {
+          lappend sinks $cell
+        }
+      }
+    }
+    if {![llength $sinks]} { error "move_edge_synchronizers: $sync reaches no gate" }
+    set x [expr {round([tcl::mathop::+ {*}[lmap c $sinks {lindex [$c getLocation] 0}]] / double([llength $sinks]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap c $sinks {lindex [$c getLocation] 1}]] / double([llength $sinks]))}]
+    lassign [$stage2 getLocation] x0 y0
+    set distance [expr {(abs($x - $x0) + abs($y - $y0)) / 1000.0}]
+    if {$distance <= $reach} {
+      puts [format "Edge synchronizer %s stands %.1f um from its gates and stays" $sync $distance]
+      continue
+    }
+    set names [lmap c $buffers {$c getName}]
+    if {[llength $names]} {
+      set before [llength [$block getInsts]]
+      remove_buffers {*}$names
+      if {$before - [llength [$block getInsts]] != [llength $names]} {
+        error "move_edge_synchronizers: remove_buffers took out [expr {$before - [llength [$block getInsts]]}] cells where [llength $names] were named"
+      }
+    }
+    foreach cell [lsort -unique [concat $cells [list $gate]]] {
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+    }
+    # Clock leaves of the same gating root near the new place.
+    set leaf_dbu [ord::microns_to_dbu $leaf_reach]
+    foreach inst $cells {
+      if {![regexp {^DFF} [[$inst getMaster] getName]]} continue
+      set flop [$inst getName]
+      set clock_pin [$inst findITerm CLK]
+      set old_net [$clock_pin getNet]
+      set root [clock_gating_root $old_net]
+      set best NULL
+      set best_off 1e9
+      foreach candidate [$block getInsts] {
+        if {![string match BUF* [[$candidate getMaster] getName]]} continue
+        set output [$candidate findITerm Y]
+        if {$output eq "NULL"} continue
+        set net [$output getNet]
+        if {$net eq "NULL" || $net eq $old_net || [$net getSigType] ne "CLOCK"} continue
+        lassign [$candidate getLocation] cx cy
+        if {abs($cx - $x) + abs($cy - $y) > $leaf_dbu} continue
+        set registers 0
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal] && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} { incr registers }
+        }
+        if {!$registers || $registers >= $max_sinks} continue
+        if {[clock_gating_root $net] ne $root} continue
+        set times [::clock_arrival::at_vertex [lindex [[get_pins [$output getName]] vertices] 0] rise 1]
+        if {![dict exists $times clk slow]} continue
+        set off [expr {abs([sta::time_sta_ui [dict get $times clk slow]] - $mean)}]
+        if {$off < $best_off} {
+          set best $net
+          set best_off $off
+        }
+      }
+      if {$best eq "NULL"} { error "move_edge_synchronizers: no clock leaf of $root within $leaf_reach um of $flop's new place" }
+      $clock_pin disconnect
+      $clock_pin connect $best
+      puts [format "Edge synchronizer flop %s: clock from %s to %s (%.1f ps from the mean at SS, its driver's output)" \
+        $flop [$old_net getName] [$best getName] $best_off]
+    }
+    incr moved
+    puts [format "Edge synchronizer %s: %d cells and its bypass gate %s moved %.1f um to (%.1f, %.1f), next to %d gates; %d buffers between them taken out" \
+      $sync [llength $cells] [$gate getName] $distance [expr {$x / 1000.0}] [expr {$y / 1000.0}] [llength $sinks] [llength $buffers]]
+  }
+  puts "Edge synchronizers moved: $moved of [llength $syncs]"
 }
 
 # RESET RELEASE IN SHIFT
