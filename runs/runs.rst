@@ -304,3 +304,25 @@ One row per run of the flow. "Datapath draft" marks the first runs, made with th
      - 0
      - 38,205
      - -
+   * - 23 top placement trial
+     - ``rbu_top`` from run 22's grid, edge synchronizer regions
+     - flow of 68db115
+     - global route (scratch), placement on two threads
+     - -45.0
+     - -481
+     - -56.2
+     - 0
+     - -
+     - -
+     - -
+   * - 23 top second ECO round
+     - ``rbu_top``, run 22's first round
+     - flow of 68db115
+     - detailed route stopped at 6 violations (49th iteration)
+     - +5.1 (repair, before the route)
+     - -
+     - +8.0 (repair, before the route)
+     - -
+     - 6
+     - -
+     - -

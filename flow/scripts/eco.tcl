@@ -154,9 +154,9 @@ set block [ord::get_db_block]
 # then routed again as 1.7 million violations. The nets that a round's edits
 # make have no extracted wire and no estimate: placement estimates made
 # underneath the extraction read the same timing on run 22's route, but the
-# estimator then stopped at the round's first database edit (EST-0104,
-# inconsistent parasitics state), so the round holds hold repair to a wider
-# margin instead.
+# estimator then stopped the round at the start of its edits, after the clock
+# leaves' upsizing (EST-0104, inconsistent parasitics state), so the round
+# holds hold repair to a wider margin instead.
 foreach scene [dict keys $library_corners] {
   read_spef -corner $scene $level_dir/$eco_input.spef
 }
