@@ -94,12 +94,12 @@ Global route alone on run 22's tree-stage database, with the global-route stage'
     nf_west_data       nets  256, with >5 um in the spine  244, length 59622 um, in the spine 45589 um
     M6  resource 2865181  demand 397667  13.88%, no overflow after 13 extra iterations
 
-The global router already sends the bits through the spine; the detailed route follows its guides. At x 263.7 um, over the middle of ``u_part5``, only 19 M6 guides cross the band, all of them bus bits, so the band is not full. Over a partition the band's gcells have M6 as their only horizontal layer (about nine tracks a gcell), and the spine's have M2, M4 and M6, so the router's congestion cost, which it takes against each edge's capacity, makes the band dear at a load that the spine carries cheaply. That reading is a hypothesis that the trials below were made to test. With ``-resistance_aware`` the guides are the same (222, 199, 166 and 244 nets in the spine).
+The global router already sends the bits through the spine; the detailed route follows its guides. At x 263.7 um, over the middle of ``u_part5``, only 19 M6 guides cross the band, all of them bus bits, so the band is not full. Over a partition the band's gcells have M6 as their only horizontal layer (about nine tracks a gcell), and the spine's have M2, M4 and M6, so the router's congestion cost, which it takes against each edge's capacity, makes the band dear at a load that the spine carries cheaply. That reading is a hypothesis that the trials below were made to test. With ``-resistance_aware`` the guides are the same (222, 199, 166 and 244 nets in the spine). A trial that cut the spine's capacity over the whole row (M6 by 60%, M4 and M2 by 50%, from x 12 to 687 um) was still removing overflow at its 16th extra iteration when its 40-minute limit stopped it; the cut is too wide, and no guides came of it.
 
 What this run leaves
 --------------------
 
 - No layout of run 23 was finished or signed off; run 22's sign-off and its figures in ``signoff/pending`` stand. The first round's detailed route got stuck at six markers for 19 iterations, and the second try was stopped in the second iteration of its detailed route.
 - A full rebuild with the regions has not been routed: the trial reached the global-route stage only, on other thread counts than the recorded runs, and its hold stopped at the buffer ceiling.
-- The bus corridor: the global router, not the detailed router, sends 166 to 244 of each hop's data nets through the spine, and ``-resistance_aware`` does not change that. Next, a trial that makes the spine dearer for horizontal wires over the channels' span or widens the band, judged at global route by the same count and by the spine's own overflow.
+- The bus corridor: the global router, not the detailed router, sends 166 to 244 of each hop's data nets through the spine, and ``-resistance_aware`` does not change that; cutting the spine's capacity along the whole row overflows it. Next, a narrower cut where the bus would enter the spine, or a wider band, judged at global route by the same count and by the spine's own overflow.
 - The cause of the stuck markers (five M3 spacing, one M2 short) was not read, since the database was not written.
