@@ -195,6 +195,12 @@ $(eval $(call stage_rule,rbu_top,5_3_eco.odb,5_3_eco,flow/scripts/eco.tcl,\
 $(eval $(call stage_rule,rbu_top,5_4_eco.odb,5_4_eco,flow/scripts/eco.tcl,\
 	build/rbu_top/5_3_eco.odb flow/scripts/eco.tcl $(TOP_STEPS) $(TOP_CLOSURE) flow/scripts/rbu_top_eco.tcl \
 	flow/scripts/eco_procs.tcl,ECO_FULL_ROUTE=1 ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco))
+# Trial stage, outside the chain to GDS: the node-fetch bus hops routed
+# again on the 3D router's guides, in the band over the north row, with
+# every other wire kept (run 24).
+$(eval $(call stage_rule,rbu_top,5_5_bus.odb,5_5_bus,flow/scripts/bus_reroute.tcl,\
+	build/rbu_top/5_4_eco.odb flow/scripts/bus_reroute.tcl $(TOP_SCRIPTS) $(TOP_CLOSURE),\
+	BUS_INPUT=5_4_eco BUS_OUTPUT=5_5_bus))
 $(eval $(call stage_rule,rbu_top,6_final.odb,6_final,flow/scripts/final.tcl,\
 	build/rbu_top/5_4_eco.odb flow/scripts/final.tcl flow/scripts/cts_procs.tcl $(TOP_STEPS) $(TOP_CLOSURE) \
 	flow/scripts/rbu_top_eco.tcl))

@@ -286,7 +286,8 @@ if {$full_route} {
 
 # DETAILED ROUTE
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-detailed_route -output_drc $level_dir/reports/${eco_output}_drc.rpt -verbose 1 {*}$detail_route_args
+detailed_route -output_drc $level_dir/reports/${eco_output}_drc.rpt -drc_report_iter_step 5 \
+  -verbose 1 {*}$detail_route_args
 global_connect
 if {![design_is_routed]} {
   # The database is kept under another name for the look at the open nets.

@@ -1,0 +1,71 @@
+# ROUTE CLEANUP
+# Reads the markers that the previous stage's detailed route left, takes out
+# the wires of every signal net named in them, and routes those nets again
+# with every other wire kept. Run 23's second round kept 6 M3 spacing
+# markers from its 30th iteration to its last, all at the west edge column
+# between the rails' M3 landing pads under the column's M5 straps and the
+# wires of five nets; the router's repair iterations work inside a tile
+# around each marker with the other wires in place and did not clear them.
+source $::env(LEVEL_SETTINGS)
+source $::env(LEVEL_CLOSURE)
+set level_dir $::env(LEVEL_DIR)
+set cleanup_input $::env(CLEANUP_INPUT)
+set cleanup_output $::env(CLEANUP_OUTPUT)
+
+read_db $level_dir/$cleanup_input.odb
+set block [ord::get_db_block]
+
+# A missing report, or one whose markers name no signal net, is the wrong
+# input, and the stage stops.
+set report $level_dir/reports/${cleanup_input}_drc.rpt
+if {![file exists $report]} {
+  error "no router report $report"
+}
+set stream [open $report]
+set markers 0
+set names [dict create]
+while {[gets $stream line] >= 0} {
+  if {[string match "violation type:*" $line]} {
+    incr markers
+  }
+  foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+    if {$name ni {VDD VSS}} {
+      dict set names $name 1
+    }
+  }
+}
+close $stream
+puts "Markers in $report: $markers, signal nets named: [dict size $names]"
+if {$markers == 0} {
+  error "$report holds no marker; this stage has nothing to do"
+}
+set destroyed 0
+foreach name [dict keys $names] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "net $name of the report is not in $cleanup_input"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "Nets to route again: $destroyed"
+if {$destroyed == 0} {
+  error "no net of the report has a wire to take out"
+}
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+detailed_route -output_drc $level_dir/reports/${cleanup_output}_drc.rpt -drc_report_iter_step 5 \
+  -verbose 1 {*}$detail_route_args
+global_connect
+if {![design_is_routed]} {
+  write_db $level_dir/${cleanup_output}_unrouted.odb
+  design_is_routed -verbose
+  error "nets are left unrouted after the cleanup"
+}
+write_db $level_dir/$cleanup_output.odb
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $level_dir/$cleanup_output.spef
