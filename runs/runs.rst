@@ -326,3 +326,36 @@ One row per run of the flow. "Datapath draft" marks the first runs, made with th
      - 6
      - -
      - -
+   * - 24 top second ECO round again
+     - ``rbu_top``, run 22's first round
+     - flow of 2d2d7ff
+     - detailed route at 6 violations from the 30th iteration, stopped in the 53rd without a database
+     - +5.1 (repair, before the route)
+     - -
+     - +8.0 (repair, before the route)
+     - -
+     - 6
+     - -
+     - -
+   * - 24 top global route with the 3D router (trial)
+     - ``rbu_top``, run 22's tree stage
+     - flow of 2d2d7ff
+     - global route (scratch); 5 to 41 nets of each bus hop in the spine (166 to 244 with the 2D router)
+     - -
+     - -
+     - -
+     - 6,512 (the 3D router's count)
+     - -
+     - -
+     - -
+   * - 24 top bus hops rerouted (trial)
+     - ``rbu_top``, run 22's first round
+     - flow of 2d2d7ff
+     - detailed route of the 1,028 hop nets with every other wire kept (scratch); 72 pins over the Liberty slew at SS on its extraction (336 before), worst 1233.9 ps
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -

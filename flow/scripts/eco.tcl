@@ -286,8 +286,11 @@ if {$full_route} {
 
 # DETAILED ROUTE
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+# A level's ECO settings may end the route at an earlier iteration
+# (eco_detail_route_args), and the markers left are then in the report.
+set eco_route_args [expr {[info exists eco_detail_route_args] ? $eco_detail_route_args : {}}]
 detailed_route -output_drc $level_dir/reports/${eco_output}_drc.rpt -drc_report_iter_step 5 \
-  -verbose 1 {*}$detail_route_args
+  -verbose 1 {*}$detail_route_args {*}$eco_route_args
 global_connect
 if {![design_is_routed]} {
   # The database is kept under another name for the look at the open nets.
