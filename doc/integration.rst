@@ -394,7 +394,7 @@ Open items and estimates
 ------------------------
 
 - The partition of run 21 (run 17's detailed route after four ECO rounds) is signed off: its whole sign-off run gives ``SIGNOFF PASS`` with 28 checks, setup +8.8 ps at SS and hold +1.7 ps at FF. The top is not signed off, and its open items are listed in ``signoff/pending``.
-- The top of run 22 (rebuilt from its floorplan with the channels' second set of M5 straps and the column taps, one ECO round, on run 21's partition views and with run 21's partition GDS) passes every sign-off check but three, each on the pending list: slack (setup -59.3 ps at SS at ``l1_req_ready``, -130.6 ps at the output ``l1_req_valid``, hold -16.3 ps at FF), clocks (31 clock pins up to 77.1 ps against 60 at TT) and electrical (336 pins over the Liberty slew at the bus stages and repeaters). The drop passes at 1.78%, and ``levels`` passes. The flow now holds the edge reset synchronizers at their edges in placement and gives the top a second ECO round (run 23); no layout with those changes has been signed off.
+- The top of run 22 (rebuilt from its floorplan with the channels' second set of M5 straps and the column taps, one ECO round, on run 21's partition views and with run 21's partition GDS) passes every sign-off check but three, each on the pending list: slack (setup -59.3 ps at SS at ``l1_req_ready``, -130.6 ps at the output ``l1_req_valid``, hold -16.3 ps at FF), clocks (31 clock pins up to 77.1 ps against 60 at TT) and electrical (336 pins over the Liberty slew at the bus stages and repeaters). The drop passes at 1.78%, and ``levels`` passes. The flow now holds the edge reset synchronizers at their edges in placement and gives the top a second ECO round (runs 23 and 24); no layout with those changes has been signed off. The bus stages' slew misses come from the global router, which sends most hop nets through the spine; the 3D router keeps them in the band over the north row (run 24), and the next ECO round is to take its guides for the hop nets.
 - Flat timing of run 22 misses setup by 150.2 ps at SS (``l1_req_valid`` from the west reset synchronizer, which placement put 350 um from the L1 pins) and hold by up to 22.5 ps at SS and 18.5 ps at FF, worst at scan inputs and the bus entry. The port-skew check on both sides of the partition ports finds the top's registers at ``u_part4``'s fill port up to 93.5 ps after the mean at SS. The partition's fast view gives each output the late path's clock-to-output, so the top's own sign-off reads hold at the partition outputs about 12 ps better than flat timing.
 - The top's sign-off power (435.7 mW at TT, run 22) counts each partition at the 52.8 mW of the partition's own sign-off run; the top's drop figure carries that current at the partition straps' middles.
 - Every power and drop figure above is an estimate on the abstract SRAM models.

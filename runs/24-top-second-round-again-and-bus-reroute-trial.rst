@@ -43,7 +43,7 @@ The 3D router keeps the hops in the band over the north row, which confirms run 
 Bus hops rerouted on run 22's detailed route
 --------------------------------------------
 
-The trial stage ``flow/scripts/bus_reroute.tcl`` on run 22's first round (three threads): the 3D router's guides for every net, the wires of the 1,028 hop nets taken out, and a detailed route with every other wire in place. Violations after each iteration: 5,111, 774, 686, 1, 0. It took 3 hours 32 minutes on three threads (10 hours 7 minutes of processor time, most of it in the first two iterations).
+The trial stage ``flow/scripts/bus_reroute.tcl`` on run 22's first round (three threads): the 3D router's guides for every net, the wires of the 1,028 hop nets taken out, and a detailed route with every other wire in place. Violations after each iteration: 5,111, 774, 686, 1, 0. Its detailed route took 3 hours 32 minutes on three threads (10 hours 7 minutes of processor time, most of it in the first two iterations).
 
 On the stage's own extraction, at SS with the top's SDC (``report_check_types -max_slew``), against the same count on run 22's first round, which gives the 336 pins of run 22's sign-off:
 
@@ -66,10 +66,25 @@ On the stage's own extraction, at SS with the top's SDC (``report_check_types -m
 
 Most hops now run in the band, and the east stage's inputs clear (63 of run 22's pins were at ``u_nf_east``, 1 is left). But 67 nets took a long way round: ``nf_channel1_data[230]`` leaves its repeater in the second channel at x 351 um down M3 to the die's south edge, runs 167 um on M4 at y 0.5 um and comes up M7 at x 519 um (537 um of wire for a 167 um hop), and those nets give the worst slews. With every other wire held, the router found no way from the repeater columns up to M6 for them. A reroute of the hops alone does not close the slew; the next trial is the full reroute of an ECO round with the 3D router's guides for the hop nets and the 2D router's for every other net (``read_guides`` on a merged guide file), so that the hop nets take their tracks before the rest.
 
+Merged guides at global route
+-----------------------------
+
+``use_3d_guides_for_bus`` (``flow/scripts/bus_guides.tcl``) in one session on run 22's tree-stage database (eight threads): the 2D global route of every net with the stage's settings, its guides written out, the 3D route, the hop nets' guides taken from it (``scripts/merge_guides.py``, which stops on a pattern that matches no net and on a line it does not understand, both tried) and the merged file read back with ``read_guides``. Counted on the merged guides:
+
+::
+
+    merge_guides: 1028 of 36883 nets from build/diag24/mt_3d.guide
+    bus_repeated       nets  257, with >5 um in the spine   16, length 54240 um, in the spine 2979 um
+    nf_channel1_data   nets  256, with >5 um in the spine   26, length 53073 um, in the spine 5263 um
+    nf_channel3_data   nets  256, with >5 um in the spine    7, length 46679 um, in the spine 1202 um
+    nf_west_data       nets  256, with >5 um in the spine   35, length 48525 um, in the spine 6997 um
+
+The detailed route then ran one iteration on the merged guides: 15,523 violations after it (35 minutes 51 seconds on eight threads), against 20,737 after the first iteration of run 22's detailed route from its own global route. The session started from the tree stage, without the global-route stage's repair, so the two databases differ by that repair's cells; the trial shows that the router takes the merged guides, not yet how the route ends.
+
 What this run leaves
 --------------------
 
 - No new top layout was written or signed off; run 22's sign-off and its figures in ``signoff/pending`` stand.
 - The six markers of the second round are located but not cleared; the cleanup stage has not run.
-- The bus: the hop-only reroute takes the slew misses from 336 to 72 on the stage's extraction but leaves 67 nets on long detours; the merged-guide route is not tried.
+- The bus: the hop-only reroute takes the slew misses from 336 to 72 on the stage's extraction but leaves 67 nets on long detours; the merged guides have been taken by the router for one iteration only, and no ECO round uses them yet.
 - Checks run: CI from a clean clone with an empty HOME at 2d2d7ff (16 passed, 0 failed, 42 min 30 s, beside the round's detailed route).
