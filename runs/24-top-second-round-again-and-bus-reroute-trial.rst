@@ -13,9 +13,9 @@ The detailed route's violations after each iteration:
 ::
 
     19413 4913 3621 516 411 375 291 211 211 195 167 136 136 107 91 51 50 728 197 83
-    57 57 23 23 13 13 13 10 10 6 6 6 ... (6 from the 30th iteration to the 52nd)
+    57 57 23 23 13 13 13 10 10 6 6 6 ... (6 from the 30th iteration to the 53rd), 10 after the 57th
 
-The markers at the 35th iteration (``reports/5_4_eco_drc.rpt-35.rpt``) are six M3 metal-spacing markers, all in the west edge column at x 2.9 to 5.7 um and y 185.4 to 187.4 um, each between a wire of one of five nets (``net25303``, ``net25501``, ``net25944``, ``net27746``, ``net28004``) and an M3 landing pad of the rails' via stacks under the column's two M5 straps at x 2.83 and 5.53 um (``VIA23`` and ``VIA34`` at every rail, 0.54 um apart). The repair iterations work in tiles around each marker with the other wires in place and did not clear them in 23 iterations. The 51st iteration took 24 minutes and the 53rd more than 60, each on one thread, so the round had not written its database when this run's time for it ran out; the round's counts and markers are from its log and its iteration reports.
+The markers at the 35th iteration (``reports/5_4_eco_drc.rpt-35.rpt``) are six M3 metal-spacing markers, all in the west edge column at x 2.9 to 5.7 um and y 185.4 to 187.4 um, each between a wire of one of five nets (``net25303``, ``net25501``, ``net25944``, ``net27746``, ``net28004``) and an M3 landing pad of the rails' via stacks under the column's two M5 straps at x 2.83 and 5.53 um (``VIA23`` and ``VIA34`` at every rail, 0.54 um apart). The repair iterations work in tiles around each marker with the other wires in place and did not clear them in 23 iterations. The 51st iteration took 24 minutes and the 53rd 1 hour 38 minutes, each on one thread; the 57th left 10 markers, and the round was in its 58th iteration, 5 hours 30 minutes after it started, without a database, when this run's time for it ran out. The round's counts and markers are from its log and its iteration reports.
 
 Flow changes for the next run, both made after this round started and not yet run:
 

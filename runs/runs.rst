@@ -329,7 +329,7 @@ One row per run of the flow. "Datapath draft" marks the first runs, made with th
    * - 24 top second ECO round again
      - ``rbu_top``, run 22's first round
      - flow of 2d2d7ff
-     - detailed route at 6 violations from the 30th iteration, stopped in the 53rd without a database
+     - detailed route at 6 violations from the 30th iteration to the 53rd, stopped in the 58th without a database
      - +5.1 (repair, before the route)
      - -
      - +8.0 (repair, before the route)

@@ -13,8 +13,8 @@ source flow/scripts/eco_procs.tcl
 # hold repair keeps a wider margin than the tree stage's.
 set final_source 5_4_eco
 # Run 24's second round reached 6 markers at its 30th iteration and kept
-# them to its 53rd, and its 51st and 53rd iterations each took 24 minutes or
-# more on one thread, so a round ends at its 35th.
+# them to its 53rd; its 51st iteration took 24 minutes and its 53rd 98, each
+# on one thread, so a round ends at its 35th.
 set eco_detail_route_args {-droute_end_iter 35}
 set eco_setup_margin 5                  ;# ps, for what the reroute of a round moves
 set eco_hold_margin 8                   ;# ps; run 22's round met hold by 2 ps before its reroute and missed it by 16.3 ps at FF after

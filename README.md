@@ -6,7 +6,7 @@ Mandalgovi-RBU (`rbu_top`) is the deferred-intersection ray bundle unit of one s
 
 The routed partition, with the memory columns at the west and east edges and the ray lists and the bundle table at the centre, is in `doc/images/rbu_part_route.png`, and the placed views of both levels are in `doc/images/`.
 
-The partition is **signed off**; the top is **not**, so the design is not signed off. The partition of run 21 (run 17's detailed route after four ECO rounds, flow of commit 5eadb4c) gives `SIGNOFF PASS rbu_part` in its whole `signoff run` with 28 checks passing: setup +8.8 ps at SS, hold +1.7 ps at FF, port registers within 46.1 ps of the mean, clock pins at most 42.3 ps at TT, static drop 0.82% (an estimate on the abstract SRAM models), DRC, LVS, rtl, gatesim and mutants. The top of run 22 was rebuilt from its floorplan on run 21's partition views, with a second set of M5 straps in the channels and the top's registers over each partition column on that column's clock tap, and then went through one ECO round (flow of commit 17c45a5). Its whole `signoff run`, with run 21's partition in its GDS, ends `SIGNOFF OPEN rbu_top (not signed off): 26 passed; open: slack, clocks, electrical`; among the checks that pass are IR, routing, DRC, LVS, gatesim, rtl, equivalence, crossings, macros and `levels`. The static drop now passes at 1.78% on both nets (run 21: 3.05%). Open at the top: setup -59.3 ps at SS (`l1_req_ready`) and -130.6 ps at the output `l1_req_valid`, which the west edge's reset synchronizer holds low during reset from 350 um away; hold -16.3 ps at FF (164 endpoints); 31 clock pins up to 77.1 ps against 60 at TT; and 336 pins over the slew limit at the node-fetch bus. Run 21's partition and run 22's top are recorded in `runs/signoff.csv`, and `signoff/pending` says for each open item which run its figure comes from. Run 23 (flow of commit 68db115) holds the edge reset synchronizers at their edges in placement and adds a second top ECO round that moves them on an older route, strengthens slow clock leaves and takes out surplus hold buffers again; its round on run 22's first round did not finish its detailed route (6 violations left when it was stopped), so no layout of run 23 was signed off and run 22's figures stand. Run 24 (flow of commit 2d2d7ff) ran that round again: the same repair, and a detailed route that kept six M3 spacing markers at the west edge column from its 30th iteration and had written no database when it was stopped in its 53rd. It also found the global router's share in the bus slew: the 3D router (`global_route -use_cugr`) keeps all but 5 to 41 nets of each bus hop in the band over the north row, and a reroute of the hops alone on run 22's route, with every other wire kept, takes the pins over the slew limit from 336 to 72 on its own extraction, though 67 hop nets then detour by the die's south edge.
+The partition is **signed off**; the top is **not**, so the design is not signed off. The partition of run 21 (run 17's detailed route after four ECO rounds, flow of commit 5eadb4c) gives `SIGNOFF PASS rbu_part` in its whole `signoff run` with 28 checks passing: setup +8.8 ps at SS, hold +1.7 ps at FF, port registers within 46.1 ps of the mean, clock pins at most 42.3 ps at TT, static drop 0.82% (an estimate on the abstract SRAM models), DRC, LVS, rtl, gatesim and mutants. The top of run 22 was rebuilt from its floorplan on run 21's partition views, with a second set of M5 straps in the channels and the top's registers over each partition column on that column's clock tap, and then went through one ECO round (flow of commit 17c45a5). Its whole `signoff run`, with run 21's partition in its GDS, ends `SIGNOFF OPEN rbu_top (not signed off): 26 passed; open: slack, clocks, electrical`; among the checks that pass are IR, routing, DRC, LVS, gatesim, rtl, equivalence, crossings, macros and `levels`. The static drop now passes at 1.78% on both nets (run 21: 3.05%). Open at the top: setup -59.3 ps at SS (`l1_req_ready`) and -130.6 ps at the output `l1_req_valid`, which the west edge's reset synchronizer holds low during reset from 350 um away; hold -16.3 ps at FF (164 endpoints); 31 clock pins up to 77.1 ps against 60 at TT; and 336 pins over the slew limit at the node-fetch bus. Run 21's partition and run 22's top are recorded in `runs/signoff.csv`, and `signoff/pending` says for each open item which run its figure comes from. Run 23 (flow of commit 68db115) holds the edge reset synchronizers at their edges in placement and adds a second top ECO round that moves them on an older route, strengthens slow clock leaves and takes out surplus hold buffers again; its round on run 22's first round did not finish its detailed route (6 violations left when it was stopped), so no layout of run 23 was signed off and run 22's figures stand. Run 24 (flow of commit 2d2d7ff) ran that round again: the same repair, and a detailed route that kept six M3 spacing markers at the west edge column from its 30th iteration and had written no database when it was stopped in its 58th. It also found the global router's share in the bus slew: the 3D router (`global_route -use_cugr`) keeps all but 5 to 41 nets of each bus hop in the band over the north row, and a reroute of the hops alone on run 22's route, with every other wire kept, takes the pins over the slew limit from 336 to 72 on its own extraction, though 67 hop nets then detour by the die's south edge.
 
 ## Targets and results
 
@@ -92,7 +92,7 @@ Every sign-off miss stands in `signoff/pending` with its figure and the run that
 - The top of run 22 was built stage by stage outside `make`, each stage with its own script and the environment of `flow/stages.mk`, in a build folder of its own that then took the place of `build/rbu_top`, on run 21's partition views. `make` runs the same stages; the record in `runs/22-top-channel-straps-and-column-taps.rst` names the threads of each.
 - Top setup and hold (run 22): the outputs that an edge reset synchronizer holds low during reset miss most, `l1_req_valid` by 130.6 ps and `leaf_ready` by 107.5 ps in the final stage's own extraction, because global placement put all three synchronizers beside `rst_n`'s pin at the north edge's middle, next to the test-mode bypass gates that synthesis shares among them, 350 um from the L1 pins (run 22's record named the bus stages as the pull, which was wrong; run 23's record gives the reading). The placement stage now holds the west synchronizer with the L1 request stage and the east one in the east edge column, and the top's second ECO round moves them on a database placed without that. `l1_req_ready` misses by 59.3 ps into the L1 request stage behind two hold buffers of the global-route stage that the path does not need for hold (83 ps of hold slack at FF). Hold misses by up to 16.3 ps at FF on 164 endpoints, the fill serializer into `u_spine_node0` and the bus stages' scan inputs. Taking out the tree stage's surplus hold buffers cleared the node-fetch entry (-83.1 ps in run 21). The round's incremental global route stopped after `remove_buffers` (GRT-0703), so the top's one ECO round routes every net globally again (`ECO_FULL_ROUTE=1`).
 - Run 23's second top ECO round on run 22's first round (`runs/23-top-edge-synchronizers-and-second-round.rst`) moved both edge synchronizers to their gates, took out 123 surplus hold buffers, strengthened 15 clock leaves and repaired setup to +5.1 ps and hold to +8.0 ps before its reroute, but its detailed route stayed at six markers (five M3 spacing, one M2 short) from the 30th iteration to the 49th and was stopped without a database; a second try was stopped early. The placement regions were tried up to global route only (setup -45.0 ps after repair against -189.9 ps in run 22, with hold repair stopped at its buffer ceiling on a placement made on other thread counts).
-- Run 24 ran the second round again on twelve threads with the router's markers written every five iterations (`runs/24-top-second-round-again-and-bus-reroute-trial.rst`). The six markers are M3 spacing between five nets and the rails' M3 landing pads under the west edge column's M5 straps (x 2.9 to 5.7 um, y 185 to 187 um); the 51st iteration took 24 minutes and the 53rd over 45, each on one thread, and the round was stopped without a database. The top's ECO rounds now end their detailed route at the 35th iteration, and `flow/scripts/route_cleanup.tcl` (not yet run) routes again the nets that a stage's markers name.
+- Run 24 ran the second round again on twelve threads with the router's markers written every five iterations (`runs/24-top-second-round-again-and-bus-reroute-trial.rst`). The six markers are M3 spacing between five nets and the rails' M3 landing pads under the west edge column's M5 straps (x 2.9 to 5.7 um, y 185 to 187 um); the 51st iteration took 24 minutes and the 53rd 98, each on one thread, and the round was stopped in its 58th without a database. The top's ECO rounds now end their detailed route at the 35th iteration, and `flow/scripts/route_cleanup.tcl` (not yet run) routes again the nets that a stage's markers name.
 - Top bus slew: 336 pins over the Liberty slew at SS (run 22; 325 in run 21) are at the node-fetch bus stages and repeaters. The hops from channel 1 to the repeaters in channel 2 cross a partition, where the top has only M6 and M7, and part of the bits leave M6 for M2 to M5 and run through the spine (`bus_repeated_8717922`: 56 um of M6 and 78 um of M2 on a 170 um hop). The bus keeps the same stages and repeaters for every bit, so the ECO leaves it alone; the cause is in the corridor's routing. On run 22's route 168 to 248 of each hop's 256 data nets have wire in the spine, 28.8 to 44.2 mm of each hop's 51.4 to 58.4 mm (`scripts/bus_route_share.py`), though the band over the north row carries no via stacks; the global router already sends them there (run 23, guides of run 22's tree stage: 166 to 244 nets a hop), with the band nearly empty, and `-resistance_aware` does not change it. The cause is the 2D router: the 3D router keeps all but 5 to 41 nets of each hop in the band (run 24, same database), but leaves overflow elsewhere (6,512 by its count). Rerouting only the hops on the 3D router's guides (`flow/scripts/bus_reroute.tcl`, outside the chain to GDS) on run 22's route left no router violation and 72 pins over the slew limit on its extraction (336 on run 22's), but 67 hop nets that found no way up to M6 from the repeater columns past the wires held in place run by the die's south edge, and the worst pin reads 1,233.9 ps. Next is a full ECO route with the 3D router's guides for the hop nets and the 2D router's for the rest (`flow/scripts/bus_guides.tcl` and `scripts/merge_guides.py`).
 - Top drop: met at 1.78% on both nets in run 22 (run 21: VDD 2.86%, VSS 3.05%). Channel 3 had a single pair of the top's M5 straps under the bus band, fed from stacks 27 um apart, and read 21.3 mV; the channels and edge columns now take a second set of pairs. The worst nodes are the partitions' current nodes (12.5 mV). The figures are estimates on the abstract SRAM models.
 - Top clocks: every port register is inside the window at every corner in run 22. 31 clock pins read up to 77.1 ps at TT against 60 after the round's full reroute (`u_spine_node2` queue pointers; run 21: 2 pins at 60.096 ps).
