@@ -280,6 +280,13 @@ if {$full_route} {
   pin_access
   global_route -congestion_iterations $congestion_iterations {*}$congestion_args \
     -congestion_report_file $level_dir/reports/${eco_output}_congestion.rpt
+  # A level may give its bus hops the 3D router's guides and every other net
+  # the 2D router's (flow/scripts/bus_guides.tcl), in the rounds whose
+  # outputs eco_bus_3d_guides names.
+  if {[info exists eco_bus_3d_guides] && $eco_output in $eco_bus_3d_guides} {
+    source flow/scripts/bus_guides.tcl
+    use_3d_guides_for_bus $level_dir/${eco_output}
+  }
 } else {
   global_route -end_incremental -congestion_report_file $level_dir/reports/${eco_output}_congestion.rpt
 }

@@ -11,11 +11,21 @@ source flow/scripts/eco_procs.tcl
 # buffers again on the first round's extraction, moves the synchronizers and
 # strengthens the slow leaves. Every net is routed again in each round, so
 # hold repair keeps a wider margin than the tree stage's.
-set final_source 5_4_eco
+# The final stage reads the cleanup stage after the second round, which
+# routes again the nets named in the markers that the round's capped
+# detailed route leaves (flow/scripts/route_cleanup.tcl).
+set final_source 5_5_clean
 # Run 24's second round reached 6 markers at its 30th iteration and kept
 # them to its 53rd; its 51st iteration took 24 minutes and its 53rd 98, each
 # on one thread, so a round ends at its 35th.
 set eco_detail_route_args {-droute_end_iter 35}
+# The 2D global router sends 166 to 244 of each bus hop's nets into the
+# spine, where their slew misses the Liberty limit at 336 pins (run 22); the
+# 3D router keeps all but 5 to 41 in the band over the north row, and the
+# detailed route takes the merged guides (run 24). Only the second round
+# takes them: the first round of the recorded run is run 22's, on the 2D
+# router's guides.
+set eco_bus_3d_guides {5_4_eco}
 set eco_setup_margin 5                  ;# ps, for what the reroute of a round moves
 set eco_hold_margin 8                   ;# ps; run 22's round met hold by 2 ps before its reroute and missed it by 16.3 ps at FF after
 set port_buffer BUFx2_ASAP7_75t_R

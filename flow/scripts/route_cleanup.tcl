@@ -1,8 +1,8 @@
 # ROUTE CLEANUP
 # Reads the markers that the previous stage's detailed route left, takes out
 # the wires of every signal net named in them, and routes those nets again
-# with every other wire kept. Run 23's second round kept 6 M3 spacing
-# markers from its 30th iteration to its last, all at the west edge column
+# with every other wire kept. The second rounds of runs 23 and 24 kept 6 M3 spacing
+# markers from their 30th iteration to their last, all at the west edge column
 # between the rails' M3 landing pads under the column's M5 straps and the
 # wires of five nets; the router's repair iterations work inside a tile
 # around each marker with the other wires in place and did not clear them.
@@ -12,11 +12,9 @@ set level_dir $::env(LEVEL_DIR)
 set cleanup_input $::env(CLEANUP_INPUT)
 set cleanup_output $::env(CLEANUP_OUTPUT)
 
-read_db $level_dir/$cleanup_input.odb
-set block [ord::get_db_block]
-
-# A missing report, or one whose markers name no signal net, is the wrong
-# input, and the stage stops.
+# A missing report is the wrong input, and the stage stops. An empty one (the
+# router writes it so when it leaves no marker) gives the input's database
+# and extraction unchanged; markers that name no signal net stop the stage.
 set report $level_dir/reports/${cleanup_input}_drc.rpt
 if {![file exists $report]} {
   error "no router report $report"
@@ -37,8 +35,33 @@ while {[gets $stream line] >= 0} {
 close $stream
 puts "Markers in $report: $markers, signal nets named: [dict size $names]"
 if {$markers == 0} {
-  error "$report holds no marker; this stage has nothing to do"
+  puts "No marker in $report: $cleanup_output is $cleanup_input unchanged"
+  file copy -force $level_dir/$cleanup_input.odb $level_dir/$cleanup_output.odb
+  file copy -force $level_dir/$cleanup_input.spef $level_dir/$cleanup_output.spef
+  exit
 }
+if {[dict size $names] == 0} {
+  error "the markers of $report name no signal net"
+}
+read_db $level_dir/$cleanup_input.odb
+set block [ord::get_db_block]
+
+# The routed database keeps no guides, so every net is routed globally again
+# with the global-route stage's settings; the detailed route then takes only
+# the nets without wire and keeps every other wire.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+if {[info exists region_adjustments]} {
+  foreach {box layer adjustment} $region_adjustments {
+    set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
+  }
+}
+remove_fillers
+pin_access
+global_route -congestion_iterations $congestion_iterations {*}$congestion_args
+
 set destroyed 0
 foreach name [dict keys $names] {
   set net [$block findNet $name]
