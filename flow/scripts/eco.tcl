@@ -284,8 +284,11 @@ if {$full_route} {
   # the 2D router's (flow/scripts/bus_guides.tcl), in the rounds whose
   # outputs eco_bus_3d_guides names.
   if {[info exists eco_bus_3d_guides] && $eco_output in $eco_bus_3d_guides} {
+    puts "Bus hops of $eco_output take the 3D router's guides"
     source flow/scripts/bus_guides.tcl
     use_3d_guides_for_bus $level_dir/${eco_output}
+  } else {
+    puts "Every net of $eco_output takes the 2D router's guides"
   }
 } else {
   global_route -end_incremental -congestion_report_file $level_dir/reports/${eco_output}_congestion.rpt
