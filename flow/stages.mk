@@ -201,7 +201,8 @@ $(eval $(call stage_rule,rbu_top,5_4_eco.odb,5_4_eco,flow/scripts/eco.tcl,\
 # kept (runs 23 and 24 kept six markers at the west edge column from the
 # 30th iteration on). With no marker the stage passes the round through.
 $(eval $(call stage_rule,rbu_top,5_5_clean.odb,5_5_clean,flow/scripts/route_cleanup.tcl,\
-	build/rbu_top/5_4_eco.odb flow/scripts/route_cleanup.tcl $(TOP_SCRIPTS) $(TOP_CLOSURE),\
+	build/rbu_top/5_4_eco.odb flow/scripts/route_cleanup.tcl $(TOP_SCRIPTS) $(TOP_CLOSURE) flow/scripts/rbu_top_eco.tcl \
+	flow/scripts/eco_procs.tcl flow/scripts/bus_guides.tcl scripts/merge_guides.py scripts/bus_route_share.py,\
 	CLEANUP_INPUT=5_4_eco CLEANUP_OUTPUT=5_5_clean))
 # Trial stage, outside the chain to GDS: the node-fetch bus hops routed
 # again on the 3D router's guides, in the band over the north row, with

@@ -8,6 +8,7 @@
 # around each marker with the other wires in place and did not clear them.
 source $::env(LEVEL_SETTINGS)
 source $::env(LEVEL_CLOSURE)
+source [string map {_closure.tcl _eco.tcl} $::env(LEVEL_CLOSURE)]
 set level_dir $::env(LEVEL_DIR)
 set cleanup_input $::env(CLEANUP_INPUT)
 set cleanup_output $::env(CLEANUP_OUTPUT)
@@ -61,6 +62,15 @@ if {[info exists region_adjustments]} {
 remove_fillers
 pin_access
 global_route -congestion_iterations $congestion_iterations {*}$congestion_args
+# The stage takes the guides of the round that it follows, so that a net
+# that it routes again keeps to the same corridor.
+if {[info exists eco_bus_3d_guides] && $cleanup_input in $eco_bus_3d_guides} {
+  puts "Bus hops take the 3D router's guides, as in $cleanup_input"
+  source flow/scripts/bus_guides.tcl
+  use_3d_guides_for_bus $level_dir/${cleanup_output}
+} else {
+  puts "Every net takes the 2D router's guides, as in $cleanup_input"
+}
 
 set destroyed 0
 foreach name [dict keys $names] {
