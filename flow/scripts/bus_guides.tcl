@@ -13,7 +13,12 @@ proc use_3d_guides_for_bus {prefix} {
   global_route -use_cugr
   write_guides ${prefix}_3d.guide
   set pattern [string range $bus_hop_pattern 1 end]
-  puts [exec python3 scripts/merge_guides.py ${prefix}_2d.guide ${prefix}_3d.guide $pattern ${prefix}_merged.guide]
+  # A hop net whose 3D guide runs below the spine keeps its 2D guide: in run
+  # 25 the 3D router sent 25 hop nets down a channel and along the die's
+  # south edge, and their routed wires, 520 to 540 um for hops of 170 um,
+  # gave the worst slew (up to 1,024 ps at SS).
+  set south_top [[[[ord::get_db_block] findInst u_part0] getBBox] yMax]
+  puts [exec python3 scripts/merge_guides.py --min-y $south_top ${prefix}_2d.guide ${prefix}_3d.guide $pattern ${prefix}_merged.guide]
   read_guides ${prefix}_merged.guide
   puts [exec python3 scripts/bus_route_share.py --guides ${prefix}_merged.guide --spine {*}[spine_span_um]]
 }
