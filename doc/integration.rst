@@ -171,7 +171,7 @@ The supply nets are ``VDD`` and ``VSS``. The partition has M1 rails under every 
 - M9 straps of 2.0 um in VDD and VSS pairs, four pairs to a bump pitch.
 - 184 bumps of 16 um on a checkerboard of about 30.7 um, VDD and VSS alternating, each over M9 straps of its own net. The pitch is fitted so that a row of bumps lies over the middle of the partition straps in both rows. The top's drop analysis is fed at 16 points under each bump, 1,472 a net (``signoff/rbu_top_sources.toml``).
 
-The routed top of run 22 has this grid. The tops of runs 16 to 21 had it without the channels' second set of M5 straps.
+The routed tops of runs 22 and 25 have this grid. The tops of runs 16 to 21 had it without the channels' second set of M5 straps.
 
 Static drop
 ~~~~~~~~~~~
@@ -394,8 +394,8 @@ Open items and estimates
 ------------------------
 
 - The partition of run 21 (run 17's detailed route after four ECO rounds) is signed off: its whole sign-off run gives ``SIGNOFF PASS`` with 28 checks, setup +8.8 ps at SS and hold +1.7 ps at FF. The top is not signed off, and its open items are listed in ``signoff/pending``.
-- The top of run 22 (rebuilt from its floorplan with the channels' second set of M5 straps and the column taps, one ECO round, on run 21's partition views and with run 21's partition GDS) passes every sign-off check but three, each on the pending list: slack (setup -59.3 ps at SS at ``l1_req_ready``, -130.6 ps at the output ``l1_req_valid``, hold -16.3 ps at FF), clocks (31 clock pins up to 77.1 ps against 60 at TT) and electrical (336 pins over the Liberty slew at the bus stages and repeaters). The drop passes at 1.78%, and ``levels`` passes. The flow now holds the edge reset synchronizers at their edges in placement and gives the top a second ECO round (runs 23 and 24); no layout with those changes has been signed off. The bus stages' slew misses come from the global router, which sends most hop nets through the spine; the 3D router keeps them in the band over the north row (run 24), and the next ECO round is to take its guides for the hop nets.
-- Flat timing of run 22 misses setup by 150.2 ps at SS (``l1_req_valid`` from the west reset synchronizer, which placement put 350 um from the L1 pins) and hold by up to 22.5 ps at SS and 18.5 ps at FF, worst at scan inputs and the bus entry. The port-skew check on both sides of the partition ports finds the top's registers at ``u_part4``'s fill port up to 93.5 ps after the mean at SS. The partition's fast view gives each output the late path's clock-to-output, so the top's own sign-off reads hold at the partition outputs about 12 ps better than flat timing.
+- The top of run 25 (run 22's top, rebuilt from its floorplan with the channels' second set of M5 straps and the column taps on run 21's partition views, with its first ECO round, and a second round that moves the edge reset synchronizers, strengthens slow clock leaves and routes every net again with the node-fetch bus hops on the 3D global router's guides; run 21's partition GDS) passes every sign-off check but three, each on the pending list: slack (setup -86.6 ps at SS on 25 endpoints at the node-fetch entry ``nf_in_data`` to ``u_nf_west``, hold -19.1 ps at FF on 20 endpoints), clocks (one port register, ``u_nf_channel1.out_valid``, 55.0 ps from the mean against 50) and electrical (57 pins over the Liberty slew at the bus stages and repeaters, 336 in run 22). The drop passes at 1.78%, and ``levels`` passes. The worst slews are on hop nets that the 3D router sends along the die's south edge; the flow now keeps the 2D router's guide for such nets, which has not yet run in a round.
+- Flat timing of run 25 misses setup by 72.5 ps at SS (the node-fetch entry, ``nf_in_data`` into ``u_nf_west``, whose nets detour round the west edge column's hold buffers) and hold by up to 13.7 ps at SS and 19.1 ps at FF (49 endpoints, worst inside ``u_spine_node1``; the partitions' hit-queue outputs into it at up to -9.6 ps). The port-skew check on both sides of the partition ports finds the top's registers at ``u_part4``'s fill port up to 76.2 ps after the mean at SS. The partition's fast view gives each output the late path's clock-to-output, so the top's own sign-off reads hold at the partition outputs about 12 ps better than flat timing.
 - The top's sign-off power (435.7 mW at TT, run 22) counts each partition at the 52.8 mW of the partition's own sign-off run; the top's drop figure carries that current at the partition straps' middles.
 - Every power and drop figure above is an estimate on the abstract SRAM models.
 - The top's extra M8 straps at the partition straps' middles also count in the partition's own drop, so the sum of the two levels counts that stretch twice.

@@ -359,3 +359,14 @@ One row per run of the flow. "Datapath draft" marks the first runs, made with th
      - 0
      - -
      - -
+   * - 25 top second ECO round on merged bus guides
+     - ``rbu_top``, run 22's first round, run 21's partition
+     - flow of 4eeb3f8
+     - final stage, GDS and sign-off (``SIGNOFF OPEN``, 26 passed; open: slack, clocks, electrical), slacks from the sign-off (hold at FF); 57 pins over the Liberty slew at SS (336 in run 22)
+     - -86.6
+     - -586
+     - -19.1
+     - -
+     - 0
+     - 40,598
+     - -

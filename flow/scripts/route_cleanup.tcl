@@ -6,6 +6,11 @@
 # between the rails' M3 landing pads under the column's M5 straps and the
 # wires of five nets; the router's repair iterations work inside a tile
 # around each marker with the other wires in place and did not clear them.
+# Known weakness: on a test input (run 22's first round, five nets named)
+# the router's first iteration here found 642 violations across the die, 596
+# of them M1 and M2 spacing, with every other wire kept, and the second
+# iteration stood at 620 when it was stopped (run 25); the rerouting branch
+# has not yet cleared a marker.
 source $::env(LEVEL_SETTINGS)
 source $::env(LEVEL_CLOSURE)
 source [string map {_closure.tcl _eco.tcl} $::env(LEVEL_CLOSURE)]

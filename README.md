@@ -2,11 +2,11 @@
 
 Mandalgovi-RBU (`rbu_top`) is the deferred-intersection ray bundle unit of one shader cluster of a ray-tracing GPU, in ASAP7 at a 1.0 GHz main clock (SS, 0.63 V, 100 C). Eight copies of one hardened bundle partition (`rbu_part`) each own 256 rays, collect leaf references into per-leaf bundles, fetch each leaf once and test every ray of a bundle against every triangle with an FP32 Moller-Trumbore datapath. The top level distributes rays and references, merges and multicasts leaf fetches over the L1 port, collects hit records, carries the traversal unit's 256-bit node-fetch bus across the die in four cycles and holds the APB registers.
 
-![Routed top of run 22: the eight partitions in two rows, the spine between them and the node-fetch bus over the north row](doc/images/rbu_top_route.png)
+![Routed top of run 25: the eight partitions in two rows, the spine between them and the node-fetch bus in the band over the north row](doc/images/rbu_top_route.png)
 
 The routed partition, with the memory columns at the west and east edges and the ray lists and the bundle table at the centre, is in `doc/images/rbu_part_route.png`, and the placed views of both levels are in `doc/images/`.
 
-The partition is **signed off**; the top is **not**, so the design is not signed off. The partition of run 21 (run 17's detailed route after four ECO rounds, flow of commit 5eadb4c) gives `SIGNOFF PASS rbu_part` in its whole `signoff run` with 28 checks passing: setup +8.8 ps at SS, hold +1.7 ps at FF, port registers within 46.1 ps of the mean, clock pins at most 42.3 ps at TT, static drop 0.82% (an estimate on the abstract SRAM models), DRC, LVS, rtl, gatesim and mutants. The top of run 22 was rebuilt from its floorplan on run 21's partition views, with a second set of M5 straps in the channels and the top's registers over each partition column on that column's clock tap, and then went through one ECO round (flow of commit 17c45a5). Its whole `signoff run`, with run 21's partition in its GDS, ends `SIGNOFF OPEN rbu_top (not signed off): 26 passed; open: slack, clocks, electrical`; among the checks that pass are IR, routing, DRC, LVS, gatesim, rtl, equivalence, crossings, macros and `levels`. The static drop now passes at 1.78% on both nets (run 21: 3.05%). Open at the top: setup -59.3 ps at SS (`l1_req_ready`) and -130.6 ps at the output `l1_req_valid`, which the west edge's reset synchronizer holds low during reset from 350 um away; hold -16.3 ps at FF (164 endpoints); 31 clock pins up to 77.1 ps against 60 at TT; and 336 pins over the slew limit at the node-fetch bus. Run 21's partition and run 22's top are recorded in `runs/signoff.csv`, and `signoff/pending` says for each open item which run its figure comes from. Run 23 (flow of commit 68db115) holds the edge reset synchronizers at their edges in placement and adds a second top ECO round that moves them on an older route, strengthens slow clock leaves and takes out surplus hold buffers again; its round on run 22's first round did not finish its detailed route (6 violations left when it was stopped), so no layout of run 23 was signed off and run 22's figures stand. Run 24 (flow of commit 2d2d7ff) ran that round again: the same repair, and a detailed route that kept six M3 spacing markers at the west edge column from its 30th iteration and had written no database when it was stopped in its 58th. It also found the global router's share in the bus slew: the 3D router (`global_route -use_cugr`) keeps all but 5 to 41 nets of each bus hop in the band over the north row, and a reroute of the hops alone on run 22's route, with every other wire kept, takes the pins over the slew limit from 336 to 72 on its own extraction, though 67 hop nets then detour by the die's south edge.
+The partition is **signed off**; the top is **not**, so the design is not signed off. The partition of run 21 (run 17's detailed route after four ECO rounds, flow of commit 5eadb4c) gives `SIGNOFF PASS rbu_part` in its whole `signoff run` with 28 checks passing: setup +8.8 ps at SS, hold +1.7 ps at FF, port registers within 46.1 ps of the mean, clock pins at most 42.3 ps at TT, static drop 0.82% (an estimate on the abstract SRAM models), DRC, LVS, rtl, gatesim and mutants. The top of run 25 (flow of commit 4eeb3f8) is run 22's top, rebuilt from its floorplan on run 21's partition views with one ECO round, followed by a second ECO round that moves the edge reset synchronizers to their outputs, takes out surplus hold buffers, strengthens slow clock leaves and routes every net again with the node-fetch bus hops on the 3D global router's guides. Its whole `signoff run`, with run 21's partition in its GDS, ends `SIGNOFF OPEN rbu_top (not signed off): 26 passed; open: slack, clocks, electrical`; IR (1.78%, an estimate), routing, DRC, LVS, gatesim, rtl, equivalence, crossings, macros and `levels` pass. Open at the top: setup -86.6 ps at SS on 25 endpoints at the node-fetch entry, hold -19.1 ps at FF on 20 endpoints and -6.3 ps at TT on 5, one port register 55.0 ps from the mean (50 allowed), and 57 pins over the Liberty slew at SS at the bus (run 22: setup -130.6 ps, hold -16.3 ps on 164 endpoints, 31 clock pins over 60 ps at TT, 336 slew pins). Run 21's partition and run 25's top are recorded in `runs/signoff.csv`, and `signoff/pending` says for each open item which run its figure comes from.
 
 ## Targets and results
 
@@ -15,21 +15,21 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | main clock, partition | 1.0 GHz at SS, hold at FF | setup +8.8 ps at SS, hold +1.7 ps at FF, met in every mode and corner (sign-off, `SIGNOFF PASS`) | 21, sign-off |
-| main clock, top | 1.0 GHz at SS, hold at FF | sign-off of run 22: setup -59.3 ps at SS (239 endpoints, `l1_req_ready` into the L1 request stage) and -130.6 ps at the output `l1_req_valid` (4 endpoints, from `u_west_reset_sync` at x 352 um); hold -9.7 ps at SS, -13.6 ps at TT and -16.3 ps at FF (164 endpoints, `u_fill_serializer` into `u_spine_node0` and the bus stages' scan inputs); removal passes. Run 21 had setup -83.1 ps, output -36.5 ps and hold -22.8 ps (757 endpoints) | 22, sign-off |
-| top clock tree | port registers within 50 ps of the mean, clock pins at most 60 ps at TT | sign-off of run 22: every port register within the window at every corner; clock pins up to 77.1 ps at TT, 31 pins over 60 (`u_spine_node2` queue pointers); mean insertion 677.7 ps at SS and 432.1 ps at FF (final stage's report). Run 21: 2 pins at 60.096 ps | 22, sign-off |
-| flat timing | setup and hold in every mode | func: setup -150.2 ps at SS (56 endpoints, `l1_req_valid`) and +114.1 ps at FF, hold -22.5 ps at SS (54 endpoints) and -18.5 ps at FF (304), worst at the scan inputs and the bus entry; no partition-to-spine path among the worst; shift: setup met, hold -22.5 ps at SS and -18.5 ps at FF | 22, own check |
-| node-fetch latency | 4 cycles, every bit | 4 cycles in RTL simulation (bench `nfbus`); in flat timing every bit passes exactly four registers in stage order; the entry segment misses setup at SS by up to 31.1 ps (4 bits) and hold at FF by up to 17.8 ps, and the fourth segment misses hold at FF by up to 12.5 ps | 22, own check |
+| main clock, top | 1.0 GHz at SS, hold at FF | sign-off of run 25: setup -86.6 ps at SS (25 endpoints, worst `nf_in_data[91]` into `u_nf_west` at the node-fetch entry, whose nets detour round the west edge column's hold buffers); hold met at SS, -6.3 ps at TT (5 endpoints) and -19.1 ps at FF (20 endpoints, scan inputs of `u_spine_node1`); removal passes. Run 22 had setup -130.6 ps at the output `l1_req_valid` and -59.3 ps into registers (239 endpoints), hold -16.3 ps at FF (164 endpoints) | 25, sign-off |
+| top clock tree | port registers within 50 ps of the mean, clock pins at most 60 ps at TT | sign-off of run 25: no clock pin over 60 ps at TT (run 22: 31, up to 77.1 ps); one port register outside the window, `u_nf_channel1.out_valid` 55.0 ps before the mean at SS; mean insertion 659.3 ps at SS and 418.5 ps at FF (final stage's report) | 25, sign-off |
+| flat timing | setup and hold in every mode | func: setup -72.5 ps at SS (17 endpoints, the node-fetch entry into `u_nf_west`) and +184.5 ps at FF, hold -13.7 ps at SS (1 endpoint, `scan_in[345]`) and -19.1 ps at FF (49, `u_spine_node1`'s queue registers, with the partitions' hit-queue outputs into it at up to -9.6 ps); shift: setup met, hold -13.7 ps at SS and -19.1 ps at FF. Run 22: setup -150.2 ps at SS, hold -18.5 ps at FF on 304 endpoints | 25, own check |
+| node-fetch latency | 4 cycles, every bit | 4 cycles in RTL simulation (bench `nfbus`); in flat timing every bit passes exactly four registers in stage order; the entry segment misses setup at SS by up to 72.5 ps (5 bits), and the second and fourth segments miss hold at FF by up to 3.3 ps (6 bits) | 25, own check |
 | lane count | 3 to 6, nearest 28,000 cells a partition | 3 (52,708 cells at four lanes, 47,715 at three) | 01 |
 | partition cells | about 28,000, ceiling 56,000 | 52,029 placed with taps (49,455 synthesized, 45,689 logic cells with buffers and ties aside) | 21 |
-| top cells | about 14,000, ceiling 28,000 | the size check passes (buffers and ties aside); 38,205 placed with taps | 22, sign-off |
+| top cells | about 14,000, ceiling 28,000 | the size check passes (buffers and ties aside); 40,598 placed, with 11,014 taps besides (final stage's report) | 25, sign-off |
 | sustained test rate | at least 90% of peak | 92.56% in the steady state, 88.34% over the whole run, with one bundle-table entry per leaf and parked references (99.08% with the alternate entry that broke the specification) | sign-off bench `workload` |
-| SLVT share | at most 25% at each level | 6.41% of the partition's routed cells (run 21) and 3.37% of the top's (run 22) | 21, 22, own check |
+| SLVT share | at most 25% at each level | 6.41% of the partition's routed cells (run 21) and 3.89% of the top's (run 25) | 21, 25, own check |
 | partition utilization | 52% at RTL freeze | the outline is frozen at 159.84 x 128.79 um; 52.46% of it at the floorplan and 58.8% routed | 21 |
 | scan chains | at most 250 flops, one domain | 40 partition chains re-formed by clock leaf after the tree (234 to 250 flops), 32 top chains (longest 232); shift simulation passes through all 352 chains of the unit on run 10's and 11's netlists, and through the 40 chains of run 21's final partition netlist (at most 250 a chain, 314 cycles) | 10, 11, 21 |
-| static IR drop | 3% in all (1% partition, 2% top) | sign-off: partition VDD 0.77% and VSS 0.82% in run 21 (3.25% and 1.87% in run 10); top VDD and VSS 1.78% in run 22 (3.05% in run 21, 5.71% in run 11), worst at the partitions' current nodes, with each partition counted at the 52.8 mW of its own run; the two levels add to 2.55% and 2.60% (`make ir-sum`); all rest on the abstract SRAM models and are estimates (drop map of runs 21 and 22 in `doc/images/rbu_top_drop.png`) | 21, 22 |
+| static IR drop | 3% in all (1% partition, 2% top) | sign-off: partition VDD 0.77% and VSS 0.82% in run 21 (3.25% and 1.87% in run 10); top 1.78% in runs 22 and 25 (3.05% in run 21, 5.71% in run 11), worst at the partitions' current nodes, with each partition counted at the 52.8 mW of its own run; the two levels add to 2.55% and 2.60% in run 22 (`make ir-sum`); all rest on the abstract SRAM models and are estimates (drop map of runs 21 and 22 in `doc/images/rbu_top_drop.png`) | 21, 22, 25 |
 | coverage | 90% of lines and branches | partition 99.8% / 99.3%, top 99.9% / 99.5% | sign-off, RTL of 07e9c6e |
 | mutants | 26 of 30, 14 of 20 in control | partition 26 / 18, top 28 / 15 | sign-off, RTL of 07e9c6e |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 28 checks (run 21); top: 26 checks pass, among them IR, routing, DRC, LVS, gatesim, rtl, equivalence, crossings, macros and levels; open: slack, clocks and electrical, each on the pending list (run 22) | 21, 22 |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 28 checks (run 21); top: 26 checks pass, among them IR, routing, DRC, LVS, gatesim, rtl, equivalence, crossings, macros and levels; open: slack, clocks and electrical, each on the pending list (run 25) | 21, 25 |
 
 ## Layout of the repository
 
@@ -59,7 +59,7 @@ which runs the model's self-test, the generated-case check, the four-state reset
 
     make signoff
 
-rebuilds both levels from the committed files to GDS (the partition with four ECO rounds on its routed database and the top with two, each of which routes every net globally again and ends its detailed route at the 35th iteration), simulates scan shift through the partition's final netlist, runs `signoff run` at both levels, runs the own checks (`make own-checks`: flat timing, node-fetch bus latency, port skew, SLVT share, utilization, chain lengths and the summed static drop), shows each of them failing on its bad input (`make own-checks-bad`), and writes the hand-off set (`make handoff`, below) with its manifest, which `make handoff-verify` checks again. It takes hours. Other targets: `synth-part`, `place-part`, `route-part`, `gds-part`, `part-views`, `synth-top`, `place-top`, `route-top`, `gds-top`, `partition-sources`, `partition-interface` (writes the partition's pin placement and budget lines from the top's `flow/rbu_top/partition_interface.tcl`), `scan-shift-top` (15 minutes) and its broken variant. `PARTITION_VIEWS=folder` lets a trial top read another partition build.
+rebuilds both levels from the committed files to GDS (the partition with four ECO rounds on its routed database and the top with two, each of which routes every net globally again and ends its detailed route at the 35th iteration, the second with the bus hops on the 3D global router's guides, followed by a cleanup stage for any markers left), simulates scan shift through the partition's final netlist, runs `signoff run` at both levels, runs the own checks (`make own-checks`: flat timing, node-fetch bus latency, port skew, SLVT share, utilization, chain lengths and the summed static drop), shows each of them failing on its bad input (`make own-checks-bad`), and writes the hand-off set (`make handoff`, below) with its manifest, which `make handoff-verify` checks again. It takes hours. Other targets: `synth-part`, `place-part`, `route-part`, `gds-part`, `part-views`, `synth-top`, `place-top`, `route-top`, `gds-top`, `partition-sources`, `partition-interface` (writes the partition's pin placement and budget lines from the top's `flow/rbu_top/partition_interface.tcl`), `scan-shift-top` (15 minutes) and its broken variant. `PARTITION_VIEWS=folder` lets a trial top read another partition build.
 
 `make handoff` writes `build/handoff/` with:
 
@@ -89,15 +89,14 @@ Every sign-off miss stands in `signoff/pending` with its figure and the run that
 
 - The partition's one hold endpoint of run 19 (-6.6 ps at FF at the scan input of `u_isect.captured[5][17]`, behind the clock buffer that the third ECO round put at the far group of its leaf, whose net had no wire when that round repaired hold) is repaired by a fourth round on the third round's extraction (run 21: one hold buffer, +1.7 ps). That margin is under the 4 to 6 ps by which hold inside a block can read worse in flat timing.
 - The partition's third and fourth ECO rounds, final stage, GDS and views ran by hand, stage by stage with each stage's script and environment from `flow/stages.mk`, on the second round's database, after rounds one and two had come from `make`; a `make` runs all four again.
-- The top of run 22 was built stage by stage outside `make`, each stage with its own script and the environment of `flow/stages.mk`, in a build folder of its own that then took the place of `build/rbu_top`, on run 21's partition views. `make` runs the same stages; the record in `runs/22-top-channel-straps-and-column-taps.rst` names the threads of each.
-- Top setup and hold (run 22): the outputs that an edge reset synchronizer holds low during reset miss most, `l1_req_valid` by 130.6 ps and `leaf_ready` by 107.5 ps in the final stage's own extraction, because global placement put all three synchronizers beside `rst_n`'s pin at the north edge's middle, next to the test-mode bypass gates that synthesis shares among them, 350 um from the L1 pins (run 22's record named the bus stages as the pull, which was wrong; run 23's record gives the reading). The placement stage now holds the west synchronizer with the L1 request stage and the east one in the east edge column, and the top's second ECO round moves them on a database placed without that. `l1_req_ready` misses by 59.3 ps into the L1 request stage behind two hold buffers of the global-route stage that the path does not need for hold (83 ps of hold slack at FF). Hold misses by up to 16.3 ps at FF on 164 endpoints, the fill serializer into `u_spine_node0` and the bus stages' scan inputs. Taking out the tree stage's surplus hold buffers cleared the node-fetch entry (-83.1 ps in run 21). The round's incremental global route stopped after `remove_buffers` (GRT-0703), so the top's one ECO round routes every net globally again (`ECO_FULL_ROUTE=1`).
-- Run 23's second top ECO round on run 22's first round (`runs/23-top-edge-synchronizers-and-second-round.rst`) moved both edge synchronizers to their gates, took out 123 surplus hold buffers, strengthened 15 clock leaves and repaired setup to +5.1 ps and hold to +8.0 ps before its reroute, but its detailed route stayed at six markers (five M3 spacing, one M2 short) from the 30th iteration to the 49th and was stopped without a database; a second try was stopped early. The placement regions were tried up to global route only (setup -45.0 ps after repair against -189.9 ps in run 22, with hold repair stopped at its buffer ceiling on a placement made on other thread counts).
-- Run 24 ran the second round again on twelve threads with the router's markers written every five iterations (`runs/24-top-second-round-again-and-bus-reroute-trial.rst`). The six markers are M3 spacing between five nets and the rails' M3 landing pads under the west edge column's M5 straps (x 2.9 to 5.7 um, y 185 to 187 um); the 51st iteration took 24 minutes and the 53rd 98, each on one thread, and the round was stopped in its 58th without a database. The top's ECO rounds now end their detailed route at the 35th iteration, and `flow/scripts/route_cleanup.tcl` (not yet run) routes again the nets that a stage's markers name.
-- Top bus slew: 336 pins over the Liberty slew at SS (run 22; 325 in run 21) are at the node-fetch bus stages and repeaters. The hops from channel 1 to the repeaters in channel 2 cross a partition, where the top has only M6 and M7, and part of the bits leave M6 for M2 to M5 and run through the spine (`bus_repeated_8717922`: 56 um of M6 and 78 um of M2 on a 170 um hop). The bus keeps the same stages and repeaters for every bit, so the ECO leaves it alone; the cause is in the corridor's routing. On run 22's route 168 to 248 of each hop's 256 data nets have wire in the spine, 28.8 to 44.2 mm of each hop's 51.4 to 58.4 mm (`scripts/bus_route_share.py`), though the band over the north row carries no via stacks; the global router already sends them there (run 23, guides of run 22's tree stage: 166 to 244 nets a hop), with the band nearly empty, and `-resistance_aware` does not change it. The cause is the 2D router: the 3D router keeps all but 5 to 41 nets of each hop in the band (run 24, same database), but leaves overflow elsewhere (6,512 by its count). Rerouting only the hops on the 3D router's guides (`flow/scripts/bus_reroute.tcl`, outside the chain to GDS) on run 22's route left no router violation and 72 pins over the slew limit on its extraction (336 on run 22's), but 67 hop nets that found no way up to M6 from the repeater columns past the wires held in place run by the die's south edge, and the worst pin reads 1,233.9 ps. Next is a full ECO route with the 3D router's guides for the hop nets and the 2D router's for the rest (`flow/scripts/bus_guides.tcl` and `scripts/merge_guides.py`).
-- Top drop: met at 1.78% on both nets in run 22 (run 21: VDD 2.86%, VSS 3.05%). Channel 3 had a single pair of the top's M5 straps under the bus band, fed from stacks 27 um apart, and read 21.3 mV; the channels and edge columns now take a second set of pairs. The worst nodes are the partitions' current nodes (12.5 mV). The figures are estimates on the abstract SRAM models.
-- Top clocks: every port register is inside the window at every corner in run 22. 31 clock pins read up to 77.1 ps at TT against 60 after the round's full reroute (`u_spine_node2` queue pointers; run 21: 2 pins at 60.096 ps).
+- The top of run 25 was built stage by stage outside `make`: run 22's top (floorplan to its first ECO round, on run 21's partition views), then the second round, the cleanup stage and the final stage, each with its own script and the environment of `flow/stages.mk`, in a build folder of its own that then took the place of `build/rbu_top`. `make` runs the same stages; the records of runs 22 and 25 name the threads of each.
+- Top setup and hold (run 25): the node-fetch entry misses setup by up to 86.6 ps at SS (25 endpoints). Each bit passes eight hold buffers at the west edge, and after the second round's reroute the port's net and the last buffer's run 193.5 and 157.5 um, up to M7, for a straight distance of 23 um, round the 4,992 hold buffers of the west column (x below 25 um; 2,259 on `l1_rsp_data`'s chains and 1,997 on `nf_in_data`'s) and the rail column's straps. The hold buffers follow from the inputs' minimum delay of 0 against a register near the mean and the 5% OCV on the clock tree (mean insertion 659.3 ps at SS and 418.5 ps at FF). Hold misses by up to 19.1 ps at FF on 20 endpoints and 6.3 ps at TT on 5, scan inputs that the reroute after hold repair at +8.0 ps moved. In run 22 the edge reset synchronizers' outputs missed most (`l1_req_valid` by 130.6 ps), with the synchronizers placed 350 um from their pins; the second round moves them to their gates, the placement stage now holds them at their edges, and they no longer miss. The top's rounds route every net globally again (`ECO_FULL_ROUTE=1`), since the incremental global route stopped after `remove_buffers` (GRT-0703, runs 21 and 22).
+- Runs 23 and 24 ran the second round with the 2D router's guides for every net; their detailed routes kept six M3 spacing markers at the west edge column, between signal wires and the rails' M3 landing pads under the column's M5 straps, from the 30th iteration on, and were stopped without a database. Run 25's round, on the merged guides, reached no violation after its 23rd iteration (`runs/25-top-second-round-on-merged-bus-guides.rst`). The rounds now end their detailed route at the 35th iteration, and a cleanup stage (`flow/scripts/route_cleanup.tcl`) routes again the nets named in the markers left. On a test input its first iteration found 642 violations across the die with only five nets rerouted, so it does not yet clear markers; run 25 passed the round through it unchanged.
+- Top bus slew (run 25): 57 pins over the Liberty slew at SS, against 336 in run 22. The 2D global router sent 166 to 244 of each hop's 256 nets into the spine, although the band of M6 over the north row was nearly empty; the second round gives the hop nets the 3D router's guides and every other net the 2D router's (`flow/scripts/bus_guides.tcl`, `scripts/merge_guides.py`), which keeps all but 8 to 42 nets of a hop in the band. The worst pins (up to 1,024 ps) are on 25 hop nets that the 3D router itself sent down a channel and along the die's south edge (`nf_channel1_data[192]`: 532.8 um of wire for a 171 um hop). Such nets now keep their 2D guides (`--min-y`, 26 nets on run 25's guides), which has not yet run in a round. The bus keeps the same stages and repeaters for every bit, so the ECO does not buffer it.
+- Top drop: met at 1.78% in runs 22 and 25 (run 21: VDD 2.86%, VSS 3.05%). Channel 3 had a single pair of the top's M5 straps under the bus band, fed from stacks 27 um apart, and read 21.3 mV; the channels and edge columns now take a second set of pairs. The worst nodes are the partitions' current nodes (12.5 mV). The figures are estimates on the abstract SRAM models.
+- Top clocks (run 25): no clock pin is over 60 ps at TT (run 22: 31, up to 77.1 ps) after the second round strengthened 15 slow leaves; one port register, `u_nf_channel1.out_valid`, lies 55.0 ps before the mean at SS (50 allowed), and the round found no nearer leaf of its root within 40 um for it.
 - The first whole top sign-off of run 22 was stopped by the kernel's out-of-memory killer while four flat-timing sessions ran beside it; the recorded run ran alone.
-- Own checks on run 22 (`runs/22-top-channel-straps-and-column-taps.rst`): flat timing misses setup by 150.2 ps at SS (`l1_req_valid`) and hold by up to 22.5 ps at SS and 18.5 ps at FF (304 endpoints), worst at the scan inputs and the bus entry, and no partition-to-spine path is among the worst (run 21: -31.1 ps, 1,508 endpoints at FF); the port-skew check on both sides of the partition ports finds 2,116 register checks at SS and 888 at FF outside its 30 ps window, the top side of `u_part4`'s fill port up to 93.5 ps after the mean (run 21: 123.9 ps); the bus check passes its four-register count and misses setup at the entry by 31.1 ps and hold at FF by 17.8 ps; the summed drop passes (2.55% and 2.60% against 3%); SLVT share and chain lengths pass. `make own-checks-bad` on the same data then saw every own check fail on its bad input (`every bad case caught`).
+- Own checks on run 25 (`runs/25-top-second-round-on-merged-bus-guides.rst`): flat timing misses setup by 72.5 ps at SS at the node-fetch entry (run 22: -150.2 ps at `l1_req_valid`) and hold by up to 13.7 ps at SS and 19.1 ps at FF (49 endpoints, run 22: 304), worst inside `u_spine_node1`, with the partitions' hit-queue outputs into it at up to -9.6 ps, which the top's sign-off on the partition's fast view reads as met; the port-skew check on both sides of the partition ports finds 2,000 register checks at SS and 1,217 at FF outside its 30 ps window, the top side of `u_part4`'s fill port up to 76.2 ps after the mean (run 22: 93.5 ps); the bus check passes its four-register count and misses setup at the entry by 72.5 ps and hold at FF by 3.3 ps; the summed drop passes (2.55% and 2.60% against 3%); SLVT share and chain lengths pass. The entry bits that miss setup have 131 to 165 ps of hold slack at FF on the final stage's extraction, with 8 to 10 hold buffers each, so their chains are surplus after the reroute.
 - Of the two findings from the crossing entries (run 13), the APB-domain scan chain's ports are now timed against `apb_clk` in both modes: the SDC finds them from the clock of the flops that they reach (against `clk` the chain's input read -71.4 ps at SS in run 20). `main_up` in the APB domain is a reset-domain crossing that the check does not judge, and stays open.
 - The top grid's extra M8 straps at the partition straps' middles follow the sign-off's model, which puts each partition's current at those middles; the same stretch of strap also counts in the partition's own drop, so the sum of the two counts it twice.
 - The partition's fast Liberty view gives each output the late path's clock-to-output (`write_timing_model` writes one delay an arc; 192 ps where the early path is 176 ps at FF for `hit_data[18]`), so the top's sign-off reads hold at the partition outputs about 12 ps better than flat timing does. Flat timing judges those paths.
