@@ -93,6 +93,8 @@ On the sign-off's netlists and parasitics of run 25's top and run 21's partition
     summed drop      VDD 0.769% + 1.783% = 2.552%, VSS 0.817% + 1.784% = 2.601% (at most 3%), estimates
     utilization      partition 58.81% routed (52% planned), informational
 
+``make own-checks-bad`` on the same data then saw every own check fail on its bad input (``every bad case caught``).
+
 Against run 22's own checks, flat setup at SS moves from -150.2 to -72.5 ps and the hold endpoints at FF from 304 to 49; among them the partitions' hit-queue outputs into ``u_spine_node1`` read -9.6 ps (``u_part5``) and -4.2 ps (``u_part1``), where the top's sign-off, on the partition's fast view, reads them as met.
 
 What this run leaves
@@ -102,3 +104,4 @@ What this run leaves
 - The entry's hold chains are surplus after the reroute on the paths that miss setup; the next round is to take out surplus hold buffers on the routed extraction and spread the west column's buffers, which no stage does yet.
 - The hop nets that the 3D router sends along the south edge keep their 2D guides from now on; that has not run in a round.
 - The cleanup stage's rerouting branch found 642 violations across the die in its first iteration on a test input and was stopped; it does not yet clear markers.
+- Checks run: CI from a clean clone with an empty HOME at 2f925ea (16 passed, 0 failed, 29 min 37 s, beside the own checks).

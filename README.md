@@ -96,7 +96,7 @@ Every sign-off miss stands in `signoff/pending` with its figure and the run that
 - Top drop: met at 1.78% in runs 22 and 25 (run 21: VDD 2.86%, VSS 3.05%). Channel 3 had a single pair of the top's M5 straps under the bus band, fed from stacks 27 um apart, and read 21.3 mV; the channels and edge columns now take a second set of pairs. The worst nodes are the partitions' current nodes (12.5 mV). The figures are estimates on the abstract SRAM models.
 - Top clocks (run 25): no clock pin is over 60 ps at TT (run 22: 31, up to 77.1 ps) after the second round strengthened 15 slow leaves; one port register, `u_nf_channel1.out_valid`, lies 55.0 ps before the mean at SS (50 allowed), and the round found no nearer leaf of its root within 40 um for it.
 - The first whole top sign-off of run 22 was stopped by the kernel's out-of-memory killer while four flat-timing sessions ran beside it; the recorded run ran alone.
-- Own checks on run 25 (`runs/25-top-second-round-on-merged-bus-guides.rst`): flat timing misses setup by 72.5 ps at SS at the node-fetch entry (run 22: -150.2 ps at `l1_req_valid`) and hold by up to 13.7 ps at SS and 19.1 ps at FF (49 endpoints, run 22: 304), worst inside `u_spine_node1`, with the partitions' hit-queue outputs into it at up to -9.6 ps, which the top's sign-off on the partition's fast view reads as met; the port-skew check on both sides of the partition ports finds 2,000 register checks at SS and 1,217 at FF outside its 30 ps window, the top side of `u_part4`'s fill port up to 76.2 ps after the mean (run 22: 93.5 ps); the bus check passes its four-register count and misses setup at the entry by 72.5 ps and hold at FF by 3.3 ps; the summed drop passes (2.55% and 2.60% against 3%); SLVT share and chain lengths pass. The entry bits that miss setup have 131 to 165 ps of hold slack at FF on the final stage's extraction, with 8 to 10 hold buffers each, so their chains are surplus after the reroute.
+- Own checks on run 25 (`runs/25-top-second-round-on-merged-bus-guides.rst`): flat timing misses setup by 72.5 ps at SS at the node-fetch entry (run 22: -150.2 ps at `l1_req_valid`) and hold by up to 13.7 ps at SS and 19.1 ps at FF (49 endpoints, run 22: 304), worst inside `u_spine_node1`, with the partitions' hit-queue outputs into it at up to -9.6 ps, which the top's sign-off on the partition's fast view reads as met; the port-skew check on both sides of the partition ports finds 2,000 register checks at SS and 1,217 at FF outside its 30 ps window, the top side of `u_part4`'s fill port up to 76.2 ps after the mean (run 22: 93.5 ps); the bus check passes its four-register count and misses setup at the entry by 72.5 ps and hold at FF by 3.3 ps; the summed drop passes (2.55% and 2.60% against 3%); SLVT share and chain lengths pass. The entry bits that miss setup have 131 to 165 ps of hold slack at FF on the final stage's extraction, with 8 to 10 hold buffers each, so their chains are surplus after the reroute. `make own-checks-bad` on the same data then saw every own check fail on its bad input (`every bad case caught`).
 - Of the two findings from the crossing entries (run 13), the APB-domain scan chain's ports are now timed against `apb_clk` in both modes: the SDC finds them from the clock of the flops that they reach (against `clk` the chain's input read -71.4 ps at SS in run 20). `main_up` in the APB domain is a reset-domain crossing that the check does not judge, and stays open.
 - The top grid's extra M8 straps at the partition straps' middles follow the sign-off's model, which puts each partition's current at those middles; the same stretch of strap also counts in the partition's own drop, so the sum of the two counts it twice.
 - The partition's fast Liberty view gives each output the late path's clock-to-output (`write_timing_model` writes one delay an arc; 192 ps where the early path is 176 ps at FF for `hit_data[18]`), so the top's sign-off reads hold at the partition outputs about 12 ps better than flat timing does. Flat timing judges those paths.
