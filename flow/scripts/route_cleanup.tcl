@@ -10,7 +10,9 @@
 # the router's first iteration here found 642 violations across the die, 596
 # of them M1 and M2 spacing, with every other wire kept, and the second
 # iteration stood at 620 when it was stopped (run 25); the rerouting branch
-# has not yet cleared a marker.
+# has not yet cleared a marker. A detailed route of run 25's routed database
+# with no wire taken out finds 531 such violations on unchanged wires, so
+# they come from reading a routed database back, not from the nets routed.
 source $::env(LEVEL_SETTINGS)
 source $::env(LEVEL_CLOSURE)
 source [string map {_closure.tcl _eco.tcl} $::env(LEVEL_CLOSURE)]
