@@ -30,7 +30,7 @@ The detailed route's violations after each iteration (run 24's round, on the 2D 
 
 It reached no violation after its 23rd iteration, 1 hour 51 minutes after it started (15 hours 23 minutes of processor time, 18.0 GB at the peak), and the whole round took 2 hours 5 minutes. The markers of its 15th iteration were the same kind as those that runs 23 and 24 kept: M3 spacing between signal wires and the rails' M3 landing pads under the edge columns' M5 straps, three at the east edge (x 696.5 to 699.2 um, ``nf_out_data[154]``, ``nf_out_data[227]``, ``port_buffer_440_net``) and two at the west edge; this time the router cleared them. Total wire 887,829 um (run 22: 910,078 um).
 
-The cleanup stage found its input's report empty and passed the round through (``No marker in ...: 5_5_clean is 5_4_eco unchanged``). Its rerouting branch was tried on a test input, run 22's first round with a report naming the five nets of run 24's markers (three threads, scratch folder): it took the wires of those five nets out and routed them again, with every other wire kept (910,079 um of wire against 910,078 um), but the router's first iteration found 642 violations in the whole die, 596 of them M1 and M2 spacing, and its second iteration stood at 620 at 60% when it was stopped to leave the memory to the sign-off. So the branch does not yet clear markers. A look at the cause (scratch sessions, seven threads each, after the sign-off): a global route and a detailed route on run 25's own routed database, with no wire taken out, find 531 violations after the first iteration (173 M1 and 358 M2 spacing) while the total wire stays at 887,829 um, and a session with ``remove_fillers`` and ``pin_access`` ahead of the global route finds the same 531. The router's last iteration in the round had found none on the same wires, and the sign-off's DRC passes them; so the violations come from a routed database read back into a new session, not from the nets that the cleanup routes again. Which shapes they lie between was not read.
+The cleanup stage found its input's report empty and passed the round through (``No marker in ...: 5_5_clean is 5_4_eco unchanged``). Its rerouting branch was tried on a test input, run 22's first round with a report naming the five nets of run 24's markers (three threads, scratch folder): it took the wires of those five nets out and routed them again, with every other wire kept (910,079 um of wire against 910,078 um), but the router's first iteration found 642 violations in the whole die, 596 of them M1 and M2 spacing, and its second iteration stood at 620 at 60% when it was stopped to leave the memory to the sign-off. So the branch does not yet clear markers. A look at the cause (scratch sessions, seven threads each, after the sign-off): a global route and a detailed route on run 25's own routed database, with no wire taken out, find 531 violations after the first iteration (173 M1 and 358 M2 spacing) while the total wire stays at 887,829 um, and a session with ``remove_fillers`` and ``pin_access`` ahead of the global route finds the same 531. The router's last iteration in the round had found none on the same wires, and the sign-off's DRC passes them; so the violations come from a routed database read back into a new session, not from the nets that the cleanup routes again. The second iteration left the same 531, and its report names a clock net in 521 of them (for example ``clknet_0_u_fill_serializer.beat_clk``, ``u_spine_node0.fill_clk``, ``clock_tap0_registers_net``), next to signal wires, the rails or a clock gate's pins: the clock nets carry a non-default rule, which points at that rule's spacing as the read-back router applies it; that reading is not confirmed.
 
 Sign-off
 --------

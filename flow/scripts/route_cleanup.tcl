@@ -12,7 +12,8 @@
 # iteration stood at 620 when it was stopped (run 25); the rerouting branch
 # has not yet cleared a marker. A detailed route of run 25's routed database
 # with no wire taken out finds 531 such violations on unchanged wires, so
-# they come from reading a routed database back, not from the nets routed.
+# they come from reading a routed database back, not from the nets routed;
+# 521 of the 531 name a clock net, whose wires carry a non-default rule.
 source $::env(LEVEL_SETTINGS)
 source $::env(LEVEL_CLOSURE)
 source [string map {_closure.tcl _eco.tcl} $::env(LEVEL_CLOSURE)]

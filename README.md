@@ -91,7 +91,7 @@ Every sign-off miss stands in `signoff/pending` with its figure and the run that
 - The partition's third and fourth ECO rounds, final stage, GDS and views ran by hand, stage by stage with each stage's script and environment from `flow/stages.mk`, on the second round's database, after rounds one and two had come from `make`; a `make` runs all four again.
 - The top of run 25 was built stage by stage outside `make`: run 22's top (floorplan to its first ECO round, on run 21's partition views), then the second round, the cleanup stage and the final stage, each with its own script and the environment of `flow/stages.mk`, in a build folder of its own that then took the place of `build/rbu_top`. `make` runs the same stages; the records of runs 22 and 25 name the threads of each.
 - Top setup and hold (run 25): the node-fetch entry misses setup by up to 86.6 ps at SS (25 endpoints). Each bit passes eight hold buffers at the west edge, and after the second round's reroute the port's net and the last buffer's run 193.5 and 157.5 um, up to M7, for a straight distance of 23 um, round the 4,992 hold buffers of the west column (x below 25 um; 2,259 on `l1_rsp_data`'s chains and 1,997 on `nf_in_data`'s) and the rail column's straps. The hold buffers follow from the inputs' minimum delay of 0 against a register near the mean and the 5% OCV on the clock tree (mean insertion 659.3 ps at SS and 418.5 ps at FF). Hold misses by up to 19.1 ps at FF on 20 endpoints and 6.3 ps at TT on 5, scan inputs that the reroute after hold repair at +8.0 ps moved. In run 22 the edge reset synchronizers' outputs missed most (`l1_req_valid` by 130.6 ps), with the synchronizers placed 350 um from their pins; the second round moves them to their gates, the placement stage now holds them at their edges, and they no longer miss. The top's rounds route every net globally again (`ECO_FULL_ROUTE=1`), since the incremental global route stopped after `remove_buffers` (GRT-0703, runs 21 and 22).
-- Runs 23 and 24 ran the second round with the 2D router's guides for every net; their detailed routes kept six M3 spacing markers at the west edge column, between signal wires and the rails' M3 landing pads under the column's M5 straps, from the 30th iteration on, and were stopped without a database. Run 25's round, on the merged guides, reached no violation after its 23rd iteration (`runs/25-top-second-round-on-merged-bus-guides.rst`). The rounds now end their detailed route at the 35th iteration, and a cleanup stage (`flow/scripts/route_cleanup.tcl`) routes again the nets named in the markers left. On a test input its first iteration found 642 violations across the die with only five nets rerouted, so it does not yet clear markers; a detailed route of run 25's routed database with no wire taken out finds 531 M1 and M2 spacing violations on unchanged wires that the sign-off's DRC passes, so they come from reading a routed database back. Run 25 passed the round through the stage unchanged.
+- Runs 23 and 24 ran the second round with the 2D router's guides for every net; their detailed routes kept six M3 spacing markers at the west edge column, between signal wires and the rails' M3 landing pads under the column's M5 straps, from the 30th iteration on, and were stopped without a database. Run 25's round, on the merged guides, reached no violation after its 23rd iteration (`runs/25-top-second-round-on-merged-bus-guides.rst`). The rounds now end their detailed route at the 35th iteration, and a cleanup stage (`flow/scripts/route_cleanup.tcl`) routes again the nets named in the markers left. On a test input its first iteration found 642 violations across the die with only five nets rerouted, so it does not yet clear markers; a detailed route of run 25's routed database with no wire taken out finds 531 M1 and M2 spacing violations on unchanged wires that the sign-off's DRC passes, so they come from reading a routed database back (521 of them name a clock net, whose wires carry a non-default rule). Run 25 passed the round through the stage unchanged.
 - Top bus slew (run 25): 57 pins over the Liberty slew at SS, against 336 in run 22. The 2D global router sent 166 to 244 of each hop's 256 nets into the spine, although the band of M6 over the north row was nearly empty; the second round gives the hop nets the 3D router's guides and every other net the 2D router's (`flow/scripts/bus_guides.tcl`, `scripts/merge_guides.py`), which keeps all but 8 to 42 nets of a hop in the band. The worst pins (up to 1,024 ps) are on 25 hop nets that the 3D router itself sent down a channel and along the die's south edge (`nf_channel1_data[192]`: 532.8 um of wire for a 171 um hop). Such nets now keep their 2D guides (`--min-y`, 26 nets on run 25's guides), which has not yet run in a round. The bus keeps the same stages and repeaters for every bit, so the ECO does not buffer it.
 - Top drop: met at 1.78% in runs 22 and 25 (run 21: VDD 2.86%, VSS 3.05%). Channel 3 had a single pair of the top's M5 straps under the bus band, fed from stacks 27 um apart, and read 21.3 mV; the channels and edge columns now take a second set of pairs. The worst nodes are the partitions' current nodes (12.5 mV). The figures are estimates on the abstract SRAM models.
 - Top clocks (run 25): no clock pin is over 60 ps at TT (run 22: 31, up to 77.1 ps) after the second round strengthened 15 slow leaves; one port register, `u_nf_channel1.out_valid`, lies 55.0 ps before the mean at SS (50 allowed), and the round found no nearer leaf of its root within 40 um for it.
