@@ -104,4 +104,4 @@ What this run leaves
 - The entry's hold chains are surplus after the reroute on the paths that miss setup; the next round is to take out surplus hold buffers on the routed extraction and spread the west column's buffers, which no stage does yet.
 - The hop nets that the 3D router sends along the south edge keep their 2D guides from now on; that has not run in a round.
 - The cleanup stage's rerouting branch found 642 violations across the die in its first iteration on a test input and was stopped; it does not yet clear markers.
-- Checks run: CI from a clean clone with an empty HOME at 2f925ea (16 passed, 0 failed, 29 min 37 s, beside the own checks).
+- Checks run: CI from a clean clone with an empty HOME at 2f925ea (16 passed, 0 failed, 29 min 37 s, beside the own checks) and at b6a2773 (16 passed, 0 failed, 29 min 58 s, beside a scratch route); the commits after it change only documents and comments.
