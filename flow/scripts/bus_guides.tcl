@@ -7,7 +7,8 @@
 # band from its first iteration. The guide files stay in the level's folder.
 set bus_hop_pattern {^(bus_repeated|nf_west_data|nf_channel1_data|nf_channel3_data|nf_west_valid|nf_channel1_valid|nf_channel3_valid)}
 
-proc use_3d_guides_for_bus {prefix} {
+# Returns the merged guide file, which it reads unless read_merged is 0.
+proc use_3d_guides_for_bus {prefix {read_merged 1}} {
   global bus_hop_pattern
   write_guides ${prefix}_2d.guide
   global_route -use_cugr
@@ -19,8 +20,9 @@ proc use_3d_guides_for_bus {prefix} {
   # gave the worst slew (up to 1,024 ps at SS).
   set south_top [[[[ord::get_db_block] findInst u_part0] getBBox] yMax]
   puts [exec python3 scripts/merge_guides.py --min-y $south_top ${prefix}_2d.guide ${prefix}_3d.guide $pattern ${prefix}_merged.guide]
-  read_guides ${prefix}_merged.guide
+  if {$read_merged} { read_guides ${prefix}_merged.guide }
   puts [exec python3 scripts/bus_route_share.py --guides ${prefix}_merged.guide --spine {*}[spine_span_um]]
+  return ${prefix}_merged.guide
 }
 
 # The spine's y range in um, between the south row's top and the north row's

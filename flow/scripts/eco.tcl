@@ -172,6 +172,21 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+# The pins of every signal net, for the rounds that give the nets they leave
+# unchanged the guides of the round before (eco_reuse_guides).
+proc net_pin_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  foreach bterm [$net getBTerms] { lappend pins "port:[$bterm getName]" }
+  return [lsort $pins]
+}
+set reuse_guides [expr {[info exists eco_reuse_guides] && $eco_output in $eco_reuse_guides}]
+if {$reuse_guides} {
+  set net_pins_before [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} { dict set net_pins_before [$net getName] [net_pin_signature $net] }
+  }
+}
 
 # CLOCK LEAVES
 # A leaf whose sinks see more than the slew bound at SS takes the next
@@ -255,6 +270,38 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 puts "Cells locked through legalization: [llength $locked]"
 check_placement -verbose
 
+# UNCHANGED NETS
+# A net is unchanged when it joins the same pins as before the edits and
+# every cell on it kept its size and place.
+if {$reuse_guides} {
+  set unchanged_nets $level_dir/${eco_output}_unchanged_nets.txt
+  set stream [open $unchanged_nets w]
+  set unchanged_count 0
+  set signal_count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    incr signal_count
+    set name [$net getName]
+    if {![dict exists $net_pins_before $name] || [dict get $net_pins_before $name] ne [net_pin_signature $net]} continue
+    set same 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set inst_name [$inst getName]
+      if {![dict exists $before $inst_name] ||
+          [dict get $before $inst_name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        set same 0
+        break
+      }
+    }
+    if {$same} {
+      puts $stream $name
+      incr unchanged_count
+    }
+  }
+  close $stream
+  puts "Nets unchanged by the round: $unchanged_count of $signal_count"
+}
+
 # Every signal wire is taken out, and the detailed route starts again from the
 # guides. Routing only the changed nets stopped in run 17 on pins of unchanged
 # flops that it found no access point for (DRT-1231), and retries around them
@@ -283,12 +330,43 @@ if {$full_route} {
   # A level may give its bus hops the 3D router's guides and every other net
   # the 2D router's (flow/scripts/bus_guides.tcl), in the rounds whose
   # outputs eco_bus_3d_guides names.
+  set round_guides ""
   if {[info exists eco_bus_3d_guides] && $eco_output in $eco_bus_3d_guides} {
     puts "Bus hops of $eco_output take the 3D router's guides"
     source flow/scripts/bus_guides.tcl
-    use_3d_guides_for_bus $level_dir/${eco_output}
+    set round_guides [use_3d_guides_for_bus $level_dir/${eco_output} [expr {!$reuse_guides}]]
   } else {
     puts "Every net of $eco_output takes the 2D router's guides"
+  }
+  # GUIDES OF THE ROUND BEFORE
+  # A round that eco_reuse_guides names gives the nets that it left unchanged
+  # the guides that the round before routed them on, so that their wires,
+  # and the extraction that this round's repair read, stay close to the
+  # round before. In run 25 the full route after repair moved hold at FF by
+  # up to 27 ps and sent the entry's nets round the west column. A bus hop
+  # whose old guide ran below the spine takes this round's guide.
+  if {$reuse_guides} {
+    set old_guides $level_dir/${eco_input}_route.guide
+    if {![file exists $old_guides]} { error "no guides of $eco_input to reuse: $old_guides" }
+    if {$round_guides eq ""} {
+      set round_guides $level_dir/${eco_output}_2d.guide
+      write_guides $round_guides
+    }
+    set keep_args {}
+    if {[info exists bus_hop_pattern]} {
+      set keep_args [list --keep-new [string range $bus_hop_pattern 1 end] --min-y [[[$block findInst u_part0] getBBox] yMax]]
+    }
+    puts [exec python3 scripts/reuse_guides.py {*}$keep_args $round_guides $old_guides $unchanged_nets \
+      $level_dir/${eco_output}_reused.guide]
+    set round_guides $level_dir/${eco_output}_reused.guide
+    read_guides $round_guides
+    puts "Guides of $eco_output: $round_guides"
+  }
+  # The guides that the detailed route takes, for the round after.
+  if {$round_guides eq ""} {
+    write_guides $level_dir/${eco_output}_route.guide
+  } else {
+    file copy -force $round_guides $level_dir/${eco_output}_route.guide
   }
 } else {
   global_route -end_incremental -congestion_report_file $level_dir/reports/${eco_output}_congestion.rpt

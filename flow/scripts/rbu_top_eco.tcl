@@ -1,8 +1,8 @@
 source flow/scripts/eco_procs.tcl
 
 # ECO ROUNDS
-# Two rounds, each on the extraction of the stage before it, and the final
-# stage reads the second. After run 22's one round, two hold buffers of the
+# Three rounds, each on the extraction of the stage before it, and the final
+# stage reads the third after its cleanup. After run 22's one round, two hold buffers of the
 # global-route stage still sat on l1_req_ready's path into the L1 request
 # stage (-59.3 ps at SS), where the routed top shows 83 ps of hold slack at
 # FF on that path and 80 ps on the register's own hold loop; the edge reset
@@ -11,10 +11,15 @@ source flow/scripts/eco_procs.tcl
 # buffers again on the first round's extraction, moves the synchronizers and
 # strengthens the slow leaves. Every net is routed again in each round, so
 # hold repair keeps a wider margin than the tree stage's.
-# The final stage reads the cleanup stage after the second round, which
+# The third round repairs what the second's full route moved (run 25:
+# setup -86.6 ps at the node-fetch entry, hold -19.1 ps at FF on 20
+# endpoints) and routes the nets that it leaves unchanged on the second
+# round's guides, so that their wires stay close to what its repair read.
+set eco_reuse_guides {5_5_eco}
+# The final stage reads the cleanup stage after the third round, which
 # routes again the nets named in the markers that the round's capped
 # detailed route leaves (flow/scripts/route_cleanup.tcl).
-set final_source 5_5_clean
+set final_source 5_6_clean
 # Run 24's second round reached 6 markers at its 30th iteration and kept
 # them to its 53rd; its 51st iteration took 24 minutes and its 53rd 98, each
 # on one thread, so a round ends at its 35th.
@@ -24,8 +29,8 @@ set eco_detail_route_args {-droute_end_iter 35}
 # 3D router keeps all but 5 to 41 in the band over the north row, and the
 # detailed route takes the merged guides (run 24). Only the second round
 # takes them: the first round of the recorded run is run 22's, on the 2D
-# router's guides.
-set eco_bus_3d_guides {5_4_eco}
+# router's guides. The third round takes them for the hops that it reroutes.
+set eco_bus_3d_guides {5_4_eco 5_5_eco}
 set eco_setup_margin 5                  ;# ps, for what the reroute of a round moves
 set eco_hold_margin 8                   ;# ps; run 22's round met hold by 2 ps before its reroute and missed it by 16.3 ps at FF after
 set port_buffer BUFx2_ASAP7_75t_R
@@ -36,7 +41,10 @@ set eco_slow_net_group 12              ;# loads at most for each buffer
 set eco_hold_surplus_margin 30         ;# ps of hold slack kept at FF, for the wire that joins the chain's ends again
 set eco_clock_sink_buffer BUFx4_ASAP7_75t_L
 set eco_port_window 45                  ;# ps from the mean at a loaded corner, inside the 50 ps port-skew window
-set eco_port_reach 40                   ;# um from a port register to the leaf driver it may move to
+# um from a port register to the leaf driver it may move to: run 25's second
+# round found no nearer leaf within 40 um for u_nf_channel1.out_valid (55.0
+# ps before the mean at SS, 50 allowed).
+set eco_port_reach 60
 set eco_port_leaf_sinks 22              ;# registers at most on a leaf that takes one more
 set eco_reset_release_count 6           ;# buffers, about 60 ps at FF for the 42 ps that removal missed in shift
 set eco_reset_release_buffer BUFx2_ASAP7_75t_R

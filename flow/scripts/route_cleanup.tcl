@@ -71,8 +71,12 @@ remove_fillers
 pin_access
 global_route -congestion_iterations $congestion_iterations {*}$congestion_args
 # The stage takes the guides of the round that it follows, so that a net
-# that it routes again keeps to the same corridor.
-if {[info exists eco_bus_3d_guides] && $cleanup_input in $eco_bus_3d_guides} {
+# that it routes again keeps to the same corridor: the file that the round
+# wrote of the guides its detailed route took, or else the same merge.
+if {[file exists $level_dir/${cleanup_input}_route.guide]} {
+  puts "Every net takes the guides of $cleanup_input's detailed route"
+  read_guides $level_dir/${cleanup_input}_route.guide
+} elseif {[info exists eco_bus_3d_guides] && $cleanup_input in $eco_bus_3d_guides} {
   puts "Bus hops take the 3D router's guides, as in $cleanup_input"
   source flow/scripts/bus_guides.tcl
   use_3d_guides_for_bus $level_dir/${cleanup_output}
