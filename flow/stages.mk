@@ -204,14 +204,21 @@ $(eval $(call stage_rule,rbu_top,5_5_eco.odb,5_5_eco,flow/scripts/eco.tcl,\
 	build/rbu_top/5_4_eco.odb flow/scripts/eco.tcl $(TOP_STEPS) $(TOP_CLOSURE) flow/scripts/rbu_top_eco.tcl \
 	flow/scripts/eco_procs.tcl flow/scripts/bus_guides.tcl scripts/merge_guides.py scripts/bus_route_share.py \
 	scripts/reuse_guides.py,ECO_FULL_ROUTE=1 ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco))
+# A fourth round on the third's extraction keeps the wires of every net
+# that it leaves unchanged and routes only the others again
+# (ECO_KEEP_WIRES=1), so that its repair reads the wires that the final
+# database keeps.
+$(eval $(call stage_rule,rbu_top,5_6_eco.odb,5_6_eco,flow/scripts/eco.tcl,\
+	build/rbu_top/5_5_eco.odb flow/scripts/eco.tcl $(TOP_STEPS) $(TOP_CLOSURE) flow/scripts/rbu_top_eco.tcl \
+	flow/scripts/eco_procs.tcl,ECO_KEEP_WIRES=1 ECO_INPUT=5_5_eco ECO_OUTPUT=5_6_eco))
 # The last round's detailed route ends at its 35th iteration; the nets
 # named in the markers that it leaves are routed again with every other wire
 # kept (runs 23 and 24 kept six markers at the west edge column from the
 # 30th iteration on). With no marker the stage passes the round through.
-$(eval $(call stage_rule,rbu_top,5_6_clean.odb,5_6_clean,flow/scripts/route_cleanup.tcl,\
-	build/rbu_top/5_5_eco.odb flow/scripts/route_cleanup.tcl $(TOP_SCRIPTS) $(TOP_CLOSURE) flow/scripts/rbu_top_eco.tcl \
+$(eval $(call stage_rule,rbu_top,5_7_clean.odb,5_7_clean,flow/scripts/route_cleanup.tcl,\
+	build/rbu_top/5_6_eco.odb flow/scripts/route_cleanup.tcl $(TOP_SCRIPTS) $(TOP_CLOSURE) flow/scripts/rbu_top_eco.tcl \
 	flow/scripts/eco_procs.tcl flow/scripts/bus_guides.tcl scripts/merge_guides.py scripts/bus_route_share.py,\
-	CLEANUP_INPUT=5_5_eco CLEANUP_OUTPUT=5_6_clean))
+	CLEANUP_INPUT=5_6_eco CLEANUP_OUTPUT=5_7_clean))
 # Trial stage, outside the chain to GDS: the node-fetch bus hops routed
 # again on the 3D router's guides, in the band over the north row, with
 # every other wire kept (run 24).
@@ -219,7 +226,7 @@ $(eval $(call stage_rule,rbu_top,5_5_bus.odb,5_5_bus,flow/scripts/bus_reroute.tc
 	build/rbu_top/5_4_eco.odb flow/scripts/bus_reroute.tcl $(TOP_SCRIPTS) $(TOP_CLOSURE),\
 	BUS_INPUT=5_4_eco BUS_OUTPUT=5_5_bus))
 $(eval $(call stage_rule,rbu_top,6_final.odb,6_final,flow/scripts/final.tcl,\
-	build/rbu_top/5_6_clean.odb flow/scripts/final.tcl flow/scripts/cts_procs.tcl $(TOP_STEPS) $(TOP_CLOSURE) \
+	build/rbu_top/5_7_clean.odb flow/scripts/final.tcl flow/scripts/cts_procs.tcl $(TOP_STEPS) $(TOP_CLOSURE) \
 	flow/scripts/rbu_top_eco.tcl))
 
 # The top's GDS takes the partition's in place of its abstract.

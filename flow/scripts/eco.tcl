@@ -147,6 +147,12 @@ set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_r
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_3_eco"}]
 read_db $level_dir/$eco_input.odb
 set block [ord::get_db_block]
+# With ECO_KEEP_WIRES=1 a round keeps the wires of the nets that it leaves
+# unchanged and routes only the others again (see ROUTE BELOW).
+set keep_wires [expr {[info exists ::env(ECO_KEEP_WIRES)] && $::env(ECO_KEEP_WIRES)}]
+if {$keep_wires} {
+  clear_nondefault_rules $block
+}
 
 # EXTRACTED PARASITICS
 # Read from the detailed route's own extraction. Extracting here would drop
@@ -181,7 +187,7 @@ proc net_pin_signature {net} {
   return [lsort $pins]
 }
 set reuse_guides [expr {[info exists eco_reuse_guides] && $eco_output in $eco_reuse_guides}]
-if {$reuse_guides} {
+if {$reuse_guides || $keep_wires} {
   set net_pins_before [dict create]
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} { dict set net_pins_before [$net getName] [net_pin_signature $net] }
@@ -225,7 +231,7 @@ puts "Clock leaf drivers strengthened: $strengthened"
 # incremental global route (GRT-0703, no segment at a pin position, run 21).
 # With ECO_FULL_ROUTE=1 a round keeps no guides and routes every net
 # globally again after its edits, with the global-route stage's settings.
-set full_route [expr {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE)}]
+set full_route [expr {$keep_wires || ([info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE))}]
 remove_fillers
 if {!$full_route} {
   global_route -start_incremental
@@ -273,7 +279,8 @@ check_placement -verbose
 # UNCHANGED NETS
 # A net is unchanged when it joins the same pins as before the edits and
 # every cell on it kept its size and place.
-if {$reuse_guides} {
+set unchanged_set [dict create]
+if {$reuse_guides || $keep_wires} {
   set unchanged_nets $level_dir/${eco_output}_unchanged_nets.txt
   set stream [open $unchanged_nets w]
   set unchanged_count 0
@@ -295,6 +302,7 @@ if {$reuse_guides} {
     }
     if {$same} {
       puts $stream $name
+      dict set unchanged_set $name 1
       incr unchanged_count
     }
   }
@@ -302,13 +310,18 @@ if {$reuse_guides} {
   puts "Nets unchanged by the round: $unchanged_count of $signal_count"
 }
 
+# ROUTE
 # Every signal wire is taken out, and the detailed route starts again from the
 # guides. Routing only the changed nets stopped in run 17 on pins of unchanged
 # flops that it found no access point for (DRT-1231), and retries around them
-# left 1,649 violations that the router did not clear.
+# left 1,649 violations that the router did not clear. A round with
+# ECO_KEEP_WIRES=1 takes out only the wires of the nets that it changed,
+# after taking the non-default rules off (clear_nondefault_rules), and its
+# detailed route keeps every other wire.
 set destroyed 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" &&
+      !($keep_wires && [dict exists $unchanged_set [$net getName]])} {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }

@@ -1,8 +1,9 @@
 source flow/scripts/eco_procs.tcl
 
 # ECO ROUNDS
-# Three rounds, each on the extraction of the stage before it, and the final
-# stage reads the third after its cleanup. After run 22's one round, two hold buffers of the
+# Four rounds, each on the extraction of the stage before it, and the final
+# stage reads the fourth after its cleanup. The first three route every net
+# again; the fourth keeps the wires of the nets that it leaves unchanged. After run 22's one round, two hold buffers of the
 # global-route stage still sat on l1_req_ready's path into the L1 request
 # stage (-59.3 ps at SS), where the routed top shows 83 ps of hold slack at
 # FF on that path and 80 ps on the register's own hold loop; the edge reset
@@ -16,10 +17,13 @@ source flow/scripts/eco_procs.tcl
 # endpoints) and routes the nets that it leaves unchanged on the second
 # round's guides, so that their wires stay close to what its repair read.
 set eco_reuse_guides {5_5_eco}
-# The final stage reads the cleanup stage after the third round, which
-# routes again the nets named in the markers that the round's capped
-# detailed route leaves (flow/scripts/route_cleanup.tcl).
-set final_source 5_6_clean
+# The fourth round repairs what the third's route moved and routes only the
+# nets that it changes (ECO_KEEP_WIRES=1), so that what its repair reads is
+# what the final database keeps but for those nets. The final stage reads
+# the cleanup stage after it, which routes again the nets named in the
+# markers that the round's capped detailed route leaves
+# (flow/scripts/route_cleanup.tcl).
+set final_source 5_7_clean
 # Run 24's second round reached 6 markers at its 30th iteration and kept
 # them to its 53rd; its 51st iteration took 24 minutes and its 53rd 98, each
 # on one thread, so a round ends at its 35th.

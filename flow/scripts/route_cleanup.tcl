@@ -54,6 +54,7 @@ if {[dict size $names] == 0} {
 }
 read_db $level_dir/$cleanup_input.odb
 set block [ord::get_db_block]
+clear_nondefault_rules $block
 
 # The routed database keeps no guides, so every net is routed globally again
 # with the global-route stage's settings; the detailed route then takes only
