@@ -206,6 +206,7 @@ proc rehome_late_port_registers {window reach max_sinks} {
   set reach_dbu [ord::microns_to_dbu $reach]
   set taken [dict create]
   set moved 0
+  set early {}
   # The latest go first, so that they have the first pick of the leaves.
   foreach entry [lsort -real -decreasing -index 1 [lmap {name found} $late {list $name {*}$found}]] {
     lassign $entry name off side
@@ -249,6 +250,13 @@ proc rehome_late_port_registers {window reach max_sinks} {
     }
     if {$best eq "NULL" || $best_off > $window - 10.0} {
       puts [format "Late port register %s (%.1f ps from the mean) has no leaf of its root within %.0f um that is nearer" $name $off $reach]
+      # An early register with no nearer leaf takes one clock buffer ahead
+      # of its clock pin: u_nf_channel1.out_valid stayed 55 ps before the
+      # mean at SS through run 25's and 26's rounds, with no leaf within 60 um.
+      # The buffers go in after the search, whose arrivals an insertion would clear.
+      if {$sign < 0} {
+        lappend early [list $name [get_full_name [get_pins [$clock_pin getName]]] $x0 $y0]
+      }
       continue
     }
     $clock_pin disconnect
@@ -269,7 +277,15 @@ proc rehome_late_port_registers {window reach max_sinks} {
       odb::dbNet_destroy $old_net
     }
   }
-  puts "Late port registers moved to another leaf: $moved of [dict size $late]"
+  foreach entry $early {
+    lassign $entry name pin_name x y
+    insert_buffer -buffer_cell $::eco_clock_sink_buffer -net [get_full_name [get_nets -of_objects [get_pins $pin_name]]] \
+      -load_pins [list $pin_name] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name early_clock_buffer -net_name early_clock
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"]
+    puts "Early port register $name: clock buffer [get_full_name [get_cells -of_objects $driver]] ahead of its clock pin"
+  }
+  puts "Late port registers moved to another leaf: $moved of [dict size $late], early ones given a clock buffer: [llength $early]"
 }
 
 # EDGE RESET SYNCHRONIZERS
