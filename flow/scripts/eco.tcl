@@ -338,7 +338,12 @@ if {$full_route} {
     }
   }
   pin_access
-  global_route -congestion_iterations $congestion_iterations {*}$congestion_args \
+  # A round that keeps the wires takes the global route only for the nets
+  # that it routes again, so one overflowed gcell does not stop it: run 26's
+  # fourth round stopped on one (capacity 0, usage 1 at the west edge column,
+  # GRT-0116), which the detailed route then clears or reports.
+  set congestion_allowed [expr {$keep_wires ? {-allow_congestion} : {}}]
+  global_route -congestion_iterations $congestion_iterations {*}$congestion_args {*}$congestion_allowed \
     -congestion_report_file $level_dir/reports/${eco_output}_congestion.rpt
   # A level may give its bus hops the 3D router's guides and every other net
   # the 2D router's (flow/scripts/bus_guides.tcl), in the rounds whose
