@@ -1,6 +1,6 @@
 """Give some nets a corridor guide on every routing layer.
 
-    python3 scripts/corridor_guides.py --layers L1,L2,... --margin DBU GUIDES BOXES OUT
+    python3 scripts/corridor_guides.py --layers L1,... --pin-layers P1,... --margin DBU GUIDES BOXES OUT
 
 GUIDES holds a global route's guides for every net, and BOXES a line for
 each net to be given a corridor: its name and the bounding box of its pins
@@ -18,7 +18,7 @@ import sys
 from merge_guides import read
 
 
-def main(guides_path, boxes_path, out_path, layers, margin):
+def main(guides_path, boxes_path, out_path, layers, pin_layers, margin):
     guides, order = read(guides_path)
     widths = collections.Counter()
     for boxes in guides.values():
@@ -50,8 +50,9 @@ def main(guides_path, boxes_path, out_path, layers, margin):
                     x0, x1 = x0 - margin, x1 + margin
                 x0, y0 = (x0 // gcell) * gcell, (y0 // gcell) * gcell
                 x1, y1 = -((-x1) // gcell) * gcell, -((-y1) // gcell) * gcell
-                pins = [box for box in boxes if box.split()[4] not in layers]
-                boxes = pins + ['%d %d %d %d %s' % (x0, y0, x1, y1, layer) for layer in layers]
+                pins = [box for box in boxes if box.split()[4] not in layers + pin_layers]
+                stacks = ['%s %s' % (box.rsplit(' ', 1)[0], layer) for box in pins for layer in pin_layers]
+                boxes = pins + stacks + ['%d %d %d %d %s' % (x0, y0, x1, y1, layer) for layer in layers]
             out.write('%s\n(\n%s\n)\n' % (name, '\n'.join(boxes)))
     print('corridor_guides: %d of %d nets given a corridor on %s (gcell %d, margin %d)'
           % (len(corridors), len(order), ','.join(layers), gcell, margin))
@@ -59,6 +60,7 @@ def main(guides_path, boxes_path, out_path, layers, margin):
 
 if __name__ == '__main__':
     args = sys.argv[1:]
-    if len(args) != 7 or args[0] != '--layers' or args[2] != '--margin' or not args[3].isdigit():
+    if len(args) != 9 or args[0] != '--layers' or args[2] != '--pin-layers' or args[4] != '--margin' \
+            or not args[5].isdigit():
         raise SystemExit(__doc__)
-    main(args[4], args[5], args[6], args[1].split(','), int(args[3]))
+    main(args[6], args[7], args[8], args[1].split(','), args[3].split(','), int(args[5]))
