@@ -1,16 +1,18 @@
-"""Give some nets a corridor guide on every routing layer.
+"""Give some nets a direct guide round the box of their pins.
 
-    python3 scripts/corridor_guides.py --layers L1,... --pin-layers P1,... --margin DBU GUIDES BOXES OUT
+    python3 scripts/corridor_guides.py --horizontal H1,... --vertical V1,... --pin-layers P1,... GUIDES BOXES OUT
 
 GUIDES holds a global route's guides for every net, and BOXES a line for
-each net to be given a corridor: its name and the bounding box of its pins
-(x0 y0 x1 y1 in database units). OUT gets, for each net named in BOXES, its
-own guide boxes on the layers not listed (the pin layer) and one box on
-each listed layer that spans
-the pins' box, widened by the margin across its longer side and rounded
-out to the gcell grid; every other net keeps its guide. The gcell size is the
-most common box width in GUIDES. A net of BOXES that GUIDES lacks, a
-malformed line or an empty BOXES stops the script with an error.
+each net to be given a direct guide: its name and the bounding box of its
+pins (x0 y0 x1 y1 in database units). OUT gets, for each net named in
+BOXES, its own guide boxes on the layers not listed (the pin layer), the same
+boxes on each pin layer, for the way up, and the edges of the pins' box
+rounded out to the gcell grid, one gcell wide: the bottom and top rows on
+each horizontal layer and the left and right columns on each vertical
+layer, so that both L-shaped paths between two pins at opposite corners are
+in the guide. Every other net keeps its guide. The gcell size is the most
+common box width in GUIDES. A net of BOXES that GUIDES lacks, a malformed
+line or an empty BOXES stops the script with an error.
 """
 import collections
 import sys
@@ -18,7 +20,7 @@ import sys
 from merge_guides import read
 
 
-def main(guides_path, boxes_path, out_path, layers, pin_layers, margin):
+def main(guides_path, boxes_path, out_path, horizontal, vertical, pin_layers):
     guides, order = read(guides_path)
     widths = collections.Counter()
     for boxes in guides.values():
@@ -39,28 +41,33 @@ def main(guides_path, boxes_path, out_path, layers, pin_layers, margin):
             corridors[fields[0]] = [int(f) for f in fields[1:]]
     if not corridors:
         raise SystemExit('corridor_guides: %s names no net' % boxes_path)
+    listed = horizontal + vertical + pin_layers
     with open(out_path, 'w') as out:
         for name in order:
             boxes = guides[name]
             if name in corridors:
                 x0, y0, x1, y1 = corridors[name]
-                if x1 - x0 >= y1 - y0:
-                    y0, y1 = y0 - margin, y1 + margin
-                else:
-                    x0, x1 = x0 - margin, x1 + margin
                 x0, y0 = (x0 // gcell) * gcell, (y0 // gcell) * gcell
-                x1, y1 = -((-x1) // gcell) * gcell, -((-y1) // gcell) * gcell
-                pins = [box for box in boxes if box.split()[4] not in layers + pin_layers]
+                x1, y1 = -((-(x1 + 1)) // gcell) * gcell, -((-(y1 + 1)) // gcell) * gcell
+                pins = [box for box in boxes if box.split()[4] not in listed]
+                edges = []
+                for layer in horizontal:
+                    edges.append('%d %d %d %d %s' % (x0, y0, x1, y0 + gcell, layer))
+                    if y1 - y0 > gcell:
+                        edges.append('%d %d %d %d %s' % (x0, y1 - gcell, x1, y1, layer))
+                for layer in vertical:
+                    edges.append('%d %d %d %d %s' % (x0, y0, x0 + gcell, y1, layer))
+                    if x1 - x0 > gcell:
+                        edges.append('%d %d %d %d %s' % (x1 - gcell, y0, x1, y1, layer))
                 stacks = ['%s %s' % (box.rsplit(' ', 1)[0], layer) for box in pins for layer in pin_layers]
-                boxes = pins + stacks + ['%d %d %d %d %s' % (x0, y0, x1, y1, layer) for layer in layers]
+                boxes = pins + stacks + edges
             out.write('%s\n(\n%s\n)\n' % (name, '\n'.join(boxes)))
-    print('corridor_guides: %d of %d nets given a corridor on %s (gcell %d, margin %d)'
-          % (len(corridors), len(order), ','.join(layers), gcell, margin))
+    print('corridor_guides: %d of %d nets given a direct guide on %s and %s (gcell %d)'
+          % (len(corridors), len(order), ','.join(horizontal), ','.join(vertical), gcell))
 
 
 if __name__ == '__main__':
     args = sys.argv[1:]
-    if len(args) != 9 or args[0] != '--layers' or args[2] != '--pin-layers' or args[4] != '--margin' \
-            or not args[5].isdigit():
+    if len(args) != 9 or args[0] != '--horizontal' or args[2] != '--vertical' or args[4] != '--pin-layers':
         raise SystemExit(__doc__)
-    main(args[6], args[7], args[8], args[1].split(','), args[3].split(','), int(args[5]))
+    main(args[6], args[7], args[8], args[1].split(','), args[3].split(','), args[5].split(','))

@@ -4,12 +4,11 @@
 # bus_repeated_2717862 took 250 um of M3 and 169 um of M4 for a hop of
 # 169 um, 1.058 ns of slew at SS against 0.32), or run along the die's south
 # edge. Each hop net whose slowest pin is over the threshold on the input's
-# extraction loses its wire and is routed again in a corridor guide, the
-# box of its pins widened across the hop on M4 to M6, with M2 and M3 only at
-# its pins (scripts/corridor_guides.py), so that the detailed route finds
-# the direct path that the global router's guide did not give it. Corridors
-# 3 um wide on M2 to M7 for the 272 hop nets over 250 ps took the detailed
-# router's set-up past 29 GB.
+# extraction loses its wire and is routed again on a direct guide, the
+# edges of its pins' box on M4 to M6 with M2 and M3 only at its pins
+# (scripts/corridor_guides.py), so that the detailed route finds the direct
+# path that the global router's guide did not give it. Guides that filled
+# the box on every layer took the detailed router's set-up past 27 GB.
 source $::env(LEVEL_SETTINGS)
 source $::env(LEVEL_CLOSURE)
 source [string map {_closure.tcl _eco.tcl} $::env(LEVEL_CLOSURE)]
@@ -31,8 +30,8 @@ read_sdc_strict $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 set bus_slew_threshold 280              ;# ps, against the Liberty limit of 320 ps
-set bus_corridor_margin 1.14            ;# um across the hop, two gcells
-set bus_corridor_layers {M4 M5 M6}
+set bus_horizontal_layers {M4 M6}
+set bus_vertical_layers {M5}
 set bus_pin_layers {M2 M3}
 set hop_pattern {^(bus_repeated|nf_west_data|nf_channel1_data|nf_channel3_data|nf_west_valid|nf_channel1_valid|nf_channel3_valid)}
 set boxes_file $level_dir/${bus_output}_corridors.txt
@@ -76,8 +75,8 @@ pin_access
 global_route -congestion_iterations $congestion_iterations {*}$congestion_args -allow_congestion
 write_guides $level_dir/${bus_output}_grt.guide
 if {$slow} {
-  puts [exec python3 scripts/corridor_guides.py --layers [join $bus_corridor_layers ,] --pin-layers [join $bus_pin_layers ,] \
-    --margin [ord::microns_to_dbu $bus_corridor_margin] \
+  puts [exec python3 scripts/corridor_guides.py --horizontal [join $bus_horizontal_layers ,] \
+    --vertical [join $bus_vertical_layers ,] --pin-layers [join $bus_pin_layers ,] \
     $level_dir/${bus_output}_grt.guide $boxes_file $level_dir/${bus_output}_route.guide]
   read_guides $level_dir/${bus_output}_route.guide
 }
