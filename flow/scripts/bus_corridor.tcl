@@ -46,6 +46,14 @@ foreach net [$block getNets] {
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
   if {$worst <= $bus_slew_threshold} continue
+  # The guide joins two pins at opposite corners of their box, so a net with
+  # more pins keeps its wire (nf_west_valid's guide stopped the router,
+  # DRT-0218).
+  if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+    puts [format "Slow hop net %s: %.1f ps, %d pins, keeps its wire" [$net getName] $worst \
+      [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]]
+    continue
+  }
   set xs {}
   set ys {}
   foreach iterm [$net getITerms] {
