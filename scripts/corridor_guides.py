@@ -1,13 +1,14 @@
 """Give some nets a direct guide round the box of their pins.
 
-    python3 scripts/corridor_guides.py --horizontal H1,... --vertical V1,... --pin-layers P1,... GUIDES BOXES OUT
+    python3 scripts/corridor_guides.py --horizontal H1,... --vertical V1,... --pin-layers P1,... --keep LAYER GUIDES BOXES OUT
 
 GUIDES holds a global route's guides for every net, and BOXES a line for
 each net to be given a direct guide: its name and the bounding box of its
-pins (x0 y0 x1 y1 in database units). OUT gets, for each net named in
-BOXES, its own guide boxes on the layers not listed (the pin layer), the same
-boxes on each pin layer, for the way up, and the edges of the pins' box
-rounded out to the gcell grid, one gcell wide: the bottom and top rows on
+pins (x0 y0 x1 y1 in database units, which the guides' own pin boxes
+replace). OUT gets, for each net named in
+BOXES, its own guide boxes on the layer to keep (the pins' layer), the same
+boxes on each pin layer, for the way up, and the edges of the box round
+those, one gcell wide: the bottom and top rows on
 each horizontal layer and the left and right columns on each vertical
 layer, so that both L-shaped paths between two pins at opposite corners are
 in the guide. Every other net keeps its guide. The gcell size is the most
@@ -20,7 +21,7 @@ import sys
 from merge_guides import read
 
 
-def main(guides_path, boxes_path, out_path, horizontal, vertical, pin_layers):
+def main(guides_path, boxes_path, out_path, horizontal, vertical, pin_layers, keep):
     guides, order = read(guides_path)
     widths = collections.Counter()
     for boxes in guides.values():
@@ -41,15 +42,18 @@ def main(guides_path, boxes_path, out_path, horizontal, vertical, pin_layers):
             corridors[fields[0]] = [int(f) for f in fields[1:]]
     if not corridors:
         raise SystemExit('corridor_guides: %s names no net' % boxes_path)
-    listed = horizontal + vertical + pin_layers
     with open(out_path, 'w') as out:
         for name in order:
             boxes = guides[name]
             if name in corridors:
-                x0, y0, x1, y1 = corridors[name]
-                x0, y0 = (x0 // gcell) * gcell, (y0 // gcell) * gcell
-                x1, y1 = -((-(x1 + 1)) // gcell) * gcell, -((-(y1 + 1)) // gcell) * gcell
-                pins = [box for box in boxes if box.split()[4] not in listed]
+                pins = [box for box in boxes if box.split()[4] == keep]
+                if not pins:
+                    raise SystemExit('corridor_guides: net %s has no guide on %s' % (name, keep))
+                # The edges run between the pins' own guide boxes, so that they meet them.
+                x0 = min(int(box.split()[0]) for box in pins)
+                y0 = min(int(box.split()[1]) for box in pins)
+                x1 = max(int(box.split()[2]) for box in pins)
+                y1 = max(int(box.split()[3]) for box in pins)
                 edges = []
                 for layer in horizontal:
                     edges.append('%d %d %d %d %s' % (x0, y0, x1, y0 + gcell, layer))
@@ -68,6 +72,7 @@ def main(guides_path, boxes_path, out_path, horizontal, vertical, pin_layers):
 
 if __name__ == '__main__':
     args = sys.argv[1:]
-    if len(args) != 9 or args[0] != '--horizontal' or args[2] != '--vertical' or args[4] != '--pin-layers':
+    if len(args) != 11 or args[0] != '--horizontal' or args[2] != '--vertical' or args[4] != '--pin-layers' \
+            or args[6] != '--keep':
         raise SystemExit(__doc__)
-    main(args[6], args[7], args[8], args[1].split(','), args[3].split(','), args[5].split(','))
+    main(args[8], args[9], args[10], args[1].split(','), args[3].split(','), args[5].split(','), args[7])

@@ -84,7 +84,7 @@ global_route -congestion_iterations $congestion_iterations {*}$congestion_args -
 write_guides $level_dir/${bus_output}_grt.guide
 if {$slow} {
   puts [exec python3 scripts/corridor_guides.py --horizontal [join $bus_horizontal_layers ,] \
-    --vertical [join $bus_vertical_layers ,] --pin-layers [join $bus_pin_layers ,] \
+    --vertical [join $bus_vertical_layers ,] --pin-layers [join $bus_pin_layers ,] --keep M1 \
     $level_dir/${bus_output}_grt.guide $boxes_file $level_dir/${bus_output}_route.guide]
   read_guides $level_dir/${bus_output}_route.guide
 }
