@@ -370,3 +370,14 @@ One row per run of the flow. "Datapath draft" marks the first runs, made with th
      - 0
      - 40,598
      - -
+   * - 26 top third round on the second's guides and a round that keeps the wires
+     - ``rbu_top``, run 25's second round, run 21's partition
+     - flow of 40affc7 (third round), 67fcfa2 (fourth round, cleanup, final)
+     - final stage, GDS and sign-off (``SIGNOFF FAIL``, 26 passed; slack and clocks fail only on their emptied pending rows; open: electrical, 41 pins over the Liberty slew at SS on bus hop nets), slacks from the sign-off (hold at FF)
+     - +3.1
+     - 0
+     - +3.2
+     - -
+     - 0
+     - 41,095
+     - -
