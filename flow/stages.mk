@@ -225,14 +225,14 @@ $(eval $(call stage_rule,rbu_top,5_7_clean.odb,5_7_clean,flow/scripts/route_clea
 $(eval $(call stage_rule,rbu_top,5_5_bus.odb,5_5_bus,flow/scripts/bus_reroute.tcl,\
 	build/rbu_top/5_4_eco.odb flow/scripts/bus_reroute.tcl $(TOP_SCRIPTS) $(TOP_CLOSURE),\
 	BUS_INPUT=5_4_eco BUS_OUTPUT=5_5_bus))
-# The hop nets that the rounds left over the slew limit are routed again in
-# corridor guides, with every other wire kept (run 27).
+# Trial stage, outside the chain to GDS: the hop nets over the slew limit
+# routed again on direct guides, with every other wire kept (run 27).
 $(eval $(call stage_rule,rbu_top,5_8_bus.odb,5_8_bus,flow/scripts/bus_corridor.tcl,\
 	build/rbu_top/5_7_clean.odb flow/scripts/bus_corridor.tcl $(TOP_SCRIPTS) $(TOP_CLOSURE) flow/scripts/rbu_top_eco.tcl \
 	flow/scripts/eco_procs.tcl scripts/corridor_guides.py scripts/merge_guides.py,\
 	BUS_INPUT=5_7_clean BUS_OUTPUT=5_8_bus))
 $(eval $(call stage_rule,rbu_top,6_final.odb,6_final,flow/scripts/final.tcl,\
-	build/rbu_top/5_8_bus.odb flow/scripts/final.tcl flow/scripts/cts_procs.tcl $(TOP_STEPS) $(TOP_CLOSURE) \
+	build/rbu_top/5_7_clean.odb flow/scripts/final.tcl flow/scripts/cts_procs.tcl $(TOP_STEPS) $(TOP_CLOSURE) \
 	flow/scripts/rbu_top_eco.tcl))
 
 # The top's GDS takes the partition's in place of its abstract.

@@ -8,7 +8,11 @@
 # edges of its pins' box on M4 to M6 with M2 and M3 only at its pins
 # (scripts/corridor_guides.py), so that the detailed route finds the direct
 # path that the global router's guide did not give it. Guides that filled
-# the box on every layer took the detailed router's set-up past 27 GB.
+# the box on every layer took the detailed router's set-up past 27 GB. On
+# run 26 the direct guides of 61 nets gave 35,410 violations at 90% of the
+# first iteration, and the trial was stopped with no marker report; that the
+# other hop nets' wires hold those rows is the likeliest cause, not
+# confirmed. The stage is outside the chain.
 source $::env(LEVEL_SETTINGS)
 source $::env(LEVEL_CLOSURE)
 source [string map {_closure.tcl _eco.tcl} $::env(LEVEL_CLOSURE)]
