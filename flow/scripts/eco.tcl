@@ -169,6 +169,11 @@ foreach scene [dict keys $library_corners] {
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+# A level's ECO settings may adjust the timing model of a round
+# (eco_timing_edits), for what its sign-off views leave out.
+if {[info procs eco_timing_edits] ne ""} {
+  eco_timing_edits $eco_output
+}
 set_dont_use $dont_use_cells
 source $::env(PLATFORM_DIR)/setRC.tcl
 report_routed_timing "routing"

@@ -19,11 +19,13 @@ source flow/scripts/eco_procs.tcl
 set eco_reuse_guides {5_5_eco}
 # The fourth round repairs what the third's route moved and routes only the
 # nets that it changes (ECO_KEEP_WIRES=1), so that what its repair reads is
-# what the final database keeps but for those nets. The final stage reads
-# the cleanup stage after it, which routes again the nets named in the
-# markers that the round's capped detailed route leaves
+# what the final database keeps but for those nets. A fifth round of the
+# same kind on the cleanup stage after it repairs hold at the partition
+# outputs for flat timing (PARTITION OUTPUTS AT FF). The final stage reads
+# the cleanup stage after the fifth round, which routes again the nets named
+# in the markers that the round's capped detailed route leaves
 # (flow/scripts/route_cleanup.tcl).
-set final_source 5_7_clean
+set final_source 5_9_clean
 # Run 24's second round reached 6 markers at its 30th iteration and kept
 # them to its 53rd; its 51st iteration took 24 minutes and its 53rd 98, each
 # on one thread, so a round ends at its 35th.
@@ -54,6 +56,23 @@ set eco_reset_release_count 6           ;# buffers, about 60 ps at FF for the 42
 set eco_reset_release_buffer BUFx2_ASAP7_75t_R
 set eco_sync_reach 40.0                 ;# um from an edge synchronizer's outputs beyond which it moves to them
 set eco_sync_leaf_reach 40.0            ;# um from a moved synchronizer to the clock leaf it takes
+
+# PARTITION OUTPUTS AT FF
+# The partition's fast view gives each output the late path's clock-to-output
+# (192 ps for hit_data[18], where the partition's own early path is 167.4 ps
+# with the 5% derate), so the top's sign-off reads hold at the partition
+# outputs about 15 ps better than flat timing does, which missed by 4.8 ps at
+# FF on 24 of u_part1's hit-queue outputs into u_spine_node1 (run 26). The
+# fifth round repairs hold with the partitions' early delays at 167.4 / 192
+# of the view's.
+set eco_partition_early_derate 0.87
+set eco_partition_derate_rounds {5_8_eco}
+proc eco_timing_edits {round} {
+  global eco_partition_early_derate eco_partition_derate_rounds
+  if {$round ni $eco_partition_derate_rounds} return
+  set_timing_derate -early -cell_delay $eco_partition_early_derate [get_cells u_part*]
+  puts "Partition cells timed with an early derate of $eco_partition_early_derate in $round"
+}
 
 # LEVEL EDITS
 # Ahead of the ECO's repair, on the routed database and its extraction.
