@@ -130,9 +130,9 @@ The partition's tree is its own, and its mean insertion from the ``clk`` pin to 
      - 396.7 ps
      - 18
    * - mean clock arrival at the top's registers, routed, in the flow's final stage
-     - 658.6 ps
-     - 423.7 ps
-     - 21
+     - 658.5 ps
+     - 417.8 ps
+     - 26
 
 The top's clock is a trunk with six taps. A buffer next to the ``clk`` pin and repeaters every 100 um bring it down channel 2 to the spine centre, and one line of repeaters runs from there to each tap: one at each partition column's centre and one at each end of the spine. A tap drives its column's two partition ``clk`` pins through a buffer of their own and the root of the top's registers over its column, whose tree the flow's tree builder builds. Registers in the channels and edge columns join the tap nearest to them. The taps' registers are leveled with each other, and each column's partitions get delay buffers (``BUFx4``, about 20 ps each at SS) ahead of their driver until their registers, the partition's mean insertion after the pin, meet the tap's registers plus 10 ps. The top reads the insertion from the partition's clock report, so a partition with a new tree needs the top's tree built again. The clock is common to a partition and the top's registers down to the column's tap. The stage reports each tap's figures in ``build/rbu_top/reports/4_cts_taps.rpt``.
 
@@ -394,9 +394,9 @@ Open items and estimates
 ------------------------
 
 - The partition of run 21 (run 17's detailed route after four ECO rounds) is signed off: its whole sign-off run gives ``SIGNOFF PASS`` with 28 checks, setup +8.8 ps at SS and hold +1.7 ps at FF. The top is not signed off, and its open items are listed in ``signoff/pending``.
-- The top of run 25 (run 22's top, rebuilt from its floorplan with the channels' second set of M5 straps and the column taps on run 21's partition views, with its first ECO round, and a second round that moves the edge reset synchronizers, strengthens slow clock leaves and routes every net again with the node-fetch bus hops on the 3D global router's guides; run 21's partition GDS) passes every sign-off check but three, each on the pending list: slack (setup -86.6 ps at SS on 25 endpoints at the node-fetch entry ``nf_in_data`` to ``u_nf_west``, hold -19.1 ps at FF on 20 endpoints), clocks (one port register, ``u_nf_channel1.out_valid``, 55.0 ps from the mean against 50) and electrical (57 pins over the Liberty slew at the bus stages and repeaters, 336 in run 22). The drop passes at 1.78%, and ``levels`` passes. The worst slews are on hop nets that the 3D router sends along the die's south edge; the flow now keeps the 2D router's guide for such nets, which has not yet run in a round.
-- Flat timing of run 25 misses setup by 72.5 ps at SS (the node-fetch entry, ``nf_in_data`` into ``u_nf_west``, whose nets detour round the west edge column's hold buffers) and hold by up to 13.7 ps at SS and 19.1 ps at FF (49 endpoints, worst inside ``u_spine_node1``; the partitions' hit-queue outputs into it at up to -9.6 ps). The port-skew check on both sides of the partition ports finds the top's registers at ``u_part4``'s fill port up to 76.2 ps after the mean at SS. The partition's fast view gives each output the late path's clock-to-output, so the top's own sign-off reads hold at the partition outputs about 12 ps better than flat timing.
-- The top's sign-off power (435.7 mW at TT, run 22) counts each partition at the 52.8 mW of the partition's own sign-off run; the top's drop figure carries that current at the partition straps' middles.
+- The top of run 26 (run 22's top, rebuilt from its floorplan on run 21's partition views with its first ECO round, run 25's second round on merged bus guides, a third round whose unchanged nets take the second round's guides and a fourth that keeps the wires of every net it leaves unchanged; run 21's partition GDS) passes every sign-off check but one: setup (+3.1 ps at SS), hold (+3.2 ps at FF), the port-skew window (42.9 ps against 50) and the clock slew at TT (54.9 ps against 60) are met, and electrical stays open with 41 pins over the Liberty slew at SS, all on node-fetch bus hop nets that run up and down the band on M3 and M4. The drop passes at 1.78%, and ``levels`` passes.
+- Flat timing of run 26 meets setup in every mode and corner (+8.8 ps at SS) and hold at SS (+0.9 ps), and misses hold at FF by 4.8 ps on 24 of ``u_part1``'s hit-queue outputs into ``u_spine_node1``. The partition's fast view gives each output the late path's clock-to-output, so the top's own sign-off reads hold at the partition outputs about 15 ps better than flat timing. The bus check passes, with every bit through exactly four registers. The port-skew check on both sides of the partition ports finds the top's registers at the partition ports up to 79.9 ps after the mean at SS against its 30 ps window.
+- The top's sign-off power (435.4 mW at TT, run 26) counts each partition at the 52.8 mW of the partition's own sign-off run; the top's drop figure carries that current at the partition straps' middles.
 - Every power and drop figure above is an estimate on the abstract SRAM models.
 - The top's extra M8 straps at the partition straps' middles also count in the partition's own drop, so the sum of the two levels counts that stretch twice.
 - The hand-off has no abstract and no timing view of the top itself, only its GDS, netlist, parasitics and constraints.

@@ -104,7 +104,9 @@ Own checks
     chains           partition 40, longest 250; top 32, longest 232
     summed drop      VDD 2.552%, VSS 2.601% (at most 3%), estimates
 
-The bus-latency row leaves the pending list. ``make own-checks-bad`` was not run again on this data.
+The bus-latency row leaves the pending list. ``make own-checks-bad`` on the same data then saw every own check fail on its bad input (``every bad case caught``).
+
+CI from a clean clone with an empty HOME at 876c662 (this record's first commit): 16 passed, 0 failed, 27 min 7 s, beside the bus stage's trial and ``make own-checks-bad``.
 
 What this run leaves
 --------------------

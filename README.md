@@ -97,7 +97,7 @@ Every sign-off miss stands in `signoff/pending` with its figure and the run that
 - Top drop: met at 1.78% in runs 22 and 25 (run 21: VDD 2.86%, VSS 3.05%). Channel 3 had a single pair of the top's M5 straps under the bus band, fed from stacks 27 um apart, and read 21.3 mV; the channels and edge columns now take a second set of pairs. The worst nodes are the partitions' current nodes (12.5 mV). The figures are estimates on the abstract SRAM models.
 - Top clocks: met in the sign-off of run 26. The fourth round gives an early port register with no nearer leaf of its root one clock buffer ahead of its clock pin (`u_nf_channel1.out_valid`, 55.0 ps before the mean in run 25).
 - The first whole top sign-off of run 22 was stopped by the kernel's out-of-memory killer while four flat-timing sessions ran beside it; the recorded run ran alone.
-- Own checks on run 26 (`runs/26-top-third-round-on-reused-guides-and-keep-wires-round.rst`): flat timing meets setup in every mode and corner (+8.8 ps at SS) and hold at SS (+0.9 ps), and misses hold at FF by 4.8 ps on 24 endpoints, all of them `u_part1`'s hit-queue outputs into entry 3 of `u_spine_node1`'s queue for that partition, which the top's sign-off on the partition's fast view reads as met (see the item on the partition's fast Liberty view below); the bus check passes (four registers a bit, setup +18.8 ps at SS, hold +7.7 ps at FF); the port-skew check on both sides of the partition ports finds 2,119 register checks at SS and 1,377 at FF outside its 30 ps window, the top side of the partition ports up to 79.9 ps after the mean at SS; the summed drop (2.55% and 2.60% against 3%), SLVT share and chain lengths pass. `make own-checks-bad` on the same data: see the run's record.
+- Own checks on run 26 (`runs/26-top-third-round-on-reused-guides-and-keep-wires-round.rst`): flat timing meets setup in every mode and corner (+8.8 ps at SS) and hold at SS (+0.9 ps), and misses hold at FF by 4.8 ps on 24 endpoints, all of them `u_part1`'s hit-queue outputs into entry 3 of `u_spine_node1`'s queue for that partition, which the top's sign-off on the partition's fast view reads as met (see the item on the partition's fast Liberty view below); the bus check passes (four registers a bit, setup +18.8 ps at SS, hold +7.7 ps at FF); the port-skew check on both sides of the partition ports finds 2,119 register checks at SS and 1,377 at FF outside its 30 ps window, the top side of the partition ports up to 79.9 ps after the mean at SS; the summed drop (2.55% and 2.60% against 3%), SLVT share and chain lengths pass. `make own-checks-bad` on the same data then saw every own check fail on its bad input (`every bad case caught`).
 - Of the two findings from the crossing entries (run 13), the APB-domain scan chain's ports are now timed against `apb_clk` in both modes: the SDC finds them from the clock of the flops that they reach (against `clk` the chain's input read -71.4 ps at SS in run 20). `main_up` in the APB domain is a reset-domain crossing that the check does not judge, and stays open.
 - The top grid's extra M8 straps at the partition straps' middles follow the sign-off's model, which puts each partition's current at those middles; the same stretch of strap also counts in the partition's own drop, so the sum of the two counts it twice.
 - The partition's fast Liberty view gives each output the late path's clock-to-output (`write_timing_model` writes one delay an arc; 192 ps where the early path is 176 ps at FF for `hit_data[18]`), so the top's sign-off reads hold at the partition outputs about 12 ps better than flat timing does. Flat timing judges those paths.
