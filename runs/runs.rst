@@ -381,3 +381,14 @@ One row per run of the flow. "Datapath draft" marks the first runs, made with th
      - 0
      - 41,095
      - -
+   * - 27 top bus hops on direct guides (trial)
+     - ``rbu_top``, run 26's fourth round after its cleanup
+     - flow of 9accd52 to a520ae0
+     - bus trial stage, stopped in the first iteration of its detailed route (35,410 violations at 90% with 61 hop nets rerouted)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
