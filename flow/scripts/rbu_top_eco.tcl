@@ -19,13 +19,15 @@ source flow/scripts/eco_procs.tcl
 set eco_reuse_guides {5_5_eco}
 # The fourth round repairs what the third's route moved and routes only the
 # nets that it changes (ECO_KEEP_WIRES=1), so that what its repair reads is
-# what the final database keeps but for those nets. A fifth round of the
-# same kind on the cleanup stage after it repairs hold at the partition
-# outputs for flat timing (PARTITION OUTPUTS AT FF). The final stage reads
-# the cleanup stage after the fifth round, which routes again the nets named
-# in the markers that the round's capped detailed route leaves
-# (flow/scripts/route_cleanup.tcl).
-set final_source 5_9_clean
+# what the final database keeps but for those nets. The final stage reads
+# the cleanup stage after it, which routes again the nets named in the
+# markers that the round's capped detailed route leaves
+# (flow/scripts/route_cleanup.tcl). A fifth round of the same kind, outside
+# the chain, repairs hold at the partition outputs for flat timing
+# (PARTITION OUTPUTS AT FF); in run 28 its far-sink buffer on a spine
+# node's queue registers left four of their scan inputs 4.0 ps short of
+# hold at FF.
+set final_source 5_7_clean
 # Run 24's second round reached 6 markers at its 30th iteration and kept
 # them to its 53rd; its 51st iteration took 24 minutes and its 53rd 98, each
 # on one thread, so a round ends at its 35th.
@@ -63,8 +65,8 @@ set eco_sync_leaf_reach 40.0            ;# um from a moved synchronizer to the c
 # with the 5% derate), so the top's sign-off reads hold at the partition
 # outputs about 15 ps better than flat timing does, which missed by 4.8 ps at
 # FF on 24 of u_part1's hit-queue outputs into u_spine_node1 (run 26). The
-# fifth round repairs hold with the partitions' early delays at 167.4 / 192
-# of the view's.
+# fifth round, a trial, repairs hold with the partitions' early delays at
+# 167.4 / 192 of the view's.
 set eco_partition_early_derate 0.87
 set eco_partition_derate_rounds {5_8_eco}
 proc eco_timing_edits {round} {
