@@ -215,9 +215,12 @@ foreach pin [all_registers -clock_pins] {
     dict set worst_slew $cell $slew
   }
 }
+# A level may keep the clock as it is in the rounds that eco_clock_rounds
+# leaves out.
+set clock_edits [expr {![info exists eco_clock_rounds] || $eco_output in $eco_clock_rounds}]
 set strengthened 0
 dict for {cell slew} $worst_slew {
-  if {$slew <= $eco_clock_slew} {
+  if {!$clock_edits || $slew <= $eco_clock_slew} {
     continue
   }
   set inst [sta::sta_to_db_inst [get_cells $cell]]

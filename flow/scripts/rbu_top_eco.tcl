@@ -24,9 +24,7 @@ set eco_reuse_guides {5_5_eco}
 # markers that the round's capped detailed route leaves
 # (flow/scripts/route_cleanup.tcl). A fifth round of the same kind, outside
 # the chain, repairs hold at the partition outputs for flat timing
-# (PARTITION OUTPUTS AT FF); in run 28 its far-sink buffer on a spine
-# node's queue registers left four of their scan inputs 4.0 ps short of
-# hold at FF.
+# (PARTITION OUTPUTS AT FF) with the clock kept as it is.
 set final_source 5_7_clean
 # Run 24's second round reached 6 markers at its 30th iteration and kept
 # them to its 53rd; its 51st iteration took 24 minutes and its 53rd 98, each
@@ -78,13 +76,23 @@ proc eco_timing_edits {round} {
 
 # LEVEL EDITS
 # Ahead of the ECO's repair, on the routed database and its extraction.
+# The clock edits (leaf upsizing, far-sink buffers, port registers moved to
+# other leaves) are made in the first four rounds only. A round's repair
+# reads a new clock net with no wire, and in run 28 the fifth round's
+# far-sink buffer on ten of u_spine_node0's queue registers left four scan
+# inputs behind it 4.0 ps short of hold at FF after the route.
+set eco_clock_rounds {5_3_eco 5_4_eco 5_5_eco 5_6_eco}
 proc eco_level_edits {} {
   global eco_hold_surplus_margin eco_clock_slew eco_clock_upsize eco_clock_sink_buffer
   global eco_port_window eco_port_reach eco_port_leaf_sinks eco_reset_release_count eco_reset_release_buffer
-  global eco_sync_reach eco_sync_leaf_reach
+  global eco_sync_reach eco_sync_leaf_reach eco_clock_rounds eco_output
   remove_surplus_hold_buffers $eco_hold_surplus_margin
-  buffer_far_clock_sinks $eco_clock_slew $eco_clock_upsize $eco_clock_sink_buffer
-  rehome_late_port_registers $eco_port_window $eco_port_reach $eco_port_leaf_sinks
+  if {$eco_output in $eco_clock_rounds} {
+    buffer_far_clock_sinks $eco_clock_slew $eco_clock_upsize $eco_clock_sink_buffer
+    rehome_late_port_registers $eco_port_window $eco_port_reach $eco_port_leaf_sinks
+  } else {
+    puts "Clock kept as it is in $eco_output"
+  }
   move_edge_synchronizers {u_west_reset_sync u_east_reset_sync} $eco_sync_reach $eco_sync_leaf_reach $eco_port_leaf_sinks
   delay_reset_release {rst_n apb_rst_n} $eco_reset_release_count $eco_reset_release_buffer
 }
