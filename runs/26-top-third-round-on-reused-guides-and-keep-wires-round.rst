@@ -108,6 +108,8 @@ The bus-latency row leaves the pending list. ``make own-checks-bad`` on the same
 
 CI from a clean clone with an empty HOME at 876c662 (this record's first commit): 16 passed, 0 failed, 27 min 7 s, beside the bus stage's trial and ``make own-checks-bad``.
 
+The layout picture ``doc/images/rbu_top_route.png`` is the final stage's picture of this run, scaled to 1,800 pixels wide.
+
 What this run leaves
 --------------------
 

@@ -392,3 +392,14 @@ One row per run of the flow. "Datapath draft" marks the first runs, made with th
      - -
      - -
      - -
+   * - 28 top fifth round for hold at the partition outputs (trial)
+     - ``rbu_top``, run 26's fourth round after its cleanup
+     - flow of 4cccdbe
+     - final stage, GDS and sign-off (slack fails: hold -4.0 ps at FF on four scan inputs behind the round's far-sink clock buffer; electrical open as in run 26); not the recorded top
+     - +1.8
+     - 0
+     - -4.0
+     - -
+     - 0
+     - 41,277
+     - -

@@ -98,6 +98,7 @@ Every sign-off miss stands in `signoff/pending` with its figure and the run that
 - Top clocks: met in the sign-off of run 26. The fourth round gives an early port register with no nearer leaf of its root one clock buffer ahead of its clock pin (`u_nf_channel1.out_valid`, 55.0 ps before the mean in run 25).
 - The first whole top sign-off of run 22 was stopped by the kernel's out-of-memory killer while four flat-timing sessions ran beside it; the recorded run ran alone.
 - Own checks on run 26 (`runs/26-top-third-round-on-reused-guides-and-keep-wires-round.rst`): flat timing meets setup in every mode and corner (+8.8 ps at SS) and hold at SS (+0.9 ps), and misses hold at FF by 4.8 ps on 24 endpoints, all of them `u_part1`'s hit-queue outputs into entry 3 of `u_spine_node1`'s queue for that partition, which the top's sign-off on the partition's fast view reads as met (see the item on the partition's fast Liberty view below); the bus check passes (four registers a bit, setup +18.8 ps at SS, hold +7.7 ps at FF); the port-skew check on both sides of the partition ports finds 2,119 register checks at SS and 1,377 at FF outside its 30 ps window, the top side of the partition ports up to 79.9 ps after the mean at SS; the summed drop (2.55% and 2.60% against 3%), SLVT share and chain lengths pass. `make own-checks-bad` on the same data then saw every own check fail on its bad input (`every bad case caught`).
+- Flat hold at the partition outputs: a fifth round that keeps the unchanged wires and times the partition cells with an early derate of 0.87 (the partition's own early clock-to-output with the 5% derate over its fast view's, 167.4 / 192 ps) repairs hold for what flat timing reads. Its first trial (run 28) missed hold in the sign-off by 4.0 ps at FF on four scan inputs of `u_spine_node0`'s queue registers, behind a far-sink clock buffer that the round itself put in; the clock edits are now made in the first four rounds only, and the round stays outside the chain (`runs/28-top-fifth-round-for-partition-output-hold.rst`).
 - Of the two findings from the crossing entries (run 13), the APB-domain scan chain's ports are now timed against `apb_clk` in both modes: the SDC finds them from the clock of the flops that they reach (against `clk` the chain's input read -71.4 ps at SS in run 20). `main_up` in the APB domain is a reset-domain crossing that the check does not judge, and stays open.
 - The top grid's extra M8 straps at the partition straps' middles follow the sign-off's model, which puts each partition's current at those middles; the same stretch of strap also counts in the partition's own drop, so the sum of the two counts it twice.
 - The partition's fast Liberty view gives each output the late path's clock-to-output (`write_timing_model` writes one delay an arc; 192 ps where the early path is 176 ps at FF for `hit_data[18]`), so the top's sign-off reads hold at the partition outputs about 12 ps better than flat timing does. Flat timing judges those paths.
