@@ -225,10 +225,10 @@ $(eval $(call stage_rule,rbu_top,5_7_clean.odb,5_7_clean,flow/scripts/route_clea
 $(eval $(call stage_rule,rbu_top,5_5_bus.odb,5_5_bus,flow/scripts/bus_reroute.tcl,\
 	build/rbu_top/5_4_eco.odb flow/scripts/bus_reroute.tcl $(TOP_SCRIPTS) $(TOP_CLOSURE),\
 	BUS_INPUT=5_4_eco BUS_OUTPUT=5_5_bus))
-# Trial stages, outside the chain to GDS: a fifth round of the same kind on
-# the cleanup stage's output, which repairs hold at the partition outputs
-# with the partitions' early delays derated to what flat timing reads, and
-# its cleanup (run 28).
+# A fifth round of the same kind on the cleanup stage's output repairs hold
+# at the partition outputs with the partitions' early delays derated to what
+# flat timing reads, with the clock kept as it is, and its cleanup follows
+# (runs 28 and 29).
 $(eval $(call stage_rule,rbu_top,5_8_eco.odb,5_8_eco,flow/scripts/eco.tcl,\
 	build/rbu_top/5_7_clean.odb flow/scripts/eco.tcl $(TOP_STEPS) $(TOP_CLOSURE) flow/scripts/rbu_top_eco.tcl \
 	flow/scripts/eco_procs.tcl,ECO_KEEP_WIRES=1 ECO_INPUT=5_7_clean ECO_OUTPUT=5_8_eco))
@@ -243,7 +243,7 @@ $(eval $(call stage_rule,rbu_top,5_8_bus.odb,5_8_bus,flow/scripts/bus_corridor.t
 	flow/scripts/eco_procs.tcl scripts/corridor_guides.py scripts/merge_guides.py,\
 	BUS_INPUT=5_7_clean BUS_OUTPUT=5_8_bus))
 $(eval $(call stage_rule,rbu_top,6_final.odb,6_final,flow/scripts/final.tcl,\
-	build/rbu_top/5_7_clean.odb flow/scripts/final.tcl flow/scripts/cts_procs.tcl $(TOP_STEPS) $(TOP_CLOSURE) \
+	build/rbu_top/5_9_clean.odb flow/scripts/final.tcl flow/scripts/cts_procs.tcl $(TOP_STEPS) $(TOP_CLOSURE) \
 	flow/scripts/rbu_top_eco.tcl))
 
 # The top's GDS takes the partition's in place of its abstract.

@@ -19,13 +19,13 @@ source flow/scripts/eco_procs.tcl
 set eco_reuse_guides {5_5_eco}
 # The fourth round repairs what the third's route moved and routes only the
 # nets that it changes (ECO_KEEP_WIRES=1), so that what its repair reads is
-# what the final database keeps but for those nets. The final stage reads
-# the cleanup stage after it, which routes again the nets named in the
-# markers that the round's capped detailed route leaves
-# (flow/scripts/route_cleanup.tcl). A fifth round of the same kind, outside
-# the chain, repairs hold at the partition outputs for flat timing
-# (PARTITION OUTPUTS AT FF) with the clock kept as it is.
-set final_source 5_7_clean
+# what the final database keeps but for those nets. A fifth round of the
+# same kind, after the fourth round's cleanup, repairs hold at the partition
+# outputs for flat timing (PARTITION OUTPUTS AT FF) with the clock kept as
+# it is. The final stage reads the cleanup stage after it, which routes
+# again the nets named in the markers that the round's capped detailed
+# route leaves (flow/scripts/route_cleanup.tcl).
+set final_source 5_9_clean
 # Run 24's second round reached 6 markers at its 30th iteration and kept
 # them to its 53rd; its 51st iteration took 24 minutes and its 53rd 98, each
 # on one thread, so a round ends at its 35th.
