@@ -6,7 +6,7 @@ Mandalgovi-RBU (`rbu_top`) is the deferred-intersection ray bundle unit of one s
 
 The routed partition, with the memory columns at the west and east edges and the ray lists and the bundle table at the centre, is in `doc/images/rbu_part_route.png`, and the placed views of both levels are in `doc/images/`.
 
-The partition is **signed off**; the top is **not**, so the design is not signed off. The partition of run 21 (run 17's detailed route after four ECO rounds, flow of commit 5eadb4c) gives `SIGNOFF PASS rbu_part` in its whole `signoff run` with 28 checks passing: setup +8.8 ps at SS, hold +1.7 ps at FF, port registers within 46.1 ps of the mean, clock pins at most 42.3 ps at TT, static drop 0.82% (an estimate on the abstract SRAM models), DRC, LVS, rtl, gatesim and mutants. The top of run 26 is run 25's top (run 22's floorplan to its first ECO round on run 21's partition views, and a second round on merged bus guides), followed by a third round whose unchanged nets take the second round's detailed-route guides and a fourth round that keeps the wires of every net it leaves unchanged (flow of commits 40affc7 and 67fcfa2). Its whole `signoff run`, with run 21's partition in its GDS, meets setup (+3.1 ps at SS) and hold (+7.9, +11.4 and +3.2 ps at SS, TT and FF), the port-skew window (42.9 ps at most, 50 allowed) and the clock slew at TT (54.9 ps, 60 allowed); IR (1.78%, an estimate), routing, DRC, LVS, gatesim, rtl, equivalence, crossings, macros and `levels` pass. The one class left open is electrical: 41 pins over the Liberty slew at SS, all on node-fetch bus hop nets that run up and down the band on M3 and M4 (run 25: 57, run 22: 336). The run ends `SIGNOFF FAIL rbu_top (not signed off): 26 passed; failed: slack, clocks; open: electrical`, where slack and clocks fail only because their pending rows had nothing left under them; those rows are now removed. Run 21's partition and run 26's top are recorded in `runs/signoff.csv`, and `signoff/pending` says for each open item which run its figure comes from.
+The partition is **signed off**; the top is **not**, so the design is not signed off. The partition of run 21 (run 17's detailed route after four ECO rounds, flow of commit 5eadb4c) gives `SIGNOFF PASS rbu_part` in its whole `signoff run` with 28 checks passing: setup +8.8 ps at SS, hold +1.7 ps at FF, port registers within 46.1 ps of the mean, clock pins at most 42.3 ps at TT, static drop 0.82% (an estimate on the abstract SRAM models), DRC, LVS, rtl, gatesim and mutants. The top of run 26 is run 25's top (run 22's floorplan to its first ECO round on run 21's partition views, and a second round on merged bus guides), followed by a third round whose unchanged nets take the second round's detailed-route guides and a fourth round that keeps the wires of every net it leaves unchanged (flow of commits 40affc7 and 67fcfa2). Its whole `signoff run`, with run 21's partition in its GDS, meets setup (+3.1 ps at SS) and hold (+7.9, +11.4 and +3.2 ps at SS, TT and FF), the port-skew window (42.9 ps at most, 50 allowed) and the clock slew at TT (54.9 ps, 60 allowed); IR (1.78%, an estimate), routing, DRC, LVS, gatesim, rtl, equivalence, crossings, macros and `levels` pass. The one class left open is electrical: 41 pins over the Liberty slew at SS, all on node-fetch bus hop nets that run up and down the band on M3 and M4 (run 25: 57, run 22: 336). The run ends `SIGNOFF FAIL rbu_top (not signed off): 26 passed; failed: slack, clocks; open: electrical`, where slack and clocks fail only because their pending rows had nothing left under them; those rows are now removed. A fifth round that keeps the unchanged wires and repairs hold at the partition outputs for flat timing, with the clock kept as it is, ends the chain now (run 29, flow of commit fb85ad4). Only the sign-off's slack, clocks and electrical checks were run on it: slack and clocks pass (setup +2.1 ps, hold +7.3 ps at FF), electrical keeps the same 41 pins, and flat timing passes in every mode and corner for the first time (hold +0.4 ps at FF); its whole sign-off is not yet made. Run 21's partition and run 26's top are recorded in `runs/signoff.csv`, and `signoff/pending` says for each open item which run its figure comes from.
 
 ## Targets and results
 
@@ -17,7 +17,7 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 | main clock, partition | 1.0 GHz at SS, hold at FF | setup +8.8 ps at SS, hold +1.7 ps at FF, met in every mode and corner (sign-off, `SIGNOFF PASS`) | 21, sign-off |
 | main clock, top | 1.0 GHz at SS, hold at FF | sign-off of run 26: setup +3.1 ps at SS (`l1_rsp_data[70]` into `u_fill_serializer`), hold +7.9 ps at SS, +11.4 ps at TT and +3.2 ps at FF, met in every mode and corner; removal passes. Run 25 had setup -86.6 ps at the node-fetch entry (25 endpoints) and hold -19.1 ps at FF (20 endpoints) | 26, sign-off |
 | top clock tree | port registers within 50 ps of the mean, clock pins at most 60 ps at TT | sign-off of run 26: port registers within 42.9 ps of the mean at SS (38.3 at TT, 37.3 at FF), clock pins at most 54.9 ps at TT; mean insertion 658.5 ps at SS and 417.8 ps at FF (final stage's report). Run 25 had one port register at 55.0 ps | 26, sign-off |
-| flat timing | setup and hold in every mode | func: setup +8.8 ps at SS and +181.2 ps at FF, hold +0.9 ps at SS and -4.8 ps at FF (24 endpoints, all `u_part1`'s hit-queue outputs into `u_spine_node1`'s queue, which the top's sign-off on the partition's fast view reads as met); shift: setup met, hold +0.9 ps at SS and -4.8 ps at FF. Run 25: setup -72.5 ps at SS, hold -19.1 ps at FF on 49 endpoints | 26, own check |
+| flat timing | setup and hold in every mode | run 29, on the sign-off's netlist and extraction of its timing checks: func setup +8.8 ps at SS and +182.1 ps at FF, hold +13.0 ps at SS and +0.4 ps at FF; shift setup +204.5 and +566.6 ps, hold +13.0 and +0.4 ps; all met. Run 26: hold -4.8 ps at FF on 24 of `u_part1`'s hit-queue outputs into `u_spine_node1`, which the top's sign-off on the partition's fast view reads as met | 29, own check |
 | node-fetch latency | 4 cycles, every bit | 4 cycles in RTL simulation (bench `nfbus`); in flat timing every bit passes exactly four registers in stage order, with setup met by 18.8 ps at SS and hold by 7.7 ps at FF on every segment (the bus check passes) | 26, own check |
 | lane count | 3 to 6, nearest 28,000 cells a partition | 3 (52,708 cells at four lanes, 47,715 at three) | 01 |
 | partition cells | about 28,000, ceiling 56,000 | 52,029 placed with taps (49,455 synthesized, 45,689 logic cells with buffers and ties aside) | 21 |
@@ -59,7 +59,7 @@ which runs the model's self-test, the generated-case check, the four-state reset
 
     make signoff
 
-rebuilds both levels from the committed files to GDS (the partition with four ECO rounds on its routed database; the top with four, of which the first three route every net again, the second and third with the bus hops on the 3D global router's guides and the third with every net it leaves unchanged on the second round's guides, and the fourth keeps the wires of every net it leaves unchanged and routes only the others; each ends its detailed route at the 35th iteration, and a cleanup stage routes again the nets of any markers left), simulates scan shift through the partition's final netlist, runs `signoff run` at both levels, runs the own checks (`make own-checks`: flat timing, node-fetch bus latency, port skew, SLVT share, utilization, chain lengths and the summed static drop), shows each of them failing on its bad input (`make own-checks-bad`), and writes the hand-off set (`make handoff`, below) with its manifest, which `make handoff-verify` checks again. It takes hours. Other targets: `synth-part`, `place-part`, `route-part`, `gds-part`, `part-views`, `synth-top`, `place-top`, `route-top`, `gds-top`, `partition-sources`, `partition-interface` (writes the partition's pin placement and budget lines from the top's `flow/rbu_top/partition_interface.tcl`), `scan-shift-top` (15 minutes) and its broken variant. `PARTITION_VIEWS=folder` lets a trial top read another partition build.
+rebuilds both levels from the committed files to GDS (the partition with four ECO rounds on its routed database; the top with five, of which the first three route every net again, the second and third with the bus hops on the 3D global router's guides and the third with every net it leaves unchanged on the second round's guides, and the fourth and fifth keep the wires of every net they leave unchanged and route only the others, the fifth with the partitions' early delays derated for hold and the clock left as it is; each ends its detailed route at the 35th iteration, and a cleanup stage routes again the nets of any markers left), simulates scan shift through the partition's final netlist, runs `signoff run` at both levels, runs the own checks (`make own-checks`: flat timing, node-fetch bus latency, port skew, SLVT share, utilization, chain lengths and the summed static drop), shows each of them failing on its bad input (`make own-checks-bad`), and writes the hand-off set (`make handoff`, below) with its manifest, which `make handoff-verify` checks again. It takes hours. Other targets: `synth-part`, `place-part`, `route-part`, `gds-part`, `part-views`, `synth-top`, `place-top`, `route-top`, `gds-top`, `partition-sources`, `partition-interface` (writes the partition's pin placement and budget lines from the top's `flow/rbu_top/partition_interface.tcl`), `scan-shift-top` (15 minutes) and its broken variant. `PARTITION_VIEWS=folder` lets a trial top read another partition build.
 
 `make handoff` writes `build/handoff/` with:
 
@@ -89,7 +89,7 @@ Every sign-off miss stands in `signoff/pending` with its figure and the run that
 
 - The partition's one hold endpoint of run 19 (-6.6 ps at FF at the scan input of `u_isect.captured[5][17]`, behind the clock buffer that the third ECO round put at the far group of its leaf, whose net had no wire when that round repaired hold) is repaired by a fourth round on the third round's extraction (run 21: one hold buffer, +1.7 ps). That margin is under the 4 to 6 ps by which hold inside a block can read worse in flat timing.
 - The partition's third and fourth ECO rounds, final stage, GDS and views ran by hand, stage by stage with each stage's script and environment from `flow/stages.mk`, on the second round's database, after rounds one and two had come from `make`; a `make` runs all four again.
-- The top of run 26 was built stage by stage outside `make`: run 22's top (floorplan to its first ECO round, on run 21's partition views), run 25's second round and cleanup, then the third and fourth rounds, the cleanup stage and the final stage, each with its own script and the environment of `flow/stages.mk`, in a build folder of its own that then took the place of `build/rbu_top`. `make` runs the same stages; the records of runs 22, 25 and 26 name the threads of each.
+- The top of run 26 was built stage by stage outside `make`: run 22's top (floorplan to its first ECO round, on run 21's partition views), run 25's second round and cleanup, then the third and fourth rounds, the cleanup stage and the final stage, each with its own script and the environment of `flow/stages.mk`, in a build folder of its own that then took the place of `build/rbu_top`. Run 29's fifth round ran the same way on run 26's cleanup stage. `make` runs the same stages; the records of runs 22, 25, 26 and 29 name the threads of each.
 - Top setup and hold: met in the sign-off of run 26. Every earlier round took out every signal wire and routed the die again from a new global route, so the wires after a round had little to do with those its repair had read (run 25: repair to +5.1 ps setup and +8.0 ps hold, sign-off -86.6 and -19.1 ps). The third round routes its unchanged nets on the second round's guides (`scripts/reuse_guides.py`, 42,104 of 42,891 nets), which leaves setup +2.6 ps and hold -0.9 ps on its own extraction, and the fourth round (`ECO_KEEP_WIRES=1`) keeps the wires of the 42,728 nets it leaves unchanged and routes 209 again (`runs/26-top-third-round-on-reused-guides-and-keep-wires-round.rst`).
 - Reading a routed database back into a new session, the detailed router flags 531 M1 and M2 spacing markers on unchanged wires (run 25's top), and none once the tree stage's non-default rule (double spacing on 160 upper clock nets) is taken off the nets. So the routed clock wires do not hold that rule everywhere; the sign-off's DRC passes them. Stages that keep routed wires take the rules off first (`clear_nondefault_rules`), and the nets that they route again take the default spacing.
 - Top bus slew (run 26): 41 pins over the Liberty slew at SS, all on node-fetch hop nets (run 25: 57, run 22: 336). The worst, `bus_repeated_2717862` (1,058 ps at SS), kept its run 25 guide through the third round, 250 um of M3 and 169 um of M4 for a hop of 169 um, up and down the band; 70 hop nets have more than 100 um of M2 to M4 in the guides that the route took. A trial stage that routes the slow hop nets again on direct guides along the edges of their pins' box, with every other wire kept (`flow/scripts/bus_corridor.tcl`, run 27), reached 35,410 violations at 90% of its first iteration with 61 nets and was stopped; it stays outside the chain. The bus keeps the same stages and repeaters for every bit, so the ECO does not buffer it.
@@ -98,7 +98,7 @@ Every sign-off miss stands in `signoff/pending` with its figure and the run that
 - Top clocks: met in the sign-off of run 26. The fourth round gives an early port register with no nearer leaf of its root one clock buffer ahead of its clock pin (`u_nf_channel1.out_valid`, 55.0 ps before the mean in run 25).
 - The first whole top sign-off of run 22 was stopped by the kernel's out-of-memory killer while four flat-timing sessions ran beside it; the recorded run ran alone.
 - Own checks on run 26 (`runs/26-top-third-round-on-reused-guides-and-keep-wires-round.rst`): flat timing meets setup in every mode and corner (+8.8 ps at SS) and hold at SS (+0.9 ps), and misses hold at FF by 4.8 ps on 24 endpoints, all of them `u_part1`'s hit-queue outputs into entry 3 of `u_spine_node1`'s queue for that partition, which the top's sign-off on the partition's fast view reads as met (see the item on the partition's fast Liberty view below); the bus check passes (four registers a bit, setup +18.8 ps at SS, hold +7.7 ps at FF); the port-skew check on both sides of the partition ports finds 2,119 register checks at SS and 1,377 at FF outside its 30 ps window, the top side of the partition ports up to 79.9 ps after the mean at SS; the summed drop (2.55% and 2.60% against 3%), SLVT share and chain lengths pass. `make own-checks-bad` on the same data then saw every own check fail on its bad input (`every bad case caught`).
-- Flat hold at the partition outputs: a fifth round that keeps the unchanged wires and times the partition cells with an early derate of 0.87 (the partition's own early clock-to-output with the 5% derate over its fast view's, 167.4 / 192 ps) repairs hold for what flat timing reads. Its first trial (run 28) missed hold in the sign-off by 4.0 ps at FF on four scan inputs of `u_spine_node0`'s queue registers, behind a far-sink clock buffer that the round itself put in; the clock edits are now made in the first four rounds only, and the round stays outside the chain (`runs/28-top-fifth-round-for-partition-output-hold.rst`).
+- Flat hold at the partition outputs: a fifth round that keeps the unchanged wires and times the partition cells with an early derate of 0.87 (the partition's own early clock-to-output with the 5% derate over its fast view's, 167.4 / 192 ps) repairs hold for what flat timing reads. Its first start (run 28) missed hold in the sign-off by 4.0 ps at FF on four scan inputs of `u_spine_node0`'s queue registers, behind a far-sink clock buffer that the round itself put in; the clock edits are now made in the first four rounds only. The second start (run 29) meets flat timing everywhere (hold +0.4 ps at FF) and the sign-off's slack and clock checks; its whole sign-off, and the own checks that read it (SLVT, chains, summed drop, `make own-checks-bad`), are not yet made (`runs/29-top-fifth-round-with-the-clock-kept.rst`).
 - Of the two findings from the crossing entries (run 13), the APB-domain scan chain's ports are now timed against `apb_clk` in both modes: the SDC finds them from the clock of the flops that they reach (against `clk` the chain's input read -71.4 ps at SS in run 20). `main_up` in the APB domain is a reset-domain crossing that the check does not judge, and stays open.
 - The top grid's extra M8 straps at the partition straps' middles follow the sign-off's model, which puts each partition's current at those middles; the same stretch of strap also counts in the partition's own drop, so the sum of the two counts it twice.
 - The partition's fast Liberty view gives each output the late path's clock-to-output (`write_timing_model` writes one delay an arc; 192 ps where the early path is 176 ps at FF for `hit_data[18]`), so the top's sign-off reads hold at the partition outputs about 12 ps better than flat timing does. Flat timing judges those paths.
