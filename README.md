@@ -93,8 +93,8 @@ Every sign-off miss stands in `signoff/pending` with its figure and the run that
 - Top setup and hold: met in the sign-off of run 26. Every earlier round took out every signal wire and routed the die again from a new global route, so the wires after a round had little to do with those its repair had read (run 25: repair to +5.1 ps setup and +8.0 ps hold, sign-off -86.6 and -19.1 ps). The third round routes its unchanged nets on the second round's guides (`scripts/reuse_guides.py`, 42,104 of 42,891 nets), which leaves setup +2.6 ps and hold -0.9 ps on its own extraction, and the fourth round (`ECO_KEEP_WIRES=1`) keeps the wires of the 42,728 nets it leaves unchanged and routes 209 again (`runs/26-top-third-round-on-reused-guides-and-keep-wires-round.rst`).
 - Reading a routed database back into a new session, the detailed router flags 531 M1 and M2 spacing markers on unchanged wires (run 25's top), and none once the tree stage's non-default rule (double spacing on 160 upper clock nets) is taken off the nets. So the routed clock wires do not hold that rule everywhere; the sign-off's DRC passes them. Stages that keep routed wires take the rules off first (`clear_nondefault_rules`), and the nets that they route again take the default spacing.
 - Top bus slew (run 26): 41 pins over the Liberty slew at SS, all on node-fetch hop nets (run 25: 57, run 22: 336). The worst, `bus_repeated_2717862` (1,058 ps at SS), kept its run 25 guide through the third round, 250 um of M3 and 169 um of M4 for a hop of 169 um, up and down the band; 70 hop nets have more than 100 um of M2 to M4 in the guides that the route took. A trial stage that routes the slow hop nets again on direct guides along the edges of their pins' box, with every other wire kept (`flow/scripts/bus_corridor.tcl`, run 27), reached 35,410 violations at 90% of its first iteration with 61 nets and was stopped; it stays outside the chain. The bus keeps the same stages and repeaters for every bit, so the ECO does not buffer it.
-- Runs 23 and 24 ran the second round with the 2D router's guides for every net and kept six markers at the west edge column; the rounds now end their detailed route at the 35th iteration, and the cleanup stage (`flow/scripts/route_cleanup.tcl`) routes again the nets named in any markers left. Its rerouting branch has not run since the non-default rules were found; runs 25 and 26 passed their rounds through it unchanged.
-- Top drop: met at 1.78% in runs 22 and 25 (run 21: VDD 2.86%, VSS 3.05%). Channel 3 had a single pair of the top's M5 straps under the bus band, fed from stacks 27 um apart, and read 21.3 mV; the channels and edge columns now take a second set of pairs. The worst nodes are the partitions' current nodes (12.5 mV). The figures are estimates on the abstract SRAM models.
+- Runs 23 and 24 ran the second round with the 2D router's guides for every net and kept six markers at the west edge column; the rounds now end their detailed route at the 35th iteration, and the cleanup stage (`flow/scripts/route_cleanup.tcl`) routes again the nets named in any markers left. Its rerouting branch has not run since the non-default rules were found; runs 25, 26 and 29 passed their rounds through it unchanged.
+- Top drop: met at 1.78% in runs 22, 25 and 26 (run 21: VDD 2.86%, VSS 3.05%). Channel 3 had a single pair of the top's M5 straps under the bus band, fed from stacks 27 um apart, and read 21.3 mV; the channels and edge columns now take a second set of pairs. The worst nodes are the partitions' current nodes (12.5 mV). The figures are estimates on the abstract SRAM models.
 - Top clocks: met in the sign-off of run 26. The fourth round gives an early port register with no nearer leaf of its root one clock buffer ahead of its clock pin (`u_nf_channel1.out_valid`, 55.0 ps before the mean in run 25).
 - The first whole top sign-off of run 22 was stopped by the kernel's out-of-memory killer while four flat-timing sessions ran beside it; the recorded run ran alone.
 - Own checks on run 26 (`runs/26-top-third-round-on-reused-guides-and-keep-wires-round.rst`): flat timing meets setup in every mode and corner (+8.8 ps at SS) and hold at SS (+0.9 ps), and misses hold at FF by 4.8 ps on 24 endpoints, all of them `u_part1`'s hit-queue outputs into entry 3 of `u_spine_node1`'s queue for that partition, which the top's sign-off on the partition's fast view reads as met (see the item on the partition's fast Liberty view below); the bus check passes (four registers a bit, setup +18.8 ps at SS, hold +7.7 ps at FF); the port-skew check on both sides of the partition ports finds 2,119 register checks at SS and 1,377 at FF outside its 30 ps window, the top side of the partition ports up to 79.9 ps after the mean at SS; the summed drop (2.55% and 2.60% against 3%), SLVT share and chain lengths pass. `make own-checks-bad` on the same data then saw every own check fail on its bad input (`every bad case caught`).
