@@ -46,8 +46,22 @@ Flat timing, the bus check and the port-skew check on that run's netlist and ext
 
 The derate clears the 24 partition-output endpoints of run 26 (-4.8 ps), with 0.4 ps to spare at FF. The SLVT, chain, utilization and summed-drop checks and ``make own-checks-bad`` read the whole sign-off's folder and were not run on this top.
 
+Whole sign-off
+--------------
+
+In the next session the top was streamed to GDS (``do-gds``, 15 s) and signed off whole with its figures recorded (``signoff run signoff/rbu_top.toml --record -j 14``, 38 minutes, most of it DRC):
+
+::
+
+    SIGNOFF OPEN rbu_top (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+    electrical   slew/func/SS: 41 pins over; worst bus_repeater_2717863/A 1.058 ns (at most 0.32)
+    figures      setup_slack_ns=0.002078 hold_slack_ns=0.007292 power_mw=435.36 wire_length_um=8.8434e+05 cell_area_um2=6378.3
+
+Every class but electrical passes, the slack and clock classes among them; DRC, LVS, routing, IR (VDD 1.78%, VSS 1.78%, an estimate on the abstract memory models), gatesim, rtl, equivalence, crossings, macros and levels pass as on run 26. ``runs/signoff.csv`` now holds this run's figures.
+
+The own checks on that sign-off's folder (``make -j 2 flat-timing bus-latency port-skew OWN_THREADS=3``, then ``make own-checks OWN_THREADS=4``) give the figures above again: flat timing PASS in every mode and corner, bus latency PASS, port skew FAIL (3,486 register checks outside 30 ps over SS and FF); SLVT 3.90% at the top and 6.41% in the partition, chains at most 250 (top 232), the summed drop 2.55% on VDD and 2.60% on VSS (at most 3%) pass. ``make own-checks-bad`` on the same data then saw every own check fail on its bad input (``every bad case caught``, 14 minutes).
+
 What this run leaves
 --------------------
 
-- The whole sign-off of this top (with ``--record``) and the own checks that read it are the next work; until then the recorded top in ``runs/signoff.csv`` is run 26's, and the flat-timing row leaves the pending list on this run's figures.
 - Electrical (the bus slew) and the own port-skew window stay open.

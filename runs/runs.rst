@@ -406,7 +406,7 @@ One row per run of the flow. "Datapath draft" marks the first runs, made with th
    * - 29 top fifth round with the clock kept
      - ``rbu_top``, run 26's fourth round after its cleanup
      - flow of fb85ad4; final stage of the chain that ends at 5_9_clean
-     - final stage and the sign-off's slack, clocks and electrical checks only (slack and clocks pass, electrical open as in run 26; ``SIGNOFF PARTIAL``, no whole sign-off); slacks from those checks (hold at FF)
+     - final stage, GDS and whole sign-off (``SIGNOFF OPEN``: 28 passed, electrical open as in run 26, 41 slew pins on bus hop nets); the recorded top; slacks from the sign-off (hold at FF)
      - +2.1
      - 0
      - +7.3
