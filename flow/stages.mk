@@ -242,8 +242,25 @@ $(eval $(call stage_rule,rbu_top,5_8_bus.odb,5_8_bus,flow/scripts/bus_corridor.t
 	build/rbu_top/5_7_clean.odb flow/scripts/bus_corridor.tcl $(TOP_SCRIPTS) $(TOP_CLOSURE) flow/scripts/rbu_top_eco.tcl \
 	flow/scripts/eco_procs.tcl scripts/corridor_guides.py scripts/merge_guides.py,\
 	BUS_INPUT=5_7_clean BUS_OUTPUT=5_8_bus))
+# The node-fetch bus hops are routed again together, each on its own row of
+# the M6 band over the north row, with every other wire kept
+# (flow/scripts/bus_band.tcl, scripts/band_guides.py), and the cleanup
+# follows (run 30).
+$(eval $(call stage_rule,rbu_top,5_10_bus.odb,5_10_bus,flow/scripts/bus_band.tcl,\
+	build/rbu_top/5_9_clean.odb flow/scripts/bus_band.tcl $(TOP_SCRIPTS) $(TOP_CLOSURE) flow/scripts/rbu_top_eco.tcl \
+	flow/scripts/eco_procs.tcl scripts/band_guides.py scripts/merge_guides.py,\
+	BUS_INPUT=5_9_clean BUS_OUTPUT=5_10_bus))
+$(eval $(call stage_rule,rbu_top,5_11_clean.odb,5_11_clean,flow/scripts/route_cleanup.tcl,\
+	build/rbu_top/5_10_bus.odb flow/scripts/route_cleanup.tcl $(TOP_SCRIPTS) $(TOP_CLOSURE) flow/scripts/rbu_top_eco.tcl \
+	flow/scripts/eco_procs.tcl flow/scripts/bus_guides.tcl scripts/merge_guides.py scripts/bus_route_share.py,\
+	CLEANUP_INPUT=5_10_bus CLEANUP_OUTPUT=5_11_clean))
+# The hops' drivers take a faster flavor of the same cells, every bit alike,
+# with the wires as they are (run 30).
+$(eval $(call stage_rule,rbu_top,5_12_drive.odb,5_12_drive,flow/scripts/bus_drivers.tcl,\
+	build/rbu_top/5_11_clean.odb flow/scripts/bus_drivers.tcl $(TOP_SCRIPTS) $(TOP_CLOSURE) flow/scripts/rbu_top_eco.tcl,\
+	DRIVERS_INPUT=5_11_clean DRIVERS_OUTPUT=5_12_drive))
 $(eval $(call stage_rule,rbu_top,6_final.odb,6_final,flow/scripts/final.tcl,\
-	build/rbu_top/5_9_clean.odb flow/scripts/final.tcl flow/scripts/cts_procs.tcl $(TOP_STEPS) $(TOP_CLOSURE) \
+	build/rbu_top/5_12_drive.odb flow/scripts/final.tcl flow/scripts/cts_procs.tcl $(TOP_STEPS) $(TOP_CLOSURE) \
 	flow/scripts/rbu_top_eco.tcl))
 
 # The top's GDS takes the partition's in place of its abstract.

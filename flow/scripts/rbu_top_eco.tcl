@@ -22,10 +22,14 @@ set eco_reuse_guides {5_5_eco}
 # what the final database keeps but for those nets. A fifth round of the
 # same kind, after the fourth round's cleanup, repairs hold at the partition
 # outputs for flat timing (PARTITION OUTPUTS AT FF) with the clock kept as
-# it is. The final stage reads the cleanup stage after it, which routes
-# again the nets named in the markers that the round's capped detailed
-# route leaves (flow/scripts/route_cleanup.tcl).
-set final_source 5_9_clean
+# it is. Each round's cleanup routes again the nets named in the markers
+# that the round's capped detailed route leaves
+# (flow/scripts/route_cleanup.tcl). After the fifth round's cleanup the
+# node-fetch bus hops are routed again together in their band
+# (flow/scripts/bus_band.tcl), their cleanup follows, the hops' drivers take
+# a faster flavor of the same cells (flow/scripts/bus_drivers.tcl), and the
+# final stage reads that stage.
+set final_source 5_12_drive
 # Run 24's second round reached 6 markers at its 30th iteration and kept
 # them to its 53rd; its 51st iteration took 24 minutes and its 53rd 98, each
 # on one thread, so a round ends at its 35th.
