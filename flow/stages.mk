@@ -259,8 +259,13 @@ $(eval $(call stage_rule,rbu_top,5_11_clean.odb,5_11_clean,flow/scripts/route_cl
 $(eval $(call stage_rule,rbu_top,5_12_drive.odb,5_12_drive,flow/scripts/bus_drivers.tcl,\
 	build/rbu_top/5_11_clean.odb flow/scripts/bus_drivers.tcl $(TOP_SCRIPTS) $(TOP_CLOSURE) flow/scripts/rbu_top_eco.tcl,\
 	DRIVERS_INPUT=5_11_clean DRIVERS_OUTPUT=5_12_drive))
+# The hold buffers of register inputs short of setup at SS take a faster
+# flavor, while hold at FF keeps its floor (run 30).
+$(eval $(call stage_rule,rbu_top,5_13_vt.odb,5_13_vt,flow/scripts/setup_vt.tcl,\
+	build/rbu_top/5_12_drive.odb flow/scripts/setup_vt.tcl $(TOP_STEPS) $(TOP_CLOSURE) flow/scripts/rbu_top_eco.tcl,\
+	VT_INPUT=5_12_drive VT_OUTPUT=5_13_vt))
 $(eval $(call stage_rule,rbu_top,6_final.odb,6_final,flow/scripts/final.tcl,\
-	build/rbu_top/5_12_drive.odb flow/scripts/final.tcl flow/scripts/cts_procs.tcl $(TOP_STEPS) $(TOP_CLOSURE) \
+	build/rbu_top/5_13_vt.odb flow/scripts/final.tcl flow/scripts/cts_procs.tcl $(TOP_STEPS) $(TOP_CLOSURE) \
 	flow/scripts/rbu_top_eco.tcl))
 
 # The top's GDS takes the partition's in place of its abstract.

@@ -406,10 +406,21 @@ One row per run of the flow. "Datapath draft" marks the first runs, made with th
    * - 29 top fifth round with the clock kept
      - ``rbu_top``, run 26's fourth round after its cleanup
      - flow of fb85ad4; final stage of the chain that ends at 5_9_clean
-     - final stage, GDS and whole sign-off (``SIGNOFF OPEN``: 28 passed, electrical open as in run 26, 41 slew pins on bus hop nets); the recorded top; slacks from the sign-off (hold at FF)
+     - final stage, GDS and whole sign-off (``SIGNOFF OPEN``: 28 passed, electrical open as in run 26, 41 slew pins on bus hop nets); recorded until run 30; slacks from the sign-off (hold at FF)
      - +2.1
      - 0
      - +7.3
+     - -
+     - 0
+     - 41,270
+     - -
+   * - 30 top bus hops planned in their band
+     - ``rbu_top``, run 29's fifth round after its cleanup
+     - flow of e870419 and the commit of this record; final stage of the chain that ends at 5_13_vt
+     - final stage, GDS and whole sign-off (``SIGNOFF PASS rbu_top``, 29 passed); the recorded top; slacks from the sign-off (hold at FF)
+     - +4.9
+     - 0
+     - +4.8
      - -
      - 0
      - 41,270

@@ -22,11 +22,11 @@ rbu_top,core_area_um2,198282
 rbu_top,die_area_um2,198660
 rbu_top,excepted_endpoints,860
 rbu_top,exceptions,11
-rbu_top,hold_slack_ns,0.007292
+rbu_top,hold_slack_ns,0.004831
 rbu_top,max_delays_ns,1
 rbu_top,period_ns,1
-rbu_top,power_mw,435.363
-rbu_top,setup_slack_ns,0.002078
+rbu_top,power_mw,435.907
+rbu_top,setup_slack_ns,0.004911
 rbu_top,synth_cells,20974
 rbu_top,timed_endpoints,36936
-rbu_top,wire_length_um,884337
+rbu_top,wire_length_um,873295
