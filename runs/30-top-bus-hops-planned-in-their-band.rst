@@ -100,3 +100,28 @@ The whole sign-off, after GDS (``do-gds``), with the ``rbu_top:electrical`` row 
     lvs  0 shorts, 0 of 43284 nets open
 
 This is the first top of the project to pass its whole sign-off; with run 21's partition (``SIGNOFF PASS rbu_part``) both levels now pass. ``runs/signoff.csv`` holds this run's figures. The layout picture ``doc/images/rbu_top_route.png`` is this run's final stage's, scaled to 1,800 pixels wide: the bus is the solid band of M6 over the north row.
+
+Own checks
+----------
+
+On the whole sign-off's folder and run 21's partition (``make -j 2 flat-timing bus-latency port-skew OWN_THREADS=3``, then ``make own-checks OWN_THREADS=4``):
+
+::
+
+    flat timing      func SS   setup +8.8 ps     hold +6.4 ps
+                     func FF   setup +180.7 ps   hold -0.2 ps (2 endpoints, TNS -0.2 ps)
+                     shift SS  setup +207.1 ps   hold +6.4 ps
+                     shift FF  setup +568.8 ps   hold -0.2 ps (the same 2)                FAIL
+    bus latency      PASS: 4 registers every bit; worst setup +21.1 ps at SS, worst hold +4.8 ps at FF
+    port skew        FAIL: 2,102 register checks at SS and 1,324 at FF outside 30 ps
+    SLVT share       PASS: top 2,377 of 41,270 cells, 5.76% (run 29: 3.90%); partition 6.41%
+    chains           PASS: top 32 chains, longest 232; partition 40, longest 250
+    summed drop      PASS: VDD 2.552%, VSS 2.601% (at most 3%)
+
+The two flat hold misses at FF are top scan inputs that go straight into a partition's scan input: ``scan_in[152]`` into ``u_part3/u_cmd_queue.g_entry[3].entry[18]`` (-0.2 ps) and ``scan_in[96]`` into ``u_part2/u_ray_state.g_slot[6].state[3]`` (-0.1 ps). In run 29 the same two were the worst at FF and met by 0.4 and 1.3 ps; the top's sign-off, on the partition's fast view, reads them as met. The ``flat_timing`` row is back in the pending list.
+
+What this run leaves
+--------------------
+
+- Flat hold at FF on the two scan inputs (-0.2 ps), and the own port-skew window, stay open.
+- The setup stage's target counts on its session reading the L1 response inputs 3.2 ps better than the sign-off does; the difference is not explained.
