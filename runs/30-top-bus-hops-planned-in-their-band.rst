@@ -118,7 +118,7 @@ On the whole sign-off's folder and run 21's partition (``make -j 2 flat-timing b
     chains           PASS: top 32 chains, longest 232; partition 40, longest 250
     summed drop      PASS: VDD 2.552%, VSS 2.601% (at most 3%)
 
-The two flat hold misses at FF are top scan inputs that go straight into a partition's scan input: ``scan_in[152]`` into ``u_part3/u_cmd_queue.g_entry[3].entry[18]`` (-0.2 ps) and ``scan_in[96]`` into ``u_part2/u_ray_state.g_slot[6].state[3]`` (-0.1 ps). In run 29 the same two were the worst at FF and met by 0.4 and 1.3 ps; the top's sign-off, on the partition's fast view, reads them as met. The ``flat_timing`` row is back in the pending list.
+The two flat hold misses at FF are top scan inputs that go straight into a partition's scan input: ``scan_in[152]`` into ``u_part3/u_cmd_queue.g_entry[3].entry[18]`` (-0.2 ps) and ``scan_in[96]`` into ``u_part2/u_ray_state.g_slot[6].state[3]`` (-0.1 ps). In run 29 the same two were the worst at FF and met by 0.4 and 1.3 ps; the top's sign-off, on the partition's fast view, reads them as met. The ``flat_timing`` row is back in the pending list. ``make own-checks-bad`` on the same data then saw every own check fail on its bad input (``every bad case caught``).
 
 What this run leaves
 --------------------
