@@ -264,8 +264,13 @@ $(eval $(call stage_rule,rbu_top,5_12_drive.odb,5_12_drive,flow/scripts/bus_driv
 $(eval $(call stage_rule,rbu_top,5_13_vt.odb,5_13_vt,flow/scripts/setup_vt.tcl,\
 	build/rbu_top/5_12_drive.odb flow/scripts/setup_vt.tcl $(TOP_STEPS) $(TOP_CLOSURE) flow/scripts/rbu_top_eco.tcl,\
 	VT_INPUT=5_12_drive VT_OUTPUT=5_13_vt))
+# Two top scan inputs into the partitions take a buffer ahead of the
+# partition pin, for the hold that flat timing reads at FF (run 31).
+$(eval $(call stage_rule,rbu_top,5_14_hold.odb,5_14_hold,flow/scripts/scan_hold.tcl,\
+	build/rbu_top/5_13_vt.odb flow/scripts/scan_hold.tcl $(TOP_SCRIPTS) $(TOP_CLOSURE) flow/scripts/rbu_top_eco.tcl \
+	flow/scripts/eco_procs.tcl,HOLD_INPUT=5_13_vt HOLD_OUTPUT=5_14_hold))
 $(eval $(call stage_rule,rbu_top,6_final.odb,6_final,flow/scripts/final.tcl,\
-	build/rbu_top/5_13_vt.odb flow/scripts/final.tcl flow/scripts/cts_procs.tcl $(TOP_STEPS) $(TOP_CLOSURE) \
+	build/rbu_top/5_14_hold.odb flow/scripts/final.tcl flow/scripts/cts_procs.tcl $(TOP_STEPS) $(TOP_CLOSURE) \
 	flow/scripts/rbu_top_eco.tcl))
 
 # The top's GDS takes the partition's in place of its abstract.

@@ -29,8 +29,10 @@ set eco_reuse_guides {5_5_eco}
 # (flow/scripts/bus_band.tcl), their cleanup follows, the hops' drivers take
 # a faster flavor of the same cells (flow/scripts/bus_drivers.tcl), the hold
 # buffers of register inputs short of setup take a faster flavor too
-# (flow/scripts/setup_vt.tcl), and the final stage reads that stage.
-set final_source 5_13_vt
+# (flow/scripts/setup_vt.tcl), two scan inputs into the partitions take a
+# buffer for flat hold (flow/scripts/scan_hold.tcl), and the final stage
+# reads that stage.
+set final_source 5_14_hold
 # Run 24's second round reached 6 markers at its 30th iteration and kept
 # them to its 53rd; its 51st iteration took 24 minutes and its 53rd 98, each
 # on one thread, so a round ends at its 35th.
