@@ -395,7 +395,7 @@ Open items and estimates
 
 - The partition of run 21 (run 17's detailed route after four ECO rounds) is signed off: its whole sign-off run gives ``SIGNOFF PASS`` with 28 checks, setup +8.8 ps at SS and hold +1.7 ps at FF.
 - The top of run 30 is signed off: its whole sign-off run gives ``SIGNOFF PASS`` with 29 checks, with run 21's partition GDS; setup +4.9 ps at SS, hold +6.4, +7.8 and +4.8 ps at SS, TT and FF, port registers within 45.7 ps of the mean (50 allowed), clock pins at most 54.9 ps at TT (60), no pin over the Liberty slew (worst 308.3 ps against 320, at a node-fetch bus stage), drop 1.78%, and ``levels`` passes. Run 30 is the chain of ECO rounds of runs 22 to 29 followed by the node-fetch bus hops routed again together in their M6 band, the hops' drivers in their SLVT flavor and one hold buffer on each of 72 register inputs short of setup in its LVT flavor.
-- Flat timing of run 30 meets setup in every mode and corner (+8.8 ps at SS) and hold at SS (+6.4 ps), and misses hold at FF by 0.2 ps on two top scan inputs that go straight into a partition's scan input (``scan_in[152]`` into ``u_part3``, ``scan_in[96]`` into ``u_part2``), which the top's sign-off on the partition's fast view reads as met. The partition's fast view gives each output the late path's clock-to-output, so the top's own sign-off reads hold at the partition ports better than flat timing; flat timing judges those paths. The bus check passes, with every bit through exactly four registers (setup +21.1 ps at SS, hold +4.8 ps at FF). The port-skew check on both sides of the partition ports finds the partition's port registers up to 57.5 ps and the top's up to 72.6 ps after the mean at SS against its 30 ps window.
+- Flat timing of run 30 meets setup in every mode and corner (+8.8 ps at SS) and hold at SS (+6.4 ps), and misses hold at FF by 0.2 ps on two top scan inputs that go straight into a partition's scan input (``scan_in[152]`` into ``u_part3``, ``scan_in[96]`` into ``u_part2``), which the top's sign-off on the partition's fast view reads as met; run 31 puts a buffer ahead of each of those two partition pins, and flat timing then passes in every mode and corner (hold +1.6 ps at FF), with the sign-off's timing, clock and electrical checks passing but no whole sign-off yet. The partition's fast view gives each output the late path's clock-to-output, so the top's own sign-off reads hold at the partition ports better than flat timing; flat timing judges those paths. The bus check passes, with every bit through exactly four registers (setup +21.1 ps at SS, hold +4.8 ps at FF). The port-skew check on both sides of the partition ports finds the partition's port registers up to 57.5 ps and the top's up to 72.6 ps after the mean at SS against its 30 ps window.
 - The top's sign-off power (435.9 mW at TT, run 30) counts each partition at the 52.8 mW of the partition's own sign-off run; the top's drop figure carries that current at the partition straps' middles.
 - Every power and drop figure above is an estimate on the abstract SRAM models.
 - The top's extra M8 straps at the partition straps' middles also count in the partition's own drop, so the sum of the two levels counts that stretch twice.

@@ -6,9 +6,9 @@ Mandalgovi-RBU (`rbu_top`) is the deferred-intersection ray bundle unit of one s
 
 The routed partition, with the memory columns at the west and east edges and the ray lists and the bundle table at the centre, is in `doc/images/rbu_part_route.png`, and the placed views of both levels are in `doc/images/`.
 
-Both levels pass their sign-off: `SIGNOFF PASS rbu_part` (run 21) and `SIGNOFF PASS rbu_top` (run 30). The design is not released: two of the own checks still fail, flat timing by 0.2 ps of hold at FF on two top scan inputs into the partitions and the port-skew check on both sides of the partition ports by its 30 ps window, and the release run, one `make signoff` from a clean clone, has not been made (see Release 1.0).
+Both levels pass their sign-off: `SIGNOFF PASS rbu_part` (run 21) and `SIGNOFF PASS rbu_top` (run 30). The design is not released: the own port-skew check on both sides of the partition ports still fails its 30 ps window; flat timing, which run 30 missed by 0.2 ps of hold at FF on two top scan inputs into the partitions, passes on run 31, whose whole sign-off is not yet made; and the release run, one `make signoff` from a clean clone, has not been made (see Release 1.0).
 
-The partition of run 21 (run 17's detailed route after four ECO rounds, flow of commit 5eadb4c) passes its whole `signoff run` with 28 checks: setup +8.8 ps at SS, hold +1.7 ps at FF, port registers within 46.1 ps of the mean, clock pins at most 42.3 ps at TT, static drop 0.82% (an estimate on the abstract SRAM models), DRC, LVS, rtl, gatesim and mutants. The top of run 30 passes its whole `signoff run` with 29 checks, with run 21's partition in its GDS: setup +4.9 ps at SS, hold +6.4, +7.8 and +4.8 ps at SS, TT and FF, port registers within 45.7 ps of the mean (50 allowed), clock pins at most 54.9 ps at TT (60), no pin over the Liberty slew (worst 308.3 ps against 320, at a node-fetch bus stage), static drop 1.78% (an estimate), DRC, LVS, routing, gatesim, rtl, equivalence, crossings, macros and `levels`. Run 30 is run 29's top (run 22's floorplan to its first ECO round, run 25's second round, run 26's third and fourth rounds and run 29's fifth, each with its cleanup) with three stages after it: the node-fetch bus hops routed again together, each on its own row of the M6 band over the north row, the hops' drivers in their SLVT flavor, and the hold buffers of 72 register inputs short of setup in their LVT flavor (flow of commits e870419 and 84903f4). Run 21's partition and run 30's top are recorded in `runs/signoff.csv`, and `signoff/pending` says for each open item which run its figure comes from.
+The partition of run 21 (run 17's detailed route after four ECO rounds, flow of commit 5eadb4c) passes its whole `signoff run` with 28 checks: setup +8.8 ps at SS, hold +1.7 ps at FF, port registers within 46.1 ps of the mean, clock pins at most 42.3 ps at TT, static drop 0.82% (an estimate on the abstract SRAM models), DRC, LVS, rtl, gatesim and mutants. The top of run 30 passes its whole `signoff run` with 29 checks, with run 21's partition in its GDS: setup +4.9 ps at SS, hold +6.4, +7.8 and +4.8 ps at SS, TT and FF, port registers within 45.7 ps of the mean (50 allowed), clock pins at most 54.9 ps at TT (60), no pin over the Liberty slew (worst 308.3 ps against 320, at a node-fetch bus stage), static drop 1.78% (an estimate), DRC, LVS, routing, gatesim, rtl, equivalence, crossings, macros and `levels`. Run 30 is run 29's top (run 22's floorplan to its first ECO round, run 25's second round, run 26's third and fourth rounds and run 29's fifth, each with its cleanup) with three stages after it: the node-fetch bus hops routed again together, each on its own row of the M6 band over the north row, the hops' drivers in their SLVT flavor, and the hold buffers of 72 register inputs short of setup in their LVT flavor (flow of commits e870419 and 84903f4). A last stage now ends the chain (run 31, flow of commit f77f1e7): one buffer ahead of the partition pin on each of the two scan inputs that run 30's flat timing read short of hold. The sign-off's slack, clocks and electrical checks pass on it with run 30's figures, and flat timing passes in every mode and corner (hold +1.6 ps at FF); its whole sign-off was stopped by the kernel's out-of-memory killer and is not yet made. Run 21's partition and run 30's top are recorded in `runs/signoff.csv`, and `signoff/pending` says for each open item which run its figure comes from.
 
 ## Targets and results
 
@@ -19,7 +19,7 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 | main clock, partition | 1.0 GHz at SS, hold at FF | setup +8.8 ps at SS, hold +1.7 ps at FF, met in every mode and corner (sign-off, `SIGNOFF PASS`) | 21, sign-off |
 | main clock, top | 1.0 GHz at SS, hold at FF | sign-off of run 30: setup +4.9 ps at SS (`l1_rsp_data[23]` into `u_fill_serializer`), hold +6.4 ps at SS, +7.8 ps at TT and +4.8 ps at FF (node-fetch stage to stage), met in every mode and corner; removal passes. Run 29 had +2.1 ps and +7.3 ps at FF, run 25 setup -86.6 ps and hold -19.1 ps at FF | 30, sign-off |
 | top clock tree | port registers within 50 ps of the mean, clock pins at most 60 ps at TT | sign-off of run 30: port registers within 45.7 ps of the mean at SS (39.0 at TT, 37.4 at FF), clock pins at most 54.9 ps at TT. Run 26 had 42.9 ps, run 25 one port register at 55.0 ps | 30, sign-off |
-| flat timing | setup and hold in every mode | run 30, on its whole sign-off's netlist and extraction: func setup +8.8 ps at SS and +180.7 ps at FF, hold +6.4 ps at SS; shift setup +207.1 and +568.8 ps, hold +6.4 ps at SS; hold at FF missed by 0.2 ps in both modes on 2 top scan inputs that go straight into a partition's scan input (`scan_in[152]` into `u_part3`, `scan_in[96]` into `u_part2`), on the pending list. Run 29 met hold at FF by 0.4 ps; run 26 missed it by 4.8 ps on 24 partition outputs | 30, own check |
+| flat timing | setup and hold in every mode | run 31, on the netlist and extraction of its sign-off timing checks: func setup +8.8 ps at SS and +180.7 ps at FF, hold +6.4 ps at SS and +1.6 ps at FF; shift setup +207.1 and +568.8 ps, hold +6.4 and +1.6 ps; all met. Run 30 (signed off) missed hold at FF by 0.2 ps on 2 top scan inputs straight into a partition's scan input, which run 31's stage buffers; run 26 missed it by 4.8 ps on 24 partition outputs | 31, own check |
 | node-fetch latency | 4 cycles, every bit | 4 cycles in RTL simulation (bench `nfbus`); in flat timing every bit passes exactly four registers in stage order, with setup met by 21.1 ps at SS and hold by 4.8 ps at FF on every segment (the bus check passes) | 30, own check |
 | lane count | 3 to 6, nearest 28,000 cells a partition | 3 (52,708 cells at four lanes, 47,715 at three) | 01 |
 | partition cells | about 28,000, ceiling 56,000 | 52,029 placed with taps (49,455 synthesized, 45,689 logic cells with buffers and ties aside) | 21 |
@@ -61,7 +61,7 @@ which runs the model's self-test, the generated-case check, the four-state reset
 
     make signoff
 
-rebuilds both levels from the committed files to GDS (the partition with four ECO rounds on its routed database; the top with five, of which the first three route every net again, the second and third with the bus hops on the 3D global router's guides and the third with every net it leaves unchanged on the second round's guides, and the fourth and fifth keep the wires of every net they leave unchanged and route only the others, the fifth with the partitions' early delays derated for hold and the clock left as it is; each ends its detailed route at the 35th iteration, and a cleanup stage routes again the nets of any markers left; then the node-fetch bus hops are routed again together in their M6 band, with every other wire kept, and cleaned up, the hops' drivers take their SLVT flavor, and the hold buffers of register inputs short of setup their LVT flavor), simulates scan shift through the partition's final netlist, runs `signoff run` at both levels, runs the own checks (`make own-checks`: flat timing, node-fetch bus latency, port skew, SLVT share, utilization, chain lengths and the summed static drop), shows each of them failing on its bad input (`make own-checks-bad`), and writes the hand-off set (`make handoff`, below) with its manifest, which `make handoff-verify` checks again. It takes hours. Other targets: `synth-part`, `place-part`, `route-part`, `gds-part`, `part-views`, `synth-top`, `place-top`, `route-top`, `gds-top`, `partition-sources`, `partition-interface` (writes the partition's pin placement and budget lines from the top's `flow/rbu_top/partition_interface.tcl`), `scan-shift-top` (15 minutes) and its broken variant. `PARTITION_VIEWS=folder` lets a trial top read another partition build.
+rebuilds both levels from the committed files to GDS (the partition with four ECO rounds on its routed database; the top with five, of which the first three route every net again, the second and third with the bus hops on the 3D global router's guides and the third with every net it leaves unchanged on the second round's guides, and the fourth and fifth keep the wires of every net they leave unchanged and route only the others, the fifth with the partitions' early delays derated for hold and the clock left as it is; each ends its detailed route at the 35th iteration, and a cleanup stage routes again the nets of any markers left; then the node-fetch bus hops are routed again together in their M6 band, with every other wire kept, and cleaned up, the hops' drivers take their SLVT flavor, the hold buffers of register inputs short of setup their LVT flavor, and two scan inputs into the partitions take a buffer for flat hold), simulates scan shift through the partition's final netlist, runs `signoff run` at both levels, runs the own checks (`make own-checks`: flat timing, node-fetch bus latency, port skew, SLVT share, utilization, chain lengths and the summed static drop), shows each of them failing on its bad input (`make own-checks-bad`), and writes the hand-off set (`make handoff`, below) with its manifest, which `make handoff-verify` checks again. It takes hours. Other targets: `synth-part`, `place-part`, `route-part`, `gds-part`, `part-views`, `synth-top`, `place-top`, `route-top`, `gds-top`, `partition-sources`, `partition-interface` (writes the partition's pin placement and budget lines from the top's `flow/rbu_top/partition_interface.tcl`), `scan-shift-top` (15 minutes) and its broken variant. `PARTITION_VIEWS=folder` lets a trial top read another partition build.
 
 `make handoff` writes `build/handoff/` with:
 
@@ -91,7 +91,7 @@ Every sign-off miss stands in `signoff/pending` with its figure and the run that
 
 - The partition's one hold endpoint of run 19 (-6.6 ps at FF at the scan input of `u_isect.captured[5][17]`, behind the clock buffer that the third ECO round put at the far group of its leaf, whose net had no wire when that round repaired hold) is repaired by a fourth round on the third round's extraction (run 21: one hold buffer, +1.7 ps). That margin is under the 4 to 6 ps by which hold inside a block can read worse in flat timing.
 - The partition's third and fourth ECO rounds, final stage, GDS and views ran by hand, stage by stage with each stage's script and environment from `flow/stages.mk`, on the second round's database, after rounds one and two had come from `make`; a `make` runs all four again.
-- The top of run 26 was built stage by stage outside `make`: run 22's top (floorplan to its first ECO round, on run 21's partition views), run 25's second round and cleanup, then the third and fourth rounds, the cleanup stage and the final stage, each with its own script and the environment of `flow/stages.mk`, in a build folder of its own that then took the place of `build/rbu_top`. Run 29's fifth round ran the same way on run 26's cleanup stage, and run 30's four stages after it (bus band, its cleanup, bus drivers, setup by flavor) and its final stage on run 29's; `5_13_vt` was first run by hand to try it, and the final stage read that database. `make` runs the same stages; the records of runs 22, 25, 26, 29 and 30 name the threads of each.
+- The top of run 26 was built stage by stage outside `make`: run 22's top (floorplan to its first ECO round, on run 21's partition views), run 25's second round and cleanup, then the third and fourth rounds, the cleanup stage and the final stage, each with its own script and the environment of `flow/stages.mk`, in a build folder of its own that then took the place of `build/rbu_top`. Run 29's fifth round ran the same way on run 26's cleanup stage, and run 30's four stages after it (bus band, its cleanup, bus drivers, setup by flavor) and its final stage on run 29's; `5_13_vt` was first run by hand to try it, and the final stage read that database. Run 31's `5_14_hold` and final stage ran the same way on a copy of run 30's folder. `make` runs the same stages; the records of runs 22, 25, 26, 29 and 30 name the threads of each.
 - Top setup and hold: met in the sign-offs of runs 26, 29 and 30. Every earlier round took out every signal wire and routed the die again from a new global route, so the wires after a round had little to do with those its repair had read (run 25: repair to +5.1 ps setup and +8.0 ps hold, sign-off -86.6 and -19.1 ps). The third round routes its unchanged nets on the second round's guides (`scripts/reuse_guides.py`, 42,104 of 42,891 nets), which leaves setup +2.6 ps and hold -0.9 ps on its own extraction, and the fourth round (`ECO_KEEP_WIRES=1`) keeps the wires of the 42,728 nets it leaves unchanged and routes 209 again (`runs/26-top-third-round-on-reused-guides-and-keep-wires-round.rst`).
 - Reading a routed database back into a new session, the detailed router flags 531 M1 and M2 spacing markers on unchanged wires (run 25's top), and none once the tree stage's non-default rule (double spacing on 160 upper clock nets) is taken off the nets. So the routed clock wires do not hold that rule everywhere; the sign-off's DRC passes them. Stages that keep routed wires take the rules off first (`clear_nondefault_rules`), and the nets that they route again take the default spacing.
 - Top bus slew: closed in run 30 (no pin over the Liberty slew; worst 308.3 ps at SS against 320). In run 29 about 70 of the 1,024 two-pin hop nets left the M6 band over the north row, climbing a channel on M3 and running along the die's north edge on M4 or through the spine (41 pins over, up to 1,058 ps); the band had room for every hop and nothing else in it, but the global router gave the nets other ways even with the band empty. The bus stage now takes out every two-pin hop wire, keeps all others, and gives each hop's nets, in the order of their pins' height, one row each of the band's 39 gcell rows in a single gcell-wide path (M4 through the driver's gap, M6 over the partition), then the hops' drivers take their SLVT flavor, every bit alike (`runs/30-top-bus-hops-planned-in-their-band.rst`). Known weaknesses: the detailed router computes access points only for the pins of the nets that it routes, and its third start stopped in the fourth iteration on the scan-enable pin of a bus stage flop (DRT-1231), so the stage ends its route after the third iteration and leaves the rest to the cleanup; with the planned route the hop slew is mostly its 170 um of M6, and the worst load keeps 11.7 ps to the limit. The bus keeps the same stages and repeaters for every bit, so no stage buffers it.
@@ -101,7 +101,7 @@ Every sign-off miss stands in `signoff/pending` with its figure and the run that
 - Top drop: met at 1.78% in runs 22, 25, 26, 29 and 30 (run 21: VDD 2.86%, VSS 3.05%). Channel 3 had a single pair of the top's M5 straps under the bus band, fed from stacks 27 um apart, and read 21.3 mV; the channels and edge columns now take a second set of pairs. The worst nodes are the partitions' current nodes (12.5 mV). The figures are estimates on the abstract SRAM models.
 - Top clocks: met in the sign-offs of runs 26, 29 and 30. The fourth round gives an early port register with no nearer leaf of its root one clock buffer ahead of its clock pin (`u_nf_channel1.out_valid`, 55.0 ps before the mean in run 25).
 - The first whole top sign-off of run 22 was stopped by the kernel's out-of-memory killer while four flat-timing sessions ran beside it; the recorded run ran alone.
-- Own checks on run 30 (`runs/30-top-bus-hops-planned-in-their-band.rst`): flat timing meets setup in every mode and corner (+8.8 ps at SS) and hold at SS (+6.4 ps), and misses hold at FF by 0.2 ps on two top scan inputs that go straight into a partition's scan input (`scan_in[152]` into `u_part3`, -0.2 ps, and `scan_in[96]` into `u_part2`, -0.1 ps), which the top's sign-off on the partition's fast view reads as met; run 29 met them by 0.4 and 1.3 ps, before the bus's planned route moved the clock's coupling. The bus check passes (four registers a bit, setup +21.1 ps at SS, hold +4.8 ps at FF); the port-skew check on both sides of the partition ports finds 2,102 register checks at SS and 1,324 at FF outside its 30 ps window, the partition's own port registers up to 57.5 ps after the mean and the top's up to 72.6 ps at SS, so the partition's tree has to change as well as the top's; SLVT share (5.76% at the top), chain lengths and the summed drop (2.55% and 2.60% against 3%) pass.
+- Own checks on run 30 (`runs/30-top-bus-hops-planned-in-their-band.rst`): flat timing meets setup in every mode and corner (+8.8 ps at SS) and hold at SS (+6.4 ps), and misses hold at FF by 0.2 ps on two top scan inputs that go straight into a partition's scan input (`scan_in[152]` into `u_part3`, -0.2 ps, and `scan_in[96]` into `u_part2`, -0.1 ps), which the top's sign-off on the partition's fast view reads as met; run 29 met them by 0.4 and 1.3 ps, before the bus's planned route moved the clock's coupling. The bus check passes (four registers a bit, setup +21.1 ps at SS, hold +4.8 ps at FF); the port-skew check on both sides of the partition ports finds 2,102 register checks at SS and 1,324 at FF outside its 30 ps window, the partition's own port registers up to 57.5 ps after the mean and the top's up to 72.6 ps at SS, so the partition's tree has to change as well as the top's; SLVT share (5.76% at the top), chain lengths and the summed drop (2.55% and 2.60% against 3%) pass. On run 31, with a buffer ahead of each of those two partition pins (`flow/scripts/scan_hold.tcl`), flat timing passes in every mode and corner (hold +1.6 ps at FF, now `scan_in[252]` into `u_part6`) and the bus check passes as before (`runs/31-top-scan-input-hold-buffers.rst`); the other own checks read a whole sign-off and were not run on it.
 - Flat hold at the partition outputs: a fifth round that keeps the unchanged wires and times the partition cells with an early derate of 0.87 (the partition's own early clock-to-output with the 5% derate over its fast view's, 167.4 / 192 ps) repairs hold for what flat timing reads. Its first start (run 28) missed hold in the sign-off by 4.0 ps at FF on four scan inputs of `u_spine_node0`'s queue registers, behind a far-sink clock buffer that the round itself put in; the clock edits are now made in the first four rounds only. The second start (run 29) meets flat timing everywhere (hold +0.4 ps at FF); its whole sign-off left only electrical open (`runs/29-top-fifth-round-with-the-clock-kept.rst`), which run 30 closed.
 - Of the two findings from the crossing entries (run 13), the APB-domain scan chain's ports are now timed against `apb_clk` in both modes: the SDC finds them from the clock of the flops that they reach (against `clk` the chain's input read -71.4 ps at SS in run 20). `main_up` in the APB domain is a reset-domain crossing that the check does not judge, and stays open.
 - The top grid's extra M8 straps at the partition straps' middles follow the sign-off's model, which puts each partition's current at those middles; the same stretch of strap also counts in the partition's own drop, so the sum of the two counts it twice.
@@ -112,4 +112,4 @@ Every sign-off miss stands in `signoff/pending` with its figure and the run that
 
 ## Release 1.0
 
-Release 1.0 has not been made. It needs one `make signoff` from a clean clone of the release commit with an empty build folder, which takes more than one session on this machine by the stage times of runs 17 to 30. Both levels now pass their sign-off (runs 21 and 30); the items that the release would leave open today stand in `signoff/pending`, each with its figure and run: flat hold at FF on two top scan inputs into the partitions (-0.2 ps, run 30) and the own port-skew window on both sides of the partition ports (2,102 register checks at SS and 1,324 at FF outside 30 ps, run 30).
+Release 1.0 has not been made. It needs one `make signoff` from a clean clone of the release commit with an empty build folder, which takes more than one session on this machine by the stage times of runs 17 to 30. Both levels now pass their sign-off (runs 21 and 30); the items that the release would leave open today stand in `signoff/pending`, each with its figure and run: the own port-skew window on both sides of the partition ports (2,102 register checks at SS and 1,324 at FF outside 30 ps, run 30). The chain's last stage (run 31) has no whole sign-off yet.
