@@ -18,7 +18,14 @@ Sign-off checks
 
 The sign-off's timing, clock and electrical checks (``signoff run signoff/rbu_top.toml --only slack,clocks,electrical --out build/signoff_r31_timing -j 14``, 9 minutes, which is no sign-off): ``SIGNOFF PARTIAL rbu_top (not signed off): 3 passed``, with the figures of run 30: setup +4.9 ps at SS, hold +6.4 / +7.8 / +4.8 ps at SS / TT / FF, port registers within 45.7 ps, clock pins at most 54.9 ps at TT, no pin over the Liberty slew (worst 308.3 ps).
 
-The whole sign-off (``--record -j 12``) was started beside the four flat-timing sessions and a clean-clone test run, and the kernel's out-of-memory killer stopped it (the sign-off's own process at 11 GB); there was no time left in the session to run it again alone. The recorded top stays run 30's.
+The whole sign-off (``--record -j 12``) was started beside the four flat-timing sessions and a clean-clone test run, and the kernel's out-of-memory killer stopped it (the sign-off's own process at 11 GB); it was run again alone (``signoff run signoff/rbu_top.toml --record -j 12``, 33 minutes):
+
+::
+
+    SIGNOFF PASS rbu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: setup_slack_ns=0.004911 hold_slack_ns=0.004831 power_mw=435.91 wire_length_um=8.733e+05 cell_area_um2=6378.4
+
+``runs/signoff.csv`` now holds this run's figures.
 
 Own checks
 ----------
@@ -38,5 +45,5 @@ The two scan inputs are no longer among the 20 worst hold paths at FF; the worst
 What this run leaves
 --------------------
 
-- Its whole sign-off, run alone, and the own checks that read it.
+- The own checks that read the whole sign-off's folder (port skew, SLVT, chains, summed drop, ``make own-checks-bad``) on this top.
 - The own port-skew window stays open.

@@ -417,7 +417,7 @@ One row per run of the flow. "Datapath draft" marks the first runs, made with th
    * - 30 top bus hops planned in their band
      - ``rbu_top``, run 29's fifth round after its cleanup
      - flow of e870419 and the commit of this record; final stage of the chain that ends at 5_13_vt
-     - final stage, GDS and whole sign-off (``SIGNOFF PASS rbu_top``, 29 passed); the recorded top; flat hold at FF -0.2 ps on two scan inputs; slacks from the sign-off (hold at FF)
+     - final stage, GDS and whole sign-off (``SIGNOFF PASS rbu_top``, 29 passed); the recorded top; flat hold at FF -0.2 ps on two scan inputs; recorded until run 31; slacks from the sign-off (hold at FF)
      - +4.9
      - 0
      - +4.8
@@ -428,7 +428,7 @@ One row per run of the flow. "Datapath draft" marks the first runs, made with th
    * - 31 top scan input hold buffers
      - ``rbu_top``, run 30's 5_13_vt
      - flow of f77f1e7; final stage of the chain that ends at 5_14_hold
-     - final stage, GDS and the sign-off's slack, clocks and electrical checks only (all pass; ``SIGNOFF PARTIAL``, the whole sign-off was stopped by the out-of-memory killer); flat timing passes (hold +1.6 ps at FF); slacks from those checks (hold at FF)
+     - final stage, GDS and whole sign-off (``SIGNOFF PASS rbu_top``, run again alone after the out-of-memory killer stopped the first); the recorded top; flat timing passes (hold +1.6 ps at FF); slacks from the sign-off (hold at FF)
      - +4.9
      - 0
      - +4.8

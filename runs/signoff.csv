@@ -17,7 +17,7 @@ rbu_part,wire_length_um,382295
 rbu_top,bench_cycles,57864
 rbu_top,bench_test_rate_pct,92.56
 rbu_top,bench_test_rate_whole_pct,88.34
-rbu_top,cell_area_um2,6378.27
+rbu_top,cell_area_um2,6378.41
 rbu_top,core_area_um2,198282
 rbu_top,die_area_um2,198660
 rbu_top,excepted_endpoints,860
@@ -29,4 +29,4 @@ rbu_top,power_mw,435.907
 rbu_top,setup_slack_ns,0.004911
 rbu_top,synth_cells,20974
 rbu_top,timed_endpoints,36936
-rbu_top,wire_length_um,873295
+rbu_top,wire_length_um,873298

@@ -6,9 +6,9 @@ Mandalgovi-RBU (`rbu_top`) is the deferred-intersection ray bundle unit of one s
 
 The routed partition, with the memory columns at the west and east edges and the ray lists and the bundle table at the centre, is in `doc/images/rbu_part_route.png`, and the placed views of both levels are in `doc/images/`.
 
-Both levels pass their sign-off: `SIGNOFF PASS rbu_part` (run 21) and `SIGNOFF PASS rbu_top` (run 30). The design is not released: the own port-skew check on both sides of the partition ports still fails its 30 ps window; flat timing, which run 30 missed by 0.2 ps of hold at FF on two top scan inputs into the partitions, passes on run 31, whose whole sign-off is not yet made; and the release run, one `make signoff` from a clean clone, has not been made (see Release 1.0).
+Both levels pass their sign-off: `SIGNOFF PASS rbu_part` (run 21) and `SIGNOFF PASS rbu_top` (runs 30 and 31). The design is not released: the own port-skew check on both sides of the partition ports still fails its 30 ps window; flat timing, which run 30 missed by 0.2 ps of hold at FF on two top scan inputs into the partitions, passes on run 31, which also gives `SIGNOFF PASS rbu_top`; and the release run, one `make signoff` from a clean clone, has not been made (see Release 1.0).
 
-The partition of run 21 (run 17's detailed route after four ECO rounds, flow of commit 5eadb4c) passes its whole `signoff run` with 28 checks: setup +8.8 ps at SS, hold +1.7 ps at FF, port registers within 46.1 ps of the mean, clock pins at most 42.3 ps at TT, static drop 0.82% (an estimate on the abstract SRAM models), DRC, LVS, rtl, gatesim and mutants. The top of run 30 passes its whole `signoff run` with 29 checks, with run 21's partition in its GDS: setup +4.9 ps at SS, hold +6.4, +7.8 and +4.8 ps at SS, TT and FF, port registers within 45.7 ps of the mean (50 allowed), clock pins at most 54.9 ps at TT (60), no pin over the Liberty slew (worst 308.3 ps against 320, at a node-fetch bus stage), static drop 1.78% (an estimate), DRC, LVS, routing, gatesim, rtl, equivalence, crossings, macros and `levels`. Run 30 is run 29's top (run 22's floorplan to its first ECO round, run 25's second round, run 26's third and fourth rounds and run 29's fifth, each with its cleanup) with three stages after it: the node-fetch bus hops routed again together, each on its own row of the M6 band over the north row, the hops' drivers in their SLVT flavor, and the hold buffers of 72 register inputs short of setup in their LVT flavor (flow of commits e870419 and 84903f4). A last stage now ends the chain (run 31, flow of commit f77f1e7): one buffer ahead of the partition pin on each of the two scan inputs that run 30's flat timing read short of hold. The sign-off's slack, clocks and electrical checks pass on it with run 30's figures, and flat timing passes in every mode and corner (hold +1.6 ps at FF); its whole sign-off was stopped by the kernel's out-of-memory killer and is not yet made. Run 21's partition and run 30's top are recorded in `runs/signoff.csv`, and `signoff/pending` says for each open item which run its figure comes from.
+The partition of run 21 (run 17's detailed route after four ECO rounds, flow of commit 5eadb4c) passes its whole `signoff run` with 28 checks: setup +8.8 ps at SS, hold +1.7 ps at FF, port registers within 46.1 ps of the mean, clock pins at most 42.3 ps at TT, static drop 0.82% (an estimate on the abstract SRAM models), DRC, LVS, rtl, gatesim and mutants. The top of run 30 passes its whole `signoff run` with 29 checks, with run 21's partition in its GDS: setup +4.9 ps at SS, hold +6.4, +7.8 and +4.8 ps at SS, TT and FF, port registers within 45.7 ps of the mean (50 allowed), clock pins at most 54.9 ps at TT (60), no pin over the Liberty slew (worst 308.3 ps against 320, at a node-fetch bus stage), static drop 1.78% (an estimate), DRC, LVS, routing, gatesim, rtl, equivalence, crossings, macros and `levels`. Run 30 is run 29's top (run 22's floorplan to its first ECO round, run 25's second round, run 26's third and fourth rounds and run 29's fifth, each with its cleanup) with three stages after it: the node-fetch bus hops routed again together, each on its own row of the M6 band over the north row, the hops' drivers in their SLVT flavor, and the hold buffers of 72 register inputs short of setup in their LVT flavor (flow of commits e870419 and 84903f4). A last stage now ends the chain (run 31, flow of commit f77f1e7): one buffer ahead of the partition pin on each of the two scan inputs that run 30's flat timing read short of hold. Its whole sign-off, run again alone after the kernel's out-of-memory killer stopped the first, gives `SIGNOFF PASS rbu_top` with 29 checks and run 30's timing figures, and flat timing passes in every mode and corner (hold +1.6 ps at FF). Run 21's partition and run 31's top are recorded in `runs/signoff.csv`, and `signoff/pending` says for each open item which run its figure comes from.
 
 ## Targets and results
 
@@ -31,7 +31,7 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 | static IR drop | 3% in all (1% partition, 2% top) | sign-off: partition VDD 0.77% and VSS 0.82% in run 21 (3.25% and 1.87% in run 10); top 1.78% in runs 22, 25, 26, 29 and 30 (3.05% in run 21, 5.71% in run 11), worst at the partitions' current nodes, with each partition counted at the 52.8 mW of its own run; the two levels add to 2.55% and 2.60% in runs 22, 26, 29 and 30 (`make ir-sum`); all rest on the abstract SRAM models and are estimates (drop map of runs 21 and 22 in `doc/images/rbu_top_drop.png`) | 21, 22, 30 |
 | coverage | 90% of lines and branches | partition 99.8% / 99.3%, top 99.9% / 99.5% | sign-off, RTL of 07e9c6e |
 | mutants | 26 of 30, 14 of 20 in control | partition 26 / 18, top 28 / 15 | sign-off, RTL of 07e9c6e |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 28 checks (run 21); top: SIGNOFF PASS, 29 checks (run 30), with no pin over the Liberty slew (run 29: 41 on bus hop nets) | 21, 30 |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 28 checks (run 21); top: SIGNOFF PASS, 29 checks (runs 30 and 31), with no pin over the Liberty slew (run 29: 41 on bus hop nets) | 21, 31 |
 
 ## Layout of the repository
 
@@ -101,7 +101,7 @@ Every sign-off miss stands in `signoff/pending` with its figure and the run that
 - Top drop: met at 1.78% in runs 22, 25, 26, 29 and 30 (run 21: VDD 2.86%, VSS 3.05%). Channel 3 had a single pair of the top's M5 straps under the bus band, fed from stacks 27 um apart, and read 21.3 mV; the channels and edge columns now take a second set of pairs. The worst nodes are the partitions' current nodes (12.5 mV). The figures are estimates on the abstract SRAM models.
 - Top clocks: met in the sign-offs of runs 26, 29 and 30. The fourth round gives an early port register with no nearer leaf of its root one clock buffer ahead of its clock pin (`u_nf_channel1.out_valid`, 55.0 ps before the mean in run 25).
 - The first whole top sign-off of run 22 was stopped by the kernel's out-of-memory killer while four flat-timing sessions ran beside it; the recorded run ran alone.
-- Own checks on run 30 (`runs/30-top-bus-hops-planned-in-their-band.rst`): flat timing meets setup in every mode and corner (+8.8 ps at SS) and hold at SS (+6.4 ps), and misses hold at FF by 0.2 ps on two top scan inputs that go straight into a partition's scan input (`scan_in[152]` into `u_part3`, -0.2 ps, and `scan_in[96]` into `u_part2`, -0.1 ps), which the top's sign-off on the partition's fast view reads as met; run 29 met them by 0.4 and 1.3 ps, before the bus's planned route moved the clock's coupling. The bus check passes (four registers a bit, setup +21.1 ps at SS, hold +4.8 ps at FF); the port-skew check on both sides of the partition ports finds 2,102 register checks at SS and 1,324 at FF outside its 30 ps window, the partition's own port registers up to 57.5 ps after the mean and the top's up to 72.6 ps at SS, so the partition's tree has to change as well as the top's; SLVT share (5.76% at the top), chain lengths and the summed drop (2.55% and 2.60% against 3%) pass. On run 31, with a buffer ahead of each of those two partition pins (`flow/scripts/scan_hold.tcl`), flat timing passes in every mode and corner (hold +1.6 ps at FF, now `scan_in[252]` into `u_part6`) and the bus check passes as before (`runs/31-top-scan-input-hold-buffers.rst`); the other own checks read a whole sign-off and were not run on it.
+- Own checks on run 30 (`runs/30-top-bus-hops-planned-in-their-band.rst`): flat timing meets setup in every mode and corner (+8.8 ps at SS) and hold at SS (+6.4 ps), and misses hold at FF by 0.2 ps on two top scan inputs that go straight into a partition's scan input (`scan_in[152]` into `u_part3`, -0.2 ps, and `scan_in[96]` into `u_part2`, -0.1 ps), which the top's sign-off on the partition's fast view reads as met; run 29 met them by 0.4 and 1.3 ps, before the bus's planned route moved the clock's coupling. The bus check passes (four registers a bit, setup +21.1 ps at SS, hold +4.8 ps at FF); the port-skew check on both sides of the partition ports finds 2,102 register checks at SS and 1,324 at FF outside its 30 ps window, the partition's own port registers up to 57.5 ps after the mean and the top's up to 72.6 ps at SS, so the partition's tree has to change as well as the top's; SLVT share (5.76% at the top), chain lengths and the summed drop (2.55% and 2.60% against 3%) pass. On run 31, with a buffer ahead of each of those two partition pins (`flow/scripts/scan_hold.tcl`), flat timing passes in every mode and corner (hold +1.6 ps at FF, now `scan_in[252]` into `u_part6`) and the bus check passes as before (`runs/31-top-scan-input-hold-buffers.rst`); the other own checks read its whole sign-off and were not run on it.
 - Flat hold at the partition outputs: a fifth round that keeps the unchanged wires and times the partition cells with an early derate of 0.87 (the partition's own early clock-to-output with the 5% derate over its fast view's, 167.4 / 192 ps) repairs hold for what flat timing reads. Its first start (run 28) missed hold in the sign-off by 4.0 ps at FF on four scan inputs of `u_spine_node0`'s queue registers, behind a far-sink clock buffer that the round itself put in; the clock edits are now made in the first four rounds only. The second start (run 29) meets flat timing everywhere (hold +0.4 ps at FF); its whole sign-off left only electrical open (`runs/29-top-fifth-round-with-the-clock-kept.rst`), which run 30 closed.
 - Of the two findings from the crossing entries (run 13), the APB-domain scan chain's ports are now timed against `apb_clk` in both modes: the SDC finds them from the clock of the flops that they reach (against `clk` the chain's input read -71.4 ps at SS in run 20). `main_up` in the APB domain is a reset-domain crossing that the check does not judge, and stays open.
 - The top grid's extra M8 straps at the partition straps' middles follow the sign-off's model, which puts each partition's current at those middles; the same stretch of strap also counts in the partition's own drop, so the sum of the two counts it twice.
@@ -112,4 +112,4 @@ Every sign-off miss stands in `signoff/pending` with its figure and the run that
 
 ## Release 1.0
 
-Release 1.0 has not been made. It needs one `make signoff` from a clean clone of the release commit with an empty build folder, which takes more than one session on this machine by the stage times of runs 17 to 30. Both levels now pass their sign-off (runs 21 and 30); the items that the release would leave open today stand in `signoff/pending`, each with its figure and run: the own port-skew window on both sides of the partition ports (2,102 register checks at SS and 1,324 at FF outside 30 ps, run 30). The chain's last stage (run 31) has no whole sign-off yet.
+Release 1.0 has not been made. It needs one `make signoff` from a clean clone of the release commit with an empty build folder, which takes more than one session on this machine by the stage times of runs 17 to 30. Both levels now pass their sign-off (runs 21 and 30); the items that the release would leave open today stand in `signoff/pending`, each with its figure and run: the own port-skew window on both sides of the partition ports (2,102 register checks at SS and 1,324 at FF outside 30 ps, run 30). The chain's last stage (run 31) passes its whole sign-off.
