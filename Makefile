@@ -72,13 +72,17 @@ scan-shift-top-broken:
 	python3 tests/scan/scan_shift.py rbu_top --break-chain 320
 
 # FOUR-STATE RESET SIMULATION
-# The broken run removes a FIFO count reset in a copy and passes only if the simulation catches it.
-.PHONY: fourstate fourstate-broken
+# Each broken run puts one fault in a copy of the RTL and passes only if the simulation catches it:
+# a FIFO count without reset, and the fetch arbiter's signed round-robin index.
+.PHONY: fourstate fourstate-broken fourstate-broken-arbiter
 fourstate:
 	python3 tests/fourstate/run.py
 
 fourstate-broken:
 	python3 tests/fourstate/run.py --broken
+
+fourstate-broken-arbiter:
+	python3 tests/fourstate/run.py --broken-arbiter
 
 # LANDING CHECKS
 .PHONY: ci

@@ -1007,7 +1007,7 @@ Our own scripts cover what the sign-off command does not measure:
    * - shift simulation
      - a pattern through every chain of the unit in ``shift`` mode
    * - four-state reset simulation
-     - no control output of either level is unknown after reset (Icarus)
+     - no control output of either level is unknown after reset, and a ray in partition 1 and in each of partitions 4 to 7 gets its L1 request and final record after a flush (Icarus)
    * - flat timing
      - setup and hold of all nine netlists with their parasitics in every mode and corner, and the four-cycle bus latency
    * - utilization

@@ -30,6 +30,7 @@ step cases-current python3 model/gen_cases.py --check
 step schedule-current python3 scripts/isect_schedule.py --check
 step fourstate make fourstate
 step fourstate-bad-case make fourstate-broken
+step fourstate-arbiter-bad-case make fourstate-broken-arbiter
 step signoff-part-function signoff run signoff/rbu_part.toml --only lock,design,bench,mutants,coverage
 step signoff-top-function signoff run signoff/rbu_top.toml --only lock,design,bench,mutants,coverage
 

@@ -62,8 +62,8 @@ module rbu_fetch_arbiter (
     pick = last_pick;
     pick_valid = 1'b0;
     for (int k = 8; k >= 1; k--) begin
-      if (pending[3'(int'(last_pick) + k)]) begin
-        pick = 3'(int'(last_pick) + k);
+      if (pending[last_pick + 3'(k)]) begin
+        pick = last_pick + 3'(k);
         pick_valid = 1'b1;
       end
     end

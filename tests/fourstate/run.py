@@ -16,7 +16,8 @@ HERE = Path(__file__).resolve().parent
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 CELL_DIR = FLOW_HOME / "platforms/asap7/verilog/stdcell"
 CELL_MODELS = ("asap7sc7p5t_SEQ_RVT_TT_220101.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v")
-BROKEN_PATCH = HERE / "fifo_count_no_reset.patch"
+FIFO_PATCH = HERE / "fifo_count_no_reset.patch"
+ARBITER_PATCH = HERE / "arbiter_signed_index.patch"
 RUN_SECONDS = 300
 
 # Internal control state that must be known after release, found by name so that no instance path
@@ -55,17 +56,17 @@ def need_file(path):
     return Path(path)
 
 
-def break_sources(sources, work):
-    """Copies of the RTL files that the broken-reset patch touches, patched under the work folder."""
+def break_sources(sources, work, patch):
+    """Copies of the RTL files that a fault patch touches, patched under the work folder."""
     need_tool("patch")
-    need_file(BROKEN_PATCH)
+    need_file(patch)
     copy = work / "broken"
     shutil.rmtree(copy, ignore_errors=True)
-    targets = re.findall(r"^\+\+\+ (?:b/)?(\S+)", BROKEN_PATCH.read_text(), re.M)
+    targets = re.findall(r"^\+\+\+ (?:b/)?(\S+)", patch.read_text(), re.M)
     for target in targets:
         (copy / target).parent.mkdir(parents=True, exist_ok=True)
         shutil.copy(ROOT / target, copy / target)
-    subprocess.run(["patch", "-s", "-p1", "-d", str(copy), "-i", str(BROKEN_PATCH)], check=True)
+    subprocess.run(["patch", "-s", "-p1", "-d", str(copy), "-i", str(patch)], check=True)
     patched = {str((ROOT / target).resolve()): copy / target for target in targets}
     return [patched.get(str(source.resolve()), source) for source in sources]
 
@@ -117,7 +118,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", default="designs/rbu_top.json", help="design file with the RTL list")
     parser.add_argument("--work", default="build/fourstate", help="scratch folder")
-    parser.add_argument("--broken", action="store_true", help="remove the FIFO count reset in a copy, which must then fail")
+    broken = parser.add_mutually_exclusive_group()
+    broken.add_argument("--broken", action="store_true", help="remove the FIFO count reset in a copy, which must then fail")
+    broken.add_argument("--broken-arbiter", action="store_true",
+                        help="give the fetch arbiter its signed round-robin index in a copy, which must then fail")
     args = parser.parse_args()
 
     os.chdir(ROOT)
@@ -138,7 +142,9 @@ def main():
     macros = [need_file(f"rtl/mem/models/{name}.v") for name in design["macros"] if name not in hardened]
     bench = need_file(HERE / "fourstate_tb.sv")
     if args.broken:
-        rtl = break_sources(rtl, work)
+        rtl = break_sources(rtl, work, FIFO_PATCH)
+    if args.broken_arbiter:
+        rtl = break_sources(rtl, work, ARBITER_PATCH)
 
     # COMPILE
     start = time.monotonic()
@@ -191,8 +197,16 @@ def main():
             fail("the FIFO count without reset was not detected")
         print("FOURSTATE PASS: the FIFO count without reset was detected, as it must be")
         return
+    # The broken arbiter counts only if a north-row fetch failed while the south-row one passed.
+    if args.broken_arbiter:
+        north = re.search(r"^ERROR at .*\(fetch, partition [4-7]\)", result.stdout, re.M)
+        south = re.search(r"^ERROR at .*\(fetch, partition [0-3]\)", result.stdout, re.M)
+        if passed or not north or south:
+            fail("the signed round-robin index was not detected")
+        print("FOURSTATE PASS: the signed round-robin index was detected, as it must be")
+        return
     if not passed:
-        fail("unknown control values, see above")
+        fail("unknown control values or a wrong fetch, see above")
     print("FOURSTATE PASS")
 
 
