@@ -154,7 +154,7 @@ Each reset asserts asynchronously and is released inside the unit through a sync
      - 4 ``apb_clk`` cycles and 16 ``clk`` cycles
      - the APB configuration registers and the APB side of the handshakes
 
-The environment must reset the L1 and the traversal unit with ``rst_n`` and must hold ``nf_in_valid`` low while ``rst_n`` is low, because the node-fetch stages have no reset. After ``rst_n`` rises, ``ray_ready`` and ``leaf_ready`` rise within 16 ``apb_clk`` cycles, once the main domain has reloaded its configuration copies (``ray_ready`` also needs ``CONTROL.enable``). In ``func`` the reset ports are bounded by ``set_max_delay`` of 1,000 ps with no hold check. In ``shift`` the reset synchronizers are bypassed and both resets are timed as inputs of their own clock. The interface note gives the full reset behaviour (Resets).
+The environment must reset the L1 and the traversal unit with ``rst_n`` and must hold ``nf_in_valid`` low while ``rst_n`` is low, because the node-fetch stages have no reset. ``ray_ready`` and ``leaf_ready`` rise within 16 ``apb_clk`` cycles of the later release of ``rst_n`` and ``apb_rst_n``, once the main domain has reloaded its configuration copies (``ray_ready`` also needs ``CONTROL.enable``). In ``func`` the reset ports are bounded by ``set_max_delay`` of 1,000 ps with no hold check. In ``shift`` the reset synchronizers are bypassed and both resets are timed as inputs of their own clock. The interface note gives the full reset behaviour (Resets).
 
 Power
 -----

@@ -209,18 +209,18 @@ Software sets ``UNIT_ID``, ``LEAF_BASE`` and ``CONTROL.enable``. The traversal u
 
 The partition collects references to the same leaf into a bundle of up to 16 entries. Each reference is one entry, so a ray that references a leaf twice before the bundle issues is tested twice and its result is unchanged. A bundle issues when its 16th entry arrives, when a reference to a different leaf maps to its table entry, on a flush, or when it has aged (below). For each issued bundle the leaf's triangles are fetched once and every entry's ray is tested against every triangle. When the last test of an entry has updated the ray's closest hit, the entry is complete.
 
-A ray finishes when its end marker has been accepted and every entry that its references created is complete. It then sends exactly one final record, and its slot becomes free for a new load. A ray whose end marker follows its load directly finishes with a no-hit record.
+A ray finishes when its end marker has been accepted and every entry that its references created is complete. It then sends exactly one final record. Its slot becomes free when its final record is queued, before the record leaves the hit port. A ray whose end marker follows its load directly finishes with a no-hit record.
 
 When ``CONTROL.progress`` is 1 and the closest hit of a ray improved during the tests of one bundle entry, the ray also sends a progress record (done = 0) with the new closest hit, when that entry completes. A progress record carries the ray's closest hit as it stands when its entry completes, so a ray that never hits sends none, and the last progress record of a ray that hits equals its final record. Every progress record of a ray leaves the hit port before its final record. Records of different rays leave in any order.
 
 Flush and ageing
 ~~~~~~~~~~~~~~~~
 
-A flush issues every non-empty bundle of every partition. It starts on a write of 1 to ``COMMAND.flush``, in a partition at once when a reference waits on a ray whose pending entry count is saturated (63), and in a partition that holds a non-empty bundle when no reference for that partition has arrived or waited for ``FLUSH_IDLE`` cycles. Back-pressure on ``leaf_ready`` does not count as idleness for a partition that has a reference waiting.
+A flush issues every non-empty bundle of every partition. It starts on a write of 1 to ``COMMAND.flush``, in a partition at once when a reference waits on a ray whose pending entry count is saturated (63), and in a partition that holds a non-empty bundle when no reference or end marker for that partition has arrived or waited for ``FLUSH_IDLE`` cycles. Back-pressure on ``leaf_ready`` does not count as idleness for a partition that has a reference waiting.
 
 Independently, each partition visits each of its 64 bundle-table entries once every ``FLUSH_IDLE`` cycles and issues a non-empty entry that no reference has appended to since the previous visit. A partial bundle therefore issues at most about ``2 x FLUSH_IDLE`` cycles after its last append, whatever other traffic runs.
 
-A new ``FLUSH_IDLE`` value reaches the idle count and the sweep when each of them next restarts, so an idle period or a sweep period already under way ends at the old value.
+A new ``FLUSH_IDLE`` value reaches the idle count and the sweep when each of them next restarts, so an idle period or a sweep period already under way ends at the old value. The first sweep period after a main reset runs at the reset value of ``FLUSH_IDLE``. Below 192 the timing of the idle flush and of the sweep is free.
 
 Software ends a dispatch by writing ``COMMAND.flush`` after the last end marker, so that the last partial bundles issue at once.
 
@@ -392,13 +392,13 @@ The counters are 32 bits, wrap, and are cleared only by the main reset.
 
 ``STATUS`` fields, each synchronized into the ``apb_clk`` domain and so up to three ``apb_clk`` cycles behind the main domain:
 
-- idle: every partition holds no valid ray and no bundle, no fetch is outstanding and no command is on its way to a partition;
+- idle: every partition holds no valid ray and no bundle, no fetch is outstanding and no command is on its way to a partition. Records may still wait at the hit port;
 - main_ready: the main domain is out of reset and its configuration copies are loaded;
 - main_reset: set when a main reset is seen and kept until software writes 1 to it. ``apb_rst_n`` sets it too, so software can tell a reset that it has not yet acknowledged.
 
 After both resets and with no traffic, ``STATUS`` reads 32'h00000103. Bits that no field names read 0.
 
-``LEAF_BASE_LO`` and ``LEAF_BASE_HI`` may be written only while ``CONTROL.enable`` is 0 and ``STATUS.idle`` is 1. Any other write to them completes with ``apb_slverr`` = 1 and leaves the register and its copy unchanged. With ``enable`` at 0 no ray can be loaded, so ``idle`` stays set across the two writes. To change the scene, software clears ``enable``, lets the loaded rays finish (their references are still accepted), writes ``COMMAND.flush`` if needed, waits for ``idle``, writes both halves and sets ``enable`` again.
+``LEAF_BASE_LO`` and ``LEAF_BASE_HI`` may be written only while the main domain's copy of ``CONTROL.enable`` is 0 and ``STATUS.idle`` is 1. Any other write to them completes with ``apb_slverr`` = 1 and leaves the register and its copy unchanged. With ``enable`` at 0 no ray can be loaded, so ``idle`` stays set across the two writes. To change the scene, software clears ``enable``, lets the loaded rays finish (their references are still accepted), writes ``COMMAND.flush`` if needed, waits for ``idle``, writes both halves and sets ``enable`` again.
 
 ``ERROR`` bits, each set by the event and cleared by writing 1:
 
@@ -418,7 +418,7 @@ After both resets and with no traffic, ``STATUS`` reads 32'h00000103. Bits that 
    * - 4
      - reference with triangle count 0 or above 25 (the end marker aside)
 
-A dropped item changes no ray's state and produces no record.
+An item that meets several conditions sets at least one of their bits, and which ones is free. A dropped item changes no ray's state and produces no record.
 
 Resets
 ------
@@ -441,9 +441,9 @@ Each reset asserts asynchronously and is released inside the unit through a sync
      - the APB configuration registers and the APB side of the handshakes
      - every main-domain state, the configuration copies included
 
-A main reset alone discards all rays in flight: none of them sends a record. When it ends, the main domain reloads its copies of every configuration register, then raises ``STATUS.main_ready`` and lets ``ray_ready`` (with ``enable``) and ``leaf_ready`` rise, within 16 ``apb_clk`` cycles. The environment resets the L1 and the traversal unit with ``rst_n``, so no L1 return from before the reset arrives after it.
+A main reset alone discards all rays in flight: none of them sends a record. When it ends, the main domain reloads its copies of every configuration register, then raises ``STATUS.main_ready`` and lets ``ray_ready`` (with ``enable``) and ``leaf_ready`` rise, within 16 ``apb_clk`` cycles of the later release. The environment resets the L1 and the traversal unit with ``rst_n``, so no L1 return from before the reset arrives after it.
 
-An APB reset alone leaves traffic running unharmed. The main-domain copies keep their values. Afterwards each copy changes only when its own register is written, or when a main reset reloads all of them. An APB transfer in progress when ``apb_rst_n`` falls is abandoned.
+An APB reset alone leaves traffic running unharmed. The main-domain copies keep their values. Afterwards each copy changes only when its own register is written, or when a main reset reloads all of them. An APB reset during the reload that follows a main reset leaves each copy at its earlier value or its reset value, and sets ``STATUS.main_reset``. An APB transfer in progress when ``apb_rst_n`` falls is abandoned.
 
 While the logic behind it is in reset, every ready and valid output is 0: ``ray_ready``, ``leaf_ready``, ``hit_valid``, ``l1_req_valid``, ``l1_rsp_ready`` and ``nf_out_valid`` with ``rst_n`` low, ``apb_ready`` with ``apb_rst_n`` low. They fall as soon as the reset input falls. A transfer offered in the first cycle after a reset ends waits until the ready rises and is then handled normally. The node-fetch stages hold no reset, so a beat entering in the first cycle after ``rst_n`` rises leaves four cycles later.
 

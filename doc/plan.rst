@@ -894,6 +894,7 @@ At four lanes a partition completes one test every 8 cycles, so the unit peaks a
 - The L1 answers after about 100 cycles.
 - Each ray's references are interleaved with other rays', and partitions come in random order.
 - ``FLUSH_IDLE`` is at its reset value of 6,400, each partition has eight command credits, and software flushes at the end of dispatch.
+- Rays are coherent. Each takes two or three references from a window of about eight leaves that drifts through the scene, the references of a leaf are not arranged to fill whole bundles, and the traversal unit offers more rays than the 2,048 slots hold.
 
 We write ``b`` for the mean number of rays in an issued bundle and ``R`` for the mean references of a ray. A bundle then brings 8b tests and keeps its partition busy for 64b cycles. A full bundle is 16 x 8 x 8 = 1,024 cycles. Each limit below gives the test rate that it allows, as a share of peak:
 
