@@ -471,7 +471,7 @@ Resources shared between requests
    * - two leaves that map to one bundle-table entry
      - the older bundle issues, the newer reference starts a bundle
    * - a reference to a leaf whose entry cannot issue because the issue queue is full
-     - that reference waits, ``leaf_ready`` may fall; references to other entries go on
+     - that reference is parked, or else waits with every later command of its partition. Commands of other partitions go on until the leaf port's next command for that partition finds that partition's four-command queue in the top full, and then ``leaf_ready`` falls
    * - bundles of several partitions for one leaf, pending at the same time
      - one L1 request, the return multicast to all of them
    * - a partition's fetch that arrives after the request for its leaf was issued

@@ -67,7 +67,7 @@ Each module is in its own file under ``rtl/``. Kit SRAMs, clock gates and synchr
      - instances, reset distribution, scan connections
    * - ``rbu_east_column``
      - top
-     - unit check, partition decode, command stream, credits, hit port
+     - unit check, a command queue for each partition, credits, flush hold, hit port
    * - ``rbu_spine_node``
      - top
      - registers of the spine traffic of one column, hit merge
@@ -163,7 +163,7 @@ A reference whose entry is held is parked instead of waiting at the head of the 
 - Two park groups each keep one leaf, its entry and up to eight ray slots. The reference joins the group of its leaf, or else takes an empty group.
 - Parking accepts the reference. The ray's pending count rises and the command queue moves on, so the ray's end marker cannot finish the ray while the reference is parked.
 - Once the held entry has gone to the issue queue, its group is ready. The parked references then bin one at a time through the normal table operations, ahead of the head reference, and start the leaf's next bundle.
-- A reference that finds no group for its leaf waits at the head as before, and ``leaf_ready`` may fall.
+- A reference that finds no group for its leaf waits at the head as before, and its partition takes no further command. Its later commands wait in its queue in the east column, and ``leaf_ready`` falls once that queue is full (Throughput).
 - Parked references count as waiting references, so they hold off the idle flush.
 - A flush walk that begins while references are parked is followed by one more walk once all of them have binned, so that the bundles they joined issue too.
 
@@ -237,7 +237,7 @@ The variants below were built from copies of the RTL in which only the binning a
      - 13.70
      - 45,459
 
-Most parked references follow a full bundle of their own leaf, so a group stores a ray slot in 8 bits where a single parked reference needs 38. That is why two groups of eight come within about one point of sixteen single references for under 40% of their added cells. A deeper issue queue costs 157 flip-flops a bundle and helped little on its own. We built two groups of eight. A probe in its variant run counted 618 parked references, and 15,322 decisions in which a head reference found no group. In the sign-off bench run ``workload`` on the built RTL it gives 92.56% of peak in the steady state and 88.34% over the whole run, with 339 bundles of 13.41 entries. The variant runs used an earlier bench whose random sequence differed, so the rate moves by about one point with the random sequence alone. The built version counts 45,459 cells and 9,607 flip-flops in the same synthesis, 765 cells and 257 flip-flops more than the two-choice table.
+Most parked references follow a full bundle of their own leaf, so a group stores a ray slot in 8 bits where a single parked reference needs 38. That is why two groups of eight come within about one point of sixteen single references for under 40% of their added cells. A deeper issue queue costs 157 flip-flops a bundle and helped little on its own. We built two groups of eight. A probe in its variant run counted 618 parked references, and 15,322 decisions in which a head reference found no group. On the sign-off bench's earlier ``workload`` run (1,280 rays, references mostly in budgets of 16, 32 or 48 a leaf) it gave 92.56% of peak in the steady state and 88.34% over the whole run, with 339 bundles of 13.41 entries. The variant runs used an earlier bench whose random sequence differed, so the rate moves by about one point with the random sequence alone. The built version counts 45,459 cells and 9,607 flip-flops in the same synthesis, 765 cells and 257 flip-flops more than the two-choice table.
 
 Floorplan
 ---------
@@ -941,15 +941,49 @@ We write ``b`` for the mean number of rays in an issued bundle and ``R`` for the
      - 64b / 270, at most 100%
      - 100%
      - b of 3.8 or more
+   * - one partition's stall
+     - 8 credits and 4 queue places hold its commands, then the leaf port stops for all
+     - measured
+     - -
+     - a queue for each partition
 
 Notes on the rows:
 
 - Fill path. The multicast moves 64 bits a cycle, so each 256-bit beat takes four cycles and ``l1_rsp_ready`` is high in at most one cycle of four. The eight partitions share this path. A fetch that merges several partitions' bundles raises the bound, so 8b / 40 is the worst case.
 - L1 requests. A request is outstanding for its latency and its ten beats, about 140 cycles. Four requests in 140 cycles allow a leaf every 35 cycles, a little more than the fill path's one every 40, so the fill path binds first.
-- Leaf port. A ray brings R references and one end marker on the leaf port and one load on the ray port. The east column merges them into one stream, which we count as one item a cycle. Even at one reference a ray the port supplies 2.67 times the peak.
+- Leaf port. A ray brings R references and one end marker on the leaf port and one load on the ray port. The east column sorts them into a queue for each partition and sends one command a cycle, which we count as one item a cycle. Even at one reference a ray the port supplies 2.67 times the peak.
 - Binning. A partition bins one reference or end marker every three cycles, so that each read follows the previous write. An issue adds four list reads, and even bundles of one ray leave 64R / (7R + 3) = 640% at R = 1. The ageing sweep takes 64 visits of 3 cycles in every 6,400 cycles, 3% of the binning slots. A parked reference takes a second operation when it bins, which leaves the bound far above 100%.
 - Credits. Commands and credits are registered at every spine node they pass. The round trip is 8 cycles for the column beside the east column (east column register, spine node, partition port, queue, credit register, two registers in the node, credit counter) and 6 more for the far column, 14 in all. Eight credits then let a partition take 0.57 commands a cycle, 1.7 times its binning rate. The credits would limit below binning only with a round trip above 8 x 3 = 24 cycles.
+- Stalled partition. A partition whose head reference finds no park group takes no command until a bundle leaves its issue queue, up to one bundle time (704 cycles at b = 8 and three lanes). With the commands of all partitions in one in-order stream, the first command for that partition then stopped the leaf port for all eight, and their work waited in partial bundles that issue only by ageing. On coherent traffic this gave 79.6 to 88.7% of peak with a mean bundle of about seven rays. The east column therefore keeps a queue of four commands for each partition and dispatches round robin among the queues whose partition has a credit, so the leaf port stops only when the command at its head finds its partition's queue full. A ray load enters its partition's queue as a marker behind the references accepted before it, and goes straight out when that queue is empty. A flush waits in the east column until every command accepted before it has left its queue.
 - Staging. A fetch is requested as soon as a staging memory is free, which is when the previous bundle starts on the other one. It takes up to 7 cycles to reach the L1, 100 cycles of latency, 36 cycles for the last of ten beats and up to 10 cycles to the staging memory, about 150 in all, and up to 3 x 40 more behind other partitions' fills. The datapath waits only when a bundle lasts less than the fetch.
+
+The queue depth was chosen on copies of the RTL in which only the east column's queue differs. Each ran the bench's ``workload`` run (4,000 rays on coherent traffic) with the bench's random sequences 1 to 13. Cells are those of the east column alone after ``synth -flatten``, in generic cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - queue a partition
+     - ``test_rate_pct``, lowest, median and highest
+     - mean bundle, median
+     - east column cells
+   * - none (one in-order stream)
+     - 79.57, 84.17, 88.71
+     - 6.99
+     - 992
+   * - 2 commands
+     - 91.89, 96.49, 98.67
+     - 10.89
+     - 3,001
+   * - 4 commands (built)
+     - 93.41, 96.81, 99.07
+     - 10.99
+     - 4,395
+   * - 8 commands
+     - 93.52, 95.60, 98.77
+     - 11.04
+     - 8,814
+
+The queue only has to carry the leaf port past the few commands that arrive for a stalled partition while its issue queue drains, so eight places give nothing over four.
 
 The fill path sets the binding figure, a mean bundle of at least 4.5 rays. The mean bundle can be read from the counters as ``TESTS / (8 x BUNDLES)``, so a run that misses 90% shows whether the bundles or another limit fell short.
 

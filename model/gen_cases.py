@@ -253,63 +253,40 @@ def random_traffic(case, phase, rays, leaves, parts=range(8), slots=range(256), 
 
 # TESTS
 
+def table_entry(field):
+    return (field ^ field >> 6 ^ field >> 12 ^ field >> 18) & 63
+
+
 def workload():
-    """Sustained workload: about eight triangles a leaf, leaves drawn from a working set per partition."""
+    """Sustained workload: more rays than slots, each with two or three leaves of a window that drifts through a pool."""
     case = Case("workload", unit=19, bases=[0x000_1234_5000], seed=102)
     rng = case.rng
-    rays_per_part = 160
-    working_set = 3
-    next_index = [0x100]
-    current = {}
+    rays = 4000
+    pool_size = 64
+    window = 8
+    distinct = 24
 
-    def new_leaf(part):
-        others = [index for p, leaves in current.items() if p != part for index, _ in leaves]
-        if others and rng.random() < 0.25:
-            index = others[rng.randrange(len(others))]
-        else:
-            index = next_index[0]
-            next_index[0] += rng.randint(1, 3)
-            random_leaf(case, index, rng.randint(6, 10))
-        budget = 16 * rng.randint(1, 3) if rng.random() < 0.8 else rng.randint(5, 40)
-        return [index, budget]
+    # pool of leaves, any 24 in a row on distinct table entries
+    pool = []
+    used = set()
+    while len(pool) < pool_size:
+        index = rng.randrange(0x100, 1 << 19)
+        count = rng.randint(6, 10)
+        recent = {table_entry(other_count << 19 | other) for other, other_count in pool[-(distinct - 1):]}
+        if index in used or table_entry(count << 19 | index) in recent:
+            continue
+        used.add(index)
+        random_leaf(case, index, count)
+        pool.append((index, count))
 
-    # per-partition streams of (partition, slot, leaf or None), rays interleaved within a partition
-    streams = []
-    for part in range(8):
-        current[part] = [new_leaf(part) for _ in range(working_set)]
-        slots = list(range(256))
-        rng.shuffle(slots)
-        pending = [[slot, rng.randint(2, 5)] for slot in slots[:rays_per_part]]
-        stream = []
-        active = []
-        while pending or active:
-            while pending and len(active) < 24:
-                active.append(pending.pop(0))
-            entry = rng.choice(active)
-            slot, left = entry
-            if left == 0:
-                stream.append((part, slot, None))
-                active.remove(entry)
-                continue
-            position = rng.randrange(working_set)
-            index = current[part][position][0]
-            stream.append((part, slot, index))
-            entry[1] -= 1
-            current[part][position][1] -= 1
-            if current[part][position][1] == 0:
-                current[part][position] = new_leaf(part)
-        streams.append(stream)
-
-    # rays are loaded in the order of their first reference
-    rays = {}
-    for part, slot, index in interleave(case, streams):
-        if (part, slot) not in rays:
-            rays[(part, slot)] = add_scene_ray(case, part, slot, 0)
-        ray = rays[(part, slot)]
-        if index is None:
-            case.end(ray)
-        else:
-            case.ref(ray, index, len(case.leaves[(0, index)]))
+    # The bench picks each ray's partition and slot when a slot is free, so the IDs here carry
+    # the unit number only. A ray's references and end marker follow it in the file.
+    for number in range(rays):
+        first = number * (pool_size - window) // (rays - 1)
+        ray = add_scene_ray(case, 0, 0, 0)
+        for index, count in rng.sample(pool[first:first + window], rng.randint(2, 3)):
+            case.ref(ray, index, count)
+        case.end(ray)
     return case
 
 
@@ -494,6 +471,33 @@ def bundles():
         case.ref(ray_b, LEAF_Z & 0x7FFFF, 1, phase=phase + 2)
         for ray in rays:
             case.end(ray, phase=phase + 3)
+
+    # 18, 19: both park groups filled in every partition
+    # With the L1 held, ten filler bundles take the staging memories and the issue queue and leave
+    # their last entries held. Leaves A and B then fill and stay held, and eight more references
+    # to each park, A's in one group and B's in the other. Every leaf of a partition has an entry
+    # of its own. The end markers follow in phase 19.
+    streams = []
+    for part in range(8):
+        leaves = []
+        taken = set()
+        index = 0x7000 + 0x100 * part
+        while len(leaves) < 12:
+            count = 1 if len(leaves) < 10 else 3
+            if table_entry(count << 19 | index) not in taken:
+                taken.add(table_entry(count << 19 | index))
+                random_leaf(case, index, count)
+                leaves.append((index, count))
+            index += 1
+        fillers = [(16 * group + k, leaves[group]) for group in range(10) for k in range(16)]
+        parked = [(160 + 24 * number + k, leaves[10 + number]) for number in range(2) for k in range(24)]
+        streams.append([(part, slot, leaf) for slot, leaf in fillers + parked])
+    rays = {}
+    for part, slot, (index, count) in interleave(case, streams):
+        rays[(part, slot)] = add_scene_ray(case, part, slot, 18)
+        case.ref(rays[(part, slot)], index, count)
+    markers = [[("end", rays[(part, slot)]) for part, slot, _ in stream] for stream in streams]
+    emit(case, interleave(case, markers), 19)
     return case
 
 

@@ -197,6 +197,14 @@ module rbu_tb;
   int     leaf_current = 0;
   longint leaf_last = 0;
 
+  // PLACED TRAFFIC
+  bit     placing = 1'b0;              // the bench picks slots and the order of leaf items
+  int     rays_to_place [$];
+  int     free_slots [8][$];
+  int     rays_with_items [$];         // loaded rays with leaf items still to send
+  int     next_item [MAX_RAYS];
+  int     last_item [MAX_RAYS];
+
   // L1 MODEL
   typedef struct {
     longint line;
@@ -372,6 +380,9 @@ module rbu_tb;
       end
     ray_queue.delete();
     leaf_queue.delete();
+    rays_to_place.delete();
+    rays_with_items.delete();
+    refill_free_slots();
     ray_busy = 1'b0;
     leaf_busy = 1'b0;
     l1_queue.delete();
@@ -420,6 +431,51 @@ module rbu_tb;
     ray_best_id[r] = 32'hFFFFFFFF;
     ray_progress[r] = progress_copy;
     ray_progress_count[r] = 0;
+    if (placing && next_item[r] <= last_item[r])
+      rays_with_items.push_back(r);
+  endfunction
+
+  function automatic void refill_free_slots();
+    foreach (free_slots[part]) begin
+      free_slots[part].delete();
+      for (int slot = 0; slot < 256; slot++)
+        if (occupant[256 * part + slot] < 0)
+          free_slots[part].push_back(slot);
+    end
+  endfunction
+
+  // Takes a free slot of a random partition for ray r and writes its ID into the ray and its items.
+  function automatic bit place_ray(int r);
+    int parts [$];
+    int part;
+    int pick;
+    logic [15:0] id;
+    for (int p = 0; p < 8; p++)
+      if (free_slots[p].size() > 0)
+        parts.push_back(p);
+    if (parts.size() == 0)
+      return 1'b0;
+    part = parts[random_below(parts.size())];
+    pick = random_below(free_slots[part].size());
+    id = {unit_copy, 3'(part), 8'(free_slots[part][pick])};
+    free_slots[part][pick] = free_slots[part][$];
+    void'(free_slots[part].pop_back());
+    ray_line[r][15:0] = id;
+    for (int k = next_item[r]; k <= last_item[r]; k++)
+      ref_line[k][15:0] = id;
+    return 1'b1;
+  endfunction
+
+  // Next item of a random loaded ray. Each ray's references go in file order, its end marker last.
+  function automatic int next_placed_item();
+    int pick = random_below(rays_with_items.size());
+    int r = rays_with_items[pick];
+    int k = next_item[r]++;
+    if (next_item[r] > last_item[r]) begin
+      rays_with_items[pick] = rays_with_items[$];
+      void'(rays_with_items.pop_back());
+    end
+    return k;
   endfunction
 
   // TRAVERSAL UNIT: LEAF PORT AND DRIVER
@@ -487,6 +543,12 @@ module rbu_tb;
           ray_busy = 1'b1;
           ray_data <= ray_line[ray_current][239:0];
         end
+      if (!ray_busy && rays_to_place.size() > 0)
+        if (place_ray(rays_to_place[0])) begin
+          ray_current = rays_to_place.pop_front();
+          ray_busy = 1'b1;
+          ray_data <= ray_line[ray_current][239:0];
+        end
       ray_valid <= ray_busy;
       if (!leaf_busy && leaf_queue.size() > 0 && !percent(leaf_idle_pct))
         if (leaf_eligible(leaf_queue[0])) begin
@@ -494,6 +556,11 @@ module rbu_tb;
           leaf_busy = 1'b1;
           leaf_data <= ref_line[leaf_current][39:0];
         end
+      if (!leaf_busy && rays_with_items.size() > 0) begin
+        leaf_current = next_placed_item();
+        leaf_busy = 1'b1;
+        leaf_data <= ref_line[leaf_current][39:0];
+      end
       leaf_valid <= leaf_busy;
     end
   end
@@ -570,6 +637,8 @@ module rbu_tb;
     ray_finished[r] = 1'b1;
     ray_final_cycle[r] = cycle;
     occupant[id[10:0]] = -1;
+    if (placing)
+      free_slots[id[10:8]].push_back(int'(id[7:0]));
     phase_pending[ray_phase(r)]--;
     finals_seen++;
     last_final_cycle = cycle;
@@ -942,16 +1011,45 @@ module rbu_tb;
         leaf_queue.push_back(k);
   endtask
 
+  // The phase's rays load in file order into whichever slots are free, and their items go out in
+  // random order once they are loaded. The case keeps each ray's items together, end marker last.
+  task automatic start_placed_phase(int phase);
+    placing = 1'b1;
+    refill_free_slots();
+    for (int r = 0; r < ray_count; r++) begin
+      next_item[r] = 0;
+      last_item[r] = -1;
+    end
+    for (int k = 0; k < ref_count; k++)
+      if (ref_phase(k) == phase) begin
+        int r = ref_ray(k);
+        if (last_item[r] < 0)
+          next_item[r] = k;
+        else if (last_item[r] != k - 1 || ref_field(k - 1) == END_MARKER)
+          fail($sformatf("case error: items of ray %0d apart or after its end marker at %0d", r, k));
+        last_item[r] = k;
+      end
+    for (int r = 0; r < ray_count; r++)
+      if (ray_phase(r) == phase && !ray_accepted[r]) begin
+        rays_to_place.push_back(r);
+        phase_pending[phase]++;
+      end
+  endtask
+
   task automatic wait_sent(longint limit);
     longint start = cycle;
-    while (ray_queue.size() > 0 || leaf_queue.size() > 0 || ray_busy || leaf_busy) begin
+    while (ray_queue.size() > 0 || leaf_queue.size() > 0 || rays_to_place.size() > 0 || rays_with_items.size() > 0 ||
+           ray_busy || leaf_busy) begin
       @(posedge clk);
       if (cycle - start > limit) begin
         fail($sformatf("traffic not accepted after %0d cycles: %0d loads and %0d references left",
-                       limit, ray_queue.size() + ray_busy, leaf_queue.size() + leaf_busy));
+                       limit, ray_queue.size() + rays_to_place.size() + ray_busy,
+                       leaf_queue.size() + rays_with_items.size() + leaf_busy));
         report_stuck();
         ray_queue.delete();
         leaf_queue.delete();
+        rays_to_place.delete();
+        rays_with_items.delete();
         return;
       end
     end
@@ -1080,8 +1178,8 @@ module rbu_tb;
     int first = -1;
     int last = -1;
     int references = 0;
-    l1_latency_min = 95;
-    l1_latency_max = 105;
+    l1_latency_min = 90;
+    l1_latency_max = 110;
     configure(5'(case_unit), case_base[0], flush_idle_reset, 1'b0);
     reg_read(TESTS, tests_before);
     first_accept_cycle = -1;
@@ -1094,7 +1192,7 @@ module rbu_tb;
     fork
       sample_counters();
     join_none
-    start_phase(0);
+    start_placed_phase(0);
     wait_sent(400000);
     sampling = 1'b0;
     flush_command();
@@ -1111,6 +1209,7 @@ module rbu_tb;
              span);
     $display("workload: %0d bundles of %.2f entries on average, %0d L1 requests, %0d merged", bundles,
              real'(references) / real'(bundles), requests, merged);
+    $display("workload: mean bundle %.2f rays by TESTS / (8 x BUNDLES)", real'(phase_tests[0]) / (8.0 * real'(bundles)));
 
     // steady-state window between the readings
     foreach (reading_taken[k]) begin
@@ -1128,6 +1227,11 @@ module rbu_tb;
       $display("workload: window of %0d cycles from %0d to %0d cycles after the first load, %0d readings, %0d tests",
                cycles_window, reading_taken[first] - first_accept_cycle, reading_taken[last] - first_accept_cycle,
                last - first + 1, tests_window);
+      $write("workload: rate in each reading of the window, %% of peak:");
+      for (int k = first + 1; k <= last; k++)
+        $write(" %.1f", 100.0 * real'(reading_tests[k] - reading_tests[k - 1]) * test_cycles /
+                        (8.0 * real'(reading_cycles[k] - reading_cycles[k - 1])));
+      $write("\n");
       $display("FIGURE test_rate_pct %.2f", steady_rate);
       if (steady_rate < 90.0)
         fail($sformatf("workload: steady-state rate %.2f%% of peak, below the specification's 90%%", steady_rate));
@@ -1380,6 +1484,26 @@ module rbu_tb;
       $display("bundles: case B with %0d filler bundles, %0d issued before the L1 was released", groups, issued);
       expect_case("case B", groups + 3, 2, 1, b0, r0, m0, l0, m_before);
     end
+
+    // both park groups of every partition filled while the L1 is held
+    // Each partition gets ten filler bundles, a full bundle of A and of B, and eight more
+    // references to each, which form the second bundles of A and B.
+    b0 = quiet_bundles;
+    r0 = quiet_requests;
+    m0 = quiet_merged;
+    l1_hold = 1'b1;
+    start_phase(18);
+    wait_sent(20000);
+    wait_clk(100);
+    l1_hold = 1'b0;
+    start_phase(19);
+    wait_sent(20000);
+    flush_command();
+    wait_finals(18, 40000);
+    check_quiet();
+    if (quiet_bundles - b0 != 8 * 14 || quiet_requests - r0 != 8 * 14 || quiet_merged != m0)
+      fail($sformatf("parking in every partition: %0d bundles, %0d L1 requests, %0d merged; expected %0d, %0d and 0",
+                     quiet_bundles - b0, quiet_requests - r0, quiet_merged - m0, 8 * 14, 8 * 14));
 
     // A short ageing period from here on, for the lone bundles at the end. Its upper byte is not
     // zero, so the sweep timer borrows.
@@ -2280,7 +2404,7 @@ module rbu_tb;
     longint limit;
     void'($value$plusargs("test=%s", name));
     case (name)
-      "workload": limit = 200000;
+      "workload": limit = 400000;
       "bundles", "reset_both": limit = 60000;
       "random", "flush", "ordering": limit = 40000;
       "nfbus": limit = 10000;

@@ -1,4 +1,4 @@
-// East column: ray and leaf ports, unit check, command stream with credits, and the hit port.
+// East column: ray and leaf ports, unit check, command queues by partition with credits, and the hit port.
 module rbu_east_column (
   input  logic         clk,
   input  logic         rst_n,
@@ -32,12 +32,18 @@ module rbu_east_column (
   input  logic [75:0]  record_data,  // partition [75:73], record [72:0]
   output logic         record_ready,
 
+  // FLUSH
+  input  logic         flush_in,
+  output logic         flush_out,
+
   // STATUS
   output logic [1:0]   unit_error,   // [0] ray load, [1] leaf reference
   output logic         commands_in_flight
 );
 
   localparam logic [3:0] CREDITS = 4'(rbu_pkg::CMD_CREDITS);
+  localparam int QUEUE_DEPTH = 4;                          // commands a partition
+  localparam int COUNT_BITS = $clog2(QUEUE_DEPTH) + 1;
 
   // RAY BUFFER
   logic         ray_accept;
@@ -86,54 +92,130 @@ module rbu_east_column (
   // ORDER BETWEEN THE PORTS
   // Counts the queued references that were accepted before the buffered ray.
   logic [1:0] older_leaves;
+  logic       ray_queued;
   logic       ray_oldest;
 
-  assign ray_oldest = ray_full && (older_leaves == 2'd0);
+  assign ray_oldest = ray_full && !ray_queued && (older_leaves == 2'd0);
+
+  // SORTING BY PARTITION
+  // Each partition has a queue of its own, so a partition without credits holds back only its own
+  // commands. A ray enters its partition's queue as a marker and its data waits in the ray buffer.
+  logic [2:0]  ray_part;
+  logic        ray_unit_ok;
+  logic [2:0]  leaf_part;
+  logic        leaf_unit_ok;
+  logic        ray_direct;
+  logic        ray_push;
+  logic        ray_drop;
+  logic        leaf_push;
+  logic        leaf_drop;
+  logic [7:0]  queue_push;
+  logic [7:0]  queue_pop;
+  logic [7:0]  queue_present;
+  logic [7:0]  queue_full;
+  logic [32:0] queue_push_data;
+  logic [32:0] queue_head [8];
+  logic [3:0]  credit [8];
+
+  assign ray_part = ray_buffer[10:8];
+  assign ray_unit_ok = (ray_buffer[15:11] == cfg_unit);
+  assign leaf_part = leaf_head[10:8];
+  assign leaf_unit_ok = (leaf_head[15:11] == cfg_unit);
+
+  // A ray whose queue is empty goes straight out, ahead of the queues, so loads keep their rate.
+  // A unit mismatch is dropped here and only raises its error.
+  assign ray_direct = ray_oldest && ray_unit_ok && !queue_present[ray_part] && (credit[ray_part] != 4'd0);
+  assign ray_push = ray_oldest && ray_unit_ok && !ray_direct && !queue_full[ray_part];
+  assign ray_drop = ray_oldest && !ray_unit_ok;
+
+  // A reference younger than the waiting ray must not pass it in the ray's own queue.
+  assign leaf_drop = leaf_present && !leaf_unit_ok;
+  assign leaf_push = leaf_present && leaf_unit_ok && !queue_full[leaf_part] && !ray_push
+                     && !(ray_oldest && (leaf_part == ray_part));
+  assign leaf_pop = leaf_push || leaf_drop;
+
+  assign queue_push_data = ray_push ? {1'b1, 32'd0} : {1'b0, leaf_head[39:16], leaf_head[7:0]};
+
+  for (genvar p = 0; p < 8; p++) begin : g_queue
+    assign queue_push[p] = (ray_push && (ray_part == p[2:0])) || (leaf_push && (leaf_part == p[2:0]));
+
+    rbu_fifo #(
+      .WIDTH (33),
+      .DEPTH (QUEUE_DEPTH)
+    ) u_queue (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .push      (queue_push[p]),
+      .push_data (queue_push_data),
+      .pop       (queue_pop[p]),
+      .head_data (queue_head[p]),
+      .not_empty (queue_present[p]),
+      .full      (queue_full[p])
+    );
+  end
 
   // DISPATCH
-  logic [3:0] credit [8];
-  logic       pick_ray;
-  logic       pick_valid;
+  // Round robin over the queues whose partition has a credit.
+  logic [7:0] candidate;
+  logic [2:0] last_pick;
   logic [2:0] pick_part;
-  logic       pick_unit_ok;
-  logic       pick_credit;
-  logic       dispatch;
+  logic       pick_valid;
   logic       ray_go;
 
-  assign pick_ray = ray_oldest || !leaf_present;
-  assign pick_valid = ray_full || leaf_present;
-  assign pick_part = pick_ray ? ray_buffer[10:8] : leaf_head[10:8];
-  assign pick_unit_ok = pick_ray ? (ray_buffer[15:11] == cfg_unit) : (leaf_head[15:11] == cfg_unit);
-  assign pick_credit = (credit[pick_part] != 4'd0);
+  for (genvar p = 0; p < 8; p++) begin : g_candidate
+    assign candidate[p] = queue_present[p] && (credit[p] != 4'd0) && !ray_direct;
+  end
 
-  // A unit mismatch leaves without a credit and only raises its error.
-  assign dispatch = pick_valid && (pick_credit || !pick_unit_ok);
-  assign ray_go = dispatch && pick_ray;
-  assign leaf_pop = dispatch && !pick_ray;
+  always_comb begin
+    pick_part = last_pick;
+    pick_valid = 1'b0;
+    for (int k = 8; k >= 1; k--) begin
+      if (candidate[last_pick + 3'(k)]) begin
+        pick_part = last_pick + 3'(k);
+        pick_valid = 1'b1;
+      end
+    end
+  end
 
-  assign cmd_valid = dispatch && pick_unit_ok;
-  assign cmd_load = pick_ray;
-  assign cmd_part = pick_part;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_pick <= 3'd7;
+    end else if (pick_valid) begin
+      last_pick <= pick_part;
+    end
+  end
+
+  for (genvar p = 0; p < 8; p++) begin : g_pop
+    assign queue_pop[p] = pick_valid && (pick_part == p[2:0]);
+  end
+
+  assign cmd_valid = pick_valid || ray_direct;
+  assign cmd_load = ray_direct || queue_head[pick_part][32];
+  assign cmd_part = ray_direct ? ray_part : pick_part;
   assign cmd_data[231:32] = ray_buffer[239:40];
-  assign cmd_data[31:0] = pick_ray ? {ray_buffer[39:16], ray_buffer[7:0]} : {leaf_head[39:16], leaf_head[7:0]};
+  assign cmd_data[31:0] = cmd_load ? {ray_buffer[39:16], ray_buffer[7:0]} : queue_head[pick_part][31:0];
+  assign ray_go = cmd_valid && cmd_load;
 
   // BUFFER STATE AND READY
   logic       ray_full_next;
   logic [1:0] leaf_count;
   logic [1:0] leaf_count_next;
 
-  assign ray_full_next = ray_accept || (ray_full && !ray_go);
+  assign ray_full_next = ray_accept || (ray_full && !ray_go && !ray_drop);
   assign leaf_count = leaf_queue_full ? 2'd2 : {1'b0, leaf_present};
   assign leaf_count_next = leaf_count + {1'b0, leaf_accept} - {1'b0, leaf_pop};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ray_full <= 1'b0;
+      ray_queued <= 1'b0;
       older_leaves <= 2'd0;
       ray_ready <= 1'b0;
       leaf_ready <= 1'b0;
     end else begin
       ray_full <= ray_full_next;
+      ray_queued <= !ray_accept && ray_full_next && (ray_queued || ray_push);
       if (ray_accept) begin
         older_leaves <= leaf_count - {1'b0, leaf_pop};
       end else if (leaf_pop && (older_leaves != 2'd0)) begin
@@ -148,7 +230,7 @@ module rbu_east_column (
   for (genvar p = 0; p < 8; p++) begin : g_credit
     logic taken;
 
-    assign taken = cmd_valid && (pick_part == p[2:0]);
+    assign taken = cmd_valid && (cmd_part == p[2:0]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -158,6 +240,74 @@ module rbu_east_column (
       end else if (taken && !credit_return[p]) begin
         credit[p] <= credit[p] - 4'd1;
       end
+    end
+  end
+
+  // FLUSH
+  // A flush goes to the partitions once every command accepted before it has left its queue, so
+  // that the references it should cover are already in their partition.
+  logic [COUNT_BITS-1:0] queue_count [8];
+  logic [COUNT_BITS-1:0] older_count [8];
+  logic [1:0]            leaf_before;
+  logic                  ray_before;
+  logic                  flush_wait;
+  logic                  flush_clear;
+
+  for (genvar p = 0; p < 8; p++) begin : g_count
+    logic [COUNT_BITS-1:0] count_next;
+    logic                  older_push;
+
+    assign count_next = queue_count[p] + COUNT_BITS'(queue_push[p]) - COUNT_BITS'(queue_pop[p]);
+    assign older_push = (leaf_push && (leaf_part == p[2:0]) && (leaf_before != 2'd0))
+                        || (ray_push && (ray_part == p[2:0]) && ray_before);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        queue_count[p] <= '0;
+        older_count[p] <= '0;
+      end else begin
+        queue_count[p] <= count_next;
+        if (flush_in) begin
+          older_count[p] <= count_next;
+        end else begin
+          older_count[p] <= older_count[p] + COUNT_BITS'(older_push) - COUNT_BITS'(queue_pop[p] && (older_count[p] != '0));
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    flush_clear = flush_wait && !ray_before && (leaf_before == 2'd0);
+    for (int p = 0; p < 8; p++) begin
+      if (older_count[p] != '0) begin
+        flush_clear = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      leaf_before <= 2'd0;
+      ray_before <= 1'b0;
+      flush_wait <= 1'b0;
+      flush_out <= 1'b0;
+    end else begin
+      if (flush_in) begin
+        leaf_before <= leaf_count_next;
+        ray_before <= ray_full_next && !(ray_queued || ray_push);
+        flush_wait <= 1'b1;
+      end else begin
+        if (leaf_pop && (leaf_before != 2'd0)) begin
+          leaf_before <= leaf_before - 2'd1;
+        end
+        if (ray_push || ray_direct || ray_drop) begin
+          ray_before <= 1'b0;
+        end
+        if (flush_clear) begin
+          flush_wait <= 1'b0;
+        end
+      end
+      flush_out <= flush_clear && !flush_in;
     end
   end
 
@@ -178,9 +328,9 @@ module rbu_east_column (
       unit_error <= 2'b00;
       commands_in_flight <= 1'b0;
     end else begin
-      unit_error[0] <= ray_go && !pick_unit_ok;
-      unit_error[1] <= leaf_pop && !pick_unit_ok;
-      commands_in_flight <= ray_full || leaf_present || !credits_home;
+      unit_error[0] <= ray_drop;
+      unit_error[1] <= leaf_drop;
+      commands_in_flight <= ray_full || leaf_present || (queue_present != 8'd0) || !credits_home || flush_wait;
     end
   end
 

@@ -1,7 +1,7 @@
-// Small FIFO of two or four clock-gated entries.
+// Small FIFO of clock-gated entries.
 module rbu_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 2,        // 2 or 4
+  parameter int DEPTH = 2,        // a power of two
   parameter bit LATE_PUSH = 1'b0  // push is registered, data is captured without it
 ) (
   input  logic             clk,
@@ -15,7 +15,7 @@ module rbu_fifo #(
   output logic             full
 );
 
-  localparam int POINTER_BITS = (DEPTH == 4) ? 2 : 1;
+  localparam int POINTER_BITS = $clog2(DEPTH);
 
   logic [POINTER_BITS-1:0]     write_pointer;
   logic [POINTER_BITS-1:0]     read_pointer;

@@ -183,6 +183,7 @@ module rbu_top #(
   logic [4:0]  cfg_unit;
   logic [15:0] cfg_flush_idle;
   logic [42:0] cfg_leaf_base;
+  logic        flush_request;
   logic        flush;
   logic [1:0]  unit_error;
   logic        commands_in_flight;
@@ -217,7 +218,7 @@ module rbu_top #(
     .cfg_unit           (cfg_unit),
     .cfg_flush_idle     (cfg_flush_idle),
     .cfg_leaf_base      (cfg_leaf_base),
-    .flush              (flush),
+    .flush              (flush_request),
     .unit_error         (unit_error),
     .part_error         (status_error),
     .tests              (status_tests),
@@ -323,6 +324,8 @@ module rbu_top #(
     .record_valid       (hit_link_valid[4]),
     .record_data        (hit_link_data[4]),
     .record_ready       (hit_link_ready[4]),
+    .flush_in           (flush_request),
+    .flush_out          (flush),
     .unit_error         (unit_error),
     .commands_in_flight (commands_in_flight)
   );

@@ -6,7 +6,7 @@ Mandalgovi-RBU (`rbu_top`) is the deferred-intersection ray bundle unit of one s
 
 The routed partition, with the memory columns at the west and east edges and the ray lists and the bundle table at the centre, is in `doc/images/rbu_part_route.png`, and the placed views of both levels are in `doc/images/`.
 
-Both levels pass their sign-off: `SIGNOFF PASS rbu_part` (run 21) and `SIGNOFF PASS rbu_top` (runs 30 and 31). The design is not released: the own port-skew check on both sides of the partition ports still fails its 30 ps window; flat timing, which run 30 missed by 0.2 ps of hold at FF on two top scan inputs into the partitions, passes on run 31, which also gives `SIGNOFF PASS rbu_top`; and the release run, one `make signoff` from a clean clone, has not been made (see Release 1.0).
+The RTL has changed since the last layout (run 32): the fetch arbiter's round-robin index is unsigned, so north-row rays are fetched in every simulator, and the east column keeps a command queue for each partition, so one stalled partition no longer stops the leaf port for all eight. Every layout figure below comes from runs 21 and 31 on the previous RTL, whose build folders were not kept. The new layout of both levels on this RTL has started from synthesis (the partition from commit 32a6f32's flow, whose stages do not change with this RTL) and is not finished, so neither level is signed off on the current RTL. On the previous RTL both levels passed their sign-off: `SIGNOFF PASS rbu_part` (run 21) and `SIGNOFF PASS rbu_top` (runs 30 and 31). The design is not released: the own port-skew check on both sides of the partition ports still fails its 30 ps window; flat timing, which run 30 missed by 0.2 ps of hold at FF on two top scan inputs into the partitions, passes on run 31, which also gives `SIGNOFF PASS rbu_top`; and the release run, one `make signoff` from a clean clone, has not been made (see Release 1.0).
 
 The partition of run 21 (run 17's detailed route after four ECO rounds, flow of commit 5eadb4c) passes its whole `signoff run` with 28 checks: setup +8.8 ps at SS, hold +1.7 ps at FF, port registers within 46.1 ps of the mean, clock pins at most 42.3 ps at TT, static drop 0.82% (an estimate on the abstract SRAM models), DRC, LVS, rtl, gatesim and mutants. The top of run 30 passes its whole `signoff run` with 29 checks, with run 21's partition in its GDS: setup +4.9 ps at SS, hold +6.4, +7.8 and +4.8 ps at SS, TT and FF, port registers within 45.7 ps of the mean (50 allowed), clock pins at most 54.9 ps at TT (60), no pin over the Liberty slew (worst 308.3 ps against 320, at a node-fetch bus stage), static drop 1.78% (an estimate), DRC, LVS, routing, gatesim, rtl, equivalence, crossings, macros and `levels`. Run 30 is run 29's top (run 22's floorplan to its first ECO round, run 25's second round, run 26's third and fourth rounds and run 29's fifth, each with its cleanup) with three stages after it: the node-fetch bus hops routed again together, each on its own row of the M6 band over the north row, the hops' drivers in their SLVT flavor, and the hold buffers of 72 register inputs short of setup in their LVT flavor (flow of commits e870419 and 84903f4). A last stage now ends the chain (run 31, flow of commit f77f1e7): one buffer ahead of the partition pin on each of the two scan inputs that run 30's flat timing read short of hold. Its whole sign-off, run again alone after the kernel's out-of-memory killer stopped the first, gives `SIGNOFF PASS rbu_top` with 29 checks and run 30's timing figures, and flat timing passes in every mode and corner (hold +1.6 ps at FF). Run 21's partition and run 31's top are recorded in `runs/signoff.csv`, and `signoff/pending` says for each open item which run its figure comes from.
 
@@ -24,7 +24,7 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 | lane count | 3 to 6, nearest 28,000 cells a partition | 3 (52,708 cells at four lanes, 47,715 at three) | 01 |
 | partition cells | about 28,000, ceiling 56,000 | 52,029 placed with taps (49,455 synthesized, 45,689 logic cells with buffers and ties aside) | 21 |
 | top cells | about 14,000, ceiling 28,000 | the size check passes (buffers and ties aside); 41,270 placed, with 11,014 taps besides (final stage's report) | 30, sign-off |
-| sustained test rate | at least 90% of peak | 92.56% in the steady state, 88.34% over the whole run, with one bundle-table entry per leaf and parked references (99.08% with the alternate entry that broke the specification) | sign-off bench `workload` |
+| sustained test rate | at least 90% of peak | 98.45% in the steady state and 91.63% over the whole run at three lanes, on coherent traffic of 4,000 rays with more rays than slots, with a queue of four commands for each partition in the east column; 83.67% on the same traffic with the one in-order command stream of runs 21 and 31 (13 random sequences: 93.4 to 99.1%, and 79.6 to 88.7% before) | sign-off bench `workload`, RTL of this commit |
 | SLVT share | at most 25% at each level | 6.41% of the partition's routed cells (run 21) and 5.76% of the top's (run 30, with the bus hops' 769 drivers in SLVT) | 21, 30, own check |
 | partition utilization | 52% at RTL freeze | the outline is frozen at 159.84 x 128.79 um; 52.46% of it at the floorplan and 58.8% routed | 21 |
 | scan chains | at most 250 flops, one domain | 40 partition chains re-formed by clock leaf after the tree (234 to 250 flops), 32 top chains (longest 232); shift simulation passes through all 352 chains of the unit on run 10's and 11's netlists, and through the 40 chains of run 21's final partition netlist (at most 250 a chain, 314 cycles) | 10, 11, 21 |
@@ -84,6 +84,8 @@ The RTL was frozen at commit c52d167, and the outlines that follow from it, 159.
 - `l1_req_data` left the L1 request stage through a multiplexer, 138 ps short of its output budget (run 11). The stage now drives the port from a register (row V1).
 - The top's gate-level runs stopped on partition assertions that judged state before the reset had arrived (run 13). Five assertions now start after a reset seen at eight edges, and each spine node keeps its own copy of the partition reset, which synthesis had merged into one register.
 - Icarus could not compile the parked references' slot selects, and one group index left reset unknown, which the four-state reset simulation caught. The selects are decoded and the index is reset.
+- The fetch arbiter's round-robin pick formed its index by a size cast of a signed sum, so by the language rules partitions 4 to 7 read an index of -4 to -1, never won arbitration, and every north-row ray hung in Icarus (Verilator and Yosys read the index as unsigned). The index is now an unsigned 3-bit sum, and the four-state simulation checks a fetch and final record for a ray in partitions 1 and 4 to 7.
+- On coherent traffic with more rays than slots, one partition whose head reference found no park group stopped the shared in-order command stream, and so the leaf port, for all eight partitions: 79.6 to 88.7% of peak in the steady state. The east column now keeps a queue of four commands for each partition and dispatches round robin among those whose partition has a credit, and a flush waits there until the commands accepted before it have left (plan, Throughput). The bench's sustained workload is now that traffic.
 
 ## Open items
 
