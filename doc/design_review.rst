@@ -195,7 +195,7 @@ Covers marked "planned" are runs of the later flow that do not exist yet.
 Mutants that the bench does not catch
 -------------------------------------
 
-The mutant check of the sign-off command ran on the RTL with one bundle-table entry per leaf, parked references and the registered L1 request head (V1, V2). At the partition the bench caught 26 of 30 mutants over all modules and 18 of 20 in control logic, at the top 28 of 30 and 15 of 20. The numbers below are those of that run and move when the RTL changes. Each survivor is argued by reading the RTL, not by a proof.
+The mutant check of the sign-off command ran on the RTL with one bundle-table entry per leaf, parked references, the registered L1 request head (V1, V2) and a command queue for each partition in the east column. At the partition the bench caught 26 of 30 mutants over all modules and 18 of 20 in control logic, at the top 28 of 30 and 14 of 20. The numbers below are those of that run and move when the RTL changes. Each survivor is argued by reading the RTL, not by a proof.
 
 .. list-table::
    :header-rows: 1
@@ -222,25 +222,28 @@ The mutant check of the sign-off command ran on the RTL with one bundle-table en
    * - partition 102
      - ``any_valid`` of the ray state without its reset
      - The partition's ``idle`` output is held at 1 during reset, and the valid bits of the ray state clear in the first reset cycle, so ``any_valid`` is 0 again one cycle later, long before the shortest reset of 64 cycles ends.
-   * - top 3
+   * - top 4
      - a partition's idle ignores a busy binning stage
      - Binning is busy only with a reference, an end marker, an issue or a walk. The first three belong to a valid ray, so idle is low already, and a walk over a table with no bundle changes nothing.
    * - top 28
      - the bundle-table wrapper loads its read register in every cycle
      - The macro's output does not change between an access and the next one, which is at least two cycles later, and the decision uses the word of the access before it.
-   * - top 93
+   * - top 90
+     - ``commands_in_flight`` ignores the ray buffer and the east column's input queue
+     - A load or reference stays there with no command in a partition queue and all credits home for one cycle only, because one waiting for a full queue has that queue's commands ahead of it. The idle status then falls one ``clk`` cycle later after a handshake on an idle unit, well inside the three ``apb_clk`` cycles by which ``STATUS`` may lag the main domain.
+   * - top 94
      - the decision stage loads its last-slot flag for a parked reference in every cycle
      - One table operation runs at a time, so the park slots and the group that the flag is taken from do not change between the table read and the decision, and the flag loads the same value again.
-   * - top 95
+   * - top 96
      - the issue engine's word index without its reset
      - The index is set to 0 at every engine start and is used only while the engine is busy, and reset clears the busy flag.
-   * - top 96
+   * - top 97
      - the datapath's pending flag stuck at 1
      - The step sequence then runs in every period of ``ceil(31/LANES)`` cycles, also without a test. A result is taken only when the start register marks one, and a started test's steps fall in the same cycles as before, so only idle toggling changes.
-   * - top 98
+   * - top 99
      - ``flush_rewalk`` held at 0 outside reset
      - The flag stops the walk that follows parked references from arming another one. It matters only when references are parked again as that walk begins. The extra walk then issues bundles that were open, and the interface note leaves the bundle boundaries around a flush free for references on their way.
-   * - top 107
+   * - top 108
      - the test sequencer's spacing count also runs down from 0
      - The count wraps when no test starts, so a test that becomes ready after the sequencer has waited starts up to 15 cycles late. No counter or record changes. In the ``workload`` run with the mutant put in by hand the steady-state rate moved from 92.56% to 92.49% of peak, well above the specification's 90%.
 

@@ -53,7 +53,21 @@ The depth was chosen on copies of the RTL that differ only in it, each running t
 
 The whole bench at a depth of 4 passes its 16 runs (``signoff run signoff/rbu_top.toml --only bench``). A first synthesis of the top at a depth of 8 gave 27,102 logic cells (buffers and ties aside) against the ceiling of 28,000, which a depth of 4 halves in the east column.
 
+Layout
+------
+
+A synthesis of the partition from this RTL gives a netlist identical, byte for byte, to the one from the RTL of runs 21 and 31, so the partition is laid out as before. ``make gds-part part-views STAGE_THREADS=8`` started from synthesis in an empty build folder, with the committed flow:
+
+::
+
+    5_2_route   detailed route from the guides: 20,087, 2,405, 1,527, 79, ..., 10, 0 violations, 1 h 32 min
+                after routing: setup worst -26.5 ps, total -141.6 ps; hold worst -0.9 ps
+    5_3_eco     first ECO round (17 hold buffers), every signal wire routed again: 20,116, 2,492, 1,637, ..., 12, 0
+                after routing: setup worst +5.3 ps, total 0.0 ps; hold worst +2.7 ps
+
+The top, synthesized from this RTL, counts 24,306 logic cells with buffers and ties aside (20,676 before), under the ceiling of 28,000.
+
 Not yet done
 ------------
 
-The layout of both levels on this RTL, their whole sign-offs, the own checks and flat timing.
+The partition's second to fourth ECO rounds, its final stage, GDS and views were still running, and the top's layout had not started. Neither level has a sign-off on this RTL, and the own checks and flat timing have not been run on it.

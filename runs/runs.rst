@@ -436,3 +436,14 @@ One row per run of the flow. "Datapath draft" marks the first runs, made with th
      - 0
      - 41,272
      - -
+   * - 32 partition on the RTL with command queues by partition
+     - ``rbu_part``, from synthesis
+     - RTL of 9503fc2 (partition netlist unchanged), flow of aa5c29a
+     - first ECO round; later rounds not finished; slacks from the round's own report after routing
+     - +5.3
+     - 0
+     - +2.7
+     - -
+     - 0
+     - -
+     - -

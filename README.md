@@ -6,7 +6,7 @@ Mandalgovi-RBU (`rbu_top`) is the deferred-intersection ray bundle unit of one s
 
 The routed partition, with the memory columns at the west and east edges and the ray lists and the bundle table at the centre, is in `doc/images/rbu_part_route.png`, and the placed views of both levels are in `doc/images/`.
 
-The RTL has changed since the last layout (run 32): the fetch arbiter's round-robin index is unsigned, so north-row rays are fetched in every simulator, and the east column keeps a command queue for each partition, so one stalled partition no longer stops the leaf port for all eight. Every layout figure below comes from runs 21 and 31 on the previous RTL, whose build folders were not kept. The new layout of both levels on this RTL has started from synthesis (the partition from commit 32a6f32's flow, whose stages do not change with this RTL) and is not finished, so neither level is signed off on the current RTL. On the previous RTL both levels passed their sign-off: `SIGNOFF PASS rbu_part` (run 21) and `SIGNOFF PASS rbu_top` (runs 30 and 31). The design is not released: the own port-skew check on both sides of the partition ports still fails its 30 ps window; flat timing, which run 30 missed by 0.2 ps of hold at FF on two top scan inputs into the partitions, passes on run 31, which also gives `SIGNOFF PASS rbu_top`; and the release run, one `make signoff` from a clean clone, has not been made (see Release 1.0).
+The RTL has changed since the last layout (run 32): the fetch arbiter's round-robin index is unsigned, so north-row rays are fetched in every simulator, and the east column keeps a command queue for each partition, so one stalled partition no longer stops the leaf port for all eight. Every layout figure below comes from runs 21 and 31 on the previous RTL, whose build folders were not kept. The new layout of both levels on this RTL has started from synthesis (the partition first; its synthesized netlist from this RTL is the same, byte for byte, as the one being laid out) and is not finished, so neither level is signed off on the current RTL. On the previous RTL both levels passed their sign-off: `SIGNOFF PASS rbu_part` (run 21) and `SIGNOFF PASS rbu_top` (runs 30 and 31). The design is not released: the own port-skew check on both sides of the partition ports still fails its 30 ps window; flat timing, which run 30 missed by 0.2 ps of hold at FF on two top scan inputs into the partitions, passes on run 31, which also gives `SIGNOFF PASS rbu_top`; and the release run, one `make signoff` from a clean clone, has not been made (see Release 1.0).
 
 The partition of run 21 (run 17's detailed route after four ECO rounds, flow of commit 5eadb4c) passes its whole `signoff run` with 28 checks: setup +8.8 ps at SS, hold +1.7 ps at FF, port registers within 46.1 ps of the mean, clock pins at most 42.3 ps at TT, static drop 0.82% (an estimate on the abstract SRAM models), DRC, LVS, rtl, gatesim and mutants. The top of run 30 passes its whole `signoff run` with 29 checks, with run 21's partition in its GDS: setup +4.9 ps at SS, hold +6.4, +7.8 and +4.8 ps at SS, TT and FF, port registers within 45.7 ps of the mean (50 allowed), clock pins at most 54.9 ps at TT (60), no pin over the Liberty slew (worst 308.3 ps against 320, at a node-fetch bus stage), static drop 1.78% (an estimate), DRC, LVS, routing, gatesim, rtl, equivalence, crossings, macros and `levels`. Run 30 is run 29's top (run 22's floorplan to its first ECO round, run 25's second round, run 26's third and fourth rounds and run 29's fifth, each with its cleanup) with three stages after it: the node-fetch bus hops routed again together, each on its own row of the M6 band over the north row, the hops' drivers in their SLVT flavor, and the hold buffers of 72 register inputs short of setup in their LVT flavor (flow of commits e870419 and 84903f4). A last stage now ends the chain (run 31, flow of commit f77f1e7): one buffer ahead of the partition pin on each of the two scan inputs that run 30's flat timing read short of hold. Its whole sign-off, run again alone after the kernel's out-of-memory killer stopped the first, gives `SIGNOFF PASS rbu_top` with 29 checks and run 30's timing figures, and flat timing passes in every mode and corner (hold +1.6 ps at FF). Run 21's partition and run 31's top are recorded in `runs/signoff.csv`, and `signoff/pending` says for each open item which run its figure comes from.
 
@@ -29,8 +29,8 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 | partition utilization | 52% at RTL freeze | the outline is frozen at 159.84 x 128.79 um; 52.46% of it at the floorplan and 58.8% routed | 21 |
 | scan chains | at most 250 flops, one domain | 40 partition chains re-formed by clock leaf after the tree (234 to 250 flops), 32 top chains (longest 232); shift simulation passes through all 352 chains of the unit on run 10's and 11's netlists, and through the 40 chains of run 21's final partition netlist (at most 250 a chain, 314 cycles) | 10, 11, 21 |
 | static IR drop | 3% in all (1% partition, 2% top) | sign-off: partition VDD 0.77% and VSS 0.82% in run 21 (3.25% and 1.87% in run 10); top 1.78% in runs 22, 25, 26, 29 and 30 (3.05% in run 21, 5.71% in run 11), worst at the partitions' current nodes, with each partition counted at the 52.8 mW of its own run; the two levels add to 2.55% and 2.60% in runs 22, 26, 29 and 30 (`make ir-sum`); all rest on the abstract SRAM models and are estimates (drop map of runs 21 and 22 in `doc/images/rbu_top_drop.png`) | 21, 22, 30 |
-| coverage | 90% of lines and branches | partition 99.8% / 99.3%, top 99.9% / 99.5% | sign-off, RTL of 07e9c6e |
-| mutants | 26 of 30, 14 of 20 in control | partition 26 / 18, top 28 / 15 | sign-off, RTL of 07e9c6e |
+| coverage | 90% of lines and branches | partition 99.8% / 99.3%, top 99.9% / 99.5% | sign-off (`make ci`), RTL of 9503fc2 |
+| mutants | 26 of 30, 14 of 20 in control | partition 26 / 18, top 28 / 14 | sign-off (`make ci`), RTL of 9503fc2 |
 | sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 28 checks (run 21); top: SIGNOFF PASS, 29 checks (runs 30 and 31), with no pin over the Liberty slew (run 29: 41 on bus hop nets) | 21, 31 |
 
 ## Layout of the repository
@@ -91,6 +91,8 @@ The RTL was frozen at commit c52d167, and the outlines that follow from it, 159.
 
 Every sign-off miss stands in `signoff/pending` with its figure and the run that made it. The main ones, their causes and what this pass changed:
 
+- The current RTL has no layout yet (run 32). The partition's rebuild had passed its first ECO round (setup +5.3 ps, hold +2.7 ps on the round's own report), and the top, whose east column grew to 24,306 logic cells in all, has still to be laid out and signed off together with the own checks and flat timing. The top's later stages were written against the routes of runs 29 to 31 (the bus band, the SLVT hop drivers, the LVT hold buffers and the two scan-input buffers of `flow/scripts/scan_hold.tcl`), and each must be judged again on the new route. The figures and pending rows below are those of runs 21 and 31 on the previous RTL.
+
 - The partition's one hold endpoint of run 19 (-6.6 ps at FF at the scan input of `u_isect.captured[5][17]`, behind the clock buffer that the third ECO round put at the far group of its leaf, whose net had no wire when that round repaired hold) is repaired by a fourth round on the third round's extraction (run 21: one hold buffer, +1.7 ps). That margin is under the 4 to 6 ps by which hold inside a block can read worse in flat timing.
 - The partition's third and fourth ECO rounds, final stage, GDS and views ran by hand, stage by stage with each stage's script and environment from `flow/stages.mk`, on the second round's database, after rounds one and two had come from `make`; a `make` runs all four again.
 - The top of run 26 was built stage by stage outside `make`: run 22's top (floorplan to its first ECO round, on run 21's partition views), run 25's second round and cleanup, then the third and fourth rounds, the cleanup stage and the final stage, each with its own script and the environment of `flow/stages.mk`, in a build folder of its own that then took the place of `build/rbu_top`. Run 29's fifth round ran the same way on run 26's cleanup stage, and run 30's four stages after it (bus band, its cleanup, bus drivers, setup by flavor) and its final stage on run 29's; `5_13_vt` was first run by hand to try it, and the final stage read that database. Run 31's `5_14_hold` and final stage ran the same way on a copy of run 30's folder. `make` runs the same stages; the records of runs 22, 25, 26, 29 and 30 name the threads of each.
@@ -108,7 +110,7 @@ Every sign-off miss stands in `signoff/pending` with its figure and the run that
 - Of the two findings from the crossing entries (run 13), the APB-domain scan chain's ports are now timed against `apb_clk` in both modes: the SDC finds them from the clock of the flops that they reach (against `clk` the chain's input read -71.4 ps at SS in run 20). `main_up` in the APB domain is a reset-domain crossing that the check does not judge, and stays open.
 - The top grid's extra M8 straps at the partition straps' middles follow the sign-off's model, which puts each partition's current at those middles; the same stretch of strap also counts in the partition's own drop, so the sum of the two counts it twice.
 - The partition's fast Liberty view gives each output the late path's clock-to-output (`write_timing_model` writes one delay an arc; 192 ps where the early path is 176 ps at FF for `hit_data[18]`), so the top's sign-off reads hold at the partition outputs about 12 ps better than flat timing does. Flat timing judges those paths.
-- Mutant survivors that the bench does not catch, each argued by reading only in the design review (Mutants that the bench does not catch): at the partition 16, 18 and 19 (memory wrapper read registers and the table macro's clock edge, whose changes no read sees), 28 (`ref_waiting` stuck at 0, which parked references cover), control 96 (walk order) and 102 (a reset that the idle output masks); at the top 3 and 28, control 93, 95, 96, 98 and 107. Control 107 only delays a test start after a wait, and moves the workload's rate by under 0.1 point, so the bench's 90% rate check cannot see it.
+- Mutant survivors that the bench does not catch, each argued by reading only in the design review (Mutants that the bench does not catch): at the partition 16, 18 and 19 (memory wrapper read registers and the table macro's clock edge, whose changes no read sees), 28 (`ref_waiting` stuck at 0, which parked references cover), control 96 (walk order) and 102 (a reset that the idle output masks); at the top 4 and 28, control 90 (the east column's in-flight status one cycle late after a handshake on an idle unit, inside the lag that `STATUS` may have), 94, 96, 97, 99 and 108. Control 108 only delays a test start after a wait, and moves the workload's rate by under 0.1 point, so the bench's 90% rate check cannot see it.
 - A probe traffic pattern is slow though not deadlocked: with each ray's references sent back to back to distinct one-triangle leaves and 72 references to slot 255 of every partition, one partition's credits hold the shared leaf port for 1,500 to 3,000 cycles at a time, the saturation flush issues the whole table into a full issue queue, and the four-place hit queue caps one-triangle tests in flight at four against a 56-cycle latency. The run needed 48,586 cycles where the bench allowed 30,000 for that phase; the pattern is not in the bench.
 - The cell counts are well over the plan: the partition is 1.7 times its 28,000 at three lanes (48,448 synthesized), mostly the FP32 arithmetic and ray state, and the top 1.5 times its 14,000 (20,676 synthesized).
 
