@@ -74,8 +74,8 @@ Top pins
      - 639
      - M4 and M6
    * - north
-     - APB (``apb_*``), ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[351:0]``, ``scan_out[351:0]``
-     - 791
+     - APB (``apb_*``), ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[355:0]``, ``scan_out[355:0]``
+     - 799
      - M7, one pin every 0.512 um
 
 The node-fetch pins on both side edges stand in the band of M6 that the grid keeps free of via stacks, 5.0 to 27.5 um above the north row's lower edge. The other side pins stand below that band. On the west edge the L1 return pins come first from the south, and the L1 request pins, data and handshake together, stand at the spine's west end beside the request stage. On the north edge APB, ``clk`` and ``rst_n`` stand over channel 2, each column's partition scan pins above that column, and the top's own scan pins over the gaps. The exact pin positions are those of the top's GDS, and the pin order of the side edges is still being changed (``flow/scripts/rbu_top_settings.tcl``).
@@ -287,13 +287,13 @@ Scan
      - 234 to 250, re-formed by clock leaf after the tree
      - 14
    * - top
+     - 36
+     - 320 to 355
+     - 238 or 239 on ``clk`` (35 chains) and 179 on ``apb_clk``, 8,530 flops in all
      - 32
-     - 320 to 351
-     - at most 230, 7,309 flops in all
-     - 11
    * - unit
-     - 352 (``SCAN_CHAINS``)
-     - 0 to 351
+     - 356 (``SCAN_CHAINS``)
+     - 0 to 355
      - at most 250
      -
 

@@ -89,7 +89,7 @@ All ports other than the APB group are synchronous to ``clk``. The APB group is 
      - north
      - scan chain ends
 
-``SCAN_CHAINS`` is 352: 40 chains for each partition and 32 for the top's own flip-flops. In functional operation ``scan_en`` and ``test_mode`` are 0 and ``scan_out`` carries no function.
+``SCAN_CHAINS`` is 356: 40 chains for each partition and 36 for the top's own flip-flops. In functional operation ``scan_en`` and ``test_mode`` are 0 and ``scan_out`` carries no function.
 
 Every valid/ready interface transfers one item in each ``clk`` cycle in which valid and ready are both 1 at the rising edge. A valid, once raised, must stay raised with stable data until the transfer. The unit obeys this on its outputs, and the testbench must obey it on its inputs. Ready may change freely while valid is low.
 

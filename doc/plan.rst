@@ -496,17 +496,17 @@ Top-level pins
      - APB (2 + 1 + 1 + 1 + 12 + 32 + 32 + 1 + 1)
      - 83
    * - north
-     - scan (2 + 2 x 352)
-     - 706
+     - scan (2 + 2 x 356)
+     - 714
    * - north
      - ``clk``, ``rst_n``
      - 2
 
-That is 565 pins on the west edge, 639 on the east and 791 on the north, 1,995 in all. ``SCAN_CHAINS`` is 8 x 40 + 32 = 352.
+That is 565 pins on the west edge, 639 on the east and 799 on the north, 2,003 in all. ``SCAN_CHAINS`` is 8 x 40 + 36 = 356.
 
 - The bus pins are on M6 every sixth track (0.384 um) across the north row, where the bus runs, and take 257 x 0.384 = 98.7 um of each edge.
 - The other west and east pins are on M4 every sixth track (0.288 um), 308 x 0.288 = 88.7 um on the west and 382 x 0.288 = 110.0 um on the east, across the spine and the south row.
-- The north pins are on M7 every eighth track (0.512 um), 791 x 0.512 = 405.0 um of the 619.9 um edge. APB, ``clk`` and ``rst_n`` stand over channel 2. Each column's 160 partition chain ends stand above that column (81.9 um), and the top's chains with ``scan_en`` and ``test_mode`` near the centre.
+- The north pins are on M7 every eighth track (0.512 um), 799 x 0.512 = 409.1 um of the 619.9 um edge. APB, ``clk`` and ``rst_n`` stand over channel 2. Each column's 160 partition chain ends stand above that column (81.9 um), and the top's chains with ``scan_en`` and ``test_mode`` near the centre.
 
 Partition pins
 ~~~~~~~~~~~~~~
@@ -873,13 +873,13 @@ Each chain holds at most 250 flops of one clock domain. The reset and crossing s
      - about 7,000
      - 40p to 40p + 39
    * - top
-     - 32 (``TOP_CHAINS``)
-     - 8,000
-     - 7,272 at the first synthesis
-     - 320 to 351
+     - 36 (``TOP_CHAINS``)
+     - 9,000
+     - 8,548 in the synthesis with a command queue for each partition
+     - 320 to 355
    * - unit
-     - 352 (``SCAN_CHAINS``)
-     - 88,000
+     - 356 (``SCAN_CHAINS``)
+     - 89,000
      -
      -
 

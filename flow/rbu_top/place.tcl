@@ -116,9 +116,13 @@ puts "Edge reset synchronizer u_east_reset_sync: [llength $members] cells in the
 
 # GLOBAL PLACEMENT
 # The placer's own timing repair is dropped at the end, because its
-# repeaters on nets that cross a partition land on the partition.
+# repeaters on nets that cross a partition land on the partition. With the
+# stock step bound (max_phi_coef 1.05), the top with a command queue for each
+# partition stopped with GPL-0307 after its sixth routability iteration
+# (cells inflated by 101%, wirelength up 8.6% in its last ten iterations);
+# with 1.03 it converges after seven, at 50% inflation (run 32).
 global_placement -timing_driven -routability_driven -density $place_density \
-  -pad_left 1 -pad_right 1 -keep_resize_below_overflow 0
+  -pad_left 1 -pad_right 1 -keep_resize_below_overflow 0 -max_phi_coef 1.03
 report_placed_timing "global placement"
 
 # SCAN STITCH

@@ -38,15 +38,17 @@ set east_pins {hit_* leaf_* ray_* nf_out_*}
 set side_pin_layers {M4 M6}
 
 # North edge. Partition scan pins stand above their column. The top's chains
-# take pin pairs over the gaps, about in proportion to the top flops nearest
-# to each gap, and channel 2 also takes the pins below in this order.
+# take pin pairs over the gaps, in proportion to the top flops nearest to
+# each gap (run 32's global placement: 680, 1,622, 2,193, 2,364 and 1,671 of
+# 8,530 from west to east), and channel 2 also takes the pins below in this
+# order.
 set north_pin_layers {M7}
 set north_pin_pitch 0.512               ;# every eighth M7 track
 set top_scan_pairs {
   west_column  3
-  channel1     5
-  channel2    11
-  channel3     6
+  channel1     7
+  channel2     9
+  channel3    10
   east_column  7
 }
 set channel2_pins {apb_wdata* apb_addr* apb_sel apb_enable apb_write apb_clk apb_rst_n clk rst_n

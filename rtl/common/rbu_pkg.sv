@@ -14,7 +14,7 @@ package rbu_pkg;
 
   // SCAN
   localparam int PART_CHAINS = 40;                            // chains of one partition
-  localparam int TOP_CHAINS = 32;                             // chains of the top's own flops
+  localparam int TOP_CHAINS = 36;                             // chains of the top's own flops
   localparam int SCAN_CHAINS = PARTITIONS * PART_CHAINS + TOP_CHAINS;
 
 endpackage
