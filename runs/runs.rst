@@ -439,11 +439,22 @@ One row per run of the flow. "Datapath draft" marks the first runs, made with th
    * - 32 partition on the RTL with command queues by partition
      - ``rbu_part``, from synthesis
      - RTL of 9503fc2 (partition netlist unchanged), flow of aa5c29a
-     - first ECO round; later rounds not finished; slacks from the round's own report after routing
-     - +5.3
+     - final stage, GDS, views and whole sign-off (``SIGNOFF PASS rbu_part``, 28 passed); the recorded partition; slacks from the sign-off (hold at FF)
+     - +20.6
      - 0
-     - +2.7
+     - +4.0
      - -
      - 0
+     - -
+     - -
+   * - 32 top trials on provisional partition views
+     - ``rbu_top``, views from the partition's first ECO round
+     - RTL of 4af70a1, flow of 4af70a1 with 5, 11 and 10 pin pairs in channels 1 to 3
+     - global route (trial A, stopped in its hold repair); setup after its setup repair, hold before hold repair
+     - -131.7
+     - -335
+     - -57.6
+     - -
+     - -
      - -
      - -

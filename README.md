@@ -6,9 +6,9 @@ Mandalgovi-RBU (`rbu_top`) is the deferred-intersection ray bundle unit of one s
 
 The routed partition, with the memory columns at the west and east edges and the ray lists and the bundle table at the centre, is in `doc/images/rbu_part_route.png`, and the placed views of both levels are in `doc/images/`.
 
-The RTL has changed since the last layout (run 32): the fetch arbiter's round-robin index is unsigned, so north-row rays are fetched in every simulator, and the east column keeps a command queue for each partition, so one stalled partition no longer stops the leaf port for all eight. Every layout figure below comes from runs 21 and 31 on the previous RTL, whose build folders were not kept. The new layout of both levels on this RTL has started from synthesis (the partition first; its synthesized netlist from this RTL is the same, byte for byte, as the one being laid out) and is not finished, so neither level is signed off on the current RTL. On the previous RTL both levels passed their sign-off: `SIGNOFF PASS rbu_part` (run 21) and `SIGNOFF PASS rbu_top` (runs 30 and 31). The design is not released: the own port-skew check on both sides of the partition ports still fails its 30 ps window; flat timing, which run 30 missed by 0.2 ps of hold at FF on two top scan inputs into the partitions, passes on run 31, which also gives `SIGNOFF PASS rbu_top`; and the release run, one `make signoff` from a clean clone, has not been made (see Release 1.0).
+The RTL has changed since the last layout (run 32): the fetch arbiter's round-robin index is unsigned, so north-row rays are fetched in every simulator, and the east column keeps a command queue for each partition, so one stalled partition no longer stops the leaf port for all eight. The top's own flops now fill 36 scan chains (`SCAN_CHAINS` 356), since its 8,548 flops no longer fit 32 chains of 250. The partition, whose netlist from this RTL is the same byte for byte, is laid out again from synthesis and signed off on it: `SIGNOFF PASS rbu_part` (run 32, figures below; flow of commit aa5c29a). The top's layout on the new partition views has not started, so the top is not signed off on the current RTL; its figures below are those of runs 30 and 31 on the previous RTL (`SIGNOFF PASS rbu_top`), whose build folders were not kept. The design is not released: the own port-skew check on both sides of the partition ports still fails its 30 ps window; flat timing, which run 30 missed by 0.2 ps of hold at FF on two top scan inputs into the partitions, passes on run 31, which also gives `SIGNOFF PASS rbu_top`; and the release run, one `make signoff` from a clean clone, has not been made (see Release 1.0).
 
-The partition of run 21 (run 17's detailed route after four ECO rounds, flow of commit 5eadb4c) passes its whole `signoff run` with 28 checks: setup +8.8 ps at SS, hold +1.7 ps at FF, port registers within 46.1 ps of the mean, clock pins at most 42.3 ps at TT, static drop 0.82% (an estimate on the abstract SRAM models), DRC, LVS, rtl, gatesim and mutants. The top of run 30 passes its whole `signoff run` with 29 checks, with run 21's partition in its GDS: setup +4.9 ps at SS, hold +6.4, +7.8 and +4.8 ps at SS, TT and FF, port registers within 45.7 ps of the mean (50 allowed), clock pins at most 54.9 ps at TT (60), no pin over the Liberty slew (worst 308.3 ps against 320, at a node-fetch bus stage), static drop 1.78% (an estimate), DRC, LVS, routing, gatesim, rtl, equivalence, crossings, macros and `levels`. Run 30 is run 29's top (run 22's floorplan to its first ECO round, run 25's second round, run 26's third and fourth rounds and run 29's fifth, each with its cleanup) with three stages after it: the node-fetch bus hops routed again together, each on its own row of the M6 band over the north row, the hops' drivers in their SLVT flavor, and the hold buffers of 72 register inputs short of setup in their LVT flavor (flow of commits e870419 and 84903f4). A last stage now ends the chain (run 31, flow of commit f77f1e7): one buffer ahead of the partition pin on each of the two scan inputs that run 30's flat timing read short of hold. Its whole sign-off, run again alone after the kernel's out-of-memory killer stopped the first, gives `SIGNOFF PASS rbu_top` with 29 checks and run 30's timing figures, and flat timing passes in every mode and corner (hold +1.6 ps at FF). Run 21's partition and run 31's top are recorded in `runs/signoff.csv`, and `signoff/pending` says for each open item which run its figure comes from.
+The partition of run 32 (from synthesis through four ECO rounds with `make gds-part part-views STAGE_THREADS=8`) passes its whole `signoff run` with 28 checks: setup +20.6 ps at SS, hold +4.0 ps at FF, port registers within 43.5 ps of the mean, clock pins at most 41.4 ps at TT, static drop 0.82% (an estimate on the abstract SRAM models), DRC, LVS, rtl, gatesim (24 runs on the new workload) and mutants. The top of run 30 passes its whole `signoff run` with 29 checks, with run 21's partition in its GDS: setup +4.9 ps at SS, hold +6.4, +7.8 and +4.8 ps at SS, TT and FF, port registers within 45.7 ps of the mean (50 allowed), clock pins at most 54.9 ps at TT (60), no pin over the Liberty slew (worst 308.3 ps against 320, at a node-fetch bus stage), static drop 1.78% (an estimate), DRC, LVS, routing, gatesim, rtl, equivalence, crossings, macros and `levels`. Run 30 is run 29's top (run 22's floorplan to its first ECO round, run 25's second round, run 26's third and fourth rounds and run 29's fifth, each with its cleanup) with three stages after it: the node-fetch bus hops routed again together, each on its own row of the M6 band over the north row, the hops' drivers in their SLVT flavor, and the hold buffers of 72 register inputs short of setup in their LVT flavor (flow of commits e870419 and 84903f4). A last stage now ends the chain (run 31, flow of commit f77f1e7): one buffer ahead of the partition pin on each of the two scan inputs that run 30's flat timing read short of hold. Its whole sign-off, run again alone after the kernel's out-of-memory killer stopped the first, gives `SIGNOFF PASS rbu_top` with 29 checks and run 30's timing figures, and flat timing passes in every mode and corner (hold +1.6 ps at FF). Run 32's partition and run 31's top are recorded in `runs/signoff.csv`, and `signoff/pending` says for each open item which run its figure comes from.
 
 ## Targets and results
 
@@ -16,22 +16,22 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| main clock, partition | 1.0 GHz at SS, hold at FF | setup +8.8 ps at SS, hold +1.7 ps at FF, met in every mode and corner (sign-off, `SIGNOFF PASS`) | 21, sign-off |
+| main clock, partition | 1.0 GHz at SS, hold at FF | setup +20.6 ps at SS, hold +4.0 ps at FF, met in every mode and corner (sign-off, `SIGNOFF PASS`; run 21 on the same netlist: +8.8 and +1.7 ps) | 32, sign-off |
 | main clock, top | 1.0 GHz at SS, hold at FF | sign-off of run 30: setup +4.9 ps at SS (`l1_rsp_data[23]` into `u_fill_serializer`), hold +6.4 ps at SS, +7.8 ps at TT and +4.8 ps at FF (node-fetch stage to stage), met in every mode and corner; removal passes. Run 29 had +2.1 ps and +7.3 ps at FF, run 25 setup -86.6 ps and hold -19.1 ps at FF | 30, sign-off |
 | top clock tree | port registers within 50 ps of the mean, clock pins at most 60 ps at TT | sign-off of run 30: port registers within 45.7 ps of the mean at SS (39.0 at TT, 37.4 at FF), clock pins at most 54.9 ps at TT. Run 26 had 42.9 ps, run 25 one port register at 55.0 ps | 30, sign-off |
 | flat timing | setup and hold in every mode | run 31, on the netlist and extraction of its sign-off timing checks: func setup +8.8 ps at SS and +180.7 ps at FF, hold +6.4 ps at SS and +1.6 ps at FF; shift setup +207.1 and +568.8 ps, hold +6.4 and +1.6 ps; all met. Run 30 (signed off) missed hold at FF by 0.2 ps on 2 top scan inputs straight into a partition's scan input, which run 31's stage buffers; run 26 missed it by 4.8 ps on 24 partition outputs | 31, own check |
 | node-fetch latency | 4 cycles, every bit | 4 cycles in RTL simulation (bench `nfbus`); in flat timing every bit passes exactly four registers in stage order, with setup met by 21.1 ps at SS and hold by 4.8 ps at FF on every segment (the bus check passes) | 30, own check |
 | lane count | 3 to 6, nearest 28,000 cells a partition | 3 (52,708 cells at four lanes, 47,715 at three) | 01 |
-| partition cells | about 28,000, ceiling 56,000 | 52,029 placed with taps (49,455 synthesized, 45,689 logic cells with buffers and ties aside) | 21 |
+| partition cells | about 28,000, ceiling 56,000 | 49,455 synthesized, 45,689 logic cells with buffers and ties aside (run 21: 52,029 placed with taps) | 32, sign-off |
 | top cells | about 14,000, ceiling 28,000 | the size check passes (buffers and ties aside); 41,270 placed, with 11,014 taps besides (final stage's report) | 30, sign-off |
 | sustained test rate | at least 90% of peak | 98.45% in the steady state and 91.63% over the whole run at three lanes, on coherent traffic of 4,000 rays with more rays than slots, with a queue of four commands for each partition in the east column; 83.67% on the same traffic with the one in-order command stream of runs 21 and 31 (13 random sequences: 93.4 to 99.1%, and 79.6 to 88.7% before) | sign-off bench `workload`, RTL of this commit |
 | SLVT share | at most 25% at each level | 6.41% of the partition's routed cells (run 21) and 5.76% of the top's (run 30, with the bus hops' 769 drivers in SLVT) | 21, 30, own check |
 | partition utilization | 52% at RTL freeze | the outline is frozen at 159.84 x 128.79 um; 52.46% of it at the floorplan and 58.8% routed | 21 |
-| scan chains | at most 250 flops, one domain | 40 partition chains re-formed by clock leaf after the tree (234 to 250 flops), 32 top chains (longest 232); shift simulation passes through all 352 chains of the unit on run 10's and 11's netlists, and through the 40 chains of run 21's final partition netlist (at most 250 a chain, 314 cycles) | 10, 11, 21 |
-| static IR drop | 3% in all (1% partition, 2% top) | sign-off: partition VDD 0.77% and VSS 0.82% in run 21 (3.25% and 1.87% in run 10); top 1.78% in runs 22, 25, 26, 29 and 30 (3.05% in run 21, 5.71% in run 11), worst at the partitions' current nodes, with each partition counted at the 52.8 mW of its own run; the two levels add to 2.55% and 2.60% in runs 22, 26, 29 and 30 (`make ir-sum`); all rest on the abstract SRAM models and are estimates (drop map of runs 21 and 22 in `doc/images/rbu_top_drop.png`) | 21, 22, 30 |
+| scan chains | at most 250 flops, one domain | 40 partition chains re-formed by clock leaf after the tree (234 to 250 flops); 36 top chains (238 or 239 on `clk`, 179 on `apb_clk`, 8,530 flops) in run 32's trial placement; shift simulation passes through the 40 chains of run 32's final partition netlist (314 cycles), and through all chains of the unit only on run 10's and 11's netlists, with 32 top chains | 10, 11, 32 |
+| static IR drop | 3% in all (1% partition, 2% top) | sign-off: partition VDD 0.77% and VSS 0.82% in run 32 (the same in run 21; 3.25% and 1.87% in run 10); top 1.78% in runs 22, 25, 26, 29 and 30 (3.05% in run 21, 5.71% in run 11), worst at the partitions' current nodes, with each partition counted at the 52.8 mW of its own run; the two levels add to 2.55% and 2.60% in runs 22, 26, 29 and 30 (`make ir-sum`); all rest on the abstract SRAM models and are estimates (drop map of runs 21 and 22 in `doc/images/rbu_top_drop.png`) | 32, 22, 30 |
 | coverage | 90% of lines and branches | partition 99.8% / 99.3%, top 99.9% / 99.5% | sign-off (`make ci`), RTL of 9503fc2 |
 | mutants | 26 of 30, 14 of 20 in control | partition 26 / 18, top 28 / 14 | sign-off (`make ci`), RTL of 9503fc2 |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 28 checks (run 21); top: SIGNOFF PASS, 29 checks (runs 30 and 31), with no pin over the Liberty slew (run 29: 41 on bus hop nets) | 21, 31 |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 28 checks, on the current RTL (run 32); top: SIGNOFF PASS, 29 checks, on the previous RTL only (runs 30 and 31); not yet laid out on the current RTL | 32, 31 |
 
 ## Layout of the repository
 
@@ -91,9 +91,9 @@ The RTL was frozen at commit c52d167, and the outlines that follow from it, 159.
 
 Every sign-off miss stands in `signoff/pending` with its figure and the run that made it. The main ones, their causes and what this pass changed:
 
-- The current RTL has no layout yet (run 32). The partition's rebuild had passed its first ECO round (setup +5.3 ps, hold +2.7 ps on the round's own report), and the top, whose east column grew to 24,306 logic cells in all, has still to be laid out and signed off together with the own checks and flat timing. The top's later stages were written against the routes of runs 29 to 31 (the bus band, the SLVT hop drivers, the LVT hold buffers and the two scan-input buffers of `flow/scripts/scan_hold.tcl`), and each must be judged again on the new route. The figures and pending rows below are those of runs 21 and 31 on the previous RTL.
+- The top has no layout on the current RTL yet (run 32). The partition is signed off on it; the top, 24,306 logic cells and 8,548 flops in 36 chains, has still to be laid out on run 32's partition views and signed off, with the own checks and flat timing. Trials on provisional partition views (`runs/32-north-row-fetches-and-command-queues-by-partition.rst`) found the paths its ECO rounds must close: the ray buffer's clock-gate enable from `ray_valid` (-131.7 ps after global route), the east column's dispatch into the spine (-45 ps after the tree) and `l1_req_ready` into the L1 request stage (-78 ps); global placement now takes a step bound of 1.03, since the stock one stopped with GPL-0307. The top's later stages were written against the routes of runs 29 to 31 (the bus band, the SLVT hop drivers, the LVT hold buffers and the two scan-input buffers of `flow/scripts/scan_hold.tcl`), and each must be judged again on the new route. The figures and pending rows below are those of runs 21 and 31 on the previous RTL.
 
-- The partition's one hold endpoint of run 19 (-6.6 ps at FF at the scan input of `u_isect.captured[5][17]`, behind the clock buffer that the third ECO round put at the far group of its leaf, whose net had no wire when that round repaired hold) is repaired by a fourth round on the third round's extraction (run 21: one hold buffer, +1.7 ps). That margin is under the 4 to 6 ps by which hold inside a block can read worse in flat timing.
+- The partition's one hold endpoint of run 19 (-6.6 ps at FF at the scan input of `u_isect.captured[5][17]`, behind the clock buffer that the third ECO round put at the far group of its leaf, whose net had no wire when that round repaired hold) is repaired by a fourth round on the third round's extraction (run 21: one hold buffer, +1.7 ps; run 32: five hold buffers, +4.0 ps). That margin is under the 4 to 6 ps by which hold inside a block can read worse in flat timing.
 - The partition's third and fourth ECO rounds, final stage, GDS and views ran by hand, stage by stage with each stage's script and environment from `flow/stages.mk`, on the second round's database, after rounds one and two had come from `make`; a `make` runs all four again.
 - The top of run 26 was built stage by stage outside `make`: run 22's top (floorplan to its first ECO round, on run 21's partition views), run 25's second round and cleanup, then the third and fourth rounds, the cleanup stage and the final stage, each with its own script and the environment of `flow/stages.mk`, in a build folder of its own that then took the place of `build/rbu_top`. Run 29's fifth round ran the same way on run 26's cleanup stage, and run 30's four stages after it (bus band, its cleanup, bus drivers, setup by flavor) and its final stage on run 29's; `5_13_vt` was first run by hand to try it, and the final stage read that database. Run 31's `5_14_hold` and final stage ran the same way on a copy of run 30's folder. `make` runs the same stages; the records of runs 22, 25, 26, 29 and 30 name the threads of each.
 - Top setup and hold: met in the sign-offs of runs 26, 29 and 30. Every earlier round took out every signal wire and routed the die again from a new global route, so the wires after a round had little to do with those its repair had read (run 25: repair to +5.1 ps setup and +8.0 ps hold, sign-off -86.6 and -19.1 ps). The third round routes its unchanged nets on the second round's guides (`scripts/reuse_guides.py`, 42,104 of 42,891 nets), which leaves setup +2.6 ps and hold -0.9 ps on its own extraction, and the fourth round (`ECO_KEEP_WIRES=1`) keeps the wires of the 42,728 nets it leaves unchanged and routes 209 again (`runs/26-top-third-round-on-reused-guides-and-keep-wires-round.rst`).
