@@ -89,7 +89,7 @@ Its figures replace run 21's partition rows in ``runs/signoff.csv``.
 Top: scan chains
 ----------------
 
-The top, synthesized from this RTL, counts 24,306 logic cells with buffers and ties aside (20,676 before), under the ceiling of 28,000, and 8,548 flops. A first trial of the top's placement on views written from the partition's first ECO round (``build/part_trial``, not the flow's) ended right after global placement's report, where the scan stitch runs: 32 chains of at most 250 flops hold 8,000. ``TOP_CHAINS`` is now 36 (``SCAN_CHAINS`` 356), and the stitch gives ``scan_stitch: 8530 flops in 36 chains over 2 clock domains`` (35 chains of 238 or 239 on ``clk``, 179 on ``apb_clk``). The chain pins follow the flops nearest each gap in that placement (680, 1,622, 2,193, 2,364 and 1,671 from west to east: 3, 7, 9, 10 and 7 pairs). The trial floorplan first stopped with ``top_scan_pairs places 32 chains, the top has 36``, and with nine pairs in the east column with ``north pins from 688.824 to 698.040 um overlap their neighbours``.
+The top, synthesized from this RTL, counts 24,306 logic cells with buffers and ties aside (20,676 before), under the ceiling of 28,000, and 8,548 flops. A first trial of the top's placement on views written from the partition's first ECO round (``build/part_trial``, not the flow's) ended right after global placement's report, where the scan stitch runs: 32 chains of at most 250 flops hold 8,000. ``TOP_CHAINS`` is now 36 (``SCAN_CHAINS`` 356), and the stitch gives ``scan_stitch: 8530 flops in 36 chains over 2 clock domains`` (35 chains of 238 or 239 on ``clk``, 179 on ``apb_clk``). ``tests/scan/scan_shift.py rbu_top`` on trial A's stitched netlist (below) with the partition's passes: ``SCAN PASS: 356 chains, 308 cycles`` (26 min). The chain pins follow the flops nearest each gap in that placement (680, 1,622, 2,193, 2,364 and 1,671 from west to east: 3, 7, 9, 10 and 7 pairs). The trial floorplan first stopped with ``top_scan_pairs places 32 chains, the top has 36``, and with nine pairs in the east column with ``north pins from 688.824 to 698.040 um overlap their neighbours``.
 
 Top: global placement
 ---------------------

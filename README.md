@@ -27,7 +27,7 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 | sustained test rate | at least 90% of peak | 98.45% in the steady state and 91.63% over the whole run at three lanes, on coherent traffic of 4,000 rays with more rays than slots, with a queue of four commands for each partition in the east column; 83.67% on the same traffic with the one in-order command stream of runs 21 and 31 (13 random sequences: 93.4 to 99.1%, and 79.6 to 88.7% before) | sign-off bench `workload`, RTL of this commit |
 | SLVT share | at most 25% at each level | 6.41% of the partition's routed cells (run 21) and 5.76% of the top's (run 30, with the bus hops' 769 drivers in SLVT) | 21, 30, own check |
 | partition utilization | 52% at RTL freeze | the outline is frozen at 159.84 x 128.79 um; 52.46% of it at the floorplan and 58.8% routed | 21 |
-| scan chains | at most 250 flops, one domain | 40 partition chains re-formed by clock leaf after the tree (234 to 250 flops); 36 top chains (238 or 239 on `clk`, 179 on `apb_clk`, 8,530 flops) in run 32's trial placement; shift simulation passes through the 40 chains of run 32's final partition netlist (314 cycles), and through all chains of the unit only on run 10's and 11's netlists, with 32 top chains | 10, 11, 32 |
+| scan chains | at most 250 flops, one domain | 40 partition chains re-formed by clock leaf after the tree (234 to 250 flops); 36 top chains (238 or 239 on `clk`, 179 on `apb_clk`, 8,530 flops) in run 32's trial placement; shift simulation passes through the 40 chains of run 32's final partition netlist (314 cycles), and through all 356 chains of the unit on the stitched netlist of run 32's trial top placement (`SCAN PASS: 356 chains, 308 cycles`) | 10, 11, 32 |
 | static IR drop | 3% in all (1% partition, 2% top) | sign-off: partition VDD 0.77% and VSS 0.82% in run 32 (the same in run 21; 3.25% and 1.87% in run 10); top 1.78% in runs 22, 25, 26, 29 and 30 (3.05% in run 21, 5.71% in run 11), worst at the partitions' current nodes, with each partition counted at the 52.8 mW of its own run; the two levels add to 2.55% and 2.60% in runs 22, 26, 29 and 30 (`make ir-sum`); all rest on the abstract SRAM models and are estimates (drop map of runs 21 and 22 in `doc/images/rbu_top_drop.png`) | 32, 22, 30 |
 | coverage | 90% of lines and branches | partition 99.8% / 99.3%, top 99.9% / 99.5% | sign-off (`make ci`), RTL of 9503fc2 |
 | mutants | 26 of 30, 14 of 20 in control | partition 26 / 18, top 28 / 14 | sign-off (`make ci`), RTL of 9503fc2 |
