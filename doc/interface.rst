@@ -471,7 +471,7 @@ Resources shared between requests
    * - two leaves that map to one bundle-table entry
      - the older bundle issues, the newer reference starts a bundle
    * - a reference to a leaf whose entry cannot issue because the issue queue is full
-     - that reference is parked, or else waits with every later command of its partition. Commands of other partitions go on until the leaf port's next command for that partition finds that partition's four-command queue in the top full, and then ``leaf_ready`` falls
+     - that reference is parked, or else waits with every later command of its partition. Commands of other partitions go on until the leaf port's next command for that partition finds that partition's four-command queue in the top full, and then ``leaf_ready`` falls. A load for that partition waits in the top's one-place ray buffer until the commands ahead of it have left, and ``ray_ready`` stays low meanwhile, so loads for other partitions wait too
    * - bundles of several partitions for one leaf, pending at the same time
      - one L1 request, the return multicast to all of them
    * - a partition's fetch that arrives after the request for its leaf was issued
