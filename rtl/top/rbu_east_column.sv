@@ -34,7 +34,7 @@ module rbu_east_column (
 
   // FLUSH
   input  logic         flush_in,
-  output logic         flush_out,
+  output logic [7:0]   flush_out,    // one a partition
 
   // STATUS
   output logic [1:0]   unit_error,   // [0] ray load, [1] leaf reference
@@ -244,70 +244,69 @@ module rbu_east_column (
   end
 
   // FLUSH
-  // A flush goes to the partitions once every command accepted before it has left its queue, so
-  // that the references it should cover are already in their partition.
+  // Each partition's flush goes out once the commands for that partition accepted before it have
+  // left the ray buffer, the leaf queue and the partition's own queue, so that the references it
+  // should cover are already in their partition and a stalled partition delays no other's flush.
   logic [COUNT_BITS-1:0] queue_count [8];
   logic [COUNT_BITS-1:0] older_count [8];
-  logic [1:0]            leaf_before;
+  logic [1:0]            leaf_queued [8];
+  logic [1:0]            leaf_before [8];
   logic                  ray_before;
-  logic                  flush_wait;
-  logic                  flush_clear;
+  logic [7:0]            flush_wait;
+  logic [7:0]            flush_clear;
 
   for (genvar p = 0; p < 8; p++) begin : g_count
     logic [COUNT_BITS-1:0] count_next;
+    logic [1:0]            leaf_queued_next;
+    logic                  leaf_in;
+    logic                  leaf_out;
     logic                  older_push;
 
     assign count_next = queue_count[p] + COUNT_BITS'(queue_push[p]) - COUNT_BITS'(queue_pop[p]);
-    assign older_push = (leaf_push && (leaf_part == p[2:0]) && (leaf_before != 2'd0))
+    assign leaf_in = leaf_accept && (leaf_data[10:8] == p[2:0]);
+    assign leaf_out = leaf_pop && (leaf_part == p[2:0]);
+    assign leaf_queued_next = leaf_queued[p] + {1'b0, leaf_in} - {1'b0, leaf_out};
+    assign older_push = (leaf_push && (leaf_part == p[2:0]) && (leaf_before[p] != 2'd0))
                         || (ray_push && (ray_part == p[2:0]) && ray_before);
+    assign flush_clear[p] = flush_wait[p] && (older_count[p] == '0) && (leaf_before[p] == 2'd0)
+                            && !(ray_before && (ray_part == p[2:0]));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         queue_count[p] <= '0;
         older_count[p] <= '0;
+        leaf_queued[p] <= 2'd0;
+        leaf_before[p] <= 2'd0;
+        flush_wait[p] <= 1'b0;
+        flush_out[p] <= 1'b0;
       end else begin
         queue_count[p] <= count_next;
+        leaf_queued[p] <= leaf_queued_next;
         if (flush_in) begin
           older_count[p] <= count_next;
+          leaf_before[p] <= leaf_queued_next;
+          flush_wait[p] <= 1'b1;
         end else begin
           older_count[p] <= older_count[p] + COUNT_BITS'(older_push) - COUNT_BITS'(queue_pop[p] && (older_count[p] != '0));
+          if (leaf_out && (leaf_before[p] != 2'd0)) begin
+            leaf_before[p] <= leaf_before[p] - 2'd1;
+          end
+          if (flush_clear[p]) begin
+            flush_wait[p] <= 1'b0;
+          end
         end
-      end
-    end
-  end
-
-  always_comb begin
-    flush_clear = flush_wait && !ray_before && (leaf_before == 2'd0);
-    for (int p = 0; p < 8; p++) begin
-      if (older_count[p] != '0) begin
-        flush_clear = 1'b0;
+        flush_out[p] <= flush_clear[p] && !flush_in;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      leaf_before <= 2'd0;
       ray_before <= 1'b0;
-      flush_wait <= 1'b0;
-      flush_out <= 1'b0;
-    end else begin
-      if (flush_in) begin
-        leaf_before <= leaf_count_next;
-        ray_before <= ray_full_next && !(ray_queued || ray_push);
-        flush_wait <= 1'b1;
-      end else begin
-        if (leaf_pop && (leaf_before != 2'd0)) begin
-          leaf_before <= leaf_before - 2'd1;
-        end
-        if (ray_push || ray_direct || ray_drop) begin
-          ray_before <= 1'b0;
-        end
-        if (flush_clear) begin
-          flush_wait <= 1'b0;
-        end
-      end
-      flush_out <= flush_clear && !flush_in;
+    end else if (flush_in) begin
+      ray_before <= ray_full_next && !(ray_queued || ray_push);
+    end else if (ray_push || ray_direct || ray_drop) begin
+      ray_before <= 1'b0;
     end
   end
 
@@ -330,7 +329,7 @@ module rbu_east_column (
     end else begin
       unit_error[0] <= ray_drop;
       unit_error[1] <= leaf_drop;
-      commands_in_flight <= ray_full || leaf_present || (queue_present != 8'd0) || !credits_home || flush_wait;
+      commands_in_flight <= ray_full || leaf_present || (queue_present != 8'd0) || !credits_home || (flush_wait != 8'd0);
     end
   end
 

@@ -9,11 +9,11 @@ module rbu_spine_node #(
   // RESET AND CONFIGURATION
   input  logic                cfg_progress,
   input  logic [15:0]         cfg_flush_idle,
-  input  logic                flush,
+  input  logic [1:0]          flush,          // [0] south, [1] north
   output logic                part_rst_n,
   output logic                part_cfg_progress,
   output logic [15:0]         part_cfg_flush_idle,
-  output logic                part_flush_req,
+  output logic [1:0]          part_flush_req,
 
   // COMMANDS, EAST TO WEST
   input  logic                cmd_in_valid,
@@ -91,7 +91,7 @@ module rbu_spine_node #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      part_flush_req <= 1'b0;
+      part_flush_req <= 2'b00;
     end else begin
       part_flush_req <= flush;
     end

@@ -184,7 +184,7 @@ module rbu_top #(
   logic [15:0] cfg_flush_idle;
   logic [42:0] cfg_leaf_base;
   logic        flush_request;
-  logic        flush;
+  logic [7:0]  flush;
   logic [1:0]  unit_error;
   logic        commands_in_flight;
   logic        l1_request;
@@ -266,12 +266,12 @@ module rbu_top #(
   logic [7:0][2:0]        part_error;
   logic [7:0]             part_test_done;
   logic [7:0]             part_bundle_issued;
+  logic [7:0]             part_flush_req;
 
   // Per column
   logic [3:0]             column_rst_n;
   logic [3:0]             column_progress;
   logic [3:0][15:0]       column_flush_idle;
-  logic [3:0]             column_flush_req;
   logic [3:0]             column_cmd_load;
   logic [3:0][231:0]      column_cmd_data;
   logic [3:0][63:0]       column_fill_data;
@@ -408,11 +408,11 @@ module rbu_top #(
     .scan_en             (scan_en),
     .cfg_progress        (cfg_progress),
     .cfg_flush_idle      (cfg_flush_idle),
-    .flush               (flush),
+    .flush               ({flush[4], flush[0]}),
     .part_rst_n          (column_rst_n[0]),
     .part_cfg_progress   (column_progress[0]),
     .part_cfg_flush_idle (column_flush_idle[0]),
-    .part_flush_req      (column_flush_req[0]),
+    .part_flush_req      ({part_flush_req[4], part_flush_req[0]}),
     .cmd_in_valid        (cmd_valid[0]),
     .cmd_in_load         (cmd_load[0]),
     .cmd_in_part         (cmd_part[0]),
@@ -472,11 +472,11 @@ module rbu_top #(
     .scan_en             (scan_en),
     .cfg_progress        (cfg_progress),
     .cfg_flush_idle      (cfg_flush_idle),
-    .flush               (flush),
+    .flush               ({flush[5], flush[1]}),
     .part_rst_n          (column_rst_n[1]),
     .part_cfg_progress   (column_progress[1]),
     .part_cfg_flush_idle (column_flush_idle[1]),
-    .part_flush_req      (column_flush_req[1]),
+    .part_flush_req      ({part_flush_req[5], part_flush_req[1]}),
     .cmd_in_valid        (cmd_valid[1]),
     .cmd_in_load         (cmd_load[1]),
     .cmd_in_part         (cmd_part[1]),
@@ -536,11 +536,11 @@ module rbu_top #(
     .scan_en             (scan_en),
     .cfg_progress        (cfg_progress),
     .cfg_flush_idle      (cfg_flush_idle),
-    .flush               (flush),
+    .flush               ({flush[6], flush[2]}),
     .part_rst_n          (column_rst_n[2]),
     .part_cfg_progress   (column_progress[2]),
     .part_cfg_flush_idle (column_flush_idle[2]),
-    .part_flush_req      (column_flush_req[2]),
+    .part_flush_req      ({part_flush_req[6], part_flush_req[2]}),
     .cmd_in_valid        (cmd_valid[2]),
     .cmd_in_load         (cmd_load[2]),
     .cmd_in_part         (cmd_part[2]),
@@ -600,11 +600,11 @@ module rbu_top #(
     .scan_en             (scan_en),
     .cfg_progress        (cfg_progress),
     .cfg_flush_idle      (cfg_flush_idle),
-    .flush               (flush),
+    .flush               ({flush[7], flush[3]}),
     .part_rst_n          (column_rst_n[3]),
     .part_cfg_progress   (column_progress[3]),
     .part_cfg_flush_idle (column_flush_idle[3]),
-    .part_flush_req      (column_flush_req[3]),
+    .part_flush_req      ({part_flush_req[7], part_flush_req[3]}),
     .cmd_in_valid        (cmd_valid[3]),
     .cmd_in_load         (cmd_load[3]),
     .cmd_in_part         (cmd_part[3]),
@@ -672,7 +672,7 @@ module rbu_top #(
     .cmd_load       (column_cmd_load[0]),
     .cmd_data       (column_cmd_data[0]),
     .cmd_credit     (part_cmd_credit[0]),
-    .flush_req      (column_flush_req[0]),
+    .flush_req      (part_flush_req[0]),
     .fetch_valid    (part_fetch_valid[0]),
     .fetch_leaf     (part_fetch_leaf[0]),
     .fetch_ack      (part_fetch_ack[0]),
@@ -700,7 +700,7 @@ module rbu_top #(
     .cmd_load       (column_cmd_load[1]),
     .cmd_data       (column_cmd_data[1]),
     .cmd_credit     (part_cmd_credit[1]),
-    .flush_req      (column_flush_req[1]),
+    .flush_req      (part_flush_req[1]),
     .fetch_valid    (part_fetch_valid[1]),
     .fetch_leaf     (part_fetch_leaf[1]),
     .fetch_ack      (part_fetch_ack[1]),
@@ -728,7 +728,7 @@ module rbu_top #(
     .cmd_load       (column_cmd_load[2]),
     .cmd_data       (column_cmd_data[2]),
     .cmd_credit     (part_cmd_credit[2]),
-    .flush_req      (column_flush_req[2]),
+    .flush_req      (part_flush_req[2]),
     .fetch_valid    (part_fetch_valid[2]),
     .fetch_leaf     (part_fetch_leaf[2]),
     .fetch_ack      (part_fetch_ack[2]),
@@ -756,7 +756,7 @@ module rbu_top #(
     .cmd_load       (column_cmd_load[3]),
     .cmd_data       (column_cmd_data[3]),
     .cmd_credit     (part_cmd_credit[3]),
-    .flush_req      (column_flush_req[3]),
+    .flush_req      (part_flush_req[3]),
     .fetch_valid    (part_fetch_valid[3]),
     .fetch_leaf     (part_fetch_leaf[3]),
     .fetch_ack      (part_fetch_ack[3]),
@@ -784,7 +784,7 @@ module rbu_top #(
     .cmd_load       (column_cmd_load[0]),
     .cmd_data       (column_cmd_data[0]),
     .cmd_credit     (part_cmd_credit[4]),
-    .flush_req      (column_flush_req[0]),
+    .flush_req      (part_flush_req[4]),
     .fetch_valid    (part_fetch_valid[4]),
     .fetch_leaf     (part_fetch_leaf[4]),
     .fetch_ack      (part_fetch_ack[4]),
@@ -812,7 +812,7 @@ module rbu_top #(
     .cmd_load       (column_cmd_load[1]),
     .cmd_data       (column_cmd_data[1]),
     .cmd_credit     (part_cmd_credit[5]),
-    .flush_req      (column_flush_req[1]),
+    .flush_req      (part_flush_req[5]),
     .fetch_valid    (part_fetch_valid[5]),
     .fetch_leaf     (part_fetch_leaf[5]),
     .fetch_ack      (part_fetch_ack[5]),
@@ -840,7 +840,7 @@ module rbu_top #(
     .cmd_load       (column_cmd_load[2]),
     .cmd_data       (column_cmd_data[2]),
     .cmd_credit     (part_cmd_credit[6]),
-    .flush_req      (column_flush_req[2]),
+    .flush_req      (part_flush_req[6]),
     .fetch_valid    (part_fetch_valid[6]),
     .fetch_leaf     (part_fetch_leaf[6]),
     .fetch_ack      (part_fetch_ack[6]),
@@ -868,7 +868,7 @@ module rbu_top #(
     .cmd_load       (column_cmd_load[3]),
     .cmd_data       (column_cmd_data[3]),
     .cmd_credit     (part_cmd_credit[7]),
-    .flush_req      (column_flush_req[3]),
+    .flush_req      (part_flush_req[7]),
     .fetch_valid    (part_fetch_valid[7]),
     .fetch_leaf     (part_fetch_leaf[7]),
     .fetch_ack      (part_fetch_ack[7]),
