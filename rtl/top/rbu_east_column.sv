@@ -249,48 +249,41 @@ module rbu_east_column (
   // should cover are already in their partition and a stalled partition delays no other's flush.
   logic [COUNT_BITS-1:0] queue_count [8];
   logic [COUNT_BITS-1:0] older_count [8];
-  logic [1:0]            leaf_queued [8];
-  logic [1:0]            leaf_before [8];
+  logic [1:0]            leaf_before;
+  logic [2:0]            leaf_tail_part;    // partition of the last reference accepted
   logic                  ray_before;
   logic [7:0]            flush_wait;
   logic [7:0]            flush_clear;
 
   for (genvar p = 0; p < 8; p++) begin : g_count
     logic [COUNT_BITS-1:0] count_next;
-    logic [1:0]            leaf_queued_next;
-    logic                  leaf_in;
-    logic                  leaf_out;
     logic                  older_push;
+    logic                  leaf_held;
 
     assign count_next = queue_count[p] + COUNT_BITS'(queue_push[p]) - COUNT_BITS'(queue_pop[p]);
-    assign leaf_in = leaf_accept && (leaf_data[10:8] == p[2:0]);
-    assign leaf_out = leaf_pop && (leaf_part == p[2:0]);
-    assign leaf_queued_next = leaf_queued[p] + {1'b0, leaf_in} - {1'b0, leaf_out};
-    assign older_push = (leaf_push && (leaf_part == p[2:0]) && (leaf_before[p] != 2'd0))
+    assign older_push = (leaf_push && (leaf_part == p[2:0]) && (leaf_before != 2'd0))
                         || (ray_push && (ray_part == p[2:0]) && ray_before);
-    assign flush_clear[p] = flush_wait[p] && (older_count[p] == '0) && (leaf_before[p] == 2'd0)
+
+    // The references accepted before the flush are the first leaf_before entries of the two-entry
+    // leaf queue, and with both of them older the second is the last one accepted.
+    assign leaf_held = ((leaf_before != 2'd0) && (leaf_part == p[2:0]))
+                       || ((leaf_before == 2'd2) && (leaf_tail_part == p[2:0]));
+    assign flush_clear[p] = flush_wait[p] && (older_count[p] == '0) && !leaf_held
                             && !(ray_before && (ray_part == p[2:0]));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         queue_count[p] <= '0;
         older_count[p] <= '0;
-        leaf_queued[p] <= 2'd0;
-        leaf_before[p] <= 2'd0;
         flush_wait[p] <= 1'b0;
         flush_out[p] <= 1'b0;
       end else begin
         queue_count[p] <= count_next;
-        leaf_queued[p] <= leaf_queued_next;
         if (flush_in) begin
           older_count[p] <= count_next;
-          leaf_before[p] <= leaf_queued_next;
           flush_wait[p] <= 1'b1;
         end else begin
           older_count[p] <= older_count[p] + COUNT_BITS'(older_push) - COUNT_BITS'(queue_pop[p] && (older_count[p] != '0));
-          if (leaf_out && (leaf_before[p] != 2'd0)) begin
-            leaf_before[p] <= leaf_before[p] - 2'd1;
-          end
           if (flush_clear[p]) begin
             flush_wait[p] <= 1'b0;
           end
@@ -302,11 +295,24 @@ module rbu_east_column (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      leaf_before <= 2'd0;
+      leaf_tail_part <= 3'd0;
       ray_before <= 1'b0;
-    end else if (flush_in) begin
-      ray_before <= ray_full_next && !(ray_queued || ray_push);
-    end else if (ray_push || ray_direct || ray_drop) begin
-      ray_before <= 1'b0;
+    end else begin
+      if (leaf_accept) begin
+        leaf_tail_part <= leaf_data[10:8];
+      end
+      if (flush_in) begin
+        leaf_before <= leaf_count_next;
+        ray_before <= ray_full_next && !(ray_queued || ray_push);
+      end else begin
+        if (leaf_pop && (leaf_before != 2'd0)) begin
+          leaf_before <= leaf_before - 2'd1;
+        end
+        if (ray_push || ray_direct || ray_drop) begin
+          ray_before <= 1'b0;
+        end
+      end
     end
   end
 
