@@ -1010,7 +1010,7 @@ The top-level testbench is self-checking and is written from the interface note.
    * - ``bundles``
      - sixteen references to one leaf at full rate, full and partial bundles, a ray in bundles issued back to back
    * - ``flush``
-     - ``COMMAND.flush`` with references on the spine, the idle flush, the ageing sweep with one lone reference, a saturated pending count
+     - ``COMMAND.flush`` with references on the spine, the idle flush, the ageing sweep with one lone reference, a saturated pending count, and a flush while one partition waits at its head with older commands still in the top, after which another partition's partial bundle must be requested within 400 cycles
    * - ``errors``
      - every ``ERROR`` bit, dropped items leave no trace
    * - ``ordering``

@@ -569,6 +569,41 @@ def flush():
         ray = add_scene_ray(case, part, 200, 4)
         case.ref(ray, index, 1, gap=125 if part > 0 else 0)
         case.end(ray)
+
+    # 5 to 7: a flush while partition 5 waits at its head
+    # Sixteen rays of partition 5 fill one bundle of each of ten leaves, which the held L1 leaves
+    # in the issue queue or held in their entries (phase 5). Eight more rays park on the tenth
+    # leaf and on the ninth, and the first of them then references the eighth, which finds no
+    # group and waits at the head. The other seven end, and the first ray references two leaves
+    # of open entries and ends (phase 6). The lone reference of a ray in partition 2 and its end
+    # marker come last (phase 7). The leaves keep off entry 0, the end marker's entry.
+    partition_leaves = []
+    taken = {table_entry(END_MARKER)}
+    index = 0x800
+    while len(partition_leaves) < 12:
+        if table_entry(1 << 19 | index) not in taken:
+            taken.add(table_entry(1 << 19 | index))
+            partition_leaves.append(random_leaf(case, index, 1))
+        index += 1
+    other = random_leaf(case, 0x840, 1)
+    rays = [add_scene_ray(case, 5, 64 + slot, 5) for slot in range(24)]
+    lone = add_scene_ray(case, 2, 64, 5)
+    for index in partition_leaves[:10]:
+        for ray in rays[:16]:
+            case.ref(ray, index, 1)
+    for ray in rays[:16]:
+        case.end(ray)
+    for index in (partition_leaves[9], partition_leaves[8]):
+        for ray in rays[16:]:
+            case.ref(ray, index, 1, phase=6)
+    case.ref(rays[16], partition_leaves[7], 1, phase=6)
+    for ray in rays[17:]:
+        case.end(ray, phase=6)
+    case.ref(rays[16], partition_leaves[10], 1, phase=6)
+    case.ref(rays[16], partition_leaves[11], 1, phase=6)
+    case.end(rays[16], phase=6)
+    case.ref(lone, other, 1, phase=7)
+    case.end(lone, phase=7)
     return case
 
 

@@ -1750,6 +1750,92 @@ module rbu_tb;
                          ray_id(r), waited, IDLE_PERIOD));
       end
     check_quiet();
+    stalled_flush();
+  endtask
+
+  // The flush walk visits 64 entries at three cycles each, 192 cycles, and the APB write, the
+  // spine and the fetch path add about a hundred more. A flush that waits for the stalled
+  // partition waits for the held L1, so any bound below the release tells the two apart.
+  localparam int STALLED_FLUSH_BOUND = 400;
+
+  // Partition 5 waits at its head with references and end markers behind it, the last of them
+  // still in the top, when the flush is written. Partition 2's partial bundle must be requested
+  // at once, and every reference of partition 5 must still issue by this flush, since the sweep
+  // and the idle flush run on 65,535 cycles.
+  task automatic stalled_flush();
+    logic [31:0] b0, r0, m0, bundles;
+    logic [23:0] lone_field;
+    logic [2:0] phases_of [int];       // phases 5 to 7 that reference each leaf
+    int fetched_before [int];
+    longint written;
+
+    // a sweep period under way ends at the old value
+    reg_write(FLUSH_IDLE, 32'hFFFF);
+    wait_clk(IDLE_PERIOD + 100);
+    l1_latency_min = 60;
+    l1_latency_max = 60;
+    b0 = quiet_bundles;
+    r0 = quiet_requests;
+    m0 = quiet_merged;
+    for (int k = 0; k < ref_count; k++)
+      if (ref_phase(k) >= 5 && ref_field(k) != END_MARKER) begin
+        int field = int'(ref_field(k));
+        logic [2:0] phase_bit = 3'b001 << (ref_phase(k) - 5);
+        if (!phases_of.exists(field)) begin
+          phases_of[field] = '0;
+          fetched_before[field] = line_requests(ref_field(k));
+        end
+        phases_of[field] = phases_of[field] | phase_bit;
+        if (ref_phase(k) == 7)
+          lone_field = ref_field(k);
+      end
+
+    // ten full bundles with the L1 held, so the eighth to tenth leaves stay held
+    l1_hold = 1'b1;
+    start_phase(5);
+    wait_sent(4000);
+    wait_clk(100);
+    reg_read(BUNDLES, bundles);
+    if (bundles - b0 > 7)
+      fail($sformatf("stalled flush: %0d of ten full bundles issued with the L1 held, so the eighth leaf is not held",
+                     bundles - b0));
+
+    // Both park groups fill, and the reference to the eighth leaf then waits at the head. The
+    // partition takes the head and the seven end markers behind it on its eight credits, so the
+    // first ray's two later references and its end marker are still in the top's queue when the
+    // flush is written.
+    start_phase(6);
+    wait_sent(4000);
+    start_phase(7);
+    wait_sent(4000);
+    wait_clk(20);
+    if (line_requests(lone_field) != 0)
+      fail($sformatf("stalled flush: leaf %06h was fetched before the flush", lone_field));
+
+    written = cycle;
+    flush_command();
+    while (line_requests(lone_field) == 0 && cycle - written < STALLED_FLUSH_BOUND)
+      @(posedge clk);
+    if (line_requests(lone_field) == 0)
+      fail($sformatf("stalled flush: partition 2's bundle of leaf %06h was not requested within %0d cycles of the flush",
+                     lone_field, STALLED_FLUSH_BOUND));
+    else
+      $display("flush: partition 2's bundle requested %0d cycles after the flush write with partition 5 stalled",
+               cycle - written);
+
+    // release, then every ray finishes well inside the ageing period
+    l1_hold = 1'b0;
+    wait_finals(5, 20000);
+    check_quiet();
+    if (quiet_bundles - b0 != 16 || quiet_requests - r0 != 16 || quiet_merged != m0)
+      fail($sformatf("stalled flush: %0d bundles, %0d L1 requests, %0d merged; expected 16, 16 and 0",
+                     quiet_bundles - b0, quiet_requests - r0, quiet_merged - m0));
+    foreach (fetched_before[field]) begin
+      int want = $countones(phases_of[field]);
+      if (line_requests(24'(field)) - fetched_before[field] != want)
+        fail($sformatf("stalled flush: leaf %06h was fetched %0d times, expected %0d", field,
+                       line_requests(24'(field)) - fetched_before[field], want));
+    end
   endtask
 
   task automatic test_errors();
@@ -2405,8 +2491,8 @@ module rbu_tb;
     void'($value$plusargs("test=%s", name));
     case (name)
       "workload": limit = 400000;
-      "bundles", "reset_both": limit = 60000;
-      "random", "flush", "ordering": limit = 40000;
+      "bundles", "flush", "reset_both": limit = 60000;
+      "random", "ordering": limit = 40000;
       "nfbus": limit = 10000;
       default: limit = 30000;
     endcase
