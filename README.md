@@ -6,7 +6,7 @@ Mandalgovi-RBU (`rbu_top`) is the deferred-intersection ray bundle unit of one s
 
 The routed partition, with the memory columns at the west and east edges and the ray lists and the bundle table at the centre, is in `doc/images/rbu_part_route.png`, and the placed views of both levels are in `doc/images/`.
 
-The RTL has changed since the last layout (run 32): the fetch arbiter's round-robin index is unsigned, so north-row rays are fetched in every simulator, and the east column keeps a command queue for each partition, so one stalled partition no longer stops the leaf port for all eight. The top's own flops now fill 36 scan chains (`SCAN_CHAINS` 356), since its 8,548 flops no longer fit 32 chains of 250. The partition, whose netlist from this RTL is the same byte for byte, is laid out again from synthesis and signed off on it: `SIGNOFF PASS rbu_part` (run 32, figures below; flow of commit aa5c29a). The top's layout on the new partition views has not started, so the top is not signed off on the current RTL; its figures below are those of runs 30 and 31 on the previous RTL (`SIGNOFF PASS rbu_top`), whose build folders were not kept. The design is not released: the own port-skew check on both sides of the partition ports still fails its 30 ps window; flat timing, which run 30 missed by 0.2 ps of hold at FF on two top scan inputs into the partitions, passes on run 31, which also gives `SIGNOFF PASS rbu_top`; and the release run, one `make signoff` from a clean clone, has not been made (see Release 1.0).
+The RTL has changed since the top's last layout (runs 30 and 31): the fetch arbiter's round-robin index is unsigned, so north-row rays are fetched in every simulator, the east column keeps a command queue for each partition, so one stalled partition no longer stops the leaf port for all eight, and it sends each partition its own flush, so a stalled partition no longer delays the flush of the others. The top's own flops now fill 36 scan chains (`SCAN_CHAINS` 356), since its 8,548 flops no longer fit 32 chains of 250. The partition, whose netlist from this RTL is the same byte for byte, is laid out again from synthesis and signed off on it: `SIGNOFF PASS rbu_part` (run 32, figures below; flow of commit aa5c29a). The top's layout on the new partition views has not started, so the top is not signed off on the current RTL; its figures below are those of runs 30 and 31 on the previous RTL (`SIGNOFF PASS rbu_top`), whose build folders were not kept. The design is not released: the own port-skew check on both sides of the partition ports still fails its 30 ps window; flat timing, which run 30 missed by 0.2 ps of hold at FF on two top scan inputs into the partitions, passes on run 31, which also gives `SIGNOFF PASS rbu_top`; and the release run, one `make signoff` from a clean clone, has not been made (see Release 1.0).
 
 The partition of run 32 (from synthesis through four ECO rounds with `make gds-part part-views STAGE_THREADS=8`) passes its whole `signoff run` with 28 checks: setup +20.6 ps at SS, hold +4.0 ps at FF, port registers within 43.5 ps of the mean, clock pins at most 41.4 ps at TT, static drop 0.82% (an estimate on the abstract SRAM models), DRC, LVS, rtl, gatesim (24 runs on the new workload) and mutants. The top of run 30 passes its whole `signoff run` with 29 checks, with run 21's partition in its GDS: setup +4.9 ps at SS, hold +6.4, +7.8 and +4.8 ps at SS, TT and FF, port registers within 45.7 ps of the mean (50 allowed), clock pins at most 54.9 ps at TT (60), no pin over the Liberty slew (worst 308.3 ps against 320, at a node-fetch bus stage), static drop 1.78% (an estimate), DRC, LVS, routing, gatesim, rtl, equivalence, crossings, macros and `levels`. Run 30 is run 29's top (run 22's floorplan to its first ECO round, run 25's second round, run 26's third and fourth rounds and run 29's fifth, each with its cleanup) with three stages after it: the node-fetch bus hops routed again together, each on its own row of the M6 band over the north row, the hops' drivers in their SLVT flavor, and the hold buffers of 72 register inputs short of setup in their LVT flavor (flow of commits e870419 and 84903f4). A last stage now ends the chain (run 31, flow of commit f77f1e7): one buffer ahead of the partition pin on each of the two scan inputs that run 30's flat timing read short of hold. Its whole sign-off, run again alone after the kernel's out-of-memory killer stopped the first, gives `SIGNOFF PASS rbu_top` with 29 checks and run 30's timing figures, and flat timing passes in every mode and corner (hold +1.6 ps at FF). Run 32's partition and run 31's top are recorded in `runs/signoff.csv`, and `signoff/pending` says for each open item which run its figure comes from.
 
@@ -85,13 +85,14 @@ The RTL was frozen at commit c52d167, and the outlines that follow from it, 159.
 - The top's gate-level runs stopped on partition assertions that judged state before the reset had arrived (run 13). Five assertions now start after a reset seen at eight edges, and each spine node keeps its own copy of the partition reset, which synthesis had merged into one register.
 - Icarus could not compile the parked references' slot selects, and one group index left reset unknown, which the four-state reset simulation caught. The selects are decoded and the index is reset.
 - The fetch arbiter's round-robin pick formed its index by a size cast of a signed sum, so by the language rules partitions 4 to 7 read an index of -4 to -1, never won arbitration, and every north-row ray hung in Icarus (Verilator and Yosys read the index as unsigned). The index is now an unsigned 3-bit sum, and the four-state simulation checks a fetch and final record for a ray in partitions 1 and 4 to 7.
-- On coherent traffic with more rays than slots, one partition whose head reference found no park group stopped the shared in-order command stream, and so the leaf port, for all eight partitions: 79.6 to 88.7% of peak in the steady state. The east column now keeps a queue of four commands for each partition and dispatches round robin among those whose partition has a credit, and a flush waits there until the commands accepted before it have left (plan, Throughput). The bench's sustained workload is now that traffic.
+- On coherent traffic with more rays than slots, one partition whose head reference found no park group stopped the shared in-order command stream, and so the leaf port, for all eight partitions: 79.6 to 88.7% of peak in the steady state. The east column now keeps a queue of four commands for each partition and dispatches round robin among those whose partition has a credit (plan, Throughput). The bench's sustained workload is now that traffic.
+- A software flush then waited in the east column until the commands accepted before it had left the queues of all eight partitions, so one partition stalled at its head held back the last partial bundles of every other partition: another partition's L1 request came 8,566 to 17,349 cycles after `COMMAND.flush` at three lanes, against 64 to 113 with none stalled. The east column now releases each partition's flush once the commands for that partition accepted before it have left the top.
 
 ## Open items
 
 Every sign-off miss stands in `signoff/pending` with its figure and the run that made it. The main ones, their causes and what this pass changed:
 
-- The top has no layout on the current RTL yet (run 32). The partition is signed off on it; the top, 24,306 logic cells and 8,548 flops in 36 chains, has still to be laid out on run 32's partition views and signed off, with the own checks and flat timing. Trials on provisional partition views (`runs/32-north-row-fetches-and-command-queues-by-partition.rst`) found the paths its ECO rounds must close: the ray buffer's clock-gate enable from `ray_valid` (-131.7 ps after global route), the east column's dispatch into the spine (-45 ps after the tree) and `l1_req_ready` into the L1 request stage (-78 ps); global placement now takes a step bound of 1.03, since the stock one stopped with GPL-0307. The top's later stages were written against the routes of runs 29 to 31 (the bus band, the SLVT hop drivers, the LVT hold buffers and the two scan-input buffers of `flow/scripts/scan_hold.tcl`), and each must be judged again on the new route. The figures and pending rows below are those of runs 21 and 31 on the previous RTL.
+- The top has no layout on the current RTL yet (run 32). The partition is signed off on it; the top, 24,049 logic cells and 8,572 flops in 36 chains, has still to be laid out on run 32's partition views and signed off, with the own checks and flat timing. Trials on provisional partition views (`runs/32-north-row-fetches-and-command-queues-by-partition.rst`) found the paths its ECO rounds must close: the ray buffer's clock-gate enable from `ray_valid` (-131.7 ps after global route), the east column's dispatch into the spine (-45 ps after the tree) and `l1_req_ready` into the L1 request stage (-78 ps); global placement now takes a step bound of 1.03, since the stock one stopped with GPL-0307. The top's later stages were written against the routes of runs 29 to 31 (the bus band, the SLVT hop drivers, the LVT hold buffers and the two scan-input buffers of `flow/scripts/scan_hold.tcl`), and each must be judged again on the new route. The figures and pending rows below are those of runs 21 and 31 on the previous RTL.
 
 - The partition's one hold endpoint of run 19 (-6.6 ps at FF at the scan input of `u_isect.captured[5][17]`, behind the clock buffer that the third ECO round put at the far group of its leaf, whose net had no wire when that round repaired hold) is repaired by a fourth round on the third round's extraction (run 21: one hold buffer, +1.7 ps; run 32: five hold buffers, +4.0 ps). That margin is under the 4 to 6 ps by which hold inside a block can read worse in flat timing.
 - The partition's third and fourth ECO rounds, final stage, GDS and views ran by hand, stage by stage with each stage's script and environment from `flow/stages.mk`, on the second round's database, after rounds one and two had come from `make`; a `make` runs all four again.
@@ -111,6 +112,7 @@ Every sign-off miss stands in `signoff/pending` with its figure and the run that
 - The top grid's extra M8 straps at the partition straps' middles follow the sign-off's model, which puts each partition's current at those middles; the same stretch of strap also counts in the partition's own drop, so the sum of the two counts it twice.
 - The partition's fast Liberty view gives each output the late path's clock-to-output (`write_timing_model` writes one delay an arc; 192 ps where the early path is 176 ps at FF for `hit_data[18]`), so the top's sign-off reads hold at the partition outputs about 12 ps better than flat timing does. Flat timing judges those paths.
 - Mutant survivors that the bench does not catch, each argued by reading only in the design review (Mutants that the bench does not catch): at the partition 16, 18 and 19 (memory wrapper read registers and the table macro's clock edge, whose changes no read sees), 28 (`ref_waiting` stuck at 0, which parked references cover), control 96 (walk order) and 102 (a reset that the idle output masks); at the top 4 and 28, control 90 (the east column's in-flight status one cycle late after a handshake on an idle unit, inside the lag that `STATUS` may have), 94, 96, 97, 99 and 108. Control 108 only delays a test start after a wait, and moves the workload's rate by under 0.1 point, so the bench's 90% rate check cannot see it.
+- The bench's stalled-partition flush case (bench `flush`) fails on the east column with one flush for all partitions, as it must, but also passes on an east column that sends each partition its flush at once, ignoring the commands still queued for it in the top: the partition's second flush walk after parked references bin covers the references that waited in the top in that case, so the coverage that the wait exists for is not told apart by this case.
 - A probe traffic pattern is slow though not deadlocked: with each ray's references sent back to back to distinct one-triangle leaves and 72 references to slot 255 of every partition, one partition's credits hold the shared leaf port for 1,500 to 3,000 cycles at a time, the saturation flush issues the whole table into a full issue queue, and the four-place hit queue caps one-triangle tests in flight at four against a 56-cycle latency. The run needed 48,586 cycles where the bench allowed 30,000 for that phase; the pattern is not in the bench.
 - The cell counts are well over the plan: the partition is 1.7 times its 28,000 at three lanes (48,448 synthesized), mostly the FP32 arithmetic and ray state, and the top 1.5 times its 14,000 (20,676 synthesized).
 
