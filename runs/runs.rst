@@ -458,3 +458,14 @@ One row per run of the flow. "Datapath draft" marks the first runs, made with th
      - -
      - -
      - -
+   * - 33 top trials on provisional partition views
+     - ``rbu_top``, views from the partition's tree stage
+     - RTL of daa709d, flow of daa709d with the east port gates (trial C)
+     - clock tree; setup after its setup repair, hold after its hold repair
+     - -97.5
+     - -5,020
+     - -3.7
+     - -
+     - -
+     - -
+     - -

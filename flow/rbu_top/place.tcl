@@ -114,6 +114,24 @@ set members [edge_synchronizer_cells $block u_east_reset_sync]
 foreach inst $members { $group addInst $inst }
 puts "Edge reset synchronizer u_east_reset_sync: [llength $members] cells in the east edge column"
 
+# EAST PORT CLOCK GATES
+# The clock gates of the ray buffer and of the leaf queue's entries take their enables from ray_valid
+# and leaf_valid through two or three gates, and the tree clocks them about 390 ps ahead of the port
+# registers that the input delays count from. Left with the buffer and the queue near the die's
+# middle, 260 um from the pins, the ray buffer's gate read -165.6 ps after the tree and the leaf
+# queue's -139.5 ps (run 33). Each gate stands at the spine's east end, by the pins, with its own
+# copy of the gates between the port and its enable, while the originals keep their other loads.
+set region [odb::dbRegion_create $block east_port_gates]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {$east_edge - [ord::microns_to_dbu $east_gate_width]}] $spine_bottom $east_edge $north_bottom
+set group [odb::dbGroup_create $region east_port_gates]
+foreach gate_name $east_port_gates {
+  $group addInst [$block findInst $gate_name]
+  set copies [copy_enable_cone $gate_name 3]
+  foreach inst $copies { $group addInst $inst }
+  puts "East port gate $gate_name: [llength $copies] enable gates with it"
+}
+
 # GLOBAL PLACEMENT
 # The placer's own timing repair is dropped at the end, because its
 # repeaters on nets that cross a partition land on the partition. With the

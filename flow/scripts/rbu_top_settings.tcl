@@ -34,6 +34,9 @@ set bus_stages {
 # input missed setup by 176 ps (run 14's trial top).
 set west_pins {l1_rsp_data* l1_rsp_valid l1_rsp_ready l1_req_data* l1_req_valid l1_req_ready nf_in_*}
 set l1_port_width 48.0                  ;# um of the spine's west end that holds the L1 request stage
+set east_gate_width 24.0                ;# um of the spine's east end that holds the east port clock gates
+set east_port_gates {u_east_column.u_ray_gate.u_icg u_east_column.u_leaf_queue.g_entry\\[0\\].u_gate.u_icg
+  u_east_column.u_leaf_queue.g_entry\\[1\\].u_gate.u_icg}
 set east_pins {hit_* leaf_* ray_* nf_out_*}
 set side_pin_layers {M4 M6}
 
