@@ -169,7 +169,7 @@ $(eval $(call stage_rule,rbu_top,2_2_pdn.odb,2_2_pdn,flow/rbu_top/pdn.tcl,\
 	build/rbu_top/2_1_floorplan.odb flow/rbu_top/pdn.tcl flow/scripts/pdn_procs.tcl flow/scripts/top_pdn_procs.tcl \
 	$(TOP_SCRIPTS)))
 $(eval $(call stage_rule,rbu_top,3_1_global_place.odb,3_1_global_place,flow/rbu_top/place.tcl,\
-	build/rbu_top/2_2_pdn.odb flow/rbu_top/place.tcl flow/scripts/scan_swap.tcl \
+	build/rbu_top/2_2_pdn.odb flow/rbu_top/place.tcl flow/scripts/top_place_procs.tcl flow/scripts/scan_swap.tcl \
 	flow/scripts/scan_stitch.tcl $(TOP_STEPS)))
 $(eval $(call stage_rule,rbu_top,3_place.odb,3_2_resize,flow/rbu_top/resize.tcl,\
 	build/rbu_top/3_1_global_place.odb flow/rbu_top/resize.tcl $(TOP_STEPS) $(TOP_CLOSURE)))

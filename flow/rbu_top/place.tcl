@@ -4,6 +4,7 @@ set library_corner SS
 source flow/scripts/read_liberty.tcl
 source flow/scripts/flow_checks.tcl
 source flow/scripts/place_procs.tcl
+source flow/scripts/top_place_procs.tcl
 
 read_db $level_dir/2_2_pdn.odb
 read_sdc_strict $::env(SDC_FILE)
