@@ -30,7 +30,15 @@ Partition
     5_2_route   run 32: 20,087, 2,405, 1,527, 79, ..., 10, 0 violations
                 run 33: 20,321, 2,528, 1,689, 73, 7, 6, 6, 0 violations (49 min)
 
-So the partition of this run is a new layout that needs its own sign-off. At the time of this record its second ECO round was running.
+So the partition of this run is a new layout that needs its own sign-off. Its ECO rounds read on the extraction of the database before each of them:
+
+::
+
+    5_3_eco  on 5_2_route: setup -39.1 ps, -745.1 ps in all; hold -0.6 ps
+    5_4_eco  on 5_3_eco:   setup -54.2 ps, -1,070.4 ps in all; hold +2.2 ps
+    5_5_eco  on 5_4_eco:   setup +6.5 ps; hold -1.2 ps
+
+At the time of this record the fourth round (``5_6_eco``) was running.
 
 Top trials
 ----------
@@ -60,10 +68,15 @@ Views for the trials come from the partition's clock-tree database with placemen
      - -6.5 ps
      - -97.5 ps, -5,020 ps in all
      - -3.7 ps, 10,308 hold buffers
+   * - C2
+     - daa709d, flow of 4d4f8c1
+     - -57.6 ps
+     - -81.1 ps, -2,086 ps in all
+     - -2.9 ps, 9,788 hold buffers
 
 In trial A the worst endpoints after the tree were the clock-gate enables behind the east ports: ``ray_valid`` into ``u_east_column.u_ray_gate.u_icg/ENA`` (-165.6 ps), ``leaf_valid`` into the leaf queue's entry gates (-139.5 and -126.9 ps), and the leaf queue's read pointer into the command queues' entry gates (-92.5 ps). The gates are clocked at about 532 ps, 390 ps ahead of the port register that the input delays count from (921 ps), and placement had put the ray buffer, its gate and the leaf queue near x = 417 to 432 um, 260 um from their pins. Next came ``l1_req_ready`` into the L1 request stage (-77.8 ps), whose port net carries two hold buffers (126 ps at SS), which the second ECO round's removal of surplus hold buffers addresses.
 
-The placement stage now holds the three gates in a 24 um region at the spine's east end, each with its own copy of the gates between its port and its enable (``copy_enable_cone``; a gate whose output has no other load moves instead of being copied). In trial C none of the enables is among the ten worst endpoints, and the worst is the east column's dispatch from ``u_main_regs.cfg_unit[2]`` through the unit check and the round-robin pick into ``u_spine_node3.cmd_out_data`` (-97.5 ps), which the flow's ECO rounds must close. Trial B's global route read -367.6 ps of setup and -196.4 ps of hold before its repair, which was stopped; trial C did not go past the tree. Trial A's global route ran for an hour beside trial B in the same build folder and was stopped, so it gives no figure. The copy that leaves no original without a load was run on trial C's floorplan database and through the placement stage; trial C itself left the original NOR of one leaf queue gate without a load.
+The placement stage now holds the three gates in a 24 um region at the spine's east end, each with its own copy of the gates between its port and its enable (``copy_enable_cone``; a gate whose output has no other load moves instead of being copied). In trial C none of the enables is among the ten worst endpoints, and the worst is the east column's dispatch from ``u_main_regs.cfg_unit[2]`` through the unit check and the round-robin pick into ``u_spine_node3.cmd_out_data`` (-97.5 ps), which the flow's ECO rounds must close. Trial B's global route read -367.6 ps of setup and -196.4 ps of hold before its repair, which was stopped; trial C did not go past the tree. Trial A's global route ran for an hour beside trial B in the same build folder and was stopped, so it gives no figure. Trial C left the original NOR of one leaf queue gate without a load. Trial C2 repeats it from the placement stage with the committed form, which takes such a gate itself instead of copying it. Its placement differs, and both its worst path after detailed placement (-57.6 ps) and after the tree (-81.1 ps) are the same dispatch, from ``u_east_column.ray_buffer[10]`` (the load's partition) through the direct-load test and the pick into ``u_spine_node3.cmd_out_data``. Over trials A, C and C2 the dispatch lies between -45 and -98 ps after the tree, depending on placement. Run 22 read -189.9 ps after its global route, and its ECO rounds closed that.
 
 Not yet done
 ------------
