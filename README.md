@@ -6,7 +6,7 @@ Mandalgovi-RBU (`rbu_top`) is the deferred-intersection ray bundle unit of one s
 
 The routed partition, with the memory columns at the west and east edges and the ray lists and the bundle table at the centre, is in `doc/images/rbu_part_route.png`, and the placed views of both levels are in `doc/images/`.
 
-The RTL has changed since the top's last layout (runs 30 and 31): the fetch arbiter's round-robin index is unsigned, so north-row rays are fetched in every simulator, the east column keeps a command queue for each partition, so one stalled partition no longer stops the leaf port for all eight, and it sends each partition its own flush, so a stalled partition no longer delays the flush of the others. The top's own flops now fill 36 scan chains (`SCAN_CHAINS` 356), since its 8,548 flops no longer fit 32 chains of 250. The partition, whose netlist from this RTL is the same byte for byte, is laid out again from synthesis and signed off on it: `SIGNOFF PASS rbu_part` (run 32, figures below; flow of commit aa5c29a). Run 32's build folder was not kept, so the partition is being laid out again from the same netlist (run 33), whose detailed route differs from run 32's and which needs its own sign-off; its ECO rounds were running at this commit. The top's layout on the new partition views has not started, so the top is not signed off on the current RTL; its figures below are those of runs 30 and 31 on the previous RTL (`SIGNOFF PASS rbu_top`), whose build folders were not kept. The design is not released: the own port-skew check on both sides of the partition ports still fails its 30 ps window; flat timing, which run 30 missed by 0.2 ps of hold at FF on two top scan inputs into the partitions, passes on run 31, which also gives `SIGNOFF PASS rbu_top`; and the release run, one `make signoff` from a clean clone, has not been made (see Release 1.0).
+The RTL has changed since the top's last layout (runs 30 and 31): the fetch arbiter's round-robin index is unsigned, so north-row rays are fetched in every simulator, the east column keeps a command queue for each partition, so one stalled partition no longer stops the leaf port for all eight, and it sends each partition its own flush, so a stalled partition no longer delays the flush of the others. The top's own flops now fill 36 scan chains (`SCAN_CHAINS` 356), since its 8,572 flops no longer fit 32 chains of 250. The partition, whose netlist from this RTL is the same byte for byte, is laid out again from synthesis and signed off on it: `SIGNOFF PASS rbu_part` (run 32, figures below; flow of commit aa5c29a). Run 32's build folder was not kept, so the partition is being laid out again from the same netlist (run 33), whose detailed route differs from run 32's and which needs its own sign-off; its ECO rounds were running at this commit. The top's layout on the new partition views has not started, so the top is not signed off on the current RTL; its figures below are those of runs 30 and 31 on the previous RTL (`SIGNOFF PASS rbu_top`), whose build folders were not kept. The design is not released: the own port-skew check on both sides of the partition ports still fails its 30 ps window; flat timing, which run 30 missed by 0.2 ps of hold at FF on two top scan inputs into the partitions, passes on run 31, which also gives `SIGNOFF PASS rbu_top`; and the release run, one `make signoff` from a clean clone, has not been made (see Release 1.0).
 
 The partition of run 32 (from synthesis through four ECO rounds with `make gds-part part-views STAGE_THREADS=8`) passes its whole `signoff run` with 28 checks: setup +20.6 ps at SS, hold +4.0 ps at FF, port registers within 43.5 ps of the mean, clock pins at most 41.4 ps at TT, static drop 0.82% (an estimate on the abstract SRAM models), DRC, LVS, rtl, gatesim (24 runs on the new workload) and mutants. The top of run 30 passes its whole `signoff run` with 29 checks, with run 21's partition in its GDS: setup +4.9 ps at SS, hold +6.4, +7.8 and +4.8 ps at SS, TT and FF, port registers within 45.7 ps of the mean (50 allowed), clock pins at most 54.9 ps at TT (60), no pin over the Liberty slew (worst 308.3 ps against 320, at a node-fetch bus stage), static drop 1.78% (an estimate), DRC, LVS, routing, gatesim, rtl, equivalence, crossings, macros and `levels`. Run 30 is run 29's top (run 22's floorplan to its first ECO round, run 25's second round, run 26's third and fourth rounds and run 29's fifth, each with its cleanup) with three stages after it: the node-fetch bus hops routed again together, each on its own row of the M6 band over the north row, the hops' drivers in their SLVT flavor, and the hold buffers of 72 register inputs short of setup in their LVT flavor (flow of commits e870419 and 84903f4). A last stage now ends the chain (run 31, flow of commit f77f1e7): one buffer ahead of the partition pin on each of the two scan inputs that run 30's flat timing read short of hold. Its whole sign-off, run again alone after the kernel's out-of-memory killer stopped the first, gives `SIGNOFF PASS rbu_top` with 29 checks and run 30's timing figures, and flat timing passes in every mode and corner (hold +1.6 ps at FF). Run 32's partition and run 31's top are recorded in `runs/signoff.csv`, and `signoff/pending` says for each open item which run its figure comes from.
 
