@@ -38,7 +38,17 @@ So the partition of this run is a new layout that needs its own sign-off. Its EC
     5_4_eco  on 5_3_eco:   setup -54.2 ps, -1,070.4 ps in all; hold +2.2 ps
     5_5_eco  on 5_4_eco:   setup +6.5 ps; hold -1.2 ps
 
-At the time of this record the fourth round (``5_6_eco``) was running.
+The fourth round, the final stage (extraction +8.8 ps setup and +1.7 ps hold), the GDS and the views followed. ``signoff run signoff/rbu_part.toml --record`` (alone, 25 min) ends ``SIGNOFF PASS rbu_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``:
+
+::
+
+    slack setup/func/SS 0.008808 ns, u_test_seq.flight_last to u_ray_state.state_q[6]
+    hold at FF 0.001746 ns (runs/signoff.csv)
+    clocks port_skew/func/SS/clk 0.046125 ns (at most 0.05), 0 of 489 port registers over
+    clocks slew/func/TT 42.284 ps (at most 60)
+    ir drop/VDD 0.76871 %, drop/VSS 0.81714 % (at most 1; estimates on the abstract SRAM models)
+
+``make scan-shift-part-final`` passes (``SCAN PASS: 40 chains, 314 cycles``) and its broken run fails as it must. ``runs/signoff.csv`` takes the partition's figures from this run.
 
 Top trials
 ----------
@@ -76,9 +86,9 @@ Views for the trials come from the partition's clock-tree database with placemen
 
 In trial A the worst endpoints after the tree were the clock-gate enables behind the east ports: ``ray_valid`` into ``u_east_column.u_ray_gate.u_icg/ENA`` (-165.6 ps), ``leaf_valid`` into the leaf queue's entry gates (-139.5 and -126.9 ps), and the leaf queue's read pointer into the command queues' entry gates (-92.5 ps). The gates are clocked at about 532 ps, 390 ps ahead of the port register that the input delays count from (921 ps), and placement had put the ray buffer, its gate and the leaf queue near x = 417 to 432 um, 260 um from their pins. Next came ``l1_req_ready`` into the L1 request stage (-77.8 ps), whose port net carries two hold buffers (126 ps at SS), which the second ECO round's removal of surplus hold buffers addresses.
 
-The placement stage now holds the three gates in a 24 um region at the spine's east end, each with its own copy of the gates between its port and its enable (``copy_enable_cone``; a gate whose output has no other load moves instead of being copied). In trial C none of the enables is among the ten worst endpoints, and the worst is the east column's dispatch from ``u_main_regs.cfg_unit[2]`` through the unit check and the round-robin pick into ``u_spine_node3.cmd_out_data`` (-97.5 ps), which the flow's ECO rounds must close. Trial B's global route read -367.6 ps of setup and -196.4 ps of hold before its repair, which was stopped; trial C did not go past the tree. Trial A's global route ran for an hour beside trial B in the same build folder and was stopped, so it gives no figure. Trial C left the original NOR of one leaf queue gate without a load. Trial C2 repeats it from the placement stage with the committed form, which takes such a gate itself instead of copying it. Its placement differs, and both its worst path after detailed placement (-57.6 ps) and after the tree (-81.1 ps) are the same dispatch, from ``u_east_column.ray_buffer[10]`` (the load's partition) through the direct-load test and the pick into ``u_spine_node3.cmd_out_data``. Over trials A, C and C2 the dispatch lies between -45 and -98 ps after the tree, depending on placement. Run 22 read -189.9 ps after its global route, and its ECO rounds closed that.
+The placement stage now holds the three gates in a 24 um region at the spine's east end, each with its own copy of the gates between its port and its enable (``copy_enable_cone``; a gate whose output has no other load moves instead of being copied). In trial C none of the enables is among the ten worst endpoints, and the worst is the east column's dispatch from ``u_main_regs.cfg_unit[2]`` through the unit check and the round-robin pick into ``u_spine_node3.cmd_out_data`` (-97.5 ps), which the flow's ECO rounds must close. Before their repair, the global routes read -367.6 ps setup and -196.4 ps hold in trial B, and -426.4 ps setup and -123.5 ps hold in trial C2. Both repairs were stopped, and trial C did not go past the tree. Trial A's global route ran for an hour beside trial B in the same build folder and was stopped, so it gives no figure. Trial C left the original NOR of one leaf queue gate without a load. Trial C2 repeats it from the placement stage with the committed form, which takes such a gate itself instead of copying it. Its placement differs, and both its worst path after detailed placement (-57.6 ps) and after the tree (-81.1 ps) are the same dispatch, from ``u_east_column.ray_buffer[10]`` (the load's partition) through the direct-load test and the pick into ``u_spine_node3.cmd_out_data``. Over trials A, C and C2 the dispatch lies between -45 and -98 ps after the tree, depending on placement. Run 22 read -189.9 ps after its global route, and its ECO rounds closed that.
 
 Not yet done
 ------------
 
-The partition's remaining ECO rounds, final stage, views and sign-off; the top's layout on those views, its sign-off, the own checks and flat timing. The top's later stages (the bus band, the SLVT hop drivers, the LVT hold buffers and ``flow/scripts/scan_hold.tcl``) were written against runs 29 to 31 and must be judged again on the new route.
+The top's layout on run 33's partition views, its sign-off, the own checks and flat timing. The top's later stages (the bus band, the SLVT hop drivers, the LVT hold buffers and ``flow/scripts/scan_hold.tcl``) were written against runs 29 to 31 and must be judged again on the new route.

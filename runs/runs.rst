@@ -469,3 +469,14 @@ One row per run of the flow. "Datapath draft" marks the first runs, made with th
      - -
      - -
      - -
+   * - 33 partition, laid out again on the same netlist
+     - ``rbu_part``, from synthesis
+     - RTL of daa709d (partition netlist unchanged), flow of 4d4f8c1
+     - final stage, GDS, views and whole sign-off (``SIGNOFF PASS rbu_part``, 28 passed); the recorded partition; slacks from the sign-off (hold at FF)
+     - +8.8
+     - 0
+     - +1.7
+     - -
+     - 0
+     - -
+     - -

@@ -2,18 +2,18 @@ name,figure,value
 rbu_part,bench_cycles,117703
 rbu_part,bench_test_rate_pct,98.45
 rbu_part,bench_test_rate_whole_pct,91.63
-rbu_part,cell_area_um2,7942.62
+rbu_part,cell_area_um2,7942.79
 rbu_part,core_area_um2,20370
 rbu_part,die_area_um2,20585.8
 rbu_part,excepted_endpoints,0
 rbu_part,exceptions,4
-rbu_part,hold_slack_ns,0.003958
+rbu_part,hold_slack_ns,0.001746
 rbu_part,period_ns,1
-rbu_part,power_mw,52.7579
-rbu_part,setup_slack_ns,0.020599
+rbu_part,power_mw,52.7534
+rbu_part,setup_slack_ns,0.008808
 rbu_part,synth_cells,49455
 rbu_part,timed_endpoints,40850
-rbu_part,wire_length_um,382382
+rbu_part,wire_length_um,382295
 rbu_top,bench_cycles,57864
 rbu_top,bench_test_rate_pct,92.56
 rbu_top,bench_test_rate_whole_pct,88.34

@@ -6,7 +6,7 @@ Mandalgovi-RBU (`rbu_top`) is the deferred-intersection ray bundle unit of one s
 
 The routed partition, with the memory columns at the west and east edges and the ray lists and the bundle table at the centre, is in `doc/images/rbu_part_route.png`, and the placed views of both levels are in `doc/images/`.
 
-The RTL has changed since the top's last layout (runs 30 and 31): the fetch arbiter's round-robin index is unsigned, so north-row rays are fetched in every simulator, the east column keeps a command queue for each partition, so one stalled partition no longer stops the leaf port for all eight, and it sends each partition its own flush, so a stalled partition no longer delays the flush of the others. The top's own flops now fill 36 scan chains (`SCAN_CHAINS` 356), since its 8,572 flops no longer fit 32 chains of 250. The partition, whose netlist from this RTL is the same byte for byte, is laid out again from synthesis and signed off on it: `SIGNOFF PASS rbu_part` (run 32, figures below; flow of commit aa5c29a). Run 32's build folder was not kept, so the partition is being laid out again from the same netlist (run 33), whose detailed route differs from run 32's and which needs its own sign-off; its ECO rounds were running at this commit. The top's layout on the new partition views has not started, so the top is not signed off on the current RTL; its figures below are those of runs 30 and 31 on the previous RTL (`SIGNOFF PASS rbu_top`), whose build folders were not kept. The design is not released: the own port-skew check on both sides of the partition ports still fails its 30 ps window; flat timing, which run 30 missed by 0.2 ps of hold at FF on two top scan inputs into the partitions, passes on run 31, which also gives `SIGNOFF PASS rbu_top`; and the release run, one `make signoff` from a clean clone, has not been made (see Release 1.0).
+The RTL has changed since the top's last layout (runs 30 and 31): the fetch arbiter's round-robin index is unsigned, so north-row rays are fetched in every simulator, the east column keeps a command queue for each partition, so one stalled partition no longer stops the leaf port for all eight, and it sends each partition its own flush, so a stalled partition no longer delays the flush of the others. The top's own flops now fill 36 scan chains (`SCAN_CHAINS` 356), since its 8,572 flops no longer fit 32 chains of 250. The partition, whose netlist from this RTL is the same byte for byte, is laid out again from synthesis and signed off on it: `SIGNOFF PASS rbu_part` (run 32, figures below; flow of commit aa5c29a). Run 32's build folder was not kept, so the partition was laid out again from the same netlist (run 33, `make gds-part part-views STAGE_THREADS=8`, flow of commit 4d4f8c1), whose detailed route differs from run 32's, and it passes its whole sign-off as well: `SIGNOFF PASS rbu_part` with 28 checks, setup +8.8 ps at SS, hold +1.7 ps at FF, port registers within 46.1 ps of the mean, clock pins at most 42.3 ps at TT and static drop 0.82% (an estimate); `runs/signoff.csv` now holds run 33's partition, and the top is to be laid out on its views. The top's layout on the new partition views has not started, so the top is not signed off on the current RTL; its figures below are those of runs 30 and 31 on the previous RTL (`SIGNOFF PASS rbu_top`), whose build folders were not kept. The design is not released: the own port-skew check on both sides of the partition ports still fails its 30 ps window; flat timing, which run 30 missed by 0.2 ps of hold at FF on two top scan inputs into the partitions, passes on run 31, which also gives `SIGNOFF PASS rbu_top`; and the release run, one `make signoff` from a clean clone, has not been made (see Release 1.0).
 
 The partition of run 32 (from synthesis through four ECO rounds with `make gds-part part-views STAGE_THREADS=8`) passes its whole `signoff run` with 28 checks: setup +20.6 ps at SS, hold +4.0 ps at FF, port registers within 43.5 ps of the mean, clock pins at most 41.4 ps at TT, static drop 0.82% (an estimate on the abstract SRAM models), DRC, LVS, rtl, gatesim (24 runs on the new workload) and mutants. The top of run 30 passes its whole `signoff run` with 29 checks, with run 21's partition in its GDS: setup +4.9 ps at SS, hold +6.4, +7.8 and +4.8 ps at SS, TT and FF, port registers within 45.7 ps of the mean (50 allowed), clock pins at most 54.9 ps at TT (60), no pin over the Liberty slew (worst 308.3 ps against 320, at a node-fetch bus stage), static drop 1.78% (an estimate), DRC, LVS, routing, gatesim, rtl, equivalence, crossings, macros and `levels`. Run 30 is run 29's top (run 22's floorplan to its first ECO round, run 25's second round, run 26's third and fourth rounds and run 29's fifth, each with its cleanup) with three stages after it: the node-fetch bus hops routed again together, each on its own row of the M6 band over the north row, the hops' drivers in their SLVT flavor, and the hold buffers of 72 register inputs short of setup in their LVT flavor (flow of commits e870419 and 84903f4). A last stage now ends the chain (run 31, flow of commit f77f1e7): one buffer ahead of the partition pin on each of the two scan inputs that run 30's flat timing read short of hold. Its whole sign-off, run again alone after the kernel's out-of-memory killer stopped the first, gives `SIGNOFF PASS rbu_top` with 29 checks and run 30's timing figures, and flat timing passes in every mode and corner (hold +1.6 ps at FF). Run 32's partition and run 31's top are recorded in `runs/signoff.csv`, and `signoff/pending` says for each open item which run its figure comes from.
 
@@ -16,7 +16,7 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| main clock, partition | 1.0 GHz at SS, hold at FF | setup +20.6 ps at SS, hold +4.0 ps at FF, met in every mode and corner (sign-off, `SIGNOFF PASS`; run 21 on the same netlist: +8.8 and +1.7 ps) | 32, sign-off |
+| main clock, partition | 1.0 GHz at SS, hold at FF | setup +8.8 ps at SS, hold +1.7 ps at FF, met in every mode and corner (sign-off, `SIGNOFF PASS`; run 32 on the same netlist: +20.6 and +4.0 ps) | 33, sign-off |
 | main clock, top | 1.0 GHz at SS, hold at FF | sign-off of run 30: setup +4.9 ps at SS (`l1_rsp_data[23]` into `u_fill_serializer`), hold +6.4 ps at SS, +7.8 ps at TT and +4.8 ps at FF (node-fetch stage to stage), met in every mode and corner; removal passes. Run 29 had +2.1 ps and +7.3 ps at FF, run 25 setup -86.6 ps and hold -19.1 ps at FF | 30, sign-off |
 | top clock tree | port registers within 50 ps of the mean, clock pins at most 60 ps at TT | sign-off of run 30: port registers within 45.7 ps of the mean at SS (39.0 at TT, 37.4 at FF), clock pins at most 54.9 ps at TT. Run 26 had 42.9 ps, run 25 one port register at 55.0 ps | 30, sign-off |
 | flat timing | setup and hold in every mode | run 31, on the netlist and extraction of its sign-off timing checks: func setup +8.8 ps at SS and +180.7 ps at FF, hold +6.4 ps at SS and +1.6 ps at FF; shift setup +207.1 and +568.8 ps, hold +6.4 and +1.6 ps; all met. Run 30 (signed off) missed hold at FF by 0.2 ps on 2 top scan inputs straight into a partition's scan input, which run 31's stage buffers; run 26 missed it by 4.8 ps on 24 partition outputs | 31, own check |
@@ -31,7 +31,7 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 | static IR drop | 3% in all (1% partition, 2% top) | sign-off: partition VDD 0.77% and VSS 0.82% in run 32 (the same in run 21; 3.25% and 1.87% in run 10); top 1.78% in runs 22, 25, 26, 29 and 30 (3.05% in run 21, 5.71% in run 11), worst at the partitions' current nodes, with each partition counted at the 52.8 mW of its own run; the two levels add to 2.55% and 2.60% in runs 22, 26, 29 and 30 (`make ir-sum`); all rest on the abstract SRAM models and are estimates (drop map of runs 21 and 22 in `doc/images/rbu_top_drop.png`) | 32, 22, 30 |
 | coverage | 90% of lines and branches | partition 99.8% / 99.3%, top 99.9% / 99.5% | sign-off (`make ci`), RTL of 9503fc2 |
 | mutants | 26 of 30, 14 of 20 in control | partition 26 / 18, top 28 / 14 | sign-off (`make ci`), RTL of 9503fc2 |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 28 checks, on the current RTL (run 32); top: SIGNOFF PASS, 29 checks, on the previous RTL only (runs 30 and 31); not yet laid out on the current RTL | 32, 31 |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 28 checks, on the current RTL (runs 32 and 33); top: SIGNOFF PASS, 29 checks, on the previous RTL only (runs 30 and 31); not yet laid out on the current RTL | 32, 31 |
 
 ## Layout of the repository
 
@@ -92,7 +92,7 @@ The RTL was frozen at commit c52d167, and the outlines that follow from it, 159.
 
 Every sign-off miss stands in `signoff/pending` with its figure and the run that made it. The main ones, their causes and what this pass changed:
 
-- The top has no layout on the current RTL yet. The partition is signed off on it (run 32) and is being laid out again (run 33); the top, 24,049 logic cells and 8,572 flops in 36 chains, has still to be laid out on run 33's partition views and signed off, with the own checks and flat timing. Trials on provisional partition views (`runs/33-flush-for-each-partition-and-east-port-gates.rst`) found the clock-gate enables behind `ray_valid` and `leaf_valid` 165.6 and 139.5 ps short after the tree, since the tree clocks those gates about 390 ps ahead of the port registers and placement left them 260 um from their pins. The placement stage now holds the three gates at the spine's east end, each with its own copy of its enable gates, and the trial with it read -97.5 ps after the tree, led by the east column's dispatch into `u_spine_node3.cmd_out_data`, which the ECO rounds must close, with `l1_req_ready` into the L1 request stage behind two hold buffers on its port net; global placement takes a step bound of 1.03, since the stock one stopped with GPL-0307. The top's later stages were written against the routes of runs 29 to 31 (the bus band, the SLVT hop drivers, the LVT hold buffers and the two scan-input buffers of `flow/scripts/scan_hold.tcl`), and each must be judged again on the new route. The figures and pending rows below are those of runs 21 and 31 on the previous RTL.
+- The top has no layout on the current RTL yet. The partition is signed off on it (runs 32 and 33); the top, 24,049 logic cells and 8,572 flops in 36 chains, has still to be laid out on run 33's partition views and signed off, with the own checks and flat timing. Trials on provisional partition views (`runs/33-flush-for-each-partition-and-east-port-gates.rst`) found the clock-gate enables behind `ray_valid` and `leaf_valid` 165.6 and 139.5 ps short after the tree, since the tree clocks those gates about 390 ps ahead of the port registers and placement left them 260 um from their pins. The placement stage now holds the three gates at the spine's east end, each with its own copy of its enable gates, and the trial with it read -97.5 ps after the tree, led by the east column's dispatch into `u_spine_node3.cmd_out_data`, which the ECO rounds must close, with `l1_req_ready` into the L1 request stage behind two hold buffers on its port net; global placement takes a step bound of 1.03, since the stock one stopped with GPL-0307. The top's later stages were written against the routes of runs 29 to 31 (the bus band, the SLVT hop drivers, the LVT hold buffers and the two scan-input buffers of `flow/scripts/scan_hold.tcl`), and each must be judged again on the new route. The figures and pending rows below are those of runs 21 and 31 on the previous RTL.
 
 - The partition's one hold endpoint of run 19 (-6.6 ps at FF at the scan input of `u_isect.captured[5][17]`, behind the clock buffer that the third ECO round put at the far group of its leaf, whose net had no wire when that round repaired hold) is repaired by a fourth round on the third round's extraction (run 21: one hold buffer, +1.7 ps; run 32: five hold buffers, +4.0 ps). That margin is under the 4 to 6 ps by which hold inside a block can read worse in flat timing.
 - The partition's third and fourth ECO rounds, final stage, GDS and views ran by hand, stage by stage with each stage's script and environment from `flow/stages.mk`, on the second round's database, after rounds one and two had come from `make`; a `make` runs all four again.
