@@ -156,15 +156,18 @@ module rbu_east_column (
   end
 
   // DISPATCH
-  // Round robin over the queues whose partition has a credit.
+  // Round robin over the queues whose partition has a credit. The pick is formed from registers
+  // alone and a direct ray overrides it at the outputs, so the ray's checks and the pick run side
+  // by side.
   logic [7:0] candidate;
   logic [2:0] last_pick;
   logic [2:0] pick_part;
   logic       pick_valid;
+  logic       queue_go;
   logic       ray_go;
 
   for (genvar p = 0; p < 8; p++) begin : g_candidate
-    assign candidate[p] = queue_present[p] && (credit[p] != 4'd0) && !ray_direct;
+    assign candidate[p] = queue_present[p] && (credit[p] != 4'd0);
   end
 
   always_comb begin
@@ -181,13 +184,15 @@ module rbu_east_column (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_pick <= 3'd7;
-    end else if (pick_valid) begin
+    end else if (queue_go) begin
       last_pick <= pick_part;
     end
   end
 
+  assign queue_go = pick_valid && !ray_direct;
+
   for (genvar p = 0; p < 8; p++) begin : g_pop
-    assign queue_pop[p] = pick_valid && (pick_part == p[2:0]);
+    assign queue_pop[p] = queue_go && (pick_part == p[2:0]);
   end
 
   assign cmd_valid = pick_valid || ray_direct;
