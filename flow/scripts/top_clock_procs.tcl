@@ -376,7 +376,10 @@ proc build_clock_trunk {port_name detached master step} {
   # which came up to 124 ps after the mean at SS in flat timing (run 21). Other sinks join the
   # tap nearest to them in x. A clock gate counts at the centre of its registers and moves there,
   # since placement left some gates far from them (the fill serializer's beat gate lay 200 um from
-  # its registers in the west column).
+  # its registers in the west column). The east port gates, held at the spine's east end, join the
+  # tap nearest to them too: column 3's register root lay 147 um to their west, and the ray gate's
+  # clock pin read 435 ps of slew and the ray buffer 310 ps after the mean (run 34's first start).
+  set east_gates $::east_port_gates
   set column_taps {}
   foreach tap $taps {
     foreach pin [dict get $tap partitions] {
@@ -408,6 +411,7 @@ proc build_clock_trunk {port_name detached master step} {
     }
     set best {}
     foreach column $column_taps {
+      if {[lsearch -exact $east_gates [$inst getName]] >= 0} break
       if {$x >= [lindex $column 0] && $x <= [lindex $column 1]} {
         set best [lindex $column 2]
         break
