@@ -376,9 +376,11 @@ proc build_clock_trunk {port_name detached master step} {
   # which came up to 124 ps after the mean at SS in flat timing (run 21). Other sinks join the
   # tap nearest to them in x. A clock gate counts at the centre of its registers and moves there,
   # since placement left some gates far from them (the fill serializer's beat gate lay 200 um from
-  # its registers in the west column). The east port gates, held at the spine's east end, join the
-  # tap nearest to them too: column 3's register root lay 147 um to their west, and the ray gate's
-  # clock pin read 435 ps of slew and the ray buffer 310 ps after the mean (run 34's first start).
+  # its registers in the west column). The east port gates stay where placement held them, at the
+  # spine's east end beside their ports, and join the tap nearest to them there: by the column rule
+  # or by their registers' centre (x 643 um, under 1 um nearer column 3's tap) they took column 3's
+  # register root, which lay up to 147 um to their west, and the ray gate's clock pin read up to
+  # 435 ps of slew (run 34's first and second starts).
   set east_gates $::east_port_gates
   set column_taps {}
   foreach tap $taps {
@@ -390,7 +392,7 @@ proc build_clock_trunk {port_name detached master step} {
   foreach iterm $sinks {
     lassign [$iterm getAvgXY] found x y
     set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && [lsearch -exact $east_gates [$inst getName]] < 0} {
       set registers [registers_below [[$inst findITerm GCLK] getNet]]
       if {[llength $registers]} {
         set sum_x 0
