@@ -480,3 +480,14 @@ One row per run of the flow. "Datapath draft" marks the first runs, made with th
      - 0
      - -
      - -
+   * - 34 top on run 33's partition views
+     - ``rbu_top``, from synthesis (third start)
+     - RTL of e6ca58c, flow of 301dd5b, ``STAGE_THREADS=12``
+     - global route and its repair (estimate after repair; stopped in the route of the repaired design, no database)
+     - +0.2
+     - 0
+     - -34.9
+     - -
+     - -
+     - -
+     - -

@@ -6,7 +6,7 @@ Mandalgovi-RBU (`rbu_top`) is the deferred-intersection ray bundle unit of one s
 
 The routed partition, with the memory columns at the west and east edges and the ray lists and the bundle table at the centre, is in `doc/images/rbu_part_route.png`, and the placed views of both levels are in `doc/images/`.
 
-The RTL has changed since the top's last layout (runs 30 and 31): the fetch arbiter's round-robin index is unsigned, so north-row rays are fetched in every simulator, the east column keeps a command queue for each partition, so one stalled partition no longer stops the leaf port for all eight, and it sends each partition its own flush, so a stalled partition no longer delays the flush of the others. The top's own flops now fill 36 scan chains (`SCAN_CHAINS` 356), since its 8,572 flops no longer fit 32 chains of 250. The partition, whose netlist from this RTL is the same byte for byte, is laid out again from synthesis and signed off on it: `SIGNOFF PASS rbu_part` (run 32, figures below; flow of commit aa5c29a). Run 32's build folder was not kept, so the partition was laid out again from the same netlist (run 33, `make gds-part part-views STAGE_THREADS=8`, flow of commit 4d4f8c1), whose detailed route differs from run 32's, and it passes its whole sign-off as well: `SIGNOFF PASS rbu_part` with 28 checks, setup +8.8 ps at SS, hold +1.7 ps at FF, port registers within 46.1 ps of the mean, clock pins at most 42.3 ps at TT and static drop 0.82% (an estimate); `runs/signoff.csv` now holds run 33's partition, and the top is to be laid out on its views. The top's layout on the new partition views has not started, so the top is not signed off on the current RTL; its figures below are those of runs 30 and 31 on the previous RTL (`SIGNOFF PASS rbu_top`), whose build folders were not kept. The design is not released: the own port-skew check on both sides of the partition ports still fails its 30 ps window; flat timing, which run 30 missed by 0.2 ps of hold at FF on two top scan inputs into the partitions, passes on run 31, which also gives `SIGNOFF PASS rbu_top`; and the release run, one `make signoff` from a clean clone, has not been made (see Release 1.0).
+The RTL has changed since the top's last layout (runs 30 and 31): the fetch arbiter's round-robin index is unsigned, so north-row rays are fetched in every simulator, the east column keeps a command queue for each partition, so one stalled partition no longer stops the leaf port for all eight, and it sends each partition its own flush, so a stalled partition no longer delays the flush of the others. Its round-robin pick is now formed from the queues and credits alone, with a ray that goes straight out overriding it at the outputs, which takes the ray's unit and queue checks off the dispatch path into the spine; Yosys proves the new east column equal to the previous one (run 34). The top's own flops now fill 36 scan chains (`SCAN_CHAINS` 356), since its 8,572 flops no longer fit 32 chains of 250. The partition, whose netlist from this RTL is the same byte for byte, is laid out again from synthesis and signed off on it: `SIGNOFF PASS rbu_part` (run 32, figures below; flow of commit aa5c29a). Run 32's build folder was not kept, so the partition was laid out again from the same netlist (run 33, `make gds-part part-views STAGE_THREADS=8`, flow of commit 4d4f8c1), whose detailed route differs from run 32's, and it passes its whole sign-off as well: `SIGNOFF PASS rbu_part` with 28 checks, setup +8.8 ps at SS, hold +1.7 ps at FF, port registers within 46.1 ps of the mean, clock pins at most 42.3 ps at TT and static drop 0.82% (an estimate); `runs/signoff.csv` now holds run 33's partition. The top's layout on run 33's partition views is under way (run 34, `make gds-top STAGE_THREADS=12 NUM_CORES=12`, flow of commit 301dd5b): after the clock tree setup reads -41.5 ps and hold -0.5 ps at SS on placement parasitics (the dispatch path no longer among the ten worst), and the global route's repair meets setup (+0.2 ps) and leaves hold at -34.9 ps before its route of the repaired design, in which the run was stopped; detailed routing, the ECO rounds and the later stages have not run. The top is not signed off on the current RTL; its figures below are those of runs 30 and 31 on the previous RTL (`SIGNOFF PASS rbu_top`), whose build folders were not kept. The design is not released: the own port-skew check on both sides of the partition ports still fails its 30 ps window; flat timing, which run 30 missed by 0.2 ps of hold at FF on two top scan inputs into the partitions, passes on run 31, which also gives `SIGNOFF PASS rbu_top`; and the release run, one `make signoff` from a clean clone, has not been made (see Release 1.0).
 
 The partition of run 32 (from synthesis through four ECO rounds with `make gds-part part-views STAGE_THREADS=8`) passes its whole `signoff run` with 28 checks: setup +20.6 ps at SS, hold +4.0 ps at FF, port registers within 43.5 ps of the mean, clock pins at most 41.4 ps at TT, static drop 0.82% (an estimate on the abstract SRAM models), DRC, LVS, rtl, gatesim (24 runs on the new workload) and mutants. The top of run 30 passes its whole `signoff run` with 29 checks, with run 21's partition in its GDS: setup +4.9 ps at SS, hold +6.4, +7.8 and +4.8 ps at SS, TT and FF, port registers within 45.7 ps of the mean (50 allowed), clock pins at most 54.9 ps at TT (60), no pin over the Liberty slew (worst 308.3 ps against 320, at a node-fetch bus stage), static drop 1.78% (an estimate), DRC, LVS, routing, gatesim, rtl, equivalence, crossings, macros and `levels`. Run 30 is run 29's top (run 22's floorplan to its first ECO round, run 25's second round, run 26's third and fourth rounds and run 29's fifth, each with its cleanup) with three stages after it: the node-fetch bus hops routed again together, each on its own row of the M6 band over the north row, the hops' drivers in their SLVT flavor, and the hold buffers of 72 register inputs short of setup in their LVT flavor (flow of commits e870419 and 84903f4). A last stage now ends the chain (run 31, flow of commit f77f1e7): one buffer ahead of the partition pin on each of the two scan inputs that run 30's flat timing read short of hold. Its whole sign-off, run again alone after the kernel's out-of-memory killer stopped the first, gives `SIGNOFF PASS rbu_top` with 29 checks and run 30's timing figures, and flat timing passes in every mode and corner (hold +1.6 ps at FF). Run 32's partition and run 31's top are recorded in `runs/signoff.csv`, and `signoff/pending` says for each open item which run its figure comes from.
 
@@ -29,8 +29,8 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 | partition utilization | 52% at RTL freeze | the outline is frozen at 159.84 x 128.79 um; 52.46% of it at the floorplan and 58.8% routed | 21 |
 | scan chains | at most 250 flops, one domain | 40 partition chains re-formed by clock leaf after the tree (234 to 250 flops); 36 top chains (238 or 239 on `clk`, 179 on `apb_clk`, 8,530 flops) in run 32's trial placement; shift simulation passes through the 40 chains of run 32's final partition netlist (314 cycles), and through all 356 chains of the unit on the stitched netlist of run 32's trial top placement (`SCAN PASS: 356 chains, 308 cycles`) | 10, 11, 32 |
 | static IR drop | 3% in all (1% partition, 2% top) | sign-off: partition VDD 0.77% and VSS 0.82% in run 32 (the same in run 21; 3.25% and 1.87% in run 10); top 1.78% in runs 22, 25, 26, 29 and 30 (3.05% in run 21, 5.71% in run 11), worst at the partitions' current nodes, with each partition counted at the 52.8 mW of its own run; the two levels add to 2.55% and 2.60% in runs 22, 26, 29 and 30 (`make ir-sum`); all rest on the abstract SRAM models and are estimates (drop map of runs 21 and 22 in `doc/images/rbu_top_drop.png`) | 32, 22, 30 |
-| coverage | 90% of lines and branches | partition 99.8% / 99.3%, top 99.9% / 99.5% | sign-off (`make ci`), RTL of 9503fc2 |
-| mutants | 26 of 30, 14 of 20 in control | partition 26 / 18, top 28 / 14 | sign-off (`make ci`), RTL of 9503fc2 |
+| coverage | 90% of lines and branches | partition 99.8% / 99.3%, top 99.9% / 99.5% | sign-off (`make ci`), RTL of 9503fc2; the top's again on the RTL of e6ca58c with the same figures (`signoff run --only`, run 34) |
+| mutants | 26 of 30, 14 of 20 in control | partition 26 / 18, top 28 / 14 | sign-off (`make ci`), RTL of 9503fc2; the top's again on the RTL of e6ca58c with the same figures (`signoff run --only`, run 34) |
 | sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 28 checks, on the current RTL (runs 32 and 33); top: SIGNOFF PASS, 29 checks, on the previous RTL only (runs 30 and 31); not yet laid out on the current RTL | 32, 31 |
 
 ## Layout of the repository
@@ -74,7 +74,7 @@ rebuilds both levels from the committed files to GDS (the partition with four EC
 
 It stops when a view differs from what sign-off judged, unless `HANDOFF_MIXED=1`, and `make handoff-bad` shows its checks failing on bad inputs. The notes that chip integration works from are in `doc/integration.rst`.
 
-A stage is rebuilt when the content of its inputs changes, not their dates, so build/ may be a link to a folder outside the checkout that a later checkout finds again. Every result rebuilds from the committed files. The runs recorded here were made with `STAGE_THREADS=8` (10 for the partition's detailed route) and the default is 4, so a rebuild at the default can differ in detail.
+A stage is rebuilt when the content of its inputs changes, not their dates, so build/ may be a link to a folder outside the checkout that a later checkout finds again. Every result rebuilds from the committed files. The runs recorded here were made with `STAGE_THREADS=8` (10 for the partition's detailed route, 12 for run 34's top) and the default is 4, so a rebuild at the default can differ in detail.
 
 ## RTL freeze
 
@@ -92,7 +92,7 @@ The RTL was frozen at commit c52d167, and the outlines that follow from it, 159.
 
 Every sign-off miss stands in `signoff/pending` with its figure and the run that made it. The main ones, their causes and what this pass changed:
 
-- The top has no layout on the current RTL yet. The partition is signed off on it (runs 32 and 33); the top, 24,049 logic cells and 8,572 flops in 36 chains, has still to be laid out on run 33's partition views and signed off, with the own checks and flat timing. Trials on provisional partition views (`runs/33-flush-for-each-partition-and-east-port-gates.rst`) found the clock-gate enables behind `ray_valid` and `leaf_valid` 165.6 and 139.5 ps short after the tree, since the tree clocks those gates about 390 ps ahead of the port registers and placement left them 260 um from their pins. The placement stage now holds the three gates at the spine's east end, each with its own copy of its enable gates, and the trial with it read -97.5 ps after the tree, led by the east column's dispatch into `u_spine_node3.cmd_out_data`, which the ECO rounds must close, with `l1_req_ready` into the L1 request stage behind two hold buffers on its port net; global placement takes a step bound of 1.03, since the stock one stopped with GPL-0307. The top's later stages were written against the routes of runs 29 to 31 (the bus band, the SLVT hop drivers, the LVT hold buffers and the two scan-input buffers of `flow/scripts/scan_hold.tcl`), and each must be judged again on the new route. The figures and pending rows below are those of runs 21 and 31 on the previous RTL.
+- The top's layout on the current RTL is not finished. The partition is signed off on it (runs 32 and 33); the top, 24,049 logic cells and 8,572 flops in 36 chains, is being laid out on run 33's partition views (run 34, stopped in the global route stage) and has still to be signed off, with the own checks and flat timing. In run 34 the first start read -170.3 ps after the tree on the east column's dispatch, now shortened in the RTL, and the tree hung the east port gates on column 3's register root 147 um away (435.6 ps of slew at the ray gate's clock pin); the gates now keep their place and join the east edge tap (`runs/34-dispatch-pick-from-registers-and-east-gates-on-the-east-tap.rst`). Trials on provisional partition views (`runs/33-flush-for-each-partition-and-east-port-gates.rst`) found the clock-gate enables behind `ray_valid` and `leaf_valid` 165.6 and 139.5 ps short after the tree, since the tree clocks those gates about 390 ps ahead of the port registers and placement left them 260 um from their pins. The placement stage now holds the three gates at the spine's east end, each with its own copy of its enable gates, and the trial with it read -97.5 ps after the tree, led by the east column's dispatch into `u_spine_node3.cmd_out_data` (since shortened in the RTL, above), with `l1_req_ready` into the L1 request stage behind two hold buffers on its port net; global placement takes a step bound of 1.03, since the stock one stopped with GPL-0307. The top's later stages were written against the routes of runs 29 to 31 (the bus band, the SLVT hop drivers, the LVT hold buffers and the two scan-input buffers of `flow/scripts/scan_hold.tcl`), and each must be judged again on the new route. The figures and pending rows below are those of runs 21 and 31 on the previous RTL.
 
 - The partition's one hold endpoint of run 19 (-6.6 ps at FF at the scan input of `u_isect.captured[5][17]`, behind the clock buffer that the third ECO round put at the far group of its leaf, whose net had no wire when that round repaired hold) is repaired by a fourth round on the third round's extraction (run 21: one hold buffer, +1.7 ps; run 32: five hold buffers, +4.0 ps). That margin is under the 4 to 6 ps by which hold inside a block can read worse in flat timing.
 - The partition's third and fourth ECO rounds, final stage, GDS and views ran by hand, stage by stage with each stage's script and environment from `flow/stages.mk`, on the second round's database, after rounds one and two had come from `make`; a `make` runs all four again.
