@@ -487,4 +487,4 @@ Resources shared between requests
    * - APB write to ``LEAF_BASE`` while not idle or enabled
      - rejected with ``apb_slverr``
    * - APB flush while references are on their way
-     - a reference already accepted is either in a bundle that the flush issues or in one that follows it; none is lost
+     - a reference accepted before the write issues with the flush at the latest, and one accepted while the write is under way issues with it or in a later bundle; none is lost

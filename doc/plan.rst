@@ -954,7 +954,7 @@ Notes on the rows:
 - Leaf port. A ray brings R references and one end marker on the leaf port and one load on the ray port. The east column sorts them into a queue for each partition and sends one command a cycle, which we count as one item a cycle. Even at one reference a ray the port supplies 2.67 times the peak.
 - Binning. A partition bins one reference or end marker every three cycles, so that each read follows the previous write. An issue adds four list reads, and even bundles of one ray leave 64R / (7R + 3) = 640% at R = 1. The ageing sweep takes 64 visits of 3 cycles in every 6,400 cycles, 3% of the binning slots. A parked reference takes a second operation when it bins, which leaves the bound far above 100%.
 - Credits. Commands and credits are registered at every spine node they pass. The round trip is 8 cycles for the column beside the east column (east column register, spine node, partition port, queue, credit register, two registers in the node, credit counter) and 6 more for the far column, 14 in all. Eight credits then let a partition take 0.57 commands a cycle, 1.7 times its binning rate. The credits would limit below binning only with a round trip above 8 x 3 = 24 cycles.
-- Stalled partition. A partition whose head reference finds no park group takes no command until a bundle leaves its issue queue, up to one bundle time (704 cycles at b = 8 and three lanes). With the commands of all partitions in one in-order stream, the first command for that partition then stopped the leaf port for all eight, and their work waited in partial bundles that issue only by ageing. On coherent traffic this gave 79.6 to 88.7% of peak with a mean bundle of about seven rays. The east column therefore keeps a queue of four commands for each partition and dispatches round robin among the queues whose partition has a credit, so the leaf port stops only when the command at its head finds its partition's queue full. A ray load enters its partition's queue as a marker behind the references accepted before it, and goes straight out when that queue is empty. The flush for each partition waits in the east column until the commands for that partition accepted before it have left the top, so a stalled partition holds back only its own flush.
+- Stalled partition. A partition whose head reference finds no park group takes no command until a bundle leaves its issue queue, up to one bundle time (704 cycles at b = 8 and three lanes). With the commands of all partitions in one in-order stream, the first command for that partition then stopped the leaf port for all eight, and their work waited in partial bundles that issue only by ageing. On coherent traffic this gave 79.6 to 88.7% of peak with a mean bundle of about seven rays. The east column therefore keeps a queue of four commands for each partition and dispatches round robin among the queues whose partition has a credit, so the leaf port stops only when the command at its head finds its partition's queue full. A ray load enters its partition's queue as a marker behind the references accepted before it, and goes straight out when that queue is empty. The flush for each partition waits in the east column until the commands for that partition accepted before it have left the top, so a stalled partition holds back only its own flush. On the spine the flush then passes one register in its column's node for each node that a command to that column passes (four for column 0, one for column 3), so in every column it reaches the partition two cycles after the last of those commands.
 - Staging. A fetch is requested as soon as a staging memory is free, which is when the previous bundle starts on the other one. It takes up to 7 cycles to reach the L1, 100 cycles of latency, 36 cycles for the last of ten beats and up to 10 cycles to the staging memory, about 150 in all, and up to 3 x 40 more behind other partitions' fills. The datapath waits only when a bundle lasts less than the fetch.
 
 The queue depth was chosen on copies of the RTL in which only the east column's queue differs. Each ran the bench's ``workload`` run (4,000 rays on coherent traffic) with the bench's random sequences 1 to 13. Cells are those of the east column alone after ``synth -flatten``, in generic cells.
@@ -1010,7 +1010,7 @@ The top-level testbench is self-checking and is written from the interface note.
    * - ``bundles``
      - sixteen references to one leaf at full rate, full and partial bundles, a ray in bundles issued back to back
    * - ``flush``
-     - ``COMMAND.flush`` with references on the spine, the idle flush, the ageing sweep with one lone reference, a saturated pending count, and a flush while one partition waits at its head with older commands still in the top, after which another partition's partial bundle must be requested within 400 cycles
+     - ``COMMAND.flush`` with references on the spine, the idle flush, the ageing sweep with one lone reference, a saturated pending count, a flush while one partition waits at its head with older commands still in the top, after which another partition's partial bundle must be requested within 400 cycles, and in partitions 0, 4 and 1 a flush written while the partition's last reference is still in the top's queue for it, whose bundle must be requested within 1,000 cycles of the write
    * - ``errors``
      - every ``ERROR`` bit, dropped items leave no trace
    * - ``ordering``

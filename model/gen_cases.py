@@ -604,6 +604,38 @@ def flush():
     case.end(rays[16], phase=6)
     case.ref(lone, other, 1, phase=7)
     case.end(lone, phase=7)
+
+    # 8 to 19: a flush written while the last references for a partition wait in the top
+    # Trial t runs in partition 0, 4 or 1 on phases 8 + 4t to 11 + 4t. Rays 0 to 14 put 15
+    # entries in leaf A's bundle (phase 8 + 4t). Twenty-four rays without references end, so that
+    # with the hit port stopped their records fill the hit path and an end marker waits at the
+    # head (phase 9 + 4t). Eight references to B, C and D follow, then the 16th of A, one to E and
+    # the end marker of the ray that references E, which the leaf port must hold back (phase
+    # 10 + 4t). The other end markers come last (phase 11 + 4t). The leaves keep off entry 0.
+    queued_leaves = []
+    taken = {table_entry(END_MARKER)}
+    index = 0x900
+    while len(queued_leaves) < 5:
+        if table_entry(1 << 19 | index) not in taken:
+            taken.add(table_entry(1 << 19 | index))
+            queued_leaves.append(random_leaf(case, index, 1))
+        index += 1
+    leaf_a, leaf_b, leaf_c, leaf_d, leaf_e = queued_leaves
+    for trial, part in enumerate((0, 4, 1)):
+        phase = 8 + 4 * trial
+        rays = [add_scene_ray(case, part, slot, phase) for slot in range(16)]
+        fillers = [add_scene_ray(case, part, 16 + slot, phase) for slot in range(24)]
+        for ray in rays[:15]:
+            case.ref(ray, leaf_a, 1)
+        for ray in fillers:
+            case.end(ray, phase=phase + 1)
+        for number in range(8):
+            case.ref(rays[1 + number], (leaf_b, leaf_c, leaf_d)[number % 3], 1, phase=phase + 2)
+        case.ref(rays[15], leaf_a, 1, phase=phase + 2)
+        case.ref(rays[0], leaf_e, 1, phase=phase + 2)
+        case.end(rays[0], phase=phase + 2)
+        for ray in rays[1:]:
+            case.end(ray, phase=phase + 3)
     return case
 
 

@@ -179,6 +179,8 @@ module rbu_tb;
   int     leaf_idle_pct = 0;
   int     hit_mode = 0;                // 0 always ready, 1 random, 2 random with long stalls
   int     hit_low_left = 0;
+  bit     hit_hold = 1'b0;             // hit_ready low while set
+  int     hit_pulses = 0;              // single cycles of hit_ready while held
   int     l1_latency_min = 100;
   int     l1_latency_max = 100;
   int     l1_req_stall_pct = 0;
@@ -568,6 +570,12 @@ module rbu_tb;
   // TRAVERSAL UNIT: HIT PORT
 
   function automatic bit hit_ready_next();
+    if (hit_hold) begin
+      if (hit_pulses == 0)
+        return 1'b0;
+      hit_pulses--;
+      return 1'b1;
+    end
     case (hit_mode)
       0: return 1'b1;
       1: return percent(60);
@@ -1751,6 +1759,11 @@ module rbu_tb;
       end
     check_quiet();
     stalled_flush();
+
+    // column 0 in both rows, then column 1
+    queued_flush(0, 8, 0);
+    queued_flush(4, 12, 200);
+    queued_flush(1, 16, 100);
   endtask
 
   // The flush walk visits 64 entries at three cycles each, 192 cycles, and the APB write, the
@@ -1836,6 +1849,97 @@ module rbu_tb;
         fail($sformatf("stalled flush: leaf %06h was fetched %0d times, expected %0d", field,
                        line_requests(24'(field)) - fetched_before[field], want));
     end
+  endtask
+
+  // The hit port opens up to 200 cycles after the write, and the partition's queue, the 192-cycle
+  // walk and the fetch path add about 200 more, while a reference that misses the walk waits for
+  // the idle flush at 65,535 cycles.
+  localparam int QUEUED_FLUSH_BOUND = 1000;
+
+  // A record let out at the hit port lets the next command in at the leaf port about 20 cycles
+  // later, so a leaf port quiet for 60 cycles is held.
+  localparam int METER_WAIT = 60;
+
+  // The partition waits on an end marker at its head while its last references, accepted before
+  // the flush write, are still in the top's queue for it. The flush must issue the bundle of the
+  // last of them, leaf E, once the hit port runs again. FLUSH_IDLE is still 65,535 from the
+  // stalled flush, so neither the idle flush nor the sweep can issue it in time.
+  task automatic queued_flush(int part, int phase, int release_after);
+    int fetched_before [int];
+    int probe = -1;
+    int last = -1;
+    int last_before;
+    int pulses = 0;
+    bit held;
+    longint quiet_from;
+    longint last_pulse = 0;
+    longint written;
+    for (int k = 0; k < ref_count; k++)
+      if ((ref_phase(k) == phase || ref_phase(k) == phase + 2) && ref_field(k) != END_MARKER) begin
+        if (!fetched_before.exists(int'(ref_field(k))))
+          fetched_before[int'(ref_field(k))] = line_requests(ref_field(k));
+        last = k;
+      end else if (ref_phase(k) == phase + 2) begin
+        probe = k;
+      end
+    last_before = line_requests(ref_field(last));
+    l1_latency_min = 40;
+    l1_latency_max = 40;
+
+    // fifteen entries of leaf A
+    start_phase(phase);
+    wait_sent(4000);
+    wait_clk(200);
+
+    // Each single cycle of hit_ready lets one record out, and so one more command in at the leaf
+    // port. The pulses stop once the end marker behind the last reference is the one held there.
+    hit_hold = 1'b1;
+    start_phase(phase + 1);
+    start_phase(phase + 2);
+    quiet_from = cycle;
+    while (!(leaf_busy && leaf_current == probe) && cycle - quiet_from < 4000) begin
+      @(posedge clk);
+      if (cycle - leaf_last > METER_WAIT && cycle - quiet_from > METER_WAIT && cycle - last_pulse > METER_WAIT) begin
+        hit_pulses++;
+        pulses++;
+        last_pulse = cycle;
+      end
+    end
+    wait_clk(50);
+    held = leaf_busy && leaf_current == probe;
+    if (!held)
+      fail($sformatf("queued flush, partition %0d: the leaf port did not hold the end marker behind leaf %06h, so that reference may have left the top",
+                     part, ref_field(last)));
+    foreach (fetched_before[field])
+      if (line_requests(24'(field)) != fetched_before[field])
+        fail($sformatf("queued flush, partition %0d: leaf %06h was fetched before the flush", part, field));
+
+    written = cycle;
+    flush_command();
+    if (held && !(leaf_busy && leaf_current == probe))
+      fail($sformatf("queued flush, partition %0d: the end marker behind leaf %06h was taken during the flush write",
+                     part, ref_field(last)));
+    wait_clk(release_after);
+    hit_hold = 1'b0;
+    while (line_requests(ref_field(last)) == last_before && cycle - written < QUEUED_FLUSH_BOUND)
+      @(posedge clk);
+    if (line_requests(ref_field(last)) == last_before)
+      fail($sformatf("queued flush, partition %0d: leaf %06h, referenced before the flush write, was not requested within %0d cycles of it",
+                     part, ref_field(last), QUEUED_FLUSH_BOUND));
+    else
+      $display("flush: partition %0d, leaf %06h requested %0d cycles after the flush write, hit port released %0d cycles after it, %0d hit_ready pulses",
+               part, ref_field(last), cycle - written, release_after, pulses);
+
+    // the other end markers, then one fetch for each leaf
+    start_phase(phase + 3);
+    wait_sent(4000);
+    flush_command();
+    wait_finals(phase, 4000);
+    check_quiet();
+    foreach (fetched_before[field])
+      if (line_requests(24'(field)) - fetched_before[field] != 1)
+        fail($sformatf("queued flush, partition %0d: leaf %06h was fetched %0d times, expected once", part, field,
+                       line_requests(24'(field)) - fetched_before[field]));
   endtask
 
   task automatic test_errors();

@@ -250,8 +250,9 @@ module rbu_east_column (
 
   // FLUSH
   // Each partition's flush goes out once the commands for that partition accepted before it have
-  // left the ray buffer, the leaf queue and the partition's own queue, so that the references it
-  // should cover are already in their partition and a stalled partition delays no other's flush.
+  // left the ray buffer, the leaf queue and the partition's own queue, so that a stalled partition
+  // delays no other's flush. The spine nodes delay the flush by as many registers as those
+  // commands pass, so it reaches the partition after them.
   logic [COUNT_BITS-1:0] queue_count [8];
   logic [COUNT_BITS-1:0] older_count [8];
   logic [1:0]            leaf_before;

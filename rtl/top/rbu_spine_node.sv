@@ -89,13 +89,25 @@ module rbu_spine_node #(
     part_cfg_flush_idle <= cfg_flush_idle;
   end
 
+  // The flush passes as many registers in this node as a command for this column passes on the
+  // spine, one for each node from column 3 westward, so that it reaches the partitions two cycles
+  // after the last command that the east column sent them before it, in every column.
+  localparam int FLUSH_STAGES = 4 - COLUMN;
+
+  logic [FLUSH_STAGES-1:0][1:0] flush_stage;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      part_flush_req <= 2'b00;
+      flush_stage <= '0;
     end else begin
-      part_flush_req <= flush;
+      flush_stage[0] <= flush;
+      for (int s = 1; s < FLUSH_STAGES; s++) begin
+        flush_stage[s] <= flush_stage[s-1];
+      end
     end
   end
+
+  assign part_flush_req = flush_stage[FLUSH_STAGES-1];
 
   // COMMANDS
   logic cmd_clk;

@@ -6,7 +6,7 @@ Mandalgovi-RBU (`rbu_top`) is the deferred-intersection ray bundle unit of one s
 
 The routed partition, with the memory columns at the west and east edges and the ray lists and the bundle table at the centre, is in `doc/images/rbu_part_route.png`, and the placed views of both levels are in `doc/images/`.
 
-The RTL has changed since the top's last layout (runs 30 and 31): the fetch arbiter's round-robin index is unsigned, so north-row rays are fetched in every simulator, the east column keeps a command queue for each partition, so one stalled partition no longer stops the leaf port for all eight, and it sends each partition its own flush, so a stalled partition no longer delays the flush of the others. Its round-robin pick is now formed from the queues and credits alone, with a ray that goes straight out overriding it at the outputs, which takes the ray's unit and queue checks off the dispatch path into the spine; Yosys proves the new east column equal to the previous one (run 34). The top's own flops now fill 36 scan chains (`SCAN_CHAINS` 356), since its 8,572 flops no longer fit 32 chains of 250. The partition, whose netlist from this RTL is the same byte for byte, is laid out again from synthesis and signed off on it: `SIGNOFF PASS rbu_part` (run 32, figures below; flow of commit aa5c29a). Run 32's build folder was not kept, so the partition was laid out again from the same netlist (run 33, `make gds-part part-views STAGE_THREADS=8`, flow of commit 4d4f8c1), whose detailed route differs from run 32's, and it passes its whole sign-off as well: `SIGNOFF PASS rbu_part` with 28 checks, setup +8.8 ps at SS, hold +1.7 ps at FF, port registers within 46.1 ps of the mean, clock pins at most 42.3 ps at TT and static drop 0.82% (an estimate); `runs/signoff.csv` now holds run 33's partition. The top's layout on run 33's partition views is under way (run 34, `make gds-top STAGE_THREADS=12 NUM_CORES=12`, flow of commit 301dd5b): after the clock tree setup reads -41.5 ps and hold -0.5 ps at SS on placement parasitics (the dispatch path no longer among the ten worst), and the global route's repair meets setup (+0.2 ps) and leaves hold at -34.9 ps before its route of the repaired design, in which the run was stopped; detailed routing, the ECO rounds and the later stages have not run. The top is not signed off on the current RTL; its figures below are those of runs 30 and 31 on the previous RTL (`SIGNOFF PASS rbu_top`), whose build folders were not kept. The design is not released: the own port-skew check on both sides of the partition ports still fails its 30 ps window; flat timing, which run 30 missed by 0.2 ps of hold at FF on two top scan inputs into the partitions, passes on run 31, which also gives `SIGNOFF PASS rbu_top`; and the release run, one `make signoff` from a clean clone, has not been made (see Release 1.0).
+The RTL has changed since the top's last layout (runs 30 and 31): the fetch arbiter's round-robin index is unsigned, so north-row rays are fetched in every simulator, the east column keeps a command queue for each partition, so one stalled partition no longer stops the leaf port for all eight, and it sends each partition its own flush, so a stalled partition no longer delays the flush of the others. In the spine nodes that flush now passes as many registers as a command to the same column, so it no longer reaches partitions 0 and 4 a cycle ahead of the last command sent to them before it. Its round-robin pick is now formed from the queues and credits alone, with a ray that goes straight out overriding it at the outputs, which takes the ray's unit and queue checks off the dispatch path into the spine; Yosys proves the new east column equal to the previous one (run 34). The top's own flops now fill 36 scan chains (`SCAN_CHAINS` 356), since its 8,572 flops no longer fit 32 chains of 250. The partition, whose netlist from this RTL is the same byte for byte, is laid out again from synthesis and signed off on it: `SIGNOFF PASS rbu_part` (run 32, figures below; flow of commit aa5c29a). Run 32's build folder was not kept, so the partition was laid out again from the same netlist (run 33, `make gds-part part-views STAGE_THREADS=8`, flow of commit 4d4f8c1), whose detailed route differs from run 32's, and it passes its whole sign-off as well: `SIGNOFF PASS rbu_part` with 28 checks, setup +8.8 ps at SS, hold +1.7 ps at FF, port registers within 46.1 ps of the mean, clock pins at most 42.3 ps at TT and static drop 0.82% (an estimate); `runs/signoff.csv` now holds run 33's partition. The top's layout on run 33's partition views is under way (run 34, `make gds-top STAGE_THREADS=12 NUM_CORES=12`, flow of commit 301dd5b): after the clock tree setup reads -41.5 ps and hold -0.5 ps at SS on placement parasitics (the dispatch path no longer among the ten worst), and the global route's repair meets setup (+0.2 ps) and leaves hold at -34.9 ps before its route of the repaired design, in which the run was stopped; detailed routing, the ECO rounds and the later stages have not run. The top is not signed off on the current RTL; its figures below are those of runs 30 and 31 on the previous RTL (`SIGNOFF PASS rbu_top`), whose build folders were not kept. The design is not released: the own port-skew check on both sides of the partition ports still fails its 30 ps window; flat timing, which run 30 missed by 0.2 ps of hold at FF on two top scan inputs into the partitions, passes on run 31, which also gives `SIGNOFF PASS rbu_top`; and the release run, one `make signoff` from a clean clone, has not been made (see Release 1.0).
 
 The partition of run 32 (from synthesis through four ECO rounds with `make gds-part part-views STAGE_THREADS=8`) passes its whole `signoff run` with 28 checks: setup +20.6 ps at SS, hold +4.0 ps at FF, port registers within 43.5 ps of the mean, clock pins at most 41.4 ps at TT, static drop 0.82% (an estimate on the abstract SRAM models), DRC, LVS, rtl, gatesim (24 runs on the new workload) and mutants. The top of run 30 passes its whole `signoff run` with 29 checks, with run 21's partition in its GDS: setup +4.9 ps at SS, hold +6.4, +7.8 and +4.8 ps at SS, TT and FF, port registers within 45.7 ps of the mean (50 allowed), clock pins at most 54.9 ps at TT (60), no pin over the Liberty slew (worst 308.3 ps against 320, at a node-fetch bus stage), static drop 1.78% (an estimate), DRC, LVS, routing, gatesim, rtl, equivalence, crossings, macros and `levels`. Run 30 is run 29's top (run 22's floorplan to its first ECO round, run 25's second round, run 26's third and fourth rounds and run 29's fifth, each with its cleanup) with three stages after it: the node-fetch bus hops routed again together, each on its own row of the M6 band over the north row, the hops' drivers in their SLVT flavor, and the hold buffers of 72 register inputs short of setup in their LVT flavor (flow of commits e870419 and 84903f4). A last stage now ends the chain (run 31, flow of commit f77f1e7): one buffer ahead of the partition pin on each of the two scan inputs that run 30's flat timing read short of hold. Its whole sign-off, run again alone after the kernel's out-of-memory killer stopped the first, gives `SIGNOFF PASS rbu_top` with 29 checks and run 30's timing figures, and flat timing passes in every mode and corner (hold +1.6 ps at FF). Run 32's partition and run 31's top are recorded in `runs/signoff.csv`, and `signoff/pending` says for each open item which run its figure comes from.
 
@@ -29,8 +29,8 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 | partition utilization | 52% at RTL freeze | the outline is frozen at 159.84 x 128.79 um; 52.46% of it at the floorplan and 58.8% routed | 21 |
 | scan chains | at most 250 flops, one domain | 40 partition chains re-formed by clock leaf after the tree (234 to 250 flops); 36 top chains (238 or 239 on `clk`, 179 on `apb_clk`, 8,530 flops) in run 32's trial placement; shift simulation passes through the 40 chains of run 32's final partition netlist (314 cycles), and through all 356 chains of the unit on the stitched netlist of run 32's trial top placement (`SCAN PASS: 356 chains, 308 cycles`) | 10, 11, 32 |
 | static IR drop | 3% in all (1% partition, 2% top) | sign-off: partition VDD 0.77% and VSS 0.82% in run 32 (the same in run 21; 3.25% and 1.87% in run 10); top 1.78% in runs 22, 25, 26, 29 and 30 (3.05% in run 21, 5.71% in run 11), worst at the partitions' current nodes, with each partition counted at the 52.8 mW of its own run; the two levels add to 2.55% and 2.60% in runs 22, 26, 29 and 30 (`make ir-sum`); all rest on the abstract SRAM models and are estimates (drop map of runs 21 and 22 in `doc/images/rbu_top_drop.png`) | 32, 22, 30 |
-| coverage | 90% of lines and branches | partition 99.8% / 99.3%, top 99.9% / 99.5% | sign-off (`make ci`), RTL of 9503fc2; the top's again on the RTL of e6ca58c with the same figures (`signoff run --only`, run 34) |
-| mutants | 26 of 30, 14 of 20 in control | partition 26 / 18, top 28 / 14 | sign-off (`make ci`), RTL of 9503fc2; the top's again on the RTL of e6ca58c with the same figures (`signoff run --only`, run 34) |
+| coverage | 90% of lines and branches | partition 99.8% / 99.3%, top 99.7% / 99.4% | sign-off; the partition's by `make ci` on the RTL of 9503fc2, the top's by `signoff run --only lock,design,bench,mutants,coverage` on the RTL of this commit |
+| mutants | 26 of 30, 14 of 20 in control | partition 26 / 18, top 28 / 15 | sign-off; the partition's by `make ci` on the RTL of 9503fc2, the top's by `signoff run --only lock,design,bench,mutants,coverage` on the RTL of this commit |
 | sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 28 checks, on the current RTL (runs 32 and 33); top: SIGNOFF PASS, 29 checks, on the previous RTL only (runs 30 and 31); not yet laid out on the current RTL | 32, 31 |
 
 ## Layout of the repository
@@ -87,6 +87,7 @@ The RTL was frozen at commit c52d167, and the outlines that follow from it, 159.
 - The fetch arbiter's round-robin pick formed its index by a size cast of a signed sum, so by the language rules partitions 4 to 7 read an index of -4 to -1, never won arbitration, and every north-row ray hung in Icarus (Verilator and Yosys read the index as unsigned). The index is now an unsigned 3-bit sum, and the four-state simulation checks a fetch and final record for a ray in partitions 1 and 4 to 7.
 - On coherent traffic with more rays than slots, one partition whose head reference found no park group stopped the shared in-order command stream, and so the leaf port, for all eight partitions: 79.6 to 88.7% of peak in the steady state. The east column now keeps a queue of four commands for each partition and dispatches round robin among those whose partition has a credit (plan, Throughput). The bench's sustained workload is now that traffic.
 - A software flush then waited in the east column until the commands accepted before it had left the queues of all eight partitions, so one partition stalled at its head held back the last partial bundles of every other partition: another partition's L1 request came 8,566 to 17,349 cycles after `COMMAND.flush` at three lanes, against 64 to 113 with none stalled. The east column now releases each partition's flush once the commands for that partition accepted before it have left the top.
+- That flush then passed one register in every spine node, while a command passes one for each node from column 3 westward (four for column 0), so it reached partitions 0 and 4 one cycle before the last command accepted ahead of the write. A reference among the last commands that missed the walk waited for the idle flush: with `FLUSH_IDLE` at 65,535 its test finished 65,990 to 66,182 cycles after the write, against at most 899 cycles in the other columns. The spine nodes now delay the flush by as many registers as the commands for their column pass, so it reaches every partition two cycles after them (plan, Throughput, stalled partition). The bench's `flush` run checks it in partitions 0, 4 and 1.
 
 ## Open items
 
@@ -111,8 +112,8 @@ Every sign-off miss stands in `signoff/pending` with its figure and the run that
 - Of the two findings from the crossing entries (run 13), the APB-domain scan chain's ports are now timed against `apb_clk` in both modes: the SDC finds them from the clock of the flops that they reach (against `clk` the chain's input read -71.4 ps at SS in run 20). `main_up` in the APB domain is a reset-domain crossing that the check does not judge, and stays open.
 - The top grid's extra M8 straps at the partition straps' middles follow the sign-off's model, which puts each partition's current at those middles; the same stretch of strap also counts in the partition's own drop, so the sum of the two counts it twice.
 - The partition's fast Liberty view gives each output the late path's clock-to-output (`write_timing_model` writes one delay an arc; 192 ps where the early path is 176 ps at FF for `hit_data[18]`), so the top's sign-off reads hold at the partition outputs about 12 ps better than flat timing does. Flat timing judges those paths.
-- Mutant survivors that the bench does not catch, each argued by reading only in the design review (Mutants that the bench does not catch): at the partition 16, 18 and 19 (memory wrapper read registers and the table macro's clock edge, whose changes no read sees), 28 (`ref_waiting` stuck at 0, which parked references cover), control 96 (walk order) and 102 (a reset that the idle output masks); at the top 4 and 28, control 90 (the east column's in-flight status one cycle late after a handshake on an idle unit, inside the lag that `STATUS` may have), 94, 96, 97, 99 and 108. Control 108 only delays a test start after a wait, and moves the workload's rate by under 0.1 point, so the bench's 90% rate check cannot see it.
-- The bench's stalled-partition flush case (bench `flush`) fails on the east column with one flush for all partitions, as it must, but also passes on an east column that sends each partition its flush at once, ignoring the commands still queued for it in the top: the partition's second flush walk after parked references bin covers the references that waited in the top in that case, so the coverage that the wait exists for is not told apart by this case.
+- Mutant survivors that the bench does not catch, each argued by reading only in the design review (Mutants that the bench does not catch): at the partition 16, 18 and 19 (memory wrapper read registers and the table macro's clock edge, whose changes no read sees), 28 (`ref_waiting` stuck at 0, which parked references cover), control 96 (walk order) and 102 (a reset that the idle output masks); at the top 4 and 28, control 90 (the east column's in-flight status one cycle late after a handshake on an idle unit, inside the lag that `STATUS` may have), 96, 97, 99 and 108 (control 94, a survivor on earlier RTL, is now set aside by the sign-off's own rule and redrawn). Control 108 only delays a test start after a wait, and moves the workload's rate by under 0.1 point, so the bench's 90% rate check cannot see it.
+- The bench's queued-flush case (bench `flush`) writes `COMMAND.flush` while a partition's last reference waits in the top's queue for it, and checks that the reference's bundle is requested within 1,000 cycles of the write. It fails on the spine with one flush register in every node (partitions 0 and 4) and on an east column that sends each partition its flush at once, ignoring the commands still queued for it (partition 0), and passes on the current RTL (169, 368 and 270 cycles in partitions 0, 4 and 1). It cannot tell a flush that arrives in the same cycle as the last command from one that arrives later, since both are correct at the ports, and it runs in partitions 0, 4 and 1 only, with fixed hit-port release times.
 - A probe traffic pattern is slow though not deadlocked: with each ray's references sent back to back to distinct one-triangle leaves and 72 references to slot 255 of every partition, one partition's credits hold the shared leaf port for 1,500 to 3,000 cycles at a time, the saturation flush issues the whole table into a full issue queue, and the four-place hit queue caps one-triangle tests in flight at four against a 56-cycle latency. The run needed 48,586 cycles where the bench allowed 30,000 for that phase; the pattern is not in the bench.
 - The cell counts are well over the plan: the partition is 1.7 times its 28,000 at three lanes (48,448 synthesized), mostly the FP32 arithmetic and ray state, and the top 1.5 times its 14,000 (20,676 synthesized).
 
