@@ -176,8 +176,8 @@ $(eval $(call stage_rule,rbu_top,3_place.odb,3_2_resize,flow/rbu_top/resize.tcl,
 $(eval $(call stage_rule,rbu_top,4_cts.odb,4_cts,flow/rbu_top/cts.tcl,\
 	build/rbu_top/3_place.odb build/rbu_part/reports/6_final_clock.rpt flow/rbu_top/cts.tcl \
 	flow/scripts/cts_procs.tcl flow/scripts/top_clock_procs.tcl $(TOP_STEPS) $(TOP_CLOSURE)))
-$(eval $(call stage_rule,rbu_top,5_1_grt.odb,5_1_grt,flow/scripts/global_route.tcl,\
-	build/rbu_top/4_cts.odb flow/scripts/global_route.tcl $(TOP_STEPS) $(TOP_CLOSURE)))
+$(eval $(call stage_rule,rbu_top,5_1_grt.odb,5_1_grt,flow/rbu_top/global_route.tcl,\
+	build/rbu_top/4_cts.odb flow/rbu_top/global_route.tcl $(TOP_STEPS) $(TOP_CLOSURE)))
 $(eval $(call stage_rule,rbu_top,5_2_route.odb,5_2_route,flow/scripts/detail_route.tcl,\
 	build/rbu_top/5_1_grt.odb flow/scripts/detail_route.tcl $(TOP_SCRIPTS) $(TOP_CLOSURE)))
 # The top's round routes every net globally again after its edits. On a
