@@ -218,7 +218,7 @@ Flush and ageing
 
 A flush issues every non-empty bundle of every partition. A write of 1 to ``COMMAND.flush`` starts it in each partition as soon as the commands for that partition accepted before the write have reached it, so a partition that takes no commands delays only its own flush. A flush also starts in a partition at once when a reference waits on a ray whose pending entry count is saturated (63), and in a partition that holds a non-empty bundle when no reference or end marker for that partition has arrived or waited for ``FLUSH_IDLE`` cycles. Back-pressure on ``leaf_ready`` does not count as idleness for a partition that has a reference waiting.
 
-Independently, each partition visits each of its 64 bundle-table entries once every ``FLUSH_IDLE`` cycles and issues a non-empty entry that no reference has appended to since the previous visit. A partial bundle therefore issues at most about ``2 x FLUSH_IDLE`` cycles after its last append, whatever other traffic runs.
+Independently, each partition visits each of its 64 bundle-table entries once every ``FLUSH_IDLE`` cycles and issues a non-empty entry that no reference has appended to since the previous visit. The sweep therefore reaches a partial bundle at most about ``2 x FLUSH_IDLE`` cycles after its last append, whatever other traffic runs. The bundle issues then, or, if the issue queue is full, as a held entry once the queue has room for it.
 
 A new ``FLUSH_IDLE`` value reaches the idle count and the sweep when each of them next restarts, so an idle period or a sweep period already under way ends at the old value. The first sweep period after a main reset runs at the reset value of ``FLUSH_IDLE``. Below 192 the timing of the idle flush and of the sweep is free.
 
