@@ -491,3 +491,14 @@ One row per run of the flow. "Datapath draft" marks the first runs, made with th
      - -
      - -
      - -
+   * - 35 top on run 33's partition views
+     - ``rbu_top``, from synthesis (second start of the global route)
+     - RTL of eeacbfd, flow of 6658fe0, ``STAGE_THREADS=12``
+     - global route with repair inside an incremental route (estimate after repair; stopped at the start of detailed routing)
+     - -1,371.2
+     - -308,645.1
+     - -131.6
+     - -
+     - -
+     - 38,805
+     - 86.6%
