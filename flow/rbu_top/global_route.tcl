@@ -10,6 +10,28 @@ read_db $level_dir/4_cts.odb
 set_dont_use $dont_use_cells
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Cells that the detailed placement moves by more than limit_um, counted,
+# and the farthest listed with their group
+proc report_far_moves {before limit_um} {
+  set moves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    lassign [dict get $before $name] x0 y0
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($x - $x0) + abs($y - $y0)) / 1000.0}]
+    if {$distance > $limit_um} {
+      set group [$inst getGroup]
+      lappend moves [list $distance $name [[$inst getMaster] getName] \
+        [expr {$group eq "NULL" ? "-" : [$group getName]}] [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}]]
+    }
+  }
+  puts "Cells moved more than $limit_um um by detailed placement: [llength $moves]"
+  foreach move [lrange [lsort -real -decreasing -index 0 $moves] 0 19] {
+    puts [format "  %.1f um  %s (%s, group %s) from %.1f %.1f" {*}$move]
+  }
+}
+
 # GLOBAL ROUTE
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 foreach {layer adjustment} $routing_adjustments {
@@ -40,13 +62,25 @@ report_routed_timing "global route"
 # over the whole grid again, and the repair had not finished its first pass
 # after an hour. The repaired nets are routed incrementally, as the ECO rounds
 # route theirs, and in full again should the incremental route stop.
+# On run 35's tree database this stage ended at -1,371.2 ps of setup after
+# 40 minutes in the incremental route, so it does not yet give a database to
+# route from. Long-wire buffers that the repair puts on a partition are
+# moved to its nearest edge, where many pile up at one point (78 at the
+# north-east corner of u_part3 for the east edge's hit_data ports in run 36's
+# trial), and the detailed placement then spreads them far; the farthest
+# moves are reported.
 if {$route_repair} {
   global_route -start_incremental
   repair_design {*}$repair_design_args
   {*}$evict_command
   repair_timing -setup -skip_last_gasp -skip_buffer_removal
   {*}$evict_command
+  set before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
   detailed_placement {*}$detail_place_args
+  report_far_moves $before 20
   if {[catch {global_route -end_incremental -congestion_report_file $level_dir/reports/5_1_congestion_repair.rpt} message]} {
     puts "Incremental global route stopped: $message"
     global_route -congestion_iterations $congestion_iterations {*}$congestion_args \
