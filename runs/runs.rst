@@ -502,3 +502,25 @@ One row per run of the flow. "Datapath draft" marks the first runs, made with th
      - -
      - 38,805
      - 86.6%
+   * - 36 partition, laid out again on the same netlist
+     - ``rbu_part``, from synthesis
+     - RTL of 392186e (partition netlist unchanged), flow of 4d4f8c1, ``STAGE_THREADS=8``
+     - first ECO round's repair read on the detailed route (stopped in the first round with the session; figures as run 33's)
+     - -39.1
+     - -745.1
+     - -0.6
+     - -
+     - 0
+     - 49,455
+     - -
+   * - 36 top trial on provisional partition views
+     - ``rbu_top``, from the floorplan
+     - RTL of 392186e, trial global-route stage (stock order), six threads
+     - global route (estimate before repair; the repair met setup, and the incremental route after the detailed placement was stopped after about 90 minutes, no database)
+     - -160.6
+     - -36,253.5
+     - -116.1
+     - 0
+     - -
+     - -
+     - -

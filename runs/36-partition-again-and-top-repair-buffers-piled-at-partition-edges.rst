@@ -1,0 +1,43 @@
+36 Partition again and the top's repair buffers piled at the partition edges
+============================================================================
+
+Run 35's build folders were not kept, so the partition is laid out again from synthesis on the RTL of commit 392186e, with ``make gds-part STAGE_THREADS=8 NUM_CORES=8`` (flow of commit 4d4f8c1 for the partition; no partition flow file has changed since). While it ran, the top's chain ran to its global-route stage in a trial, on provisional partition views, to try that stage. The session ended before the partition's ECO rounds had finished, so neither level has a new sign-off from this run.
+
+Partition
+---------
+
+Synthesis gives 49,455 cells, 45,689 logic cells with buffers and ties aside, and 9,738 flops, as in runs 32 and 33. The partition's stages repeat run 33's figures so far:
+
+::
+
+    5_2_route  20,321, 2,528, 1,689, 73, 7, 6, 6, 0 violations (run 33: the same)
+    5_3_eco    on 5_2_route: setup -39.1 ps, -745.1 ps in all; hold -0.6 ps (run 33: the same)
+
+The detailed route took 104 minutes beside the trial below, against 49 minutes in run 33. The second to fourth ECO rounds, the final stage, the GDS, the views and the sign-off had not run when the session ended.
+
+Top trial on provisional views
+------------------------------
+
+The views came from the partition's clock-tree database with placement parasitics, one corner a session, by a script outside the tree (``write_timing_model`` from the partition's view constraints, which set no driving cell; ``write_abstract_lef``; the mean clock insertion at SS, 231.8 ps). They stand in for the routed partition's views only to try the top's stages; the top's sign-off must read the final views. The top's stages from the floorplan ran with six threads on the RTL of 392186e, in a worktree and build folder of their own:
+
+::
+
+    3_place   setup after detailed placement -3.8 ps
+    4_cts     setup -9.0 ps, -13.1 ps in all; hold -1.7 ps; 5,588 hold buffers
+    5_1_grt   after the global route: setup -160.6 ps, -36,253.5 ps in all; hold -116.1 ps, -59,058.7 ps in all
+
+The first global route, with pin access, took about 45 minutes beside the partition's route. It left no congestion report, so it ended with no overflow.
+
+The global-route stage was tried with its repairs in the order of the stock flow: ``repair_design`` and the setup repair on the global route, which the resizer updates net by net as it edits, then the detailed placement alone inside ``global_route -start_incremental`` and ``-end_incremental``. The repair put in 715 buffers on 449 nets and resized 66 cells, and met setup on its own estimate (0.0 ps); hold stayed at -116.1 ps, which this stage leaves to the ECO rounds. The eviction moved 397 cells off the partitions. The detailed placement then moved cells by 0.5 um on average and by 165.0 um at most. The incremental route of the moved nets had not ended after about 90 minutes in its maze routing, and the session was stopped. Run 35's stage, with the repairs inside the incremental route, had spent 40 minutes there and ended at -1,371.2 ps of setup.
+
+Why the placement moves cells so far
+------------------------------------
+
+A short diagnostic session on the trial's tree database, with placement parasitics in place of the global route, ran the same repair, eviction and detailed placement and listed every cell that the placement moved more than 20 um. Its repair put in 83 long-wire buffers on 79 nets, and the eviction moved 78 cells off the partitions. The detailed placement moved 116 cells by more than 20 um, up to 35.6 um, and the farthest were long-wire buffers that the eviction had stacked at one point, 681.3 to 681.9 um east and 130.9 um north, just over the north-east corner of ``u_part3``. Each drives a ``hit_data`` output on the die's east edge 5 to 26 um from its south end, from a driver at the east end of the spine. The repair puts such a buffer 150 um from the port, which is on the partition close to its north edge; the eviction moves it to the nearest point that a row covers, the same point for all of them, and the placement then spreads the pile through a dense part of the spine. With the global route's parasitics the repair buffers many more nets, and the moves reach 165 um.
+
+The top's stage now reports the cells that its detailed placement moves more than 20 um. A second trial of the stock order, started to list those moves on the global route's parasitics, was stopped with the session.
+
+Not done
+--------
+
+A repair that does not stack buffers at one edge point, a global-route stage that gives a database to route from, and all of the top's later stages, sign-off, own checks and flat timing on the current RTL; the partition's last three ECO rounds, final stage, views and sign-off.

@@ -6,9 +6,9 @@ Mandalgovi-RBU (`rbu_top`) is the deferred-intersection ray bundle unit of one s
 
 The routed partition, with the memory columns at the west and east edges and the ray lists and the bundle table at the centre, is in `doc/images/rbu_part_route.png`, and the placed views of both levels are in `doc/images/`.
 
-The RTL has changed since the top's last layout (runs 30 and 31): the fetch arbiter's round-robin index is unsigned, so north-row rays are fetched in every simulator, the east column keeps a command queue for each partition, so one stalled partition no longer stops the leaf port for all eight, and it sends each partition its own flush, so a stalled partition no longer delays the flush of the others. In the spine nodes that flush now passes as many registers as a command to the same column, so it no longer reaches partitions 0 and 4 a cycle ahead of the last command sent to them before it. Its round-robin pick is now formed from the queues and credits alone, with a ray that goes straight out overriding it at the outputs, which takes the ray's unit and queue checks off the dispatch path into the spine; Yosys proves the new east column equal to the previous one (run 34). The top's own flops now fill 36 scan chains (`SCAN_CHAINS` 356), since its 8,572 flops no longer fit 32 chains of 250. The partition, whose netlist from this RTL is the same byte for byte, is laid out again from synthesis and signed off on it: `SIGNOFF PASS rbu_part` (run 32, figures below; flow of commit aa5c29a). Run 32's build folder was not kept, so the partition was laid out again from the same netlist (run 33, `make gds-part part-views STAGE_THREADS=8`, flow of commit 4d4f8c1), whose detailed route differs from run 32's, and it passes its whole sign-off as well: `SIGNOFF PASS rbu_part` with 28 checks, setup +8.8 ps at SS, hold +1.7 ps at FF, port registers within 46.1 ps of the mean, clock pins at most 42.3 ps at TT and static drop 0.82% (an estimate); `runs/signoff.csv` now holds run 33's partition. The top's layout on run 33's partition views is under way (run 34, `make gds-top STAGE_THREADS=12 NUM_CORES=12`, flow of commit 301dd5b): after the clock tree setup reads -41.5 ps and hold -0.5 ps at SS on placement parasitics (the dispatch path no longer among the ten worst), and the global route's repair meets setup (+0.2 ps) and leaves hold at -34.9 ps before its route of the repaired design, in which the run was stopped; detailed routing, the ECO rounds and the later stages have not run. The top is not signed off on the current RTL; its figures below are those of runs 30 and 31 on the previous RTL (`SIGNOFF PASS rbu_top`), whose build folders were not kept. The design is not released: the own port-skew check on both sides of the partition ports still fails its 30 ps window; flat timing, which run 30 missed by 0.2 ps of hold at FF on two top scan inputs into the partitions, passes on run 31, which also gives `SIGNOFF PASS rbu_top`; and the release run, one `make signoff` from a clean clone, has not been made (see Release 1.0).
+**The top is not signed off on the RTL of this commit.** Its last finished layout and sign-off are those of runs 30 and 31 (flow of commit f77f1e7, `SIGNOFF PASS rbu_top` with 29 checks), made on the RTL before commit 32a6f32, and their GDS, netlist, extraction, flat timing and hand-off set carry none of the four mends to the top listed under RTL freeze (the fetch arbiter's unsigned index, the east column's command queue for each partition, the flush for each partition, and the flush's registers on the spine). The top's layout on the current RTL has reached its global route with repair and no detailed route (runs 35 and 36); detailed routing, the ECO rounds, the later stages, the top's sign-off, the own checks and flat timing have not run on it. The partition's netlist from the current RTL is the same byte for byte as that of runs 32 and 33, and it is signed off on it: `SIGNOFF PASS rbu_part` with 28 checks (run 33, flow of commit 4d4f8c1: setup +8.8 ps at SS, hold +1.7 ps at FF, port registers within 46.1 ps of the mean, clock pins at most 42.3 ps at TT, static drop 0.82%, an estimate on the abstract SRAM models). The design is not released (Release 1.0).
 
-The partition of run 32 (from synthesis through four ECO rounds with `make gds-part part-views STAGE_THREADS=8`) passes its whole `signoff run` with 28 checks: setup +20.6 ps at SS, hold +4.0 ps at FF, port registers within 43.5 ps of the mean, clock pins at most 41.4 ps at TT, static drop 0.82% (an estimate on the abstract SRAM models), DRC, LVS, rtl, gatesim (24 runs on the new workload) and mutants. The top of run 30 passes its whole `signoff run` with 29 checks, with run 21's partition in its GDS: setup +4.9 ps at SS, hold +6.4, +7.8 and +4.8 ps at SS, TT and FF, port registers within 45.7 ps of the mean (50 allowed), clock pins at most 54.9 ps at TT (60), no pin over the Liberty slew (worst 308.3 ps against 320, at a node-fetch bus stage), static drop 1.78% (an estimate), DRC, LVS, routing, gatesim, rtl, equivalence, crossings, macros and `levels`. Run 30 is run 29's top (run 22's floorplan to its first ECO round, run 25's second round, run 26's third and fourth rounds and run 29's fifth, each with its cleanup) with three stages after it: the node-fetch bus hops routed again together, each on its own row of the M6 band over the north row, the hops' drivers in their SLVT flavor, and the hold buffers of 72 register inputs short of setup in their LVT flavor (flow of commits e870419 and 84903f4). A last stage now ends the chain (run 31, flow of commit f77f1e7): one buffer ahead of the partition pin on each of the two scan inputs that run 30's flat timing read short of hold. Its whole sign-off, run again alone after the kernel's out-of-memory killer stopped the first, gives `SIGNOFF PASS rbu_top` with 29 checks and run 30's timing figures, and flat timing passes in every mode and corner (hold +1.6 ps at FF). Run 32's partition and run 31's top are recorded in `runs/signoff.csv`, and `signoff/pending` says for each open item which run its figure comes from.
+The top figures in the table below are those of runs 30 and 31 on the previous RTL: setup +4.9 ps at SS, hold +6.4, +7.8 and +4.8 ps at SS, TT and FF, port registers within 45.7 ps of the mean (50 allowed), clock pins at most 54.9 ps at TT (60), no pin over the Liberty slew, static drop 1.78% (an estimate), and flat timing met in every mode and corner (hold +1.6 ps at FF, run 31). `runs/signoff.csv` holds run 33's partition and run 31's top, and `signoff/pending` says for each open item which run its figure comes from.
 
 ## Targets and results
 
@@ -31,7 +31,7 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 | static IR drop | 3% in all (1% partition, 2% top) | sign-off: partition VDD 0.77% and VSS 0.82% in run 32 (the same in run 21; 3.25% and 1.87% in run 10); top 1.78% in runs 22, 25, 26, 29 and 30 (3.05% in run 21, 5.71% in run 11), worst at the partitions' current nodes, with each partition counted at the 52.8 mW of its own run; the two levels add to 2.55% and 2.60% in runs 22, 26, 29 and 30 (`make ir-sum`); all rest on the abstract SRAM models and are estimates (drop map of runs 21 and 22 in `doc/images/rbu_top_drop.png`) | 32, 22, 30 |
 | coverage | 90% of lines and branches | partition 99.8% / 99.3%, top 99.7% / 99.4% | sign-off; the partition's by `make ci` on the RTL of 9503fc2, the top's by `signoff run --only lock,design,bench,mutants,coverage` on the RTL of this commit |
 | mutants | 26 of 30, 14 of 20 in control | partition 26 / 18, top 28 / 15 | sign-off; the partition's by `make ci` on the RTL of 9503fc2, the top's by `signoff run --only lock,design,bench,mutants,coverage` on the RTL of this commit |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 28 checks, on the current RTL (runs 32 and 33); top: SIGNOFF PASS, 29 checks, on the previous RTL only (runs 30 and 31); not yet laid out on the current RTL | 32, 31 |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 28 checks, on the current RTL (runs 32 and 33); top: not signed off on the current RTL, laid out on it only to its global route (runs 35 and 36); SIGNOFF PASS, 29 checks, on the previous RTL (runs 30 and 31), which carries none of the four mends | 32, 31 |
 
 ## Layout of the repository
 
@@ -93,7 +93,7 @@ The RTL was frozen at commit c52d167, and the outlines that follow from it, 159.
 
 Every sign-off miss stands in `signoff/pending` with its figure and the run that made it. The main ones, their causes and what this pass changed:
 
-- The top's layout on the current RTL is not finished. The partition is signed off on it (runs 32 and 33); the top, 24,049 logic cells and 8,572 flops in 36 chains, is being laid out on run 33's partition views (run 34, stopped in the global route stage) and has still to be signed off, with the own checks and flat timing. In run 34 the first start read -170.3 ps after the tree on the east column's dispatch, now shortened in the RTL, and the tree hung the east port gates on column 3's register root 147 um away (435.6 ps of slew at the ray gate's clock pin); the gates now keep their place and join the east edge tap (`runs/34-dispatch-pick-from-registers-and-east-gates-on-the-east-tap.rst`). Trials on provisional partition views (`runs/33-flush-for-each-partition-and-east-port-gates.rst`) found the clock-gate enables behind `ray_valid` and `leaf_valid` 165.6 and 139.5 ps short after the tree, since the tree clocks those gates about 390 ps ahead of the port registers and placement left them 260 um from their pins. The placement stage now holds the three gates at the spine's east end, each with its own copy of its enable gates, and the trial with it read -97.5 ps after the tree, led by the east column's dispatch into `u_spine_node3.cmd_out_data` (since shortened in the RTL, above), with `l1_req_ready` into the L1 request stage behind two hold buffers on its port net; global placement takes a step bound of 1.03, since the stock one stopped with GPL-0307. The top's later stages were written against the routes of runs 29 to 31 (the bus band, the SLVT hop drivers, the LVT hold buffers and the two scan-input buffers of `flow/scripts/scan_hold.tcl`), and each must be judged again on the new route. The figures and pending rows below are those of runs 21 and 31 on the previous RTL.
+- The top's layout on the current RTL is not finished, and the top is not signed off on it. Its chain has run from synthesis to the global route's repair on run 33's partition views (run 35) and on provisional views (run 36's trial); detailed routing, the five ECO rounds with their cleanups, the bus band, the SLVT hop drivers, the LVT hold buffers, the scan-input buffers (`flow/scripts/scan_hold.tcl`), the final stage, the sign-off, the own checks and flat timing have not run on it. Those later stages were written against the routes of runs 29 to 31, and each is to be judged again on the new route. The global-route stage repairs setup only and leaves hold to the ECO rounds, since its hold repair had not finished its first pass after an hour (`runs/35-flush-on-the-spine-and-top-global-route-without-hold-repair.rst`). The tree stage balances the top's tree on M5 wire estimates, and the global route reads tap delays about twice as long (tap 5's line segment 43.3 ps against 88.9 ps in run 35), so the skew that the ECO rounds must mend is larger than the tree stage reports. The global-route stage does not yet give a database to route from: with its repairs inside the incremental route it ended at -1,371.2 ps of setup (run 35), and with them before it, in the stock order, the incremental route after the detailed placement had not ended after about 90 minutes (run 36's trial). The repair's long-wire buffers that land on a partition are moved to its nearest edge point, where many stack up (78 at the north-east corner of `u_part3` on the east edge's `hit_data` nets, on placement parasitics), and the detailed placement spreads them up to 165 um through the spine (`runs/36-partition-again-and-top-repair-buffers-piled-at-partition-edges.rst`); the stage now lists its farthest moves. The figures and pending rows below are those of runs 21 and 31 on the previous RTL.
 
 - The partition's one hold endpoint of run 19 (-6.6 ps at FF at the scan input of `u_isect.captured[5][17]`, behind the clock buffer that the third ECO round put at the far group of its leaf, whose net had no wire when that round repaired hold) is repaired by a fourth round on the third round's extraction (run 21: one hold buffer, +1.7 ps; run 32: five hold buffers, +4.0 ps). That margin is under the 4 to 6 ps by which hold inside a block can read worse in flat timing.
 - The partition's third and fourth ECO rounds, final stage, GDS and views ran by hand, stage by stage with each stage's script and environment from `flow/stages.mk`, on the second round's database, after rounds one and two had come from `make`; a `make` runs all four again.
@@ -119,4 +119,4 @@ Every sign-off miss stands in `signoff/pending` with its figure and the run that
 
 ## Release 1.0
 
-Release 1.0 has not been made. It needs one `make signoff` from a clean clone of the release commit with an empty build folder, which takes more than one session on this machine by the stage times of runs 17 to 30. Both levels now pass their sign-off (runs 21 and 30); the items that the release would leave open today stand in `signoff/pending`, each with its figure and run: the own port-skew window on both sides of the partition ports (2,102 register checks at SS and 1,324 at FF outside 30 ps, run 30). The chain's last stage (run 31) passes its whole sign-off.
+Release 1.0 has not been made. It needs one `make signoff` from a clean clone of the release commit with an empty build folder, which takes more than one session on this machine by the stage times of runs 17 to 30. The partition passes its sign-off on the current RTL (run 33); the top does not, since it has not been laid out on it. The items open today stand in `signoff/pending`, each with its figure and run: the top's layout and sign-off on the current RTL (`top_layout`), and the own port-skew window on both sides of the partition ports (2,102 register checks at SS and 1,324 at FF outside 30 ps, run 30, on the previous RTL).
