@@ -35,9 +35,23 @@ Why the placement moves cells so far
 
 A short diagnostic session on the trial's tree database, with placement parasitics in place of the global route, ran the same repair, eviction and detailed placement and listed every cell that the placement moved more than 20 um. Its repair put in 83 long-wire buffers on 79 nets, and the eviction moved 78 cells off the partitions. The detailed placement moved 116 cells by more than 20 um, up to 35.6 um, and the farthest were long-wire buffers that the eviction had stacked at one point, 681.3 to 681.9 um east and 130.9 um north, just over the north-east corner of ``u_part3``. Each drives a ``hit_data`` output on the die's east edge 5 to 26 um from its south end, from a driver at the east end of the spine. The repair puts such a buffer 150 um from the port, which is on the partition close to its north edge; the eviction moves it to the nearest point that a row covers, the same point for all of them, and the placement then spreads the pile through a dense part of the spine. With the global route's parasitics the repair buffers many more nets, and the moves reach 165 um.
 
-The top's stage now reports the cells that its detailed placement moves more than 20 um. A second trial of the stock order, started to list those moves on the global route's parasitics, was stopped with the session.
+The top's stage now reports the cells that its detailed placement moves more than 20 um. A second trial of the stock order on the same tree database (same global route and repair figures as the first) lists them on the global route's parasitics: 419 cells, the farthest:
+
+::
+
+    165.0 um  wire33120 (BUFx16f) from 690.0 8.1
+    135.5 um  wire33118 (BUFx16f) from 697.9 47.0
+    104.2 um  wire33095 (BUFx16f) from 692.8 74.2
+     94.8 um  wire33088 (BUFx16f) from 690.4 81.3
+     94.7 um  wire33084 (BUFx16f) from 692.3 83.2
+     87.1 um  wire33082 (BUFx16f) from 691.5 89.9
+     39.6 um  wire32927 (BUFx4f) from 681.4 130.9
+     35.7 um  hold25103 (BUFx2, a tree-stage hold buffer) from 662.9 130.9
+     35.3 um  _23940_ (INVx1) from 662.4 131.2
+
+So the loss has two sources. Long-wire buffers that the repair puts in the east edge column, south of the spine beside ``u_part3``, were not moved by the eviction, since they lie on no partition, and the placement found no room for them there and carried them 87 to 165 um. And the buffers that the eviction stacks at the north edge of ``u_part3`` (x 662 and 676 to 681 um) push the tree stage's hold buffers and logic already placed there by about 35 um. That trial's incremental route was still running when the session ended.
 
 Not done
 --------
 
-A repair that does not stack buffers at one edge point, a global-route stage that gives a database to route from, and all of the top's later stages, sign-off, own checks and flat timing on the current RTL; the partition's last three ECO rounds, final stage, views and sign-off.
+A repair whose buffers find room near where it puts them (in the east edge column and at the partition edges beside the spine), a global-route stage that gives a database to route from, and all of the top's later stages, sign-off, own checks and flat timing on the current RTL; the partition's last three ECO rounds, final stage, views and sign-off.
