@@ -55,37 +55,60 @@ read_sdc_strict $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 report_routed_timing "global route"
 
+# PLACEMENT GROUPS OF THE SPINE AND EDGE LOGIC
+# The groups that held the edge reset synchronizers, the east port clock
+# gates and the L1 request stage at their places in global placement are
+# released once those cells are placed. The legalizer keeps every cell
+# outside a group out of its region, and the east synchronizer's region is
+# the whole east edge column below the north row, so the repair's long-wire
+# buffers there were carried 87 to 165 um, and the buffers moved off
+# u_part3 next to the east port gates' region pushed the tree's hold buffers
+# about 35 um (run 36's trial). With the groups released, the same repair
+# on placement parasitics moved no cell more than 3.6 um, against 35.6 um.
+# The bus stages keep their groups.
+set block [ord::get_db_block]
+foreach name {u_east_reset_sync east_port_gates u_l1_request_port} {
+  set group [$block findGroup $name]
+  if {$group eq "NULL"} {
+    error "no placement group $name"
+  }
+  set members [$group getInsts]
+  foreach inst $members {
+    $group removeInst $inst
+  }
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+  puts "Placement group $name released: [llength $members] cells"
+}
+
 # Setup repair keeps every buffer, since taking out the tree stage's hold
 # buffers left 882 hold misses in run 15's trial top.
 # Hold is left to the ECO rounds, which repair it on the detailed route's
 # extraction. Here every hold buffer made the global router count overflow
 # over the whole grid again, and the repair had not finished its first pass
-# after an hour. The repaired nets are routed incrementally, as the ECO rounds
-# route theirs, and in full again should the incremental route stop.
-# On run 35's tree database this stage ended at -1,371.2 ps of setup after
-# 40 minutes in the incremental route, so it does not yet give a database to
-# route from. Long-wire buffers that the repair puts on a partition are
-# moved to its nearest edge, where many pile up at one point (78 at the
-# north-east corner of u_part3 for the east edge's hit_data ports in run 36's
-# trial), and the detailed placement then spreads them far; the farthest
-# moves are reported.
+# after an hour (run 35). The repairs read the global route, which the
+# resizer updates net by net as it edits, and only the nets whose cells the
+# detailed placement then moves are routed again, incrementally, as in the
+# stock flow. With the repairs inside the incremental route and the groups
+# kept, the stage ended at -1,371.2 ps of setup (run 35), and in the stock
+# order with the groups kept its incremental route had not ended after 90
+# minutes (run 36's trial); this form has not yet run on the global route.
+# The farthest moves of the detailed placement are reported.
 if {$route_repair} {
-  global_route -start_incremental
   repair_design {*}$repair_design_args
   {*}$evict_command
   repair_timing -setup -skip_last_gasp -skip_buffer_removal
   {*}$evict_command
+  report_routed_timing "repair, before legalization"
   set before [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] [$inst getLocation]
   }
+  global_route -start_incremental
   detailed_placement {*}$detail_place_args
   report_far_moves $before 20
-  if {[catch {global_route -end_incremental -congestion_report_file $level_dir/reports/5_1_congestion_repair.rpt} message]} {
-    puts "Incremental global route stopped: $message"
-    global_route -congestion_iterations $congestion_iterations {*}$congestion_args \
-      -congestion_report_file $level_dir/reports/5_1_congestion_repair.rpt
-  }
+  global_route -end_incremental -congestion_report_file $level_dir/reports/5_1_congestion_repair.rpt
 }
 check_placement -verbose
 
