@@ -49,9 +49,18 @@ The top's stage now reports the cells that its detailed placement moves more tha
      35.7 um  hold25103 (BUFx2, a tree-stage hold buffer) from 662.9 130.9
      35.3 um  _23940_ (INVx1) from 662.4 131.2
 
-So the loss has two sources. Long-wire buffers that the repair puts in the east edge column, south of the spine beside ``u_part3``, were not moved by the eviction, since they lie on no partition, and the placement found no room for them there and carried them 87 to 165 um. And the buffers that the eviction stacks at the north edge of ``u_part3`` (x 662 and 676 to 681 um) push the tree stage's hold buffers and logic already placed there by about 35 um. That trial's incremental route was still running when the session ended.
+So the loss has two sources. Long-wire buffers that the repair puts in the east edge column, south of the spine beside ``u_part3``, were not moved by the eviction, since they lie on no partition, and the placement found no room for them there and carried them 87 to 165 um. And the buffers that the eviction stacks at the north edge of ``u_part3`` (x 662 and 676 to 681 um) push the tree stage's hold buffers and logic already placed there by about 35 um. That trial was stopped in its incremental route.
+
+Both sources are placement groups. The legalizer keeps every cell outside a group out of the group's region, and the placement stage's region for ``u_east_reset_sync`` (seven cells) is the whole east edge column below the north row, 687.2 to 699.4 um east and 0 to 153.9 um north, where the rows below the spine held only 27.8 um2 of cells in 1,446.6 um2. The region of the east port clock gates (seven cells) covers the spine's east end from 663.2 to 687.2 um, where the eviction had put the stacked buffers. The global-route stage now releases the groups of the two edge synchronizers (the west one shares the L1 request stage's) and of the east port gates before its repair, once their cells are placed, and keeps the bus stages' groups. On placement parasitics, the diagnostic session with the groups released gives:
+
+::
+
+    groups kept       78 cells moved off the partitions; 116 cells moved over 20 um, at most 35.6 um
+    groups released   78 cells moved off the partitions; no cell moved over 20 um, at most 3.6 um
+
+A third trial of the stage with the groups released (commit a2a2674) was started on the trial's tree database and was stopped with the session.
 
 Not done
 --------
 
-A repair whose buffers find room near where it puts them (in the east edge column and at the partition edges beside the spine), a global-route stage that gives a database to route from, and all of the top's later stages, sign-off, own checks and flat timing on the current RTL; the partition's last three ECO rounds, final stage, views and sign-off.
+The global-route stage with the groups released, judged on the global route; a stage that gives a database to route from, and all of the top's later stages, sign-off, own checks and flat timing on the current RTL; the partition's last three ECO rounds, final stage, views and sign-off.

@@ -93,7 +93,7 @@ The RTL was frozen at commit c52d167, and the outlines that follow from it, 159.
 
 Every sign-off miss stands in `signoff/pending` with its figure and the run that made it. The main ones, their causes and what this pass changed:
 
-- The top's layout on the current RTL is not finished, and the top is not signed off on it. Its chain has run from synthesis to the global route's repair on run 33's partition views (run 35) and on provisional views (run 36's trial); detailed routing, the five ECO rounds with their cleanups, the bus band, the SLVT hop drivers, the LVT hold buffers, the scan-input buffers (`flow/scripts/scan_hold.tcl`), the final stage, the sign-off, the own checks and flat timing have not run on it. Those later stages were written against the routes of runs 29 to 31, and each is to be judged again on the new route. The global-route stage repairs setup only and leaves hold to the ECO rounds, since its hold repair had not finished its first pass after an hour (`runs/35-flush-on-the-spine-and-top-global-route-without-hold-repair.rst`). The tree stage balances the top's tree on M5 wire estimates, and the global route reads tap delays about twice as long (tap 5's line segment 43.3 ps against 88.9 ps in run 35), so the skew that the ECO rounds must mend is larger than the tree stage reports. The global-route stage does not yet give a database to route from: with its repairs inside the incremental route it ended at -1,371.2 ps of setup (run 35), and with them before it, in the stock order, the incremental route after the detailed placement had not ended after about 90 minutes (run 36's trial). The repair's long-wire buffers find no room where it puts them: those in the east edge column beside `u_part3` are carried 87 to 165 um by the detailed placement, and those that land on a partition are moved to its nearest edge point, where many stack up (at the north edge of `u_part3` beside the spine's east end) and push the tree's hold buffers about 35 um (`runs/36-partition-again-and-top-repair-buffers-piled-at-partition-edges.rst`); the stage now lists its farthest moves. The figures and pending rows below are those of runs 21 and 31 on the previous RTL.
+- The top's layout on the current RTL is not finished, and the top is not signed off on it. Its chain has run from synthesis to the global route's repair on run 33's partition views (run 35) and on provisional views (run 36's trial); detailed routing, the five ECO rounds with their cleanups, the bus band, the SLVT hop drivers, the LVT hold buffers, the scan-input buffers (`flow/scripts/scan_hold.tcl`), the final stage, the sign-off, the own checks and flat timing have not run on it. Those later stages were written against the routes of runs 29 to 31, and each is to be judged again on the new route. The global-route stage repairs setup only and leaves hold to the ECO rounds, since its hold repair had not finished its first pass after an hour (`runs/35-flush-on-the-spine-and-top-global-route-without-hold-repair.rst`). The tree stage balances the top's tree on M5 wire estimates, and the global route reads tap delays about twice as long (tap 5's line segment 43.3 ps against 88.9 ps in run 35), so the skew that the ECO rounds must mend is larger than the tree stage reports. The global-route stage does not yet give a database to route from: with its repairs inside the incremental route it ended at -1,371.2 ps of setup (run 35), and with them before it, in the stock order, the incremental route after the detailed placement had not ended after about 90 minutes (run 36's trial). The cause found in run 36's trial is the placement groups that hold the edge reset synchronizers and the east port clock gates: the legalizer keeps other cells out of their regions, one of which is the whole east edge column below the north row, so the repair's buffers there were carried 87 to 165 um and others pushed the tree's hold buffers about 35 um. The stage now releases those groups before its repair (on placement parasitics no cell then moves over 3.6 um, against 35.6 um), and lists its farthest moves; it has not yet run on the global route in this form (`runs/36-partition-again-and-top-repair-buffers-piled-at-partition-edges.rst`). The figures and pending rows below are those of runs 21 and 31 on the previous RTL.
 
 - The partition's one hold endpoint of run 19 (-6.6 ps at FF at the scan input of `u_isect.captured[5][17]`, behind the clock buffer that the third ECO round put at the far group of its leaf, whose net had no wire when that round repaired hold) is repaired by a fourth round on the third round's extraction (run 21: one hold buffer, +1.7 ps; run 32: five hold buffers, +4.0 ps). That margin is under the 4 to 6 ps by which hold inside a block can read worse in flat timing.
 - The partition's third and fourth ECO rounds, final stage, GDS and views ran by hand, stage by stage with each stage's script and environment from `flow/stages.mk`, on the second round's database, after rounds one and two had come from `make`; a `make` runs all four again.
