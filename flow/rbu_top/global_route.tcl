@@ -56,16 +56,13 @@ set_propagated_clock [all_clocks]
 report_routed_timing "global route"
 
 # PLACEMENT GROUPS OF THE SPINE AND EDGE LOGIC
-# The groups that held the edge reset synchronizers, the east port clock
+# The groups that hold the edge reset synchronizers, the east port clock
 # gates and the L1 request stage at their places in global placement are
 # released once those cells are placed. The legalizer keeps every cell
 # outside a group out of its region, and the east synchronizer's region is
-# the whole east edge column below the north row, so the repair's long-wire
-# buffers there were carried 87 to 165 um, and the buffers moved off
-# u_part3 next to the east port gates' region pushed the tree's hold buffers
-# about 35 um (run 36's trial). With the groups released, the same repair
-# on placement parasitics moved no cell more than 3.6 um, against 35.6 um.
-# The bus stages keep their groups.
+# the whole east edge column below the north row, so with the groups kept
+# the repair's buffers there and beside the east port gates would be carried
+# far from where the repair put them. The bus stages keep their groups.
 set block [ord::get_db_block]
 foreach name {u_east_reset_sync east_port_gates u_l1_request_port} {
   set group [$block findGroup $name]
@@ -83,18 +80,14 @@ foreach name {u_east_reset_sync east_port_gates u_l1_request_port} {
 }
 
 # Setup repair keeps every buffer, since taking out the tree stage's hold
-# buffers left 882 hold misses in run 15's trial top.
-# Hold is left to the ECO rounds, which repair it on the detailed route's
-# extraction. Here every hold buffer made the global router count overflow
-# over the whole grid again, and the repair had not finished its first pass
-# after an hour (run 35). The repairs read the global route, which the
-# resizer updates net by net as it edits, and only the nets whose cells the
-# detailed placement then moves are routed again, incrementally, as in the
-# stock flow. With the repairs inside the incremental route and the groups
-# kept, the stage ended at -1,371.2 ps of setup (run 35), and in the stock
-# order with the groups kept its incremental route had not ended after 90
-# minutes (run 36's trial); this form has not yet run on the global route.
-# The farthest moves of the detailed placement are reported.
+# buffers would reopen the hold misses that they mend. Hold is left to the
+# ECO rounds, which repair it on the detailed route's extraction: every hold
+# buffer here makes the global router count overflow over the whole grid
+# again. The repairs read the global route, which the resizer updates net by
+# net as it edits, and only the nets whose cells the detailed placement then
+# moves are routed again, incrementally, as in the stock flow. The cells that
+# the detailed placement moves more than 20 um are listed, since a far move
+# leaves the repair's reading of that net behind.
 if {$route_repair} {
   repair_design {*}$repair_design_args
   {*}$evict_command
