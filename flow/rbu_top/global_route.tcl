@@ -55,30 +55,6 @@ read_sdc_strict $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 report_routed_timing "global route"
 
-# PLACEMENT GROUPS OF THE SPINE AND EDGE LOGIC
-# The groups that hold the edge reset synchronizers, the east port clock
-# gates and the L1 request stage at their places in global placement are
-# released once those cells are placed. The legalizer keeps every cell
-# outside a group out of its region, and the east synchronizer's region is
-# the whole east edge column below the north row, so with the groups kept
-# the repair's buffers there and beside the east port gates would be carried
-# far from where the repair put them. The bus stages keep their groups.
-set block [ord::get_db_block]
-foreach name {u_east_reset_sync east_port_gates u_l1_request_port} {
-  set group [$block findGroup $name]
-  if {$group eq "NULL"} {
-    error "no placement group $name"
-  }
-  set members [$group getInsts]
-  foreach inst $members {
-    $group removeInst $inst
-  }
-  set region [$group getRegion]
-  odb::dbGroup_destroy $group
-  odb::dbRegion_destroy $region
-  puts "Placement group $name released: [llength $members] cells"
-}
-
 # Setup repair keeps every buffer, since taking out the tree stage's hold
 # buffers would reopen the hold misses that they mend. Hold is left to the
 # ECO rounds, which repair it on the detailed route's extraction: every hold

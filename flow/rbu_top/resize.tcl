@@ -15,6 +15,31 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 
+# PLACEMENT GROUPS OF THE SPINE AND EDGE LOGIC
+# The groups of the edge reset synchronizers, the east port clock gates and
+# the L1 request stage hold those cells at their places through global
+# placement, and are released before anything is legalized. The legalizer
+# keeps every cell outside a group out of its region, and the east
+# synchronizer's region is the whole east edge column below the north row,
+# where the pins of the east inputs are, so with the groups kept the repair
+# buffers and the tree stage's hold buffers on those inputs would be carried
+# out of the column, past the spine, with the nets from the pins to them. The
+# bus stages keep their groups.
+foreach name {u_east_reset_sync east_port_gates u_l1_request_port} {
+  set group [$block findGroup $name]
+  if {$group eq "NULL"} {
+    error "no placement group $name"
+  }
+  set members [$group getInsts]
+  foreach inst $members {
+    $group removeInst $inst
+  }
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+  puts "Placement group $name released: [llength $members] cells"
+}
+
 # NODE-FETCH HOPS
 # Every hop leaves its stage through a strong inverter and crosses a
 # partition on M6 in the grid's free band. From channel 1 to channel 3 it
