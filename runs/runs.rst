@@ -524,3 +524,36 @@ One row per run of the flow. "Datapath draft" marks the first runs, made with th
      - -
      - -
      - -
+   * - 37 partition, laid out again on the same netlist
+     - ``rbu_part``, from synthesis
+     - RTL of 0732aa1 (partition netlist unchanged), flow of 4d4f8c1, ``STAGE_THREADS=8``
+     - first ECO round's repair read on the detailed route (figures as runs 33 and 36; the later rounds had not run when the record was written)
+     - -39.1
+     - -745.1
+     - -0.6
+     - -
+     - 0
+     - 49,455
+     - -
+   * - 37 top trial on provisional partition views, groups kept to the global-route stage
+     - ``rbu_top``, from synthesis
+     - RTL of 0732aa1, flow of c06314e, six threads
+     - global-route stage, database written (its own report after the incremental route; detailed route stopped after 20 minutes)
+     - -487.1
+     - -71,790.4
+     - -147.8
+     - 0
+     - -
+     - -
+     - -
+   * - 37 top trial on provisional partition views, groups released before the resize stage
+     - ``rbu_top``, from the resize stage
+     - RTL of 0732aa1, flow of f5813fb, six threads
+     - clock tree (the global-route stage had not ended when the record was written)
+     - +2.9
+     - 0.0
+     - +0.8
+     - -
+     - -
+     - -
+     - -
