@@ -41,9 +41,21 @@ Commit f5813fb releases the three groups at the start of the resize stage, befor
     3_place   setup after detailed placement -3.8 ps (as before)
     4_cts     setup +2.9 ps; hold +0.8 ps; 5,716 hold buffers (first trial: -16.2 ps, -1.7 ps, 5,427)
 
-On the tree database, 101 of the 283 input pins on the east edge have a load more than 60 um from the pin, against 211 on the first trial's global-route database. The global-route stage started on it at 19:15 and had not ended when this record was written.
+On the tree database, 101 of the 283 input pins on the east edge have a load more than 60 um from the pin, against 211 on the first trial's global-route database. The global-route stage (31 minutes in all, against 1 hour 44 minutes for the first form) reads:
+
+::
+
+    5_1_grt   after the global route: setup -33.9 ps, -193.8 ps in all; hold -36.5 ps, -3,709.1 ps in all
+              (first form: -212.9 ps, -104,583.5 ps; -147.4 ps, -40,307.8 ps)
+              repair: 241 buffers on 183 nets, then 2 more in the setup repair; 0.0 ps before legalization
+              detailed placement: at most 9.2 um, no cell over 20 um
+              after the repair: setup -31.6 ps, -395.4 ps in all; hold -38.5 ps, -4,118.1 ps in all
+
+The first global route left 12 gcells over their capacity by one track each, all on the spine's south edge over the north-east corner of ``u_part2`` (507.3 to 515.3 um east, 129.4 um north, and one at 503.3, 134.5 um), and the stage went on with that congestion; the incremental route after the repair wrote no congestion report. As in the first form, the repair's 0.0 ps before legalization becomes a miss after the incremental route, here -31.6 ps; the paths behind it were not read in this run. Hold is left to the ECO rounds, as the stage intends.
+
+The detailed route was started on that database, six threads, with the partition's ECO round beside it; it had not ended when this record was written.
 
 Not done
 --------
 
-The global-route stage judged with the groups released before the resize stage, where the figures above say it was not; the detailed route, the five ECO rounds and every later stage of the top, its sign-off, the own checks and flat timing on the current RTL; the partition's last three ECO rounds, final stage, views and sign-off of this run.
+The paths behind the global-route stage's -31.6 ps, and the 12 overflowed gcells at the spine over ``u_part2``; the detailed route, the five ECO rounds and every later stage of the top, its sign-off, the own checks and flat timing on the current RTL; the partition's last three ECO rounds, final stage, views and sign-off of this run.

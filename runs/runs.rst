@@ -549,11 +549,11 @@ One row per run of the flow. "Datapath draft" marks the first runs, made with th
    * - 37 top trial on provisional partition views, groups released before the resize stage
      - ``rbu_top``, from the resize stage
      - RTL of 0732aa1, flow of f5813fb, six threads
-     - clock tree (the global-route stage had not ended when the record was written)
-     - +2.9
-     - 0.0
-     - +0.8
-     - -
+     - global-route stage, database written (its own report after the incremental route; the tree stage read +2.9 ps setup and +0.8 ps hold; the detailed route had not ended when the record was written)
+     - -31.6
+     - -395.4
+     - -38.5
+     - 12 gcells by one track after the first global route
      - -
      - -
      - -
