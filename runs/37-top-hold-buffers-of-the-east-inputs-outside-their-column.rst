@@ -51,11 +51,11 @@ On the tree database, 101 of the 283 input pins on the east edge have a load mor
               detailed placement: at most 9.2 um, no cell over 20 um
               after the repair: setup -31.6 ps, -395.4 ps in all; hold -38.5 ps, -4,118.1 ps in all
 
-The first global route left 12 gcells over their capacity by one track each, all on the spine's south edge over the north-east corner of ``u_part2`` (507.3 to 515.3 um east, 129.4 um north, and one at 503.3, 134.5 um), and the stage went on with that congestion; the incremental route after the repair wrote no congestion report. As in the first form, the repair's 0.0 ps before legalization becomes a miss after the incremental route, here -31.6 ps; the paths behind it were not read in this run. Hold is left to the ECO rounds, as the stage intends.
+The first global route left 12 gcells over their capacity by one track each, all on the spine's south edge over the north-east corner of ``u_part2`` (507.3 to 515.3 um east, 129.4 um north, and one at 503.3, 134.5 um), and the stage went on with that congestion; the incremental route after the repair wrote no congestion report. As in the first form, the repair's 0.0 ps before legalization becomes a miss after the incremental route, here -31.6 ps. A session on the stage's database (global-route parasitics, SS) reads the worst paths: the six worst are the reset input's paths under its 1,000 ps maximum delay, from ``rst_n`` through the test-mode reset gate and about ten buffers to queue registers of ``u_spine_node0`` (-31.6 ps), and on ``clk`` the worst start at the leaf queue's read pointer in ``u_east_column`` (-25.1 ps). No endpoint is under -50 ps (first form: 658). Hold is left to the ECO rounds, as the stage intends.
 
 The detailed route was started on that database, six threads, with the partition's ECO round beside it; it had not ended when this record was written.
 
 Not done
 --------
 
-The paths behind the global-route stage's -31.6 ps, and the 12 overflowed gcells at the spine over ``u_part2``; the detailed route, the five ECO rounds and every later stage of the top, its sign-off, the own checks and flat timing on the current RTL; the partition's last three ECO rounds, final stage, views and sign-off of this run.
+The repair of the reset input's paths and the leaf queue's read pointer, and the 12 overflowed gcells at the spine over ``u_part2``; the detailed route, the five ECO rounds and every later stage of the top, its sign-off, the own checks and flat timing on the current RTL; the partition's last three ECO rounds, final stage, views and sign-off of this run.
