@@ -53,7 +53,7 @@ On the tree database, 101 of the 283 input pins on the east edge have a load mor
 
 The first global route left 12 gcells over their capacity by one track each, all on the spine's south edge over the north-east corner of ``u_part2`` (507.3 to 515.3 um east, 129.4 um north, and one at 503.3, 134.5 um), and the stage went on with that congestion; the incremental route after the repair wrote no congestion report. As in the first form, the repair's 0.0 ps before legalization becomes a miss after the incremental route, here -31.6 ps. A session on the stage's database (global-route parasitics, SS) reads the worst paths: the six worst are the reset input's paths under its 1,000 ps maximum delay, from ``rst_n`` through the test-mode reset gate and about ten buffers to queue registers of ``u_spine_node0`` (-31.6 ps), and on ``clk`` the worst start at the leaf queue's read pointer in ``u_east_column`` (-25.1 ps). No endpoint is under -50 ps (first form: 658). Hold is left to the ECO rounds, as the stage intends.
 
-The detailed route was started on that database, six threads, with the partition's ECO round beside it; it had not ended when this record was written.
+The detailed route was started on that database, six threads, with the partition's ECO round beside it. Its first pass had 3,813 violations at a fifth of the die after 17 minutes and 7,745 at two fifths after 37 minutes (the first form's route: 3,703 at a fifth after 20 minutes), and the session ended before that pass did, so the route has no figure of its own.
 
 Not done
 --------

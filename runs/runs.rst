@@ -549,7 +549,7 @@ One row per run of the flow. "Datapath draft" marks the first runs, made with th
    * - 37 top trial on provisional partition views, groups released before the resize stage
      - ``rbu_top``, from the resize stage
      - RTL of 0732aa1, flow of f5813fb, six threads
-     - global-route stage, database written (its own report after the incremental route; the tree stage read +2.9 ps setup and +0.8 ps hold; the detailed route had not ended when the record was written)
+     - global-route stage, database written (its own report after the incremental route; the tree stage read +2.9 ps setup and +0.8 ps hold; the detailed route was stopped with the session in its first pass)
      - -31.6
      - -395.4
      - -38.5

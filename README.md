@@ -93,7 +93,7 @@ The RTL was frozen at commit c52d167, and the outlines that follow from it, 159.
 
 Every sign-off miss stands in `signoff/pending` with its figure and the run that made it. The main ones, their causes and what this pass changed:
 
-- The top's layout on the current RTL is not finished, and the top is not signed off on it. Its chain has run from synthesis to the global-route stage (runs 35 to 37); detailed routing, the five ECO rounds with their cleanups, the bus band, the SLVT hop drivers, the LVT hold buffers, the scan-input buffers (`flow/scripts/scan_hold.tcl`), the final stage, the sign-off, the own checks and flat timing have not run on it. Those later stages were written against the routes of runs 29 to 31, and each is to be judged again on the new route. The global-route stage repairs setup only and leaves hold to the ECO rounds (its hold repair had not finished its first pass after an hour in run 35). The tree stage balances the top's tree on M5 wire estimates, and the global route reads tap delays about twice as long (tap 5's line segment 43.3 ps against 88.9 ps in run 35), so the skew that the ECO rounds must mend is larger than the tree stage reports. The placement groups of the edge reset synchronizers, the east port clock gates and the L1 request stage are released at the start of the resize stage: the legalizer keeps other cells out of a group's region, and the east synchronizer's region is the whole east edge column below the north row, where the east input pins are. Kept through the tree stage, they sent the tree's hold buffers on those inputs into the north row's part of the column, and the global-route stage, which released them only before its repair, wrote its database at -487.1 ps of setup (`leaf_data[11]`: a 628 um global route from its pin to its hold buffer; run 37's first trial, `runs/37-top-hold-buffers-of-the-east-inputs-outside-their-column.rst`). With the groups released before the resize stage (run 37's second trial), the tree stage reads setup +2.9 ps and hold +0.8 ps (against -16.2 and -1.7 ps), the global route -33.9 ps and -36.5 ps (against -212.9 and -147.4 ps), and the stage writes its database at setup -31.6 ps and hold -38.5 ps, with no cell moved over 20 um by its detailed placement; its detailed route had not ended when this commit was made. The figures and pending rows below are those of runs 21 and 31 on the previous RTL.
+- The top's layout on the current RTL is not finished, and the top is not signed off on it. Its chain has run from synthesis to the global-route stage (runs 35 to 37); detailed routing, the five ECO rounds with their cleanups, the bus band, the SLVT hop drivers, the LVT hold buffers, the scan-input buffers (`flow/scripts/scan_hold.tcl`), the final stage, the sign-off, the own checks and flat timing have not run on it. Those later stages were written against the routes of runs 29 to 31, and each is to be judged again on the new route. The global-route stage repairs setup only and leaves hold to the ECO rounds (its hold repair had not finished its first pass after an hour in run 35). The tree stage balances the top's tree on M5 wire estimates, and the global route reads tap delays about twice as long (tap 5's line segment 43.3 ps against 88.9 ps in run 35), so the skew that the ECO rounds must mend is larger than the tree stage reports. The placement groups of the edge reset synchronizers, the east port clock gates and the L1 request stage are released at the start of the resize stage: the legalizer keeps other cells out of a group's region, and the east synchronizer's region is the whole east edge column below the north row, where the east input pins are. Kept through the tree stage, they sent the tree's hold buffers on those inputs into the north row's part of the column, and the global-route stage, which released them only before its repair, wrote its database at -487.1 ps of setup (`leaf_data[11]`: a 628 um global route from its pin to its hold buffer; run 37's first trial, `runs/37-top-hold-buffers-of-the-east-inputs-outside-their-column.rst`). With the groups released before the resize stage (run 37's second trial), the tree stage reads setup +2.9 ps and hold +0.8 ps (against -16.2 and -1.7 ps), the global route -33.9 ps and -36.5 ps (against -212.9 and -147.4 ps), and the stage writes its database at setup -31.6 ps and hold -38.5 ps, with no cell moved over 20 um by its detailed placement; its detailed route was stopped with the session in its first pass. The figures and pending rows below are those of runs 21 and 31 on the previous RTL.
 
 - The partition's one hold endpoint of run 19 (-6.6 ps at FF at the scan input of `u_isect.captured[5][17]`, behind the clock buffer that the third ECO round put at the far group of its leaf, whose net had no wire when that round repaired hold) is repaired by a fourth round on the third round's extraction (run 21: one hold buffer, +1.7 ps; run 32: five hold buffers, +4.0 ps). That margin is under the 4 to 6 ps by which hold inside a block can read worse in flat timing.
 - The partition's third and fourth ECO rounds, final stage, GDS and views ran by hand, stage by stage with each stage's script and environment from `flow/stages.mk`, on the second round's database, after rounds one and two had come from `make`; a `make` runs all four again.
